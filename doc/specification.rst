@@ -1,0 +1,140 @@
+Specification
+=============
+
+``pdcch_frontend`` is the PDCCH and EPDCCH blind-decode front end of one LTE-Advanced
+downlink carrier. It takes the FFT output, removes the cell-specific reference signals
+(CRS) of two aggressor cells from the serving cell's control and EPDCCH resource
+elements (REs), equalizes the control channels and streams every blind-decoding
+candidate to the modem's shared tail-biting Viterbi decoder as de-rate-matched soft
+values. The modem places four copies, one per aggregated carrier.
+
+The 3GPP procedures are those of Release 11 and are cited by title and section:
+*Physical channels and modulation* (TS 36.211), *Multiplexing and channel coding*
+(TS 36.212) and *Physical layer procedures* (TS 36.213).
+
+Scope
+-----
+
+The block supports frame structure type 1 (FDD) with the normal cyclic prefix, two
+serving CRS ports (ports 0 and 1, transmit diversity for the control channels), two
+receive antennas and bandwidths of 6, 15, 25, 50, 75 and 100 PRBs. Each aggressor cell
+is taken to transmit CRS on ports 0 and 1. One EPDCCH set of 2, 4 or 8 PRB pairs is
+supported, localized or distributed, with aggregation levels up to 32.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Function
+   * - ``pilot_generator``
+     - Gold sequences (TS 36.211 section 7.2): CRS of the serving cell and both
+       aggressors (section 6.10.1), PDCCH scrambling (section 6.8.2) and EPDCCH
+       scrambling (section 6.8A.2).
+   * - ``joint_estimator``
+     - Correlation of aggressor CRS REs that fall on serving data REs, filtering across
+       CRS symbols and the 2x2 least-squares solve per PRB, port and antenna.
+   * - ``canceller``
+     - Subtraction of the regenerated aggressor CRS, packing into tone RAM words.
+   * - ``serving_writer``
+     - Serving estimate input, per-PRB reciprocal, serving RAM writes.
+   * - ``equalizer_control``
+     - REG map, PDCCH quadruplet walk, EPDCCH candidate walk, lane loading.
+   * - ``equalizer_lane``
+     - SFBC or single-stream MRC, normalization, QPSK LLRs, descrambling.
+   * - ``candidate_combiner``
+     - Search spaces, gathering, de-rate-matching and the soft value stream.
+   * - ``register_file``
+     - AHB-Lite slave and staging registers (fabric domain).
+   * - ``config_shadow``
+     - Commit and subframe record handshakes, shadows (core domain).
+   * - ``phase_sequencer``
+     - Serializes PDCCH and EPDCCH phases, abandons overwritten phases.
+
+Formats
+-------
+
+Tones and channel estimates are complex values of 12-bit two's complement I and Q.
+Two antennas are packed in 48 bits as antenna 1 Q [47:36], I [35:24], antenna 0 Q
+[23:12], I [11:0].
+
+Every narrowing rounds by adding half and truncating, then saturates. For a right
+shift by ``s`` bits to ``n`` bits:
+
+``narrow(x, s, n) = clamp((x + 2^(s-1)) >> s, -2^(n-1), 2^(n-1) - 1)``
+
+with ``>>`` an arithmetic shift and no rounding term when ``s = 0``. LLRs and soft
+values are 8-bit two's complement. A per-PRB reciprocal is a 16-bit unsigned mantissa
+with a shift, defined with the equalizer.
+
+Memories
+--------
+
+All ten memories are single-port (one read or one write a cycle, whole words). Each sits
+behind a wrapper (``sram_256x256``, ``sram_256x128``) that registers the read data in
+front of the macro, so read data is available from a flop two cycles after the request.
+A memory's read data holds its value until the next read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_tone_ram_0`` to ``_3``
+     - fakeram7_256x256
+     - 1,024 tone words. Word ``w`` lies in RAM ``w mod 4`` at address ``w div 4``.
+   * - ``u_statistics_ram``
+     - fakeram_256x128
+     - Filtered correlations per PRB and port.
+   * - ``u_aggressor_ram``
+     - fakeram_256x128
+     - Aggressor estimates per PRB and port, both aggressors and antennas.
+   * - ``u_serving_ram``
+     - fakeram_256x128
+     - CRS estimates and reciprocals per PRB, DMRS estimates per EPDCCH pair.
+   * - ``u_llr_ram_0``, ``_1``
+     - fakeram_256x128
+     - PDCCH phase: LLRs of quadruplets in logical order. EPDCCH phase: the two
+       candidate buffers, one in each RAM.
+   * - ``u_llr_ram_2``
+     - fakeram_256x128
+     - The REG map.
+
+Tone words
+~~~~~~~~~~
+
+Words 0 to 799 form the REG region. Every resource-element group (REG) of symbols 0 to 2
+(0 to 3 when ``n_rb`` is at most 10) is stored at a fixed physical address, whatever the
+CFI. REGs are numbered symbol by symbol and in increasing frequency within a symbol:
+symbol 0 starts at 0, symbol 1 at ``2 n_rb``, symbol 2 at ``5 n_rb`` and symbol 3 at
+``8 n_rb``. A CRS symbol has two REGs per PRB and the others three. A REG word holds the
+four data REs of the REG at bits [48j+47:48j] for RE ``j``, packed as ``tone_data``,
+followed by the PRB index in [198:192] and the symbol in [201:200].
+
+Words 800 to 1,015 form the EPDCCH region: 27 words for each configured pair ``p``
+starting at ``800 + 27 p``. They hold the REs of the pair from symbol 3 (4 when ``n_rb``
+is at most 10) to symbol 13 in arrival order, DMRS REs left out and CRS REs kept, four
+REs to a word.
+
+LLR words
+~~~~~~~~~
+
+In the PDCCH phase, word ``w`` holds quadruplets ``2w`` and ``2w + 1`` of the logical
+(deinterleaved) order, LLR ``i`` at bits [8i+7:8i], the first quadruplet in LLRs 0 to 7.
+Word ``w`` lies in ``u_llr_ram_0`` when ``w`` is even and ``u_llr_ram_1`` when odd, at
+address ``w div 2``. In the EPDCCH phase each candidate buffer holds one candidate in
+mapping order, four REs (eight LLRs, bits [63:0]) to a word, at most 240 words.
+
+Serving words
+~~~~~~~~~~~~~
+
+The CRS estimates of PRB ``k`` lie at address ``k``: port 0 in [47:0], port 1 in
+[95:48], each packed as ``tone_data``, then the PRB's reciprocal mantissa in [111:96]
+and its shift in [116:112]. The DMRS estimate of port ``107 + q`` for EPDCCH pair ``p``
+lies at address ``128 + 4 p + q``: the estimate in [47:0], the reciprocal mantissa in
+[63:48] and the shift in [68:64].
