@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. A second
+set of cases came from a later reading of the plan and the requirements. Each row gives
+the failing case, its severity, the fix taken into the specification, and the bench run
+or flow run that covers it. Run names are those of the top-level testbench
+(see :doc:`verification`) and of the records in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At 6 PRBs with CFI 1 the PDCCH spans two symbols, but only CFI symbols were
+       stored, so symbol 1 was lost and the quadruplet permutation used the wrong count.
+     - serious
+     - The REG region holds symbols 0 to 3 when ``n_rb`` is at most 10, and the control
+       region has CFI + 1 symbols there.
+     - run ``small_bandwidth`` (CFI 1, 2 and 3 at 6 PRBs)
+   * - DR-2
+     - Eight EPDCCH pairs starting at symbol 1 need 1,040 of 1,024 tone words, and the
+       CFI is unknown while symbols 1 and 2 are written.
+     - serious
+     - Every REG of symbols 0 to 2 has a fixed word whatever the CFI. The CFI and the
+       PCFICH and PHICH REGs are applied when reading, through the REG map. EPDCCH REs of
+       symbols 1 and 2 are read from REG words, and the EPDCCH region holds symbols 3 to
+       13 (1,016 words in all).
+     - run ``back_to_back`` (CFI 3, 1, 2, 3, 1 with eight pairs)
+   * - DR-3
+     - A commit in symbol 12 changed the pair list and DCI size under a running EPDCCH
+       phase.
+     - serious
+     - Each subframe's configuration is saved at its start and used by both of its
+       phases. Commits reach the canceller and estimator at a subframe start.
+     - run ``commit_during_phase``, and ``random_ready`` (``soft_ready`` low across a
+       subframe start)
+   * - DR-4
+     - A fabric reset between a commit and the next subframe start returned the held bus
+       to defaults, so the core could copy defaults or a mix.
+     - serious
+     - The core copies the held bus into staging registers as soon as it sees the
+       request. Request and bus stay stable until the acknowledge, a fabric reset
+       included.
+     - run ``fabric_reset`` (reset edge swept around the subframe start)
+   * - DR-5
+     - A core reset during the symbol 11 update left stale or unknown aggressor state,
+       so later output depended on the reset's cycle.
+     - serious
+     - An estimates-valid flag, cleared by a core reset or an aggressor change. While it
+       is clear nothing is subtracted and the filter restarts.
+     - run ``core_reset``, and the four-state run of the simulator
+   * - DR-6
+     - An RE shared by a level 2 and a level 16 EPDCCH candidate needs two different
+       scrambling bits.
+     - serious
+     - The EPDCCH phase equalizes candidate by candidate and restarts the descrambler
+       at each candidate.
+     - runs ``epdcch_localized`` and ``epdcch_distributed``
+   * - DR-7
+     - A localized candidate's DMRS port depends on its lowest ECCE and level, so the
+       same REs need two equalizations.
+     - serious
+     - Per-candidate equalization with the candidate's port. The serving RAM holds the
+       estimates of ports 107 to 110 with their reciprocals.
+     - run ``epdcch_localized`` (C-RNTI mod 4 of 2 and 3)
+   * - DR-8
+     - Aggressors whose CRS shifts differ by 3 collide across ports, and a 2x2 that paired
+       equal ports left a bias.
+     - moderate
+     - Port p of aggressor 1 pairs with port p XOR 1 of aggressor 2 when the shifts differ
+       by 3, with a cross term over the shared REs.
+     - run ``aggressor_shifts`` (equal, 3 apart and free shifts)
+   * - DR-9
+     - Packing two quadruplets into one LLR word made the first wait for the second, and a
+       canceller write between the two reads broke the fixed latency.
+     - moderate
+     - The two tone reads of an LLR word issue back to back and canceller writes wait in
+       a queue. The latency counts from each quadruplet's read.
+     - the latency assertion in ``equalizer_control``, active in every run
+   * - DR-10
+     - Format 1A at 20 MHz FDD is 28 bits (K = 44), and EPDCCH downlink formats carry two
+       more bits, so a buffer sized for PDCCH could be short.
+     - moderate
+     - Combiner buffers of 3 Kmax over both channels, with Kmax = 80.
+     - run ``epdcch_distributed`` (largest size)
+   * - DR-11
+     - The east ports leave 311 ps inside the block. Measured from the mean clock
+       arrival, insertion delay cancels, but the port registers must stay within 30 ps
+       of the mean.
+     - moderate
+     - Clock ports at the middle of the north edge, port registers on balanced branches.
+     - the sign-off ``clocks`` check after the clock tree (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A level 32 distributed candidate over eight pairs from symbol 1 has 1,920 LLRs
+       (120 full words), more than a 72-word buffer.
+     - serious
+     - The two EPDCCH candidate buffers moved to ``u_llr_ram_0`` and ``u_llr_ram_1``, idle
+       in the EPDCCH phase, each up to 240 half words.
+     - run ``epdcch_distributed`` (level 32 candidate)
+   * - 2
+     - EPDCCH(n) started after the subframe n+1 start and latched the configuration of
+       n+1 over the tones of n.
+     - serious
+     - The configuration of each subframe is saved at its start and kept until EPDCCH(n)
+       ends.
+     - run ``commit_during_phase``
+   * - 3
+     - A localized level 1 candidate owns every fourth RE, so an LLR word of eight REs
+       needs eight reads and misses the 11-cycle latency.
+     - serious
+     - EPDCCH LLRs are written in half words of four REs, and the tone write queue lets
+       four reads run back to back.
+     - the latency assertion, in runs ``epdcch_localized`` and ``epdcch_distributed``
+   * - 4
+     - A bandwidth increase left the valid flag set over unwritten aggressor estimates.
+     - serious
+     - The flag is also cleared when a commit changes ``n_rb``, the serving cell or an
+       aggressor.
+     - run ``aggressor_shifts`` (bandwidth increase without a reset)
+   * - 5
+     - A late CFI write was taken for the next subframe.
+     - serious
+     - The SUBFRAME register carries the subframe number. A record is used only for its
+       own subframe, and a stale one is discarded and flagged.
+     - run ``ahb`` (late and stale records)
