@@ -1,0 +1,32 @@
+# Layout: functional clocks with scan_en free
+
+set core_period 889
+set fabric_period 2500
+set scan_port_delay 178
+set scan_enable_value free
+
+# Stop the layout on a name that matches nothing, until the end of this file
+foreach query {get_ports get_pins get_cells get_clocks get_lib_cells} {
+  rename $query unchecked_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [unchecked_QUERY {*}$args]
+    if {![llength $found]} {
+      error "QUERY $args matches nothing"
+    }
+    return $found
+  }]
+}
+
+source constraints/pdcch_frontend_common.sdc
+
+# Time scan_en against both clocks, so that the shift paths get hold repair
+set_input_delay {*}$core_reference -max 178 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_reference -max 178 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_reference -min 0 -add_delay [get_ports scan_en]
+
+# Restore the plain queries
+foreach query {get_ports get_pins get_cells get_clocks get_lib_cells} {
+  rename $query {}
+  rename unchecked_$query $query
+}

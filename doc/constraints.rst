@@ -1,0 +1,126 @@
+Timing constraints
+==================
+
+The constraints of ``pdcch_frontend`` are in ``constraints/``. Each mode has a
+short file that sets the clock periods, the scan port delay and the value of
+``scan_en``, and then reads ``pdcch_frontend_common.sdc``, which holds the
+clocks, port budgets and crossings in that order. Times are in ps and
+capacitances in fF, the units of the ASAP7 libraries. Read every file from the
+project root, because the mode files name the common file by that path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 14 32
+
+   * - File
+     - ``core_clk``
+     - ``fabric_clk``
+     - ``scan_en``
+     - Used by
+   * - ``pdcch_frontend_func.sdc``
+     - 889
+     - 2500
+     - 0
+     - synthesis, sign-off mode ``func``
+   * - ``pdcch_frontend_shift.sdc``
+     - 5000
+     - 5000
+     - 1
+     - sign-off mode ``shift``
+   * - ``pdcch_frontend_flow.sdc``
+     - 889
+     - 2500
+     - free
+     - floorplan, placement and the later layout steps
+
+The layout file leaves ``scan_en`` free and times it against both clocks, so
+that timing repair also sees the shift paths and fixes their hold. It also
+stops the layout on any name in the constraints that matches nothing.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other. Setup uncertainty is 27 ps on
+``core_clk`` and 75 ps on ``fabric_clk``, hold uncertainty 8 ps on both. Cells
+and nets carry a derate of 5%, early and late. The SRAM macros have a typical
+view only, so their cell delays carry 10% instead, and every slack that rests on
+an SRAM path is an estimate.
+
+Ports
+-----
+
+Input and output delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), so insertion delay cancels and the port registers must
+sit within the clock skew limit of that mean. The minimum delay is 0 on every
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Ports
+     - Clock
+     - Delay
+     - Side
+   * - ``tone_*``
+     - ``core_clk``
+     - 400 in
+     - west, from the FFT
+   * - ``serving_*``
+     - ``core_clk``
+     - 445 in
+     - west, from the channel estimator
+   * - ``soft_*`` (``soft_ready`` in, the rest out)
+     - ``core_clk``
+     - 578
+     - east, towards the Viterbi decoder
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - 1000
+     - north
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 178 (1000 in shift)
+     - west
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``fabric_clk``
+     - 178 (1000 in shift)
+     - west
+
+The scan port delay is 20% of the core period in the functional timing and 20%
+of the shift period in shift mode. In functional mode the scan ports carry no
+data, so paths from ``scan_in`` and to ``scan_out`` are false there.
+
+Every input, the clocks included, is driven by ``BUFx4_ASAP7_75t_L``, the
+repeater that a neighbouring block puts at its edge. Every output drives
+10 fF. That load is one repeater input (0.53 fF) and about 50 um of wire at
+0.17 fF/um, the distance to the first repeater outside the block.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Paths
+     - Constraint
+     - Reason
+   * - ``fabric_clk`` to ``core_clk`` and back
+     - at most 889 ps, no hold
+     - Every crossing is a request or acknowledge into a two-flop synchronizer
+       or a bus held stable until the handshake returns. One core period lets
+       a bus settle before the synchronized request captures it.
+   * - ``core_rst_n``, ``fabric_rst_n`` to their synchronizers
+     - at most 600 ps, no hold
+     - The resets are asynchronous. The bound allows a buffered route from the
+       middle of the north edge to the far corner of the core.
+   * - ``scan_in``, ``scan_out`` in mode ``func``
+     - false
+     - No functional data while ``scan_en`` is held at 0.
+   * - ``scan_en``
+     - case analysis, 0 in ``func``, 1 in ``shift``
+     - The mode's value of the scan enable.
+
+Both bounds ignore clock latency. There is no false path between the clocks
+and no clock group.

@@ -1,0 +1,161 @@
+Floorplan and placement
+=======================
+
+The layout settings are in ``flow/config.mk``, and each step that the stock
+flow does not cover is a script in ``flow/`` that the flow runs as a hook. You
+build the layout through placement with ``make place``, which also runs the
+layout check. The databases (odb and DEF) of every stage are kept under
+``build/flow/orfs/results``.
+
+Outline
+-------
+
+The outline follows from the synthesized netlist. ``flow/outline.tcl`` adds up
+the standard cell and macro area before the floorplan and sizes the core at
+53% utilization with a width of 1.5 times the height. The two macro rows
+overlap at the east end, so the core is never lower than two macro heights
+(168 um) plus a 12 um routing gap. The core is snapped to the placement site
+(0.054 x 0.270 um) and lies 2.16 um inside the die, which leaves room for the
+pins.
+
+For the plan's 7,500 um2 of cells and 19,600 um2 of macros the outline comes
+out at about 277 x 185 um. The RTL without the input side already synthesizes
+to 12,600 um2 of cells, which gives 301.75 x 201.15 um. The outline is fixed
+from the measured synthesis area at RTL freeze.
+
+SRAM rows
+---------
+
+``flow/macro_placement.tcl`` finds the ten SRAMs by master and names them by
+their wrapper instance. Each pair of macros faces a common pin channel, because
+every pin of a fakeram macro is on its west face (M4). The left macro of a pair
+is mirrored (MY) so that its pins face east, and the right one stays R0. Pairs
+abut back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Row
+     - Pairs, west to east
+     - Channels (um)
+     - Edges
+   * - South
+     - ``u_statistics_ram`` | ``u_aggressor_ram``, ``u_tone_ram_0`` |
+       ``u_tone_ram_1``, ``u_tone_ram_2`` | ``u_tone_ram_3``
+     - 10, 14, 14
+     - south and west
+   * - North
+     - ``u_serving_ram`` | ``u_llr_ram_0``, ``u_llr_ram_1`` | ``u_llr_ram_2``
+     - 10, 10
+     - north and east
+
+The south row is 204.4 um wide and the north row 86.9 um. The tone channels are
+wider because each tone macro has 256 data bits in and out. Each channel
+carries a soft placement blockage, so that only the SRAM interface registers
+and their hold buffers go there. Rows stop 2 um from each macro edge, which is
+the macro halo. The logic fills the rest: the south-east corner next to the
+east pins takes the combiner and the skid buffer, and the register file sits
+under the AHB pins in the north-west.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edge
+     - Ports
+   * - West
+     - ``tone_*``, ``serving_*``, ``scan_*``
+   * - East
+     - ``soft_*``
+   * - North, west half
+     - ``ahb_*``
+   * - North, within 10 um of the middle
+     - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
+
+Horizontal pins are on M4 and vertical pins on M5.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - straps, also over each macro to its M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 10.8
+     - straps
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - mesh, carrying the block's supply pins
+
+The vias from M6 to M7 and from M8 to M9 use a wider cut pitch than the
+default, because the default arrays break the via spacing rules of the kit.
+Signals route on M2 to M7 only.
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every flop by the scan flop
+of the same size and Vt (``DFFHQNx*`` by ``SDFHx*``) and ties its scan enable to
+``scan_en``. Only the scan flop's inverted output exists, so the chains invert
+at every stage. After a first global placement, ``flow/scan_stitch.tcl`` links
+the flops by location. Chains 0 to 6 hold the ``core_clk`` flops in seven
+horizontal bands of equal length, and chain 7 holds every ``fabric_clk`` flop.
+Each chain runs east along the lower half of its band and back west along the
+upper half, so that both ends lie near the scan ports. A chain never ends on a
+synchronizer's first stage, and its last flop drives ``scan_out`` through a
+buffer. Timing repair then builds the buffer tree of ``scan_en``.
+
+Stage checks
+------------
+
+Each stage stops on a fault that would otherwise show only at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Stops on
+   * - Reading the netlist
+     - a constraint that matches nothing, an untimed endpoint, clock pin or
+       port (``flow/check_constraints.tcl``)
+   * - Macro placement
+     - a macro that is not fixed, lies outside the core, overlaps another or is
+       turned other than R0 or MY (``flow/check_macros.tcl``)
+   * - Power grid
+     - an unconnected supply pin or a grid that is not one piece
+       (``flow/check_supply.tcl``)
+   * - Detailed placement
+     - an untimed endpoint after stitching; it also reports setup and hold and
+       the worst path of each unit (``flow/place_report.tcl``)
+
+``scripts/check_layout.py`` then holds the placed DEF and the flow's settings
+to the floorplan: core aspect and utilization, macro orientation, rows flush
+with their edges, pairs back to back, soft blockages over every channel, no
+cell on a macro, pin sides, routing layers, and the scan chains (every scan
+flop on exactly one chain, each chain on its planned clock, lengths within
+10%, no chain ending on a synchronizer's first stage, ``scan_en`` reaching every
+scan enable pin through buffers).

@@ -1,0 +1,2 @@
+# Save the global placement as DEF
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def
