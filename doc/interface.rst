@@ -135,6 +135,12 @@ Every register is 32 bits wide and word aligned. Reserved bits read as 0 and
 ignore writes. Registers at 0x004 to 0x028 are staging registers: they take
 effect in the core only after a commit (see :ref:`commit`).
 
+Only word accesses are answered with OKAY, with no wait state. A byte or halfword
+access, a misaligned address, an offset that is not in the table and a write to a
+read-only register get the two-cycle ERROR response and change nothing. The full
+rules, with the ERROR cases of ``COMMIT`` and ``SUBFRAME``, are in
+:ref:`register-access`.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 18 8 66
@@ -190,22 +196,34 @@ effect in the core only after a commit (see :ref:`commit`).
    * - 0x030
      - ``COMMIT``
      - RW
-     - Write [0] = 1 to commit 0x004 to 0x028. Reads [0] = commit pending.
+     - Write [0] = 1 to commit 0x004 to 0x028, a write of 0 does nothing. ERROR while
+       the core is not active, a commit is pending, or the staged configuration is
+       invalid (:ref:`register-access`). Reads [0] = commit pending.
    * - 0x034
      - ``SUBFRAME``
      - RW
-     - [3:0] ``subframe``, [5:4] ``cfi`` (1 to 3), [31:16] ``rnti``. A write hands the record to the core. Reads return the last value written, with [8] = record pending.
+     - [3:0] ``subframe``, [5:4] ``cfi`` (1 to 3), [31:16] ``rnti`` (0). A write hands
+       the record to the core, ERROR while the core is not active or a record is
+       pending. Reads return the last value written, with [8] = record pending. A
+       fabric reset keeps the value while its record is pending. Records with ``cfi``
+       0 or ``subframe`` above 9 are discarded as stale (:ref:`subframe-records`).
    * - 0x040
      - ``STATUS``
      - RO
-     - [0] commit pending, [1] record pending, [2] core active (out of reset), [3] configured, [4] aggressor estimates valid
+     - [0] commit pending, [1] record pending, [2] core active (out of reset and
+       synchronized), [3] configured, [4] aggressor estimates valid. Bits 3 and 4 are
+       copies from the core, at most 16 ``fabric_clk`` cycles old, and read 0 while
+       bit 2 is 0.
    * - 0x044
      - ``EVENTS``
      - W1C
-     - [0] PDCCH phase abandoned, [1] EPDCCH phase abandoned, [2] stale subframe record
+     - [0] PDCCH phase abandoned, [1] EPDCCH phase abandoned, [2] stale subframe
+       record (0). Sticky. A write of 1 clears a bit, and an event in the same cycle
+       wins. Cleared by a fabric reset only.
    * - 0x048
      - ``PHASES``
      - RO
-     - [7:0] PDCCH phases completed, [15:8] EPDCCH phases completed (each wraps at 256)
+     - [7:0] PDCCH phases completed, [15:8] EPDCCH phases completed (0). Each wraps
+       at 256 and is cleared by a core reset.
 
 DCI sizes are the code block sizes K with the 16-bit CRC, from 17 to 80.
