@@ -270,16 +270,340 @@ module pdcch_frontend
   // Control and registers
   // ---------------------------------------------------------------------
 
+  // Reset synchronizers
+  logic core_rst_n_sync;
+  logic fabric_rst_n_sync;
+
+  synchronizer u_core_reset_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (core_rst_n_sync)
+  );
+
+  synchronizer u_fabric_reset_sync (
+    .clk (fabric_clk),
+    .d   (fabric_rst_n),
+    .q   (fabric_rst_n_sync)
+  );
+
+  assign core_reset = ~core_rst_n_sync;
+  assign fabric_reset = ~fabric_rst_n_sync;
+
+  // Crossings between the register file and the core
+  logic commit_request;
+  config_t commit_config;
+  logic commit_acknowledge;
+  logic record_request;
+  subframe_record_t record_bus;
+  logic record_acknowledge;
+  logic status_request;
+  logic [20:0] status_bus;
+  logic status_acknowledge;
+  logic core_active;
+  logic shadow_ready;
+  logic pdcch_completed;
+  logic epdcch_completed;
+
+  register_file u_register_file (
+    .clk                (fabric_clk),
+    .reset              (fabric_reset),
+    .scan_en            (scan_en),
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
+    .ahb_hwdata         (ahb_hwdata),
+    .ahb_hready         (ahb_hready),
+    .ahb_hrdata         (ahb_hrdata),
+    .ahb_hreadyout      (ahb_hreadyout),
+    .ahb_hresp          (ahb_hresp),
+    .commit_request     (commit_request),
+    .commit_config      (commit_config),
+    .commit_acknowledge (commit_acknowledge),
+    .record_request     (record_request),
+    .record_bus         (record_bus),
+    .record_acknowledge (record_acknowledge),
+    .status_request     (status_request),
+    .status_bus         (status_bus),
+    .status_acknowledge (status_acknowledge),
+    .core_active        (core_active)
+  );
+
+  config_shadow u_config_shadow (
+    .clk                   (core_clk),
+    .reset                 (core_reset),
+    .scan_en               (scan_en),
+    .commit_request        (commit_request),
+    .commit_config         (commit_config),
+    .commit_acknowledge    (commit_acknowledge),
+    .record_request        (record_request),
+    .record_bus            (record_bus),
+    .record_acknowledge    (record_acknowledge),
+    .status_request        (status_request),
+    .status_bus            (status_bus),
+    .status_acknowledge    (status_acknowledge),
+    .core_active           (core_active),
+    .symbol_start          (symbol_start),
+    .symbol_index          (symbol_index),
+    .configured            (configured),
+    .shadow_ready          (shadow_ready),
+    .tone_config           (tone_config),
+    .estimator_restart     (estimator_restart),
+    .subframe_record_valid (subframe_record_valid),
+    .subframe_record       (subframe_record),
+    .subframe_record_taken (subframe_record_taken),
+    .aggressor_valid       (aggressor_valid),
+    .pdcch_abandoned       (pdcch_abandoned),
+    .epdcch_abandoned      (epdcch_abandoned),
+    .record_stale          (record_stale),
+    .pdcch_completed       (pdcch_completed),
+    .epdcch_completed      (epdcch_completed)
+  );
+
+  phase_sequencer u_phase_sequencer (
+    .clk                   (core_clk),
+    .reset                 (core_reset),
+    .scan_en               (scan_en),
+    .symbol_start          (symbol_start),
+    .symbol_index          (symbol_index),
+    .subframe_index        (subframe_index),
+    .shadow_ready          (shadow_ready),
+    .tone_config           (tone_config),
+    .subframe_record_valid (subframe_record_valid),
+    .subframe_record       (subframe_record),
+    .subframe_record_taken (subframe_record_taken),
+    .pdcch_config          (pdcch_config),
+    .pdcch_record          (pdcch_record),
+    .epdcch_config         (epdcch_config),
+    .epdcch_record         (epdcch_record),
+    .reg_map_start         (reg_map_start),
+    .reg_map_done          (reg_map_done),
+    .serving_crs_done      (serving_crs_done),
+    .serving_dmrs_done     (serving_dmrs_done),
+    .pdcch_equalize_start  (pdcch_equalize_start),
+    .pdcch_equalize_done   (pdcch_equalize_done),
+    .pdcch_combine_start   (pdcch_combine_start),
+    .pdcch_combine_done    (pdcch_combine_done),
+    .epdcch_combine_start  (epdcch_combine_start),
+    .epdcch_combine_done   (epdcch_combine_done),
+    .phase_abort           (phase_abort),
+    .pdcch_abandoned       (pdcch_abandoned),
+    .epdcch_abandoned      (epdcch_abandoned),
+    .record_stale          (record_stale),
+    .pdcch_completed       (pdcch_completed),
+    .epdcch_completed      (epdcch_completed)
+  );
+
   // ---------------------------------------------------------------------
   // Input side
   // ---------------------------------------------------------------------
+
+  input_side u_input_side (
+    .clk                       (core_clk),
+    .reset                     (core_reset),
+    .scan_en                   (scan_en),
+    .configured                (configured),
+    .tone_config               (tone_config),
+    .estimator_restart         (estimator_restart),
+    .tone_valid                (tone_valid),
+    .tone_first                (tone_first),
+    .tone_symbol               (tone_symbol),
+    .tone_subframe             (tone_subframe),
+    .tone_data                 (tone_data),
+    .symbol_start              (symbol_start),
+    .symbol_index              (symbol_index),
+    .subframe_index            (subframe_index),
+    .aggressor_valid           (aggressor_valid),
+    .tone_read_reserve         (tone_read_reserve),
+    .tone_write_enable         (tone_write_enable),
+    .tone_write_address        (tone_write_address),
+    .tone_write_data           (tone_write_data),
+    .scramble_load             (scramble_load),
+    .scramble_init             (scramble_init),
+    .scramble_ready            (scramble_ready),
+    .scramble_advance          (scramble_advance),
+    .scramble_bits             (scramble_bits),
+    .statistics_ram_enable     (statistics_ram_enable),
+    .statistics_ram_write      (statistics_ram_write),
+    .statistics_ram_address    (statistics_ram_address),
+    .statistics_ram_write_data (statistics_ram_write_data),
+    .statistics_ram_read_data  (statistics_ram_read_data),
+    .aggressor_ram_enable      (aggressor_ram_enable),
+    .aggressor_ram_write       (aggressor_ram_write),
+    .aggressor_ram_address     (aggressor_ram_address),
+    .aggressor_ram_write_data  (aggressor_ram_write_data),
+    .aggressor_ram_read_data   (aggressor_ram_read_data)
+  );
 
   // ---------------------------------------------------------------------
   // Equalizer
   // ---------------------------------------------------------------------
 
+  // Serving writer
+  logic serving_write_enable;
+  logic [7:0] serving_write_address;
+  logic [127:0] serving_write_data;
+
+  serving_writer u_serving_writer (
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .configured    (configured),
+    .tone_config   (tone_config),
+    .serving_valid (serving_valid),
+    .serving_first (serving_first),
+    .serving_kind  (serving_kind),
+    .serving_data  (serving_data),
+    .write_enable  (serving_write_enable),
+    .write_address (serving_write_address),
+    .write_data    (serving_write_data),
+    .crs_done      (serving_crs_done),
+    .dmrs_done     (serving_dmrs_done)
+  );
+
+  // Serving RAM: a write wins over a read
+  logic serving_read_enable;
+  logic [7:0] serving_read_address;
+
+  assign serving_ram_enable = serving_write_enable | serving_read_enable;
+  assign serving_ram_write = serving_write_enable;
+  assign serving_ram_address = serving_write_enable ? serving_write_address : serving_read_address;
+  assign serving_ram_write_data = serving_write_data;
+
+  // Lane connections
+  logic [LANES-1:0] lane_valid;
+  logic lane_single;
+  logic [LANES-1:0][47:0] lane_re_0;
+  logic [LANES-1:0][47:0] lane_re_1;
+  logic [LANES-1:0][47:0] lane_estimate_0;
+  logic [LANES-1:0][47:0] lane_estimate_1;
+  logic [LANES-1:0][15:0] lane_mantissa_0;
+  logic [LANES-1:0][4:0] lane_shift_0;
+  logic [LANES-1:0][15:0] lane_mantissa_1;
+  logic [LANES-1:0][4:0] lane_shift_1;
+  logic [LANES-1:0][3:0] lane_scramble;
+  logic [LANES-1:0][15:0] lane_tag;
+  logic [LANES-1:0] lane_out_valid;
+  logic [LANES-1:0][31:0] lane_out_llr;
+  logic [LANES-1:0][15:0] lane_out_tag;
+
+  equalizer_control #(
+    .LANES (LANES)
+  ) u_equalizer_control (
+    .clk                     (core_clk),
+    .reset                   (core_reset),
+    .scan_en                 (scan_en),
+    .pdcch_config            (pdcch_config),
+    .pdcch_record            (pdcch_record),
+    .epdcch_config           (epdcch_config),
+    .epdcch_record           (epdcch_record),
+    .phase_abort             (phase_abort),
+    .reg_map_start           (reg_map_start),
+    .reg_map_done            (reg_map_done),
+    .pdcch_cce_count         (pdcch_cce_count),
+    .pdcch_equalize_start    (pdcch_equalize_start),
+    .pdcch_equalize_done     (pdcch_equalize_done),
+    .epdcch_candidate_start  (epdcch_candidate_start),
+    .epdcch_candidate_buffer (epdcch_candidate_buffer),
+    .epdcch_candidate_level  (epdcch_candidate_level),
+    .epdcch_candidate_ecce   (epdcch_candidate_ecce),
+    .epdcch_candidate_done   (epdcch_candidate_done),
+    .epdcch_candidate_res    (epdcch_candidate_res),
+    .tone_read_reserve       (tone_read_reserve),
+    .tone_read_enable        (tone_read_enable),
+    .tone_read_address       (tone_read_address),
+    .tone_read_data          (tone_read_data),
+    .serving_write_busy      (serving_write_enable),
+    .serving_read_enable     (serving_read_enable),
+    .serving_read_address    (serving_read_address),
+    .serving_read_data       (serving_ram_read_data),
+    .map_ram_enable          (map_ram_enable),
+    .map_ram_write           (map_ram_write),
+    .map_ram_address         (map_ram_address),
+    .map_ram_write_data      (map_ram_write_data),
+    .map_ram_read_data       (map_ram_read_data),
+    .llr_write_enable        (llr_write_enable),
+    .llr_write_address       (llr_write_address),
+    .llr_write_data          (llr_write_data),
+    .scramble_load           (scramble_load),
+    .scramble_init           (scramble_init),
+    .scramble_ready          (scramble_ready),
+    .scramble_advance        (scramble_advance),
+    .scramble_bits           (scramble_bits),
+    .lane_valid              (lane_valid),
+    .lane_single             (lane_single),
+    .lane_re_0               (lane_re_0),
+    .lane_re_1               (lane_re_1),
+    .lane_estimate_0         (lane_estimate_0),
+    .lane_estimate_1         (lane_estimate_1),
+    .lane_mantissa_0         (lane_mantissa_0),
+    .lane_shift_0            (lane_shift_0),
+    .lane_mantissa_1         (lane_mantissa_1),
+    .lane_shift_1            (lane_shift_1),
+    .lane_scramble           (lane_scramble),
+    .lane_tag                (lane_tag),
+    .lane_out_valid          (lane_out_valid),
+    .lane_out_llr            (lane_out_llr),
+    .lane_out_tag            (lane_out_tag)
+  );
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    equalizer_lane u_equalizer_lane (
+      .clk           (core_clk),
+      .reset         (core_reset),
+      .scan_en       (scan_en),
+      .in_valid      (lane_valid[i]),
+      .in_single     (lane_single),
+      .in_re_0       (lane_re_0[i]),
+      .in_re_1       (lane_re_1[i]),
+      .in_estimate_0 (lane_estimate_0[i]),
+      .in_estimate_1 (lane_estimate_1[i]),
+      .in_mantissa_0 (lane_mantissa_0[i]),
+      .in_shift_0    (lane_shift_0[i]),
+      .in_mantissa_1 (lane_mantissa_1[i]),
+      .in_shift_1    (lane_shift_1[i]),
+      .in_scramble   (lane_scramble[i]),
+      .in_tag        (lane_tag[i]),
+      .out_valid     (lane_out_valid[i]),
+      .out_llr       (lane_out_llr[i]),
+      .out_tag       (lane_out_tag[i])
+    );
+  end
+
   // ---------------------------------------------------------------------
   // Combiner
   // ---------------------------------------------------------------------
+
+  candidate_combiner u_candidate_combiner (
+    .clk                     (core_clk),
+    .reset                   (core_reset),
+    .scan_en                 (scan_en),
+    .pdcch_config            (pdcch_config),
+    .pdcch_record            (pdcch_record),
+    .epdcch_config           (epdcch_config),
+    .epdcch_record           (epdcch_record),
+    .pdcch_cce_count         (pdcch_cce_count),
+    .pdcch_combine_start     (pdcch_combine_start),
+    .epdcch_combine_start    (epdcch_combine_start),
+    .phase_abort             (phase_abort),
+    .pdcch_combine_done      (pdcch_combine_done),
+    .epdcch_combine_done     (epdcch_combine_done),
+    .epdcch_candidate_start  (epdcch_candidate_start),
+    .epdcch_candidate_buffer (epdcch_candidate_buffer),
+    .epdcch_candidate_level  (epdcch_candidate_level),
+    .epdcch_candidate_ecce   (epdcch_candidate_ecce),
+    .epdcch_candidate_done   (epdcch_candidate_done),
+    .epdcch_candidate_res    (epdcch_candidate_res),
+    .llr_read_enable         (llr_read_enable),
+    .llr_read_address        (llr_read_address),
+    .llr_read_data           (llr_read_data),
+    .soft_valid              (soft_valid),
+    .soft_ready              (soft_ready),
+    .soft_data               (soft_data),
+    .soft_first              (soft_first),
+    .soft_last               (soft_last),
+    .soft_tag                (soft_tag)
+  );
 
 endmodule

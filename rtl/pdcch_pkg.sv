@@ -13,6 +13,9 @@ package pdcch_pkg;
   localparam int MaxCodeLength = 80;
   localparam int ScanChains = 8;
 
+  // Equalizer lane: inputs sampled in cycle c give outputs in cycle c + LaneLatency
+  localparam int LaneLatency = 6;
+
   // Tone word map
   localparam int RegWords = 800;
   localparam int EpdcchBase = 800;

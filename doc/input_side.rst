@@ -1,0 +1,321 @@
+Input side
+==========
+
+The input side takes the tones from the FFT, removes the CRS of up to two aggressor
+cells from the REs that the block stores, and writes them into the tone RAMs. It also
+estimates the aggressor channels that this cancellation needs, and serves the Gold
+sequence that the equalizer uses for descrambling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Contents
+   * - ``input_side``
+     - The units below, as one instance of the top
+   * - ``tone_input``
+     - Port registers, subcarrier and PRB count, symbol set-up
+   * - ``pilot_generator``
+     - Scrambling service and the aggressor CRS (``crs_sequence``, ``gold_jump``,
+       ``gold_advance``)
+   * - ``canceller``
+     - RE classification, estimate prefetch, subtraction, word packing and the write
+       queue (``tone_write_queue``)
+   * - ``joint_estimator``
+     - Correlation, filter, valid flag and the solver (``aggressor_solver``,
+       ``reciprocal``)
+
+The reference model is ``model/input_side.py``, with the sequences in
+``model/pilots.py``.
+
+Tone input
+----------
+
+``tone_*`` is registered at the west edge before any logic. Every ``tone_valid`` with
+``tone_first`` starts a symbol and gives ``symbol_start`` two cycles later, together
+with ``symbol_index`` and ``subframe_index``, whether or not the block is configured.
+The REs that follow are counted as subcarriers ``k = 0 .. 12 n_rb - 1``. Cycles with
+``tone_valid`` low are allowed anywhere, and REs beyond the 100th PRB or after a
+``tone_valid`` without a preceding ``tone_first`` are ignored.
+
+Two cycles after ``symbol_start`` the input side samples ``configured``,
+``tone_config`` and its own valid flag, and uses these for the whole symbol. A symbol
+that starts while ``configured`` is 0 is ignored. Because the shadow configuration
+changes only in the cycle after a ``symbol_start`` of symbol 0, every symbol of a
+subframe is processed with the configuration of that subframe.
+
+Sequences
+---------
+
+Every sequence is the Gold sequence ``c(n)`` of TS 36.211, section 7.2. The state is
+held as the two 31-bit registers ``x1`` and ``x2`` after the 1600-step offset. ``x1``
+after the offset is a constant, and ``x2`` after the offset is a fixed GF(2) matrix
+applied to ``c_init``. ``model/pilots.py`` computes both and writes them into
+``rtl/gold_jump.sv`` (``python3 model/pilots.py --write-jump rtl/gold_jump.sv``). A
+state advances by up to 28 steps in one level of XOR gates.
+
+Scrambling service
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``scramble_load``
+     - in
+     - One-cycle request to restart the sequence from ``scramble_init``.
+   * - ``scramble_init``
+     - in
+     - ``c_init`` (31 bits), sampled with ``scramble_load``.
+   * - ``scramble_ready``
+     - out
+     - Low in the cycle after a load, high from the cycle after that.
+   * - ``scramble_bits``
+     - out
+     - ``c(8m)`` to ``c(8m + 7)``, bit 0 first, valid while ``scramble_ready`` is high.
+   * - ``scramble_advance``
+     - in
+     - One-cycle request, only while ready. The next 8 bits are valid in the next cycle.
+
+A load in cycle ``t`` therefore gives ``c(0)`` to ``c(7)`` in cycle ``t + 2``. A load
+may come at any time, and it overrides an advance in the same cycle.
+
+Aggressor CRS
+~~~~~~~~~~~~~
+
+Each aggressor cell transmits CRS on ports 0 and 1 in symbols 0, 4, 7 and 11, at
+subcarrier ``6m + (v + v_shift) mod 6`` with ``v_shift = cell_id mod 6``, ``v = 0`` for
+port 0 and ``v = 3`` for port 1 in symbols 0 and 7, and the reverse in symbols 4 and 11
+(TS 36.211, section 6.10.1). Both ports of group ``m`` (subcarriers ``6m`` to
+``6m + 5``) carry the pilot ``r(m + 110 - n_rb)``. The input side uses the unscaled
+pilot ``p = (1 - 2c(2m')) + j (1 - 2c(2m' + 1))``, so every aggressor estimate below is
+the channel divided by the square root of 2.
+
+The sequences of both aggressors are prepared one symbol ahead. When a symbol starts,
+the pilot generator predicts the next CRS symbol of the subframe (symbol 0 of the next
+subframe after symbol 11) and prepares both aggressors for it with the configuration
+of the current symbol. A CRS symbol's pilots are used only when the prediction named
+its symbol, subframe, ``n_rb`` and both aggressor cell IDs. Otherwise, which happens
+for the first CRS symbol after the block is configured, after a change of an aggressor
+ID or ``n_rb``, and after a gap in the symbol order, the symbol is neither corrected nor
+used for estimation. Preparation takes at most 25 cycles, well inside the 72 cycles of
+the shortest symbol. Each aggressor has its own sequence unit (``crs_sequence``): it
+forms ``c_init = 2^10 (7 (n_s + 1) + l + 1) (2 N_ID + 1) + 2 N_ID + 1`` in two cycles,
+jumps 1600 steps, then skips ``2 (110 - n_rb)`` bits, 16 a cycle and then 2 a cycle.
+
+Stored REs
+----------
+
+An RE is stored when it belongs to the control region or to a configured EPDCCH pair.
+PRBs at or beyond ``n_rb`` are never stored.
+
+Control region
+  Symbols 0 to 2, or 0 to 3 when ``n_rb`` is at most 10. A REG covers 6 subcarriers in
+  symbol 0 (2 per PRB) and 4 in the other symbols (3 per PRB). The serving CRS REs of
+  symbol 0, at subcarrier offsets ``v_shift`` and ``v_shift + 3`` of each group of six,
+  are left out, so every REG has 4 data REs. REG ``r`` of PRB ``n`` in symbol ``s`` is
+  tone word ``base(s) + g(s) n + r``, with ``g = 2`` in symbol 0 and 3 otherwise, and
+  ``base`` 0, ``2 n_rb``, ``5 n_rb`` and ``8 n_rb`` for symbols 0 to 3.
+
+EPDCCH region
+  Only when ``epdcch_enable`` is set: PRB ``epdcch_prb[p]`` for pairs ``p`` below the
+  pair count (2, 4 or 8 for ``epdcch_pair_code`` 0, 1 or 2), from symbol 3 (4 when
+  ``n_rb`` is at most 10) to symbol 13. When two pairs name one PRB, only the lower pair
+  is stored. DMRS REs (subcarriers 0, 1, 5, 6, 10 and 11 of the PRB in symbols 5, 6, 12
+  and 13) are left out and serving CRS REs are kept. RE ``e`` of pair ``p`` in arrival
+  order goes to word ``800 + 27 p + e div 4``. Symbols 5 and 12 end with half a word,
+  whose two REs are held per pair and completed by the first two REs of symbols 6
+  and 13.
+
+Every word is written whole. RE ``j`` of a word is at bits ``[48j + 47:48j]``, packed as
+``tone_data``. A REG word also holds the PRB in ``[198:192]`` and the symbol in
+``[201:200]``. All other bits are 0.
+
+Cancellation
+------------
+
+An aggressor collides when it is enabled and ``v_shift`` of the aggressor differs from
+``v_shift`` of the serving cell modulo 3. All CRS REs of a colliding aggressor then fall
+on serving data REs, and none of a non-colliding aggressor do. In a CRS symbol whose
+pilots are usable and while the valid flag is set, every stored RE that holds the CRS
+of a colliding aggressor (port ``q``) gets, for each antenna,
+
+``x' = clamp(x - sum over aggressors of h(q, antenna) p, 12 bits)``
+
+separately for I and Q, with ``h p = (h_I p_I - h_Q p_Q) + j (h_I p_Q + h_Q p_I)``. The
+estimates are those of the RE's PRB, as left by the last solve. Nothing else is changed.
+
+Joint estimator
+---------------
+
+Pairing
+~~~~~~~
+
+The two aggressors are coupled when both collide and their ``v_shift`` are equal
+modulo 3. They then share every CRS RE: port ``p`` of aggressor 1 lies on port ``p`` of
+aggressor 2 when the shifts are equal, and on port ``p XOR 1`` when they differ by 3
+(``swap``). Uncoupled aggressors share no RE, so their system is diagonal. For PRB
+``n`` and port ``p`` the estimator solves for ``h1`` (aggressor 1, port ``p``) and ``h2``
+(aggressor 2, port ``p XOR swap``).
+
+Correlation
+~~~~~~~~~~~
+
+In every CRS symbol with usable pilots, for each PRB, port ``p`` and antenna:
+
+* ``y1 = sum of conj(p1) x`` over the REs of aggressor 1 port ``p``, if it collides;
+* ``y2 = sum of conj(p2) x`` over the REs of aggressor 2 port ``p XOR swap``, if it
+  collides;
+* ``c = sum of conj(p1) p2`` over the same REs, if the aggressors are coupled.
+
+``x`` is the received RE before cancellation. A PRB holds two REs per port, so ``y1`` and
+``y2`` are stored as ``clamp(y, 14 bits)`` and the cross term as ``16 c`` (8 bits, at
+most 64 in magnitude). The accumulation is a one-cycle register loop.
+
+Filter
+~~~~~~
+
+Each of the ten fields ``f`` of a statistics word (I and Q of ``y1`` and ``y2`` for two
+antennas, and of ``16 c``) is filtered once per usable CRS symbol:
+
+``f <- clamp(f + narrow(new - f, filter_shift, width + 1), width)``
+
+with ``narrow`` the specification's rounding and ``width`` 14 for ``y`` and 8 for the
+cross term. The first usable
+CRS symbol after a core reset or ``estimator_restart`` is taken as it is (``f <- new``).
+
+Solve
+~~~~~
+
+After the filter update of a usable symbol 11, the solver computes for each PRB and
+port, with ``R`` the filtered ``16 c`` and ``R11 = R22 = 64`` in the same scale:
+
+* ``det = max(4096 - R_I^2 - R_Q^2, 256)``
+* ``z`` such that ``d = det 2^z`` lies in ``[2^15, 2^16)``
+* ``m = min((floor(2^32 / d) + 1) div 2, 65535)``, the 16-bit reciprocal mantissa
+* per antenna, ``n1 = 64 y1 - R y2`` and ``n2 = 64 y2 - conj(R) y1``
+* ``h = narrow(n m, 27 - z, 12 bits)``, separately for I and Q
+
+This is the least-squares solution ``h = 16 n / det`` of the 2x2 normal equations. The
+floor on ``det`` bounds the gain when the two aggressors' pilots are nearly coherent
+over the filter's span.
+
+The solver (``aggressor_solver``) handles one PRB, both ports, every 9 cycles. Two
+reciprocal units, one per port, find 2 quotient bits a cycle, and one job pipeline
+forms one estimate (unknown, antenna, port) a cycle. It starts 15 cycles after the
+last RE of symbol 11 reaches the ports and takes ``9 n_rb + 22`` cycles: 922 at 100 PRBs
+against the 2,400 cycles of symbols 12 and 13, and 76 at 6 PRBs against 144. When it
+ends, the valid flag is set and the new estimates apply from the next symbol 0.
+
+Valid flag
+~~~~~~~~~~
+
+A core reset or ``estimator_restart`` clears the valid flag (``aggressor_valid``),
+stops a running solve and makes the next usable symbol restart the filter. While the
+flag is clear, nothing is subtracted. One complete solve sets it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Memory
+     - Address
+     - Word
+   * - ``u_statistics_ram``
+     - ``2 n + p``
+     - 14-bit fields: aggressor 1 antenna 0 I ``[13:0]``, Q ``[27:14]``, antenna 1 I
+       ``[41:28]``, Q ``[55:42]``, aggressor 2 likewise in ``[111:56]``; cross term
+       ``16 c`` I ``[119:112]``, Q ``[127:120]``.
+   * - ``u_aggressor_ram``
+     - ``2 n + p``
+     - ``h1`` in ``[47:0]`` and ``h2`` in ``[95:48]``, each packed as ``tone_data``.
+
+The filtered cross term is kept with the statistics, so the aggressor RAM holds only
+estimates. The estimator reads and writes both statistics words of a PRB in the 6 cycles
+after its last RE, and the solver reads each word twice. The canceller reads the two
+estimate words of PRB ``n + 1`` while subcarriers 6 and 7 of PRB ``n`` pass, and those
+of PRB 0 with the first RE, in CRS symbols only. The solver runs between symbol 11 and
+the next symbol 0, so no two users ever meet on a RAM port. Assertions in
+``joint_estimator`` check this.
+
+Tone RAM writes
+---------------
+
+A completed word enters a write queue of 3 entries. In each cycle one entry is written
+whose RAM was not reserved by ``tone_read_reserve`` in the cycle before and that has no
+older entry for the same RAM, so a write never meets an equalizer read. Words are
+completed at least 4 cycles apart, and the equalizer leaves a RAM free for 2 cycles
+after at most 4 reads, so an entry waits at most 5 cycles and 2 entries are the most
+that can be waiting. An assertion checks that the queue never overflows. Writes to one
+RAM keep their order, while the order of writes to different RAMs is free.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Event
+     - Cycle
+   * - RE on ``tone_*``
+     - ``t``
+   * - ``symbol_start`` for a first RE
+     - ``t + 2``
+   * - Configuration sampled
+     - ``t + 4`` (first RE of the symbol)
+   * - Word completed by the RE
+     - ``t + 7``
+   * - Earliest tone RAM write of that word
+     - ``t + 8``
+
+Verification
+------------
+
+``tests/unit/input_side/run.sh`` builds a Verilator testbench of ``input_side`` with
+both small RAMs, runs each case of ``vectors.py`` against the model and compares every
+tone RAM write (the sequence of values of each word), the final aggressor RAM and the
+valid flag with ``check.py``. Tones come from ``model/scenario.py`` with two aggressors,
+noise and random gaps. The equalizer's reads are emulated at random, and in a second run
+aimed at the RAM of a waiting word, always within the read rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Case
+     - Content
+   * - ``small``
+     - 6 PRBs, control region of 4 symbols, coupled aggressors with shifts 3 apart, 2 pairs
+   * - ``wide``
+     - 25 PRBs, coupled aggressors, 8 pairs with a repeated PRB
+   * - ``diagonal``
+     - 15 PRBs, aggressors on different shifts, 4 pairs
+   * - ``full``
+     - 100 PRBs, 8 pairs at both band edges
+   * - ``change``
+     - an aggressor ID changes at a subframe start, with ``estimator_restart``
+   * - ``reset``
+     - a core reset between two symbols, then a new shadow load
+   * - ``reset_eleven``
+     - a core reset in the middle of symbol 11, while the filter updates the statistics
+
+``tests/unit/input_side/scramble_tb.sv`` checks the scrambling service against
+``gold()`` for 16 values of ``c_init``, with pauses between advances.
+
+Model
+-----
+
+``model/input_side.py`` holds the class ``InputSide`` with ``reset()``, ``restart()``
+and ``symbol(config, subframe, symbol, tones)``. ``tones`` is the list of
+``12 n_rb`` packed REs of the symbol. The call returns the tone words completed by the
+symbol as ``(word, value)`` pairs in completion order, and leaves ``valid`` and the
+estimate words ``aggressor[2 n + p]`` as attributes. The model assumes the symbols of a
+subframe in order and whole, as the FFT delivers them.
