@@ -197,7 +197,11 @@ module reg_map_builder (
           if (keep) begin
             reg_count <= reg_count + 10'd1;
             slot <= slot + 2'd1;
-            accumulator[32 * slot +: 32] <= {15'd0, entry};
+            for (int position = 0; position < 4; position++) begin
+              if (slot == 2'(position)) begin
+                accumulator[32 * position +: 32] <= {15'd0, entry};
+              end
+            end
             map_address <= reg_count[9:2];
             if (nine == 4'd8) begin
               nine <= '0;
