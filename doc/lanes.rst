@@ -135,46 +135,101 @@ Lane ports
 Lane pipeline
 -------------
 
-Inputs sampled at the end of cycle ``c`` leave from flops in cycle ``c + 6``. Every stage
-has about 800 ps of logic at the SS corner.
+A pair takes two cycles, so the lane runs its two REs through the datapath one after
+the other, RE 0 first. Inputs sampled at the end of cycle ``c`` leave from flops in
+cycle ``c + 6``, the LLRs of both REs at once. Every stage has about 800 ps of logic at
+the SS corner. The table gives the cycle in which each register holds the values of
+RE 0 and of RE 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 16 9 9 66
 
-   * - Stage
-     - Work
-   * - 1
-     - Operand copies per multiplier group, mode copies, reciprocal, scrambling bits, tag.
-   * - 2
-     - Mode selection of the estimates, two 13x13 products per group and antenna, and
-       their signed sum (25 bits).
-   * - 3
-     - Sum of four group values into each component of ``z0`` and ``z1`` (27 bits).
-       Reciprocal select for RE 1.
-   * - 4
-     - ``narrow(v * 2^10, s, 12)`` through a five-level shifter, and the signed mantissa.
-   * - 5
-     - Normalization products, mantissa split into a signed high byte and an unsigned low byte.
-   * - 6
-     - Sum of the two halves, ``narrow(., 19, 8)``, output flops.
+   * - Registers
+     - RE 0
+     - RE 1
+     - Work before them
+   * - Pair
+     - ``c + 1``
+     - ``c + 1``
+     - Operand copies of the estimates and tones, reciprocals, scrambling bits, tag and
+       mode. They load only with ``in_valid`` and hold the pair for both of its cycles.
+   * - Group sums
+     - ``c + 2``
+     - ``c + 3``
+     - Two 12x12 products per multiplier group and their signed sum (25 bits), eight
+       groups. The tones are exchanged between the terms for RE 1.
+   * - Combined
+     - ``c + 3``
+     - ``c + 4``
+     - Weighted sum of four group sums into the real and the imaginary part (27 bits).
+   * - Normalized
+     - ``c + 4``
+     - ``c + 5``
+     - ``narrow(v * 2^10, s, 12)`` of both parts, and the signed mantissa of each.
+   * - LLRs
+     - ``c + 5``
+     - ``c + 6``
+     - ``narrow(n * m, 19, 8)``. RE 0's LLRs wait one cycle in a register.
 
-Stage 2 holds a full 12x12 product with its add in one stage. The trial synthesis at
-the SS corner closed it with about 160 ps to spare when built for speed, and it saves
-about 750 flops a lane against a split product.
+``out_llr`` and ``out_tag`` load only in the cycle that raises ``out_valid``, so they are
+held until the next pair.
 
-A multiplier group is one half (real or imaginary) of one complex product, for example
-``Re(conj(h0) r0)`` with its two real products. There are eight groups a lane, and each
-has its own copy of the tone and the estimate (``tone_copy``, ``estimate_copy``), so every
-copy bit feeds one multiplier. Each 12-bit part is widened to 13 bits in its copy, so
-the sign sits in two flops. The multiplier's own sign handling otherwise gives the sign
-bit about 35 loads. The mode, shift, scrambling and normalized values also have copies
-(``zero_copy``, ``select_copy``, ``reciprocal_select_copy``, ``shift_copy``,
-``scramble_copy``, ``normalized_copy``, ``signed_mantissa_copy``). ``in_single`` drives
-exactly 24 flops. Synthesis must keep every register whose name contains ``_copy``.
+A multiplier group is one half (real or imaginary) of one complex product at one
+antenna, with its two real products. The lane has eight groups, for the real and
+imaginary parts of ``t0 = conj(h0) a`` and ``t1 = h1 conj(b)`` at both antennas, where
+``h0`` and ``h1`` are ``in_estimate_0`` and ``in_estimate_1``. The tones ``a`` and ``b``
+are RE 0 and RE 1 in the first cycle of a pair and RE 1 and RE 0 in the second. Summed
+over the antennas, the group sums give the combined symbols as follows.
 
-The pipeline registers run on a gated clock (``clock_gate``) that is enabled while a pair
-is in flight. Only the valid bits see the free-running clock, and only they are reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Cycle
+     - SFBC
+     - Single-stream
+   * - First (RE 0)
+     - ``t0 + t1``
+     - ``t0``
+   * - Second (RE 1)
+     - ``t0 - t1``, tones exchanged
+     - ``conj(t1)`` of the first cycle
+
+In single-stream mode ``t1`` of the first cycle is ``h1 conj(r1)`` with RE 1's own
+estimate, which is already the conjugate of RE 1's combined symbol. The group sums of
+the first cycle are therefore kept through the second cycle (their clock stays off).
+The weights act on the group sums before the add, as an AND for a weight of 0 and as an
+inversion with a carry for -1. In single-stream mode the second cycle takes
+``in_mantissa_1`` and ``in_shift_1``.
+
+Every product is written out as Baugh-Wooley partial products, and a negated product
+as ``a * ~b + a`` (because ``~b = -b - 1``). Each operand bit then feeds 12
+partial-product gates, the sign bit included, so the operands stay 12 bits wide. The normalization
+product (12 by 17 bits) is written the same way, with the rounding constant in its sum.
+The first narrowing shifts only the 13 bits of ``v * 2^11 >> s`` that give ``n`` and its
+rounding bit, and ``n`` saturates when a bit of ``v`` from ``s + 1`` up differs from the
+sign.
+
+Each group has its own copy of its estimate and tone (``estimate_copy``,
+``tone_copy``), so every operand bit feeds one multiplier. A tone copy loads either the
+input or the copy of the other term at the same antenna. Its select would give
+``in_valid`` over 200 loads, so it comes from 16 pairs of flops instead: a toggle
+(``toggle_copy``) that flips with every pair and a follower (``follow_copy``) that takes
+its value one cycle later. The two differ only in the second cycle of a pair.
+``in_valid`` drives the first valid bit and three clock gate enables, and ``in_single``
+drives two flops (``mode_copy``). The weights, reciprocal selects, shift amount and the
+sign of the combined value also have copies (``second_copy``,
+``reciprocal_select_copy``, ``keep_copy``, ``add_copy``, ``negate_copy``,
+``shift_copy``, ``bound_copy``, ``sign_copy``). Synthesis must keep every register whose
+name contains ``_copy``.
+
+The registers run on gated clocks (``clock_gate``). The pair registers load on a clock
+enabled by ``in_valid``, the tone copies on one enabled in both cycles of a pair, the
+group sums on one enabled in the first cycle and, for SFBC, in the second, the middle
+tag register on one enabled by the third valid bit and the output registers on one
+enabled by the fifth. The rest of the pipeline runs while a pair is in flight. Only the valid bits and the followers see the free-running
+clock, and only they and the toggles are reset.
 
 Serving writer
 --------------
@@ -219,7 +274,8 @@ Trial synthesis
 ---------------
 
 Both units were synthesized alone at the SS corner with LVT cells, with every ``_copy``
-register kept, and the register fanout was counted through buffers and inverters.
+register kept, and the register fanout was counted through buffers and inverters. The
+period is that of a build for speed.
 
 .. list-table::
    :header-rows: 1
@@ -232,11 +288,11 @@ register kept, and the register fanout was counted through buffers and inverters
      - Period for speed
      - Flops over 24 sinks
    * - ``equalizer_lane``
-     - 19,154
-     - 2,130
-     - 2,675
-     - 726 ps
-     - 17, at most 27
+     - 9,878
+     - 1,017
+     - 1,352
+     - 695 ps
+     - 0, at most 22
    * - ``serving_writer``
      - 5,733
      - 1,485
@@ -244,10 +300,10 @@ register kept, and the register fanout was counted through buffers and inverters
      - 669 ps
      - 0
 
-The lane figures are for one lane, so two lanes take about 5,350 um2. The remaining lane
-flops over 24 are multiplier operand bits and mode copies with 25 to 27 loads, which
-depend on how synthesis builds the multipliers. They are left to the synthesis script,
-which can copy them. These are unit figures without placement or wires.
+The lane figures are for one lane, so two lanes take about 2,700 um2. The critical path
+of the lane is a group sum (two 12x12 products and their add). With LVT and SLVT cells,
+as in the full synthesis, one lane has 9,515 cells, 1,002 of them SLVT, and 1,318 um2.
+These are unit figures without placement or wires.
 
 Verification
 ------------
@@ -266,7 +322,8 @@ runs them. It prints ``N passed, N failed`` and exits non-zero on a failure.
      - 6,000 pairs: SFBC and single-stream pairs through noisy channels with their real
        reciprocals, random values over every field's full range and corner values
        (-2048, 2047, mantissa 0, 1, 32768 and 65535, shifts 0, 1, 10, 26 and 31), random
-       scrambling and tags, pairs every other cycle and with gaps of up to 12 cycles.
+       scrambling and tags, pairs every other cycle and with gaps of up to 12 cycles,
+       and every input random between pairs.
        Every ``out_llr`` and ``out_tag`` is compared bit for bit, and each must appear
        exactly 6 cycles after its pair. A reset with pairs in flight must drop them.
    * - ``serving_writer_tb``

@@ -21,19 +21,18 @@ module equalizer_lane (
   output logic [15:0] out_tag
 );
 
-  // Multiplier groups: product p (0: conj(e0) r0, 1: e1 conj(r1), 2: conj(e) r1,
-  // 3: e1 conj(r0)) times half h (0: real, 1: imaginary), group = 2 p + h.
-  // Every group has its own operand copies, so a copy bit feeds one multiplier.
+  // Multiplier groups, group = 4 antenna + 2 term + half. Term 0 is conj(h0) a and
+  // term 1 is h1 conj(b), half 0 the real and half 1 the imaginary part. The tones a
+  // and b are RE 0 and RE 1 in the first cycle of a pair and exchanged in the second.
   localparam int Groups = 8;
+  localparam int Parts = 2 * Groups;
 
-  // Group sign of its two products (real half: hI rI, hQ rQ; imaginary half: hI rQ, hQ rI)
-  localparam logic [Groups-1:0] FirstNegative = 8'b0100_1000;
-  localparam logic [Groups-1:0] SecondNegative = 8'b1110_0010;
+  // Group sign of its two products (real half: hI tI, hQ tQ; imaginary half: hI tQ, hQ tI)
+  localparam logic [Groups-1:0] FirstNegative = 8'b1000_1000;
+  localparam logic [Groups-1:0] SecondNegative = 8'b0010_0010;
 
-  // Pipeline valid and clock gate
+  // Valid bits
   logic [6:1] valid_stage;
-  logic pipeline_enable;
-  logic pipeline_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -43,60 +42,101 @@ module equalizer_lane (
     end
   end
 
-  assign pipeline_enable = in_valid | (|valid_stage[5:1]);
+  assign out_valid = valid_stage[6];
 
-  clock_gate u_clock_gate (
+  // Clock gates. The pair registers load on in_valid alone, so in_valid drives few flops.
+  logic [1:0] mode_copy;
+  logic input_clk;
+  logic operand_clk;
+  logic pipeline_clk;
+  logic sum_clk;
+  logic tag_clk;
+  logic output_clk;
+
+  clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (pipeline_enable),
+    .enable      (in_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (in_valid | valid_stage[1]),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (in_valid | (|valid_stage[5:1])),
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
 
-  assign out_valid = valid_stage[6];
+  // A single-stream pair keeps the sums of its first cycle, which hold both REs
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (valid_stage[1] | (valid_stage[2] & ~mode_copy[0])),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
 
-  // Widen each 12-bit part to 13 bits. The sign then sits in two flops, because the
-  // multiplier's sign handling alone gives it about 35 loads.
-  function automatic logic [51:0] widen(input logic [47:0] word);
-    for (int part = 0; part < 4; part++) begin
-      widen[13*part +: 13] = {word[12*part + 11], word[12*part +: 12]};
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (valid_stage[3]),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (valid_stage[5]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  // Exchange the tones in the second cycle of a pair. Each toggle flips with every pair
+  // and its follower catches up one cycle later, so the two differ in exactly that cycle.
+  // This keeps the tone select loads off in_valid.
+  logic [Parts-1:0] toggle_copy;
+  logic [Parts-1:0] follow_copy;
+  logic [Parts-1:0] exchange;
+
+  always_ff @(posedge input_clk) begin
+    if (reset) begin
+      toggle_copy <= '0;
+    end else begin
+      toggle_copy <= ~toggle_copy;
     end
-  endfunction
+  end
 
-  // Stage 1: operand copies
-  logic [51:0] tone_copy [Groups];
-  logic [51:0] estimate_copy [Groups];
-  logic [51:0] single_estimate_copy [2];
-  logic [3:0] zero_copy [4];
-  logic [3:0] select_copy [2];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      follow_copy <= '0;
+    end else begin
+      follow_copy <= toggle_copy;
+    end
+  end
+
+  assign exchange = toggle_copy ^ follow_copy;
+
+  // Stage 1: pair registers and estimate copies
+  logic [23:0] estimate_copy [Groups];
   logic [15:0] mantissa_stage1 [2];
   logic [4:0] shift_stage1 [2];
   logic [3:0] scramble_stage1;
   logic [15:0] tag_stage1;
 
-  always_ff @(posedge pipeline_clk) begin
-    tone_copy[0] <= widen(in_re_0);
-    tone_copy[1] <= widen(in_re_0);
-    tone_copy[2] <= widen(in_re_1);
-    tone_copy[3] <= widen(in_re_1);
-    tone_copy[4] <= widen(in_re_1);
-    tone_copy[5] <= widen(in_re_1);
-    tone_copy[6] <= widen(in_re_0);
-    tone_copy[7] <= widen(in_re_0);
-    estimate_copy[0] <= widen(in_estimate_0);
-    estimate_copy[1] <= widen(in_estimate_0);
-    estimate_copy[2] <= widen(in_estimate_1);
-    estimate_copy[3] <= widen(in_estimate_1);
-    estimate_copy[4] <= widen(in_estimate_0);
-    estimate_copy[5] <= widen(in_estimate_0);
-    estimate_copy[6] <= widen(in_estimate_1);
-    estimate_copy[7] <= widen(in_estimate_1);
-    single_estimate_copy[0] <= widen(in_estimate_1);
-    single_estimate_copy[1] <= widen(in_estimate_1);
-    for (int index = 0; index < 4; index++) begin
-      zero_copy[index] <= {4{in_single}};
+  always_ff @(posedge input_clk) begin
+    for (int group = 0; group < Groups; group++) begin
+      if (group % 4 < 2) begin
+        estimate_copy[group] <= in_estimate_0[24*(group/4) +: 24];
+      end else begin
+        estimate_copy[group] <= in_estimate_1[24*(group/4) +: 24];
+      end
     end
-    select_copy[0] <= {4{in_single}};
-    select_copy[1] <= {4{in_single}};
+    mode_copy <= {2{in_single}};
     mantissa_stage1[0] <= in_mantissa_0;
     mantissa_stage1[1] <= in_mantissa_1;
     shift_stage1[0] <= in_shift_0;
@@ -105,213 +145,267 @@ module equalizer_lane (
     tag_stage1 <= in_tag;
   end
 
-  // Select estimates by mode
-  logic [51:0] estimate_operand [Groups];
+  // Tone copies, loaded with the pair and exchanged between the terms in its second cycle
+  logic [23:0] tone_copy [Groups];
 
-  always_comb begin
+  always_ff @(posedge operand_clk) begin
     for (int group = 0; group < Groups; group++) begin
-      estimate_operand[group] = estimate_copy[group];
-    end
-
-    // Drop the second port's terms in single-stream mode (groups 2, 3, 6 and 7)
-    for (int index = 0; index < 4; index++) begin
-      for (int chunk = 0; chunk < 4; chunk++) begin
-        if (zero_copy[index][chunk]) begin
-          estimate_operand[index + 2 * (index / 2) + 2][13*chunk +: 13] = '0;
-        end
-      end
-    end
-
-    // Take RE 1's own estimate in single-stream mode (groups 4 and 5)
-    for (int index = 0; index < 2; index++) begin
-      for (int chunk = 0; chunk < 4; chunk++) begin
-        if (select_copy[index][chunk]) begin
-          estimate_operand[index + 4][13*chunk +: 13] = single_estimate_copy[index][13*chunk +: 13];
+      for (int part = 0; part < 2; part++) begin
+        if (exchange[2*group + part]) begin
+          tone_copy[group][12*part +: 12] <= tone_copy[group ^ 2][12*part +: 12];
+        end else if (group % 4 < 2) begin
+          tone_copy[group][12*part +: 12] <= in_re_0[24*(group/4) + 12*part +: 12];
+        end else begin
+          tone_copy[group][12*part +: 12] <= in_re_1[24*(group/4) + 12*part +: 12];
         end
       end
     end
   end
 
-  // Stage 2: signed sum of each group's two products per antenna
-  logic signed [24:0] group_sum_next [Groups][2];
+  // Signed 12x12 product modulo 2^25 as Baugh-Wooley partial products. Written out, so
+  // every operand bit feeds 12 gates, the sign bit included.
+  function automatic logic [24:0] group_product(input logic [11:0] a, input logic [11:0] b);
+    logic [24:0] total;
+    total = 25'(1 << 12) - 25'(1 << 23);
+    for (int i = 0; i < 12; i++) begin
+      logic [24:0] row;
+      row = '0;
+      for (int j = 0; j < 12; j++) begin
+        row[i + j] = (a[i] & b[j]) ^ ((i == 11) != (j == 11));
+      end
+      total = total + row;
+    end
+    return total;
+  endfunction
+
+  // Stage 2: signed sum of each group's two products. A product is negated as
+  // a * ~b + a, because ~b = -b - 1.
+  logic [24:0] group_sum_next [Groups];
 
   always_comb begin
     for (int group = 0; group < Groups; group++) begin
-      for (int antenna = 0; antenna < 2; antenna++) begin
-        logic signed [12:0] estimate_i;
-        logic signed [12:0] estimate_q;
-        logic signed [12:0] tone_first;
-        logic signed [12:0] tone_second;
-        logic signed [24:0] first;
-        logic signed [24:0] second;
-        estimate_i = $signed(estimate_operand[group][26*antenna +: 13]);
-        estimate_q = $signed(estimate_operand[group][26*antenna + 13 +: 13]);
-        tone_first = $signed(tone_copy[group][26*antenna + 13*(group % 2) +: 13]);
-        tone_second = $signed(tone_copy[group][26*antenna + 13*(1 - group % 2) +: 13]);
-        first = estimate_i * tone_first;
-        second = estimate_q * tone_second;
-        if (FirstNegative[group]) begin
-          first = -first;
-        end
-        if (SecondNegative[group]) begin
-          second = -second;
-        end
-        group_sum_next[group][antenna] = first + second;
+      logic [11:0] estimate_i;
+      logic [11:0] estimate_q;
+      logic [11:0] tone_first;
+      logic [11:0] tone_second;
+      logic [24:0] correction;
+      estimate_i = estimate_copy[group][11:0];
+      estimate_q = estimate_copy[group][23:12];
+      tone_first = tone_copy[group][12*(group % 2) +: 12];
+      tone_second = tone_copy[group][12*(1 - group % 2) +: 12];
+      correction = '0;
+      if (FirstNegative[group]) begin
+        tone_first = ~tone_first;
+        correction = 25'($signed(estimate_i));
       end
+      if (SecondNegative[group]) begin
+        tone_second = ~tone_second;
+        correction = 25'($signed(estimate_q));
+      end
+      group_sum_next[group] = group_product(estimate_i, tone_first) + group_product(estimate_q, tone_second)
+                            + correction;
     end
   end
 
-  logic signed [24:0] group_sum [Groups][2];
-  logic [15:0] mantissa_stage2 [2];
-  logic [4:0] shift_stage2 [2];
-  logic [3:0] reciprocal_select_copy;
-  logic [3:0] scramble_stage2;
+  logic signed [24:0] group_sum [Groups];
   logic [15:0] tag_stage2;
 
-  // The reciprocal select comes from the mode copies, one stage late, so in_single drives only them
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge sum_clk) begin
     group_sum <= group_sum_next;
-    mantissa_stage2 <= mantissa_stage1;
-    shift_stage2 <= shift_stage1;
-    for (int index = 0; index < 4; index++) begin
-      reciprocal_select_copy[index] <= zero_copy[index][0];
-    end
-    scramble_stage2 <= scramble_stage1;
     tag_stage2 <= tag_stage1;
   end
 
-  // Stage 3: combined symbols (component 0: x0 real, 1: x0 imaginary, 2: x1 real, 3: x1 imaginary)
-  logic signed [26:0] combined_sum [4];
+  // Weights and reciprocal of each cycle. The first cycle gives RE 0 (SFBC: term 0 plus
+  // term 1, single: term 0), the second RE 1 (SFBC: term 0 minus term 1, single: the
+  // conjugate of term 1 kept from the first cycle). These copies follow valid_stage[1],
+  // so they are high in the second cycle.
+  logic [1:0] second_copy;
+  logic [1:0] reciprocal_select_copy;
+
+  always_ff @(posedge pipeline_clk) begin
+    second_copy <= {2{valid_stage[1]}};
+    reciprocal_select_copy <= {2{valid_stage[1] & mode_copy[1]}};
+  end
+
+  // Each weight copy serves half of one group sum
+  logic [7:0] keep_copy;
+  logic [7:0] add_copy;
+  logic [15:0] negate_copy;
+  logic [15:0] mantissa_stage2;
+  logic [4:0] shift_stage2;
+  logic [1:0] scramble_stage2;
+
+  always_ff @(posedge pipeline_clk) begin
+    keep_copy <= {8{~second_copy[0] | ~mode_copy[0]}};
+    add_copy <= {8{second_copy[0] | ~mode_copy[0]}};
+    negate_copy[7:0] <= {8{second_copy[1] & ~mode_copy[1]}};
+    negate_copy[15:8] <= {8{second_copy[1]}};
+    mantissa_stage2[10:0] <= reciprocal_select_copy[0] ? mantissa_stage1[1][10:0] : mantissa_stage1[0][10:0];
+    mantissa_stage2[15:11] <= reciprocal_select_copy[1] ? mantissa_stage1[1][15:11] : mantissa_stage1[0][15:11];
+    shift_stage2 <= reciprocal_select_copy[1] ? shift_stage1[1] : shift_stage1[0];
+    scramble_stage2 <= second_copy[1] ? scramble_stage1[3:2] : scramble_stage1[1:0];
+  end
+
+  // Stage 3: combined symbol (component 0: real, 1: imaginary). Term 1 is negated by
+  // inversion and a carry into the sum.
+  logic signed [26:0] combined_next [2];
 
   always_comb begin
-    for (int component = 0; component < 4; component++) begin
-      combined_sum[component] = '0;
-      for (int pick = 0; pick < 2; pick++) begin
-        for (int antenna = 0; antenna < 2; antenna++) begin
-          combined_sum[component] = combined_sum[component]
-                                  + 27'(group_sum[4*(component/2) + 2*pick + component%2][antenna]);
+    for (int component = 0; component < 2; component++) begin
+      combined_next[component] = 27'(negate_copy[8*component]) + 27'(negate_copy[8*component + 4]);
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        logic [26:0] own;
+        logic [26:0] other;
+        own = 27'(group_sum[4*antenna + component]);
+        other = 27'(group_sum[4*antenna + 2 + component]);
+        for (int bit_index = 0; bit_index < 27; bit_index++) begin
+          own[bit_index] = own[bit_index] & keep_copy[4*component + 2*antenna + bit_index / 14];
+          other[bit_index] = (other[bit_index] & add_copy[4*component + 2*antenna + bit_index / 14])
+                           ^ negate_copy[8*component + 4*antenna + bit_index / 7];
         end
+        combined_next[component] = combined_next[component] + $signed(own) + $signed(other);
       end
     end
   end
 
-  logic signed [26:0] combined [4];
-  logic [15:0] mantissa_stage3 [2];
-  logic [4:0] shift_copy [4][5];
-  logic [1:0] scramble_copy [4];
-  logic [15:0] tag_stage3;
+  logic signed [26:0] combined [2];
+  logic [4:0] shift_copy [2][4];
+  logic [3:0] sign_copy [2];
+  logic [4:0] bound_copy [2];
+  logic [15:0] mantissa_stage3;
+  logic [1:0] scramble_stage3;
 
-  // Channel 1 takes RE 1's own reciprocal in single-stream mode
   always_ff @(posedge pipeline_clk) begin
-    for (int component = 0; component < 4; component++) begin
-      combined[component] <= combined_sum[component];
-      scramble_copy[component] <= {2{scramble_stage2[component]}};
+    combined <= combined_next;
+    for (int component = 0; component < 2; component++) begin
+      sign_copy[component] <= {4{combined_next[component][26]}};
+      for (int range = 0; range < 4; range++) begin
+        shift_copy[component][range] <= shift_stage2;
+      end
+      bound_copy[component] <= shift_stage2;
     end
-    for (int range = 0; range < 5; range++) begin
-      shift_copy[0][range] <= shift_stage2[0];
-      shift_copy[1][range] <= shift_stage2[0];
-      shift_copy[2][range] <= reciprocal_select_copy[0] ? shift_stage2[1] : shift_stage2[0];
-      shift_copy[3][range] <= reciprocal_select_copy[1] ? shift_stage2[1] : shift_stage2[0];
-    end
-    mantissa_stage3[0] <= mantissa_stage2[0];
-    mantissa_stage3[1][7:0] <= reciprocal_select_copy[2] ? mantissa_stage2[1][7:0] : mantissa_stage2[0][7:0];
-    mantissa_stage3[1][15:8] <= reciprocal_select_copy[3] ? mantissa_stage2[1][15:8] : mantissa_stage2[0][15:8];
-    tag_stage3 <= tag_stage2;
+    mantissa_stage3 <= mantissa_stage2;
+    scramble_stage3 <= scramble_stage2;
   end
 
-  // Stage 4: scale by 2^(10 - shift) with rounding and saturation to 12 bits.
-  // Each shift copy drives eight bit positions of one shifter, to keep its fanout low.
-  localparam int ShiftWidth = 39;
-  logic signed [11:0] normalized_next [4];
+  // Stage 4: n = narrow(v * 2^10, s, 12). Only the 13 bits of v * 2^11 >> s that give n
+  // and its rounding bit are shifted. Bits s + 1 and up of v must all equal the sign,
+  // or n saturates.
+  logic signed [11:0] normalized_next [2];
 
   always_comb begin
-    for (int component = 0; component < 4; component++) begin
-      logic signed [ShiftWidth-1:0] level;
-      logic signed [ShiftWidth-1:0] rounded;
-      level = $signed({combined[component], 12'd0}) >>> 1;
-      for (int step = 0; step < 5; step++) begin
-        logic signed [ShiftWidth-1:0] moved;
-        moved = level >>> (1 << step);
-        for (int position = 0; position < ShiftWidth; position++) begin
-          if (shift_copy[component][position / 8][step]) begin
-            level[position] = moved[position];
-          end
-        end
+    for (int component = 0; component < 2; component++) begin
+      logic [43:0] wide;
+      logic [27:0] step_16;
+      logic [19:0] step_8;
+      logic [15:0] step_4;
+      logic [13:0] step_2;
+      logic [12:0] window;
+      logic [25:0] differs;
+      logic [12:0] rounded;
+      wide = {{6{sign_copy[component][0]}}, combined[component], 11'd0};
+
+      // Shift by 16, 8, 4, 2 and 1, each copy serving up to seven bit positions
+      for (int position = 0; position < 28; position++) begin
+        step_16[position] = shift_copy[component][position / 7][4] ? wide[position + 16] : wide[position];
+      end
+      for (int position = 0; position < 20; position++) begin
+        step_8[position] = shift_copy[component][position / 7][3] ? step_16[position + 8] : step_16[position];
+      end
+      for (int position = 0; position < 16; position++) begin
+        step_4[position] = shift_copy[component][position / 7][2] ? step_8[position + 4] : step_8[position];
+      end
+      for (int position = 0; position < 14; position++) begin
+        step_2[position] = shift_copy[component][position / 7][1] ? step_4[position + 2] : step_4[position];
+      end
+      for (int position = 0; position < 13; position++) begin
+        window[position] = shift_copy[component][position / 7][0] ? step_2[position + 1] : step_2[position];
+      end
+
+      // Compare bits s + 1 to 25 with the sign
+      for (int index = 0; index < 26; index++) begin
+        differs[index] = (combined[component][index] != sign_copy[component][1 + index / 9])
+                       && (index > int'(bound_copy[component]));
       end
 
       // Round on the last bit shifted out
-      rounded = (level >>> 1) + $signed({{(ShiftWidth-1){1'b0}}, level[0]});
-      if (rounded > 2047) begin
+      rounded = {window[12], window[12:1]} + {12'd0, window[0]};
+      if (|differs) begin
+        normalized_next[component] = sign_copy[component][0] ? -12'sd2048 : 12'sd2047;
+      end else if (rounded[12] != rounded[11]) begin
         normalized_next[component] = 12'sd2047;
-      end else if (rounded < -2048) begin
-        normalized_next[component] = -12'sd2048;
       end else begin
         normalized_next[component] = rounded[11:0];
       end
     end
   end
 
-  // Descramble by negating the mantissa, each scramble copy driving half of it
-  logic [16:0] flipped_mantissa [4];
+  // Descramble by negating the mantissa
+  logic [16:0] signed_mantissa_next [2];
 
   always_comb begin
-    for (int component = 0; component < 4; component++) begin
-      flipped_mantissa[component][7:0] = mantissa_stage3[component/2][7:0] ^ {8{scramble_copy[component][0]}};
-      flipped_mantissa[component][16:8] = {1'b0, mantissa_stage3[component/2][15:8]} ^ {9{scramble_copy[component][1]}};
+    for (int component = 0; component < 2; component++) begin
+      signed_mantissa_next[component] = ({1'b0, mantissa_stage3} ^ {17{scramble_stage3[component]}})
+                                      + 17'(scramble_stage3[component]);
     end
   end
 
-  logic signed [11:0] normalized_copy [4][2];
-  logic signed [16:0] signed_mantissa_copy [4];
-  logic [15:0] tag_stage4;
+  logic signed [11:0] normalized [2];
+  logic signed [16:0] signed_mantissa [2];
 
   always_ff @(posedge pipeline_clk) begin
-    for (int component = 0; component < 4; component++) begin
-      normalized_copy[component][0] <= normalized_next[component];
-      normalized_copy[component][1] <= normalized_next[component];
-      signed_mantissa_copy[component] <= $signed(flipped_mantissa[component])
-                                       + $signed({16'd0, scramble_copy[component][0]});
-    end
-    tag_stage4 <= tag_stage3;
+    normalized <= normalized_next;
+    signed_mantissa <= signed_mantissa_next;
   end
 
-  // Stage 5: normalization partial products, mantissa split in a signed high and unsigned low byte
-  logic signed [20:0] scaled_high [4];
-  logic signed [20:0] scaled_low [4];
-  logic [15:0] tag_stage5;
+  logic [15:0] tag_stage3;
 
-  always_ff @(posedge pipeline_clk) begin
-    for (int component = 0; component < 4; component++) begin
-      scaled_high[component] <= normalized_copy[component][1] * $signed(signed_mantissa_copy[component][16:8]);
-      scaled_low[component] <= normalized_copy[component][0] * $signed({1'b0, signed_mantissa_copy[component][7:0]});
-    end
-    tag_stage5 <= tag_stage4;
+  always_ff @(posedge tag_clk) begin
+    tag_stage3 <= tag_stage2;
   end
 
-  // Stage 6: LLR = narrow(normalized * mantissa, 19, 8)
-  logic [7:0] llr_next [4];
+  // Signed 12x17 product modulo 2^29, written out as for the groups
+  function automatic logic [28:0] scale_product(input logic [11:0] a, input logic [16:0] b);
+    logic [28:0] total;
+    total = 29'(1 << 11) + 29'(1 << 16) - 29'(1 << 28);
+    for (int i = 0; i < 12; i++) begin
+      logic [28:0] row;
+      row = '0;
+      for (int j = 0; j < 17; j++) begin
+        row[i + j] = (a[i] & b[j]) ^ ((i == 11) != (j == 16));
+      end
+      total = total + row;
+    end
+    return total;
+  endfunction
+
+  // Stage 5: LLR = narrow(n * m, 19, 8)
+  logic [15:0] llr_next;
 
   always_comb begin
-    for (int component = 0; component < 4; component++) begin
-      logic signed [29:0] product;
-      logic signed [29:0] rounded;
-      product = 30'(scaled_high[component]) * 256 + 30'(scaled_low[component]);
-      rounded = (product + 30'sd262144) >>> 19;
+    for (int component = 0; component < 2; component++) begin
+      logic signed [28:0] rounded;
+      rounded = $signed(scale_product(normalized[component], signed_mantissa[component]) + 29'(1 << 18)) >>> 19;
       if (rounded > 127) begin
-        llr_next[component] = 8'h7f;
+        llr_next[8*component +: 8] = 8'h7f;
       end else if (rounded < -128) begin
-        llr_next[component] = 8'h80;
+        llr_next[8*component +: 8] = 8'h80;
       end else begin
-        llr_next[component] = rounded[7:0];
+        llr_next[8*component +: 8] = rounded[7:0];
       end
     end
   end
 
+  // RE 0's LLRs wait one cycle for RE 1's
+  logic [15:0] first_llr;
+
   always_ff @(posedge pipeline_clk) begin
-    for (int component = 0; component < 4; component++) begin
-      out_llr[8*component +: 8] <= llr_next[component];
-    end
-    out_tag <= tag_stage5;
+    first_llr <= llr_next;
+  end
+
+  always_ff @(posedge output_clk) begin
+    out_llr <= {llr_next, first_llr};
+    out_tag <= tag_stage3;
   end
 
   // Pairs arrive at most every other cycle

@@ -121,10 +121,17 @@ module lane_tb;
     for (int k = 0; k < idle; k++) begin
       @(negedge clk);
       in_valid = 1'b0;
+      in_single = 1'($urandom);
       in_re_0 = {$urandom, $urandom};
+      in_re_1 = {$urandom, $urandom};
+      in_estimate_0 = {$urandom, $urandom};
       in_estimate_1 = {$urandom, $urandom};
       in_mantissa_0 = 16'($urandom);
+      in_mantissa_1 = 16'($urandom);
+      in_shift_0 = 5'($urandom);
+      in_shift_1 = 5'($urandom);
       in_scramble = 4'($urandom);
+      in_tag = 16'($urandom);
       @(posedge clk);
     end
   endtask
