@@ -1101,7 +1101,7 @@ module equalizer_control
   assign written_llr_word = {write_ram, write_address};
 
   // Every tone read reaches its LLR word write within 11 cycles
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     ($past(tone_read_fire, 11) && drain == 4'd0 && !phase_abort) |->
       ((|llr_write_enable) && written_llr_word == $past(read_llr_word, 11)) ||
       ($past(|llr_write_enable, 1) && $past(written_llr_word, 1) == $past(read_llr_word, 11)) ||
@@ -1117,28 +1117,28 @@ module equalizer_control
 
   // No RAM is read in five cycles in a row
   for (genvar ram = 0; ram < 4; ram++) begin : g_read_run
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(tone_read_enable[ram] && $past(tone_read_enable[ram], 1) && $past(tone_read_enable[ram], 2) &&
         $past(tone_read_enable[ram], 3) && $past(tone_read_enable[ram], 4)));
   end
 
   // A RAM read in four cycles in a row stays free for the next two
   for (genvar ram = 0; ram < 4; ram++) begin : g_read_rest
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !((tone_read_enable[ram] || $past(tone_read_enable[ram], 1)) && $past(tone_read_enable[ram], 2) &&
         $past(tone_read_enable[ram], 3) && $past(tone_read_enable[ram], 4) && $past(tone_read_enable[ram], 5)));
   end
 
   // Starts arrive only while the unit is idle
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (reg_map_start || pdcch_equalize_start || epdcch_candidate_start) |-> (mode == Idle));
 
   // Lane inputs at most every other cycle
   for (genvar i = 0; i < LANES; i++) begin : g_lane_rate
-    assert property (@(posedge clk) disable iff (reset) lane_valid[i] |=> !lane_valid[i]);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) lane_valid[i] |=> !lane_valid[i]);
   end
 
   // Launched entries are still in the queue when they fire
-  assert property (@(posedge clk) disable iff (reset) (pops != 2'd0) |-> (reserved >= CountWidth'(pops)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (pops != 2'd0) |-> (reserved >= CountWidth'(pops)));
 
 endmodule

@@ -169,6 +169,7 @@ module pdcch_frontend
 
   sram_256x256 u_tone_ram_0 (
     .clk        (core_clk),
+    .test_enable (scan_en),
     .enable     (tone_read_enable[0] | tone_write_enable[0]),
     .write      (tone_ram_write[0]),
     .address    (tone_ram_address[0]),
@@ -178,6 +179,7 @@ module pdcch_frontend
 
   sram_256x256 u_tone_ram_1 (
     .clk        (core_clk),
+    .test_enable (scan_en),
     .enable     (tone_read_enable[1] | tone_write_enable[1]),
     .write      (tone_ram_write[1]),
     .address    (tone_ram_address[1]),
@@ -187,6 +189,7 @@ module pdcch_frontend
 
   sram_256x256 u_tone_ram_2 (
     .clk        (core_clk),
+    .test_enable (scan_en),
     .enable     (tone_read_enable[2] | tone_write_enable[2]),
     .write      (tone_ram_write[2]),
     .address    (tone_ram_address[2]),
@@ -196,6 +199,7 @@ module pdcch_frontend
 
   sram_256x256 u_tone_ram_3 (
     .clk        (core_clk),
+    .test_enable (scan_en),
     .enable     (tone_read_enable[3] | tone_write_enable[3]),
     .write      (tone_ram_write[3]),
     .address    (tone_ram_address[3]),
@@ -214,6 +218,7 @@ module pdcch_frontend
 
   sram_256x128 u_llr_ram_0 (
     .clk        (core_clk),
+    .test_enable (scan_en),
     .enable     (llr_write_enable[0] | llr_read_enable[0]),
     .write      (llr_ram_write[0]),
     .address    (llr_ram_address[0]),
@@ -223,6 +228,7 @@ module pdcch_frontend
 
   sram_256x128 u_llr_ram_1 (
     .clk        (core_clk),
+    .test_enable (scan_en),
     .enable     (llr_write_enable[1] | llr_read_enable[1]),
     .write      (llr_ram_write[1]),
     .address    (llr_ram_address[1]),
@@ -232,6 +238,7 @@ module pdcch_frontend
 
   sram_256x128 u_llr_ram_2 (
     .clk        (core_clk),
+    .test_enable (scan_en),
     .enable     (map_ram_enable),
     .write      (map_ram_write),
     .address    (map_ram_address),
@@ -241,6 +248,7 @@ module pdcch_frontend
 
   sram_256x128 u_statistics_ram (
     .clk        (core_clk),
+    .test_enable (scan_en),
     .enable     (statistics_ram_enable),
     .write      (statistics_ram_write),
     .address    (statistics_ram_address),
@@ -250,6 +258,7 @@ module pdcch_frontend
 
   sram_256x128 u_aggressor_ram (
     .clk        (core_clk),
+    .test_enable (scan_en),
     .enable     (aggressor_ram_enable),
     .write      (aggressor_ram_write),
     .address    (aggressor_ram_address),
@@ -259,6 +268,7 @@ module pdcch_frontend
 
   sram_256x128 u_serving_ram (
     .clk        (core_clk),
+    .test_enable (scan_en),
     .enable     (serving_ram_enable),
     .write      (serving_ram_write),
     .address    (serving_ram_address),

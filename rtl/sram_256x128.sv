@@ -2,6 +2,7 @@
 
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -11,6 +12,7 @@ module sram_256x128 (
 
   logic [127:0] macro_read_data;
   logic read_pending;
+  logic read_clk;
 
   fakeram_256x128 u_macro (
     .clk     (clk),
@@ -21,15 +23,20 @@ module sram_256x128 (
     .rd_out  (macro_read_data)
   );
 
-  // Register read data in front of the macro
+  // Register read data in front of the macro, clocked only after a read
   always_ff @(posedge clk) begin
     read_pending <= enable & ~write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_read_data;
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_read_data;
   end
 
 endmodule

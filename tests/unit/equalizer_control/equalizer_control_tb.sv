@@ -157,6 +157,7 @@ module equalizer_control_tb;
   for (genvar ram = 0; ram < 4; ram++) begin : g_tone
     sram_256x256 u_tone_ram (
       .clk        (clk),
+      .test_enable (1'b0),
       .enable     (tone_read_enable[ram]),
       .write      (1'b0),
       .address    (tone_read_address),
@@ -168,6 +169,7 @@ module equalizer_control_tb;
   // The serving writer rewrites an unused word while busy
   sram_256x128 u_serving_ram (
     .clk        (clk),
+    .test_enable (1'b0),
     .enable     (serving_write_busy | serving_read_enable),
     .write      (serving_write_busy),
     .address    (serving_write_busy ? 8'd127 : serving_read_address),
@@ -177,6 +179,7 @@ module equalizer_control_tb;
 
   sram_256x128 u_map_ram (
     .clk        (clk),
+    .test_enable (1'b0),
     .enable     (map_ram_enable),
     .write      (map_ram_write),
     .address    (map_ram_address),

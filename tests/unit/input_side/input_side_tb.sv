@@ -79,6 +79,7 @@ module input_side_tb
 
   sram_256x128 u_statistics_ram (
     .clk        (clk),
+    .test_enable (1'b0),
     .enable     (statistics_ram_enable),
     .write      (statistics_ram_write),
     .address    (statistics_ram_address),
@@ -88,6 +89,7 @@ module input_side_tb
 
   sram_256x128 u_aggressor_ram (
     .clk        (clk),
+    .test_enable (1'b0),
     .enable     (aggressor_ram_enable),
     .write      (aggressor_ram_write),
     .address    (aggressor_ram_address),
@@ -168,11 +170,16 @@ module input_side_tb
     end
   end
 
+  string case_folder;
+
   initial begin
-    $readmemh("build/input_side/case/tones.hex", res);
-    $readmemh("build/input_side/case/count.hex", counts);
-    $readmemh("build/input_side/case/config.hex", config_value);
-    $readmemh("build/input_side/case/restart.hex", restart_flag);
+    if (!$value$plusargs("case=%s", case_folder)) begin
+      case_folder = "build/input_side/case";
+    end
+    $readmemh({case_folder, "/tones.hex"}, res);
+    $readmemh({case_folder, "/count.hex"}, counts);
+    $readmemh({case_folder, "/config.hex"}, config_value);
+    $readmemh({case_folder, "/restart.hex"}, restart_flag);
     repeat (5) @(negedge clk);
     reset = 1'b0;
     repeat (5) @(negedge clk);
