@@ -1,0 +1,32 @@
+# Simulator runs behind the own sign-off scripts
+#
+# scripts/x_check and scripts/scan_check call these targets with make -f, so
+# that the simulator's command lines stay in this folder. Poppy runs both.
+
+OWN_THREADS ?= 3
+OWN_SIMULATOR := poppy sim --threads $(OWN_THREADS) --build-threads $(OWN_THREADS)
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MACRO_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/ICGx2_ASAP7_75t_L.sv
+
+# Four-state run of one bench case from power-up, registers and memories at X
+OWN_X_FOLDER ?= build/own/x_check
+OWN_X_TEST ?= workload
+OWN_X_BENCH ?= tests/x_check/x_check_tb.sv
+four_state_simulation:
+	mkdir -p $(OWN_X_FOLDER)
+	$(OWN_SIMULATOR) --cache $(OWN_X_FOLDER)/cache --top x_check_tb \
+	  $(RTL_FILES) $(MACRO_MODELS) tb/pdcch_frontend_tb.sv $(OWN_X_BENCH) \
+	  +test=$(OWN_X_TEST)
+
+# Scan shift of a stitched netlist with the kit's cell models, from X
+OWN_SCAN_FOLDER ?= build/own/scan
+scan_shift_simulation:
+	test -n "$(KIT_CELL_MODELS)"
+	$(OWN_SIMULATOR) --cache $(OWN_SCAN_FOLDER)/cache --top scan_shift_tb -nospecify \
+	  --timescale 1ns/1ps $(KIT_CELL_MODELS) \
+	  tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv \
+	  $(OWN_SCAN_FOLDER)/scan_netlist.v tests/scan_check/scan_shift_tb.sv \
+	  -f $(OWN_SCAN_FOLDER)/chains.args
+
+.PHONY: four_state_simulation scan_shift_simulation
