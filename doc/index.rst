@@ -1,0 +1,20 @@
+Quivertree-PDCCH
+================
+
+``pdcch_frontend`` is the PDCCH and EPDCCH blind-decode front end of one LTE-Advanced
+downlink carrier. These pages are its specification and user guide.
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   control
+   input_side
+   lanes
+   equalizer_control
+   combiner
+   constraints
+   floorplan
+   verification
+   design_review

@@ -1,0 +1,453 @@
+Verification
+============
+
+The top-level testbench ``pdcch_frontend_tb`` (``tb/pdcch_frontend_tb.sv``) drives every
+port of ``pdcch_frontend`` and checks every soft value, tag, register value and
+response against vectors that the reference model writes. It is written from the
+specification (this folder) and the reference model, not from the RTL, and it never
+looks inside the design. The same bench runs in Verilator (``--binary --timing``) and in
+the four-state simulator.
+
+Each run is a folder of case files under ``tests/cases/``. ``model/make_cases.py``
+writes them, and each file says so in its first line. Regenerate them after a change of
+any unit model::
+
+    python3 model/make_cases.py            # every run
+    python3 model/make_cases.py workload   # one run
+
+The bench takes the run from ``+test=NAME`` and the core clock period from
+``+period_ns`` (default 0.889 ns). ``fabric_clk`` runs at 2.5 ns, started with an offset
+so that the two clocks have no fixed phase. The sign-off command builds the bench and
+runs every entry of the design file's ``plusargs`` (``signoff run ... --only bench``).
+
+Reference model
+---------------
+
+``model/frontend.py`` composes the unit models in the order in which the block uses
+its memories. For each subframe it feeds the 14 symbols to the input side model
+(``model/input_side.py``), applies the tone RAM writes, writes the serving RAM words of
+the CRS set (``model/equalizer.py``), and then runs the PDCCH phase
+(``model/equalizer_walk.py`` and ``model/combiner.py``) and, when enabled, the EPDCCH
+phase. Tone and serving RAM contents persist across subframes and resets, as the macros
+do. A core reset clears the estimator state. A shadow load that changes ``n_rb``, the
+serving cell or an aggressor restarts the estimator.
+
+``model/scenario.py`` makes the stimulus. A scene holds a serving cell with static
+two-path channels for ports 0 and 1, up to two aggressor cells, the DMRS channels of
+ports 107 to 110 of each EPDCCH pair, and Gaussian noise. Outside the EPDCCH pairs the
+serving cell sends SFBC pairs of random QPSK symbols (TS 36.211, section 6.3.4.3), in
+them single-port QPSK, and the serving and aggressor CRS follow TS 36.211,
+section 6.10.1. Tones are quantized to 12 bits with saturation. The serving CRS
+estimates are the channel at each PRB's centre, quantized the same way. A run can
+scale the estimates down to drive the lanes into saturation. The payload is random, not an
+encoded DCI, because the bench compares soft values bit for bit rather than decoding
+them.
+
+Case files
+----------
+
+Every file is read with ``$readmemh``. Lines starting with ``//`` are comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Contents
+   * - ``params.hex``
+     - The number of expected soft beats, then the watchdog limit in core cycles.
+   * - ``core.hex``
+     - Operations of the core stream, 128 bits each (see below).
+   * - ``fabric.hex``
+     - Operations of the fabric stream, 128 bits each.
+   * - ``tones.hex``
+     - ``tone_data`` of every RE, 48 bits, in the order of the tone operations.
+   * - ``serving.hex``
+     - ``serving_data`` of every estimate beat, 48 bits, in the order of the serving
+       operations.
+   * - ``expect.hex``
+     - Expected soft beats in order: ``soft_data`` [23:0], ``soft_first`` [24],
+       ``soft_last`` [25], ``soft_tag`` [35:26], and [36] set on the first beat of a
+       phase.
+
+An operation holds the code in [127:120] and the fields ``a`` [119:96], ``b`` [95:64],
+``c`` [63:32] and ``d`` [31:0]. The two streams run at the same time, each on its own
+clock, and wait for each other through flags: a flag, once set by either stream,
+stays set. Operations that take no time (flags, modes, marks) do not break a burst of
+tones. Inputs change 0.1 ns after the clock edge, so that they are clear of the gated
+clocks inside the design.
+
+.. list-table:: Core stream
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Code
+     - Operation
+     - Fields
+   * - 0x00
+     - end
+     - Wait for every expected beat, then ``b`` more cycles in which no beat may come.
+   * - 0x01
+     - tone burst
+     - ``a[3:0]`` symbol, ``a[7:4]`` subframe, ``a[8]`` continue a symbol (no
+       ``tone_first``), ``b`` REs, ``c`` percent chance of a gap before an RE, ``d``
+       longest gap.
+   * - 0x02
+     - estimate set
+     - ``a[0]`` ``serving_kind``, ``a[1]`` mark the delivery start, ``a[2]`` wait until
+       sent, ``b`` beats, ``c`` gap percent. Sent by its own driver while the core stream
+       goes on.
+   * - 0x03
+     - idle
+     - ``b`` cycles with ``tone_valid`` low.
+   * - 0x04
+     - core reset
+     - ``core_rst_n`` low for ``b`` cycles, then set flag ``a[7:0]`` if ``a[8]``.
+   * - 0x05
+     - ready mode
+     - ``a`` 0: ``soft_ready`` high, 1: random, high with ``b`` percent, 2: low.
+   * - 0x06, 0x07
+     - flag
+     - Set, or wait for, flag ``a[7:0]``.
+   * - 0x08
+     - wait for beats
+     - Wait until ``b`` soft beats have been taken.
+   * - 0x09
+     - delivery
+     - Arm the delivery figure for the phase that ends with beat ``b``, limit ``c``.
+   * - 0x0A
+     - cut
+     - Skip the expected beats up to the next phase start (after a core reset).
+   * - 0x0C
+     - wait for estimates
+     - Wait until the estimate driver is idle.
+   * - 0x0D
+     - fabric reset
+     - ``fabric_rst_n`` low for ``b`` core cycles, timed in the core stream, then flag
+       ``a[7:0]`` if ``a[8]``.
+   * - 0x0E
+     - quiet
+     - ``b`` cycles in which no soft beat may come.
+
+.. list-table:: Fabric stream
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Code
+     - Operation
+     - Fields
+   * - 0x00
+     - end
+     - The stream is done.
+   * - 0x10
+     - write
+     - ``a[11:0]`` address, ``a[13:12]`` expected response (0 OKAY, 1 ERROR, 2 either),
+       ``a[14]`` repeat until OKAY up to ``c`` times, ``a[18:16]`` ``ahb_hsize`` + 1 (0:
+       word), ``b`` data.
+   * - 0x11
+     - read
+     - As a write, with ``b`` the expected value and ``c`` the mask of checked bits.
+   * - 0x12
+     - poll
+     - Read ``a[11:0]`` until the bits of mask ``c`` equal ``b``, at most ``d`` reads.
+   * - 0x13
+     - idle
+     - ``b`` fabric cycles.
+   * - 0x14, 0x15
+     - flag
+     - Set, or wait for, flag ``a[7:0]``.
+   * - 0x16
+     - fabric reset
+     - ``fabric_rst_n`` low for ``b`` fabric cycles.
+   * - 0x17, 0x18
+     - transfer in a sequence
+     - Consecutive 0x17, 0x18 and 0x19 operations run pipelined, each address phase
+       over the previous data phase. ``a[11:0]`` address, ``a[13:12]`` response,
+       ``a[15]`` write, ``a[18:16]`` size + 1, ``a[20]`` SEQ (else NONSEQ), ``a[19]``
+       turns SEQ into BUSY and NONSEQ into IDLE, ``a[23:21]`` ``ahb_hburst``, ``b`` data
+       or expected value, ``c`` mask.
+   * - 0x19
+     - other slave
+     - A transfer with ``ahb_hsel`` low, whose data phase holds ``ahb_hready`` low for
+       ``d`` cycles.
+   * - 0x1A
+     - wait for beats
+     - Wait until ``b`` soft beats have been taken.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Rule
+   * - Soft values
+     - Every beat taken (``soft_valid`` and ``soft_ready`` high) equals the next expected
+       beat in data, ``soft_first``, ``soft_last`` and ``soft_tag``. A beat beyond the
+       list fails, and so does a list that is not used up when the run ends.
+   * - Valid/ready
+     - While ``soft_valid`` is high and ``soft_ready`` low, ``soft_valid`` stays high and
+       every ``soft_*`` output holds, except across a core reset.
+   * - No beats without a configuration
+     - ``soft_valid`` is low from the sixth cycle of a core reset on, and until a
+       ``COMMIT`` after that reset got OKAY.
+   * - Known outputs
+     - Once the core reset has acted, ``soft_valid`` is never unknown, and a beat taken
+       has no unknown bit. In an AHB data phase ``ahb_hreadyout`` and ``ahb_hresp`` are
+       known.
+   * - AHB responses
+     - Each transfer gets the response that its case names. ERROR must take two cycles
+       (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high).
+   * - Register values
+     - Read data is compared under the case's mask. Polls must reach their value within
+       their count.
+   * - Events and counts
+     - At the end of each run ``PHASES`` equals the number of phases that the model
+       completed since the last core reset, and ``EVENTS`` the events the run caused.
+   * - Delivery
+     - For each marked subframe, the core cycles from the first CRS estimate beat to the
+       last beat of its PDCCH phase. The bench prints the largest as
+       ``FIGURE delivery_cycles N`` and fails above the specification's 5,000.
+   * - Watchdog
+     - Every run fails when its core cycle count reaches the limit in ``params.hex``.
+
+The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` followed by ``$error``.
+Each mismatch prints the run's operation or beat number with the values seen and
+expected, the first 20 of them in full.
+
+Software sequence
+-----------------
+
+Every run starts as software would after power-up. It waits for ``STATUS[2]`` (core
+active), reads ``ID``, and commits the run's configuration with both aggressors and
+EPDCCH disabled. One symbol 0 then loads the shadow, and ``STATUS[3]`` (configured)
+rises. The run's own configuration is committed next, so that the first real subframe
+starts with a clean estimator whether or not the loading symbol was processed. The
+phase of the loading subframe is abandoned for lack of a record, and the run clears
+``EVENTS`` once its first subframe has started.
+
+For each subframe the core stream sends symbols 0 to 13 back to back, the CRS estimates
+after symbol 4 (they overlap symbol 5) and the DMRS estimates after symbol 13. The
+fabric stream writes the ``SUBFRAME`` record as soon as symbol 0 has started, after
+``STATUS[1]`` shows no record pending. Before a subframe, the core waits until the
+previous phases have delivered every beat, which a real FFT's symbol spacing of about
+71 us gives by itself. Runs that test the deadlines wait only before symbol 1, so that
+symbol 0 of the next subframe arrives while the EPDCCH phase is still running.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Stimulus and checks
+     - Covers
+   * - ``workload``
+     - 100 PRBs, CFI 3, PHICH Ng 1/2, two aggressors, three subframes of back-to-back
+       symbols, EPDCCH off, ``soft_ready`` high. Prints ``FIGURE delivery_cycles`` and gives the
+       activity for power. Ends with ``STATUS[4]`` (estimates valid) set.
+     - delivery target, DR-9 (latency assertion at full load)
+   * - ``epdcch_localized``
+     - 25 PRBs, localized set of 8 pairs, levels 1 to 16, C-RNTI mod 4 of 2, 3, 2 and
+       3 over four subframes with CFI 2, 1, 3 and 2, so level 2 and level 16
+       candidates share REs with different DMRS ports. Then symbol 2 of subframe 9
+       follows EPDCCH(8) without a wait and abandons it while it streams. Its beats
+       up to the abandonment must be a prefix of the model's list, the rest are
+       skipped before symbol 4, and ``EVENTS[1]`` must be set at the end.
+     - DR-6, DR-7, second review case 3, EPDCCH abandon rule
+   * - ``epdcch_distributed``
+     - 50 PRBs, distributed set of 8 pairs from symbol 1 (CFI 1), levels 2 to 32 with
+       one level-32 candidate over the whole set (240 half words), EPDCCH sizes 80 and
+       58, scrambling ID 503.
+     - DR-6, DR-10, second review cases 1 and 3
+   * - ``small_bandwidth``
+     - 6 PRBs, CFI 1, 2, 3, 1, 2, 3 and 2, PHICH Ng 2, distributed EPDCCH with 2 pairs
+       starting at CFI + 1. The estimates are 0.3 of the channel, so that about one
+       soft value in seven saturates. Subframe 4 gets no DMRS estimates, so EPDCCH(4) is
+       abandoned before it starts (``EVENTS[1]``, no beats). Subframe 6 gets no
+       record, so both its phases are abandoned.
+     - DR-1, EPDCCH abandon rule
+   * - ``aggressor_shifts``
+     - Serving PCI 1, noise-free static channels. Aggressors 0 and 3 (shifts 3 apart)
+       for four subframes, 0 and 6 (equal shifts), then 2 and 4 (free), then a
+       bandwidth increase from 15 to 25 PRBs with the same cells. ``STATUS[4]`` must be
+       clear in the subframe after each change and set at the end.
+     - DR-8, second review case 4
+   * - ``random_ready``
+     - 25 PRBs, distributed EPDCCH with 4 pairs, ``soft_ready`` random at 60, 35 and 80
+       percent. ``soft_ready`` is held low from the end of subframe 3 through the start
+       of subframe 4, while EPDCCH(3) streams. Tone bursts have random gaps of 1 to 3
+       cycles before 5% of the REs, and estimate sets before 20% of the beats. Last,
+       ``soft_ready`` stays low from symbol 8 of subframe 6 to symbol 1 of subframe 8:
+       PDCCH(6) completes late, EPDCCH(6) and both phases of subframe 7 are abandoned,
+       the record of subframe 7 goes stale, and subframe 8 runs normally.
+     - DR-3 (subframe start while stalled), valid/ready rule, abandon rules
+   * - ``core_reset``
+     - 25 PRBs, two aggressors. A core reset in the middle of symbol 11 of subframe 2,
+       while PDCCH(2) streams and the estimator updates. The beats before the reset are
+       checked, the rest skipped. In the first fabric cycle after the reset a read of
+       ``STATUS`` and a ``COMMIT`` (ERROR, core not active) follow, then ``PHASES``
+       must read 0 and the block is brought up again against a model with a cleared
+       estimator.
+     - DR-5, reset rules of the interface
+   * - ``fabric_reset``
+     - 15 PRBs. Five commits in symbol 10, each followed by a fabric reset whose edge
+       lies 5 cycles before to 5 cycles after the next subframe start. The new DCI sizes
+       must apply from that subframe. After each reset an access in its first cycle,
+       then registers read their defaults. A fabric reset while PDCCH streams leaves
+       the soft values unchanged.
+     - DR-4, reset rules of the interface
+   * - ``ahb``
+     - Reset values, reserved bits, ERROR for unmapped offsets, wrong sizes, misaligned
+       addresses and writes to read-only registers, refused commits of invalid
+       configurations, INCR4 bursts with a BUSY cycle, IDLE transfers with the slave
+       selected, wait states of another slave, a read in the cycle after a write, ``COMMIT`` and ``SUBFRAME`` written while
+       pending, stale records (past subframe, CFI 0, subframe 12), a late record
+       that abandons PDCCH(2), CRS estimates sent after symbol 13, so that
+       PDCCH(4) is abandoned while it equalizes, and the record of subframe 6
+       written during subframe 5 and held (``STATUS[1]``) until 6 starts.
+     - second review case 5
+   * - ``commit_during_phase``
+     - 25 PRBs, localized EPDCCH of 8 pairs. A commit in symbol 12 of subframe 1
+       changes the pair PRBs, the mapping, the sizes and the scrambling ID. Symbol 0
+       of subframe 2 follows symbol 13 back to back, and the DMRS estimates of
+       subframe 1 come 200 cycles after it. EPDCCH(1) must use the old configuration
+       and subframe 2 the new one. A second commit in symbol 12 of subframe 3 changes
+       the sizes, candidates, scrambling ID and start symbol (3) and loads at symbol 0
+       of subframe 4, while EPDCCH(3) streams.
+     - DR-3, second review case 2
+   * - ``back_to_back``
+     - 100 PRBs, two aggressors, distributed EPDCCH of 8 pairs with the start symbol
+       from the CFI, CFI 3, 1, 2, 3 and 1. Symbol 0 of each subframe follows symbol 13
+       directly, and EPDCCH(n) streams while it is written.
+     - DR-2
+
+Own sign-off scripts
+--------------------
+
+The sign-off command leaves a few targets of the specification unmeasured. The
+scripts below cover them, and ``make own-checks`` runs all of them on the newest
+layout it finds (the final DEF, else the routed, clock tree or placed one, from
+``build/flow``). Each script prints its progress and ends with a line such as
+``SCAN CHECK PASSED`` or ``SCAN CHECK FAILED``. It exits with 1 on a miss and
+with 2 when it cannot run (a missing file, a line it cannot parse), so a skipped
+check never reads as a pass. The simulator's command lines are in
+``tools/own_checks.mk``, and the work folders are under ``build/own``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Script
+     - Input
+     - Rule
+   * - ``scripts/x_check``
+     - the RTL, every bench run (or the runs you name)
+     - Four-state run from power-up with every register and memory at X.
+       From the first ``COMMIT`` that gets OKAY on, ``soft_valid``,
+       ``soft_first``, ``soft_last`` and ``soft_tag`` are never unknown, and
+       ``soft_data`` has no unknown bit while ``soft_valid`` is high.
+       ``ahb_hreadyout`` and ``ahb_hresp`` are known from the eighth
+       ``fabric_clk`` cycle after the power-up fabric reset. The bench must
+       pass, and no assertion may fail.
+   * - ``scripts/fanout_check``
+     - a netlist (``.v``) or DEF
+     - No datapath flop drives more than 24 sinks.
+   * - ``scripts/vt_check``
+     - a netlist (``.v``) or DEF
+     - SLVT cells are at most 35% of the standard cells. Macros, taps,
+       fillers and decaps are not counted.
+   * - ``scripts/scan_check``
+     - a stitched netlist (``.v``) or DEF from the layout flow
+     - Every chain shifts a random pattern from ``scan_in`` to ``scan_out`` in
+       exactly its traced length, with no unknown bit.
+   * - ``scripts/outline_check``
+     - the floorplan DEF and the synthesized netlist
+     - Starting utilization 53% within one point, core aspect 1.5 within 2%,
+       and a 2.16 um margin between core and die on every side.
+
+``scripts/check_layout.py`` already holds the placed design to the utilization
+ceiling after placement, the aspect range, the macro rows and the pin sides, so
+the outline check only adds the starting utilization, the tighter aspect and the
+die margin.
+
+The X check wraps the top-level testbench in ``tests/x_check/x_check_tb.sv``,
+which watches the ports through the bench's own signals and samples them in the
+middle of each clock cycle. ``scripts/x_check --rtl FOLDER`` runs a copy of the
+design files instead of the project's, which you can use to try a change
+before you make it.
+
+Fanout is counted through buffers (``BUF``, ``HB``) and inverters (``INV``,
+``CKINV``). A sink is any other cell's input pin or an output port, and a scan
+flop's ``SI`` pin counts too. A datapath flop is every flop except the two
+reset synchronizers (``u_core_reset_sync``, ``u_fabric_reset_sync``) and flops
+whose output reaches a clock pin, a clock gate or a scan enable pin. The script
+lists the offending bits grouped by register. ``--control PATTERN`` leaves out
+a register that you declare as control, and such a pattern must match a flop.
+
+The scan check traces each chain in the netlist from ``scan_in[i]`` through
+buffers, inverters and scan flops (``SI`` to ``QN``) to ``scan_out[i]``, and
+prints its length, its polarity and its clock. Every scan flop must lie on a
+chain. A DEF is first written out as Verilog with OpenROAD. The testbench
+``tests/scan_check/scan_shift_tb.sv`` holds ``scan_en`` high and every other
+input at rest, runs both clocks at 5 ns, and drives each ``scan_in`` on the
+falling edge of its chain's clock. After exactly the traced length, each
+``scan_out`` must repeat the pattern for another 256 cycles, inverted when the
+chain has an odd number of inversions. The netlist runs with the kit's cell
+models from X, with no timing.
+
+Negative checks
+---------------
+
+Each check of the bench was seen to fail on a bad input. The cases were copies of a
+run with one edit, and the design copies had one edit in ``soft_output_buffer``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Bad input
+     - Bench output
+   * - One bit of one expected ``soft_data`` flipped (``small_bandwidth``, beat 500)
+     - ``soft beat 500: got ... data 000020, expected ... data 000021``
+   * - One bit of one expected ``soft_tag`` flipped (beat 800)
+     - ``soft beat 800: got tag 121 ..., expected tag 123``
+   * - One expected beat more than the design sends
+     - watchdog, ``beat 8960 of 8961``
+   * - One expected beat less than the design sends
+     - ``extra soft beat 8959``
+   * - Wrong expected ``ID`` value
+     - ``read 000 gave 50444331, expected 50444332``
+   * - ERROR expected from a valid read
+     - ``OKAY from 000, expected ERROR``
+   * - Delivery limit lowered to 4,000 (``workload``)
+     - ``delivery took 4196 cycles, limit 4000``
+   * - Port register loaded while stalled (``random_ready``)
+     - ``soft beat changed while stalled``
+   * - ``soft_valid`` without its reset (``core_reset``)
+     - ``soft_valid while the core is in reset``, and the data check
+   * - ``soft_valid`` left undriven, in the four-state simulator
+     - ``soft_valid unknown``
+
+Results
+-------
+
+Every run was built and run in Verilator 5.046 (``--binary --timing``) on the RTL as
+it stands, once with its default start and twice more with every register and
+memory at a random start value (``--x-initial unique``). All eleven runs pass in each,
+in about 6 s of simulation together. The workload gives ``FIGURE delivery_cycles
+4196`` against the specification's 5,000. The sign-off command's ``bench`` check
+passes with all eleven runs.
+
+In the four-state simulator every run ends with ``BENCH PASS``. The simulator still
+exits with a failure, because three concurrent assertions of ``joint_estimator`` fail
+at the first clock edge (0.755 ns), before the synchronized reset is known.
+
+Not covered by any run: an abandonment while the REG map is being built (its timing
+against a subframe start is not controlled closely enough to give a defined result),
+saturation of the estimator's statistics and of the solver's estimates, and saturation
+of the soft value sums, which random payloads do not reach.

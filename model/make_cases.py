@@ -1,0 +1,959 @@
+#!/usr/bin/env python3
+"""Write the cases of the top-level testbench under tests/cases/."""
+
+import argparse
+import os
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import control  # noqa: E402
+from model.equalizer import CRS, DMRS  # noqa: E402
+from model.frontend import Frontend  # noqa: E402
+from model.scenario import Scene  # noqa: E402
+
+GENERATOR = "model/make_cases.py"
+
+# Core stream operations
+CORE_END = 0x00
+CORE_TONE = 0x01
+CORE_SERVING = 0x02
+CORE_IDLE = 0x03
+CORE_RESET = 0x04
+CORE_READY = 0x05
+CORE_SIGNAL = 0x06
+CORE_WAIT_FLAG = 0x07
+CORE_WAIT_BEATS = 0x08
+CORE_FIGURE = 0x09
+CORE_CUT = 0x0A
+CORE_WAIT_SERVING = 0x0C
+CORE_FABRIC_RESET = 0x0D
+CORE_QUIET = 0x0E
+
+# Fabric stream operations
+FABRIC_END = 0x00
+FABRIC_WRITE = 0x10
+FABRIC_READ = 0x11
+FABRIC_POLL = 0x12
+FABRIC_IDLE = 0x13
+FABRIC_SIGNAL = 0x14
+FABRIC_WAIT_FLAG = 0x15
+FABRIC_RESET = 0x16
+FABRIC_BURST = 0x17
+FABRIC_BEAT = 0x18
+FABRIC_OTHER = 0x19
+FABRIC_WAIT_BEATS = 0x1A
+
+OKAY = 0
+ERROR = 1
+ANY = 2
+
+READY_HIGH = 0
+READY_RANDOM = 1
+READY_LOW = 2
+
+# STATUS bits
+COMMIT_PENDING = 1 << 0
+RECORD_PENDING = 1 << 1
+CORE_ACTIVE = 1 << 2
+CONFIGURED = 1 << 3
+AGGRESSOR_VALID = 1 << 4
+
+# EVENTS bits
+PDCCH_ABANDONED = 1 << 0
+EPDCCH_ABANDONED = 1 << 1
+RECORD_STALE = 1 << 2
+
+DELIVERY_LIMIT = 5000
+SYMBOLS = 14
+
+
+def op(code, a=0, b=0, c=0, d=0):
+    """One 128-bit operation line."""
+    return "%02x%06x%08x%08x%08x" % (code, a & 0xFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF, d & 0xFFFFFFFF)
+
+
+def beat_word(beat, group_start):
+    data, first, last, tag = beat
+    return (group_start << 36) | (tag << 26) | (last << 25) | (first << 24) | data
+
+
+class Case:
+    """Both operation streams of one run, its data files and the model that predicts it."""
+
+    def __init__(self, name, seed, scene):
+        self.name = name
+        self.seed = seed
+        self.scene = scene
+        self.core = []
+        self.fabric = []
+        self.tones = []
+        self.serving_beats = []
+        self.expect = []
+        self.next_flag = 0
+        self.model = Frontend()
+        self.core_cycles = 0
+        self.pdcch_phases = 0
+        self.epdcch_phases = 0
+        self.clear_events_after = False
+        self.tone_gap = (0, 0)
+        self.serving_gap = 0
+
+    # Flags between the streams
+    def flag(self):
+        self.next_flag += 1
+        if self.next_flag >= 255:
+            raise ValueError("too many flags in run %s" % self.name)
+        return self.next_flag - 1
+
+    # Core stream
+    def tone(self, symbol, subframe, words, resume=False, gap_percent=None, gap_length=None):
+        gap_percent = self.tone_gap[0] if gap_percent is None else gap_percent
+        gap_length = self.tone_gap[1] if gap_length is None else gap_length
+        self.core.append(op(CORE_TONE, symbol | subframe << 4 | int(resume) << 8, len(words),
+                            gap_percent, gap_length))
+        self.tones += words
+        self.core_cycles += len(words) * (1 + gap_percent * max(gap_length, 1) // 100)
+
+    def serving(self, kind, beats, mark=False, blocking=False, gap_percent=None):
+        gap_percent = self.serving_gap if gap_percent is None else gap_percent
+        self.core.append(op(CORE_SERVING, kind | int(mark) << 1 | int(blocking) << 2, len(beats),
+                            gap_percent))
+        self.serving_beats += beats
+
+    def idle(self, cycles):
+        self.core.append(op(CORE_IDLE, 0, cycles))
+        self.core_cycles += cycles
+
+    def core_reset(self, cycles, signal=None):
+        a = 0 if signal is None else signal | 1 << 8
+        self.core.append(op(CORE_RESET, a, cycles))
+        self.core_cycles += cycles
+
+    def fabric_reset_timed(self, cycles, signal=None):
+        a = 0 if signal is None else signal | 1 << 8
+        self.core.append(op(CORE_FABRIC_RESET, a, cycles))
+
+    def ready(self, mode, percent=100):
+        self.core.append(op(CORE_READY, mode, percent))
+
+    def signal(self, flag):
+        self.core.append(op(CORE_SIGNAL, flag))
+
+    def wait_flag(self, flag):
+        self.core.append(op(CORE_WAIT_FLAG, flag))
+        self.core_cycles += 200
+
+    def wait_beats(self, count):
+        self.core.append(op(CORE_WAIT_BEATS, 0, count))
+
+    def figure(self, target):
+        self.core.append(op(CORE_FIGURE, 0, target, DELIVERY_LIMIT))
+
+    def cut(self):
+        self.core.append(op(CORE_CUT))
+
+    def wait_serving(self):
+        self.core.append(op(CORE_WAIT_SERVING))
+
+    def quiet(self, cycles):
+        self.core.append(op(CORE_QUIET, 0, cycles))
+        self.core_cycles += cycles
+
+    # Fabric stream
+    def write(self, address, data, response=OKAY, retry=0, size=2):
+        a = address | response << 12 | int(retry > 0) << 14 | (size + 1) << 16
+        self.fabric.append(op(FABRIC_WRITE, a, data, retry))
+
+    def read(self, address, expected=0, mask=0xFFFFFFFF, response=OKAY, size=2):
+        a = address | response << 12 | (size + 1) << 16
+        self.fabric.append(op(FABRIC_READ, a, expected, mask))
+
+    def poll(self, address, value, mask, tries=200):
+        self.fabric.append(op(FABRIC_POLL, address, value, mask, tries))
+
+    def fabric_idle(self, cycles):
+        self.fabric.append(op(FABRIC_IDLE, 0, cycles))
+
+    def fabric_signal(self, flag):
+        self.fabric.append(op(FABRIC_SIGNAL, flag))
+
+    def fabric_wait(self, flag):
+        self.fabric.append(op(FABRIC_WAIT_FLAG, flag))
+
+    def fabric_reset(self, cycles):
+        self.fabric.append(op(FABRIC_RESET, 0, cycles))
+
+    def fabric_wait_beats(self, count):
+        self.fabric.append(op(FABRIC_WAIT_BEATS, 0, count))
+
+    def beat(self, address, data=0, write=False, response=OKAY, mask=0xFFFFFFFF, busy=False,
+             sequential=False, burst=0, size=2):
+        """One transfer of a pipelined sequence (a burst, or single transfers back to back)."""
+        a = (address | response << 12 | int(write) << 15 | (size + 1) << 16 | int(busy) << 19
+             | int(sequential) << 20 | burst << 21)
+        self.fabric.append(op(FABRIC_BEAT, a, data, mask))
+
+    def other(self, address, wait_states, write=False):
+        """A transfer to another slave on the bus, with its own wait states."""
+        a = address | int(write) << 15 | 3 << 16
+        self.fabric.append(op(FABRIC_OTHER, a, 0, 0, wait_states))
+
+    # Expected soft beats
+    def expect_phase(self, beats):
+        for index, beat in enumerate(beats):
+            self.expect.append(beat_word(beat, int(index == 0)))
+
+    # Software sequences
+    def stage(self, config):
+        for offset, value in control.register_writes(config):
+            self.write(offset, value)
+
+    def commit(self, config):
+        """Stage and commit a configuration, then wait for the handshake."""
+        self.stage(config)
+        self.write(control.COMMIT, 1)
+        self.poll(control.COMMIT, 0, 1, tries=50)
+
+    def bring_up(self, config, first_subframe):
+        """Commit, load the shadow with one symbol 0, then commit the run's configuration.
+
+        The first load has no aggressor and no EPDCCH, so the symbol that loads it
+        leaves no estimator or phase state that the run depends on.
+        """
+        primer = dict(config)
+        primer["aggressor_1_enable"] = 0
+        primer["aggressor_2_enable"] = 0
+        primer["epdcch_enable"] = 0
+        committed = self.flag()
+        primed = self.flag()
+        ready = self.flag()
+
+        # Software: check the block, commit the primer
+        self.poll(control.STATUS, CORE_ACTIVE, CORE_ACTIVE, tries=50)
+        self.read(control.ID, control.ID_VALUE)
+        self.commit(primer)
+        self.fabric_signal(committed)
+
+        # Tones: one symbol 0 loads the shadow
+        self.wait_flag(committed)
+        primer_subframe = (first_subframe - 1) % 10
+        self.tone(0, primer_subframe, [0] * (12 * config["n_rb"]))
+        self.idle(20)
+        self.signal(primed)
+
+        # Software: the run's configuration
+        self.fabric_wait(primed)
+        self.poll(control.STATUS, CONFIGURED, CONFIGURED, tries=50)
+        self.commit(config)
+        self.fabric_signal(ready)
+        self.wait_flag(ready)
+        self.model.core_reset()
+        self.clear_events_after = True
+
+    def record(self, subframe, cfi, rnti):
+        return {"subframe": subframe, "cfi": cfi, "rnti": rnti}
+
+    def write_record(self, record):
+        self.poll(control.STATUS, 0, RECORD_PENDING, tries=50)
+        self.write(control.SUBFRAME, control.pack_record(record["subframe"], record["cfi"], record["rnti"]))
+
+    def subframe(self, config, record, subframe, wait_symbol=0, figure=False, hooks=None,
+                 record_late=False, symbol_data=None, symbol0=None, before_record=None,
+                 extra_records=(), send_dmrs=True, epdcch_cut=False, crs_after=4,
+                 pdcch_runs=True, epdcch_runs=True, later_records=(), record_written=False):
+        """One subframe of tones and estimates, its record and its expected beats.
+
+        wait_symbol is the symbol before which the core waits for every beat so far,
+        so that the previous phases end before the tones they read are overwritten.
+        hooks maps a symbol to a function called just before that symbol's burst (14:
+        after the DMRS estimates). symbol0 emits the tones of symbol 0 instead of a
+        plain burst. before_record runs on the fabric side before the record write.
+        Without the DMRS estimates the EPDCCH phase never starts and is abandoned.
+        epdcch_cut expects the EPDCCH phase to be abandoned while it streams: its beats
+        are then a prefix that a later cut ends. CRS estimates sent after symbol 13
+        come too late, so the PDCCH phase is abandoned while it equalizes.
+        pdcch_runs and epdcch_runs False say that the phase is abandoned for a reason
+        that the caller sets up. later_records are written after this subframe's own
+        record, and record_written says that an earlier subframe wrote it.
+        """
+        pdcch_late = crs_after == 13
+        hooks = hooks or {}
+        epdcch = bool(config["epdcch_enable"])
+        prbs = config["epdcch_prb"][:control.pair_count(config)]
+        symbols = symbol_data or self.scene.subframe(subframe, prbs, epdcch)
+        crs_beats = self.scene.crs_estimates()
+        dmrs_beats = self.scene.dmrs_estimates(prbs) if epdcch else []
+        start = self.flag()
+
+        # Expected beats from the model
+        no_phases = record_late or pdcch_late or not pdcch_runs
+        pdcch, epdcch_beats = self.model.subframe(config, None if no_phases else record, subframe,
+                                                  symbols, crs_beats, dmrs_beats)
+
+        # Core: tones with the estimates after symbols 4 and 13
+        for symbol in range(SYMBOLS):
+            if symbol in hooks:
+                hooks[symbol]()
+            if symbol == wait_symbol:
+                self.wait_beats(len(self.expect))
+                self.idle(40)
+            if symbol == 0:
+                self.signal(start)
+            if symbol == 0 and symbol0 is not None:
+                symbol0(subframe, symbols[0])
+            else:
+                self.tone(symbol, subframe, symbols[symbol])
+            if symbol == crs_after:
+                if figure:
+                    self.figure(len(self.expect) + len(pdcch))
+                self.serving(CRS, crs_beats, mark=figure, blocking=pdcch_late)
+        if epdcch and send_dmrs:
+            self.serving(DMRS, dmrs_beats)
+        if 14 in hooks:
+            hooks[14]()
+
+        # Software: the record once the subframe has started
+        self.fabric_wait(start)
+        if before_record is not None:
+            before_record()
+        if self.clear_events_after:
+            self.fabric_idle(40)
+            self.write(control.EVENTS, 7)
+            self.clear_events_after = False
+        for extra in extra_records:
+            self.write_record(extra)
+        if record is not None and not record_late and not record_written:
+            self.write_record(record)
+        for later in later_records:
+            self.write_record(later)
+        if record is not None and not no_phases:
+            self.expect_phase(pdcch)
+            self.pdcch_phases += 1
+            if epdcch and send_dmrs and epdcch_runs:
+                self.expect_phase(epdcch_beats)
+                self.epdcch_phases += int(not epdcch_cut)
+        return start
+
+    def finish(self, events=0, status=None, status_mask=0):
+        """Wait for every beat, then check the counts, events and status."""
+        self.fabric_wait_beats(len(self.expect))
+        self.fabric_idle(60)
+        phases = (self.pdcch_phases & 0xFF) | (self.epdcch_phases & 0xFF) << 8
+        self.poll(control.PHASES, phases, 0xFFFF, tries=20)
+        self.read(control.EVENTS, events, 0x7)
+        if status is not None:
+            self.read(control.STATUS, status, status_mask)
+        self.fabric.append(op(FABRIC_END))
+        self.wait_serving()
+        self.core.append(op(CORE_END, 0, 300))
+
+    def write_files(self, directory):
+        path = os.path.join(directory, self.name)
+        os.makedirs(path, exist_ok=True)
+        title = "// Generated by %s, run %s, seed %d" % (GENERATOR, self.name, self.seed)
+        watchdog = 2 * (self.core_cycles + 4 * len(self.expect)) + 100000
+        files = {
+            "params.hex": ["%08x" % len(self.expect), "%08x" % watchdog],
+            "core.hex": self.core,
+            "fabric.hex": self.fabric,
+            "tones.hex": ["%012x" % word for word in self.tones] or ["0" * 12],
+            "serving.hex": ["%012x" % word for word in self.serving_beats] or ["0" * 12],
+            "expect.hex": ["%010x" % word for word in self.expect] or ["0" * 10],
+        }
+        for name, lines in files.items():
+            with open(os.path.join(path, name), "w", encoding="ascii") as handle:
+                handle.write(title + "\n")
+                handle.write("\n".join(lines) + "\n")
+        return len(self.expect), len(self.tones)
+
+
+def base_config(**fields):
+    config = control.default_config()
+    config.update(fields)
+    return config
+
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+def run_workload():
+    """100 PRBs, CFI 3, two aggressors, three subframes, EPDCCH off."""
+    scene = Scene(seed=11, n_rb=100, serving_cell_id=7, aggressor_ids=(12, 23))
+    case = Case("workload", 11, scene)
+    config = base_config(n_rb=100, serving_cell_id=7, phich_ng=1,
+                         aggressor_1_id=12, aggressor_1_enable=1,
+                         aggressor_2_id=23, aggressor_2_enable=1)
+    case.bring_up(config, 0)
+    for subframe in range(3):
+        case.subframe(config, case.record(subframe, 3, 0x3A51 + subframe), subframe, figure=True)
+    case.finish(status=CONFIGURED | AGGRESSOR_VALID, status_mask=CONFIGURED | AGGRESSOR_VALID)
+    return case
+
+
+def epdcch_config(n_rb, distributed, **fields):
+    config = base_config(n_rb=n_rb, serving_cell_id=fields.pop("serving_cell_id", 5),
+                         epdcch_enable=1, epdcch_distributed=int(distributed), epdcch_pair_code=2,
+                         epdcch_scrambling_id=fields.pop("epdcch_scrambling_id", 101))
+    config.update(fields)
+    return config
+
+
+def run_epdcch_localized():
+    """Localized set of 8 pairs, C-RNTI mod 4 of 2 and 3, levels 1 to 16."""
+    scene = Scene(seed=21, n_rb=25, serving_cell_id=5, aggressor_ids=(9,))
+    case = Case("epdcch_localized", 21, scene)
+    config = epdcch_config(25, False, aggressor_1_id=9, aggressor_1_enable=1,
+                           epdcch_prb=[1, 3, 4, 8, 12, 17, 20, 24],
+                           epdcch_candidates=[2, 4, 2, 2, 1, 0],
+                           epdcch_dci_size_1=47, epdcch_dci_size_2=72,
+                           common_enable=1, ue_enable=0)
+    case.bring_up(config, 4)
+    rntis = [0x4002, 0x4003, 0x1236, 0x0FFF]
+    for index, subframe in enumerate((4, 5, 6, 7)):
+        cfi = (2, 1, 3, 2)[index]
+        case.subframe(config, case.record(subframe, cfi, rntis[index]), subframe)
+
+    # Symbol 2 of subframe 9 overwrites what EPDCCH(8) still has to read
+    case.subframe(config, case.record(8, 2, 0x4002), 8, epdcch_cut=True)
+    case.subframe(config, case.record(9, 2, 0x4003), 9, wait_symbol=None, hooks={4: case.cut})
+    case.finish(events=EPDCCH_ABANDONED)
+    return case
+
+
+def run_epdcch_distributed():
+    """Distributed set of 8 pairs from symbol 1, levels 2 to 32, the largest DCI size."""
+    scene = Scene(seed=31, n_rb=50, serving_cell_id=13, aggressor_ids=(14,))
+    case = Case("epdcch_distributed", 31, scene)
+    config = epdcch_config(50, True, serving_cell_id=13, aggressor_1_id=14, aggressor_1_enable=1,
+                           epdcch_prb=[0, 6, 7, 19, 25, 31, 44, 49],
+                           epdcch_candidates=[0, 2, 2, 1, 1, 1],
+                           epdcch_dci_size_1=80, epdcch_dci_size_2=58,
+                           epdcch_scrambling_id=503, common_enable=0, ue_enable=1)
+    case.bring_up(config, 8)
+    for index, subframe in enumerate((8, 9, 0)):
+        cfi = (1, 1, 2)[index]
+        case.subframe(config, case.record(subframe, cfi, 0x2C6A + 7 * index), subframe)
+    case.finish()
+    return case
+
+
+def run_small_bandwidth():
+    """6 PRBs with CFI 1, 2 and 3 (control region of CFI + 1 symbols)."""
+    scene = Scene(seed=41, n_rb=6, serving_cell_id=2, aggressor_ids=(4,), estimate_scale=0.3)
+    case = Case("small_bandwidth", 41, scene)
+    config = epdcch_config(6, True, serving_cell_id=2, aggressor_1_id=4, aggressor_1_enable=1,
+                           phich_ng=3, epdcch_pair_code=0, epdcch_prb=[1, 4, 0, 0, 0, 0, 0, 0],
+                           epdcch_candidates=[2, 2, 1, 0, 0, 0])
+    case.bring_up(config, 0)
+    for index, cfi in enumerate((1, 2, 3, 1)):
+        case.subframe(config, case.record(index, cfi, 0x0101 + index), index)
+
+    # Subframe 4 has no DMRS estimates, so EPDCCH(4) is abandoned before it starts
+    case.subframe(config, case.record(4, 2, 0x0105), 4, send_dmrs=False)
+    case.subframe(config, case.record(5, 3, 0x0106), 5)
+
+    # Subframe 6 gets no record: both its phases are abandoned
+    case.subframe(config, case.record(6, 1, 0x0107), 6, record_late=True)
+    case.subframe(config, case.record(7, 2, 0x0108), 7)
+    case.finish(events=PDCCH_ABANDONED | EPDCCH_ABANDONED)
+    return case
+
+
+def run_aggressor_shifts():
+    """Aggressor shifts 3 apart, equal and free, then a bandwidth increase without a reset."""
+    scene = Scene(seed=51, n_rb=15, serving_cell_id=1, aggressor_ids=(0, 3), noise=0.0)
+    case = Case("aggressor_shifts", 51, scene)
+    apart = base_config(n_rb=15, serving_cell_id=1, filter_shift=1, ue_enable=0,
+                        aggressor_1_id=0, aggressor_1_enable=1, aggressor_2_id=3, aggressor_2_enable=1)
+    case.bring_up(apart, 0)
+    subframe = 0
+    for _ in range(4):
+        case.subframe(apart, case.record(subframe, 2, 0x0777), subframe)
+        subframe = (subframe + 1) % 10
+
+    # Equal shifts (0 and 6), same channels
+    equal = dict(apart, aggressor_2_id=6)
+    scene.aggressors[1].cell_id = 6
+    case.fabric_wait_beats(len(case.expect))
+    case.commit(equal)
+    committed = case.flag()
+    case.fabric_signal(committed)
+    case.wait_flag(committed)
+    case.subframe(equal, case.record(subframe, 2, 0x0777), subframe)
+    subframe = (subframe + 1) % 10
+    case.poll(control.STATUS, 0, AGGRESSOR_VALID, tries=4)
+    for _ in range(2):
+        case.subframe(equal, case.record(subframe, 2, 0x0777), subframe)
+        subframe = (subframe + 1) % 10
+
+    # Free shifts (2 and 4)
+    free = dict(equal, aggressor_1_id=2, aggressor_2_id=4)
+    scene.aggressors[0].cell_id = 2
+    scene.aggressors[1].cell_id = 4
+    case.fabric_wait_beats(len(case.expect))
+    case.commit(free)
+    committed = case.flag()
+    case.fabric_signal(committed)
+    case.wait_flag(committed)
+    for _ in range(3):
+        case.subframe(free, case.record(subframe, 1, 0x0777), subframe)
+        subframe = (subframe + 1) % 10
+
+    # Bandwidth increase with the same cells
+    wide = dict(free, n_rb=25)
+    scene.n_rb = 25
+    case.fabric_wait_beats(len(case.expect))
+    case.poll(control.STATUS, AGGRESSOR_VALID, AGGRESSOR_VALID, tries=50)
+    case.commit(wide)
+    committed = case.flag()
+    case.fabric_signal(committed)
+    case.wait_flag(committed)
+    case.subframe(wide, case.record(subframe, 3, 0x0777), subframe)
+    subframe = (subframe + 1) % 10
+    case.poll(control.STATUS, 0, AGGRESSOR_VALID, tries=4)
+    for _ in range(2):
+        case.subframe(wide, case.record(subframe, 3, 0x0777), subframe)
+        subframe = (subframe + 1) % 10
+    case.finish(status=AGGRESSOR_VALID, status_mask=AGGRESSOR_VALID)
+    return case
+
+
+def run_random_ready():
+    """Random soft_ready, and soft_ready low across a subframe start."""
+    scene = Scene(seed=61, n_rb=25, serving_cell_id=301, aggressor_ids=(302,))
+    case = Case("random_ready", 61, scene)
+    config = epdcch_config(25, True, serving_cell_id=301, aggressor_1_id=302, aggressor_1_enable=1,
+                           epdcch_pair_code=1, epdcch_prb=[2, 9, 15, 22, 0, 0, 0, 0],
+                           epdcch_candidates=[2, 2, 1, 1, 0, 0])
+    case.bring_up(config, 2)
+    case.tone_gap = (5, 3)
+    case.serving_gap = 20
+    case.ready(READY_RANDOM, 60)
+    case.subframe(config, case.record(2, 2, 0xBEEF), 2)
+
+    # Stall through the end of EPDCCH(3) and the start of subframe 4
+    def stall():
+        case.ready(READY_LOW)
+
+    def release():
+        case.idle(150)
+        case.ready(READY_RANDOM, 35)
+
+    case.subframe(config, case.record(3, 2, 0xBEEF), 3, hooks={14: stall})
+    case.subframe(config, case.record(4, 2, 0xBEEF), 4, wait_symbol=1, hooks={1: release})
+    case.ready(READY_RANDOM, 80)
+    case.subframe(config, case.record(5, 3, 0xBEEF), 5)
+
+    # A decoder that stalls PDCCH(6) across two subframe starts: EPDCCH(6) and both
+    # phases of subframe 7 are abandoned, and the record of 7 goes stale
+    def resume():
+        case.ready(READY_HIGH)
+
+    case.subframe(config, case.record(6, 2, 0xBEEF), 6, hooks={8: stall}, epdcch_runs=False)
+    case.subframe(config, case.record(7, 2, 0xBEEF), 7, wait_symbol=None, pdcch_runs=False)
+    case.subframe(config, case.record(8, 1, 0xBEEF), 8, wait_symbol=2, hooks={1: resume})
+    case.finish(events=PDCCH_ABANDONED | EPDCCH_ABANDONED | RECORD_STALE)
+    return case
+
+
+def run_core_reset():
+    """Core reset in symbol 11 during PDCCH streaming, then a new bring-up."""
+    scene = Scene(seed=71, n_rb=25, serving_cell_id=40, aggressor_ids=(41, 43))
+    case = Case("core_reset", 71, scene)
+    config = base_config(n_rb=25, serving_cell_id=40, aggressor_1_id=41, aggressor_1_enable=1,
+                         aggressor_2_id=43, aggressor_2_enable=1, dci_size_2=80)
+    case.bring_up(config, 0)
+    case.subframe(config, case.record(0, 3, 0x1111), 0)
+    case.subframe(config, case.record(1, 3, 0x1111), 1)
+
+    # Subframe 2 is cut by the reset in the middle of symbol 11
+    released = case.flag()
+    symbols = scene.subframe(2)
+    start = case.flag()
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    case.signal(start)
+    crs = scene.crs_estimates()
+    for symbol in range(11):
+        case.tone(symbol, 2, symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, crs)
+    half = len(symbols[11]) // 2
+    case.tone(11, 2, symbols[11][:half])
+    case.core_reset(30, signal=released)
+    case.tone(11, 2, symbols[11][half:], resume=True)
+    case.tone(12, 2, symbols[12])
+    case.tone(13, 2, symbols[13])
+    case.fabric_wait(start)
+    case.write_record(case.record(2, 3, 0x1111))
+
+    # Beats of PDCCH(2) up to the reset are checked, the rest are skipped
+    pdcch, _ = case.model.subframe(config, case.record(2, 3, 0x1111), 2, symbols, crs, [])
+    case.expect_phase(pdcch)
+    case.cut()
+
+    # Access in the first fabric cycle after the reset ends
+    case.fabric_wait(released)
+    case.beat(control.COMMIT, 1, write=True, response=ERROR)
+    case.beat(control.STATUS, 0, mask=0)
+    case.poll(control.STATUS, CORE_ACTIVE, CORE_ACTIVE | CONFIGURED, tries=20)
+    case.poll(control.PHASES, 0, 0xFFFF, tries=20)
+
+    # New bring-up; the estimator starts over and the phase counts are cleared
+    case.pdcch_phases = 0
+    case.epdcch_phases = 0
+    case.bring_up(config, 4)
+    for subframe in (4, 5):
+        case.subframe(config, case.record(subframe, 3, 0x1111), subframe)
+    case.finish(status=AGGRESSOR_VALID | CONFIGURED, status_mask=AGGRESSOR_VALID | CONFIGURED)
+    return case
+
+
+def run_fabric_reset():
+    """Fabric resets around the subframe start after a commit, and in mid-traffic."""
+    scene = Scene(seed=81, n_rb=15, serving_cell_id=77, aggressor_ids=(78,))
+    case = Case("fabric_reset", 81, scene)
+    default = control.default_config()
+    config = base_config(n_rb=15, serving_cell_id=77, aggressor_1_id=78, aggressor_1_enable=1,
+                         ue_enable=0)
+    case.bring_up(config, 0)
+    case.subframe(config, case.record(0, 2, 0x5A5A), 0)
+    subframe = 1
+    sizes = [40, 52, 36, 61, 45, 70, 58]
+
+    # Sweep the reset over -5 .. +5 cycles of the subframe start that loads a commit, then
+    # reset the fabric while the commit handshake is in flight
+    for index, offset in enumerate((-5, -2, 0, 3, 5, None)):
+        new = dict(config, dci_size_1=sizes[index], dci_size_common=sizes[index + 1])
+        symbol10 = case.flag()
+        committed = case.flag()
+        released = case.flag()
+
+        # Software commits during symbol 10 of the current subframe
+        case.subframe(config, case.record(subframe, 2, 0x5A5A), subframe,
+                      hooks={10: lambda flag=symbol10: case.signal(flag),
+                             13: lambda flag=committed: case.wait_flag(flag)})
+        case.fabric_wait(symbol10)
+        if offset is None:
+            case.stage(new)
+            case.write(control.COMMIT, 1)
+            case.fabric_reset(5)
+            case.fabric_signal(released)
+            case.fabric_idle(4)
+            case.poll(control.COMMIT, 0, 1, tries=50)
+        else:
+            case.commit(new)
+        case.fabric_signal(committed)
+        subframe = (subframe + 1) % 10
+
+        def symbol0(number, words, offset=offset, released=released):
+            if offset is None:
+                case.tone(0, number, words)
+            elif offset <= 0:
+                case.fabric_reset_timed(14, released)
+                if offset < 0:
+                    case.idle(-offset)
+                case.tone(0, number, words)
+            else:
+                case.tone(0, number, words[:offset])
+                case.fabric_reset_timed(14, released)
+                case.tone(0, number, words[offset:], resume=True)
+
+        # After the reset: an access in its first cycle, then the registers read their defaults
+        def after_reset(released=released):
+            case.fabric_wait(released)
+            case.beat(control.ID, 0, mask=0)
+            case.fabric_idle(4)
+            case.read(control.CELL, control.pack_register(default, control.CELL))
+            case.read(control.PDCCH, control.pack_register(default, control.PDCCH))
+            case.read(control.EVENTS, 0, 0x7)
+
+        config = new
+        case.subframe(config, case.record(subframe, 2, 0x5A5A), subframe, symbol0=symbol0,
+                      before_record=after_reset)
+        subframe = (subframe + 1) % 10
+
+    # Mid-traffic: a fabric reset while PDCCH streams, then an access in its first cycle
+    released = case.flag()
+
+    def after_midstream():
+        case.fabric_wait(released)
+        case.beat(control.ID, 0, mask=0)
+        case.beat(control.CELL, 0, mask=0)
+        case.fabric_idle(4)
+        case.read(control.ID, control.ID_VALUE)
+
+    case.subframe(config, case.record(subframe, 2, 0x5A5A), subframe,
+                  hooks={7: lambda: case.fabric_reset_timed(40, released)})
+    after_midstream()
+    subframe = (subframe + 1) % 10
+    case.subframe(config, case.record(subframe, 2, 0x5A5A), subframe)
+    case.finish()
+    return case
+
+
+def run_ahb():
+    """AHB errors, wait states, bursts, and stale and late SUBFRAME records."""
+    scene = Scene(seed=91, n_rb=15, serving_cell_id=200, aggressor_ids=())
+    case = Case("ahb", 91, scene)
+    default = control.default_config()
+
+    # Reset values and reserved bits
+    case.poll(control.STATUS, CORE_ACTIVE, CORE_ACTIVE, tries=50)
+    case.read(control.ID, control.ID_VALUE)
+    for offset in control.STAGING:
+        case.read(offset, control.pack_register(default, offset))
+    case.read(control.COMMIT, 0)
+    case.read(control.EVENTS, 0)
+    case.read(control.PHASES, 0)
+    case.read(control.STATUS, CORE_ACTIVE, 0x1F)
+    case.write(control.CELL, 0xFFFFFFFF)
+    case.read(control.CELL, 0x0301FF7F)
+    case.write(control.ESTIMATOR, 0xFFFFFFFF)
+    case.read(control.ESTIMATOR, 0x7)
+
+    # Errors that depend on the address, size or direction alone
+    for offset in (0x02C, 0x038, 0x03C, 0x04C, 0x100, 0xFFC):
+        case.read(offset, response=ERROR)
+        case.write(offset, 0x12345678, response=ERROR)
+    for offset in (control.ID, control.STATUS, control.PHASES):
+        case.write(offset, 0, response=ERROR)
+    case.read(control.CELL + 1, response=ERROR)
+    case.write(control.CELL + 2, 5, response=ERROR)
+    case.read(control.CELL, response=ERROR, size=1)
+    case.write(control.CELL, 5, response=ERROR, size=0)
+    case.read(control.CELL, 0x0301FF7F)
+
+    # Commits of invalid configurations are refused
+    bad_cases = [dict(default, n_rb=7), dict(default, dci_size_1=16), dict(default, dci_size_common=81),
+                 dict(default, epdcch_pair_code=3), dict(default, serving_cell_id=504),
+                 dict(default, epdcch_enable=1, epdcch_prb=[0, 15, 0, 0, 0, 0, 0, 0], n_rb=15),
+                 dict(default, epdcch_enable=1, epdcch_start_symbol=5)]
+    for bad in bad_cases:
+        case.stage(bad)
+        case.write(control.COMMIT, 1, response=ERROR)
+        case.read(control.STATUS, 0, COMMIT_PENDING)
+
+    # Bursts: INCR4 writes of staging registers, a BUSY cycle, then reads back
+    config = base_config(n_rb=15, serving_cell_id=200, phich_ng=2, dci_size_1=39, dci_size_2=66)
+    values = control.register_writes(config)
+    case.beat(values[0][0], values[0][1], write=True, burst=3)
+    case.beat(values[1][0], values[1][1], write=True, sequential=True, burst=3)
+    case.beat(values[2][0], 0, write=True, busy=True, sequential=True, burst=3)
+    case.beat(values[2][0], values[2][1], write=True, sequential=True, burst=3)
+    case.beat(values[3][0], values[3][1], write=True, sequential=True, burst=3)
+    for offset, value in values[:4]:
+        case.beat(offset, value, burst=1, sequential=offset != values[0][0])
+    for offset, value in values[4:]:
+        case.beat(offset, value, write=True)
+        case.beat(offset, value)
+
+    # Wait states of another slave between our transfers
+    case.other(0x800, 3)
+    case.beat(control.CELL, control.pack_register(config, control.CELL))
+    case.other(0x804, 1, write=True)
+    case.beat(control.PDCCH, control.pack_register(config, control.PDCCH))
+    case.other(0x808, 5)
+    case.beat(0x02C, response=ERROR)
+    case.beat(control.CELL, control.pack_register(config, control.CELL))
+
+    # An IDLE transfer with the slave selected changes nothing
+    case.beat(control.CELL, 0, write=True, busy=True)
+    case.beat(control.PDCCH, 0, write=True, busy=True)
+    case.beat(control.CELL, control.pack_register(config, control.CELL))
+    case.beat(control.PDCCH, control.pack_register(config, control.PDCCH))
+
+    # A write then a read of the same register in the next cycle
+    case.beat(control.ESTIMATOR, 5, write=True)
+    case.beat(control.ESTIMATOR, 5)
+    case.beat(control.ESTIMATOR, config["filter_shift"], write=True)
+
+    # Commit twice back to back: the second meets the pending commit
+    case.beat(control.COMMIT, 1, write=True)
+    case.beat(control.COMMIT, 1, write=True, response=ERROR)
+    case.poll(control.COMMIT, 0, 1, tries=50)
+
+    # Shadow load, then subframes with good, stale and late records
+    primed = case.flag()
+    committed = case.flag()
+    case.fabric_signal(committed)
+    case.wait_flag(committed)
+    case.tone(0, 9, [0] * (12 * config["n_rb"]))
+    case.idle(20)
+    case.signal(primed)
+    case.fabric_wait(primed)
+    case.poll(control.STATUS, CONFIGURED, CONFIGURED, tries=50)
+    case.model.core_reset()
+    case.clear_events_after = True
+
+    case.subframe(config, case.record(0, 2, 0x00AA), 0)
+
+    # Stale records: a past subframe, CFI 0, subframe 12, a later subframe
+    case.subframe(config, case.record(1, 1, 0x00AB), 1)
+    case.fabric_idle(100)
+    case.write(control.EVENTS, 7)
+    case.write_record(case.record(0, 2, 0x00AA))
+    case.poll(control.EVENTS, RECORD_STALE, RECORD_STALE, tries=20)
+    case.write(control.EVENTS, RECORD_STALE)
+    case.read(control.EVENTS, 0, 0x7)
+    case.write_record({"subframe": 1, "cfi": 0, "rnti": 1})
+    case.write_record({"subframe": 12, "cfi": 1, "rnti": 1})
+    case.write_record({"subframe": 7, "cfi": 1, "rnti": 1})
+
+    # Two records back to back: the second meets the pending first
+    case.poll(control.STATUS, 0, RECORD_PENDING, tries=50)
+    case.beat(control.SUBFRAME, control.pack_record(4, 2, 0x0123), write=True)
+    case.beat(control.SUBFRAME, control.pack_record(4, 2, 0x0456), write=True, response=ERROR)
+    case.read(control.SUBFRAME, control.pack_record(4, 2, 0x0123), 0xFFFF00FF)
+    case.poll(control.STATUS, 0, RECORD_PENDING, tries=50)
+    case.poll(control.EVENTS, RECORD_STALE, 0x7, tries=20)
+    case.write(control.EVENTS, 7)
+
+    # Late record: subframe 2's record comes after subframe 3 started
+    case.subframe(config, case.record(2, 3, 0x00AC), 2, record_late=True)
+    case.subframe(config, case.record(3, 1, 0x00AD), 3, extra_records=[case.record(2, 3, 0x00AC)])
+
+    # Late CRS estimates: PDCCH(4) is still equalizing when subframe 5 starts
+    case.subframe(config, case.record(4, 3, 0x00AE), 4, crs_after=13)
+
+    # The record of subframe 6 is written during subframe 5 and held until 6 starts
+    case.subframe(config, case.record(5, 3, 0x00AF), 5, later_records=[case.record(6, 2, 0x00B0)])
+    case.read(control.STATUS, RECORD_PENDING, RECORD_PENDING)
+    case.subframe(config, case.record(6, 2, 0x00B0), 6, record_written=True)
+    case.finish(events=PDCCH_ABANDONED | RECORD_STALE)
+    return case
+
+
+def run_commit_during_phase():
+    """A commit in symbol 12 of subframe n changes the pair set and sizes for n + 1."""
+    scene = Scene(seed=101, n_rb=25, serving_cell_id=88, aggressor_ids=(90,))
+    case = Case("commit_during_phase", 101, scene)
+    old = epdcch_config(25, False, serving_cell_id=88, aggressor_1_id=90, aggressor_1_enable=1,
+                        epdcch_prb=[0, 2, 5, 7, 11, 13, 18, 23],
+                        epdcch_candidates=[2, 2, 2, 1, 0, 0], epdcch_dci_size_1=41,
+                        epdcch_dci_size_2=65, epdcch_scrambling_id=7)
+    new = dict(old, epdcch_prb=[1, 3, 6, 9, 12, 15, 20, 24], epdcch_dci_size_1=55,
+               epdcch_dci_size_2=33, epdcch_scrambling_id=300, epdcch_distributed=1,
+               dci_size_1=50, dci_size_2=62)
+    case.bring_up(old, 0)
+    case.subframe(old, case.record(0, 2, 0x6001), 0)
+
+    # Commit in symbol 12; symbol 0 of subframe 2 follows symbol 13 back to back
+    symbol12 = case.flag()
+    committed = case.flag()
+    symbols = scene.subframe(1, old["epdcch_prb"], True)
+    dmrs = scene.dmrs_estimates(old["epdcch_prb"])
+    crs = scene.crs_estimates()
+    start = case.flag()
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    case.signal(start)
+    for symbol in range(SYMBOLS):
+        if symbol == 12:
+            case.signal(symbol12)
+        case.tone(symbol, 1, symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, crs)
+    case.fabric_wait(start)
+    case.write_record(case.record(1, 2, 0x6001))
+    case.fabric_wait(symbol12)
+    case.commit(new)
+    case.fabric_signal(committed)
+    pdcch, epdcch = case.model.subframe(old, case.record(1, 2, 0x6001), 1, symbols, crs, dmrs)
+    case.expect_phase(pdcch)
+    case.expect_phase(epdcch)
+    case.pdcch_phases += 1
+    case.epdcch_phases += 1
+
+    # Subframe 2 starts with the new shadow while the DMRS estimates of 1 are still due
+    case.wait_flag(committed)
+    symbols = scene.subframe(2, new["epdcch_prb"], True)
+    start = case.flag()
+    case.signal(start)
+    case.tone(0, 2, symbols[0])
+    case.idle(200)
+    case.serving(DMRS, dmrs)
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    crs = scene.crs_estimates()
+    dmrs = scene.dmrs_estimates(new["epdcch_prb"])
+    for symbol in range(1, SYMBOLS):
+        case.tone(symbol, 2, symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, crs)
+    case.serving(DMRS, dmrs)
+    case.fabric_wait(start)
+    case.write_record(case.record(2, 1, 0x6002))
+    pdcch, epdcch = case.model.subframe(new, case.record(2, 1, 0x6002), 2, symbols, crs, dmrs)
+    case.expect_phase(pdcch)
+    case.expect_phase(epdcch)
+    case.pdcch_phases += 1
+    case.epdcch_phases += 1
+
+    # A commit in symbol 12 of subframe 3 loads while EPDCCH(3) runs in symbol 0 of 4
+    third = dict(new, epdcch_dci_size_1=70, epdcch_dci_size_2=20, dci_size_1=30,
+                 epdcch_scrambling_id=11, epdcch_candidates=[1, 2, 1, 1, 1, 0],
+                 epdcch_start_symbol=3)
+    symbol12 = case.flag()
+    committed = case.flag()
+    case.subframe(new, case.record(3, 3, 0x6003), 3,
+                  hooks={12: lambda: case.signal(symbol12), 14: lambda: case.wait_flag(committed)})
+    case.fabric_wait(symbol12)
+    case.commit(third)
+    case.fabric_signal(committed)
+    case.subframe(third, case.record(4, 2, 0x6004), 4, wait_symbol=1)
+    case.finish()
+    return case
+
+
+def run_back_to_back():
+    """Back-to-back bursts, CFI 3, 1, 2, 3, 1, eight distributed pairs from the CFI."""
+    scene = Scene(seed=111, n_rb=100, serving_cell_id=150, aggressor_ids=(151, 155))
+    case = Case("back_to_back", 111, scene)
+    config = epdcch_config(100, True, serving_cell_id=150, aggressor_1_id=151, aggressor_1_enable=1,
+                           aggressor_2_id=155, aggressor_2_enable=1,
+                           epdcch_prb=[3, 17, 30, 44, 58, 71, 85, 99],
+                           epdcch_candidates=[2, 2, 2, 1, 1, 0],
+                           epdcch_dci_size_1=46, epdcch_dci_size_2=75, common_enable=1, ue_enable=0)
+    case.bring_up(config, 5)
+    for index, cfi in enumerate((3, 1, 2, 3, 1)):
+        subframe = 5 + index
+        case.subframe(config, case.record(subframe, cfi, 0x7A00 + index), subframe,
+                      wait_symbol=1 if index else 0)
+    case.finish()
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "epdcch_localized": run_epdcch_localized,
+    "epdcch_distributed": run_epdcch_distributed,
+    "small_bandwidth": run_small_bandwidth,
+    "aggressor_shifts": run_aggressor_shifts,
+    "random_ready": run_random_ready,
+    "core_reset": run_core_reset,
+    "fabric_reset": run_fabric_reset,
+    "ahb": run_ahb,
+    "commit_during_phase": run_commit_during_phase,
+    "back_to_back": run_back_to_back,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    args = parser.parse_args()
+    for name in args.runs or RUNS:
+        started = time.time()
+        case = RUNS[name]()
+        beats, tones = case.write_files(args.out)
+        print("%-20s %6d soft beats %7d tones %5.1f s" % (name, beats, tones, time.time() - started))
+
+
+if __name__ == "__main__":
+    main()
