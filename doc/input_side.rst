@@ -20,7 +20,7 @@ sequence that the equalizer uses for descrambling.
      - Scrambling service and the aggressor CRS (``crs_sequence``, ``gold_jump``,
        ``gold_advance``)
    * - ``canceller``
-     - RE classification, estimate prefetch, subtraction, word packing and the write
+     - RE classification, estimate reads, subtraction, word packing and the write
        queue (``tone_write_queue``)
    * - ``joint_estimator``
      - Correlation, filter, valid flag and the solver (``aggressor_solver``,
@@ -102,10 +102,11 @@ of the current symbol. A CRS symbol's pilots are used only when the prediction n
 its symbol, subframe, ``n_rb`` and both aggressor cell IDs. Otherwise, which happens
 for the first CRS symbol after the block is configured, after a change of an aggressor
 ID or ``n_rb``, and after a gap in the symbol order, the symbol is neither corrected nor
-used for estimation. Preparation takes at most 25 cycles, well inside the 72 cycles of
+used for estimation. Preparation takes at most 32 cycles, well inside the 72 cycles of
 the shortest symbol. Each aggressor has its own sequence unit (``crs_sequence``): it
-forms ``c_init = 2^10 (7 (n_s + 1) + l + 1) (2 N_ID + 1) + 2 N_ID + 1`` in two cycles,
-jumps 1600 steps, then skips ``2 (110 - n_rb)`` bits, 16 a cycle and then 2 a cycle.
+forms ``c_init = 2^10 (7 (n_s + 1) + l + 1) (2 N_ID + 1) + 2 N_ID + 1`` with one
+shift and add a cycle over the 8 bits of the symbol factor, jumps 1600 steps, then skips
+``2 (110 - n_rb)`` bits, 16 a cycle and then 2 a cycle.
 
 Stored REs
 ----------
@@ -128,8 +129,8 @@ EPDCCH region
   is stored. DMRS REs (subcarriers 0, 1, 5, 6, 10 and 11 of the PRB in symbols 5, 6, 12
   and 13) are left out and serving CRS REs are kept. RE ``e`` of pair ``p`` in arrival
   order goes to word ``800 + 27 p + e div 4``. Symbols 5 and 12 end with half a word,
-  whose two REs are held per pair and completed by the first two REs of symbols 6
-  and 13.
+  whose two REs wait in the aggressor RAM at address ``200 + p`` and complete the word
+  with the first two REs of symbols 6 and 13 (see Memories).
 
 Every word is written whole. RE ``j`` of a word is at bits ``[48j + 47:48j]``, packed as
 ``tone_data``. A REG word also holds the PRB in ``[198:192]`` and the symbol in
@@ -188,6 +189,15 @@ with ``narrow`` the specification's rounding and ``width`` 14 for ``y`` and 8 fo
 cross term. The first usable
 CRS symbol after a core reset or ``estimator_restart`` is taken as it is (``f <- new``).
 
+The filter shares its arithmetic over time: two lanes for the 14-bit fields and one for
+the cross terms. In the 12 cycles after a PRB's last RE it reads the word of port 0
+(step 0) and of port 1 (step 4), takes two 14-bit fields a cycle from the RAM output
+(steps 2 to 5 and 6 to 9) and the cross terms in steps 4, 5, 8 and 9, each lane in two
+stages (difference with the rounding half, then shift, add and saturate), and writes
+port 0 in step 7 and port 1 in step 11. The next PRB's last RE comes 12 or more cycles
+later, so its step 0 follows step 11 at the earliest. While fresh, the half and the
+shift are 0 and the old value is taken as 0, so the sum gives the new value.
+
 Solve
 ~~~~~
 
@@ -204,12 +214,28 @@ This is the least-squares solution ``h = 16 n / det`` of the 2x2 normal equation
 floor on ``det`` bounds the gain when the two aggressors' pilots are nearly coherent
 over the filter's span.
 
-The solver (``aggressor_solver``) handles one PRB, both ports, every 9 cycles. Two
-reciprocal units, one per port, find 2 quotient bits a cycle, and one job pipeline
-forms one estimate (unknown, antenna, port) a cycle. It starts 15 cycles after the
-last RE of symbol 11 reaches the ports and takes ``9 n_rb + 22`` cycles: 922 at 100 PRBs
-against the 2,400 cycles of symbols 12 and 13, and 76 at 6 PRBs against 144. When it
-ends, the valid flag is set and the new estimates apply from the next symbol 0.
+The solver (``aggressor_solver``) handles one statistics word (PRB and port) every
+8 cycles, with one product of each kind a cycle:
+
+* slot 0 of period ``w`` reads word ``w`` for its cross term; the two squares, the
+  determinant and the normalization follow in one stage each, and the reciprocal unit
+  (``reciprocal``) starts in slot 7. It finds 2 quotient bits a cycle against ``d``,
+  ``2d`` and ``3d``, on a 13-bit divisor (the three low bits of the normalized
+  divisor are 0), so one unit serves every word;
+* slot 2 of period ``w + 1`` reads word ``w`` again for its statistics. One job a cycle
+  (unknown, antenna, I or Q) forms ``n`` in four stages: the operands, the rows of
+  ``R_I a`` and ``R_Q b`` by nibbles of ``R``, their sums, then ``n = 64 own - R_I a +-
+  R_Q b``. ``n m`` takes two stages (four rows by nibbles of ``m``, then their sum), the
+  rounding two more (the shift by ``26 - z``, then ``(t + 1) >> 1`` and the saturation);
+* slot 4 of period ``w + 3`` writes the estimate word of ``w``.
+
+It starts 21 cycles after the last RE of symbol 11 reaches the ports (the filter of the
+last PRB ends first) and takes ``16 n_rb + 22`` cycles: 1,622 at 100 PRBs against the
+2,400 cycles of symbols 12 and 13, and 118 at 6 PRBs against 144. The valid flag is
+then set 140 cycles after that last RE at 6 PRBs, and the configuration of the next
+symbol 0 is sampled 149 cycles after it at the earliest; the margin grows by 8 cycles
+a PRB. When the solve ends, the valid flag is set and the new estimates apply from the
+next symbol 0.
 
 Valid flag
 ~~~~~~~~~~
@@ -238,22 +264,39 @@ Memories
      - ``h1`` in ``[47:0]`` and ``h2`` in ``[95:48]``, each packed as ``tone_data``.
 
 The filtered cross term is kept with the statistics, so the aggressor RAM holds only
-estimates. The estimator reads and writes both statistics words of a PRB in the 6 cycles
-after its last RE, and the solver reads each word twice. The canceller reads the two
-estimate words of PRB ``n + 1`` while subcarriers 6 and 7 of PRB ``n`` pass, and those
-of PRB 0 with the first RE, in CRS symbols only. The solver runs between symbol 11 and
-the next symbol 0, so no two users ever meet on a RAM port. Assertions in
-``joint_estimator`` check this.
+estimates, at ``2 n + p`` below 200. Addresses ``200 + p`` hold the half word of EPDCCH
+pair ``p`` (two REs, packed as tone words, in ``[95:0]``) from symbol 5 to 6 and from
+12 to 13.
+
+The estimator reads and writes both statistics words of a PRB in the 12 cycles after its
+last RE, and the solver reads each word twice. The canceller reads the estimate word
+``2 n + p`` of every RE of PRB ``n`` that the CRS of a colliding aggressor occupies,
+in CRS symbols only, two cycles before the RE reaches the subtraction, and keeps it in
+a register for that RE. The settings for this read are formed from the symbol a cycle
+earlier, so for the first REs of a subframe they may still follow the previous
+configuration; a change of them comes with ``estimator_restart`` or unusable pilots,
+so nothing is subtracted in that symbol. An assertion checks that every RE that
+subtracts had its word read. The solver runs between symbol 11 and the
+next symbol 0, so it never meets the filter or an estimate read. It does meet the carry
+words of symbols 12 and 13: the solver writes one word every 8 cycles, and a carry
+access that falls on such a cycle waits one cycle. A carry is written from the word
+assembly in the cycle after the half word's last RE (or the one after that), and read
+while the pair's second subcarrier (a DMRS RE) or, after a wait, its third passes the
+RE stream, so it is on the RAM output when the first REs of the next symbol need it.
+Assertions in ``joint_estimator`` and ``canceller`` check that no two users meet and
+that no carry access waits twice.
 
 Tone RAM writes
 ---------------
 
-A completed word enters a write queue of 3 entries. In each cycle one entry is written
+A completed word enters a write queue of 2 entries, which keep the 202 low bits of a
+word (all others are 0). In each cycle one entry is written
 whose RAM was not reserved by ``tone_read_reserve`` in the cycle before and that has no
 older entry for the same RAM, so a write never meets an equalizer read. Words are
 completed at least 4 cycles apart, and the equalizer leaves a RAM free for 2 cycles
-after at most 4 reads, so an entry waits at most 5 cycles and 2 entries are the most
-that can be waiting. An assertion checks that the queue never overflows. Writes to one
+after at most 4 reads, so an entry is written within 4 cycles of becoming eligible,
+and a word arrives while at most the one before it waits. An assertion checks that the
+queue never overflows. Writes to one
 RAM keep their order, while the order of writes to different RAMs is free.
 
 Timing
@@ -282,7 +325,11 @@ Verification
 ``tests/unit/input_side/run.sh`` builds a Verilator testbench of ``input_side`` with
 both small RAMs, runs each case of ``vectors.py`` against the model and compares every
 tone RAM write (the sequence of values of each word), the final aggressor RAM and the
-valid flag with ``check.py``. Tones come from ``model/scenario.py`` with two aggressors,
+valid flag with ``check.py``. ``BUILD`` names its folder (``build/input_side`` by
+default) and ``CASES`` a subset of the cases; the benches take their files from
+``+case=`` and ``+folder=``. Carry accesses meet solver writes in the cases ``small``,
+``wide`` and ``full``: without the wait, the assertion on the aggressor RAM port fails
+there. Tones come from ``model/scenario.py`` with two aggressors,
 noise and random gaps. The equalizer's reads are emulated at random, and in a second run
 aimed at the RAM of a waiting word, always within the read rule.
 

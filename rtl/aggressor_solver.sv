@@ -19,396 +19,265 @@ module aggressor_solver (
 );
 
   // ---------------------------------------------------------------
-  // Schedule: one PRB every 9 cycles
+  // Schedule: one statistics word every 8 cycles
   // ---------------------------------------------------------------
 
-  logic [3:0] slot;
-  logic [6:0] period;
-  logic [6:0] front_prb;
-  logic [6:0] back_prb;
-  logic front_active;
-  logic back_active;
-  logic job_active;
-  logic [6:0] job_prb;
-  logic [2:0] job;
+  // Word w is read for its cross term in slot 0 of period w and for its
+  // statistics in slot 2 of period w + 1, and written in slot 4 of period w + 3
+  logic [2:0] slot;
+  logic [7:0] period;
+  logic [7:0] words;
+  logic [7:0] final_period;
+  logic front_read;
+  logic back_read;
+  logic last_write;
+
+  assign front_read = busy & (slot == 3'd0) & (period < words);
+  assign back_read = busy & (slot == 3'd2) & (period != 8'd0) & (period <= words);
+  assign estimate_write = busy & (slot == 3'd4) & (period >= 8'd3);
+  assign last_write = period == final_period;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
       done <= 1'b0;
-      slot <= 4'd0;
-      period <= 7'd0;
+      slot <= 3'd0;
+      period <= 8'd0;
     end else begin
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-        slot <= 4'd0;
-        period <= 7'd0;
+        slot <= 3'd0;
+        period <= 8'd0;
       end else if (busy) begin
-        if (period == n_rb + 7'd2 && slot == 4'd2) begin
+        slot <= slot + 3'd1;
+        if (slot == 3'd7) begin
+          period <= period + 8'd1;
+        end
+        if (slot == 3'd4 && last_write) begin
           busy <= 1'b0;
           done <= 1'b1;
         end
-        if (slot == 4'd8) begin
-          slot <= 4'd0;
-          period <= period + 7'd1;
-        end else begin
-          slot <= slot + 4'd1;
-        end
       end
     end
   end
 
-  assign front_prb = period;
-  assign front_active = busy & (period < n_rb);
-  assign back_prb = period - 7'd1;
-  assign back_active = busy & (period != 7'd0) & (period <= n_rb);
-
-  always_comb begin
-    job_active = 1'b0;
-    job_prb = period - 7'd1;
-    job = 3'd0;
-    if (slot >= 4'd6) begin
-      job_active = back_active;
-      job_prb = period - 7'd1;
-      job = 3'(slot - 4'd6);
-    end else if (slot <= 4'd4) begin
-      job_active = busy & (period >= 7'd2) & (period <= n_rb + 7'd1);
-      job_prb = period - 7'd2;
-      job = 3'(slot + 4'd3);
+  always_ff @(posedge clk) begin
+    if (start) begin
+      words <= {n_rb, 1'b0};
+      final_period <= {n_rb, 1'b0} + 8'd2;
     end
   end
 
-  // Statistics reads: cross terms first, then the whole words
-  always_comb begin
-    statistics_read = 1'b0;
-    statistics_address = {front_prb, slot[0]};
-    if (front_active && slot <= 4'd1) begin
-      statistics_read = 1'b1;
-      statistics_address = {front_prb, slot[0]};
-    end else if (back_active && (slot == 4'd3 || slot == 4'd4)) begin
-      statistics_read = 1'b1;
-      statistics_address = {back_prb, slot == 4'd4};
-    end
-  end
+  assign statistics_read = front_read | back_read;
+  assign statistics_address = (slot == 3'd0) ? period : period - 8'd1;
+  assign estimate_address = period - 8'd3;
 
   // ---------------------------------------------------------------
-  // Determinant and reciprocal
+  // Front: determinant and reciprocal
   // ---------------------------------------------------------------
 
-  logic [1:0][15:0] front_cross;
-  logic [1:0][12:0] det;
+  logic signed [7:0] front_i;
+  logic signed [7:0] front_q;
+  logic [14:0] square_i;
+  logic [14:0] square_q;
+  logic [12:0] det;
   logic [1:0][15:0] mantissa;
-  logic [1:0][2:0] shift;
+  logic [2:0] shift;
 
   always_ff @(posedge clk) begin
-    if (slot == 4'd2) begin
-      front_cross[0] <= statistics_data[127:112];
-    end
-    if (slot == 4'd3) begin
-      front_cross[1] <= statistics_data[127:112];
+    if (slot == 3'd2) begin
+      front_i <= signed'(statistics_data[119:112]);
+      front_q <= signed'(statistics_data[127:120]);
     end
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_port
-    logic signed [7:0] cross_i;
-    logic signed [7:0] cross_q;
-    logic [15:0] magnitude;
-    logic signed [16:0] full_det;
-
-    assign cross_i = signed'(front_cross[p][7:0]);
-    assign cross_q = signed'(front_cross[p][15:8]);
-
-    // Square, then subtract and floor
-    always_ff @(posedge clk) begin
-      if (slot == 4'd4) begin
-        magnitude <= 16'(cross_i) * 16'(cross_i) + 16'(cross_q) * 16'(cross_q);
-      end
-    end
-
-    assign full_det = 17'sd4096 - signed'({1'b0, magnitude});
-
-    always_ff @(posedge clk) begin
-      if (slot == 4'd5) begin
-        det[p] <= (full_det < 17'sd256) ? 13'd256 : full_det[12:0];
-      end
-    end
-
-    reciprocal u_reciprocal (
-      .clk      (clk),
-      .start    (front_active && slot == 4'd6),
-      .det      (det[p]),
-      .mantissa (mantissa[p]),
-      .shift    (shift[p])
-    );
+  // Square, then subtract and floor
+  always_ff @(posedge clk) begin
+    square_i <= 15'(16'(front_i * front_i));
+    square_q <= 15'(16'(front_q * front_q));
   end
 
-  // ---------------------------------------------------------------
-  // Jobs: one unknown, antenna and port a cycle
-  // ---------------------------------------------------------------
+  logic signed [16:0] full_det;
 
-  logic [1:0][127:0] back_word;
+  assign full_det = 17'sd4096 - signed'(17'(square_i)) - signed'(17'(square_q));
 
   always_ff @(posedge clk) begin
-    if (slot == 4'd5) begin
-      back_word[0] <= statistics_data;
-    end
-    if (slot == 4'd6) begin
-      back_word[1] <= statistics_data;
+    det <= (full_det < 17'sd256) ? 13'd256 : full_det[12:0];
+  end
+
+  // Normalize in slot 6, start in slot 7; the mantissa holds from slot 1 of period w + 2 for 8 cycles
+  logic reciprocal_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reciprocal_start <= 1'b0;
+    end else begin
+      reciprocal_start <= busy & ~start & (slot == 3'd6);
     end
   end
 
-  // Select the operands of the job
-  logic job_port;
+  reciprocal u_reciprocal (
+    .clk      (clk),
+    .start    (reciprocal_start),
+    .det      (det),
+    .mantissa (mantissa),
+    .shift    (shift)
+  );
+
+  // ---------------------------------------------------------------
+  // Jobs: one unknown, antenna and part a cycle
+  // ---------------------------------------------------------------
+
+  // The statistics word, held for its 8 jobs; the load in slot 4 is decided in
+  // slot 3, with a copy for each quarter of the word
+  logic [3:0] word_load;
+  logic [127:0] word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_load <= '0;
+    end else begin
+      word_load <= {4{busy & (slot == 3'd3)}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (word_load[quarter]) begin
+        word[32 * quarter +: 32] <= statistics_data[32 * quarter +: 32];
+      end
+    end
+  end
+
+  // Job {unknown, antenna, part} in slots 5 to 7 and 0 to 4
+  logic [2:0] job;
   logic job_unknown;
   logic job_antenna;
-  logic [127:0] word;
-  logic signed [13:0] own_i;
-  logic signed [13:0] own_q;
-  logic signed [13:0] other_i;
-  logic signed [13:0] other_q;
-  logic signed [8:0] cross_real;
-  logic signed [8:0] cross_imag;
+  logic job_part;
 
-  assign job_port = job[2];
-  assign job_unknown = job[1];
-  assign job_antenna = job[0];
-  assign word = back_word[job_port];
-  assign own_i = signed'(word[14 * (4 * job_unknown + 2 * job_antenna) +: 14]);
-  assign own_q = signed'(word[14 * (4 * job_unknown + 2 * job_antenna + 1) +: 14]);
-  assign other_i = signed'(word[14 * (4 * (1 - job_unknown) + 2 * job_antenna) +: 14]);
-  assign other_q = signed'(word[14 * (4 * (1 - job_unknown) + 2 * job_antenna + 1) +: 14]);
-  assign cross_real = 9'(signed'(word[119:112]));
-  assign cross_imag = job_unknown ? -9'(signed'(word[127:120])) : 9'(signed'(word[127:120]));
+  assign job = slot + 3'd3;
+  assign job_unknown = job[2];
+  assign job_antenna = job[1];
+  assign job_part = job[0];
 
-  logic select_valid;
-  logic [6:0] select_prb;
-  logic [2:0] select_job;
-  logic signed [13:0] select_own_i;
-  logic signed [13:0] select_own_q;
-  logic signed [13:0] select_other_i;
-  logic signed [13:0] select_other_q;
-  logic signed [8:0] select_cross_real;
-  logic signed [8:0] select_cross_imag;
-  logic [15:0] select_mantissa;
-  logic [2:0] select_shift;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      select_valid <= 1'b0;
-    end else begin
-      select_valid <= job_active;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    select_prb <= job_prb;
-    select_job <= job;
-    select_own_i <= own_i;
-    select_own_q <= own_q;
-    select_other_i <= other_i;
-    select_other_q <= other_q;
-    select_cross_real <= cross_real;
-    select_cross_imag <= cross_imag;
-    select_mantissa <= mantissa[job_port];
-    select_shift <= shift[job_port];
-  end
-
-  // Cross products by halves of the statistics: low 7 bits unsigned, high 7 bits signed
-  function automatic logic signed [16:0] times_low(input logic signed [8:0] a, input logic signed [13:0] b);
-    return 17'(a) * 17'(signed'({1'b0, b[6:0]}));
+  function automatic logic signed [13:0] field(input logic [127:0] value, input logic unknown,
+                                               input logic antenna, input logic part);
+    return signed'(value[14 * {unknown, antenna, part} +: 14]);
   endfunction
 
-  function automatic logic signed [16:0] times_high(input logic signed [8:0] a, input logic signed [13:0] b);
-    return 17'(a) * 17'(signed'(b[13:7]));
-  endfunction
-
-  logic half_valid;
-  logic [6:0] half_prb;
-  logic [2:0] half_job;
-  logic signed [13:0] half_own_i;
-  logic signed [13:0] half_own_q;
-  logic signed [3:0][16:0] half_low;
-  logic signed [3:0][16:0] half_high;
-  logic [15:0] half_mantissa;
-  logic [2:0] half_shift;
+  // n = 64 own - R_I a + R_Q b when unknown equals part, else 64 own - R_I a - R_Q b
+  logic signed [13:0] select_own;
+  logic signed [13:0] select_a;
+  logic signed [13:0] select_b;
+  logic select_negative;
+  logic [1:0][7:0] select_cross_i;
+  logic [1:0][7:0] select_cross_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      half_valid <= 1'b0;
-    end else begin
-      half_valid <= select_valid;
+    select_own <= field(word, job_unknown, job_antenna, job_part);
+    select_a <= field(word, ~job_unknown, job_antenna, job_part);
+    select_b <= field(word, ~job_unknown, job_antenna, ~job_part);
+    select_negative <= job_unknown != job_part;
+    for (int copy = 0; copy < 2; copy++) begin
+      select_cross_i[copy] <= word[119:112];
+      select_cross_q[copy] <= word[127:120];
     end
   end
 
+  // Cross products: rows of the low nibble and of the signed high nibble
+  logic signed [13:0] row_own;
+  logic row_negative;
+  logic signed [17:0] row_a_low;
+  logic signed [17:0] row_a_high;
+  logic signed [17:0] row_b_low;
+  logic signed [17:0] row_b_high;
+
   always_ff @(posedge clk) begin
-    half_prb <= select_prb;
-    half_job <= select_job;
-    half_own_i <= select_own_i;
-    half_own_q <= select_own_q;
-    half_low[0] <= times_low(select_cross_real, select_other_i);
-    half_high[0] <= times_high(select_cross_real, select_other_i);
-    half_low[1] <= times_low(select_cross_imag, select_other_q);
-    half_high[1] <= times_high(select_cross_imag, select_other_q);
-    half_low[2] <= times_low(select_cross_real, select_other_q);
-    half_high[2] <= times_high(select_cross_real, select_other_q);
-    half_low[3] <= times_low(select_cross_imag, select_other_i);
-    half_high[3] <= times_high(select_cross_imag, select_other_i);
-    half_mantissa <= select_mantissa;
-    half_shift <= select_shift;
+    row_own <= select_own;
+    row_negative <= select_negative;
+    row_a_low <= 18'(select_a) * 18'(signed'({1'b0, select_cross_i[0][3:0]}));
+    row_a_high <= 18'(select_a) * 18'(signed'(select_cross_i[1][7:4]));
+    row_b_low <= 18'(select_b) * 18'(signed'({1'b0, select_cross_q[0][3:0]}));
+    row_b_high <= 18'(select_b) * 18'(signed'(select_cross_q[1][7:4]));
   end
 
-  logic issue_valid;
-  logic [6:0] issue_prb;
-  logic [2:0] issue_job;
-  logic signed [13:0] issue_own_i;
-  logic signed [13:0] issue_own_q;
-  logic signed [22:0] product_a;
-  logic signed [22:0] product_b;
-  logic signed [22:0] product_c;
-  logic signed [22:0] product_d;
-  logic [15:0] issue_mantissa;
-  logic [2:0] issue_shift;
+  logic signed [13:0] cross_own;
+  logic signed [21:0] cross_a;
+  logic signed [21:0] cross_b;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      issue_valid <= 1'b0;
+    cross_own <= row_own;
+    cross_a <= 22'(row_a_low) + (22'(row_a_high) <<< 4);
+    if (row_negative) begin
+      cross_b <= -22'(row_b_low) - (22'(row_b_high) <<< 4);
     end else begin
-      issue_valid <= half_valid;
+      cross_b <= 22'(row_b_low) + (22'(row_b_high) <<< 4);
     end
   end
 
-  always_ff @(posedge clk) begin
-    issue_prb <= half_prb;
-    issue_job <= half_job;
-    issue_own_i <= half_own_i;
-    issue_own_q <= half_own_q;
-    product_a <= 23'(signed'(half_low[0])) + (23'(signed'(half_high[0])) <<< 7);
-    product_b <= 23'(signed'(half_low[1])) + (23'(signed'(half_high[1])) <<< 7);
-    product_c <= 23'(signed'(half_low[2])) + (23'(signed'(half_high[2])) <<< 7);
-    product_d <= 23'(signed'(half_low[3])) + (23'(signed'(half_high[3])) <<< 7);
-    issue_mantissa <= half_mantissa;
-    issue_shift <= half_shift;
-  end
-
-  // Numerators: 64 own - R other
-  logic numerator_valid;
-  logic [6:0] numerator_prb;
-  logic [2:0] numerator_job;
-  logic signed [23:0] numerator_i;
-  logic signed [23:0] numerator_q;
-  logic [15:0] numerator_mantissa;
-  logic [2:0] numerator_shift;
+  // Numerator, a copy for each half of the mantissa
+  logic [1:0][23:0] numerator;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      numerator_valid <= 1'b0;
-    end else begin
-      numerator_valid <= issue_valid;
+    for (int copy = 0; copy < 2; copy++) begin
+      numerator[copy] <= (24'(cross_own) <<< 6) - 24'(cross_a) + 24'(cross_b);
     end
   end
 
-  always_ff @(posedge clk) begin
-    numerator_prb <= issue_prb;
-    numerator_job <= issue_job;
-    numerator_i <= 24'(issue_own_i) * 24'sd64 - 24'(product_a) + 24'(product_b);
-    numerator_q <= 24'(issue_own_q) * 24'sd64 - 24'(product_c) - 24'(product_d);
-    numerator_mantissa <= issue_mantissa;
-    numerator_shift <= issue_shift;
-  end
-
-  // Multiply by the mantissa a nibble at a time
-  logic partial_valid;
-  logic [6:0] partial_prb;
-  logic [2:0] partial_job;
-  logic signed [1:0][3:0][28:0] partial;
+  // Times the mantissa, a nibble at a time
+  logic [3:0][27:0] partial;
   logic [2:0] partial_shift;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      partial_valid <= 1'b0;
-    end else begin
-      partial_valid <= numerator_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    partial_prb <= numerator_prb;
-    partial_job <= numerator_job;
     for (int nibble = 0; nibble < 4; nibble++) begin
-      partial[0][nibble] <= 29'(numerator_i) * 29'(signed'({1'b0, numerator_mantissa[4 * nibble +: 4]}));
-      partial[1][nibble] <= 29'(numerator_q) * 29'(signed'({1'b0, numerator_mantissa[4 * nibble +: 4]}));
+      partial[nibble] <= 28'(signed'(numerator[nibble / 2])) * 28'({24'd0, mantissa[nibble / 2][4 * nibble +: 4]});
     end
-    partial_shift <= numerator_shift;
+    partial_shift <= shift;
   end
 
-  logic product_valid;
-  logic [6:0] product_prb;
-  logic [2:0] product_job;
-  logic signed [41:0] product_i;
-  logic signed [41:0] product_q;
+  logic signed [40:0] product;
   logic [2:0] product_shift;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= partial_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_prb <= partial_prb;
-    product_job <= partial_job;
-    product_i <= 42'(signed'(partial[0][0])) + (42'(signed'(partial[0][1])) <<< 4)
-               + (42'(signed'(partial[0][2])) <<< 8) + (42'(signed'(partial[0][3])) <<< 12);
-    product_q <= 42'(signed'(partial[1][0])) + (42'(signed'(partial[1][1])) <<< 4)
-               + (42'(signed'(partial[1][2])) <<< 8) + (42'(signed'(partial[1][3])) <<< 12);
+    product <= 41'(signed'(partial[0])) + (41'(signed'(partial[1])) <<< 4) + (41'(signed'(partial[2])) <<< 8)
+             + (41'(signed'(partial[3])) <<< 12);
     product_shift <= partial_shift;
   end
 
-  // Round by 27 - shift and saturate to 12 bits
-  function automatic logic [11:0] narrow_estimate(input logic signed [41:0] value, input logic [2:0] shift_in);
-    logic [4:0] amount;
-    logic signed [42:0] rounded;
-    logic signed [42:0] shifted;
-    amount = 5'd27 - {2'd0, shift_in};
-    rounded = 43'(value) + (43'sd1 <<< (amount - 5'd1));
-    shifted = rounded >>> amount;
-    if (shifted > 43'sd2047) begin
-      return 12'h7ff;
-    end else if (shifted < -43'sd2048) begin
-      return 12'h800;
+  // Round by 27 - shift and saturate to 12 bits: halve after a shift by 26 - shift
+  logic signed [21:0] truncated;
+  logic signed [21:0] halved;
+  logic [11:0] estimate;
+
+  always_ff @(posedge clk) begin
+    case (product_shift)
+      3'd3: truncated <= 22'(product >>> 23);
+      3'd4: truncated <= 22'(product >>> 22);
+      3'd5: truncated <= 22'(product >>> 21);
+      3'd6: truncated <= 22'(product >>> 20);
+      default: truncated <= 22'(product >>> 19);
+    endcase
+  end
+
+  always_comb begin
+    halved = (truncated + 22'sd1) >>> 1;
+    if (halved > 22'sd2047) begin
+      estimate = 12'h7ff;
+    end else if (halved < -22'sd2048) begin
+      estimate = 12'h800;
     end else begin
-      return shifted[11:0];
-    end
-  endfunction
-
-  logic [1:0][1:0][23:0] collect;
-  logic write_pending;
-  logic [7:0] write_address;
-
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      collect[product_job[1]][product_job[0]] <= {narrow_estimate(product_q, product_shift),
-                                                  narrow_estimate(product_i, product_shift)};
+      estimate = halved[11:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pending <= 1'b0;
-    end else begin
-      write_pending <= product_valid & (product_job[1:0] == 2'd3);
-    end
-  end
+  // The eight results of a word, the first job lowest
+  logic [95:0] collect;
 
   always_ff @(posedge clk) begin
-    write_address <= {product_prb, product_job[2]};
+    collect <= {estimate, collect[95:12]};
   end
 
-  assign estimate_write = write_pending;
-  assign estimate_address = write_address;
-  assign estimate_data = {32'd0, collect[1][1], collect[1][0], collect[0][1], collect[0][0]};
+  assign estimate_data = {32'd0, collect};
 
 endmodule

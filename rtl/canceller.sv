@@ -6,13 +6,13 @@ module canceller
   input  logic              clk,
   input  logic              reset,
 
-  // Early position for the estimate prefetch
-  input  logic              early_first,
-  input  logic              early_crs,
-  input  logic              position_valid,
-  input  logic [3:0]        position_subcarrier,
-  input  logic [6:0]        position_prb,
-  input  logic [3:0]        position_symbol,
+  // RE two cycles ahead of the RE stream, for the estimate reads
+  input  logic              ahead_valid,
+  input  logic [3:0]        ahead_subcarrier,
+  input  logic [6:0]        ahead_prb,
+
+  // Symbol of the RE a stage before that, from its first RE on
+  input  logic [3:0]        early_symbol,
 
   // RE stream and its symbol's settings
   input  logic              re_valid,
@@ -34,10 +34,15 @@ module canceller
   input  logic [1:0]        pilot_2,
   output logic              group_step,
 
-  // Aggressor estimates
+  // Aggressor estimates, and the EPDCCH carry words in the same RAM
   output logic              estimate_read,
   output logic [7:0]        estimate_address,
   input  logic [127:0]      estimate_data,
+  input  logic              solver_write,
+  output logic              carry_read,
+  output logic              carry_write,
+  output logic [2:0]        carry_pair,
+  output logic [95:0]       carry_data,
 
   // Correlation stream for the estimator
   output logic              correlate_valid,
@@ -48,8 +53,8 @@ module canceller
   output logic [47:0]       correlate_data,
   output logic [1:0]        correlate_hit,
   output logic [1:0]        correlate_port,
-  output logic [1:0]        correlate_pilot_1,
-  output logic [1:0]        correlate_pilot_2,
+  output logic [3:0][1:0]   correlate_pilot_1,
+  output logic [3:0][1:0]   correlate_pilot_2,
   output logic              correlate_cross,
 
   // Tone RAM writes
@@ -95,11 +100,23 @@ module canceller
                     | (begin_symbol == 4'd7) | (begin_symbol == 4'd11);
   assign port_base = (begin_symbol == 4'd0 || begin_symbol == 4'd7) ? 3'd0 : 3'd3;
 
-  // Shifts follow the shadow a cycle later, which is still ahead of the symbol set-up
+  // The configuration follows the shadow a cycle later, which is still ahead of the symbol set-up
+  logic [1:0] aggressor_enable;
+  logic epdcch_enable;
+  logic [1:0] pair_code;
+  logic [6:0] band;
+  logic [9:0] band_times_5;
+
   always_ff @(posedge clk) begin
     serving_shift <= modulo_6(tone_config.serving_cell_id);
     aggressor_shift[0] <= modulo_6(tone_config.aggressor_1_id);
     aggressor_shift[1] <= modulo_6(tone_config.aggressor_2_id);
+    aggressor_enable <= {tone_config.aggressor_2_enable, tone_config.aggressor_1_enable};
+    small_band <= tone_config.n_rb <= 7'd10;
+    epdcch_enable <= tone_config.epdcch_enable;
+    pair_code <= tone_config.epdcch_pair_code;
+    band <= tone_config.n_rb;
+    band_times_5 <= {1'd0, tone_config.n_rb, 2'd0} + {3'd0, tone_config.n_rb};
   end
 
   assign setup_serving_third = (serving_shift >= 3'd3) ? 2'(serving_shift - 3'd3) : serving_shift[1:0];
@@ -109,22 +126,20 @@ module canceller
     assign third = (aggressor_shift[a] >= 3'd3) ? 2'(aggressor_shift[a] - 3'd3) : aggressor_shift[a][1:0];
     assign setup_offset_0[a] = add_modulo_6(port_base, aggressor_shift[a]);
     assign setup_offset_1[a] = add_modulo_6(port_base + 3'd3 - ((port_base == 3'd3) ? 3'd6 : 3'd0), aggressor_shift[a]);
-    assign setup_colliding[a] = (a == 0 ? tone_config.aggressor_1_enable : tone_config.aggressor_2_enable)
-                        & (third != setup_serving_third);
+    assign setup_colliding[a] = aggressor_enable[a] & (third != setup_serving_third);
   end
 
   assign setup_coupled = setup_colliding[0] & setup_colliding[1]
                  & (setup_offset_0[0] == setup_offset_0[1] || setup_offset_0[0] == setup_offset_1[1]);
   assign setup_swap = setup_coupled & (aggressor_shift[0] != aggressor_shift[1]);
 
-  assign small_band = tone_config.n_rb <= 7'd10;
   assign setup_control_symbol = small_band ? (begin_symbol <= 4'd3) : (begin_symbol <= 4'd2);
-  assign setup_epdcch_symbol = tone_config.epdcch_enable & ~setup_control_symbol & (begin_symbol <= 4'd13);
+  assign setup_epdcch_symbol = epdcch_enable & ~setup_control_symbol & (begin_symbol <= 4'd13);
   assign setup_dmrs_symbol = (begin_symbol == 4'd5) | (begin_symbol == 4'd6)
                      | (begin_symbol == 4'd12) | (begin_symbol == 4'd13);
 
   always_comb begin
-    case (tone_config.epdcch_pair_code)
+    case (pair_code)
       2'd0: setup_pair_count = 4'd2;
       2'd1: setup_pair_count = 4'd4;
       default: setup_pair_count = 4'd8;
@@ -154,9 +169,9 @@ module canceller
   // First REG word of the symbol
   always_comb begin
     case (begin_symbol)
-      4'd1: setup_reg_base = {2'd0, tone_config.n_rb, 1'b0};
-      4'd2: setup_reg_base = {1'd0, tone_config.n_rb, 2'd0} + {3'd0, tone_config.n_rb};
-      4'd3: setup_reg_base = {tone_config.n_rb, 3'd0};
+      4'd1: setup_reg_base = {2'd0, band, 1'b0};
+      4'd2: setup_reg_base = band_times_5;
+      4'd3: setup_reg_base = {band, 3'd0};
       default: setup_reg_base = 10'd0;
     endcase
   end
@@ -279,53 +294,64 @@ module canceller
   assign group_step = re_valid & (re_subcarrier == 4'd5 || re_subcarrier == 4'd11);
 
   // ---------------------------------------------------------------
-  // Estimate prefetch, one PRB ahead
+  // Estimate reads, two cycles ahead of the RE stream
   // ---------------------------------------------------------------
 
-  logic [1:0] read_pending;
-  logic [1:0] read_port;
-  logic [1:0][95:0] next_estimate;
-  logic [1:0][95:0] current_estimate;
-  logic position_symbol_crs;
+  // Settings for the RE two cycles ahead, from the symbol a cycle before. Those
+  // of the first REs of a subframe may still follow the previous configuration,
+  // but a change of them always stops the subtraction (estimator restart or
+  // unusable pilots), and the assertion below checks every word that is used.
+  logic ahead_crs_symbol;
+  logic [1:0] ahead_colliding;
+  logic [1:0][2:0] ahead_offset_0;
+  logic [1:0][2:0] ahead_offset_1;
+  logic ahead_swap;
+  logic [2:0] early_port_base;
+  logic [2:0] ahead_group_offset;
+  logic [1:0] ahead_hit;
+  logic [1:0] ahead_hit_port;
 
-  assign position_symbol_crs = (position_symbol == 4'd0) | (position_symbol == 4'd4)
-                             | (position_symbol == 4'd7) | (position_symbol == 4'd11);
-
-  always_comb begin
-    estimate_read = 1'b0;
-    estimate_address = 8'd0;
-    if (early_first && early_crs) begin
-      estimate_read = 1'b1;
-      estimate_address = 8'd0;
-    end else if (position_valid && position_symbol_crs && position_subcarrier == 4'd0 && position_prb == 7'd0) begin
-      estimate_read = 1'b1;
-      estimate_address = 8'd1;
-    end else if (position_valid && position_symbol_crs && position_subcarrier == 4'd6 && position_prb < 7'(MaxPrb - 1)) begin
-      estimate_read = 1'b1;
-      estimate_address = {position_prb + 7'd1, 1'b0};
-    end else if (position_valid && position_symbol_crs && position_subcarrier == 4'd7 && position_prb < 7'(MaxPrb - 1)) begin
-      estimate_read = 1'b1;
-      estimate_address = {position_prb + 7'd1, 1'b1};
-    end
-  end
+  assign early_port_base = (early_symbol == 4'd0 || early_symbol == 4'd7) ? 3'd0 : 3'd3;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_pending <= '0;
-    end else begin
-      read_pending <= {read_pending[0], estimate_read};
+    ahead_crs_symbol <= (early_symbol == 4'd0) | (early_symbol == 4'd4) | (early_symbol == 4'd7)
+                      | (early_symbol == 4'd11);
+    ahead_colliding <= setup_colliding;
+    ahead_swap <= setup_swap;
+    for (int a = 0; a < 2; a++) begin
+      ahead_offset_0[a] <= add_modulo_6(early_port_base, aggressor_shift[a]);
+      ahead_offset_1[a] <= add_modulo_6(3'd3 - early_port_base, aggressor_shift[a]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_port <= {read_port[0], estimate_address[0]};
-    if (read_pending[1]) begin
-      next_estimate[read_port[1]] <= estimate_data[95:0];
-    end
-    if (re_valid && re_subcarrier == 4'd0) begin
-      current_estimate <= next_estimate;
+  assign ahead_group_offset = (ahead_subcarrier >= 4'd6) ? 3'(ahead_subcarrier - 4'd6) : ahead_subcarrier[2:0];
+
+  for (genvar a = 0; a < 2; a++) begin : g_ahead_hit
+    assign ahead_hit[a] = ahead_colliding[a]
+                        & (ahead_group_offset == ahead_offset_0[a] || ahead_group_offset == ahead_offset_1[a]);
+    assign ahead_hit_port[a] = (ahead_group_offset == ahead_offset_1[a]) ^ ((a == 1) & ahead_swap);
+  end
+
+  // Both aggressors on one RE use the same word, h1 of port p and h2 of port p xor swap
+  assign estimate_read = ahead_valid & ahead_crs_symbol & (|ahead_hit);
+  assign estimate_address = {ahead_prb, ahead_hit[0] ? ahead_hit_port[0] : ahead_hit_port[1]};
+
+  // The word arrives with the RE on the RE stream, kept only for the aggressors that subtract
+  logic [1:0] subtract;
+  logic [95:0] estimate_word;
+
+  for (genvar a = 0; a < 2; a++) begin : g_subtract
+    assign subtract[a] = symbol_estimates_valid & pilots_valid & hit[a];
+
+    always_ff @(posedge clk) begin
+      estimate_word[48 * a +: 48] <= subtract[a] ? estimate_data[48 * a +: 48] : 48'd0;
     end
   end
+
+  // Every RE that subtracts had its word read two cycles before
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   re_valid && symbol_estimates_valid && pilots_valid && crs_symbol && (|hit)
+                   |-> $past(estimate_read, 2) && $past(estimate_address, 2) == {re_prb, hit[0] ? hit_port[0] : hit_port[1]});
 
   // ---------------------------------------------------------------
   // Stage 6: cancel
@@ -335,14 +361,13 @@ module canceller
   logic cancel_correlate;
   logic cancel_last;
   logic cancel_eleven;
-  logic cancel_enable;
   logic [6:0] cancel_prb;
   logic [3:0] cancel_subcarrier;
   logic [47:0] cancel_data;
   logic [1:0] cancel_hit;
   logic [1:0] cancel_port;
-  logic [1:0] cancel_pilot_1;
-  logic [1:0] cancel_pilot_2;
+  logic [3:0][1:0] cancel_pilot_1;
+  logic [3:0][1:0] cancel_pilot_2;
   logic cancel_cross;
   logic cancel_epdcch;
   logic [1:0] cancel_reg_index;
@@ -367,14 +392,13 @@ module canceller
   always_ff @(posedge clk) begin
     cancel_last <= re_subcarrier == 4'd11 && re_prb == symbol_config.n_rb - 7'd1;
     cancel_eleven <= symbol_number == 4'd11;
-    cancel_enable <= symbol_estimates_valid & pilots_valid;
     cancel_prb <= re_prb;
     cancel_subcarrier <= re_subcarrier;
     cancel_data <= re_data;
     cancel_hit <= hit;
     cancel_port <= hit_port;
-    cancel_pilot_1 <= pilot_1;
-    cancel_pilot_2 <= pilot_2;
+    cancel_pilot_1 <= {4{pilot_1}};
+    cancel_pilot_2 <= {4{pilot_2}};
     cancel_cross <= coupled & hit[0];
     cancel_epdcch <= epdcch_store;
     cancel_reg_index <= reg_index;
@@ -399,7 +423,35 @@ module canceller
   assign correlate_pilot_2 = cancel_pilot_2;
   assign correlate_cross = cancel_cross;
 
-  // Subtract h p of each colliding aggressor, pilot bit 1 means -1
+  // Subtract h p of each colliding aggressor, pilot bit 1 means -1:
+  // x_I - p_I h_I + p_Q h_Q and x_Q - p_Q h_I - p_I h_Q. The signs are set a
+  // stage before as inversions and a count of carries, all 0 for an
+  // aggressor that does not subtract, whose estimates are then 0 as well.
+  logic [1:0][1:0] invert_i;
+  logic [1:0][1:0] invert_q;
+  logic [2:0] carries_i;
+  logic [2:0] carries_q;
+
+  always_ff @(posedge clk) begin
+    logic [2:0] count_i;
+    logic [2:0] count_q;
+    logic [1:0] pilot;
+    count_i = 3'd0;
+    count_q = 3'd0;
+    for (int a = 0; a < 2; a++) begin
+      pilot = (a == 0) ? pilot_1 : pilot_2;
+      // term of h_I, term of h_Q
+      invert_i[a] <= {2{subtract[a]}} & {pilot[1], ~pilot[0]};
+      invert_q[a] <= {2{subtract[a]}} & {~pilot[0], ~pilot[1]};
+      if (subtract[a]) begin
+        count_i = count_i + {2'd0, !pilot[0]} + {2'd0, pilot[1]};
+        count_q = count_q + {2'd0, !pilot[1]} + {2'd0, !pilot[0]};
+      end
+    end
+    carries_i <= count_i;
+    carries_q <= count_q;
+  end
+
   logic [47:0] cleaned;
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
@@ -407,19 +459,15 @@ module canceller
     logic signed [14:0] sum_q;
 
     always_comb begin
-      logic signed [11:0] h_i;
-      logic signed [11:0] h_q;
-      logic [1:0] pilot;
-      sum_i = 15'(signed'(cancel_data[24 * antenna +: 12]));
-      sum_q = 15'(signed'(cancel_data[24 * antenna + 12 +: 12]));
+      logic [14:0] h_i;
+      logic [14:0] h_q;
+      sum_i = 15'(signed'(cancel_data[24 * antenna +: 12])) + 15'(carries_i);
+      sum_q = 15'(signed'(cancel_data[24 * antenna + 12 +: 12])) + 15'(carries_q);
       for (int a = 0; a < 2; a++) begin
-        h_i = signed'(current_estimate[cancel_port[a]][48 * a + 24 * antenna +: 12]);
-        h_q = signed'(current_estimate[cancel_port[a]][48 * a + 24 * antenna + 12 +: 12]);
-        pilot = (a == 0) ? cancel_pilot_1 : cancel_pilot_2;
-        if (cancel_enable && cancel_hit[a]) begin
-          sum_i = sum_i - (pilot[0] ? -15'(h_i) : 15'(h_i)) + (pilot[1] ? -15'(h_q) : 15'(h_q));
-          sum_q = sum_q - (pilot[1] ? -15'(h_i) : 15'(h_i)) - (pilot[0] ? -15'(h_q) : 15'(h_q));
-        end
+        h_i = 15'(signed'(estimate_word[48 * a + 24 * antenna +: 12]));
+        h_q = 15'(signed'(estimate_word[48 * a + 24 * antenna + 12 +: 12]));
+        sum_i = sum_i + ({15{invert_i[a][0]}} ^ h_i) + ({15{invert_i[a][1]}} ^ h_q);
+        sum_q = sum_q + ({15{invert_q[a][0]}} ^ h_i) + ({15{invert_q[a][1]}} ^ h_q);
       end
     end
 
@@ -475,33 +523,66 @@ module canceller
   // Stage 8: assemble words
   // ---------------------------------------------------------------
 
+  // The half word that ends a pair in symbols 5 and 12 waits in the
+  // aggressor RAM at address 200 + pair, and is read back while the
+  // pair's second subcarrier of the next symbol passes the RE stream
   logic [2:0][47:0] assembly;
-  logic [7:0][1:0][47:0] carry;
   logic emit;
-  logic [255:0] emit_data;
+  logic [201:0] emit_data;
 
   always_ff @(posedge clk) begin
     if (store_valid) begin
       if (store_carry_in) begin
-        assembly[0] <= carry[store_pair][0];
-        assembly[1] <= carry[store_pair][1];
+        assembly[0] <= estimate_data[47:0];
+        assembly[1] <= estimate_data[95:48];
         assembly[2] <= store_data;
       end else if (store_slot != 2'd3) begin
         assembly[store_slot] <= store_data;
       end
-      if (store_carry_out) begin
-        carry[store_pair][0] <= assembly[0];
-        carry[store_pair][1] <= store_data;
-      end
     end
   end
 
+  // Carry writes wait while the solver writes, at most one cycle in eight
+  logic write_pending;
+  logic [2:0] write_pair;
+  logic read_wanted;
+  logic read_pending;
+  logic [2:0] read_pair;
+  logic carry_symbol;
+
+  assign carry_symbol = epdcch_symbol & dmrs_symbol & region_before[1];
+  assign read_wanted = re_valid & carry_symbol & pair_found & in_band & (re_subcarrier == 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      write_pending <= (store_valid & store_carry_out) | (write_pending & solver_write);
+      read_pending <= (read_wanted | read_pending) & solver_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_valid && store_carry_out) begin
+      write_pair <= store_pair;
+    end
+    if (read_wanted) begin
+      read_pair <= pair;
+    end
+  end
+
+  assign carry_write = write_pending & ~solver_write;
+  assign carry_read = (read_wanted | read_pending) & ~solver_write;
+  assign carry_pair = write_pending ? write_pair : read_wanted ? pair : read_pair;
+  assign carry_data = {assembly[1], assembly[0]};
+
   // The fourth RE completes a word
   assign emit = store_valid & (store_slot == 2'd3);
-  assign emit_data = {54'd0, store_epdcch ? 10'd0 : {store_symbol, 1'b0, store_prb},
+  assign emit_data = {store_epdcch ? 10'd0 : {store_symbol, 1'b0, store_prb},
                       store_data, assembly[2], assembly[1], assembly[0]};
 
-  tone_write_queue #(.DEPTH(3)) u_write_queue (
+  tone_write_queue u_write_queue (
     .clk           (clk),
     .reset         (reset),
     .push          (emit),
@@ -512,5 +593,9 @@ module canceller
     .write_address (tone_write_address),
     .write_data    (tone_write_data)
   );
+
+  // No carry access waits twice: a read is then in time for its RE, and a write finds its REs held
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) read_pending |-> !solver_write);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) write_pending && $past(write_pending) |-> !solver_write);
 
 endmodule

@@ -8,7 +8,7 @@ module crs_sequence (
   input  logic [4:0] slot,
   input  logic [2:0] symbol_in_slot,
   input  logic [7:0] skip_bits,
-  input  logic       load,
+  input  logic [1:0] load,
   input  logic       step,
   output logic       prepared,
   output logic [1:0] pilot
@@ -26,10 +26,14 @@ module crs_sequence (
   prepare_state_t state;
   logic [7:0] symbol_factor;
   logic [9:0] cell_factor;
-  logic [13:0] low_product;
-  logic [13:0] high_product;
+  logic [2:0] factor_bit;
+  logic [17:0] product;
   logic [30:0] c_init;
-  logic [7:0] bits_left;
+  logic [3:0] long_left;
+  logic [2:0] short_left;
+  logic [3:0] take_jump;
+  logic [3:0] take_long;
+  logic [3:0] take_short;
   logic [30:0] prepared_x1;
   logic [30:0] prepared_x2;
   logic [30:0] running_x1;
@@ -82,7 +86,9 @@ module crs_sequence (
     end else begin
       case (state)
         Multiply: begin
-          state <= Combine;
+          if (factor_bit == 3'd7) begin
+            state <= Combine;
+          end
         end
         Combine: begin
           state <= Jump;
@@ -91,7 +97,7 @@ module crs_sequence (
           state <= Skip;
         end
         Skip: begin
-          if (bits_left == 8'd0) begin
+          if (!take_long[0] && !take_short[0]) begin
             state <= Idle;
             prepared <= 1'b1;
           end
@@ -111,44 +117,104 @@ module crs_sequence (
     end
   end
 
-  // Form c_init in two steps: the cell term is below 1024, so it is concatenated
+  // Form c_init: the product bit by bit from the top, in the 8 cycles of Multiply.
+  // The cell term is below 1024, so it is concatenated.
   always_ff @(posedge clk) begin
-    if (state == Multiply) begin
-      low_product <= 14'(symbol_factor[3:0]) * 14'(cell_factor);
-      high_product <= 14'(symbol_factor[7:4]) * 14'(cell_factor);
+    if (prepare || state != Multiply) begin
+      factor_bit <= 3'd0;
+      product <= 18'd0;
+    end else begin
+      factor_bit <= factor_bit + 3'd1;
+      product <= {product[16:0], 1'b0} + (symbol_factor[3'd7 - factor_bit] ? {8'd0, cell_factor} : 18'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == Combine) begin
-      c_init <= {3'd0, 18'(low_product) + {high_product, 4'd0}, cell_factor};
-    end
+    c_init <= {3'd0, product, cell_factor};
   end
 
-  // Jump 1600 steps, then skip to the first PRB of the band
-  always_ff @(posedge clk) begin
+  // Jump 1600 steps, then skip to the first PRB of the band: steps of 16 bits,
+  // then of 2. What the next cycle does is decided a cycle before, with a copy
+  // for each half of the two states.
+  logic [3:0] long_next;
+  logic [2:0] short_next;
+  logic next_jump;
+  logic next_skip;
+
+  always_comb begin
+    long_next = long_left;
+    short_next = short_left;
     if (state == Jump) begin
-      prepared_x1 <= jumped_x1;
-      prepared_x2 <= jumped_x2;
-      bits_left <= skip_bits;
-    end else if (state == Skip && bits_left >= 8'd16) begin
-      prepared_x1 <= long_step_x1;
-      prepared_x2 <= long_step_x2;
-      bits_left <= bits_left - 8'd16;
-    end else if (state == Skip && bits_left != 8'd0) begin
-      prepared_x1 <= short_step_x1;
-      prepared_x2 <= short_step_x2;
-      bits_left <= bits_left - 8'd2;
+      long_next = skip_bits[7:4];
+      short_next = skip_bits[3:1];
+    end else if (take_long[0]) begin
+      long_next = long_left - 4'd1;
+    end else if (take_short[0]) begin
+      short_next = short_left - 3'd1;
+    end
+  end
+
+  assign next_jump = ~prepare & (state == Combine);
+  assign next_skip = ~prepare & ((state == Jump) | ((state == Skip) & (take_long[0] | take_short[0])));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_jump <= '0;
+      take_long <= '0;
+      take_short <= '0;
+    end else begin
+      take_jump <= {4{next_jump}};
+      take_long <= {4{next_skip && long_next != 4'd0}};
+      take_short <= {4{next_skip && long_next == 4'd0 && short_next != 3'd0}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    long_left <= long_next;
+    short_left <= short_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_jump[0]) begin
+      prepared_x1[15:0] <= jumped_x1[15:0];
+    end else if (take_long[0]) begin
+      prepared_x1[15:0] <= long_step_x1[15:0];
+    end else if (take_short[0]) begin
+      prepared_x1[15:0] <= short_step_x1[15:0];
+    end
+    if (take_jump[1]) begin
+      prepared_x1[30:16] <= jumped_x1[30:16];
+    end else if (take_long[1]) begin
+      prepared_x1[30:16] <= long_step_x1[30:16];
+    end else if (take_short[1]) begin
+      prepared_x1[30:16] <= short_step_x1[30:16];
+    end
+    if (take_jump[2]) begin
+      prepared_x2[15:0] <= jumped_x2[15:0];
+    end else if (take_long[2]) begin
+      prepared_x2[15:0] <= long_step_x2[15:0];
+    end else if (take_short[2]) begin
+      prepared_x2[15:0] <= short_step_x2[15:0];
+    end
+    if (take_jump[3]) begin
+      prepared_x2[30:16] <= jumped_x2[30:16];
+    end else if (take_long[3]) begin
+      prepared_x2[30:16] <= long_step_x2[30:16];
+    end else if (take_short[3]) begin
+      prepared_x2[30:16] <= short_step_x2[30:16];
     end
   end
 
   // Running sequence, two bits a group of six subcarriers
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load[0]) begin
       running_x1 <= prepared_x1;
-      running_x2 <= prepared_x2;
     end else if (step) begin
       running_x1 <= running_step_x1;
+    end
+    if (load[1]) begin
+      running_x2 <= prepared_x2;
+    end else if (step) begin
       running_x2 <= running_step_x2;
     end
   end

@@ -49,12 +49,11 @@ module input_side
   input  logic [127:0] aggressor_ram_read_data
 );
 
-  logic early_first;
-  logic early_crs;
-  logic position_valid;
-  logic [3:0] position_subcarrier;
-  logic [6:0] position_prb;
+  logic ahead_valid;
+  logic [3:0] ahead_subcarrier;
+  logic [6:0] ahead_prb;
   logic symbol_begin;
+  logic symbol_begin_next;
   logic begin_accepted;
   logic [3:0] begin_symbol;
   logic [3:0] begin_subframe;
@@ -80,12 +79,11 @@ module input_side
     .symbol_start           (symbol_start),
     .symbol_index           (symbol_index),
     .subframe_index         (subframe_index),
-    .early_first            (early_first),
-    .early_crs              (early_crs),
-    .position_valid         (position_valid),
-    .position_subcarrier    (position_subcarrier),
-    .position_prb           (position_prb),
+    .ahead_valid            (ahead_valid),
+    .ahead_subcarrier       (ahead_subcarrier),
+    .ahead_prb              (ahead_prb),
     .symbol_begin           (symbol_begin),
+    .symbol_begin_next      (symbol_begin_next),
     .begin_accepted         (begin_accepted),
     .begin_symbol           (begin_symbol),
     .begin_subframe         (begin_subframe),
@@ -112,6 +110,7 @@ module input_side
     .scramble_advance (scramble_advance),
     .scramble_bits    (scramble_bits),
     .symbol_begin     (symbol_begin),
+    .symbol_begin_next (symbol_begin_next),
     .symbol_accepted  (begin_accepted),
     .symbol           (begin_symbol),
     .subframe         (begin_subframe),
@@ -126,6 +125,11 @@ module input_side
 
   logic estimate_read;
   logic [7:0] estimate_address;
+  logic solver_write;
+  logic carry_read;
+  logic carry_write;
+  logic [2:0] carry_pair;
+  logic [95:0] carry_data;
   logic correlate_valid;
   logic correlate_last;
   logic correlate_eleven;
@@ -134,19 +138,17 @@ module input_side
   logic [47:0] correlate_data;
   logic [1:0] correlate_hit;
   logic [1:0] correlate_port;
-  logic [1:0] correlate_pilot_1;
-  logic [1:0] correlate_pilot_2;
+  logic [3:0][1:0] correlate_pilot_1;
+  logic [3:0][1:0] correlate_pilot_2;
   logic correlate_cross;
 
   canceller u_canceller (
     .clk                    (clk),
     .reset                  (reset),
-    .early_first            (early_first),
-    .early_crs              (early_crs),
-    .position_valid         (position_valid),
-    .position_subcarrier    (position_subcarrier),
-    .position_prb           (position_prb),
-    .position_symbol        (symbol_index),
+    .ahead_valid            (ahead_valid),
+    .ahead_subcarrier       (ahead_subcarrier),
+    .ahead_prb              (ahead_prb),
+    .early_symbol           (symbol_index),
     .re_valid               (re_valid),
     .re_subcarrier          (re_subcarrier),
     .re_prb                 (re_prb),
@@ -164,6 +166,11 @@ module input_side
     .estimate_read          (estimate_read),
     .estimate_address       (estimate_address),
     .estimate_data          (aggressor_ram_read_data),
+    .solver_write           (solver_write),
+    .carry_read             (carry_read),
+    .carry_write            (carry_write),
+    .carry_pair             (carry_pair),
+    .carry_data             (carry_data),
     .correlate_valid        (correlate_valid),
     .correlate_last         (correlate_last),
     .correlate_eleven       (correlate_eleven),
@@ -200,6 +207,11 @@ module input_side
     .correlate_cross           (correlate_cross),
     .estimate_read             (estimate_read),
     .estimate_address          (estimate_address),
+    .solver_write              (solver_write),
+    .carry_read                (carry_read),
+    .carry_write               (carry_write),
+    .carry_pair                (carry_pair),
+    .carry_data                (carry_data),
     .aggressor_valid           (aggressor_valid),
     .statistics_ram_enable     (statistics_ram_enable),
     .statistics_ram_write      (statistics_ram_write),

@@ -18,13 +18,18 @@ module joint_estimator
   input  logic [47:0]  correlate_data,
   input  logic [1:0]   correlate_hit,
   input  logic [1:0]   correlate_port,
-  input  logic [1:0]   correlate_pilot_1,
-  input  logic [1:0]   correlate_pilot_2,
+  input  logic [3:0][1:0] correlate_pilot_1,
+  input  logic [3:0][1:0] correlate_pilot_2,
   input  logic         correlate_cross,
 
-  // Estimate reads by the canceller
+  // Estimate reads and EPDCCH carry words of the canceller
   input  logic         estimate_read,
   input  logic [7:0]   estimate_address,
+  output logic         solver_write,
+  input  logic         carry_read,
+  input  logic         carry_write,
+  input  logic [2:0]   carry_pair,
+  input  logic [95:0]  carry_data,
 
   output logic         aggressor_valid,
 
@@ -50,6 +55,7 @@ module joint_estimator
   logic solver_clk;
   logic solver_start;
   logic solver_busy;
+  logic solver_done;
 
   clock_gate u_correlate_gate (
     .clk         (clk),
@@ -74,10 +80,7 @@ module joint_estimator
   logic term_symbol_last;
   logic term_eleven;
   logic [6:0] term_prb;
-  logic [1:0] term_hit;
-  logic [1:0] term_port;
   logic [1:0][1:0][1:0][13:0] term;
-  logic term_cross;
   logic [1:0][2:0] cross_term;
 
   always_ff @(posedge clk) begin
@@ -94,35 +97,47 @@ module joint_estimator
     term_symbol_last <= correlate_last;
     term_eleven <= correlate_eleven;
     term_prb <= correlate_prb;
-    term_hit <= correlate_hit;
-    term_port <= correlate_port;
-    term_cross <= correlate_cross;
+  end
+
+  // Which accumulators take the terms, port by aggressor, and the cross term by port
+  logic [1:0][1:0] term_take;
+  logic [1:0] cross_take_port;
+
+  always_ff @(posedge correlate_clk) begin
+    for (int port = 0; port < 2; port++) begin
+      for (int a = 0; a < 2; a++) begin
+        term_take[port][a] <= correlate_hit[a] & (correlate_port[a] == port[0]);
+      end
+      cross_take_port[port] <= correlate_cross & (correlate_port[0] == port[0]);
+    end
   end
 
   for (genvar a = 0; a < 2; a++) begin : g_term
-    logic [1:0] pilot;
-    assign pilot = (a == 0) ? correlate_pilot_1 : correlate_pilot_2;
-
     for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
-      logic signed [13:0] x_i;
-      logic signed [13:0] x_q;
+      logic [1:0][1:0] pilot;
+      logic [13:0] x_i;
+      logic [13:0] x_q;
+      assign pilot[0] = (a == 0) ? correlate_pilot_1[2 * antenna] : correlate_pilot_2[2 * antenna];
+      assign pilot[1] = (a == 0) ? correlate_pilot_1[2 * antenna + 1] : correlate_pilot_2[2 * antenna + 1];
       assign x_i = 14'(signed'(correlate_data[24 * antenna +: 12]));
       assign x_q = 14'(signed'(correlate_data[24 * antenna + 12 +: 12]));
 
-      // p_I x_I + p_Q x_Q and p_I x_Q - p_Q x_I
+      // p_I x_I + p_Q x_Q and p_I x_Q - p_Q x_I, each negation an inversion and a carry
       always_ff @(posedge correlate_clk) begin
-        term[a][antenna][0] <= (pilot[0] ? -x_i : x_i) + (pilot[1] ? -x_q : x_q);
-        term[a][antenna][1] <= (pilot[0] ? -x_q : x_q) - (pilot[1] ? -x_i : x_i);
+        term[a][antenna][0] <= (x_i ^ {14{pilot[0][0]}}) + (x_q ^ {14{pilot[0][1]}})
+                               + {13'd0, pilot[0][0]} + {13'd0, pilot[0][1]};
+        term[a][antenna][1] <= (x_q ^ {14{pilot[1][0]}}) + (x_i ^ {14{!pilot[1][1]}})
+                               + {13'd0, pilot[1][0]} + {13'd0, !pilot[1][1]};
       end
     end
   end
 
   // conj(p1) p2
   always_ff @(posedge correlate_clk) begin
-    cross_term[0] <= 3'((correlate_pilot_1[0] == correlate_pilot_2[0]) ? 1 : -1)
-                   + 3'((correlate_pilot_1[1] == correlate_pilot_2[1]) ? 1 : -1);
-    cross_term[1] <= 3'((correlate_pilot_1[0] == correlate_pilot_2[1]) ? 1 : -1)
-                   - 3'((correlate_pilot_1[1] == correlate_pilot_2[0]) ? 1 : -1);
+    cross_term[0] <= 3'((correlate_pilot_1[0][0] == correlate_pilot_2[0][0]) ? 1 : -1)
+                   + 3'((correlate_pilot_1[0][1] == correlate_pilot_2[0][1]) ? 1 : -1);
+    cross_term[1] <= 3'((correlate_pilot_1[0][0] == correlate_pilot_2[0][1]) ? 1 : -1)
+                   - 3'((correlate_pilot_1[0][1] == correlate_pilot_2[0][0]) ? 1 : -1);
   end
 
   // ---------------------------------------------------------------
@@ -139,30 +154,33 @@ module joint_estimator
           for (int antenna = 0; antenna < 2; antenna++) begin
             for (int part = 0; part < 2; part++) begin
               accumulator[port][a][antenna][part] <= (term_first ? 15'd0 : accumulator[port][a][antenna][part])
-                + ((term_hit[a] && term_port[a] == port[0]) ? 15'(signed'(term[a][antenna][part])) : 15'd0);
+                + (term_take[port][a] ? 15'(signed'(term[a][antenna][part])) : 15'd0);
             end
           end
         end
         for (int part = 0; part < 2; part++) begin
           cross_accumulator[port][part] <= (term_first ? 4'd0 : cross_accumulator[port][part])
-            + ((term_cross && term_port[0] == port[0]) ? 4'(signed'(cross_term[part])) : 4'd0);
+            + (cross_take_port[port] ? 4'(signed'(cross_term[part])) : 4'd0);
         end
       end
     end
   end
 
   // ---------------------------------------------------------------
-  // Filter each PRB's two statistics words
+  // Filter each PRB's two statistics words, two wide fields and one
+  // cross field a cycle
   // ---------------------------------------------------------------
 
+  // Step 0 reads port 0 and step 4 port 1; fields of port 0 are taken in
+  // steps 2 to 5 and those of port 1 in steps 6 to 9, one step later they
+  // are done; step 7 writes port 0 and step 11 port 1
   logic handoff_last;
   logic [6:0] handoff_prb;
   logic handoff_eleven;
   logic filter_eleven;
   logic [6:0] filter_prb;
   logic filter_symbol_last;
-  logic [2:0] filter_step;
-  logic [1:0][9:0][13:0] fresh_fields;
+  logic [3:0] filter_step;
   logic fresh;
 
   always_ff @(posedge clk) begin
@@ -193,92 +211,173 @@ module joint_estimator
     end
   endfunction
 
-  // New values, cross term scaled by 16
-  always_ff @(posedge correlate_clk) begin
-    if (handoff) begin
-      filter_prb <= handoff_prb;
-      filter_symbol_last <= handoff_last;
-      filter_eleven <= handoff_eleven;
-      for (int port = 0; port < 2; port++) begin
-        for (int field = 0; field < 8; field++) begin
-          fresh_fields[port][field] <= saturate_14(accumulator[port][field / 4][(field / 2) % 2][field % 2]);
-        end
-        fresh_fields[port][8] <= 14'(signed'({cross_accumulator[port][0], 4'd0}));
-        fresh_fields[port][9] <= 14'(signed'({cross_accumulator[port][1], 4'd0}));
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       filter_active <= 1'b0;
-      filter_step <= 3'd0;
+      filter_step <= 4'd0;
     end else if (handoff) begin
       filter_active <= 1'b1;
-      filter_step <= 3'd0;
+      filter_step <= 4'd0;
     end else if (filter_active) begin
-      filter_step <= filter_step + 3'd1;
-      if (filter_step == 3'd5) begin
+      filter_step <= filter_step + 4'd1;
+      if (filter_step == 4'd11) begin
         filter_active <= 1'b0;
       end
     end
   end
 
-  // Difference with its rounding half, then shift and add
-  logic [9:0][13:0] old_fields;
-  logic [9:0][15:0] rounded_difference;
-  logic [127:0] filtered_word;
-  logic filter_port;
+  // Which pair of fields a step takes, chosen a step before, one copy a lane
+  logic wide_take;
+  logic cross_take;
+  logic [3:0] next_step;
+  logic [2:0][3:0] pair_select;
 
-  assign filter_port = (filter_step == 3'd3);
+  assign wide_take = filter_active & (filter_step >= 4'd2) & (filter_step <= 4'd9);
+  assign cross_take = wide_take & ~filter_step[1];
+  assign next_step = handoff ? 4'd0 : filter_step + 4'd1;
+
+  // Whether the new values move on after this step, decided a step before
+  logic [1:0] wide_moves;
+  logic cross_moves;
+  logic next_active;
+
+  assign next_active = handoff | (filter_active & (filter_step != 4'd11));
 
   always_ff @(posedge correlate_clk) begin
-    if (filter_step == 3'd2 || filter_step == 3'd3) begin
-      for (int field = 0; field < 10; field++) begin
-        logic signed [15:0] old_value;
-        logic signed [15:0] new_value;
-        logic signed [15:0] half;
-        if (field < 8) begin
-          old_value = 16'(signed'(statistics_ram_read_data[14 * field +: 14]));
-        end else begin
-          old_value = 16'(signed'(statistics_ram_read_data[112 + 8 * (field - 8) +: 8]));
-        end
-        new_value = 16'(signed'(fresh_fields[filter_port][field]));
-        half = (symbol_config.filter_shift == 3'd0) ? 16'sd0 : 16'sd1 <<< (symbol_config.filter_shift - 3'd1);
-        old_fields[field] <= old_value[13:0];
-        rounded_difference[field] <= new_value - old_value + half;
+    wide_moves <= {2{next_active & (next_step >= 4'd2) & (next_step <= 4'd8)}};
+    cross_moves <= next_active & (next_step == 4'd4 || next_step == 4'd8);
+  end
+
+  always_ff @(posedge correlate_clk) begin
+    for (int lane = 0; lane < 3; lane++) begin
+      pair_select[lane] <= 4'd1 << {~next_step[1], next_step[0]};
+    end
+  end
+
+  // New values in the order of the lanes: port 0 before port 1, wide fields
+  // by pairs, cross terms scaled by 16
+  logic [7:0][27:0] fresh_pairs;
+  logic [3:0][7:0] fresh_cross;
+
+  // A run takes the new values as they are while fresh: no old value, no half, no shift
+  logic run_fresh;
+  logic [15:0] half;
+  logic [2:0][2:0] lane_shift;
+
+  always_ff @(posedge correlate_clk) begin
+    if (handoff) begin
+      filter_prb <= handoff_prb;
+      filter_symbol_last <= handoff_last;
+      filter_eleven <= handoff_eleven;
+      run_fresh <= fresh;
+      half <= (fresh || symbol_config.filter_shift == 3'd0) ? 16'd0 : 16'd1 << (symbol_config.filter_shift - 3'd1);
+      for (int lane = 0; lane < 3; lane++) begin
+        lane_shift[lane] <= fresh ? 3'd0 : symbol_config.filter_shift;
       end
     end
   end
 
+  // A copy of the hand-off for each pair of new values, and one for the cross terms
+  logic [8:0] load_fresh;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_fresh <= '0;
+    end else begin
+      load_fresh <= {9{term_valid & term_last}};
+    end
+  end
+
   always_ff @(posedge correlate_clk) begin
-    if (filter_step == 3'd3 || filter_step == 3'd4) begin
-      for (int field = 0; field < 10; field++) begin
-        logic signed [15:0] step;
-        logic signed [15:0] sum;
-        logic signed [15:0] low;
-        logic signed [15:0] high;
-        logic signed [13:0] result;
-        low = (field < 8) ? -16'sd8192 : -16'sd128;
-        high = (field < 8) ? 16'sd8191 : 16'sd127;
-        step = signed'(rounded_difference[field]) >>> symbol_config.filter_shift;
-        sum = 16'(signed'(old_fields[field])) + step;
-        if (fresh) begin
-          result = signed'(fresh_fields[filter_step == 3'd4][field]);
-        end else if (sum > high) begin
-          result = 14'(high);
-        end else if (sum < low) begin
-          result = 14'(low);
-        end else begin
-          result = sum[13:0];
+    for (int port = 0; port < 2; port++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        if (load_fresh[4 * port + pair]) begin
+          fresh_pairs[4 * port + pair] <= {saturate_14(accumulator[port][pair / 2][pair % 2][1]),
+                                           saturate_14(accumulator[port][pair / 2][pair % 2][0])};
+        end else if (wide_take) begin
+          fresh_pairs[4 * port + pair] <= (4 * port + pair == 7) ? 28'd0 : fresh_pairs[4 * port + pair + 1];
         end
-        if (field < 8) begin
-          filtered_word[14 * field +: 14] <= result;
-        end else begin
-          filtered_word[112 + 8 * (field - 8) +: 8] <= result[7:0];
+      end
+      for (int part = 0; part < 2; part++) begin
+        if (load_fresh[8]) begin
+          fresh_cross[2 * port + part] <= {cross_accumulator[port][part], 4'd0};
+        end else if (cross_take) begin
+          fresh_cross[2 * port + part] <= (2 * port + part == 3) ? 8'd0 : fresh_cross[2 * port + part + 1];
         end
       end
     end
+  end
+
+  // New values with the rounding half, a step ahead
+  logic [1:0][15:0] wide_new;
+  logic [9:0] cross_new;
+
+  always_ff @(posedge correlate_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      wide_new[lane] <= 16'(signed'(wide_moves[lane] ? fresh_pairs[1][14 * lane +: 14] : fresh_pairs[0][14 * lane +: 14]))
+                        + half;
+    end
+    cross_new <= 10'(signed'(cross_moves ? fresh_cross[1] : fresh_cross[0])) + half[9:0];
+  end
+
+  // Difference with the old value, 0 while fresh
+  logic [1:0][13:0] wide_old;
+  logic [1:0][15:0] wide_difference;
+  logic [7:0] cross_old;
+  logic [9:0] cross_difference;
+
+  always_ff @(posedge correlate_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [13:0] chosen;
+      chosen = '0;
+      for (int pair = 0; pair < 4; pair++) begin
+        chosen = chosen | ({14{pair_select[lane][pair] & ~run_fresh}}
+                           & statistics_ram_read_data[14 * (2 * pair + lane) +: 14]);
+      end
+      wide_old[lane] <= chosen;
+      wide_difference[lane] <= wide_new[lane] - 16'(signed'(chosen));
+    end
+  end
+
+  always_ff @(posedge correlate_clk) begin
+    logic [7:0] chosen;
+    chosen = run_fresh ? 8'd0 : pair_select[2][3] ? statistics_ram_read_data[127:120] : statistics_ram_read_data[119:112];
+    cross_old <= chosen;
+    cross_difference <= cross_new - 10'(signed'(chosen));
+  end
+
+  // Shift, add and saturate into the word, the first pair lowest
+  logic [111:0] filtered_wide;
+  logic [15:0] filtered_cross;
+
+  always_ff @(posedge correlate_clk) begin
+    logic [27:0] pair_result;
+    for (int lane = 0; lane < 2; lane++) begin
+      logic signed [15:0] sum;
+      sum = 16'(signed'(wide_old[lane])) + (signed'(wide_difference[lane]) >>> lane_shift[lane]);
+      if (sum > 16'sd8191) begin
+        pair_result[14 * lane +: 14] = 14'h1fff;
+      end else if (sum < -16'sd8192) begin
+        pair_result[14 * lane +: 14] = 14'h2000;
+      end else begin
+        pair_result[14 * lane +: 14] = sum[13:0];
+      end
+    end
+    filtered_wide <= {pair_result, filtered_wide[111:28]};
+  end
+
+  always_ff @(posedge correlate_clk) begin
+    logic signed [9:0] sum;
+    logic [7:0] result;
+    sum = 10'(signed'(cross_old)) + (signed'(cross_difference) >>> lane_shift[2]);
+    if (sum > 10'sd127) begin
+      result = 8'h7f;
+    end else if (sum < -10'sd128) begin
+      result = 8'h80;
+    end else begin
+      result = sum[7:0];
+    end
+    filtered_cross <= {result, filtered_cross[15:8]};
   end
 
   // ---------------------------------------------------------------
@@ -286,14 +385,12 @@ module joint_estimator
   // ---------------------------------------------------------------
 
   logic filter_done;
-  logic solver_done;
   logic solver_read;
   logic [7:0] solver_read_address;
-  logic solver_write;
   logic [7:0] solver_write_address;
   logic [127:0] solver_write_data;
 
-  assign filter_done = filter_active & (filter_step == 3'd5);
+  assign filter_done = filter_active & (filter_step == 4'd11);
 
   always_ff @(posedge clk) begin
     if (reset || estimator_restart) begin
@@ -334,27 +431,38 @@ module joint_estimator
   always_comb begin
     statistics_ram_enable = 1'b0;
     statistics_ram_write = 1'b0;
-    statistics_ram_address = {filter_prb, filter_step[0]};
+    statistics_ram_address = {filter_prb, filter_step[2] ^ filter_step[0]};
     if (solver_read) begin
       statistics_ram_enable = 1'b1;
       statistics_ram_address = solver_read_address;
-    end else if (filter_active && (filter_step <= 3'd1 || filter_step >= 3'd4)) begin
+    end else if (filter_active && (filter_step == 4'd0 || filter_step == 4'd4 || filter_step == 4'd7
+                                   || filter_step == 4'd11)) begin
       statistics_ram_enable = 1'b1;
-      statistics_ram_write = filter_step >= 3'd4;
-      statistics_ram_address = {filter_prb, filter_step == 3'd1 || filter_step == 3'd5};
+      statistics_ram_write = filter_step[0];
+      statistics_ram_address = {filter_prb, filter_step[2] ^ filter_step[0]};
     end
   end
 
-  assign statistics_ram_write_data = filtered_word;
+  assign statistics_ram_write_data = {filtered_cross, filtered_wide};
 
-  assign aggressor_ram_enable = estimate_read | solver_write;
-  assign aggressor_ram_write = solver_write;
-  assign aggressor_ram_address = solver_write ? solver_write_address : estimate_address;
-  assign aggressor_ram_write_data = solver_write_data;
+  // Carry words at 200 to 207, above the estimates of 100 PRBs
+  always_comb begin
+    aggressor_ram_enable = estimate_read | solver_write | carry_read | carry_write;
+    aggressor_ram_write = solver_write | carry_write;
+    aggressor_ram_address = estimate_address;
+    aggressor_ram_write_data = solver_write_data;
+    if (solver_write) begin
+      aggressor_ram_address = solver_write_address;
+    end else if (carry_read || carry_write) begin
+      aggressor_ram_address = {5'b11001, carry_pair};
+      aggressor_ram_write_data = {32'd0, carry_data};
+    end
+  end
 
   // Users never meet on a RAM port
-  assert property (@(posedge clk) disable iff (reset) !(estimate_read && solver_write));
-  assert property (@(posedge clk) disable iff (reset) !(solver_read && filter_active));
-  assert property (@(posedge clk) disable iff (reset) handoff |-> !filter_active);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(estimate_read && (solver_write || carry_read || carry_write)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(solver_write && (carry_read || carry_write)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(solver_read && filter_active));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) handoff |-> !filter_active || filter_step == 4'd11);
 
 endmodule

@@ -13,6 +13,7 @@ module pilot_generator (
 
   // Symbol set-up from the tone pipeline
   input  logic        symbol_begin,
+  input  logic        symbol_begin_next,
   input  logic        symbol_accepted,
   input  logic [3:0]  symbol,
   input  logic [3:0]  subframe,
@@ -32,7 +33,7 @@ module pilot_generator (
   // ---------------------------------------------------------------
 
   logic [30:0] scramble_c_init;
-  logic scramble_jump;
+  logic [3:0] scramble_jump;
   logic [30:0] scramble_x1;
   logic [30:0] scramble_x2;
   logic [30:0] scramble_jumped_x1;
@@ -53,16 +54,16 @@ module pilot_generator (
     .x2_next  (scramble_next_x2)
   );
 
-  // Load, then jump in the next cycle
+  // Load, then jump in the next cycle; four copies of the jump for the halves of the state
   always_ff @(posedge clk) begin
     if (reset) begin
-      scramble_jump <= 1'b0;
+      scramble_jump <= '0;
       scramble_ready <= 1'b0;
     end else begin
-      scramble_jump <= scramble_load;
+      scramble_jump <= {4{scramble_load}};
       if (scramble_load) begin
         scramble_ready <= 1'b0;
-      end else if (scramble_jump) begin
+      end else if (scramble_jump[0]) begin
         scramble_ready <= 1'b1;
       end
     end
@@ -75,13 +76,30 @@ module pilot_generator (
   end
 
   // Advance eight bits a request
+  logic scramble_step;
+
+  assign scramble_step = scramble_advance & scramble_ready;
+
   always_ff @(posedge clk) begin
-    if (scramble_jump) begin
-      scramble_x1 <= scramble_jumped_x1;
-      scramble_x2 <= scramble_jumped_x2;
-    end else if (scramble_advance && scramble_ready) begin
-      scramble_x1 <= scramble_next_x1;
-      scramble_x2 <= scramble_next_x2;
+    if (scramble_jump[0]) begin
+      scramble_x1[15:0] <= scramble_jumped_x1[15:0];
+    end else if (scramble_step) begin
+      scramble_x1[15:0] <= scramble_next_x1[15:0];
+    end
+    if (scramble_jump[1]) begin
+      scramble_x1[30:16] <= scramble_jumped_x1[30:16];
+    end else if (scramble_step) begin
+      scramble_x1[30:16] <= scramble_next_x1[30:16];
+    end
+    if (scramble_jump[2]) begin
+      scramble_x2[15:0] <= scramble_jumped_x2[15:0];
+    end else if (scramble_step) begin
+      scramble_x2[15:0] <= scramble_next_x2[15:0];
+    end
+    if (scramble_jump[3]) begin
+      scramble_x2[30:16] <= scramble_jumped_x2[30:16];
+    end else if (scramble_step) begin
+      scramble_x2[30:16] <= scramble_next_x2[30:16];
     end
   end
 
@@ -103,7 +121,7 @@ module pilot_generator (
   logic [4:0] prepare_slot;
   logic [2:0] prepare_symbol_in_slot;
   logic [7:0] skip_bits;
-  logic load;
+  logic [1:0][1:0] load;
   logic prepared_1;
   logic prepared_2;
   logic expectation_met;
@@ -161,7 +179,15 @@ module pilot_generator (
                          & (expected_aggressor_1_id == aggressor_1_id)
                          & (expected_aggressor_2_id == aggressor_2_id);
 
-  assign load = symbol_begin & crs_symbol;
+  // Load the prepared states at the set-up of a CRS symbol, decided a cycle
+  // before (the symbol is known then), a copy for each state of each aggressor
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load <= '0;
+    end else begin
+      load <= {4{symbol_begin_next & crs_symbol}};
+    end
+  end
 
   // Pilots of this symbol are usable only when prepared for it
   always_ff @(posedge clk) begin
@@ -180,7 +206,7 @@ module pilot_generator (
     .slot           (prepare_slot),
     .symbol_in_slot (prepare_symbol_in_slot),
     .skip_bits      (skip_bits),
-    .load           (load),
+    .load           (load[0]),
     .step           (group_step),
     .prepared       (prepared_1),
     .pilot          (pilot_1)
@@ -194,13 +220,13 @@ module pilot_generator (
     .slot           (prepare_slot),
     .symbol_in_slot (prepare_symbol_in_slot),
     .skip_bits      (skip_bits),
-    .load           (load),
+    .load           (load[1]),
     .step           (group_step),
     .prepared       (prepared_2),
     .pilot          (pilot_2)
   );
 
   // Scrambling requests
-  assert property (@(posedge clk) disable iff (reset) scramble_advance |-> scramble_ready);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) scramble_advance |-> scramble_ready);
 
 endmodule

@@ -21,15 +21,14 @@ module tone_input
   output logic [3:0]   symbol_index,
   output logic [3:0]   subframe_index,
 
-  // Early position for RAM prefetch
-  output logic         early_first,
-  output logic         early_crs,
-  output logic         position_valid,
-  output logic [3:0]   position_subcarrier,
-  output logic [6:0]   position_prb,
+  // The RE stream two stages early, for RAM reads
+  output logic         ahead_valid,
+  output logic [3:0]   ahead_subcarrier,
+  output logic [6:0]   ahead_prb,
 
   // Symbol set-up, for the pilot generator
   output logic         symbol_begin,
+  output logic         symbol_begin_next,
   output logic         begin_accepted,
   output logic [3:0]   begin_symbol,
   output logic [3:0]   begin_subframe,
@@ -65,9 +64,6 @@ module tone_input
     in_subframe <= tone_subframe;
     in_data <= tone_data;
   end
-
-  assign early_first = in_valid & in_first;
-  assign early_crs = (in_symbol == 4'd0) | (in_symbol == 4'd4) | (in_symbol == 4'd7) | (in_symbol == 4'd11);
 
   // Count subcarriers and PRBs
   logic active;
@@ -119,9 +115,6 @@ module tone_input
   end
 
   assign symbol_start = count_valid & count_first;
-  assign position_valid = count_valid;
-  assign position_subcarrier = count_subcarrier;
-  assign position_prb = count_prb;
 
   // Delay two cycles, so that the shadow of a new subframe is in place
   logic [1:0] delay_valid;
@@ -153,6 +146,7 @@ module tone_input
 
   // Sample the configuration at the symbol's first RE
   assign symbol_begin = delay_valid[1] & delay_first[1];
+  assign symbol_begin_next = delay_valid[0] & delay_first[0];
   assign begin_accepted = configured;
   assign begin_symbol = delay_symbol;
   assign begin_subframe = subframe_index;
@@ -175,6 +169,10 @@ module tone_input
   end
 
   // RE stream
+  assign ahead_valid = delay_valid[0];
+  assign ahead_subcarrier = delay_subcarrier[0];
+  assign ahead_prb = delay_prb[0];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       re_valid <= 1'b0;

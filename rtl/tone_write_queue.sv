@@ -1,23 +1,24 @@
 // Tone RAM write queue
 
 module tone_write_queue #(
-  parameter int DEPTH = 3
+  parameter int DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         reset,
   input  logic         push,
   input  logic [9:0]   push_word,
-  input  logic [255:0] push_data,
+  input  logic [201:0] push_data,
   input  logic [3:0]   read_reserve,
   output logic [3:0]   write_enable,
   output logic [7:0]   write_address,
   output logic [255:0] write_data
 );
 
-  // Entries stay in their slots and remember the older entries of their RAM
+  // Entries stay in their slots and remember the older entries of their RAM;
+  // the bits above the PRB and symbol of a word are always 0
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0][9:0] entry_word;
-  logic [DEPTH-1:0][255:0] entry_data;
+  logic [DEPTH-1:0][201:0] entry_data;
   logic [DEPTH-1:0][DEPTH-1:0] entry_older;
 
   // A RAM reserved in the last cycle is read in this one
@@ -111,9 +112,9 @@ module tone_write_queue #(
   end
 
   assign write_address = entry_word[pop_index][9:2];
-  assign write_data = entry_data[pop_index];
+  assign write_data = {54'd0, entry_data[pop_index]};
 
   // The queue must never overflow
-  assert property (@(posedge clk) disable iff (reset) push |-> |free);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> |free);
 
 endmodule

@@ -2,7 +2,7 @@
 # Run the input side unit bench on every case against the reference model
 set -e
 cd "$(dirname "$0")/../../.."
-build=build/input_side
+build=${BUILD:-build/input_side}
 mkdir -p $build
 files="rtl/pdcch_pkg.sv rtl/clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv
   rtl/sram_256x128.sv rtl/gold_jump.sv rtl/gold_advance.sv rtl/crs_sequence.sv rtl/pilot_generator.sv
@@ -18,7 +18,7 @@ python3 tests/unit/input_side/scramble_vectors.py $build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --top-module scramble_tb \
   -Mdir $build/scramble rtl/gold_jump.sv rtl/gold_advance.sv rtl/crs_sequence.sv rtl/pilot_generator.sv \
   tests/unit/input_side/scramble_tb.sv > $build/scramble_build.log 2>&1
-$build/scramble/Vscramble_tb > $build/scramble.log 2>&1 || true
+$build/scramble/Vscramble_tb +folder=$build > $build/scramble.log 2>&1 || true
 grep -E "SCRAMBLE" $build/scramble.log || echo "SCRAMBLE FAIL (no result)"
 grep -q "SCRAMBLE PASS" $build/scramble.log || status=1
 
@@ -29,7 +29,7 @@ for case in ${CASES:-small wide diagonal full change reset reset_eleven}; do
   cp -r $build/$case $build/case
   for mode in random harsh; do
     echo "reads $mode"
-    $build/obj/Vinput_side_tb +$mode > $build/$case-$mode.log 2>&1 || true
+    $build/obj/Vinput_side_tb +$mode +case=$build/case > $build/$case-$mode.log 2>&1 || true
     grep -E "solve|reset|peak|FAIL|Assertion|Error" $build/$case-$mode.log | head -20
     python3 tests/unit/input_side/check.py $build/$case/expected.json $build/$case-$mode.log || status=1
   done

@@ -27,6 +27,7 @@ module scramble_tb;
     .scramble_advance (scramble_advance),
     .scramble_bits    (scramble_bits),
     .symbol_begin     (1'b0),
+    .symbol_begin_next (1'b0),
     .symbol_accepted  (1'b0),
     .symbol           (4'd0),
     .subframe         (4'd0),
@@ -41,10 +42,15 @@ module scramble_tb;
 
   always #1 clk = ~clk;
 
+  string folder;
+
   // Drive and check on the falling edge
   initial begin
-    $readmemh("build/input_side/scramble_inits.hex", inits);
-    $readmemh("build/input_side/scramble_bytes.hex", expected);
+    if (!$value$plusargs("folder=%s", folder)) begin
+      folder = "build/input_side";
+    end
+    $readmemh({folder, "/scramble_inits.hex"}, inits);
+    $readmemh({folder, "/scramble_bytes.hex"}, expected);
     repeat (4) @(negedge clk);
     reset = 1'b0;
     for (int c = 0; c < Cases; c++) begin
