@@ -180,7 +180,7 @@ module equalizer_lane (
 
   // Stage 2: signed sum of each group's two products. A product is negated as
   // a * ~b + a, because ~b = -b - 1.
-  logic [24:0] group_sum_next [Groups];
+  logic signed [24:0] group_sum_next [Groups];
 
   always_comb begin
     for (int group = 0; group < Groups; group++) begin
@@ -341,7 +341,7 @@ module equalizer_lane (
   end
 
   // Descramble by negating the mantissa
-  logic [16:0] signed_mantissa_next [2];
+  logic signed [16:0] signed_mantissa_next [2];
 
   always_comb begin
     for (int component = 0; component < 2; component++) begin
