@@ -15,6 +15,13 @@ any unit model::
     python3 model/make_cases.py            # every run
     python3 model/make_cases.py workload   # one run
 
+The macro models in ``tb/models/`` behave as the kit's macros do at their pins. A
+write stores the whole word and also reads the old word of its address onto
+``rd_out``, so a wrapper whose read register loads on a write would pass on a wrong
+word. While the macro is not enabled, ``rd_out`` keeps its value, where the kit's model
+drives it unknown. The wrappers load their read register only in the cycle after a
+read, so that difference is never seen.
+
 The bench takes the run from ``+test=NAME`` and the core clock period from
 ``+period_ns`` (default 0.889 ns). ``fabric_clk`` runs at 2.5 ns, started with an offset
 so that the two clocks have no fixed phase. The sign-off command builds the bench and
@@ -274,8 +281,13 @@ Runs
    * - ``aggressor_shifts``
      - Serving PCI 1, noise-free static channels. Aggressors 0 and 3 (shifts 3 apart)
        for four subframes, 0 and 6 (equal shifts), then 2 and 4 (free), then a
-       bandwidth increase from 15 to 25 PRBs with the same cells. ``STATUS[4]`` must be
-       clear in the subframe after each change and set at the end.
+       bandwidth increase from 15 to 25 PRBs with the same cells. Last, the serving
+       cell changes to PCI 2 with aggressor 2 at PCI 6, and then to PCI 3 with
+       aggressor 2 at PCI 8, three subframes each. Aggressor 2's v_shift is then
+       below 3 and its CRS lie on serving data REs (v_shift 0 against a serving
+       v_shift of 2, then 2 against 3), so its collision test depends on bit 1 of
+       its v_shift, once 0 and once 1. ``STATUS[4]`` must be clear in the subframe
+       after each change and set at the end.
      - DR-8, second review case 4
    * - ``random_ready``
      - 25 PRBs, distributed EPDCCH with 4 pairs, ``soft_ready`` random at 60, 35 and 80
@@ -439,13 +451,74 @@ Results
 Every run was built and run in Verilator 5.046 (``--binary --timing``) on the RTL as
 it stands, once with its default start and twice more with every register and
 memory at a random start value (``--x-initial unique``). All eleven runs pass in each,
-in about 6 s of simulation together. The workload gives ``FIGURE delivery_cycles
+in about 7 s of simulation together. The workload gives ``FIGURE delivery_cycles
 4196`` against the specification's 5,000. The sign-off command's ``bench`` check
 passes with all eleven runs.
 
 In the four-state simulator every run ends with ``BENCH PASS``. The simulator still
 exits with a failure, because three concurrent assertions of ``joint_estimator`` fail
 at the first clock edge (0.755 ns), before the synchronized reset is known.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws single-bit changes of the RTL and runs
+every bench run on each. A surviving mutant is answered with a better run, and the
+table below lists the survivors that were answered so. Each was applied by hand to
+a copy of the RTL, and the bench was seen to fail on it and to pass on the unchanged
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Mutant
+     - Caught by
+   * - ``canceller``: bit 1 of aggressor 2's CRS shift inverted where the shift is
+       below 3 (collision test)
+     - ``aggressor_shifts``, in each of the two serving cell stages alone
+       (``soft beat 3900: got ... data fff342, expected ... data fd0545``)
+   * - ``sram_256x128``: the aggressor RAM's read register also loads on a write
+     - ``random_ready``, after the macro models were made to read the old word
+       during a write (``soft beat 9003: got ... data d1b0c0, expected ... data 00b0c0``)
+
+With these runs, the check catches 30 of 30 mutants drawn over the whole design and
+17 of 20 in control logic. The three survivors are below. They change no output under
+any input that the interface allows, but the check cannot prove this within its time
+limit on a design of this size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no output changes
+   * - ``equalizer_control``: ``mode == Idle`` stuck at 1 in ``map_accept``
+     - The phase sequencer pulses ``reg_map_start`` only in its state that waits for
+       a record, and the equalizer control is idle whenever that state is entered.
+       The sequencer reaches it either after every phase that it started has
+       ended (PDCCH equalization done, every EPDCCH candidate request answered before
+       ``epdcch_combine_done``) or with ``phase_abort``. An abort returns the
+       equalizer control to idle in the next cycle, which is the earliest cycle in
+       which ``reg_map_start`` can follow it. So the idle term is true in every
+       cycle in which ``reg_map_start`` is high.
+   * - ``equalizer_control``: reset value of ``epdcch_candidate_done`` set to 1
+     - The signal is then high during a core reset, and for one cycle after it and
+       after each ``phase_abort``. Its only load, the candidate combiner, takes the
+       same reset or abort in the same cycle, so no candidate request is open when
+       the pulse arrives, and the pulse only copies ``epdcch_candidate_res`` into
+       the RE count of the pending slot. That count is read only for a filled slot, and an
+       EPDCCH slot is filled only by a real answer, which writes the count in the
+       same cycle.
+   * - ``crs_sequence`` of aggressor 1: the test that ends the skip inverted for
+       ``prepared``
+     - ``prepared`` then rises at the first skip step instead of after the last,
+       12 cycles after the preparation starts instead of 3 to 18 cycles later.
+       The skip always has steps, because it covers 2 (110 - ``n_rb``) bits and
+       ``n_rb`` is at most 100. ``prepared`` is only read at the next symbol start,
+       which comes at least 12 ``n_rb`` (72) cycles later, because a symbol holds
+       12 ``n_rb`` REs at one RE per cycle at most. Only a symbol of fewer than 31
+       REs would show the change, and the interface allows none.
 
 Not covered by any run: an abandonment while the REG map is being built (its timing
 against a subframe start is not controlled closely enough to give a defined result),

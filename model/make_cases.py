@@ -464,7 +464,7 @@ def run_small_bandwidth():
 
 
 def run_aggressor_shifts():
-    """Aggressor shifts 3 apart, equal and free, then a bandwidth increase without a reset."""
+    """Aggressor shifts 3 apart, equal and free, a bandwidth increase without a reset, then two serving cells."""
     scene = Scene(seed=51, n_rb=15, serving_cell_id=1, aggressor_ids=(0, 3), noise=0.0)
     case = Case("aggressor_shifts", 51, scene)
     apart = base_config(n_rb=15, serving_cell_id=1, filter_shift=1, ue_enable=0,
@@ -518,6 +518,25 @@ def run_aggressor_shifts():
     for _ in range(2):
         case.subframe(wide, case.record(subframe, 3, 0x0777), subframe)
         subframe = (subframe + 1) % 10
+
+    # New serving cells whose CRS third differs from aggressor 2's, which
+    # has v_shift 0 against serving v_shift 2, then v_shift 2 against 3
+    for serving_id, aggressor_2_id in ((2, 6), (3, 8)):
+        moved = dict(wide, serving_cell_id=serving_id, aggressor_2_id=aggressor_2_id)
+        scene.serving.cell_id = serving_id
+        scene.aggressors[1].cell_id = aggressor_2_id
+        case.fabric_wait_beats(len(case.expect))
+        case.poll(control.STATUS, AGGRESSOR_VALID, AGGRESSOR_VALID, tries=50)
+        case.commit(moved)
+        committed = case.flag()
+        case.fabric_signal(committed)
+        case.wait_flag(committed)
+        case.subframe(moved, case.record(subframe, 2, 0x0777), subframe)
+        subframe = (subframe + 1) % 10
+        case.poll(control.STATUS, 0, AGGRESSOR_VALID, tries=4)
+        for _ in range(2):
+            case.subframe(moved, case.record(subframe, 2, 0x0777), subframe)
+            subframe = (subframe + 1) % 10
     case.finish(status=AGGRESSOR_VALID, status_mask=AGGRESSOR_VALID)
     return case
 

@@ -11,12 +11,12 @@ module fakeram_256x128 (
 
   logic [127:0] memory [0:255];
 
-  // Whole-word write, or read into the output latch
+  // Whole-word write, and a read of the old word on every access
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end
-    if (ce_in && !we_in) begin
+    if (ce_in) begin
       rd_out <= memory[addr_in];
     end
   end
