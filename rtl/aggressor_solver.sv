@@ -3,7 +3,7 @@
 module aggressor_solver (
   input  logic         clk,
   input  logic         reset,
-  input  logic         start,
+  input  logic [3:0]   start_copy,
   input  logic [6:0]   n_rb,
 
   output logic         statistics_read,
@@ -31,6 +31,10 @@ module aggressor_solver (
   logic front_read;
   logic back_read;
   logic last_write;
+  logic start;
+  logic busy_copy;
+
+  assign start = start_copy[0];
 
   assign front_read = busy & (slot == 3'd0) & (period < words);
   assign back_read = busy & (slot == 3'd2) & (period != 8'd0) & (period <= words);
@@ -40,6 +44,7 @@ module aggressor_solver (
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
+      busy_copy <= 1'b0;
       done <= 1'b0;
       slot <= 3'd0;
       period <= 8'd0;
@@ -47,6 +52,7 @@ module aggressor_solver (
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
+        busy_copy <= 1'b1;
         slot <= 3'd0;
         period <= 8'd0;
       end else if (busy) begin
@@ -56,6 +62,7 @@ module aggressor_solver (
         end
         if (slot == 3'd4 && last_write) begin
           busy <= 1'b0;
+          busy_copy <= 1'b0;
           done <= 1'b1;
         end
       end
@@ -63,8 +70,10 @@ module aggressor_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start_copy[2]) begin
       words <= {n_rb, 1'b0};
+    end
+    if (start_copy[3]) begin
       final_period <= {n_rb, 1'b0} + 8'd2;
     end
   end
@@ -81,8 +90,8 @@ module aggressor_solver (
   logic signed [7:0] front_q;
   logic [14:0] square_i;
   logic [14:0] square_q;
-  logic [12:0] det;
-  logic [1:0][15:0] mantissa;
+  logic [1:0][12:0] det;
+  logic [7:0][15:0] mantissa;
   logic [2:0] shift;
 
   always_ff @(posedge clk) begin
@@ -103,23 +112,23 @@ module aggressor_solver (
   assign full_det = 17'sd4096 - signed'(17'(square_i)) - signed'(17'(square_q));
 
   always_ff @(posedge clk) begin
-    det <= (full_det < 17'sd256) ? 13'd256 : full_det[12:0];
+    det <= {2{(full_det < 17'sd256) ? 13'd256 : full_det[12:0]}};
   end
 
   // Normalize in slot 6, start in slot 7; the mantissa holds from slot 1 of period w + 2 for 8 cycles
-  logic reciprocal_start;
+  logic [5:0] reciprocal_start_copy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reciprocal_start <= 1'b0;
+      reciprocal_start_copy <= '0;
     end else begin
-      reciprocal_start <= busy & ~start & (slot == 3'd6);
+      reciprocal_start_copy <= {6{busy & ~start & (slot == 3'd6)}};
     end
   end
 
   reciprocal u_reciprocal (
     .clk      (clk),
-    .start    (reciprocal_start),
+    .start    (reciprocal_start_copy),
     .det      (det),
     .mantissa (mantissa),
     .shift    (shift)
@@ -130,22 +139,22 @@ module aggressor_solver (
   // ---------------------------------------------------------------
 
   // The statistics word, held for its 8 jobs; the load in slot 4 is decided in
-  // slot 3, with a copy for each quarter of the word
-  logic [3:0] word_load;
+  // slot 3, with a copy for each byte of the word
+  logic [15:0] word_load;
   logic [127:0] word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       word_load <= '0;
     end else begin
-      word_load <= {4{busy & (slot == 3'd3)}};
+      word_load <= {16{busy & (slot == 3'd3)}};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      if (word_load[quarter]) begin
-        word[32 * quarter +: 32] <= statistics_data[32 * quarter +: 32];
+    for (int part = 0; part < 16; part++) begin
+      if (word_load[part]) begin
+        word[8 * part +: 8] <= statistics_data[8 * part +: 8];
       end
     end
   end
@@ -157,6 +166,21 @@ module aggressor_solver (
   logic job_part;
 
   assign job = slot + 3'd3;
+
+  // Copies of the job, slot + 3, one for each half of each field select
+  logic [5:0][2:0] job_copy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_copy <= {6{3'd3}};
+    end else if (start_copy[1]) begin
+      job_copy <= {6{3'd3}};
+    end else if (busy_copy) begin
+      for (int copy = 0; copy < 6; copy++) begin
+        job_copy[copy] <= job_copy[copy] + 3'd1;
+      end
+    end
+  end
   assign job_unknown = job[2];
   assign job_antenna = job[1];
   assign job_part = job[0];
@@ -174,10 +198,21 @@ module aggressor_solver (
   logic [1:0][7:0] select_cross_i;
   logic [1:0][7:0] select_cross_q;
 
+  // Select each half of a field with its own job copy
+  logic [1:0][13:0] own_field;
+  logic [1:0][13:0] a_field;
+  logic [1:0][13:0] b_field;
+
+  for (genvar half = 0; half < 2; half++) begin : g_field
+    assign own_field[half] = field(word, job_copy[half][2], job_copy[half][1], job_copy[half][0]);
+    assign a_field[half] = field(word, ~job_copy[2 + half][2], job_copy[2 + half][1], job_copy[2 + half][0]);
+    assign b_field[half] = field(word, ~job_copy[4 + half][2], job_copy[4 + half][1], ~job_copy[4 + half][0]);
+  end
+
   always_ff @(posedge clk) begin
-    select_own <= field(word, job_unknown, job_antenna, job_part);
-    select_a <= field(word, ~job_unknown, job_antenna, job_part);
-    select_b <= field(word, ~job_unknown, job_antenna, ~job_part);
+    select_own <= {own_field[1][13:7], own_field[0][6:0]};
+    select_a <= {a_field[1][13:7], a_field[0][6:0]};
+    select_b <= {b_field[1][13:7], b_field[0][6:0]};
     select_negative <= job_unknown != job_part;
     for (int copy = 0; copy < 2; copy++) begin
       select_cross_i[copy] <= word[119:112];
@@ -187,7 +222,7 @@ module aggressor_solver (
 
   // Cross products: rows of the low nibble and of the signed high nibble
   logic signed [13:0] row_own;
-  logic row_negative;
+  logic [1:0] row_negative_copy;
   logic signed [17:0] row_a_low;
   logic signed [17:0] row_a_high;
   logic signed [17:0] row_b_low;
@@ -195,12 +230,19 @@ module aggressor_solver (
 
   always_ff @(posedge clk) begin
     row_own <= select_own;
-    row_negative <= select_negative;
+    row_negative_copy <= {2{select_negative}};
     row_a_low <= 18'(select_a) * 18'(signed'({1'b0, select_cross_i[0][3:0]}));
     row_a_high <= 18'(select_a) * 18'(signed'(select_cross_i[1][7:4]));
     row_b_low <= 18'(select_b) * 18'(signed'({1'b0, select_cross_q[0][3:0]}));
     row_b_high <= 18'(select_b) * 18'(signed'(select_cross_q[1][7:4]));
   end
+
+  logic signed [21:0] row_b_positive;
+  logic signed [21:0] row_b_negative;
+
+  // Each half of the signed cross term with its own copy of the sign
+  assign row_b_positive = 22'(row_b_low) + (22'(row_b_high) <<< 4);
+  assign row_b_negative = -22'(row_b_low) - (22'(row_b_high) <<< 4);
 
   logic signed [13:0] cross_own;
   logic signed [21:0] cross_a;
@@ -209,11 +251,8 @@ module aggressor_solver (
   always_ff @(posedge clk) begin
     cross_own <= row_own;
     cross_a <= 22'(row_a_low) + (22'(row_a_high) <<< 4);
-    if (row_negative) begin
-      cross_b <= -22'(row_b_low) - (22'(row_b_high) <<< 4);
-    end else begin
-      cross_b <= 22'(row_b_low) + (22'(row_b_high) <<< 4);
-    end
+    cross_b <= {row_negative_copy[1] ? row_b_negative[21:11] : row_b_positive[21:11],
+                row_negative_copy[0] ? row_b_negative[10:0] : row_b_positive[10:0]};
   end
 
   // Numerator, a copy for each half of the mantissa
@@ -231,18 +270,19 @@ module aggressor_solver (
 
   always_ff @(posedge clk) begin
     for (int nibble = 0; nibble < 4; nibble++) begin
-      partial[nibble] <= 28'(signed'(numerator[nibble / 2])) * 28'({24'd0, mantissa[nibble / 2][4 * nibble +: 4]});
+      partial[nibble] <= (28'(signed'(numerator[nibble / 2][23:12])) * 28'({24'd0, mantissa[2 * nibble + 1][4 * nibble +: 4]}) << 12)
+                         + 28'({16'd0, numerator[nibble / 2][11:0]}) * 28'({24'd0, mantissa[2 * nibble][4 * nibble +: 4]});
     end
     partial_shift <= shift;
   end
 
   logic signed [40:0] product;
-  logic [2:0] product_shift;
+  logic [2:0][2:0] product_shift_copy;
 
   always_ff @(posedge clk) begin
     product <= 41'(signed'(partial[0])) + (41'(signed'(partial[1])) <<< 4) + (41'(signed'(partial[2])) <<< 8)
              + (41'(signed'(partial[3])) <<< 12);
-    product_shift <= partial_shift;
+    product_shift_copy <= {3{partial_shift}};
   end
 
   // Round by 27 - shift and saturate to 12 bits: halve after a shift by 26 - shift
@@ -250,14 +290,23 @@ module aggressor_solver (
   logic signed [21:0] halved;
   logic [11:0] estimate;
 
+  // Shift each third of the result with its own copy of the shift
+  logic [2:0][21:0] shifted;
+
+  for (genvar third = 0; third < 3; third++) begin : g_shifted
+    always_comb begin
+      case (product_shift_copy[third])
+        3'd3: shifted[third] = 22'(product >>> 23);
+        3'd4: shifted[third] = 22'(product >>> 22);
+        3'd5: shifted[third] = 22'(product >>> 21);
+        3'd6: shifted[third] = 22'(product >>> 20);
+        default: shifted[third] = 22'(product >>> 19);
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
-    case (product_shift)
-      3'd3: truncated <= 22'(product >>> 23);
-      3'd4: truncated <= 22'(product >>> 22);
-      3'd5: truncated <= 22'(product >>> 21);
-      3'd6: truncated <= 22'(product >>> 20);
-      default: truncated <= 22'(product >>> 19);
-    endcase
+    truncated <= {shifted[2][21:16], shifted[1][15:8], shifted[0][7:0]};
   end
 
   always_comb begin

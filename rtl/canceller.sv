@@ -50,11 +50,11 @@ module canceller
   output logic              correlate_eleven,
   output logic [3:0]        correlate_subcarrier,
   output logic [6:0]        correlate_prb,
-  output logic [47:0]       correlate_data,
+  output logic [1:0][47:0]  correlate_data,
   output logic [1:0]        correlate_hit,
   output logic [1:0]        correlate_port,
-  output logic [3:0][1:0]   correlate_pilot_1,
-  output logic [3:0][1:0]   correlate_pilot_2,
+  output logic [7:0][1:0]   correlate_pilot_1,
+  output logic [7:0][1:0]   correlate_pilot_2,
   output logic              correlate_cross,
 
   // Tone RAM writes
@@ -364,12 +364,14 @@ module canceller
   logic [6:0] cancel_prb;
   logic [3:0] cancel_subcarrier;
   logic [47:0] cancel_data;
+  logic [1:0][47:0] cancel_data_copy;
   logic [1:0] cancel_hit;
   logic [1:0] cancel_port;
-  logic [3:0][1:0] cancel_pilot_1;
-  logic [3:0][1:0] cancel_pilot_2;
+  logic [7:0][1:0] cancel_pilot_1;
+  logic [7:0][1:0] cancel_pilot_2;
   logic cancel_cross;
   logic cancel_epdcch;
+  logic cancel_epdcch_copy;
   logic [1:0] cancel_reg_index;
   logic [1:0] cancel_reg_slot;
   logic [2:0] cancel_pair;
@@ -395,12 +397,14 @@ module canceller
     cancel_prb <= re_prb;
     cancel_subcarrier <= re_subcarrier;
     cancel_data <= re_data;
+    cancel_data_copy <= {2{re_data}};
     cancel_hit <= hit;
     cancel_port <= hit_port;
-    cancel_pilot_1 <= {4{pilot_1}};
-    cancel_pilot_2 <= {4{pilot_2}};
+    cancel_pilot_1 <= {8{pilot_1}};
+    cancel_pilot_2 <= {8{pilot_2}};
     cancel_cross <= coupled & hit[0];
     cancel_epdcch <= epdcch_store;
+    cancel_epdcch_copy <= epdcch_store;
     cancel_reg_index <= reg_index;
     cancel_reg_slot <= reg_slot;
     cancel_pair <= pair;
@@ -416,7 +420,7 @@ module canceller
   assign correlate_eleven = cancel_eleven;
   assign correlate_subcarrier = cancel_subcarrier;
   assign correlate_prb = cancel_prb;
-  assign correlate_data = cancel_data;
+  assign correlate_data = cancel_data_copy;
   assign correlate_hit = cancel_hit;
   assign correlate_port = cancel_port;
   assign correlate_pilot_1 = cancel_pilot_1;
@@ -427,8 +431,10 @@ module canceller
   // x_I - p_I h_I + p_Q h_Q and x_Q - p_Q h_I - p_I h_Q. The signs are set a
   // stage before as inversions and a count of carries, all 0 for an
   // aggressor that does not subtract, whose estimates are then 0 as well.
-  logic [1:0][1:0] invert_i;
-  logic [1:0][1:0] invert_q;
+  logic [1:0][1:0][1:0] invert_i_copy;
+  logic [1:0][1:0][1:0] invert_q_copy;
+  logic [1:0][1:0][1:0] invert_i_high_copy;
+  logic [1:0][1:0][1:0] invert_q_high_copy;
   logic [2:0] carries_i;
   logic [2:0] carries_q;
 
@@ -441,8 +447,12 @@ module canceller
     for (int a = 0; a < 2; a++) begin
       pilot = (a == 0) ? pilot_1 : pilot_2;
       // term of h_I, term of h_Q
-      invert_i[a] <= {2{subtract[a]}} & {pilot[1], ~pilot[0]};
-      invert_q[a] <= {2{subtract[a]}} & {~pilot[0], ~pilot[1]};
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        invert_i_copy[antenna][a] <= {2{subtract[a]}} & {pilot[1], ~pilot[0]};
+        invert_q_copy[antenna][a] <= {2{subtract[a]}} & {~pilot[0], ~pilot[1]};
+        invert_i_high_copy[antenna][a] <= {2{subtract[a]}} & {pilot[1], ~pilot[0]};
+        invert_q_high_copy[antenna][a] <= {2{subtract[a]}} & {~pilot[0], ~pilot[1]};
+      end
       if (subtract[a]) begin
         count_i = count_i + {2'd0, !pilot[0]} + {2'd0, pilot[1]};
         count_q = count_q + {2'd0, !pilot[1]} + {2'd0, !pilot[0]};
@@ -466,8 +476,10 @@ module canceller
       for (int a = 0; a < 2; a++) begin
         h_i = 15'(signed'(estimate_word[48 * a + 24 * antenna +: 12]));
         h_q = 15'(signed'(estimate_word[48 * a + 24 * antenna + 12 +: 12]));
-        sum_i = sum_i + ({15{invert_i[a][0]}} ^ h_i) + ({15{invert_i[a][1]}} ^ h_q);
-        sum_q = sum_q + ({15{invert_q[a][0]}} ^ h_i) + ({15{invert_q[a][1]}} ^ h_q);
+        sum_i = sum_i + ({{7{invert_i_high_copy[antenna][a][0]}}, {8{invert_i_copy[antenna][a][0]}}} ^ h_i)
+                      + ({{7{invert_i_high_copy[antenna][a][1]}}, {8{invert_i_copy[antenna][a][1]}}} ^ h_q);
+        sum_q = sum_q + ({{7{invert_q_high_copy[antenna][a][0]}}, {8{invert_q_copy[antenna][a][0]}}} ^ h_i)
+                      + ({{7{invert_q_high_copy[antenna][a][1]}}, {8{invert_q_copy[antenna][a][1]}}} ^ h_q);
       end
     end
 
@@ -485,7 +497,7 @@ module canceller
   logic [9:0] store_word;
   logic [1:0] store_slot;
   logic [2:0] store_pair;
-  logic store_carry_in;
+  logic [17:0] store_carry_in_copy;
   logic store_carry_out;
   logic [6:0] store_prb;
   logic [1:0] store_symbol;
@@ -510,10 +522,10 @@ module canceller
   always_ff @(posedge clk) begin
     store_epdcch <= cancel_epdcch;
     store_data <= cleaned;
-    store_word <= cancel_epdcch ? pair_word : reg_word;
+    store_word <= cancel_epdcch_copy ? pair_word : reg_word;
     store_slot <= cancel_epdcch ? pair_re[1:0] : cancel_reg_slot;
     store_pair <= cancel_pair;
-    store_carry_in <= cancel_epdcch & (cancel_pair_index == 4'd0) & (pair_re[1:0] == 2'd2);
+    store_carry_in_copy <= {18{cancel_epdcch & (cancel_pair_index == 4'd0) & (pair_re[1:0] == 2'd2)}};
     store_carry_out <= cancel_epdcch & cancel_pair_last & (pair_re[1:0] == 2'd1);
     store_prb <= cancel_prb;
     store_symbol <= cancel_symbol[1:0];
@@ -530,14 +542,18 @@ module canceller
   logic emit;
   logic [201:0] emit_data;
 
-  always_ff @(posedge clk) begin
-    if (store_valid) begin
-      if (store_carry_in) begin
-        assembly[0] <= estimate_data[47:0];
-        assembly[1] <= estimate_data[95:48];
-        assembly[2] <= store_data;
-      end else if (store_slot != 2'd3) begin
-        assembly[store_slot] <= store_data;
+  // Each sixth of an assembly word with its own copy of the carry flag
+  for (genvar slot = 0; slot < 3; slot++) begin : g_assembly
+    for (genvar part = 0; part < 6; part++) begin : g_part
+      always_ff @(posedge clk) begin
+        if (store_valid) begin
+          if (store_carry_in_copy[6 * slot + part]) begin
+            assembly[slot][8 * part +: 8] <= (slot == 2) ? store_data[8 * part +: 8]
+                                                         : estimate_data[48 * slot + 8 * part +: 8];
+          end else if (store_slot == 2'(slot)) begin
+            assembly[slot][8 * part +: 8] <= store_data[8 * part +: 8];
+          end
+        end
       end
     end
   end

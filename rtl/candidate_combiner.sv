@@ -46,11 +46,20 @@ module candidate_combiner
   // Phase state
   logic active;
   logic epdcch;
+  logic [9:0] epdcch_copy;
   logic start;
   logic list_start;
+  logic [3:0] list_start_copy;
   logic phase_end;
-  config_t phase_config;
-  subframe_record_t phase_record;
+  logic [47:0] pdcch_fields;
+  logic [47:0] epdcch_fields;
+  logic [47:0] phase_fields;
+  logic [15:0] phase_rnti;
+  logic [3:0] phase_subframe;
+  logic phase_common_enable;
+  logic phase_ue_enable;
+  logic [1:0] phase_pair_code;
+  logic [5:0][3:0] phase_candidates;
 
   // Candidate list
   logic candidate_valid;
@@ -72,10 +81,17 @@ module candidate_combiner
   logic [1:0][9:0] slot_res;
   logic take_slot;
   logic gather_slot;
+  logic [2:0] gather_slot_copy;
+  logic [9:0] gather_res;
+  logic [6:0] gather_first;
+  logic [2:0] gather_level;
+  logic [1:0] gather_space;
+  logic [3:0] gather_index;
   logic pending_slot;
 
   // Gather requests, two sizes per candidate
   logic gather_size;
+  logic gather_size_copy;
   logic gather_pending;
   logic request_valid;
   logic request_ready;
@@ -93,6 +109,7 @@ module candidate_combiner
   logic [1:0] beat_bank;
   logic [2:0] beat_group;
   logic [14:0] beat_select;
+  logic [1:0][Lanes-1:0][14:0] beat_sum_select_copy;
   logic [4:0] beat_count;
   logic beat_first;
   logic [Lanes-1:0][7:0] beat_data;
@@ -124,6 +141,7 @@ module candidate_combiner
   always_ff @(posedge clk) begin
     if (start) begin
       epdcch <= ~pdcch_combine_start;
+      epdcch_copy <= {10{~pdcch_combine_start}};
     end
   end
 
@@ -131,14 +149,26 @@ module candidate_combiner
   always_ff @(posedge clk) begin
     if (reset || phase_abort) begin
       list_start <= 1'b0;
+      list_start_copy <= '0;
     end else begin
       list_start <= start;
+      list_start_copy <= {4{start}};
     end
   end
 
-  // Select the configuration copy of the phase
-  assign phase_config = epdcch ? epdcch_config : pdcch_config;
-  assign phase_record = epdcch ? epdcch_record : pdcch_record;
+  // Select the fields of the phase's configuration copy, with a channel
+  // copy for every 12 bits
+  assign pdcch_fields = {pdcch_record.rnti, pdcch_record.subframe, pdcch_config.common_enable, pdcch_config.ue_enable,
+                         pdcch_config.epdcch_pair_code, pdcch_config.epdcch_candidates};
+  assign epdcch_fields = {epdcch_record.rnti, epdcch_record.subframe, epdcch_config.common_enable,
+                          epdcch_config.ue_enable, epdcch_config.epdcch_pair_code, epdcch_config.epdcch_candidates};
+
+  for (genvar bit_index = 0; bit_index < 48; bit_index++) begin : g_phase_field
+    assign phase_fields[bit_index] = epdcch_copy[bit_index / 12] ? epdcch_fields[bit_index] : pdcch_fields[bit_index];
+  end
+
+  assign {phase_rnti, phase_subframe, phase_common_enable, phase_ue_enable, phase_pair_code, phase_candidates}
+    = phase_fields;
 
   // End when the list is done and the last beat has left
   assign phase_end = active & ~list_start & list_finished & ~|slot_filled & ~|slot_requested & ~gather_pending
@@ -158,15 +188,15 @@ module candidate_combiner
     .clk             (clk),
     .reset           (reset),
     .abort           (phase_abort),
-    .start           (list_start),
-    .epdcch          (epdcch),
+    .start_copy      (list_start_copy),
+    .epdcch_copy     (epdcch_copy[8:5]),
     .cce_count       (pdcch_cce_count),
-    .rnti            (phase_record.rnti),
-    .subframe        (phase_record.subframe),
-    .common_enable   (phase_config.common_enable),
-    .ue_enable       (phase_config.ue_enable),
-    .pair_code       (phase_config.epdcch_pair_code),
-    .epdcch_counts   (phase_config.epdcch_candidates),
+    .rnti            (phase_rnti),
+    .subframe        (phase_subframe),
+    .common_enable   (phase_common_enable),
+    .ue_enable       (phase_ue_enable),
+    .pair_code       (phase_pair_code),
+    .epdcch_counts   (phase_candidates),
     .candidate_valid (candidate_valid),
     .candidate_ready (candidate_ready),
     .candidate_space (candidate_space),
@@ -241,7 +271,9 @@ module candidate_combiner
   always_ff @(posedge clk) begin
     if (reset || phase_abort || start) begin
       gather_slot <= 1'b0;
+      gather_slot_copy <= '0;
       gather_size <= 1'b0;
+      gather_size_copy <= 1'b0;
       gather_pending <= 1'b0;
     end else begin
       if (request_valid && request_ready) begin
@@ -249,35 +281,45 @@ module candidate_combiner
       end else if (gather_done) begin
         gather_pending <= 1'b0;
         gather_size <= ~gather_size;
+        gather_size_copy <= ~gather_size;
         if (gather_size) begin
           gather_slot <= ~gather_slot;
+          gather_slot_copy <= {3{~gather_slot}};
         end
       end
     end
   end
 
+  // Read the gathered slot, with a slot copy for each group of fields
+  assign gather_res = slot_res[gather_slot_copy[0]];
+  assign gather_first = slot_first[gather_slot_copy[1]];
+  assign gather_level = slot_level[gather_slot_copy[2]];
+  assign gather_space = slot_space[gather_slot_copy[2]];
+  assign gather_index = slot_index[gather_slot_copy[2]];
+
   // Describe the decode: its LLR words, length, code size and tag
   assign request_valid = active & slot_filled[gather_slot] & ~gather_pending;
 
   always_comb begin
-    if (epdcch) begin
+    if (epdcch_copy[4]) begin
       request_word = 9'd0;
-      request_total = {slot_res[gather_slot], 1'b0};
-      request_reads = 9'((11'(slot_res[gather_slot]) + 11'd3) >> 2);
-      request_length = gather_size ? phase_config.epdcch_dci_size_2 : phase_config.epdcch_dci_size_1;
+      request_total = {gather_res, 1'b0};
+      request_reads = 9'((11'(gather_res) + 11'd3) >> 2);
     end else begin
-      request_word = 9'((10'(slot_first[gather_slot]) * 10'd9) >> 1);
-      request_total = 11'd72 << slot_level[gather_slot];
-      request_reads = 9'((request_total + {6'd0, slot_first[gather_slot][0], 3'd0} + 11'd15) >> 4);
-      if (!gather_size) begin
-        request_length = phase_config.dci_size_1;
-      end else if (slot_space[gather_slot] == SpaceCommon) begin
-        request_length = phase_config.dci_size_common;
-      end else begin
-        request_length = phase_config.dci_size_2;
-      end
+      request_word = 9'((10'(gather_first) * 10'd9) >> 1);
+      request_total = 11'd72 << gather_level;
+      request_reads = 9'((request_total + {6'd0, gather_first[0], 3'd0} + 11'd15) >> 4);
     end
-    request_tag = {slot_space[gather_slot], slot_level[gather_slot], slot_index[gather_slot], gather_size};
+    if (epdcch_copy[9]) begin
+      request_length = gather_size_copy ? epdcch_config.epdcch_dci_size_2 : epdcch_config.epdcch_dci_size_1;
+    end else if (!gather_size_copy) begin
+      request_length = pdcch_config.dci_size_1;
+    end else if (gather_space == SpaceCommon) begin
+      request_length = pdcch_config.dci_size_common;
+    end else begin
+      request_length = pdcch_config.dci_size_2;
+    end
+    request_tag = {gather_space, gather_level, gather_index, gather_size};
   end
 
   llr_gather #(
@@ -288,12 +330,13 @@ module candidate_combiner
     .clk              (clk),
     .reset            (reset),
     .abort            (phase_abort),
+    .scan_en          (scan_en),
     .request_valid    (request_valid),
     .request_ready    (request_ready),
     .request_epdcch   (epdcch),
     .request_buffer   (gather_slot),
     .request_word     (request_word),
-    .request_offset   (~epdcch & slot_first[gather_slot][0]),
+    .request_offset   (~epdcch & gather_first[0]),
     .request_reads    (request_reads),
     .request_total    (request_total),
     .request_length   (request_length),
@@ -309,6 +352,7 @@ module candidate_combiner
     .beat_bank        (beat_bank),
     .beat_group       (beat_group),
     .beat_select      (beat_select),
+    .beat_sum_select_copy (beat_sum_select_copy),
     .beat_count       (beat_count),
     .beat_first       (beat_first),
     .beat_data        (beat_data),
@@ -332,6 +376,7 @@ module candidate_combiner
     .beat_bank   (beat_bank),
     .beat_group  (beat_group),
     .beat_select (beat_select),
+    .beat_sum_select_copy (beat_sum_select_copy),
     .beat_count  (beat_count),
     .beat_first  (beat_first),
     .beat_data   (beat_data),

@@ -3,12 +3,12 @@
 module crs_sequence (
   input  logic       clk,
   input  logic       reset,
-  input  logic       prepare,
+  input  logic [3:0] prepare_copy,
   input  logic [8:0] cell_id,
   input  logic [4:0] slot,
   input  logic [2:0] symbol_in_slot,
   input  logic [7:0] skip_bits,
-  input  logic [1:0] load,
+  input  logic [7:0] load,
   input  logic       step,
   output logic       prepared,
   output logic [1:0] pilot
@@ -31,9 +31,9 @@ module crs_sequence (
   logic [30:0] c_init;
   logic [3:0] long_left;
   logic [2:0] short_left;
-  logic [3:0] take_jump;
-  logic [3:0] take_long;
-  logic [3:0] take_short;
+  logic [7:0] take_jump;
+  logic [7:0] take_long;
+  logic [7:0] take_short;
   logic [30:0] prepared_x1;
   logic [30:0] prepared_x2;
   logic [30:0] running_x1;
@@ -80,7 +80,7 @@ module crs_sequence (
     if (reset) begin
       state <= Idle;
       prepared <= 1'b0;
-    end else if (prepare) begin
+    end else if (prepare_copy[0]) begin
       state <= Multiply;
       prepared <= 1'b0;
     end else begin
@@ -111,8 +111,10 @@ module crs_sequence (
 
   // Capture the c_init factors
   always_ff @(posedge clk) begin
-    if (prepare) begin
+    if (prepare_copy[1]) begin
       symbol_factor <= 8'd7 * ({3'd0, slot} + 8'd1) + {5'd0, symbol_in_slot} + 8'd1;
+    end
+    if (prepare_copy[3]) begin
       cell_factor <= {cell_id, 1'b1};
     end
   end
@@ -120,7 +122,7 @@ module crs_sequence (
   // Form c_init: the product bit by bit from the top, in the 8 cycles of Multiply.
   // The cell term is below 1024, so it is concatenated.
   always_ff @(posedge clk) begin
-    if (prepare || state != Multiply) begin
+    if (prepare_copy[2] || state != Multiply) begin
       factor_bit <= 3'd0;
       product <= 18'd0;
     end else begin
@@ -154,8 +156,8 @@ module crs_sequence (
     end
   end
 
-  assign next_jump = ~prepare & (state == Combine);
-  assign next_skip = ~prepare & ((state == Jump) | ((state == Skip) & (take_long[0] | take_short[0])));
+  assign next_jump = ~prepare_copy[0] & (state == Combine);
+  assign next_skip = ~prepare_copy[0] & ((state == Jump) | ((state == Skip) & (take_long[0] | take_short[0])));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -163,9 +165,9 @@ module crs_sequence (
       take_long <= '0;
       take_short <= '0;
     end else begin
-      take_jump <= {4{next_jump}};
-      take_long <= {4{next_skip && long_next != 4'd0}};
-      take_short <= {4{next_skip && long_next == 4'd0 && short_next != 3'd0}};
+      take_jump <= {8{next_jump}};
+      take_long <= {8{next_skip && long_next != 4'd0}};
+      take_short <= {8{next_skip && long_next == 4'd0 && short_next != 3'd0}};
     end
   end
 
@@ -176,46 +178,104 @@ module crs_sequence (
 
   always_ff @(posedge clk) begin
     if (take_jump[0]) begin
-      prepared_x1[15:0] <= jumped_x1[15:0];
+      prepared_x1[7:0] <= jumped_x1[7:0];
     end else if (take_long[0]) begin
-      prepared_x1[15:0] <= long_step_x1[15:0];
+      prepared_x1[7:0] <= long_step_x1[7:0];
     end else if (take_short[0]) begin
-      prepared_x1[15:0] <= short_step_x1[15:0];
+      prepared_x1[7:0] <= short_step_x1[7:0];
     end
     if (take_jump[1]) begin
-      prepared_x1[30:16] <= jumped_x1[30:16];
+      prepared_x1[15:8] <= jumped_x1[15:8];
     end else if (take_long[1]) begin
-      prepared_x1[30:16] <= long_step_x1[30:16];
+      prepared_x1[15:8] <= long_step_x1[15:8];
     end else if (take_short[1]) begin
-      prepared_x1[30:16] <= short_step_x1[30:16];
+      prepared_x1[15:8] <= short_step_x1[15:8];
     end
     if (take_jump[2]) begin
-      prepared_x2[15:0] <= jumped_x2[15:0];
+      prepared_x1[23:16] <= jumped_x1[23:16];
     end else if (take_long[2]) begin
-      prepared_x2[15:0] <= long_step_x2[15:0];
+      prepared_x1[23:16] <= long_step_x1[23:16];
     end else if (take_short[2]) begin
-      prepared_x2[15:0] <= short_step_x2[15:0];
+      prepared_x1[23:16] <= short_step_x1[23:16];
     end
     if (take_jump[3]) begin
-      prepared_x2[30:16] <= jumped_x2[30:16];
+      prepared_x1[30:24] <= jumped_x1[30:24];
     end else if (take_long[3]) begin
-      prepared_x2[30:16] <= long_step_x2[30:16];
+      prepared_x1[30:24] <= long_step_x1[30:24];
     end else if (take_short[3]) begin
-      prepared_x2[30:16] <= short_step_x2[30:16];
+      prepared_x1[30:24] <= short_step_x1[30:24];
+    end
+    if (take_jump[4]) begin
+      prepared_x2[7:0] <= jumped_x2[7:0];
+    end else if (take_long[4]) begin
+      prepared_x2[7:0] <= long_step_x2[7:0];
+    end else if (take_short[4]) begin
+      prepared_x2[7:0] <= short_step_x2[7:0];
+    end
+    if (take_jump[5]) begin
+      prepared_x2[15:8] <= jumped_x2[15:8];
+    end else if (take_long[5]) begin
+      prepared_x2[15:8] <= long_step_x2[15:8];
+    end else if (take_short[5]) begin
+      prepared_x2[15:8] <= short_step_x2[15:8];
+    end
+    if (take_jump[6]) begin
+      prepared_x2[23:16] <= jumped_x2[23:16];
+    end else if (take_long[6]) begin
+      prepared_x2[23:16] <= long_step_x2[23:16];
+    end else if (take_short[6]) begin
+      prepared_x2[23:16] <= short_step_x2[23:16];
+    end
+    if (take_jump[7]) begin
+      prepared_x2[30:24] <= jumped_x2[30:24];
+    end else if (take_long[7]) begin
+      prepared_x2[30:24] <= long_step_x2[30:24];
+    end else if (take_short[7]) begin
+      prepared_x2[30:24] <= short_step_x2[30:24];
     end
   end
 
   // Running sequence, two bits a group of six subcarriers
   always_ff @(posedge clk) begin
     if (load[0]) begin
-      running_x1 <= prepared_x1;
+      running_x1[7:0] <= prepared_x1[7:0];
     end else if (step) begin
-      running_x1 <= running_step_x1;
+      running_x1[7:0] <= running_step_x1[7:0];
     end
     if (load[1]) begin
-      running_x2 <= prepared_x2;
+      running_x1[15:8] <= prepared_x1[15:8];
     end else if (step) begin
-      running_x2 <= running_step_x2;
+      running_x1[15:8] <= running_step_x1[15:8];
+    end
+    if (load[2]) begin
+      running_x1[23:16] <= prepared_x1[23:16];
+    end else if (step) begin
+      running_x1[23:16] <= running_step_x1[23:16];
+    end
+    if (load[3]) begin
+      running_x1[30:24] <= prepared_x1[30:24];
+    end else if (step) begin
+      running_x1[30:24] <= running_step_x1[30:24];
+    end
+    if (load[4]) begin
+      running_x2[7:0] <= prepared_x2[7:0];
+    end else if (step) begin
+      running_x2[7:0] <= running_step_x2[7:0];
+    end
+    if (load[5]) begin
+      running_x2[15:8] <= prepared_x2[15:8];
+    end else if (step) begin
+      running_x2[15:8] <= running_step_x2[15:8];
+    end
+    if (load[6]) begin
+      running_x2[23:16] <= prepared_x2[23:16];
+    end else if (step) begin
+      running_x2[23:16] <= running_step_x2[23:16];
+    end
+    if (load[7]) begin
+      running_x2[30:24] <= prepared_x2[30:24];
+    end else if (step) begin
+      running_x2[30:24] <= running_step_x2[30:24];
     end
   end
 

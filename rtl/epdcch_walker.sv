@@ -13,6 +13,7 @@ module epdcch_walker (
   input  logic [3:0]  start_symbol,
   input  logic [2:0]  level,
   input  logic [4:0]  first_ecce,
+  input  logic [1:0][4:0] first_ecce_copy,
   input  logic [1:0]  rnti_low,
   input  logic        scramble_ready,
   input  logic [7:0]  scramble_bits,
@@ -42,14 +43,19 @@ module epdcch_walker (
   // Candidate geometry
   logic [2:0] pair_last;
   logic [5:0] ecce_end;
+  logic [1:0][5:0] ecce_end_copy;
+  logic [7:0] distributed_copy;
   logic [1:0] localized_port;
   logic [7:0] pair_used;
   logic [2:0] mask_pair;
+  logic [1:0][2:0] mask_pair_copy;
   logic [3:0] region_first;
 
   // Scan position: four subcarriers of one symbol of one pair
   logic [3:0] symbol;
+  logic [1:0][3:0] symbol_copy;
   logic [2:0] pair;
+  logic [6:0][2:0] pair_copy;
   logic [1:0] quad;
 
   // Scanned group waiting to be issued one RE a cycle
@@ -103,9 +109,11 @@ module epdcch_walker (
   logic [9:0] region_base;
 
   always_comb begin
-    dmrs_symbol = (symbol == 4'd5) || (symbol == 4'd6) || (symbol == 4'd12) || (symbol == 4'd13);
-    crs_symbol = (symbol == 4'd0) || (symbol == 4'd4) || (symbol == 4'd7) || (symbol == 4'd11);
-    case (symbol)
+    dmrs_symbol = (symbol_copy[0] == 4'd5) || (symbol_copy[0] == 4'd6) || (symbol_copy[0] == 4'd12)
+                  || (symbol_copy[0] == 4'd13);
+    crs_symbol = (symbol_copy[0] == 4'd0) || (symbol_copy[0] == 4'd4) || (symbol_copy[0] == 4'd7)
+                 || (symbol_copy[0] == 4'd11);
+    case (symbol_copy[0])
       4'd0: number_base = 8'd0;
       4'd1: number_base = 8'd12;
       4'd2: number_base = 8'd24;
@@ -121,15 +129,17 @@ module epdcch_walker (
       4'd12: number_base = 8'd132;
       default: number_base = 8'd138;
     endcase
-    case (symbol[1:0])
+    case (symbol_copy[1][1:0])
       2'd1: symbol_base = {2'd0, n_rb, 1'b0};
       2'd2: symbol_base = {2'd0, n_rb, 1'b0} + {1'b0, n_rb, 2'b0} - {3'd0, n_rb};
       default: symbol_base = {n_rb, 3'b0};
     endcase
-    region_base = 10'd800 + {2'd0, pair, 5'd0} - {5'd0, pair, 2'd0} - {7'd0, pair};
+    region_base = 10'd800 + {2'd0, pair_copy[2], 5'd0} - {5'd0, pair_copy[2], 2'd0} - {7'd0, pair_copy[2]};
   end
 
-  assign prb = pair_prb[pair];
+  // Each pair copy selects a share of the PRB bits
+  assign prb = {pair_prb[pair_copy[5]][6], pair_prb[pair_copy[4]][5:4], pair_prb[pair_copy[3]][3:2],
+                pair_prb[pair_copy[0]][1:0]};
 
   // Test the four positions of the group
   logic [3:0] position_used;
@@ -166,18 +176,19 @@ module epdcch_walker (
       endcase
       number = number_base + (dmrs_symbol ? {5'd0, dmrs_index} : {4'd0, subcarrier});
       stored = number - {1'b0, region_first, 3'b0} - {2'd0, region_first, 2'b0};
-      port = distributed ? {number[4], 1'b0} : localized_port;
+      port = distributed_copy[7 - u] ? {number[4], 1'b0} : localized_port;
       position_used[u] = !(dmrs_symbol && dmrs_subcarrier) &&
                          !(crs_symbol && residue == crs_residue) &&
-                         owned(ecce_of(pair, number[3:0], distributed, pair_code), first_ecce, ecce_end);
-      if (symbol < region_first) begin
+                         owned(ecce_of(pair_copy[(u < 2) ? 1 : 6], number[3:0], distributed_copy[4 + u], pair_code), first_ecce,
+                               ecce_end);
+      if (symbol_copy[1] < region_first) begin
         position_word[u] = symbol_base + {1'b0, prb, 1'b0} + {3'd0, prb} + {8'd0, quad};
         position_slot[u] = 2'(u);
       end else begin
         position_word[u] = region_base + {4'd0, stored[7:2]};
         position_slot[u] = stored[1:0];
       end
-      position_serving_address[u] = 8'd128 + {3'd0, pair, 2'd0} + {6'd0, port};
+      position_serving_address[u] = 8'd128 + {3'd0, pair_copy[2], 2'd0} + {6'd0, port};
     end
   end
 
@@ -260,10 +271,13 @@ module epdcch_walker (
           if (start) begin
             state <= Mask;
             mask_pair <= '0;
+            mask_pair_copy <= '0;
             pair_used <= '0;
             re_count <= '0;
             held_valid <= 1'b0;
             ecce_end <= {1'b0, first_ecce} + (6'd1 << level);
+            ecce_end_copy <= {2{{1'b0, first_ecce} + (6'd1 << level)}};
+            distributed_copy <= {8{distributed}};
             case (level)
               3'd0: localized_port <= first_ecce[1:0];
               3'd1: localized_port <= first_ecce[1:0] + {1'b0, rnti_low[0]};
@@ -280,11 +294,13 @@ module epdcch_walker (
         // Find the pairs that hold an EREG of the candidate, one a cycle
         Mask: begin
           for (int e = 0; e < 16; e++) begin
-            if (owned(ecce_of(mask_pair, 4'(e), distributed, pair_code), first_ecce, ecce_end)) begin
+            if (owned(ecce_of(mask_pair_copy[e / 8], 4'(e), distributed_copy[e / 4], pair_code), first_ecce_copy[e / 8],
+                      ecce_end_copy[e / 8])) begin
               pair_used[mask_pair] <= 1'b1;
             end
           end
           mask_pair <= mask_pair + 3'd1;
+          mask_pair_copy <= {2{mask_pair + 3'd1}};
           if (mask_pair == pair_last) begin
             state <= Wait;
           end
@@ -292,7 +308,9 @@ module epdcch_walker (
 
         Wait: begin
           symbol <= start_symbol;
+          symbol_copy <= {2{start_symbol}};
           pair <= first_pair;
+          pair_copy <= {7{first_pair}};
           quad <= '0;
           if (scramble_ready) begin
             state <= Scan;
@@ -310,10 +328,13 @@ module epdcch_walker (
             end else if (next_pair_found) begin
               quad <= '0;
               pair <= next_pair;
+              pair_copy <= {7{next_pair}};
             end else begin
               quad <= '0;
               pair <= first_pair;
+              pair_copy <= {7{first_pair}};
               symbol <= symbol + 4'd1;
+              symbol_copy <= {2{symbol + 4'd1}};
             end
             if (scan_end) begin
               state <= Settle;
@@ -340,5 +361,10 @@ module epdcch_walker (
       endcase
     end
   end
+
+  // The walk takes the mapping from its start, which holds through the EPDCCH
+  // phase
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   state != Idle |-> distributed_copy == {8{distributed}});
 
 endmodule

@@ -30,6 +30,7 @@ module equalizer_control
   // Tone RAM reads
   output logic [3:0]                  tone_read_reserve,
   output logic [3:0]                  tone_read_enable,
+  output logic [3:0]                  tone_read_select_copy,
   output logic [7:0]                  tone_read_address,
   input  logic [3:0][255:0]           tone_read_data,
 
@@ -165,6 +166,7 @@ module equalizer_control
   logic [PointerWidth-1:0] head;
   logic [PointerWidth-1:0] fetch_pointer;
   logic [PointerWidth-1:0] launch_pointer;
+  logic [PointerWidth-1:0] launch_pointer_copy;
   logic [PointerWidth-1:0] read_pointer;
   logic [CountWidth-1:0] reserved;
   logic [CountWidth-1:0] unfetched;
@@ -327,6 +329,7 @@ module equalizer_control
   logic candidate_buffer;
   logic [2:0] candidate_level;
   logic [4:0] candidate_ecce;
+  logic [1:0][4:0] candidate_ecce_copy;
   logic [3:0] candidate_start_symbol;
   logic [1:0] crs_residue;
   logic walker_advance;
@@ -352,6 +355,7 @@ module equalizer_control
       candidate_buffer <= epdcch_candidate_buffer;
       candidate_level <= epdcch_candidate_level;
       candidate_ecce <= epdcch_candidate_ecce;
+      candidate_ecce_copy <= {2{epdcch_candidate_ecce}};
       crs_residue <= modulo3(epdcch_config.serving_cell_id);
       if (epdcch_config.epdcch_start_symbol != 3'd0) begin
         candidate_start_symbol <= {1'b0, epdcch_config.epdcch_start_symbol};
@@ -377,6 +381,7 @@ module equalizer_control
     .start_symbol       (candidate_start_symbol),
     .level              (candidate_level),
     .first_ecce         (candidate_ecce),
+    .first_ecce_copy    (candidate_ecce_copy),
     .rnti_low           (epdcch_record.rnti[1:0]),
     .scramble_ready     (scramble_ready),
     .scramble_bits      (scramble_bits),
@@ -502,6 +507,7 @@ module equalizer_control
       head <= '0;
       fetch_pointer <= '0;
       launch_pointer <= '0;
+      launch_pointer_copy <= '0;
       read_pointer <= '0;
       reserved <= '0;
       unfetched <= '0;
@@ -531,6 +537,7 @@ module equalizer_control
       end
       head <= head + PointerWidth'(pops);
       launch_pointer <= launch_pointer + PointerWidth'(launch_count);
+      launch_pointer_copy <= launch_pointer + PointerWidth'(launch_count);
       read_pointer <= read_pointer + PointerWidth'(read_now);
     end
   end
@@ -621,7 +628,7 @@ module equalizer_control
       if (!stop && 3'(e) < limit) begin
         if (entry_ready[PointerWidth'(launch_pointer + PointerWidth'(e))] && CountWidth'(e) < waiting) begin
           group_size = 3'(e + 1);
-          if (entry_last[PointerWidth'(launch_pointer + PointerWidth'(e))] || 3'(e + 1) == limit) begin
+          if (entry_last[PointerWidth'(launch_pointer_copy + PointerWidth'(e))] || 3'(e + 1) == limit) begin
             group_ready = 1'b1;
             stop = 1'b1;
           end
@@ -718,9 +725,11 @@ module equalizer_control
     if (reset || phase_abort) begin
       tone_read_reserve <= '0;
       tone_read_enable <= '0;
+      tone_read_select_copy <= '0;
     end else begin
       tone_read_reserve <= read_now ? (4'd1 << read_word[1:0]) : 4'd0;
       tone_read_enable <= tone_read_reserve;
+      tone_read_select_copy <= tone_read_reserve;
     end
     if (read_now) begin
       reserve_address <= read_word[9:2];
@@ -765,7 +774,7 @@ module equalizer_control
   end
 
   // Hold the first RE of an EPDCCH pair until the second arrives, selected one-hot
-  logic [1:0][15:0] capture_select;
+  logic [3:0][15:0] capture_select;
   logic [47:0] capture_data;
 
   logic capture_select_clk;
@@ -786,15 +795,15 @@ module equalizer_control
   );
 
   always_ff @(posedge capture_select_clk) begin
-    capture_select <= {2{16'd1 << {entry_word[head_next][1:0], entry_slot[head_next]}}};
+    capture_select <= {4{16'd1 << {entry_word[head_next][1:0], entry_slot[head_next]}}};
   end
 
   always_comb begin
     capture_data = '0;
-    for (int half = 0; half < 2; half++) begin
+    for (int part = 0; part < 4; part++) begin
       for (int source = 0; source < 16; source++) begin
-        if (capture_select[half][source]) begin
-          capture_data[24 * half +: 24] |= tone_read_data[source / 4][48 * (source % 4) + 24 * half +: 24];
+        if (capture_select[part][source]) begin
+          capture_data[12 * part +: 12] |= tone_read_data[source / 4][48 * (source % 4) + 12 * part +: 12];
         end
       end
     end
@@ -835,27 +844,27 @@ module equalizer_control
   endfunction
 
   // Select the next cycle's lane operands one cycle ahead, as one-hot registers with
-  // a copy for every 24 loads, to keep the pointer decode out of the RAM-to-lane path
+  // a copy for every 12 operand bits, to keep the pointer decode out of the RAM-to-lane path
   localparam int ToneSources = 17;
   localparam int CapturedSource = 16;
 
   logic [LANES-1:0] valid_next;
-  logic [LANES-1:0][1:0][ToneSources-1:0] re_0_select_next;
-  logic [LANES-1:0][1:0][ToneSources-1:0] re_1_select_next;
-  logic [LANES-1:0][1:0][Depth-1:0] estimate_0_select_next;
-  logic [LANES-1:0][1:0][2*Depth-1:0] estimate_1_select_next;
-  logic [LANES-1:0][2*Depth-1:0] reciprocal_0_select_next;
-  logic [LANES-1:0][2*Depth-1:0] reciprocal_1_select_next;
+  logic [LANES-1:0][3:0][ToneSources-1:0] re_0_select_next;
+  logic [LANES-1:0][3:0][ToneSources-1:0] re_1_select_next;
+  logic [LANES-1:0][3:0][Depth-1:0] estimate_0_select_next;
+  logic [LANES-1:0][3:0][2*Depth-1:0] estimate_1_select_next;
+  logic [LANES-1:0][1:0][2*Depth-1:0] reciprocal_0_select_next;
+  logic [LANES-1:0][1:0][2*Depth-1:0] reciprocal_1_select_next;
   logic [LANES-1:0][3:0] scramble_next;
   logic [LANES-1:0][15:0] tag_next;
 
   logic [LANES-1:0] valid_register;
-  logic [LANES-1:0][1:0][ToneSources-1:0] re_0_select;
-  logic [LANES-1:0][1:0][ToneSources-1:0] re_1_select;
-  logic [LANES-1:0][1:0][Depth-1:0] estimate_0_select;
-  logic [LANES-1:0][1:0][2*Depth-1:0] estimate_1_select;
-  logic [LANES-1:0][2*Depth-1:0] reciprocal_0_select;
-  logic [LANES-1:0][2*Depth-1:0] reciprocal_1_select;
+  logic [LANES-1:0][3:0][ToneSources-1:0] re_0_select;
+  logic [LANES-1:0][3:0][ToneSources-1:0] re_1_select;
+  logic [LANES-1:0][3:0][Depth-1:0] estimate_0_select;
+  logic [LANES-1:0][3:0][2*Depth-1:0] estimate_1_select;
+  logic [LANES-1:0][1:0][2*Depth-1:0] reciprocal_0_select;
+  logic [LANES-1:0][1:0][2*Depth-1:0] reciprocal_1_select;
   logic [LANES-1:0][3:0] scramble_register;
   logic [LANES-1:0][15:0] tag_register;
   logic single_register;
@@ -899,23 +908,23 @@ module equalizer_control
       pair_source = {entry_word[head_next][1:0], 2'd0} + {3'd0, pair_index, 1'b0};
 
       // PDCCH: one SFBC pair of the head quadruplet with its CRS word
-      re_0_select_next[i] = {2{ToneSources'(1) << pair_source}};
-      re_1_select_next[i] = {2{ToneSources'(1) << (pair_source + 5'd1)}};
-      estimate_0_select_next[i] = {2{Depth'(1) << head_next}};
-      estimate_1_select_next[i] = {2{(2 * Depth)'(1) << (Depth + int'(head_next))}};
-      reciprocal_0_select_next[i] = (2 * Depth)'(1) << (Depth + int'(head_next));
-      reciprocal_1_select_next[i] = (2 * Depth)'(1) << (Depth + int'(head_next));
+      re_0_select_next[i] = {4{ToneSources'(1) << pair_source}};
+      re_1_select_next[i] = {4{ToneSources'(1) << (pair_source + 5'd1)}};
+      estimate_0_select_next[i] = {4{Depth'(1) << head_next}};
+      estimate_1_select_next[i] = {4{(2 * Depth)'(1) << (Depth + int'(head_next))}};
+      reciprocal_0_select_next[i] = {2{(2 * Depth)'(1) << (Depth + int'(head_next))}};
+      reciprocal_1_select_next[i] = {2{(2 * Depth)'(1) << (Depth + int'(head_next))}};
       scramble_next[i] = entry_scramble[head_next][4 * pair_index +: 4];
       tag_next[i] = pdcch_tag(entry_index[head_next], pair_index, entry_last[head_next]);
 
       // EPDCCH: two REs on lane 0, each with its own DMRS word
       if (epdcch_mode) begin
         valid_next[i] = (i == 0) && (next_pair || next_single);
-        re_0_select_next[i] = {2{ToneSources'(1) << CapturedSource}};
-        re_1_select_next[i] = {2{ToneSources'(1) << second_source}};
-        estimate_1_select_next[i] = {2{(2 * Depth)'(1) << second_next}};
-        reciprocal_0_select_next[i] = (2 * Depth)'(1) << head_next;
-        reciprocal_1_select_next[i] = (2 * Depth)'(1) << second_next;
+        re_0_select_next[i] = {4{ToneSources'(1) << CapturedSource}};
+        re_1_select_next[i] = {4{ToneSources'(1) << second_source}};
+        estimate_1_select_next[i] = {4{(2 * Depth)'(1) << second_next}};
+        reciprocal_0_select_next[i] = {2{(2 * Depth)'(1) << head_next}};
+        reciprocal_1_select_next[i] = {2{(2 * Depth)'(1) << second_next}};
         scramble_next[i] = {entry_scramble[second_next][1:0], entry_scramble[head_next][1:0]};
         if (next_single) begin
           tag_next[i] = epdcch_tag(entry_index[head_next], entry_last[head_next], candidate_buffer, 1'b1);
@@ -960,6 +969,8 @@ module equalizer_control
 
   // Operands as AND-OR of the selected sources
   always_comb begin
+    logic [20:0] lane_reciprocal_0;
+    logic [20:0] lane_reciprocal_1;
     lane_single = single_register;
     for (int i = 0; i < LANES; i++) begin
       lane_valid[i] = valid_register[i];
@@ -973,49 +984,66 @@ module equalizer_control
       lane_shift_0[i] = '0;
       lane_mantissa_1[i] = '0;
       lane_shift_1[i] = '0;
-      for (int half = 0; half < 2; half++) begin
+      for (int part = 0; part < 4; part++) begin
         for (int source = 0; source < 16; source++) begin
-          if (re_0_select[i][half][source]) begin
-            lane_re_0[i][24 * half +: 24] |= tone_read_data[source / 4][48 * (source % 4) + 24 * half +: 24];
+          if (re_0_select[i][part][source]) begin
+            lane_re_0[i][12 * part +: 12] |= tone_read_data[source / 4][48 * (source % 4) + 12 * part +: 12];
           end
-          if (re_1_select[i][half][source]) begin
-            lane_re_1[i][24 * half +: 24] |= tone_read_data[source / 4][48 * (source % 4) + 24 * half +: 24];
+          if (re_1_select[i][part][source]) begin
+            lane_re_1[i][12 * part +: 12] |= tone_read_data[source / 4][48 * (source % 4) + 12 * part +: 12];
           end
         end
-        if (re_0_select[i][half][CapturedSource]) begin
-          lane_re_0[i][24 * half +: 24] |= captured[24 * half +: 24];
+        if (re_0_select[i][part][CapturedSource]) begin
+          lane_re_0[i][12 * part +: 12] |= captured[12 * part +: 12];
         end
-        if (re_1_select[i][half][CapturedSource]) begin
-          lane_re_1[i][24 * half +: 24] |= captured[24 * half +: 24];
+        if (re_1_select[i][part][CapturedSource]) begin
+          lane_re_1[i][12 * part +: 12] |= captured[12 * part +: 12];
         end
         for (int e = 0; e < Depth; e++) begin
-          if (estimate_0_select[i][half][e]) begin
-            lane_estimate_0[i][24 * half +: 24] |= entry_serving[e][24 * half +: 24];
+          if (estimate_0_select[i][part][e]) begin
+            lane_estimate_0[i][12 * part +: 12] |= entry_serving[e][12 * part +: 12];
           end
-          if (estimate_1_select[i][half][e]) begin
-            lane_estimate_1[i][24 * half +: 24] |= entry_serving[e][24 * half +: 24];
+          if (estimate_1_select[i][part][e]) begin
+            lane_estimate_1[i][12 * part +: 12] |= entry_serving[e][12 * part +: 12];
           end
-          if (estimate_1_select[i][half][Depth + e]) begin
-            lane_estimate_1[i][24 * half +: 24] |= entry_serving[e][48 + 24 * half +: 24];
+          if (estimate_1_select[i][part][Depth + e]) begin
+            lane_estimate_1[i][12 * part +: 12] |= entry_serving[e][48 + 12 * part +: 12];
           end
         end
       end
 
-      // DMRS reciprocal in [68:48], CRS reciprocal in [116:96]
+      // DMRS reciprocal in [68:48], CRS reciprocal in [116:96], the low 11 and
+      // high 10 bits with their own select copies
+      lane_reciprocal_0 = '0;
+      lane_reciprocal_1 = '0;
       for (int e = 0; e < Depth; e++) begin
-        if (reciprocal_0_select[i][e]) begin
-          {lane_shift_0[i], lane_mantissa_0[i]} |= entry_serving[e][68:48];
+        if (reciprocal_0_select[i][0][e]) begin
+          lane_reciprocal_0[10:0] |= entry_serving[e][58:48];
         end
-        if (reciprocal_0_select[i][Depth + e]) begin
-          {lane_shift_0[i], lane_mantissa_0[i]} |= entry_serving[e][116:96];
+        if (reciprocal_0_select[i][1][e]) begin
+          lane_reciprocal_0[20:11] |= entry_serving[e][68:59];
         end
-        if (reciprocal_1_select[i][e]) begin
-          {lane_shift_1[i], lane_mantissa_1[i]} |= entry_serving[e][68:48];
+        if (reciprocal_0_select[i][0][Depth + e]) begin
+          lane_reciprocal_0[10:0] |= entry_serving[e][106:96];
         end
-        if (reciprocal_1_select[i][Depth + e]) begin
-          {lane_shift_1[i], lane_mantissa_1[i]} |= entry_serving[e][116:96];
+        if (reciprocal_0_select[i][1][Depth + e]) begin
+          lane_reciprocal_0[20:11] |= entry_serving[e][116:107];
+        end
+        if (reciprocal_1_select[i][0][e]) begin
+          lane_reciprocal_1[10:0] |= entry_serving[e][58:48];
+        end
+        if (reciprocal_1_select[i][1][e]) begin
+          lane_reciprocal_1[20:11] |= entry_serving[e][68:59];
+        end
+        if (reciprocal_1_select[i][0][Depth + e]) begin
+          lane_reciprocal_1[10:0] |= entry_serving[e][106:96];
+        end
+        if (reciprocal_1_select[i][1][Depth + e]) begin
+          lane_reciprocal_1[20:11] |= entry_serving[e][116:107];
         end
       end
+      {lane_shift_0[i], lane_mantissa_0[i]} = lane_reciprocal_0;
+      {lane_shift_1[i], lane_mantissa_1[i]} = lane_reciprocal_1;
     end
   end
 

@@ -271,9 +271,9 @@ module equalizer_lane (
   logic signed [26:0] combined [2];
   logic [4:0] shift_copy [2][4];
   logic [3:0] sign_copy [2];
-  logic [4:0] bound_copy [2];
+  logic [4:0] bound_copy [2][2];
   logic [15:0] mantissa_stage3;
-  logic [1:0] scramble_stage3;
+  logic [1:0][1:0] scramble_stage3_copy;
 
   always_ff @(posedge pipeline_clk) begin
     combined <= combined_next;
@@ -282,10 +282,11 @@ module equalizer_lane (
       for (int range = 0; range < 4; range++) begin
         shift_copy[component][range] <= shift_stage2;
       end
-      bound_copy[component] <= shift_stage2;
+      bound_copy[component][0] <= shift_stage2;
+      bound_copy[component][1] <= shift_stage2;
     end
     mantissa_stage3 <= mantissa_stage2;
-    scramble_stage3 <= scramble_stage2;
+    scramble_stage3_copy <= {2{scramble_stage2}};
   end
 
   // Stage 4: n = narrow(v * 2^10, s, 12). Only the 13 bits of v * 2^11 >> s that give n
@@ -325,7 +326,7 @@ module equalizer_lane (
       // Compare bits s + 1 to 25 with the sign
       for (int index = 0; index < 26; index++) begin
         differs[index] = (combined[component][index] != sign_copy[component][1 + index / 9])
-                       && (index > int'(bound_copy[component]));
+                       && (index > int'(bound_copy[component][index / 13]));
       end
 
       // Round on the last bit shifted out
@@ -345,8 +346,9 @@ module equalizer_lane (
 
   always_comb begin
     for (int component = 0; component < 2; component++) begin
-      signed_mantissa_next[component] = ({1'b0, mantissa_stage3} ^ {17{scramble_stage3[component]}})
-                                      + 17'(scramble_stage3[component]);
+      signed_mantissa_next[component] = ({1'b0, mantissa_stage3} ^ {{9{scramble_stage3_copy[1][component]}},
+                                                                    {8{scramble_stage3_copy[0][component]}}})
+                                      + 17'(scramble_stage3_copy[0][component]);
     end
   end
 

@@ -56,6 +56,7 @@ module input_side
   logic symbol_begin_next;
   logic begin_accepted;
   logic [3:0] begin_symbol;
+  logic [3:0] begin_symbol_copy;
   logic [3:0] begin_subframe;
   logic re_valid;
   logic [3:0] re_subcarrier;
@@ -86,6 +87,7 @@ module input_side
     .symbol_begin_next      (symbol_begin_next),
     .begin_accepted         (begin_accepted),
     .begin_symbol           (begin_symbol),
+    .begin_symbol_copy      (begin_symbol_copy),
     .begin_subframe         (begin_subframe),
     .re_valid               (re_valid),
     .re_subcarrier          (re_subcarrier),
@@ -135,11 +137,11 @@ module input_side
   logic correlate_eleven;
   logic [3:0] correlate_subcarrier;
   logic [6:0] correlate_prb;
-  logic [47:0] correlate_data;
+  logic [1:0][47:0] correlate_data;
   logic [1:0] correlate_hit;
   logic [1:0] correlate_port;
-  logic [3:0][1:0] correlate_pilot_1;
-  logic [3:0][1:0] correlate_pilot_2;
+  logic [7:0][1:0] correlate_pilot_1;
+  logic [7:0][1:0] correlate_pilot_2;
   logic correlate_cross;
 
   canceller u_canceller (
@@ -157,7 +159,7 @@ module input_side
     .symbol_number          (symbol_number),
     .symbol_config          (symbol_config),
     .symbol_begin           (symbol_begin),
-    .begin_symbol           (begin_symbol),
+    .begin_symbol           (begin_symbol_copy),
     .tone_config            (tone_config),
     .pilots_valid           (pilots_valid),
     .pilot_1                (pilot_1),

@@ -15,11 +15,11 @@ module joint_estimator
   input  logic         correlate_eleven,
   input  logic [3:0]   correlate_subcarrier,
   input  logic [6:0]   correlate_prb,
-  input  logic [47:0]  correlate_data,
+  input  logic [1:0][47:0] correlate_data,
   input  logic [1:0]   correlate_hit,
   input  logic [1:0]   correlate_port,
-  input  logic [3:0][1:0] correlate_pilot_1,
-  input  logic [3:0][1:0] correlate_pilot_2,
+  input  logic [7:0][1:0] correlate_pilot_1,
+  input  logic [7:0][1:0] correlate_pilot_2,
   input  logic         correlate_cross,
 
   // Estimate reads and EPDCCH carry words of the canceller
@@ -54,6 +54,7 @@ module joint_estimator
   logic correlate_clk;
   logic solver_clk;
   logic solver_start;
+  logic [3:0] solver_start_copy;
   logic solver_busy;
   logic solver_done;
 
@@ -75,7 +76,7 @@ module joint_estimator
   // Stage 7: conj(p) x for each aggressor and antenna
   // ---------------------------------------------------------------
 
-  logic term_first;
+  logic [16:0] term_first_copy;
   logic term_last;
   logic term_symbol_last;
   logic term_eleven;
@@ -92,7 +93,7 @@ module joint_estimator
   end
 
   always_ff @(posedge correlate_clk) begin
-    term_first <= correlate_subcarrier == 4'd0;
+    term_first_copy <= {17{correlate_subcarrier == 4'd0}};
     term_last <= correlate_subcarrier == 4'd11;
     term_symbol_last <= correlate_last;
     term_eleven <= correlate_eleven;
@@ -100,13 +101,13 @@ module joint_estimator
   end
 
   // Which accumulators take the terms, port by aggressor, and the cross term by port
-  logic [1:0][1:0] term_take;
+  logic [1:0][1:0][3:0] term_take_copy;
   logic [1:0] cross_take_port;
 
   always_ff @(posedge correlate_clk) begin
     for (int port = 0; port < 2; port++) begin
       for (int a = 0; a < 2; a++) begin
-        term_take[port][a] <= correlate_hit[a] & (correlate_port[a] == port[0]);
+        term_take_copy[port][a] <= {4{correlate_hit[a] & (correlate_port[a] == port[0])}};
       end
       cross_take_port[port] <= correlate_cross & (correlate_port[0] == port[0]);
     end
@@ -115,18 +116,24 @@ module joint_estimator
   for (genvar a = 0; a < 2; a++) begin : g_term
     for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
       logic [1:0][1:0] pilot;
+      logic [1:0][1:0] pilot_high;
       logic [13:0] x_i;
       logic [13:0] x_q;
-      assign pilot[0] = (a == 0) ? correlate_pilot_1[2 * antenna] : correlate_pilot_2[2 * antenna];
-      assign pilot[1] = (a == 0) ? correlate_pilot_1[2 * antenna + 1] : correlate_pilot_2[2 * antenna + 1];
-      assign x_i = 14'(signed'(correlate_data[24 * antenna +: 12]));
-      assign x_q = 14'(signed'(correlate_data[24 * antenna + 12 +: 12]));
+      assign pilot[0] = (a == 0) ? correlate_pilot_1[4 * antenna] : correlate_pilot_2[4 * antenna];
+      assign pilot[1] = (a == 0) ? correlate_pilot_1[4 * antenna + 1] : correlate_pilot_2[4 * antenna + 1];
+      assign pilot_high[0] = (a == 0) ? correlate_pilot_1[4 * antenna + 2] : correlate_pilot_2[4 * antenna + 2];
+      assign pilot_high[1] = (a == 0) ? correlate_pilot_1[4 * antenna + 3] : correlate_pilot_2[4 * antenna + 3];
+      // Each aggressor takes its own copy of the data
+      assign x_i = 14'(signed'(correlate_data[a][24 * antenna +: 12]));
+      assign x_q = 14'(signed'(correlate_data[a][24 * antenna + 12 +: 12]));
 
       // p_I x_I + p_Q x_Q and p_I x_Q - p_Q x_I, each negation an inversion and a carry
       always_ff @(posedge correlate_clk) begin
-        term[a][antenna][0] <= (x_i ^ {14{pilot[0][0]}}) + (x_q ^ {14{pilot[0][1]}})
+        term[a][antenna][0] <= (x_i ^ {{7{pilot_high[0][0]}}, {7{pilot[0][0]}}})
+                               + (x_q ^ {{7{pilot_high[0][1]}}, {7{pilot[0][1]}}})
                                + {13'd0, pilot[0][0]} + {13'd0, pilot[0][1]};
-        term[a][antenna][1] <= (x_q ^ {14{pilot[1][0]}}) + (x_i ^ {14{!pilot[1][1]}})
+        term[a][antenna][1] <= (x_q ^ {{7{pilot_high[1][0]}}, {7{pilot[1][0]}}})
+                               + (x_i ^ {{7{!pilot_high[1][1]}}, {7{!pilot[1][1]}}})
                                + {13'd0, pilot[1][0]} + {13'd0, !pilot[1][1]};
       end
     end
@@ -146,22 +153,31 @@ module joint_estimator
 
   logic [1:0][1:0][1:0][1:0][14:0] accumulator;
   logic [1:0][1:0][3:0] cross_accumulator;
+  logic accumulate_clk;
 
-  always_ff @(posedge correlate_clk) begin
-    if (term_valid) begin
-      for (int port = 0; port < 2; port++) begin
-        for (int a = 0; a < 2; a++) begin
-          for (int antenna = 0; antenna < 2; antenna++) begin
-            for (int part = 0; part < 2; part++) begin
-              accumulator[port][a][antenna][part] <= (term_first ? 15'd0 : accumulator[port][a][antenna][part])
-                + (term_take[port][a] ? 15'(signed'(term[a][antenna][part])) : 15'd0);
-            end
+  // Clock the accumulators only with a term, each field with its own copy
+  // of the first and take flags
+  clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    for (int port = 0; port < 2; port++) begin
+      for (int a = 0; a < 2; a++) begin
+        for (int antenna = 0; antenna < 2; antenna++) begin
+          for (int part = 0; part < 2; part++) begin
+            accumulator[port][a][antenna][part] <= (term_first_copy[8 * port + 4 * a + 2 * antenna + part] ? 15'd0
+                                                   : accumulator[port][a][antenna][part])
+              + (term_take_copy[port][a][2 * antenna + part] ? 15'(signed'(term[a][antenna][part])) : 15'd0);
           end
         end
-        for (int part = 0; part < 2; part++) begin
-          cross_accumulator[port][part] <= (term_first ? 4'd0 : cross_accumulator[port][part])
-            + (cross_take_port[port] ? 4'(signed'(cross_term[part])) : 4'd0);
-        end
+      end
+      for (int part = 0; part < 2; part++) begin
+        cross_accumulator[port][part] <= (term_first_copy[16] ? 4'd0 : cross_accumulator[port][part])
+          + (cross_take_port[port] ? 4'(signed'(cross_term[part])) : 4'd0);
       end
     end
   end
@@ -237,14 +253,14 @@ module joint_estimator
   assign next_step = handoff ? 4'd0 : filter_step + 4'd1;
 
   // Whether the new values move on after this step, decided a step before
-  logic [1:0] wide_moves;
+  logic [3:0] wide_moves;
   logic cross_moves;
   logic next_active;
 
   assign next_active = handoff | (filter_active & (filter_step != 4'd11));
 
   always_ff @(posedge correlate_clk) begin
-    wide_moves <= {2{next_active & (next_step >= 4'd2) & (next_step <= 4'd8)}};
+    wide_moves <= {4{next_active & (next_step >= 4'd2) & (next_step <= 4'd8)}};
     cross_moves <= next_active & (next_step == 4'd4 || next_step == 4'd8);
   end
 
@@ -260,46 +276,56 @@ module joint_estimator
   logic [3:0][7:0] fresh_cross;
 
   // A run takes the new values as they are while fresh: no old value, no half, no shift
-  logic run_fresh;
+  logic [2:0] run_fresh_copy;
   logic [15:0] half;
-  logic [2:0][2:0] lane_shift;
+  logic [2:0][2:0][2:0] lane_shift_copy;
+  logic handoff_clk;
 
-  always_ff @(posedge correlate_clk) begin
-    if (handoff) begin
-      filter_prb <= handoff_prb;
-      filter_symbol_last <= handoff_last;
-      filter_eleven <= handoff_eleven;
-      run_fresh <= fresh;
-      half <= (fresh || symbol_config.filter_shift == 3'd0) ? 16'd0 : 16'd1 << (symbol_config.filter_shift - 3'd1);
-      for (int lane = 0; lane < 3; lane++) begin
-        lane_shift[lane] <= fresh ? 3'd0 : symbol_config.filter_shift;
-      end
+  // Load the run's settings behind a clock gate, each lane with two copies
+  // of its shift
+  clock_gate u_handoff_gate (
+    .clk         (clk),
+    .enable      (handoff),
+    .test_enable (scan_en),
+    .gated_clk   (handoff_clk)
+  );
+
+  always_ff @(posedge handoff_clk) begin
+    filter_prb <= handoff_prb;
+    filter_symbol_last <= handoff_last;
+    filter_eleven <= handoff_eleven;
+    run_fresh_copy <= {3{fresh}};
+    half <= (fresh || symbol_config.filter_shift == 3'd0) ? 16'd0 : 16'd1 << (symbol_config.filter_shift - 3'd1);
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_shift_copy[lane] <= {3{fresh ? 3'd0 : symbol_config.filter_shift}};
     end
   end
 
   // A copy of the hand-off for each pair of new values, and one for the cross terms
-  logic [8:0] load_fresh;
+  logic [19:0] load_fresh;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       load_fresh <= '0;
     end else begin
-      load_fresh <= {9{term_valid & term_last}};
+      load_fresh <= {20{term_valid & term_last}};
     end
   end
 
   always_ff @(posedge correlate_clk) begin
     for (int port = 0; port < 2; port++) begin
       for (int pair = 0; pair < 4; pair++) begin
-        if (load_fresh[4 * port + pair]) begin
-          fresh_pairs[4 * port + pair] <= {saturate_14(accumulator[port][pair / 2][pair % 2][1]),
-                                           saturate_14(accumulator[port][pair / 2][pair % 2][0])};
-        end else if (wide_take) begin
-          fresh_pairs[4 * port + pair] <= (4 * port + pair == 7) ? 28'd0 : fresh_pairs[4 * port + pair + 1];
+        for (int part = 0; part < 2; part++) begin
+          if (load_fresh[8 * port + 2 * pair + part]) begin
+            fresh_pairs[4 * port + pair][14 * part +: 14] <= saturate_14(accumulator[port][pair / 2][pair % 2][part]);
+          end else if (wide_take) begin
+            fresh_pairs[4 * port + pair][14 * part +: 14] <= (4 * port + pair == 7) ? 14'd0
+                                                           : fresh_pairs[4 * port + pair + 1][14 * part +: 14];
+          end
         end
       end
       for (int part = 0; part < 2; part++) begin
-        if (load_fresh[8]) begin
+        if (load_fresh[16 + 2 * port + part]) begin
           fresh_cross[2 * port + part] <= {cross_accumulator[port][part], 4'd0};
         end else if (cross_take) begin
           fresh_cross[2 * port + part] <= (2 * port + part == 3) ? 8'd0 : fresh_cross[2 * port + part + 1];
@@ -314,8 +340,10 @@ module joint_estimator
 
   always_ff @(posedge correlate_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      wide_new[lane] <= 16'(signed'(wide_moves[lane] ? fresh_pairs[1][14 * lane +: 14] : fresh_pairs[0][14 * lane +: 14]))
-                        + half;
+      logic [13:0] moved;
+      moved[6:0] = wide_moves[2 * lane] ? fresh_pairs[1][14 * lane +: 7] : fresh_pairs[0][14 * lane +: 7];
+      moved[13:7] = wide_moves[2 * lane + 1] ? fresh_pairs[1][14 * lane + 7 +: 7] : fresh_pairs[0][14 * lane + 7 +: 7];
+      wide_new[lane] <= 16'(signed'(moved)) + half;
     end
     cross_new <= 10'(signed'(cross_moves ? fresh_cross[1] : fresh_cross[0])) + half[9:0];
   end
@@ -331,9 +359,9 @@ module joint_estimator
       logic [13:0] chosen;
       chosen = '0;
       for (int pair = 0; pair < 4; pair++) begin
-        chosen = chosen | ({14{pair_select[lane][pair] & ~run_fresh}}
-                           & statistics_ram_read_data[14 * (2 * pair + lane) +: 14]);
+        chosen = chosen | ({14{pair_select[lane][pair]}} & statistics_ram_read_data[14 * (2 * pair + lane) +: 14]);
       end
+      chosen = run_fresh_copy[lane] ? 14'd0 : chosen;
       wide_old[lane] <= chosen;
       wide_difference[lane] <= wide_new[lane] - 16'(signed'(chosen));
     end
@@ -341,7 +369,7 @@ module joint_estimator
 
   always_ff @(posedge correlate_clk) begin
     logic [7:0] chosen;
-    chosen = run_fresh ? 8'd0 : pair_select[2][3] ? statistics_ram_read_data[127:120] : statistics_ram_read_data[119:112];
+    chosen = run_fresh_copy[2] ? 8'd0 : pair_select[2][3] ? statistics_ram_read_data[127:120] : statistics_ram_read_data[119:112];
     cross_old <= chosen;
     cross_difference <= cross_new - 10'(signed'(chosen));
   end
@@ -354,7 +382,13 @@ module joint_estimator
     logic [27:0] pair_result;
     for (int lane = 0; lane < 2; lane++) begin
       logic signed [15:0] sum;
-      sum = 16'(signed'(wide_old[lane])) + (signed'(wide_difference[lane]) >>> lane_shift[lane]);
+      logic signed [15:0] low_shifted;
+      logic signed [15:0] middle_shifted;
+      logic signed [15:0] high_shifted;
+      low_shifted = signed'(wide_difference[lane]) >>> lane_shift_copy[lane][0];
+      middle_shifted = signed'(wide_difference[lane]) >>> lane_shift_copy[lane][1];
+      high_shifted = signed'(wide_difference[lane]) >>> lane_shift_copy[lane][2];
+      sum = 16'(signed'(wide_old[lane])) + {high_shifted[15:11], middle_shifted[10:6], low_shifted[5:0]};
       if (sum > 16'sd8191) begin
         pair_result[14 * lane +: 14] = 14'h1fff;
       end else if (sum < -16'sd8192) begin
@@ -369,7 +403,11 @@ module joint_estimator
   always_ff @(posedge correlate_clk) begin
     logic signed [9:0] sum;
     logic [7:0] result;
-    sum = 10'(signed'(cross_old)) + (signed'(cross_difference) >>> lane_shift[2]);
+    logic signed [9:0] low_shifted;
+    logic signed [9:0] high_shifted;
+    low_shifted = signed'(cross_difference) >>> lane_shift_copy[2][0];
+    high_shifted = signed'(cross_difference) >>> lane_shift_copy[2][1];
+    sum = 10'(signed'(cross_old)) + {high_shifted[9:5], low_shifted[4:0]};
     if (sum > 10'sd127) begin
       result = 8'h7f;
     end else if (sum < -10'sd128) begin
@@ -397,11 +435,14 @@ module joint_estimator
       fresh <= 1'b1;
       aggressor_valid <= 1'b0;
       solver_start <= 1'b0;
+      solver_start_copy <= '0;
     end else begin
       solver_start <= 1'b0;
+      solver_start_copy <= '0;
       if (filter_done && filter_symbol_last) begin
         fresh <= 1'b0;
         solver_start <= filter_eleven;
+        solver_start_copy <= {4{filter_eleven}};
       end
       if (solver_done) begin
         aggressor_valid <= 1'b1;
@@ -412,7 +453,7 @@ module joint_estimator
   aggressor_solver u_solver (
     .clk                (solver_clk),
     .reset              (reset | estimator_restart),
-    .start              (solver_start),
+    .start_copy         (solver_start_copy),
     .n_rb               (symbol_config.n_rb),
     .statistics_read    (solver_read),
     .statistics_address (solver_read_address),

@@ -8,6 +8,7 @@ module llr_gather #(
   input  logic                            clk,
   input  logic                            reset,
   input  logic                            abort,
+  input  logic                            scan_en,
 
   // Decode request
   input  logic                            request_valid,
@@ -35,6 +36,7 @@ module llr_gather #(
   output logic [1:0]                      beat_bank,
   output logic [2:0]                      beat_group,
   output logic [14:0]                     beat_select,
+  output logic [1:0][LANES-1:0][14:0]     beat_sum_select_copy,
   output logic [4:0]                      beat_count,
   output logic                            beat_first,
   output logic [LANES-1:0][LLR_WIDTH-1:0] beat_data,
@@ -44,6 +46,14 @@ module llr_gather #(
 
   localparam int WORD = LANES * LLR_WIDTH;
   localparam int Groups = 80 / LANES;
+  localparam int ReturnCopies = (WORD + 11) / 12;
+  localparam int Shift1Bits = 10;
+  localparam int ShiftBits = 8;
+  localparam int Shift8Bits = 6;
+  localparam int Shift1Copies = ((2 * LANES - 2) * LLR_WIDTH + Shift1Bits - 1) / Shift1Bits;
+  localparam int Shift2Copies = ((2 * LANES - 4) * LLR_WIDTH + ShiftBits - 1) / ShiftBits;
+  localparam int Shift4Copies = ((3 * LANES / 2) * LLR_WIDTH + ShiftBits - 1) / ShiftBits;
+  localparam int Shift8Copies = (LANES * LLR_WIDTH + Shift8Bits - 1) / Shift8Bits;
 
   // Request state
   logic busy;
@@ -59,7 +69,9 @@ module llr_gather #(
   logic issue;
   logic credit;
   logic [1:0] return_valid;
-  logic [1:0] return_ram;
+  logic return_ram;
+  logic [ReturnCopies-1:0] return_ram_copy;
+  logic [WORD-1:0] read_word;
   logic [1:0] return_odd;
   logic [1:0] return_last;
   logic [63:0] low_half;
@@ -73,6 +85,13 @@ module llr_gather #(
 
   // Gearbox
   logic [3:0] offset;
+  logic [Shift1Copies-1:0] offset_0_copy;
+  logic [Shift2Copies-1:0] offset_1_copy;
+  logic [Shift4Copies-1:0] offset_2_copy;
+  logic [Shift8Copies-1:0] offset_3_copy;
+  logic epdcch_copy;
+  logic [ReturnCopies-1:0] push_epdcch_copy;
+  logic [ReturnCopies-1:0] return_odd_copy;
   logic [1:0] bank;
   logic [2:0] group;
   logic first_pass;
@@ -87,8 +106,16 @@ module llr_gather #(
   logic last_take;
   logic segment_end;
   logic [4:0] offset_sum;
-  logic [2*WORD-1:0] window;
+  logic [2*LANES-1:0][LLR_WIDTH-1:0] window;
+  logic [2*LANES-3:0][LLR_WIDTH-1:0] shift_1;
+  logic [2*LANES-5:0][LLR_WIDTH-1:0] shift_2;
+  logic [3*LANES/2-1:0][LLR_WIDTH-1:0] shift_4;
+  logic [LANES-1:0][LLR_WIDTH-1:0] shift_8;
   logic [LANES-1:0][LLR_WIDTH-1:0] rotated;
+  logic [14:0] select_next;
+  logic offset_clk;
+  logic beat_clk;
+  logic [14:0] sum_select_next;
 
   // Take one request at a time
   assign request_ready = ~busy;
@@ -107,6 +134,8 @@ module llr_gather #(
   always_ff @(posedge clk) begin
     if (request_valid && !busy) begin
       epdcch <= request_epdcch;
+      epdcch_copy <= request_epdcch;
+      push_epdcch_copy <= {ReturnCopies{request_epdcch}};
       buffer <= request_buffer;
       length <= request_length;
       tag <= request_tag;
@@ -139,7 +168,7 @@ module llr_gather #(
     end
   end
 
-  assign llr_read_address = epdcch ? read_pointer[7:0] : read_pointer[8:1];
+  assign llr_read_address = epdcch_copy ? read_pointer[7:0] : read_pointer[8:1];
 
   // Count words that are queued or on their way
   always_ff @(posedge clk) begin
@@ -159,32 +188,50 @@ module llr_gather #(
     end
   end
 
+  // Copy the RAM select of the returning word per 12 data bits
   always_ff @(posedge clk) begin
-    return_ram <= {return_ram[0], epdcch ? buffer : read_pointer[0]};
+    return_ram <= epdcch ? buffer : read_pointer[0];
+    return_ram_copy <= {ReturnCopies{return_ram}};
     return_odd <= {return_odd[0], epdcch & read_pointer[0]};
+    return_odd_copy <= {ReturnCopies{return_odd[0]}};
     return_last <= {return_last[0], reads_left == 9'd1};
+  end
+
+  for (genvar bit_index = 0; bit_index < WORD; bit_index++) begin : g_read_word
+    assign read_word[bit_index] = return_ram_copy[bit_index / 12] ? llr_read_data[1][bit_index]
+                                                                 : llr_read_data[0][bit_index];
   end
 
   // Pair EPDCCH half words into whole words
   always_comb begin
     push = 1'b0;
-    push_word = llr_read_data[return_ram[1]];
     if (return_valid[1]) begin
       if (!epdcch) begin
         push = 1'b1;
       end else if (return_odd[1]) begin
         push = 1'b1;
-        push_word = {llr_read_data[return_ram[1]][63:0], low_half};
       end else if (return_last[1]) begin
         push = 1'b1;
-        push_word = {64'd0, llr_read_data[return_ram[1]][63:0]};
       end
     end
   end
 
+  // The pushed word, with copies of the channel and odd flags for every 12
+  // bits; it matters only when pushed, so an EPDCCH word that is not odd is
+  // the last half word
+  for (genvar bit_index = 0; bit_index < WORD / 2; bit_index++) begin : g_push_low
+    assign push_word[bit_index] = push_epdcch_copy[bit_index / 12] & return_odd_copy[bit_index / 12]
+                                ? low_half[bit_index] : read_word[bit_index];
+  end
+
+  for (genvar bit_index = WORD / 2; bit_index < WORD; bit_index++) begin : g_push_high
+    assign push_word[bit_index] = !push_epdcch_copy[bit_index / 12] ? read_word[bit_index]
+                                : return_odd_copy[bit_index / 12] & read_word[bit_index - WORD / 2];
+  end
+
   always_ff @(posedge clk) begin
     if (return_valid[1] && epdcch && !return_odd[1]) begin
-      low_half <= llr_read_data[return_ram[1]][63:0];
+      low_half <= read_word[63:0];
     end
   end
 
@@ -259,12 +306,66 @@ module llr_gather #(
     end
   end
 
-  // Rotate the two head words to the beat lanes, unused lanes to 0
+  // Load the offset copies of the rotation behind their own clock gate
+  clock_gate u_offset_clock_gate (
+    .clk         (clk),
+    .enable      ((request_valid & ~busy) | fire),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    if (!busy) begin
+      offset_0_copy <= '0;
+      offset_1_copy <= '0;
+      offset_2_copy <= '0;
+      offset_3_copy <= {Shift8Copies{request_offset}};
+    end else begin
+      offset_0_copy <= {Shift1Copies{offset_sum[0]}};
+      offset_1_copy <= {Shift2Copies{offset_sum[1]}};
+      offset_2_copy <= {Shift4Copies{offset_sum[2]}};
+      offset_3_copy <= {Shift8Copies{offset_sum[3]}};
+    end
+  end
+
+  // Rotate the two head words to the beat lanes in four shift stages, each
+  // stage with its own offset copies of a few multiplexer bits, unused
+  // lanes to 0
   assign window = {queue[1], queue[0]};
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign rotated[lane] = 5'(lane) < take ? window[8 * (lane + offset) +: LLR_WIDTH] : '0;
+  for (genvar lane = 0; lane < 2 * LANES - 2; lane++) begin : g_shift_1
+    for (genvar bit_index = 0; bit_index < LLR_WIDTH; bit_index++) begin : g_bit
+      assign shift_1[lane][bit_index] = offset_0_copy[(LLR_WIDTH * lane + bit_index) / Shift1Bits]
+                                      ? window[lane + 1][bit_index] : window[lane][bit_index];
+    end
   end
+
+  for (genvar lane = 0; lane < 2 * LANES - 4; lane++) begin : g_shift_2
+    for (genvar bit_index = 0; bit_index < LLR_WIDTH; bit_index++) begin : g_bit
+      assign shift_2[lane][bit_index] = offset_1_copy[(LLR_WIDTH * lane + bit_index) / ShiftBits]
+                                      ? shift_1[lane + 2][bit_index] : shift_1[lane][bit_index];
+    end
+  end
+
+  for (genvar lane = 0; lane < 3 * LANES / 2; lane++) begin : g_shift_4
+    for (genvar bit_index = 0; bit_index < LLR_WIDTH; bit_index++) begin : g_bit
+      assign shift_4[lane][bit_index] = offset_2_copy[(LLR_WIDTH * lane + bit_index) / ShiftBits]
+                                      ? shift_2[lane + 4][bit_index] : shift_2[lane][bit_index];
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    for (genvar bit_index = 0; bit_index < LLR_WIDTH; bit_index++) begin : g_bit
+      assign shift_8[lane][bit_index] = offset_3_copy[(LLR_WIDTH * lane + bit_index) / Shift8Bits]
+                                      ? shift_4[lane + 8][bit_index] : shift_4[lane][bit_index];
+    end
+
+    assign rotated[lane] = 5'(lane) < take ? shift_8[lane] : '0;
+  end
+
+  // Select the group, and the sums to add to outside the first pass
+  assign select_next = 15'd1 << (4'(bank) * 4'(Groups) + 4'(group));
+  assign sum_select_next = first_pass ? '0 : select_next;
 
   // Hand the beat to the soft buffers
   always_ff @(posedge clk) begin
@@ -277,19 +378,27 @@ module llr_gather #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      beat_start <= !started;
-      beat_final <= last_take;
-      beat_bank <= bank;
-      beat_group <= group;
-      beat_select <= 15'd1 << (4'(bank) * 4'(Groups) + 4'(group));
-      beat_count <= take;
-      beat_first <= first_pass;
-      beat_data <= rotated;
-      beat_length <= length;
-      beat_tag <= tag;
-    end
+  // Load the beat registers behind a clock gate, to keep the wide enable
+  // off the gearbox path
+  clock_gate u_beat_clock_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_start <= !started;
+    beat_final <= last_take;
+    beat_bank <= bank;
+    beat_group <= group;
+    beat_select <= select_next;
+    beat_sum_select_copy <= {(2 * LANES){sum_select_next}};
+    beat_count <= take;
+    beat_first <= first_pass;
+    beat_data <= rotated;
+    beat_length <= length;
+    beat_tag <= tag;
   end
 
   assign done = fire & last_take;

@@ -83,6 +83,7 @@ module pdcch_frontend
   logic [255:0] tone_write_data;
   logic [3:0] tone_read_reserve;
   logic [3:0] tone_read_enable;
+  logic [3:0] tone_read_select_copy;
   logic [7:0] tone_read_address;
   logic [3:0][255:0] tone_read_data;
 
@@ -164,7 +165,7 @@ module pdcch_frontend
 
   for (genvar ram = 0; ram < 4; ram++) begin : g_tone_port
     assign tone_ram_write[ram] = tone_write_enable[ram] & ~tone_read_enable[ram];
-    assign tone_ram_address[ram] = tone_read_enable[ram] ? tone_read_address : tone_write_address;
+    assign tone_ram_address[ram] = tone_read_select_copy[ram] ? tone_read_address : tone_write_address;
   end
 
   sram_256x256 u_tone_ram_0 (
@@ -522,6 +523,7 @@ module pdcch_frontend
     .epdcch_candidate_res    (epdcch_candidate_res),
     .tone_read_reserve       (tone_read_reserve),
     .tone_read_enable        (tone_read_enable),
+    .tone_read_select_copy   (tone_read_select_copy),
     .tone_read_address       (tone_read_address),
     .tone_read_data          (tone_read_data),
     .serving_write_busy      (serving_write_enable),

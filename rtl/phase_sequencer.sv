@@ -126,18 +126,23 @@ module phase_sequencer
     .gated_clk   (phase_clk)
   );
 
+  config_t config_copy;
+
   always_ff @(posedge phase_clk) begin
     if (reset) begin
       pdcch_config <= '0;
+      config_copy <= '0;
       pdcch_record <= '0;
     end else begin
       pdcch_config <= tone_config;
+      config_copy <= tone_config;
       pdcch_record <= subframe_record;
     end
   end
 
-  // EPDCCH(n) ends before PDCCH(n + 1) takes a record, so both share the copy
-  assign epdcch_config = pdcch_config;
+  // EPDCCH(n) ends before PDCCH(n + 1) takes a record, so both share the
+  // copy; the EPDCCH side reads its own register of it
+  assign epdcch_config = config_copy;
   assign epdcch_record = pdcch_record;
 
   // Estimates seen for the latest subframe

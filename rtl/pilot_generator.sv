@@ -33,7 +33,7 @@ module pilot_generator (
   // ---------------------------------------------------------------
 
   logic [30:0] scramble_c_init;
-  logic [3:0] scramble_jump;
+  logic [7:0] scramble_jump;
   logic [30:0] scramble_x1;
   logic [30:0] scramble_x2;
   logic [30:0] scramble_jumped_x1;
@@ -54,13 +54,13 @@ module pilot_generator (
     .x2_next  (scramble_next_x2)
   );
 
-  // Load, then jump in the next cycle; four copies of the jump for the halves of the state
+  // Load, then jump in the next cycle; eight copies of the jump for the quarters of the state
   always_ff @(posedge clk) begin
     if (reset) begin
       scramble_jump <= '0;
       scramble_ready <= 1'b0;
     end else begin
-      scramble_jump <= {4{scramble_load}};
+      scramble_jump <= {8{scramble_load}};
       if (scramble_load) begin
         scramble_ready <= 1'b0;
       end else if (scramble_jump[0]) begin
@@ -82,24 +82,44 @@ module pilot_generator (
 
   always_ff @(posedge clk) begin
     if (scramble_jump[0]) begin
-      scramble_x1[15:0] <= scramble_jumped_x1[15:0];
+      scramble_x1[7:0] <= scramble_jumped_x1[7:0];
     end else if (scramble_step) begin
-      scramble_x1[15:0] <= scramble_next_x1[15:0];
+      scramble_x1[7:0] <= scramble_next_x1[7:0];
     end
     if (scramble_jump[1]) begin
-      scramble_x1[30:16] <= scramble_jumped_x1[30:16];
+      scramble_x1[15:8] <= scramble_jumped_x1[15:8];
     end else if (scramble_step) begin
-      scramble_x1[30:16] <= scramble_next_x1[30:16];
+      scramble_x1[15:8] <= scramble_next_x1[15:8];
     end
     if (scramble_jump[2]) begin
-      scramble_x2[15:0] <= scramble_jumped_x2[15:0];
+      scramble_x1[23:16] <= scramble_jumped_x1[23:16];
     end else if (scramble_step) begin
-      scramble_x2[15:0] <= scramble_next_x2[15:0];
+      scramble_x1[23:16] <= scramble_next_x1[23:16];
     end
     if (scramble_jump[3]) begin
-      scramble_x2[30:16] <= scramble_jumped_x2[30:16];
+      scramble_x1[30:24] <= scramble_jumped_x1[30:24];
     end else if (scramble_step) begin
-      scramble_x2[30:16] <= scramble_next_x2[30:16];
+      scramble_x1[30:24] <= scramble_next_x1[30:24];
+    end
+    if (scramble_jump[4]) begin
+      scramble_x2[7:0] <= scramble_jumped_x2[7:0];
+    end else if (scramble_step) begin
+      scramble_x2[7:0] <= scramble_next_x2[7:0];
+    end
+    if (scramble_jump[5]) begin
+      scramble_x2[15:8] <= scramble_jumped_x2[15:8];
+    end else if (scramble_step) begin
+      scramble_x2[15:8] <= scramble_next_x2[15:8];
+    end
+    if (scramble_jump[6]) begin
+      scramble_x2[23:16] <= scramble_jumped_x2[23:16];
+    end else if (scramble_step) begin
+      scramble_x2[23:16] <= scramble_next_x2[23:16];
+    end
+    if (scramble_jump[7]) begin
+      scramble_x2[30:24] <= scramble_jumped_x2[30:24];
+    end else if (scramble_step) begin
+      scramble_x2[30:24] <= scramble_next_x2[30:24];
     end
   end
 
@@ -117,11 +137,11 @@ module pilot_generator (
   logic [6:0] expected_n_rb;
   logic [8:0] expected_aggressor_1_id;
   logic [8:0] expected_aggressor_2_id;
-  logic prepare;
+  logic [1:0][3:0] prepare_copy;
   logic [4:0] prepare_slot;
   logic [2:0] prepare_symbol_in_slot;
   logic [7:0] skip_bits;
-  logic [1:0][1:0] load;
+  logic [1:0][7:0] load;
   logic prepared_1;
   logic prepared_2;
   logic expectation_met;
@@ -166,9 +186,9 @@ module pilot_generator (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      prepare <= 1'b0;
+      prepare_copy <= '0;
     end else begin
-      prepare <= symbol_begin & symbol_accepted;
+      prepare_copy <= {8{symbol_begin & symbol_accepted}};
     end
   end
 
@@ -185,7 +205,7 @@ module pilot_generator (
     if (reset) begin
       load <= '0;
     end else begin
-      load <= {4{symbol_begin_next & crs_symbol}};
+      load <= {16{symbol_begin_next & crs_symbol}};
     end
   end
 
@@ -201,7 +221,7 @@ module pilot_generator (
   crs_sequence u_aggressor_1 (
     .clk            (clk),
     .reset          (reset),
-    .prepare        (prepare),
+    .prepare_copy   (prepare_copy[0]),
     .cell_id        (expected_aggressor_1_id),
     .slot           (prepare_slot),
     .symbol_in_slot (prepare_symbol_in_slot),
@@ -215,7 +235,7 @@ module pilot_generator (
   crs_sequence u_aggressor_2 (
     .clk            (clk),
     .reset          (reset),
-    .prepare        (prepare),
+    .prepare_copy   (prepare_copy[1]),
     .cell_id        (expected_aggressor_2_id),
     .slot           (prepare_slot),
     .symbol_in_slot (prepare_symbol_in_slot),

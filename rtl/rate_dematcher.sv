@@ -18,6 +18,7 @@ module rate_dematcher #(
   input  logic [1:0]                      beat_bank,
   input  logic [2:0]                      beat_group,
   input  logic [14:0]                     beat_select,
+  input  logic [1:0][LANES-1:0][14:0]     beat_sum_select_copy,
   input  logic [4:0]                      beat_count,
   input  logic                            beat_first,
   input  logic [LANES-1:0][LLR_WIDTH-1:0] beat_data,
@@ -51,8 +52,12 @@ module rate_dematcher #(
   logic advance;
   logic stream_active;
   logic stream_select;
+  logic [4:0] stream_select_copy;
+  logic advance_clk;
   logic [6:0] step;
   logic [4:0] column;
+  logic [4:0] column_copy;
+  logic [4:0] mask_index;
   logic [1:0] row;
   logic step_last;
   logic next_full;
@@ -71,6 +76,7 @@ module rate_dematcher #(
 
   logic b_valid;
   logic b_select;
+  logic b_select_copy;
   logic [4:0] b_index;
   logic [1:0] b_row;
   logic [5:0] b_count;
@@ -80,6 +86,8 @@ module rate_dematcher #(
 
   logic c_valid;
   logic c_select;
+  logic [3:0] c_select_copy;
+  logic [1:0][6:0] c_read_address;
   logic [6:0] c_address;
   logic c_first;
   logic c_last;
@@ -130,9 +138,9 @@ module rate_dematcher #(
       .scan_en      (scan_en),
       .write_valid  (buffer_write),
       .write_select (beat_select),
-      .write_first  (beat_first),
+      .sum_select   (beat_sum_select_copy[buffer]),
       .write_data   (beat_data),
-      .read_address (c_address),
+      .read_address (c_read_address[buffer]),
       .read_data    (buffer_data[buffer])
     );
 
@@ -180,16 +188,18 @@ module rate_dematcher #(
 
   // Count steps, moving to the next full buffer without a gap
   assign advance = step_ready;
-  assign step_last = step == length[stream_select] - 7'd1;
+  assign step_last = step == length[stream_select_copy[3]] - 7'd1;
   assign next_full = full[~stream_select];
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       stream_active <= 1'b0;
       stream_select <= 1'b0;
+      stream_select_copy <= '0;
     end else if (advance) begin
       if (stream_active && step_last) begin
         stream_select <= ~stream_select;
+        stream_select_copy <= {5{~stream_select}};
         stream_active <= next_full;
       end else if (!stream_active) begin
         stream_active <= full[stream_select];
@@ -197,28 +207,41 @@ module rate_dematcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (stream_active && !step_last) begin
-        step <= step + 7'd1;
-        if (column == 5'd31) begin
-          column <= 5'd0;
-          row <= row + 2'd1;
-        end else begin
-          column <= column + 5'd1;
-        end
+  // Clock the pipeline registers only when the steps advance
+  clock_gate u_advance_clock_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clk)
+  );
+
+  always_ff @(posedge advance_clk) begin
+    if (stream_active && !step_last) begin
+      step <= step + 7'd1;
+      if (column == 5'd31) begin
+        column <= 5'd0;
+        column_copy <= 5'd0;
+        row <= row + 2'd1;
       end else begin
-        step <= 7'd0;
-        row <= 2'd0;
-        column <= stream_active ? dummies[~stream_select] : dummies[stream_select];
+        column <= column + 5'd1;
+        column_copy <= column + 5'd1;
       end
+    end else begin
+      step <= 7'd0;
+      row <= 2'd0;
+      column <= stream_active ? dummies[~stream_select_copy[4]] : dummies[stream_select_copy[4]];
+      column_copy <= stream_active ? dummies[~stream_select_copy[4]] : dummies[stream_select_copy[4]];
     end
   end
 
   // Invert the permutation, j = bitreverse(c ^ 1), and keep the marked
   // columns up to j
   assign step_index = {~column[0], column[1], column[2], column[3], column[4]};
-  assign step_mask = null_columns[stream_select] & ((32'd2 << step_index) - 32'd1);
+  assign mask_index = {~column_copy[0], column_copy[1], column_copy[2], column_copy[3], column_copy[4]};
+
+  for (genvar index = 0; index < 32; index++) begin : g_step_mask
+    assign step_mask[index] = null_columns[stream_select_copy[index / 11]][index] & (5'(index) <= mask_index);
+  end
 
   // Stage A: dummy count
   always_ff @(posedge clk) begin
@@ -229,15 +252,13 @@ module rate_dematcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      a_select <= stream_select;
-      a_index <= step_index;
-      a_mask <= step_mask;
-      a_row <= row;
-      a_first <= step == 7'd0;
-      a_last <= step_last;
-    end
+  always_ff @(posedge advance_clk) begin
+    a_select <= stream_select;
+    a_index <= step_index;
+    a_mask <= step_mask;
+    a_row <= row;
+    a_first <= step == 7'd0;
+    a_last <= step_last;
   end
 
 
@@ -257,15 +278,14 @@ module rate_dematcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      b_select <= a_select;
-      b_index <= a_index;
-      b_row <= a_row;
-      b_count <= a_count;
-      b_first <= a_first;
-      b_last <= a_last;
-    end
+  always_ff @(posedge advance_clk) begin
+    b_select <= a_select;
+    b_select_copy <= a_select;
+    b_index <= a_index;
+    b_row <= a_row;
+    b_count <= a_count;
+    b_first <= a_first;
+    b_last <= a_last;
   end
 
   always_comb begin
@@ -286,19 +306,21 @@ module rate_dematcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c_select <= b_select;
-      c_address <= b_address;
-      c_first <= b_first;
-      c_last <= b_last;
-    end
+  always_ff @(posedge advance_clk) begin
+    c_select <= b_select;
+    c_select_copy <= {4{b_select}};
+    c_read_address[0] <= b_select_copy ? 7'h7f : b_address;
+    c_read_address[1] <= b_select_copy ? b_address : 7'h7f;
+    c_address <= b_address;
+    c_first <= b_first;
+    c_last <= b_last;
   end
 
   for (genvar bank = 0; bank < 3; bank++) begin : g_soft
     logic [SUM_WIDTH-1:0] sum;
 
-    assign sum = c_address < written[c_select][bank] ? buffer_data[c_select][bank] : '0;
+    // The buffer not selected reads an entry past its end, which gives 0
+    assign sum = c_address < written[c_select_copy[bank]][bank] ? buffer_data[0][bank] | buffer_data[1][bank] : '0;
 
     always_comb begin
       if (sum[SUM_WIDTH-1] && !(&sum[SUM_WIDTH-2:LLR_WIDTH-1])) begin
@@ -322,10 +344,8 @@ module rate_dematcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      d_data <= {tag[c_select], c_last, c_first, c_soft[2], c_soft[1], c_soft[0]};
-    end
+  always_ff @(posedge advance_clk) begin
+    d_data <= {tag[c_select_copy[3]], c_last, c_first, c_soft[2], c_soft[1], c_soft[0]};
   end
 
   assign step_valid = d_valid;

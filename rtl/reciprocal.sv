@@ -2,9 +2,9 @@
 
 module reciprocal (
   input  logic        clk,
-  input  logic        start,
-  input  logic [12:0] det,
-  output logic [1:0][15:0] mantissa,
+  input  logic [5:0]  start,
+  input  logic [1:0][12:0] det,
+  output logic [7:0][15:0] mantissa,
   output logic [2:0]  shift
 );
 
@@ -13,23 +13,30 @@ module reciprocal (
   logic [2:0] norm_shift;
   logic [12:0] norm_divisor;
 
-  always_ff @(posedge clk) begin
-    if (det[12]) begin
-      norm_shift <= 3'd3;
-      norm_divisor <= det;
-    end else if (det[11]) begin
-      norm_shift <= 3'd4;
-      norm_divisor <= {det[11:0], 1'd0};
-    end else if (det[10]) begin
-      norm_shift <= 3'd5;
-      norm_divisor <= {det[10:0], 2'd0};
-    end else if (det[9]) begin
-      norm_shift <= 3'd6;
-      norm_divisor <= {det[9:0], 3'd0};
+  function automatic logic [15:0] normalize(input logic [12:0] value);
+    if (value[12]) begin
+      return {3'd3, value};
+    end else if (value[11]) begin
+      return {3'd4, value[11:0], 1'd0};
+    end else if (value[10]) begin
+      return {3'd5, value[10:0], 2'd0};
+    end else if (value[9]) begin
+      return {3'd6, value[9:0], 3'd0};
     end else begin
-      norm_shift <= 3'd7;
-      norm_divisor <= {det[8:0], 4'd0};
+      return {3'd7, value[8:0], 4'd0};
     end
+  endfunction
+
+  // Each copy of det forms half of the normalized divisor
+  logic [15:0] normalized_low;
+  logic [15:0] normalized_high;
+
+  assign normalized_low = normalize(det[0]);
+  assign normalized_high = normalize(det[1]);
+
+  always_ff @(posedge clk) begin
+    norm_shift <= normalized_low[15:13];
+    norm_divisor <= {normalized_high[12:7], normalized_low[6:0]};
   end
 
   // Quotient of 2^32 / divisor less its leading one, radix 4 against d, 2d and 3d.
@@ -72,19 +79,39 @@ module reciprocal (
 
   // A start may come in the last step of the previous quotient; the remainder
   // and quotient run on freely, only the count of steps tells when they are done
+  // Each start copy loads a share of the registers
+  logic [14:0] start_triple;
+
+  assign start_triple = {2'd0, norm_divisor} + {1'b0, norm_divisor, 1'b0};
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      divisor <= norm_divisor;
-      triple <= {2'd0, norm_divisor} + {1'b0, norm_divisor, 1'b0};
+    if (start[0]) begin
       divisor_shift <= norm_shift;
       steps_left <= 4'd8;
     end else if (steps_left != 4'd0) begin
       steps_left <= steps_left - 4'd1;
     end
+    if (start[1]) begin
+      divisor[6:0] <= norm_divisor[6:0];
+    end
+    if (start[2]) begin
+      divisor[12:7] <= norm_divisor[12:7];
+    end
+    if (start[3]) begin
+      triple[7:0] <= start_triple[7:0];
+    end
+    if (start[4]) begin
+      triple[14:8] <= start_triple[14:8];
+    end
   end
 
+  logic [13:0] start_remainder;
+
+  assign start_remainder = 14'h2000 - {1'b0, norm_divisor};
+
   always_ff @(posedge clk) begin
-    remainder <= start ? 14'h2000 - {1'b0, norm_divisor} : next_remainder;
+    remainder[6:0] <= start[0] ? start_remainder[6:0] : next_remainder[6:0];
+    remainder[13:7] <= start[5] ? start_remainder[13:7] : next_remainder[13:7];
     quotient <= {quotient[11:0], digit};
   end
 
@@ -99,9 +126,9 @@ module reciprocal (
     end
   end
 
-  // Round to 16 bits: (2^16 + quotient + 1) / 2, at most 65535; two copies for the fan-out
+  // Round to 16 bits: (2^16 + quotient + 1) / 2, at most 65535; eight copies for the fan-out
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < 2; copy++) begin
+    for (int copy = 0; copy < 8; copy++) begin
       mantissa[copy] <= (&result) ? 16'hffff : 16'h8000 + 16'((17'(result) + 17'd1) >> 1);
     end
     shift <= result_shift;

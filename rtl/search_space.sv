@@ -6,8 +6,8 @@ module search_space (
   input  logic            abort,
 
   // Phase
-  input  logic            start,
-  input  logic            epdcch,
+  input  logic [3:0]      start_copy,
+  input  logic [3:0]      epdcch_copy,
   input  logic [6:0]      cce_count,
   input  logic [15:0]     rnti,
   input  logic [3:0]      subframe,
@@ -40,6 +40,7 @@ module search_space (
 
   state_t state;
   logic [2:0] entry;
+  logic [2:0][2:0] entry_copy;
   logic [3:0] index;
   logic level_used;
   logic level_ready;
@@ -76,7 +77,7 @@ module search_space (
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       hash_busy <= 1'b0;
-    end else if (start) begin
+    end else if (start_copy[0]) begin
       hash_busy <= 1'b1;
     end else if (hash_step == 2'd3 && iterations == 4'd1) begin
       hash_busy <= 1'b0;
@@ -86,8 +87,13 @@ module search_space (
   assign reduced = {2'b00, product[15:0]} - {2'b00, product[31:16]};
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      hash <= {1'b0, rnti};
+    if (start_copy[1]) begin
+      hash[7:0] <= rnti[7:0];
+    end
+    if (start_copy[2]) begin
+      hash[16:8] <= {1'b0, rnti[15:8]};
+    end
+    if (start_copy[3]) begin
       iterations <= subframe + 4'd1;
       hash_step <= 2'd0;
     end else if (hash_busy) begin
@@ -113,40 +119,45 @@ module search_space (
     end
   end
 
-  // Describe the current level
+  // Describe the current level of each channel, then select with two
+  // copies of the channel flag
+  logic [1:0] pdcch_space;
+  logic [2:0] pdcch_level;
+  logic [3:0] pdcch_count;
+  logic [3:0] epdcch_count;
+
   always_comb begin
-    if (epdcch) begin
-      entry_space = pdcch_pkg::SpaceEpdcch;
-      entry_level = entry;
-      entry_count = 4'd0;
-      for (int level = 0; level < 6; level++) begin
-        if (entry == 3'(level)) begin
-          entry_count = epdcch_counts[level];
-        end
+    epdcch_count = 4'd0;
+    for (int level = 0; level < 6; level++) begin
+      if (entry_copy[0] == 3'(level)) begin
+        epdcch_count = epdcch_counts[level];
       end
-      entry_enable = 1'b1;
-      entry_size = 7'(6'd8 << pair_code) >> entry;
-    end else begin
-      case (entry)
-        3'd0: begin
-          entry_space = pdcch_pkg::SpaceCommon;
-          entry_level = 3'd2;
-          entry_count = 4'd4;
-        end
-        3'd1: begin
-          entry_space = pdcch_pkg::SpaceCommon;
-          entry_level = 3'd3;
-          entry_count = 4'd2;
-        end
-        default: begin
-          entry_space = pdcch_pkg::SpaceUe;
-          entry_level = entry - 3'd2;
-          entry_count = entry < 3'd4 ? 4'd6 : 4'd2;
-        end
-      endcase
-      entry_enable = entry_space == pdcch_pkg::SpaceCommon ? common_enable : ue_enable;
-      entry_size = cce_count >> entry_level;
     end
+    case (entry_copy[2])
+      3'd0: begin
+        pdcch_space = pdcch_pkg::SpaceCommon;
+        pdcch_level = 3'd2;
+        pdcch_count = 4'd4;
+      end
+      3'd1: begin
+        pdcch_space = pdcch_pkg::SpaceCommon;
+        pdcch_level = 3'd3;
+        pdcch_count = 4'd2;
+      end
+      default: begin
+        pdcch_space = pdcch_pkg::SpaceUe;
+        pdcch_level = entry_copy[2] - 3'd2;
+        pdcch_count = entry_copy[2] < 3'd4 ? 4'd6 : 4'd2;
+      end
+    endcase
+  end
+
+  always_comb begin
+    entry_space = epdcch_copy[0] ? pdcch_pkg::SpaceEpdcch : pdcch_space;
+    entry_level = epdcch_copy[0] ? entry : pdcch_level;
+    entry_enable = epdcch_copy[0] | (pdcch_space == pdcch_pkg::SpaceCommon ? common_enable : ue_enable);
+    entry_count = epdcch_copy[3] ? epdcch_count : pdcch_count;
+    entry_size = epdcch_copy[3] ? 7'(6'd8 << pair_code) >> entry_copy[1] : cce_count >> pdcch_level;
   end
 
   // Skip empty levels; the common space needs no hash
@@ -157,7 +168,7 @@ module search_space (
   assign size_shift = 3'd3 + 3'(pair_code) - entry;
 
   always_comb begin
-    if (epdcch) begin
+    if (epdcch_copy[1]) begin
       dividend = 17'(index) << size_shift;
       divisor = 7'(entry_count);
     end else begin
@@ -174,7 +185,7 @@ module search_space (
     end else begin
       case (state)
         Idle, Finished: begin
-          if (start) begin
+          if (start_copy[0]) begin
             state <= Level;
           end
         end
@@ -207,15 +218,18 @@ module search_space (
 
   // Step through levels and candidates
   always_ff @(posedge clk) begin
-    if (start && (state == Idle || state == Finished)) begin
+    if (start_copy[0] && (state == Idle || state == Finished)) begin
       entry <= 3'd0;
+      entry_copy <= '0;
       index <= 4'd0;
     end else if (state == Level && entry != 3'd6 && !level_used) begin
       entry <= entry + 3'd1;
+      entry_copy <= {3{entry + 3'd1}};
     end else if (state == Emit && candidate_ready) begin
       if (index == entry_count - 4'd1) begin
         index <= 4'd0;
         entry <= entry + 3'd1;
+        entry_copy <= {3{entry + 3'd1}};
       end else begin
         index <= index + 4'd1;
       end
@@ -247,7 +261,7 @@ module search_space (
   assign candidate_index = index;
 
   always_comb begin
-    if (epdcch) begin
+    if (epdcch_copy[2]) begin
       candidate_first = 7'(5'(hash[4:0] + quotient[4:0]) & 5'(entry_size - 7'd1)) << entry_level;
     end else begin
       candidate_first = remainder << entry_level;

@@ -27,6 +27,7 @@ module serving_writer
   // Port registers
   logic port_valid;
   logic port_first;
+  logic port_first_copy;
   logic port_kind;
   logic [47:0] port_data;
 
@@ -40,6 +41,7 @@ module serving_writer
 
   always_ff @(posedge clk) begin
     port_first <= serving_first;
+    port_first_copy <= serving_first;
     port_kind <= serving_kind;
     port_data <= serving_data;
   end
@@ -73,7 +75,7 @@ module serving_writer
 
   assign beat_kind = port_first ? port_kind : set_kind;
   assign beat_index = port_first ? 8'd0 : set_count;
-  assign beat_total = port_first ? first_total : set_total;
+  assign beat_total = port_first_copy ? first_total : set_total;
   assign accept = port_valid & configured & (port_first | set_active) & (beat_index < beat_total);
 
   always_ff @(posedge clk) begin
@@ -85,7 +87,7 @@ module serving_writer
   end
 
   always_ff @(posedge clk) begin
-    if (port_valid && port_first) begin
+    if (port_valid && port_first_copy) begin
       set_kind <= port_kind;
       set_total <= first_total;
     end

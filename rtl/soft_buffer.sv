@@ -12,7 +12,7 @@ module soft_buffer #(
   // Beat write, one-hot over the groups of LANES entries in the three banks
   input  logic                                write_valid,
   input  logic [3*ENTRIES/LANES-1:0]          write_select,
-  input  logic                                write_first,
+  input  logic [LANES-1:0][3*ENTRIES/LANES-1:0] sum_select,
   input  logic [LANES-1:0][LLR_WIDTH-1:0]     write_data,
 
   // One entry of each bank
@@ -32,13 +32,14 @@ module soft_buffer #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [SUM_WIDTH:0] total;
 
-    // Select the addressed group
+    // Select the addressed group, none in the first pass, with a select
+    // copy for each lane
     always_comb begin
       old_sums[lane] = '0;
       for (int bank = 0; bank < 3; bank++) begin
         for (int group = 0; group < Groups; group++) begin
           old_sums[lane] = old_sums[lane]
-                         | ({SUM_WIDTH{write_select[Groups * bank + group]}} & sums[bank][LANES * group + lane]);
+                         | ({SUM_WIDTH{sum_select[lane][Groups * bank + group]}} & sums[bank][LANES * group + lane]);
         end
       end
     end
@@ -46,11 +47,9 @@ module soft_buffer #(
     assign total = $signed({old_sums[lane][SUM_WIDTH-1], old_sums[lane]})
                  + $signed({{(SUM_WIDTH-LLR_WIDTH+1){write_data[lane][LLR_WIDTH-1]}}, write_data[lane]});
 
-    // Start the sum in the first pass, add later
+    // Add to the old sum, or to 0 in the first pass, which cannot overflow
     always_comb begin
-      if (write_first) begin
-        new_sums[lane] = {{(SUM_WIDTH-LLR_WIDTH){write_data[lane][LLR_WIDTH-1]}}, write_data[lane]};
-      end else if (total[SUM_WIDTH] != total[SUM_WIDTH-1]) begin
+      if (total[SUM_WIDTH] != total[SUM_WIDTH-1]) begin
         new_sums[lane] = total[SUM_WIDTH] ? SumMin : SumMax;
       end else begin
         new_sums[lane] = total[SUM_WIDTH-1:0];

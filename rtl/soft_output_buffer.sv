@@ -22,13 +22,15 @@ module soft_output_buffer #(
 
   logic valid_copy;
   logic spare_valid;
+  logic [3:0] spare_valid_copy;
+  logic spare_clk;
   logic [WIDTH-1:0] spare_data;
   logic accept;
   logic out_load;
   logic out_clk;
 
   // Stall the pipeline on the registered spare occupancy
-  assign in_ready = ~spare_valid;
+  assign in_ready = ~spare_valid_copy[3];
   assign accept = in_valid & ~spare_valid & ~abort;
   assign empty = ~valid_copy & ~spare_valid;
 
@@ -46,11 +48,14 @@ module soft_output_buffer #(
   );
 
   // Clear the port data too, so that no output is unknown after a reset
-  always_ff @(posedge out_clk) begin
-    if (reset) begin
-      out_data <= '0;
-    end else begin
-      out_data <= spare_valid ? spare_data : in_data;
+  // Split the data select over three copies of the spare valid
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_out_data
+    always_ff @(posedge out_clk) begin
+      if (reset) begin
+        out_data[bit_index] <= 1'b0;
+      end else begin
+        out_data[bit_index] <= spare_valid_copy[bit_index * 3 / WIDTH] ? spare_data[bit_index] : in_data[bit_index];
+      end
     end
   end
 
@@ -69,19 +74,29 @@ module soft_output_buffer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       spare_valid <= 1'b0;
+      spare_valid_copy <= '0;
     end else if (abort) begin
       spare_valid <= 1'b0;
+      spare_valid_copy <= '0;
     end else if (spare_valid) begin
       spare_valid <= ~out_ready;
+      spare_valid_copy <= {4{~out_ready}};
     end else begin
       spare_valid <= accept & valid_copy & ~out_ready;
+      spare_valid_copy <= {4{accept & valid_copy & ~out_ready}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~spare_valid) begin
-      spare_data <= in_data;
-    end
+  // Load the spare data through a clock gate while the spare is free
+  clock_gate u_spare_clock_gate (
+    .clk         (clk),
+    .enable      (~spare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
 endmodule

@@ -31,6 +31,7 @@ module tone_input
   output logic         symbol_begin_next,
   output logic         begin_accepted,
   output logic [3:0]   begin_symbol,
+  output logic [3:0]   begin_symbol_copy,
   output logic [3:0]   begin_subframe,
 
   // RE stream with its symbol's settings
@@ -123,6 +124,7 @@ module tone_input
   logic [1:0][6:0] delay_prb;
   logic [1:0][47:0] delay_data;
   logic [3:0] delay_symbol;
+  logic [1:0][3:0] delay_symbol_copy;
   logic symbol_accepted;
 
   always_ff @(posedge clk) begin
@@ -141,6 +143,7 @@ module tone_input
     delay_data <= {delay_data[0], count_data};
     if (count_first) begin
       delay_symbol <= count_symbol;
+      delay_symbol_copy <= {2{count_symbol}};
     end
   end
 
@@ -149,6 +152,7 @@ module tone_input
   assign symbol_begin_next = delay_valid[0] & delay_first[0];
   assign begin_accepted = configured;
   assign begin_symbol = delay_symbol;
+  assign begin_symbol_copy = delay_symbol_copy[1];
   assign begin_subframe = subframe_index;
 
   always_ff @(posedge clk) begin
@@ -163,7 +167,7 @@ module tone_input
 
   always_ff @(posedge clk) begin
     if (symbol_begin) begin
-      symbol_number <= delay_symbol;
+      symbol_number <= delay_symbol_copy[0];
       symbol_config <= tone_config;
     end
   end
