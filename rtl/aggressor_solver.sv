@@ -3,7 +3,7 @@
 module aggressor_solver (
   input  logic         clk,
   input  logic         reset,
-  input  logic [3:0]   start_copy,
+  input  logic [5:0]   start_copy,
   input  logic [6:0]   n_rb,
 
   output logic         statistics_read,
@@ -28,6 +28,7 @@ module aggressor_solver (
   logic [7:0] period;
   logic [7:0] words;
   logic [7:0] final_period;
+  logic [7:0] final_period_next;
   logic front_read;
   logic back_read;
   logic last_write;
@@ -35,6 +36,7 @@ module aggressor_solver (
   logic busy_copy;
 
   assign start = start_copy[0];
+  assign final_period_next = {n_rb, 1'b0} + 8'd2;
 
   assign front_read = busy & (slot == 3'd0) & (period < words);
   assign back_read = busy & (slot == 3'd2) & (period != 8'd0) & (period <= words);
@@ -71,10 +73,16 @@ module aggressor_solver (
 
   always_ff @(posedge clk) begin
     if (start_copy[2]) begin
-      words <= {n_rb, 1'b0};
+      words[3:0] <= {n_rb[2:0], 1'b0};
+    end
+    if (start_copy[4]) begin
+      words[7:4] <= n_rb[6:3];
     end
     if (start_copy[3]) begin
-      final_period <= {n_rb, 1'b0} + 8'd2;
+      final_period[3:0] <= final_period_next[3:0];
+    end
+    if (start_copy[5]) begin
+      final_period[7:4] <= final_period_next[7:4];
     end
   end
 
@@ -116,13 +124,13 @@ module aggressor_solver (
   end
 
   // Normalize in slot 6, start in slot 7; the mantissa holds from slot 1 of period w + 2 for 8 cycles
-  logic [5:0] reciprocal_start_copy;
+  logic [8:0] reciprocal_start_copy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       reciprocal_start_copy <= '0;
     end else begin
-      reciprocal_start_copy <= {6{busy & ~start & (slot == 3'd6)}};
+      reciprocal_start_copy <= {9{busy & ~start & (slot == 3'd6)}};
     end
   end
 

@@ -17,6 +17,7 @@ module canceller
   // RE stream and its symbol's settings
   input  logic              re_valid,
   input  logic [3:0]        re_subcarrier,
+  input  logic [3:0]        re_subcarrier_copy,
   input  logic [6:0]        re_prb,
   input  logic [47:0]       re_data,
   input  logic              symbol_estimates_valid,
@@ -53,8 +54,8 @@ module canceller
   output logic [1:0][47:0]  correlate_data,
   output logic [1:0]        correlate_hit,
   output logic [1:0]        correlate_port,
-  output logic [7:0][1:0]   correlate_pilot_1,
-  output logic [7:0][1:0]   correlate_pilot_2,
+  output logic [8:0][1:0]   correlate_pilot_1,
+  output logic [8:0][1:0]   correlate_pilot_2,
   output logic              correlate_cross,
 
   // Tone RAM writes
@@ -275,9 +276,9 @@ module canceller
   assign epdcch_store = epdcch_symbol & pair_found & ~dmrs_re & in_band;
 
   always_comb begin
-    pair_index = re_subcarrier;
+    pair_index = re_subcarrier_copy;
     if (dmrs_symbol) begin
-      case (re_subcarrier)
+      case (re_subcarrier_copy)
         4'd3: pair_index = 4'd1;
         4'd4: pair_index = 4'd2;
         4'd7: pair_index = 4'd3;
@@ -288,7 +289,7 @@ module canceller
     end
   end
 
-  assign pair_last = dmrs_symbol ? (re_subcarrier == 4'd9) : (re_subcarrier == 4'd11);
+  assign pair_last = dmrs_symbol ? (re_subcarrier_copy == 4'd9) : (re_subcarrier_copy == 4'd11);
 
   // Step the pilots after each group of six
   assign group_step = re_valid & (re_subcarrier == 4'd5 || re_subcarrier == 4'd11);
@@ -367,11 +368,11 @@ module canceller
   logic [1:0][47:0] cancel_data_copy;
   logic [1:0] cancel_hit;
   logic [1:0] cancel_port;
-  logic [7:0][1:0] cancel_pilot_1;
-  logic [7:0][1:0] cancel_pilot_2;
+  logic [8:0][1:0] cancel_pilot_1;
+  logic [8:0][1:0] cancel_pilot_2;
   logic cancel_cross;
   logic cancel_epdcch;
-  logic cancel_epdcch_copy;
+  logic [1:0] cancel_epdcch_copy;
   logic [1:0] cancel_reg_index;
   logic [1:0] cancel_reg_slot;
   logic [2:0] cancel_pair;
@@ -400,11 +401,11 @@ module canceller
     cancel_data_copy <= {2{re_data}};
     cancel_hit <= hit;
     cancel_port <= hit_port;
-    cancel_pilot_1 <= {8{pilot_1}};
-    cancel_pilot_2 <= {8{pilot_2}};
+    cancel_pilot_1 <= {9{pilot_1}};
+    cancel_pilot_2 <= {9{pilot_2}};
     cancel_cross <= coupled & hit[0];
     cancel_epdcch <= epdcch_store;
-    cancel_epdcch_copy <= epdcch_store;
+    cancel_epdcch_copy <= {2{epdcch_store}};
     cancel_reg_index <= reg_index;
     cancel_reg_slot <= reg_slot;
     cancel_pair <= pair;
@@ -492,6 +493,7 @@ module canceller
   // ---------------------------------------------------------------
 
   logic store_valid;
+  logic [2:0] store_valid_copy;
   logic store_epdcch;
   logic [47:0] store_data;
   logic [9:0] store_word;
@@ -514,15 +516,18 @@ module canceller
   always_ff @(posedge clk) begin
     if (reset) begin
       store_valid <= 1'b0;
+      store_valid_copy <= '0;
     end else begin
       store_valid <= cancel_valid;
+      store_valid_copy <= {3{cancel_valid}};
     end
   end
 
   always_ff @(posedge clk) begin
     store_epdcch <= cancel_epdcch;
     store_data <= cleaned;
-    store_word <= cancel_epdcch_copy ? pair_word : reg_word;
+    store_word[4:0] <= cancel_epdcch_copy[0] ? pair_word[4:0] : reg_word[4:0];
+    store_word[9:5] <= cancel_epdcch_copy[1] ? pair_word[9:5] : reg_word[9:5];
     store_slot <= cancel_epdcch ? pair_re[1:0] : cancel_reg_slot;
     store_pair <= cancel_pair;
     store_carry_in_copy <= {18{cancel_epdcch & (cancel_pair_index == 4'd0) & (pair_re[1:0] == 2'd2)}};
@@ -546,7 +551,7 @@ module canceller
   for (genvar slot = 0; slot < 3; slot++) begin : g_assembly
     for (genvar part = 0; part < 6; part++) begin : g_part
       always_ff @(posedge clk) begin
-        if (store_valid) begin
+        if (store_valid_copy[slot]) begin
           if (store_carry_in_copy[6 * slot + part]) begin
             assembly[slot][8 * part +: 8] <= (slot == 2) ? store_data[8 * part +: 8]
                                                          : estimate_data[48 * slot + 8 * part +: 8];

@@ -46,7 +46,7 @@ module candidate_combiner
   // Phase state
   logic active;
   logic epdcch;
-  logic [9:0] epdcch_copy;
+  logic [14:0] epdcch_copy;
   logic start;
   logic list_start;
   logic [3:0] list_start_copy;
@@ -81,7 +81,7 @@ module candidate_combiner
   logic [1:0][9:0] slot_res;
   logic take_slot;
   logic gather_slot;
-  logic [2:0] gather_slot_copy;
+  logic [3:0] gather_slot_copy;
   logic [9:0] gather_res;
   logic [6:0] gather_first;
   logic [2:0] gather_level;
@@ -91,7 +91,7 @@ module candidate_combiner
 
   // Gather requests, two sizes per candidate
   logic gather_size;
-  logic gather_size_copy;
+  logic [2:0] gather_size_copy;
   logic gather_pending;
   logic request_valid;
   logic request_ready;
@@ -109,7 +109,7 @@ module candidate_combiner
   logic [1:0] beat_bank;
   logic [2:0] beat_group;
   logic [14:0] beat_select;
-  logic [1:0][Lanes-1:0][14:0] beat_sum_select_copy;
+  logic [1:0][Lanes-1:0][1:0][14:0] beat_sum_select_copy;
   logic [4:0] beat_count;
   logic beat_first;
   logic [Lanes-1:0][7:0] beat_data;
@@ -141,7 +141,7 @@ module candidate_combiner
   always_ff @(posedge clk) begin
     if (start) begin
       epdcch <= ~pdcch_combine_start;
-      epdcch_copy <= {10{~pdcch_combine_start}};
+      epdcch_copy <= {15{~pdcch_combine_start}};
     end
   end
 
@@ -189,7 +189,7 @@ module candidate_combiner
     .reset           (reset),
     .abort           (phase_abort),
     .start_copy      (list_start_copy),
-    .epdcch_copy     (epdcch_copy[8:5]),
+    .epdcch_copy     ({epdcch_copy[14], epdcch_copy[10:5]}),
     .cce_count       (pdcch_cce_count),
     .rnti            (phase_rnti),
     .subframe        (phase_subframe),
@@ -273,7 +273,7 @@ module candidate_combiner
       gather_slot <= 1'b0;
       gather_slot_copy <= '0;
       gather_size <= 1'b0;
-      gather_size_copy <= 1'b0;
+      gather_size_copy <= '0;
       gather_pending <= 1'b0;
     end else begin
       if (request_valid && request_ready) begin
@@ -281,21 +281,42 @@ module candidate_combiner
       end else if (gather_done) begin
         gather_pending <= 1'b0;
         gather_size <= ~gather_size;
-        gather_size_copy <= ~gather_size;
+        gather_size_copy <= {3{~gather_size}};
         if (gather_size) begin
           gather_slot <= ~gather_slot;
-          gather_slot_copy <= {3{~gather_slot}};
+          gather_slot_copy <= {4{~gather_slot}};
         end
       end
     end
   end
 
   // Read the gathered slot, with a slot copy for each group of fields
-  assign gather_res = slot_res[gather_slot_copy[0]];
+  assign gather_res[4:0] = slot_res[gather_slot_copy[0]][4:0];
+  assign gather_res[9:5] = slot_res[gather_slot_copy[3]][9:5];
   assign gather_first = slot_first[gather_slot_copy[1]];
   assign gather_level = slot_level[gather_slot_copy[2]];
   assign gather_space = slot_space[gather_slot_copy[2]];
   assign gather_index = slot_index[gather_slot_copy[2]];
+
+  // Pick the code length three times, each with its own select copies
+  logic [2:0][6:0] length_choice;
+
+  always_comb begin
+    for (int part = 0; part < 3; part++) begin
+      if (epdcch_copy[11 + part]) begin
+        length_choice[part] = gather_size_copy[part] ? epdcch_config.epdcch_dci_size_2
+                                                     : epdcch_config.epdcch_dci_size_1;
+      end else if (!gather_size_copy[part]) begin
+        length_choice[part] = pdcch_config.dci_size_1;
+      end else if (gather_space == SpaceCommon) begin
+        length_choice[part] = pdcch_config.dci_size_common;
+      end else begin
+        length_choice[part] = pdcch_config.dci_size_2;
+      end
+    end
+  end
+
+  assign request_length = {length_choice[2][6:5], length_choice[1][4:3], length_choice[0][2:0]};
 
   // Describe the decode: its LLR words, length, code size and tag
   assign request_valid = active & slot_filled[gather_slot] & ~gather_pending;
@@ -309,15 +330,6 @@ module candidate_combiner
       request_word = 9'((10'(gather_first) * 10'd9) >> 1);
       request_total = 11'd72 << gather_level;
       request_reads = 9'((request_total + {6'd0, gather_first[0], 3'd0} + 11'd15) >> 4);
-    end
-    if (epdcch_copy[9]) begin
-      request_length = gather_size_copy ? epdcch_config.epdcch_dci_size_2 : epdcch_config.epdcch_dci_size_1;
-    end else if (!gather_size_copy) begin
-      request_length = pdcch_config.dci_size_1;
-    end else if (gather_space == SpaceCommon) begin
-      request_length = pdcch_config.dci_size_common;
-    end else begin
-      request_length = pdcch_config.dci_size_2;
     end
     request_tag = {gather_space, gather_level, gather_index, gather_size};
   end

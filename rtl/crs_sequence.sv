@@ -3,7 +3,7 @@
 module crs_sequence (
   input  logic       clk,
   input  logic       reset,
-  input  logic [3:0] prepare_copy,
+  input  logic [5:0] prepare_copy,
   input  logic [8:0] cell_id,
   input  logic [4:0] slot,
   input  logic [2:0] symbol_in_slot,
@@ -31,9 +31,9 @@ module crs_sequence (
   logic [30:0] c_init;
   logic [3:0] long_left;
   logic [2:0] short_left;
-  logic [7:0] take_jump;
-  logic [7:0] take_long;
-  logic [7:0] take_short;
+  logic [11:0] take_jump;
+  logic [11:0] take_long;
+  logic [11:0] take_short;
   logic [30:0] prepared_x1;
   logic [30:0] prepared_x2;
   logic [30:0] running_x1;
@@ -110,12 +110,22 @@ module crs_sequence (
   end
 
   // Capture the c_init factors
+  logic [7:0] symbol_factor_next;
+
+  assign symbol_factor_next = 8'd7 * ({3'd0, slot} + 8'd1) + {5'd0, symbol_in_slot} + 8'd1;
+
   always_ff @(posedge clk) begin
     if (prepare_copy[1]) begin
-      symbol_factor <= 8'd7 * ({3'd0, slot} + 8'd1) + {5'd0, symbol_in_slot} + 8'd1;
+      symbol_factor[3:0] <= symbol_factor_next[3:0];
+    end
+    if (prepare_copy[5]) begin
+      symbol_factor[7:4] <= symbol_factor_next[7:4];
     end
     if (prepare_copy[3]) begin
-      cell_factor <= {cell_id, 1'b1};
+      cell_factor[4:0] <= {cell_id[3:0], 1'b1};
+    end
+    if (prepare_copy[4]) begin
+      cell_factor[9:5] <= cell_id[8:4];
     end
   end
 
@@ -165,9 +175,9 @@ module crs_sequence (
       take_long <= '0;
       take_short <= '0;
     end else begin
-      take_jump <= {8{next_jump}};
-      take_long <= {8{next_skip && long_next != 4'd0}};
-      take_short <= {8{next_skip && long_next == 4'd0 && short_next != 3'd0}};
+      take_jump <= {12{next_jump}};
+      take_long <= {12{next_skip && long_next != 4'd0}};
+      take_short <= {12{next_skip && long_next == 4'd0 && short_next != 3'd0}};
     end
   end
 
@@ -205,33 +215,23 @@ module crs_sequence (
     end else if (take_short[3]) begin
       prepared_x1[30:24] <= short_step_x1[30:24];
     end
-    if (take_jump[4]) begin
-      prepared_x2[7:0] <= jumped_x2[7:0];
-    end else if (take_long[4]) begin
-      prepared_x2[7:0] <= long_step_x2[7:0];
-    end else if (take_short[4]) begin
-      prepared_x2[7:0] <= short_step_x2[7:0];
+
+    // Load x2 in groups of four bits
+    for (int part = 0; part < 7; part++) begin
+      if (take_jump[4 + part]) begin
+        prepared_x2[4 * part +: 4] <= jumped_x2[4 * part +: 4];
+      end else if (take_long[4 + part]) begin
+        prepared_x2[4 * part +: 4] <= long_step_x2[4 * part +: 4];
+      end else if (take_short[4 + part]) begin
+        prepared_x2[4 * part +: 4] <= short_step_x2[4 * part +: 4];
+      end
     end
-    if (take_jump[5]) begin
-      prepared_x2[15:8] <= jumped_x2[15:8];
-    end else if (take_long[5]) begin
-      prepared_x2[15:8] <= long_step_x2[15:8];
-    end else if (take_short[5]) begin
-      prepared_x2[15:8] <= short_step_x2[15:8];
-    end
-    if (take_jump[6]) begin
-      prepared_x2[23:16] <= jumped_x2[23:16];
-    end else if (take_long[6]) begin
-      prepared_x2[23:16] <= long_step_x2[23:16];
-    end else if (take_short[6]) begin
-      prepared_x2[23:16] <= short_step_x2[23:16];
-    end
-    if (take_jump[7]) begin
-      prepared_x2[30:24] <= jumped_x2[30:24];
-    end else if (take_long[7]) begin
-      prepared_x2[30:24] <= long_step_x2[30:24];
-    end else if (take_short[7]) begin
-      prepared_x2[30:24] <= short_step_x2[30:24];
+    if (take_jump[11]) begin
+      prepared_x2[30:28] <= jumped_x2[30:28];
+    end else if (take_long[11]) begin
+      prepared_x2[30:28] <= long_step_x2[30:28];
+    end else if (take_short[11]) begin
+      prepared_x2[30:28] <= short_step_x2[30:28];
     end
   end
 

@@ -43,19 +43,20 @@ module epdcch_walker (
   // Candidate geometry
   logic [2:0] pair_last;
   logic [5:0] ecce_end;
-  logic [1:0][5:0] ecce_end_copy;
-  logic [7:0] distributed_copy;
+  logic [3:0][5:0] ecce_end_copy;
+  logic [15:0] distributed_copy;
+  logic [5:0][1:0] pair_code_copy;
   logic [1:0] localized_port;
   logic [7:0] pair_used;
   logic [2:0] mask_pair;
-  logic [1:0][2:0] mask_pair_copy;
+  logic [3:0][2:0] mask_pair_copy;
   logic [3:0] region_first;
 
   // Scan position: four subcarriers of one symbol of one pair
   logic [3:0] symbol;
   logic [1:0][3:0] symbol_copy;
   logic [2:0] pair;
-  logic [6:0][2:0] pair_copy;
+  logic [7:0][2:0] pair_copy;
   logic [1:0] quad;
 
   // Scanned group waiting to be issued one RE a cycle
@@ -176,11 +177,11 @@ module epdcch_walker (
       endcase
       number = number_base + (dmrs_symbol ? {5'd0, dmrs_index} : {4'd0, subcarrier});
       stored = number - {1'b0, region_first, 3'b0} - {2'd0, region_first, 2'b0};
-      port = distributed_copy[7 - u] ? {number[4], 1'b0} : localized_port;
+      port = distributed_copy[12 + u] ? {number[4], 1'b0} : localized_port;
       position_used[u] = !(dmrs_symbol && dmrs_subcarrier) &&
                          !(crs_symbol && residue == crs_residue) &&
-                         owned(ecce_of(pair_copy[(u < 2) ? 1 : 6], number[3:0], distributed_copy[4 + u], pair_code), first_ecce,
-                               ecce_end);
+                         owned(ecce_of(pair_copy[(u < 2) ? 1 : 6], number[3:0], distributed_copy[8 + u],
+                                       pair_code_copy[4 + u / 2]), first_ecce, ecce_end);
       if (symbol_copy[1] < region_first) begin
         position_word[u] = symbol_base + {1'b0, prb, 1'b0} + {3'd0, prb} + {8'd0, quad};
         position_slot[u] = 2'(u);
@@ -188,7 +189,7 @@ module epdcch_walker (
         position_word[u] = region_base + {4'd0, stored[7:2]};
         position_slot[u] = stored[1:0];
       end
-      position_serving_address[u] = 8'd128 + {3'd0, pair_copy[2], 2'd0} + {6'd0, port};
+      position_serving_address[u] = 8'd128 + {3'd0, pair_copy[7], 2'd0} + {6'd0, port};
     end
   end
 
@@ -276,8 +277,9 @@ module epdcch_walker (
             re_count <= '0;
             held_valid <= 1'b0;
             ecce_end <= {1'b0, first_ecce} + (6'd1 << level);
-            ecce_end_copy <= {2{{1'b0, first_ecce} + (6'd1 << level)}};
-            distributed_copy <= {8{distributed}};
+            ecce_end_copy <= {4{{1'b0, first_ecce} + (6'd1 << level)}};
+            distributed_copy <= {16{distributed}};
+            pair_code_copy <= {6{pair_code}};
             case (level)
               3'd0: localized_port <= first_ecce[1:0];
               3'd1: localized_port <= first_ecce[1:0] + {1'b0, rnti_low[0]};
@@ -294,13 +296,13 @@ module epdcch_walker (
         // Find the pairs that hold an EREG of the candidate, one a cycle
         Mask: begin
           for (int e = 0; e < 16; e++) begin
-            if (owned(ecce_of(mask_pair_copy[e / 8], 4'(e), distributed_copy[e / 4], pair_code), first_ecce_copy[e / 8],
-                      ecce_end_copy[e / 8])) begin
+            if (owned(ecce_of(mask_pair_copy[e / 4], 4'(e), distributed_copy[e / 2], pair_code_copy[e / 4]),
+                      first_ecce_copy[e / 8], ecce_end_copy[e / 4])) begin
               pair_used[mask_pair] <= 1'b1;
             end
           end
           mask_pair <= mask_pair + 3'd1;
-          mask_pair_copy <= {2{mask_pair + 3'd1}};
+          mask_pair_copy <= {4{mask_pair + 3'd1}};
           if (mask_pair == pair_last) begin
             state <= Wait;
           end
@@ -310,7 +312,7 @@ module epdcch_walker (
           symbol <= start_symbol;
           symbol_copy <= {2{start_symbol}};
           pair <= first_pair;
-          pair_copy <= {7{first_pair}};
+          pair_copy <= {8{first_pair}};
           quad <= '0;
           if (scramble_ready) begin
             state <= Scan;
@@ -328,11 +330,11 @@ module epdcch_walker (
             end else if (next_pair_found) begin
               quad <= '0;
               pair <= next_pair;
-              pair_copy <= {7{next_pair}};
+              pair_copy <= {8{next_pair}};
             end else begin
               quad <= '0;
               pair <= first_pair;
-              pair_copy <= {7{first_pair}};
+              pair_copy <= {8{first_pair}};
               symbol <= symbol + 4'd1;
               symbol_copy <= {2{symbol + 4'd1}};
             end
@@ -365,6 +367,6 @@ module epdcch_walker (
   // The walk takes the mapping from its start, which holds through the EPDCCH
   // phase
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-                   state != Idle |-> distributed_copy == {8{distributed}});
+                   state != Idle |-> distributed_copy == {16{distributed}} && pair_code_copy == {6{pair_code}});
 
 endmodule

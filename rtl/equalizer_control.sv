@@ -30,7 +30,7 @@ module equalizer_control
   // Tone RAM reads
   output logic [3:0]                  tone_read_reserve,
   output logic [3:0]                  tone_read_enable,
-  output logic [3:0]                  tone_read_select_copy,
+  output logic [1:0][3:0]             tone_read_select_copy,
   output logic [7:0]                  tone_read_address,
   input  logic [3:0][255:0]           tone_read_data,
 
@@ -74,7 +74,10 @@ module equalizer_control
   output logic [LANES-1:0][15:0]      lane_tag,
   input  logic [LANES-1:0]            lane_out_valid,
   input  logic [LANES-1:0][31:0]      lane_out_llr,
-  input  logic [LANES-1:0][15:0]      lane_out_tag
+  input  logic [LANES-1:0][15:0]      lane_out_tag,
+  input  logic [LANES-1:0][3:0]       lane_out_valid_copy,
+  input  logic [LANES-1:0][7:0]       lane_out_unused_copy,
+  input  logic [LANES-1:0][1:0]       lane_out_write_copy
 );
 
   // Queue depth covers the walk's pipeline and the entries in flight at full rate
@@ -729,7 +732,7 @@ module equalizer_control
     end else begin
       tone_read_reserve <= read_now ? (4'd1 << read_word[1:0]) : 4'd0;
       tone_read_enable <= tone_read_reserve;
-      tone_read_select_copy <= tone_read_reserve;
+      tone_read_select_copy <= {2{tone_read_reserve}};
     end
     if (read_now) begin
       reserve_address <= read_word[9:2];
@@ -774,7 +777,7 @@ module equalizer_control
   end
 
   // Hold the first RE of an EPDCCH pair until the second arrives, selected one-hot
-  logic [3:0][15:0] capture_select;
+  logic [7:0][15:0] capture_select;
   logic [47:0] capture_data;
 
   logic capture_select_clk;
@@ -795,15 +798,15 @@ module equalizer_control
   );
 
   always_ff @(posedge capture_select_clk) begin
-    capture_select <= {4{16'd1 << {entry_word[head_next][1:0], entry_slot[head_next]}}};
+    capture_select <= {8{16'd1 << {entry_word[head_next][1:0], entry_slot[head_next]}}};
   end
 
   always_comb begin
     capture_data = '0;
-    for (int part = 0; part < 4; part++) begin
+    for (int slice = 0; slice < 8; slice++) begin
       for (int source = 0; source < 16; source++) begin
-        if (capture_select[part][source]) begin
-          capture_data[12 * part +: 12] |= tone_read_data[source / 4][48 * (source % 4) + 12 * part +: 12];
+        if (capture_select[slice][source]) begin
+          capture_data[6 * slice +: 6] |= tone_read_data[source / 4][48 * (source % 4) + 6 * slice +: 6];
         end
       end
     end
@@ -844,27 +847,27 @@ module equalizer_control
   endfunction
 
   // Select the next cycle's lane operands one cycle ahead, as one-hot registers with
-  // a copy for every 12 operand bits, to keep the pointer decode out of the RAM-to-lane path
+  // a copy for every 6 or 7 operand bits, to keep the pointer decode out of the RAM-to-lane path
   localparam int ToneSources = 17;
   localparam int CapturedSource = 16;
 
   logic [LANES-1:0] valid_next;
-  logic [LANES-1:0][3:0][ToneSources-1:0] re_0_select_next;
-  logic [LANES-1:0][3:0][ToneSources-1:0] re_1_select_next;
-  logic [LANES-1:0][3:0][Depth-1:0] estimate_0_select_next;
-  logic [LANES-1:0][3:0][2*Depth-1:0] estimate_1_select_next;
-  logic [LANES-1:0][1:0][2*Depth-1:0] reciprocal_0_select_next;
-  logic [LANES-1:0][1:0][2*Depth-1:0] reciprocal_1_select_next;
+  logic [LANES-1:0][7:0][ToneSources-1:0] re_0_select_next;
+  logic [LANES-1:0][7:0][ToneSources-1:0] re_1_select_next;
+  logic [LANES-1:0][7:0][Depth-1:0] estimate_0_select_next;
+  logic [LANES-1:0][7:0][2*Depth-1:0] estimate_1_select_next;
+  logic [LANES-1:0][2:0][2*Depth-1:0] reciprocal_0_select_next;
+  logic [LANES-1:0][2:0][2*Depth-1:0] reciprocal_1_select_next;
   logic [LANES-1:0][3:0] scramble_next;
   logic [LANES-1:0][15:0] tag_next;
 
   logic [LANES-1:0] valid_register;
-  logic [LANES-1:0][3:0][ToneSources-1:0] re_0_select;
-  logic [LANES-1:0][3:0][ToneSources-1:0] re_1_select;
-  logic [LANES-1:0][3:0][Depth-1:0] estimate_0_select;
-  logic [LANES-1:0][3:0][2*Depth-1:0] estimate_1_select;
-  logic [LANES-1:0][1:0][2*Depth-1:0] reciprocal_0_select;
-  logic [LANES-1:0][1:0][2*Depth-1:0] reciprocal_1_select;
+  logic [LANES-1:0][7:0][ToneSources-1:0] re_0_select;
+  logic [LANES-1:0][7:0][ToneSources-1:0] re_1_select;
+  logic [LANES-1:0][7:0][Depth-1:0] estimate_0_select;
+  logic [LANES-1:0][7:0][2*Depth-1:0] estimate_1_select;
+  logic [LANES-1:0][2:0][2*Depth-1:0] reciprocal_0_select;
+  logic [LANES-1:0][2:0][2*Depth-1:0] reciprocal_1_select;
   logic [LANES-1:0][3:0] scramble_register;
   logic [LANES-1:0][15:0] tag_register;
   logic single_register;
@@ -908,23 +911,23 @@ module equalizer_control
       pair_source = {entry_word[head_next][1:0], 2'd0} + {3'd0, pair_index, 1'b0};
 
       // PDCCH: one SFBC pair of the head quadruplet with its CRS word
-      re_0_select_next[i] = {4{ToneSources'(1) << pair_source}};
-      re_1_select_next[i] = {4{ToneSources'(1) << (pair_source + 5'd1)}};
-      estimate_0_select_next[i] = {4{Depth'(1) << head_next}};
-      estimate_1_select_next[i] = {4{(2 * Depth)'(1) << (Depth + int'(head_next))}};
-      reciprocal_0_select_next[i] = {2{(2 * Depth)'(1) << (Depth + int'(head_next))}};
-      reciprocal_1_select_next[i] = {2{(2 * Depth)'(1) << (Depth + int'(head_next))}};
+      re_0_select_next[i] = {8{ToneSources'(1) << pair_source}};
+      re_1_select_next[i] = {8{ToneSources'(1) << (pair_source + 5'd1)}};
+      estimate_0_select_next[i] = {8{Depth'(1) << head_next}};
+      estimate_1_select_next[i] = {8{(2 * Depth)'(1) << (Depth + int'(head_next))}};
+      reciprocal_0_select_next[i] = {3{(2 * Depth)'(1) << (Depth + int'(head_next))}};
+      reciprocal_1_select_next[i] = {3{(2 * Depth)'(1) << (Depth + int'(head_next))}};
       scramble_next[i] = entry_scramble[head_next][4 * pair_index +: 4];
       tag_next[i] = pdcch_tag(entry_index[head_next], pair_index, entry_last[head_next]);
 
       // EPDCCH: two REs on lane 0, each with its own DMRS word
       if (epdcch_mode) begin
         valid_next[i] = (i == 0) && (next_pair || next_single);
-        re_0_select_next[i] = {4{ToneSources'(1) << CapturedSource}};
-        re_1_select_next[i] = {4{ToneSources'(1) << second_source}};
-        estimate_1_select_next[i] = {4{(2 * Depth)'(1) << second_next}};
-        reciprocal_0_select_next[i] = {2{(2 * Depth)'(1) << head_next}};
-        reciprocal_1_select_next[i] = {2{(2 * Depth)'(1) << second_next}};
+        re_0_select_next[i] = {8{ToneSources'(1) << CapturedSource}};
+        re_1_select_next[i] = {8{ToneSources'(1) << second_source}};
+        estimate_1_select_next[i] = {8{(2 * Depth)'(1) << second_next}};
+        reciprocal_0_select_next[i] = {3{(2 * Depth)'(1) << head_next}};
+        reciprocal_1_select_next[i] = {3{(2 * Depth)'(1) << second_next}};
         scramble_next[i] = {entry_scramble[second_next][1:0], entry_scramble[head_next][1:0]};
         if (next_single) begin
           tag_next[i] = epdcch_tag(entry_index[head_next], entry_last[head_next], candidate_buffer, 1'b1);
@@ -984,62 +987,52 @@ module equalizer_control
       lane_shift_0[i] = '0;
       lane_mantissa_1[i] = '0;
       lane_shift_1[i] = '0;
-      for (int part = 0; part < 4; part++) begin
+      for (int slice = 0; slice < 8; slice++) begin
         for (int source = 0; source < 16; source++) begin
-          if (re_0_select[i][part][source]) begin
-            lane_re_0[i][12 * part +: 12] |= tone_read_data[source / 4][48 * (source % 4) + 12 * part +: 12];
+          if (re_0_select[i][slice][source]) begin
+            lane_re_0[i][6 * slice +: 6] |= tone_read_data[source / 4][48 * (source % 4) + 6 * slice +: 6];
           end
-          if (re_1_select[i][part][source]) begin
-            lane_re_1[i][12 * part +: 12] |= tone_read_data[source / 4][48 * (source % 4) + 12 * part +: 12];
+          if (re_1_select[i][slice][source]) begin
+            lane_re_1[i][6 * slice +: 6] |= tone_read_data[source / 4][48 * (source % 4) + 6 * slice +: 6];
           end
         end
-        if (re_0_select[i][part][CapturedSource]) begin
-          lane_re_0[i][12 * part +: 12] |= captured[12 * part +: 12];
+        if (re_0_select[i][slice][CapturedSource]) begin
+          lane_re_0[i][6 * slice +: 6] |= captured[6 * slice +: 6];
         end
-        if (re_1_select[i][part][CapturedSource]) begin
-          lane_re_1[i][12 * part +: 12] |= captured[12 * part +: 12];
+        if (re_1_select[i][slice][CapturedSource]) begin
+          lane_re_1[i][6 * slice +: 6] |= captured[6 * slice +: 6];
         end
         for (int e = 0; e < Depth; e++) begin
-          if (estimate_0_select[i][part][e]) begin
-            lane_estimate_0[i][12 * part +: 12] |= entry_serving[e][12 * part +: 12];
+          if (estimate_0_select[i][slice][e]) begin
+            lane_estimate_0[i][6 * slice +: 6] |= entry_serving[e][6 * slice +: 6];
           end
-          if (estimate_1_select[i][part][e]) begin
-            lane_estimate_1[i][12 * part +: 12] |= entry_serving[e][12 * part +: 12];
+          if (estimate_1_select[i][slice][e]) begin
+            lane_estimate_1[i][6 * slice +: 6] |= entry_serving[e][6 * slice +: 6];
           end
-          if (estimate_1_select[i][part][Depth + e]) begin
-            lane_estimate_1[i][12 * part +: 12] |= entry_serving[e][48 + 12 * part +: 12];
+          if (estimate_1_select[i][slice][Depth + e]) begin
+            lane_estimate_1[i][6 * slice +: 6] |= entry_serving[e][48 + 6 * slice +: 6];
           end
         end
       end
 
-      // DMRS reciprocal in [68:48], CRS reciprocal in [116:96], the low 11 and
-      // high 10 bits with their own select copies
+      // DMRS reciprocal in [68:48], CRS reciprocal in [116:96], each 7-bit slice
+      // with its own select copy
       lane_reciprocal_0 = '0;
       lane_reciprocal_1 = '0;
-      for (int e = 0; e < Depth; e++) begin
-        if (reciprocal_0_select[i][0][e]) begin
-          lane_reciprocal_0[10:0] |= entry_serving[e][58:48];
-        end
-        if (reciprocal_0_select[i][1][e]) begin
-          lane_reciprocal_0[20:11] |= entry_serving[e][68:59];
-        end
-        if (reciprocal_0_select[i][0][Depth + e]) begin
-          lane_reciprocal_0[10:0] |= entry_serving[e][106:96];
-        end
-        if (reciprocal_0_select[i][1][Depth + e]) begin
-          lane_reciprocal_0[20:11] |= entry_serving[e][116:107];
-        end
-        if (reciprocal_1_select[i][0][e]) begin
-          lane_reciprocal_1[10:0] |= entry_serving[e][58:48];
-        end
-        if (reciprocal_1_select[i][1][e]) begin
-          lane_reciprocal_1[20:11] |= entry_serving[e][68:59];
-        end
-        if (reciprocal_1_select[i][0][Depth + e]) begin
-          lane_reciprocal_1[10:0] |= entry_serving[e][106:96];
-        end
-        if (reciprocal_1_select[i][1][Depth + e]) begin
-          lane_reciprocal_1[20:11] |= entry_serving[e][116:107];
+      for (int slice = 0; slice < 3; slice++) begin
+        for (int e = 0; e < Depth; e++) begin
+          if (reciprocal_0_select[i][slice][e]) begin
+            lane_reciprocal_0[7 * slice +: 7] |= entry_serving[e][48 + 7 * slice +: 7];
+          end
+          if (reciprocal_0_select[i][slice][Depth + e]) begin
+            lane_reciprocal_0[7 * slice +: 7] |= entry_serving[e][96 + 7 * slice +: 7];
+          end
+          if (reciprocal_1_select[i][slice][e]) begin
+            lane_reciprocal_1[7 * slice +: 7] |= entry_serving[e][48 + 7 * slice +: 7];
+          end
+          if (reciprocal_1_select[i][slice][Depth + e]) begin
+            lane_reciprocal_1[7 * slice +: 7] |= entry_serving[e][96 + 7 * slice +: 7];
+          end
         end
       end
       {lane_shift_0[i], lane_mantissa_0[i]} = lane_reciprocal_0;
@@ -1053,12 +1046,25 @@ module equalizer_control
 
   logic [3:0][31:0] assembly;
   logic [3:0][31:0] word_quarters;
-  logic [LANES-1:0][31:0] lane_llr;
+  logic [LANES-1:0][3:0][31:0] quarter_llr;
+  logic [LANES-1:0][3:0] quarter_hit;
   logic write_now;
   logic write_final;
   logic [1:0] write_quarter;
   logic write_ram;
   logic [7:0] write_address;
+
+  // Each quarter reads its own copies of the lane's valid and RE 1 unused flags
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int q = 0; q < 4; q++) begin
+        quarter_llr[i][q][15:0] = lane_out_llr[i][15:0];
+        quarter_llr[i][q][23:16] = lane_out_unused_copy[i][2 * q] ? 8'd0 : lane_out_llr[i][23:16];
+        quarter_llr[i][q][31:24] = lane_out_unused_copy[i][2 * q + 1] ? 8'd0 : lane_out_llr[i][31:24];
+        quarter_hit[i][q] = lane_out_valid_copy[i][q] && (lane_out_tag[i][10:9] == 2'(q));
+      end
+    end
+  end
 
   always_comb begin
     write_now = 1'b0;
@@ -1068,16 +1074,19 @@ module equalizer_control
     write_address = '0;
     word_quarters = assembly;
     for (int i = 0; i < LANES; i++) begin
-      lane_llr[i] = lane_out_tag[i][13] ? {16'd0, lane_out_llr[i][15:0]} : lane_out_llr[i];
-      if (lane_out_valid[i]) begin
-        word_quarters[lane_out_tag[i][10:9]] = lane_llr[i];
-        if (lane_out_tag[i][11]) begin
-          write_now = 1'b1;
-          write_final = lane_out_tag[i][12];
-          write_quarter = lane_out_tag[i][10:9];
-          write_ram = lane_out_tag[i][8];
-          write_address = lane_out_tag[i][7:0];
+      for (int q = 0; q < 4; q++) begin
+        if (quarter_hit[i][q]) begin
+          word_quarters[q] = quarter_llr[i][q];
         end
+      end
+      if (lane_out_valid[i] && lane_out_write_copy[i][0]) begin
+        write_now = 1'b1;
+        write_final = lane_out_tag[i][12];
+        write_quarter = lane_out_tag[i][10:9];
+        write_ram = lane_out_tag[i][8];
+      end
+      if (lane_out_valid[i] && lane_out_write_copy[i][1]) begin
+        write_address = lane_out_tag[i][7:0];
       end
     end
     for (int q = 0; q < 4; q++) begin
@@ -1098,8 +1107,10 @@ module equalizer_control
 
   always_ff @(posedge assembly_clk) begin
     for (int i = 0; i < LANES; i++) begin
-      if (lane_out_valid[i]) begin
-        assembly[lane_out_tag[i][10:9]] <= lane_llr[i];
+      for (int q = 0; q < 4; q++) begin
+        if (quarter_hit[i][q]) begin
+          assembly[q] <= quarter_llr[i][q];
+        end
       end
     end
   end
@@ -1164,6 +1175,14 @@ module equalizer_control
   // Lane inputs at most every other cycle
   for (genvar i = 0; i < LANES; i++) begin : g_lane_rate
     assert property (@(posedge clk) disable iff (reset !== 1'b0) lane_valid[i] |=> !lane_valid[i]);
+  end
+
+  // Lane output copies follow the lane's own flags
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_copies
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) lane_out_valid_copy[i] == {4{lane_out_valid[i]}});
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      lane_out_valid[i] |-> (lane_out_unused_copy[i] == {8{lane_out_tag[i][13]}})
+                         && (lane_out_write_copy[i] == {2{lane_out_tag[i][11]}}));
   end
 
   // Launched entries are still in the queue when they fire

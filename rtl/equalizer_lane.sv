@@ -18,7 +18,10 @@ module equalizer_lane (
   input  logic [15:0] in_tag,
   output logic        out_valid,
   output logic [31:0] out_llr,
-  output logic [15:0] out_tag
+  output logic [15:0] out_tag,
+  output logic [3:0]  out_valid_copy,
+  output logic [7:0]  out_unused_copy,
+  output logic [1:0]  out_write_copy
 );
 
   // Multiplier groups, group = 4 antenna + 2 term + half. Term 0 is conj(h0) a and
@@ -43,6 +46,15 @@ module equalizer_lane (
   end
 
   assign out_valid = valid_stage[6];
+
+  // Output valid copies for the word assembly downstream
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid_copy <= '0;
+    end else begin
+      out_valid_copy <= {4{valid_stage[5]}};
+    end
+  end
 
   // Clock gates. The pair registers load on in_valid alone, so in_valid drives few flops.
   logic [1:0] mode_copy;
@@ -123,6 +135,7 @@ module equalizer_lane (
 
   // Stage 1: pair registers and estimate copies
   logic [23:0] estimate_copy [Groups];
+  logic [1:0] estimate_low_copy [Groups];
   logic [15:0] mantissa_stage1 [2];
   logic [4:0] shift_stage1 [2];
   logic [3:0] scramble_stage1;
@@ -132,8 +145,10 @@ module equalizer_lane (
     for (int group = 0; group < Groups; group++) begin
       if (group % 4 < 2) begin
         estimate_copy[group] <= in_estimate_0[24*(group/4) +: 24];
+        estimate_low_copy[group] <= {in_estimate_0[24*(group/4) + 12], in_estimate_0[24*(group/4)]};
       end else begin
         estimate_copy[group] <= in_estimate_1[24*(group/4) +: 24];
+        estimate_low_copy[group] <= {in_estimate_1[24*(group/4) + 12], in_estimate_1[24*(group/4)]};
       end
     end
     mode_copy <= {2{in_single}};
@@ -163,15 +178,17 @@ module equalizer_lane (
   end
 
   // Signed 12x12 product modulo 2^25 as Baugh-Wooley partial products. Written out, so
-  // every operand bit feeds 12 gates, the sign bit included.
-  function automatic logic [24:0] group_product(input logic [11:0] a, input logic [11:0] b);
+  // every operand bit feeds 12 gates, the sign bit included. After synthesis a[0]
+  // drives the most pins, so a copy of it serves the upper half of row 0.
+  function automatic logic [24:0] group_product(input logic [11:0] a, input logic a_low_copy,
+                                                input logic [11:0] b);
     logic [24:0] total;
     total = 25'(1 << 12) - 25'(1 << 23);
     for (int i = 0; i < 12; i++) begin
       logic [24:0] row;
       row = '0;
       for (int j = 0; j < 12; j++) begin
-        row[i + j] = (a[i] & b[j]) ^ ((i == 11) != (j == 11));
+        row[i + j] = (((i == 0 && j >= 6) ? a_low_copy : a[i]) & b[j]) ^ ((i == 11) != (j == 11));
       end
       total = total + row;
     end
@@ -202,8 +219,8 @@ module equalizer_lane (
         tone_second = ~tone_second;
         correction = 25'($signed(estimate_q));
       end
-      group_sum_next[group] = group_product(estimate_i, tone_first) + group_product(estimate_q, tone_second)
-                            + correction;
+      group_sum_next[group] = group_product(estimate_i, estimate_low_copy[group][0], tone_first)
+                            + group_product(estimate_q, estimate_low_copy[group][1], tone_second) + correction;
     end
   end
 
@@ -220,29 +237,29 @@ module equalizer_lane (
   // conjugate of term 1 kept from the first cycle). These copies follow valid_stage[1],
   // so they are high in the second cycle.
   logic [1:0] second_copy;
-  logic [1:0] reciprocal_select_copy;
+  logic [2:0] reciprocal_select_copy;
 
   always_ff @(posedge pipeline_clk) begin
     second_copy <= {2{valid_stage[1]}};
-    reciprocal_select_copy <= {2{valid_stage[1] & mode_copy[1]}};
+    reciprocal_select_copy <= {3{valid_stage[1] & mode_copy[1]}};
   end
 
   // Each weight copy serves half of one group sum
-  logic [7:0] keep_copy;
-  logic [7:0] add_copy;
-  logic [15:0] negate_copy;
+  logic [15:0] keep_copy;
+  logic [15:0] add_copy;
+  logic [23:0] negate_copy;
   logic [15:0] mantissa_stage2;
   logic [4:0] shift_stage2;
   logic [1:0] scramble_stage2;
 
   always_ff @(posedge pipeline_clk) begin
-    keep_copy <= {8{~second_copy[0] | ~mode_copy[0]}};
-    add_copy <= {8{second_copy[0] | ~mode_copy[0]}};
-    negate_copy[7:0] <= {8{second_copy[1] & ~mode_copy[1]}};
-    negate_copy[15:8] <= {8{second_copy[1]}};
-    mantissa_stage2[10:0] <= reciprocal_select_copy[0] ? mantissa_stage1[1][10:0] : mantissa_stage1[0][10:0];
-    mantissa_stage2[15:11] <= reciprocal_select_copy[1] ? mantissa_stage1[1][15:11] : mantissa_stage1[0][15:11];
-    shift_stage2 <= reciprocal_select_copy[1] ? shift_stage1[1] : shift_stage1[0];
+    keep_copy <= {16{~second_copy[0] | ~mode_copy[0]}};
+    add_copy <= {16{second_copy[0] | ~mode_copy[0]}};
+    negate_copy[11:0] <= {12{second_copy[1] & ~mode_copy[1]}};
+    negate_copy[23:12] <= {12{second_copy[1]}};
+    mantissa_stage2[7:0] <= reciprocal_select_copy[0] ? mantissa_stage1[1][7:0] : mantissa_stage1[0][7:0];
+    mantissa_stage2[15:8] <= reciprocal_select_copy[1] ? mantissa_stage1[1][15:8] : mantissa_stage1[0][15:8];
+    shift_stage2 <= reciprocal_select_copy[2] ? shift_stage1[1] : shift_stage1[0];
     scramble_stage2 <= second_copy[1] ? scramble_stage1[3:2] : scramble_stage1[1:0];
   end
 
@@ -252,16 +269,16 @@ module equalizer_lane (
 
   always_comb begin
     for (int component = 0; component < 2; component++) begin
-      combined_next[component] = 27'(negate_copy[8*component]) + 27'(negate_copy[8*component + 4]);
+      combined_next[component] = 27'(negate_copy[12*component]) + 27'(negate_copy[12*component + 6]);
       for (int antenna = 0; antenna < 2; antenna++) begin
         logic [26:0] own;
         logic [26:0] other;
         own = 27'(group_sum[4*antenna + component]);
         other = 27'(group_sum[4*antenna + 2 + component]);
         for (int bit_index = 0; bit_index < 27; bit_index++) begin
-          own[bit_index] = own[bit_index] & keep_copy[4*component + 2*antenna + bit_index / 14];
-          other[bit_index] = (other[bit_index] & add_copy[4*component + 2*antenna + bit_index / 14])
-                           ^ negate_copy[8*component + 4*antenna + bit_index / 7];
+          own[bit_index] = own[bit_index] & keep_copy[8*component + 4*antenna + bit_index / 7];
+          other[bit_index] = (other[bit_index] & add_copy[8*component + 4*antenna + bit_index / 7])
+                           ^ negate_copy[12*component + 6*antenna + bit_index / 5];
         end
         combined_next[component] = combined_next[component] + $signed(own) + $signed(other);
       end
@@ -269,8 +286,8 @@ module equalizer_lane (
   end
 
   logic signed [26:0] combined [2];
-  logic [4:0] shift_copy [2][4];
-  logic [3:0] sign_copy [2];
+  logic [4:0] shift_copy [2][6];
+  logic [6:0] sign_copy [2];
   logic [4:0] bound_copy [2][2];
   logic [15:0] mantissa_stage3;
   logic [1:0][1:0] scramble_stage3_copy;
@@ -278,8 +295,8 @@ module equalizer_lane (
   always_ff @(posedge pipeline_clk) begin
     combined <= combined_next;
     for (int component = 0; component < 2; component++) begin
-      sign_copy[component] <= {4{combined_next[component][26]}};
-      for (int range = 0; range < 4; range++) begin
+      sign_copy[component] <= {7{combined_next[component][26]}};
+      for (int range = 0; range < 6; range++) begin
         shift_copy[component][range] <= shift_stage2;
       end
       bound_copy[component][0] <= shift_stage2;
@@ -306,26 +323,26 @@ module equalizer_lane (
       logic [12:0] rounded;
       wide = {{6{sign_copy[component][0]}}, combined[component], 11'd0};
 
-      // Shift by 16, 8, 4, 2 and 1, each copy serving up to seven bit positions
+      // Shift by 16, 8, 4, 2 and 1, each copy serving up to five bit positions
       for (int position = 0; position < 28; position++) begin
-        step_16[position] = shift_copy[component][position / 7][4] ? wide[position + 16] : wide[position];
+        step_16[position] = shift_copy[component][position / 5][4] ? wide[position + 16] : wide[position];
       end
       for (int position = 0; position < 20; position++) begin
-        step_8[position] = shift_copy[component][position / 7][3] ? step_16[position + 8] : step_16[position];
+        step_8[position] = shift_copy[component][position / 5][3] ? step_16[position + 8] : step_16[position];
       end
       for (int position = 0; position < 16; position++) begin
-        step_4[position] = shift_copy[component][position / 7][2] ? step_8[position + 4] : step_8[position];
+        step_4[position] = shift_copy[component][position / 5][2] ? step_8[position + 4] : step_8[position];
       end
       for (int position = 0; position < 14; position++) begin
-        step_2[position] = shift_copy[component][position / 7][1] ? step_4[position + 2] : step_4[position];
+        step_2[position] = shift_copy[component][position / 5][1] ? step_4[position + 2] : step_4[position];
       end
       for (int position = 0; position < 13; position++) begin
-        window[position] = shift_copy[component][position / 7][0] ? step_2[position + 1] : step_2[position];
+        window[position] = shift_copy[component][position / 5][0] ? step_2[position + 1] : step_2[position];
       end
 
       // Compare bits s + 1 to 25 with the sign
       for (int index = 0; index < 26; index++) begin
-        differs[index] = (combined[component][index] != sign_copy[component][1 + index / 9])
+        differs[index] = (combined[component][index] != sign_copy[component][1 + index / 5])
                        && (index > int'(bound_copy[component][index / 13]));
       end
 
@@ -353,10 +370,12 @@ module equalizer_lane (
   end
 
   logic signed [11:0] normalized [2];
+  logic signed [11:0] normalized_copy [2];
   logic signed [16:0] signed_mantissa [2];
 
   always_ff @(posedge pipeline_clk) begin
     normalized <= normalized_next;
+    normalized_copy <= normalized_next;
     signed_mantissa <= signed_mantissa_next;
   end
 
@@ -366,15 +385,17 @@ module equalizer_lane (
     tag_stage3 <= tag_stage2;
   end
 
-  // Signed 12x17 product modulo 2^29, written out as for the groups
-  function automatic logic [28:0] scale_product(input logic [11:0] a, input logic [16:0] b);
+  // Signed 12x17 product modulo 2^29, written out as for the groups. The two
+  // copies of a serve the low and the high bits of b.
+  function automatic logic [28:0] scale_product(input logic [11:0] a, input logic [11:0] a_copy,
+                                                input logic [16:0] b);
     logic [28:0] total;
     total = 29'(1 << 11) + 29'(1 << 16) - 29'(1 << 28);
     for (int i = 0; i < 12; i++) begin
       logic [28:0] row;
       row = '0;
       for (int j = 0; j < 17; j++) begin
-        row[i + j] = (a[i] & b[j]) ^ ((i == 11) != (j == 16));
+        row[i + j] = (((j < 9) ? a[i] : a_copy[i]) & b[j]) ^ ((i == 11) != (j == 16));
       end
       total = total + row;
     end
@@ -387,7 +408,8 @@ module equalizer_lane (
   always_comb begin
     for (int component = 0; component < 2; component++) begin
       logic signed [28:0] rounded;
-      rounded = $signed(scale_product(normalized[component], signed_mantissa[component]) + 29'(1 << 18)) >>> 19;
+      rounded = $signed(scale_product(normalized[component], normalized_copy[component], signed_mantissa[component])
+                        + 29'(1 << 18)) >>> 19;
       if (rounded > 127) begin
         llr_next[8*component +: 8] = 8'h7f;
       end else if (rounded < -128) begin
@@ -408,6 +430,8 @@ module equalizer_lane (
   always_ff @(posedge output_clk) begin
     out_llr <= {llr_next, first_llr};
     out_tag <= tag_stage3;
+    out_unused_copy <= {8{tag_stage3[13]}};
+    out_write_copy <= {2{tag_stage3[11]}};
   end
 
   // Pairs arrive at most every other cycle

@@ -60,6 +60,7 @@ module input_side
   logic [3:0] begin_subframe;
   logic re_valid;
   logic [3:0] re_subcarrier;
+  logic [3:0] re_subcarrier_copy;
   logic [6:0] re_prb;
   logic [47:0] re_data;
   logic symbol_estimates_valid;
@@ -91,6 +92,7 @@ module input_side
     .begin_subframe         (begin_subframe),
     .re_valid               (re_valid),
     .re_subcarrier          (re_subcarrier),
+    .re_subcarrier_copy     (re_subcarrier_copy),
     .re_prb                 (re_prb),
     .re_data                (re_data),
     .symbol_estimates_valid (symbol_estimates_valid),
@@ -140,8 +142,8 @@ module input_side
   logic [1:0][47:0] correlate_data;
   logic [1:0] correlate_hit;
   logic [1:0] correlate_port;
-  logic [7:0][1:0] correlate_pilot_1;
-  logic [7:0][1:0] correlate_pilot_2;
+  logic [8:0][1:0] correlate_pilot_1;
+  logic [8:0][1:0] correlate_pilot_2;
   logic correlate_cross;
 
   canceller u_canceller (
@@ -153,6 +155,7 @@ module input_side
     .early_symbol           (symbol_index),
     .re_valid               (re_valid),
     .re_subcarrier          (re_subcarrier),
+    .re_subcarrier_copy     (re_subcarrier_copy),
     .re_prb                 (re_prb),
     .re_data                (re_data),
     .symbol_estimates_valid (symbol_estimates_valid),

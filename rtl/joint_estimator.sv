@@ -18,8 +18,8 @@ module joint_estimator
   input  logic [1:0][47:0] correlate_data,
   input  logic [1:0]   correlate_hit,
   input  logic [1:0]   correlate_port,
-  input  logic [7:0][1:0] correlate_pilot_1,
-  input  logic [7:0][1:0] correlate_pilot_2,
+  input  logic [8:0][1:0] correlate_pilot_1,
+  input  logic [8:0][1:0] correlate_pilot_2,
   input  logic         correlate_cross,
 
   // Estimate reads and EPDCCH carry words of the canceller
@@ -54,7 +54,7 @@ module joint_estimator
   logic correlate_clk;
   logic solver_clk;
   logic solver_start;
-  logic [3:0] solver_start_copy;
+  logic [5:0] solver_start_copy;
   logic solver_busy;
   logic solver_done;
 
@@ -141,10 +141,10 @@ module joint_estimator
 
   // conj(p1) p2
   always_ff @(posedge correlate_clk) begin
-    cross_term[0] <= 3'((correlate_pilot_1[0][0] == correlate_pilot_2[0][0]) ? 1 : -1)
-                   + 3'((correlate_pilot_1[0][1] == correlate_pilot_2[0][1]) ? 1 : -1);
-    cross_term[1] <= 3'((correlate_pilot_1[0][0] == correlate_pilot_2[0][1]) ? 1 : -1)
-                   - 3'((correlate_pilot_1[0][1] == correlate_pilot_2[0][0]) ? 1 : -1);
+    cross_term[0] <= 3'((correlate_pilot_1[8][0] == correlate_pilot_2[8][0]) ? 1 : -1)
+                   + 3'((correlate_pilot_1[8][1] == correlate_pilot_2[8][1]) ? 1 : -1);
+    cross_term[1] <= 3'((correlate_pilot_1[8][0] == correlate_pilot_2[8][1]) ? 1 : -1)
+                   - 3'((correlate_pilot_1[8][1] == correlate_pilot_2[8][0]) ? 1 : -1);
   end
 
   // ---------------------------------------------------------------
@@ -442,7 +442,7 @@ module joint_estimator
       if (filter_done && filter_symbol_last) begin
         fresh <= 1'b0;
         solver_start <= filter_eleven;
-        solver_start_copy <= {4{filter_eleven}};
+        solver_start_copy <= {6{filter_eleven}};
       end
       if (solver_done) begin
         aggressor_valid <= 1'b1;

@@ -36,7 +36,7 @@ module llr_gather #(
   output logic [1:0]                      beat_bank,
   output logic [2:0]                      beat_group,
   output logic [14:0]                     beat_select,
-  output logic [1:0][LANES-1:0][14:0]     beat_sum_select_copy,
+  output logic [1:0][LANES-1:0][1:0][14:0] beat_sum_select_copy,
   output logic [4:0]                      beat_count,
   output logic                            beat_first,
   output logic [LANES-1:0][LLR_WIDTH-1:0] beat_data,
@@ -47,8 +47,9 @@ module llr_gather #(
   localparam int WORD = LANES * LLR_WIDTH;
   localparam int Groups = 80 / LANES;
   localparam int ReturnCopies = (WORD + 11) / 12;
-  localparam int Shift1Bits = 10;
-  localparam int ShiftBits = 8;
+  localparam int ReturnRamCopies = (WORD + 7) / 8;
+  localparam int Shift1Bits = 7;
+  localparam int ShiftBits = 6;
   localparam int Shift8Bits = 6;
   localparam int Shift1Copies = ((2 * LANES - 2) * LLR_WIDTH + Shift1Bits - 1) / Shift1Bits;
   localparam int Shift2Copies = ((2 * LANES - 4) * LLR_WIDTH + ShiftBits - 1) / ShiftBits;
@@ -70,7 +71,7 @@ module llr_gather #(
   logic credit;
   logic [1:0] return_valid;
   logic return_ram;
-  logic [ReturnCopies-1:0] return_ram_copy;
+  logic [ReturnRamCopies-1:0] return_ram_copy;
   logic [WORD-1:0] read_word;
   logic [1:0] return_odd;
   logic [1:0] return_last;
@@ -188,18 +189,18 @@ module llr_gather #(
     end
   end
 
-  // Copy the RAM select of the returning word per 12 data bits
+  // Copy the RAM select of the returning word per 8 data bits, the others per 12
   always_ff @(posedge clk) begin
     return_ram <= epdcch ? buffer : read_pointer[0];
-    return_ram_copy <= {ReturnCopies{return_ram}};
+    return_ram_copy <= {ReturnRamCopies{return_ram}};
     return_odd <= {return_odd[0], epdcch & read_pointer[0]};
     return_odd_copy <= {ReturnCopies{return_odd[0]}};
     return_last <= {return_last[0], reads_left == 9'd1};
   end
 
   for (genvar bit_index = 0; bit_index < WORD; bit_index++) begin : g_read_word
-    assign read_word[bit_index] = return_ram_copy[bit_index / 12] ? llr_read_data[1][bit_index]
-                                                                 : llr_read_data[0][bit_index];
+    assign read_word[bit_index] = return_ram_copy[bit_index / 8] ? llr_read_data[1][bit_index]
+                                                                : llr_read_data[0][bit_index];
   end
 
   // Pair EPDCCH half words into whole words
@@ -393,7 +394,7 @@ module llr_gather #(
     beat_bank <= bank;
     beat_group <= group;
     beat_select <= select_next;
-    beat_sum_select_copy <= {(2 * LANES){sum_select_next}};
+    beat_sum_select_copy <= {(4 * LANES){sum_select_next}};
     beat_count <= take;
     beat_first <= first_pass;
     beat_data <= rotated;

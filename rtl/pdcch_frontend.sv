@@ -83,7 +83,7 @@ module pdcch_frontend
   logic [255:0] tone_write_data;
   logic [3:0] tone_read_reserve;
   logic [3:0] tone_read_enable;
-  logic [3:0] tone_read_select_copy;
+  logic [1:0][3:0] tone_read_select_copy;
   logic [7:0] tone_read_address;
   logic [3:0][255:0] tone_read_data;
 
@@ -165,7 +165,8 @@ module pdcch_frontend
 
   for (genvar ram = 0; ram < 4; ram++) begin : g_tone_port
     assign tone_ram_write[ram] = tone_write_enable[ram] & ~tone_read_enable[ram];
-    assign tone_ram_address[ram] = tone_read_select_copy[ram] ? tone_read_address : tone_write_address;
+    assign tone_ram_address[ram][3:0] = tone_read_select_copy[0][ram] ? tone_read_address[3:0] : tone_write_address[3:0];
+    assign tone_ram_address[ram][7:4] = tone_read_select_copy[1][ram] ? tone_read_address[7:4] : tone_write_address[7:4];
   end
 
   sram_256x256 u_tone_ram_0 (
@@ -498,6 +499,9 @@ module pdcch_frontend
   logic [LANES-1:0] lane_out_valid;
   logic [LANES-1:0][31:0] lane_out_llr;
   logic [LANES-1:0][15:0] lane_out_tag;
+  logic [LANES-1:0][3:0] lane_out_valid_copy;
+  logic [LANES-1:0][7:0] lane_out_unused_copy;
+  logic [LANES-1:0][1:0] lane_out_write_copy;
 
   equalizer_control #(
     .LANES (LANES)
@@ -557,29 +561,35 @@ module pdcch_frontend
     .lane_tag                (lane_tag),
     .lane_out_valid          (lane_out_valid),
     .lane_out_llr            (lane_out_llr),
-    .lane_out_tag            (lane_out_tag)
+    .lane_out_tag            (lane_out_tag),
+    .lane_out_valid_copy     (lane_out_valid_copy),
+    .lane_out_unused_copy    (lane_out_unused_copy),
+    .lane_out_write_copy     (lane_out_write_copy)
   );
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     equalizer_lane u_equalizer_lane (
-      .clk           (core_clk),
-      .reset         (core_reset),
-      .scan_en       (scan_en),
-      .in_valid      (lane_valid[i]),
-      .in_single     (lane_single),
-      .in_re_0       (lane_re_0[i]),
-      .in_re_1       (lane_re_1[i]),
-      .in_estimate_0 (lane_estimate_0[i]),
-      .in_estimate_1 (lane_estimate_1[i]),
-      .in_mantissa_0 (lane_mantissa_0[i]),
-      .in_shift_0    (lane_shift_0[i]),
-      .in_mantissa_1 (lane_mantissa_1[i]),
-      .in_shift_1    (lane_shift_1[i]),
-      .in_scramble   (lane_scramble[i]),
-      .in_tag        (lane_tag[i]),
-      .out_valid     (lane_out_valid[i]),
-      .out_llr       (lane_out_llr[i]),
-      .out_tag       (lane_out_tag[i])
+      .clk             (core_clk),
+      .reset           (core_reset),
+      .scan_en         (scan_en),
+      .in_valid        (lane_valid[i]),
+      .in_single       (lane_single),
+      .in_re_0         (lane_re_0[i]),
+      .in_re_1         (lane_re_1[i]),
+      .in_estimate_0   (lane_estimate_0[i]),
+      .in_estimate_1   (lane_estimate_1[i]),
+      .in_mantissa_0   (lane_mantissa_0[i]),
+      .in_shift_0      (lane_shift_0[i]),
+      .in_mantissa_1   (lane_mantissa_1[i]),
+      .in_shift_1      (lane_shift_1[i]),
+      .in_scramble     (lane_scramble[i]),
+      .in_tag          (lane_tag[i]),
+      .out_valid       (lane_out_valid[i]),
+      .out_llr         (lane_out_llr[i]),
+      .out_tag         (lane_out_tag[i]),
+      .out_valid_copy  (lane_out_valid_copy[i]),
+      .out_unused_copy (lane_out_unused_copy[i]),
+      .out_write_copy  (lane_out_write_copy[i])
     );
   end
 

@@ -137,7 +137,7 @@ module pilot_generator (
   logic [6:0] expected_n_rb;
   logic [8:0] expected_aggressor_1_id;
   logic [8:0] expected_aggressor_2_id;
-  logic [1:0][3:0] prepare_copy;
+  logic [1:0][5:0] prepare_copy;
   logic [4:0] prepare_slot;
   logic [2:0] prepare_symbol_in_slot;
   logic [7:0] skip_bits;
@@ -188,7 +188,7 @@ module pilot_generator (
     if (reset) begin
       prepare_copy <= '0;
     end else begin
-      prepare_copy <= {8{symbol_begin & symbol_accepted}};
+      prepare_copy <= {12{symbol_begin & symbol_accepted}};
     end
   end
 

@@ -18,7 +18,7 @@ module rate_dematcher #(
   input  logic [1:0]                      beat_bank,
   input  logic [2:0]                      beat_group,
   input  logic [14:0]                     beat_select,
-  input  logic [1:0][LANES-1:0][14:0]     beat_sum_select_copy,
+  input  logic [1:0][LANES-1:0][1:0][14:0] beat_sum_select_copy,
   input  logic [4:0]                      beat_count,
   input  logic                            beat_first,
   input  logic [LANES-1:0][LLR_WIDTH-1:0] beat_data,
@@ -52,7 +52,7 @@ module rate_dematcher #(
   logic advance;
   logic stream_active;
   logic stream_select;
-  logic [4:0] stream_select_copy;
+  logic [5:0] stream_select_copy;
   logic advance_clk;
   logic [6:0] step;
   logic [4:0] column;
@@ -188,7 +188,7 @@ module rate_dematcher #(
 
   // Count steps, moving to the next full buffer without a gap
   assign advance = step_ready;
-  assign step_last = step == length[stream_select_copy[3]] - 7'd1;
+  assign step_last = step == length[stream_select_copy[4]] - 7'd1;
   assign next_full = full[~stream_select];
 
   always_ff @(posedge clk) begin
@@ -199,7 +199,7 @@ module rate_dematcher #(
     end else if (advance) begin
       if (stream_active && step_last) begin
         stream_select <= ~stream_select;
-        stream_select_copy <= {5{~stream_select}};
+        stream_select_copy <= {6{~stream_select}};
         stream_active <= next_full;
       end else if (!stream_active) begin
         stream_active <= full[stream_select];
@@ -229,8 +229,8 @@ module rate_dematcher #(
     end else begin
       step <= 7'd0;
       row <= 2'd0;
-      column <= stream_active ? dummies[~stream_select_copy[4]] : dummies[stream_select_copy[4]];
-      column_copy <= stream_active ? dummies[~stream_select_copy[4]] : dummies[stream_select_copy[4]];
+      column <= stream_active ? dummies[~stream_select_copy[5]] : dummies[stream_select_copy[5]];
+      column_copy <= stream_active ? dummies[~stream_select_copy[5]] : dummies[stream_select_copy[5]];
     end
   end
 
@@ -240,7 +240,7 @@ module rate_dematcher #(
   assign mask_index = {~column_copy[0], column_copy[1], column_copy[2], column_copy[3], column_copy[4]};
 
   for (genvar index = 0; index < 32; index++) begin : g_step_mask
-    assign step_mask[index] = null_columns[stream_select_copy[index / 11]][index] & (5'(index) <= mask_index);
+    assign step_mask[index] = null_columns[stream_select_copy[index / 8]][index] & (5'(index) <= mask_index);
   end
 
   // Stage A: dummy count

@@ -2,7 +2,7 @@
 
 module reciprocal (
   input  logic        clk,
-  input  logic [5:0]  start,
+  input  logic [8:0]  start,
   input  logic [1:0][12:0] det,
   output logic [7:0][15:0] mantissa,
   output logic [2:0]  shift
@@ -92,13 +92,19 @@ module reciprocal (
       steps_left <= steps_left - 4'd1;
     end
     if (start[1]) begin
-      divisor[6:0] <= norm_divisor[6:0];
+      divisor[3:0] <= norm_divisor[3:0];
+    end
+    if (start[6]) begin
+      divisor[6:4] <= norm_divisor[6:4];
     end
     if (start[2]) begin
       divisor[12:7] <= norm_divisor[12:7];
     end
     if (start[3]) begin
-      triple[7:0] <= start_triple[7:0];
+      triple[3:0] <= start_triple[3:0];
+    end
+    if (start[7]) begin
+      triple[7:4] <= start_triple[7:4];
     end
     if (start[4]) begin
       triple[14:8] <= start_triple[14:8];
@@ -110,7 +116,7 @@ module reciprocal (
   assign start_remainder = 14'h2000 - {1'b0, norm_divisor};
 
   always_ff @(posedge clk) begin
-    remainder[6:0] <= start[0] ? start_remainder[6:0] : next_remainder[6:0];
+    remainder[6:0] <= start[8] ? start_remainder[6:0] : next_remainder[6:0];
     remainder[13:7] <= start[5] ? start_remainder[13:7] : next_remainder[13:7];
     quotient <= {quotient[11:0], digit};
   end

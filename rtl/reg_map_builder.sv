@@ -43,6 +43,9 @@ module reg_map_builder (
   logic [4:0] groups;
   logic [7:0] symbol0_regs;
   logic [7:0] phich_span;
+  logic [7:0] start_span;
+  logic [7:0] prepare_regs;
+  logic [7:0] prepare_span;
   logic [3:0] group_factor;
 
   // Prepared constants
@@ -55,14 +58,26 @@ module reg_map_builder (
   logic [6:0] prb;
   logic [1:0] group;
   logic [1:0] symbol;
+  logic [1:0] symbol_copy;
   logic [7:0] prb_double;
   logic [8:0] prb_triple;
   logic [3:0] nine;
   logic [1:0] slot;
   logic [127:0] accumulator;
 
-  assign symbol0_regs = {n_rb, 1'b0};
+  // Copy N_RB for the steps after the start. The configuration holds still from the
+  // start to the end of the map, so the copies lag the port only while idle.
+  logic [5:0][6:0] n_rb_copy;
+
+  always_ff @(posedge clk) begin
+    n_rb_copy <= {6{n_rb}};
+  end
+
+  assign start_span = {n_rb, 1'b0} - 8'd4;
+  assign symbol0_regs = {n_rb_copy[0], 1'b0};
   assign phich_span = symbol0_regs - 8'd4;
+  assign prepare_regs = {n_rb_copy[4], 1'b0};
+  assign prepare_span = {n_rb_copy[5], 1'b0} - 8'd4;
 
   always_comb begin
     case (phich_ng)
@@ -116,7 +131,7 @@ module reg_map_builder (
     endcase
   end
 
-  assign tone_word = symbol_zero ? {2'd0, symbol0_index} : symbol_base[symbol] + {1'b0, prb_triple} + {8'd0, reg_in_prb};
+  assign tone_word = symbol_zero ? {2'd0, symbol0_index} : symbol_base[symbol_copy] + {1'b0, prb_triple} + {8'd0, reg_in_prb};
   assign entry = {prb, tone_word};
 
   // Next candidate REG in mapping order
@@ -126,7 +141,7 @@ module reg_map_builder (
 
   assign symbol_next = {1'b0, symbol} + 3'd1;
   assign last_in_group = (group == 2'd2) || (symbol_next >= symbols);
-  assign last_reg = last_in_group && (prb == n_rb - 7'd1) &&
+  assign last_reg = last_in_group && (prb == n_rb_copy[1] - 7'd1) &&
                     ((group == 2'd3) || (group == 2'd2 && symbols == 3'd1));
 
   // Bit-reversed column index
@@ -150,7 +165,7 @@ module reg_map_builder (
             step <= '0;
             pcfich_base <= cell_id;
             phich_base <= cell_id;
-            third_remainder <= phich_span;
+            third_remainder <= start_span;
             third <= '0;
             group_remainder <= {4'd0, n_rb} * {7'd0, group_factor} + 11'd47;
             groups <= '0;
@@ -184,6 +199,7 @@ module reg_map_builder (
           prb <= '0;
           group <= '0;
           symbol <= '0;
+          symbol_copy <= '0;
           prb_double <= '0;
           prb_triple <= '0;
           reg_count <= '0;
@@ -218,18 +234,23 @@ module reg_map_builder (
 
           if (!last_in_group) begin
             symbol <= symbol_next[1:0];
+            symbol_copy <= symbol_next[1:0];
           end else if (group == 2'd0) begin
             group <= (symbols == 3'd1) ? 2'd2 : 2'd1;
             symbol <= (symbols == 3'd1) ? 2'd0 : 2'd1;
+            symbol_copy <= (symbols == 3'd1) ? 2'd0 : 2'd1;
           end else if (group == 2'd1) begin
             group <= 2'd2;
             symbol <= 2'd0;
+            symbol_copy <= 2'd0;
           end else if (group == 2'd2 && symbols != 3'd1) begin
             group <= 2'd3;
             symbol <= 2'd1;
+            symbol_copy <= 2'd1;
           end else begin
             group <= 2'd0;
             symbol <= 2'd0;
+            symbol_copy <= 2'd0;
             prb <= prb + 7'd1;
             prb_double <= prb_double + 8'd2;
             prb_triple <= prb_triple + 9'd3;
@@ -248,7 +269,7 @@ module reg_map_builder (
           if (slot != 2'd0) begin
             map_write <= 1'b1;
             map_address <= reg_count[9:2];
-            map_write_data <= accumulator;
+            map_write_data <= {15'd0, accumulator[112:0]};
           end
         end
 
@@ -283,25 +304,25 @@ module reg_map_builder (
   // Constants of the PDCCH region, valid from Generate on
   always_ff @(posedge clk) begin
     if (state == Prepare) begin
-      symbols <= {1'b0, cfi} + {2'd0, n_rb <= 7'd10};
+      symbols <= {1'b0, cfi} + {2'd0, n_rb_copy[2] <= 7'd10};
       symbol_base[0] <= '0;
-      symbol_base[1] <= {2'd0, n_rb, 1'b0};
-      symbol_base[2] <= {2'd0, n_rb, 1'b0} + {1'b0, n_rb, 2'b0} - {3'd0, n_rb};
-      symbol_base[3] <= {n_rb, 3'b0};
+      symbol_base[1] <= {2'd0, n_rb_copy[2], 1'b0};
+      symbol_base[2] <= {2'd0, n_rb_copy[2], 1'b0} + {1'b0, n_rb_copy[2], 2'b0} - {3'd0, n_rb_copy[2]};
+      symbol_base[3] <= {n_rb_copy[2], 3'b0};
       for (int i = 0; i < 4; i++) begin
         logic [8:0] sum;
-        sum = pcfich_base + {1'b0, 8'((i * n_rb) >> 1)};
-        pcfich_index[i] <= (sum >= {1'b0, symbol0_regs}) ? 8'(sum - {1'b0, symbol0_regs}) : sum[7:0];
+        sum = pcfich_base + {1'b0, 8'((i * n_rb_copy[3]) >> 1)};
+        pcfich_index[i] <= (sum >= {1'b0, prepare_regs}) ? 8'(sum - {1'b0, prepare_regs}) : sum[7:0];
       end
       for (int i = 0; i < 3; i++) begin
         logic [8:0] offset;
         logic [8:0] start_index;
         offset = (i == 0) ? 9'd0 : (i == 1) ? {2'd0, third} : {1'b0, third, 1'b0} + {8'd0, third_remainder == 8'd2};
         start_index = phich_base + offset;
-        if (start_index >= {1'b0, phich_span}) begin
-          start_index = start_index - {1'b0, phich_span};
+        if (start_index >= {1'b0, prepare_span}) begin
+          start_index = start_index - {1'b0, prepare_span};
         end
-        phich_distance[i] <= (start_index == 9'd0) ? 8'd0 : 8'(phich_span - start_index[7:0]);
+        phich_distance[i] <= (start_index == 9'd0) ? 8'd0 : 8'(prepare_span - start_index[7:0]);
       end
     end
 
@@ -312,5 +333,11 @@ module reg_map_builder (
       end
     end
   end
+
+  // The top 15 bits of every accumulator slot stay zero
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state == Flush) |-> (accumulator[127:113] == '0));
+
+  // N_RB holds still while a map is built
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state != Idle) |-> (n_rb_copy == {6{n_rb}}));
 
 endmodule

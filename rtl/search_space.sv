@@ -7,7 +7,7 @@ module search_space (
 
   // Phase
   input  logic [3:0]      start_copy,
-  input  logic [3:0]      epdcch_copy,
+  input  logic [6:0]      epdcch_copy,
   input  logic [6:0]      cce_count,
   input  logic [15:0]     rnti,
   input  logic [3:0]      subframe,
@@ -40,7 +40,7 @@ module search_space (
 
   state_t state;
   logic [2:0] entry;
-  logic [2:0][2:0] entry_copy;
+  logic [3:0][2:0] entry_copy;
   logic [3:0] index;
   logic level_used;
   logic level_ready;
@@ -147,7 +147,7 @@ module search_space (
       default: begin
         pdcch_space = pdcch_pkg::SpaceUe;
         pdcch_level = entry_copy[2] - 3'd2;
-        pdcch_count = entry_copy[2] < 3'd4 ? 4'd6 : 4'd2;
+        pdcch_count = entry_copy[3] < 3'd4 ? 4'd6 : 4'd2;
       end
     endcase
   end
@@ -156,7 +156,7 @@ module search_space (
     entry_space = epdcch_copy[0] ? pdcch_pkg::SpaceEpdcch : pdcch_space;
     entry_level = epdcch_copy[0] ? entry : pdcch_level;
     entry_enable = epdcch_copy[0] | (pdcch_space == pdcch_pkg::SpaceCommon ? common_enable : ue_enable);
-    entry_count = epdcch_copy[3] ? epdcch_count : pdcch_count;
+    entry_count = epdcch_copy[5] ? epdcch_count : pdcch_count;
     entry_size = epdcch_copy[3] ? 7'(6'd8 << pair_code) >> entry_copy[1] : cce_count >> pdcch_level;
   end
 
@@ -170,9 +170,12 @@ module search_space (
   always_comb begin
     if (epdcch_copy[1]) begin
       dividend = 17'(index) << size_shift;
-      divisor = 7'(entry_count);
     end else begin
       dividend = (entry_space == pdcch_pkg::SpaceCommon ? 17'd0 : hash) + 17'(index);
+    end
+    if (epdcch_copy[4]) begin
+      divisor = 7'(entry_count);
+    end else begin
       divisor = entry_size;
     end
   end
@@ -224,12 +227,12 @@ module search_space (
       index <= 4'd0;
     end else if (state == Level && entry != 3'd6 && !level_used) begin
       entry <= entry + 3'd1;
-      entry_copy <= {3{entry + 3'd1}};
+      entry_copy <= {4{entry + 3'd1}};
     end else if (state == Emit && candidate_ready) begin
       if (index == entry_count - 4'd1) begin
         index <= 4'd0;
         entry <= entry + 3'd1;
-        entry_copy <= {3{entry + 3'd1}};
+        entry_copy <= {4{entry + 3'd1}};
       end else begin
         index <= index + 4'd1;
       end
@@ -260,13 +263,14 @@ module search_space (
   assign candidate_level = entry_level;
   assign candidate_index = index;
 
-  always_comb begin
-    if (epdcch_copy[2]) begin
-      candidate_first = 7'(5'(hash[4:0] + quotient[4:0]) & 5'(entry_size - 7'd1)) << entry_level;
-    end else begin
-      candidate_first = remainder << entry_level;
-    end
-  end
+  // Pick the first CCE in two parts, each with its own channel copy
+  logic [6:0] epdcch_first;
+  logic [6:0] pdcch_first;
+
+  assign epdcch_first = 7'(5'(hash[4:0] + quotient[4:0]) & 5'(entry_size - 7'd1)) << entry_level;
+  assign pdcch_first = remainder << entry_level;
+  assign candidate_first[3:0] = epdcch_copy[2] ? epdcch_first[3:0] : pdcch_first[3:0];
+  assign candidate_first[6:4] = epdcch_copy[6] ? epdcch_first[6:4] : pdcch_first[6:4];
 
   assign finished = state == Finished;
 

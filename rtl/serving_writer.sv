@@ -240,6 +240,7 @@ module serving_writer
   logic last_normalized;
   logic [95:0] estimate_normalized;
   logic [15:0] divisor_normalized;
+  logic [15:0] divisor_normalized_copy;
   logic [4:0] shift_normalized;
 
   always_ff @(posedge pipeline_clk) begin
@@ -248,6 +249,7 @@ module serving_writer
     last_normalized <= last_word;
     estimate_normalized <= estimate_word;
     divisor_normalized <= justified[25:10];
+    divisor_normalized_copy <= justified[25:10];
     shift_normalized <= (energy_word == '0) ? 5'd0 : 5'd26 - leading_zeros;
   end
 
@@ -272,7 +274,7 @@ module serving_writer
 
     if (stage == 0) begin : g_first
       assign divisor_in = divisor_normalized;
-      assign divisor_late = divisor_normalized;
+      assign divisor_late = divisor_normalized_copy;
       assign remainder_in = 16'h8000;
       assign quotient_in = '0;
     end else begin : g_next

@@ -12,7 +12,7 @@ module soft_buffer #(
   // Beat write, one-hot over the groups of LANES entries in the three banks
   input  logic                                write_valid,
   input  logic [3*ENTRIES/LANES-1:0]          write_select,
-  input  logic [LANES-1:0][3*ENTRIES/LANES-1:0] sum_select,
+  input  logic [LANES-1:0][1:0][3*ENTRIES/LANES-1:0] sum_select,
   input  logic [LANES-1:0][LLR_WIDTH-1:0]     write_data,
 
   // One entry of each bank
@@ -33,13 +33,16 @@ module soft_buffer #(
     logic signed [SUM_WIDTH:0] total;
 
     // Select the addressed group, none in the first pass, with a select
-    // copy for each lane
+    // copy for each half of each lane
     always_comb begin
       old_sums[lane] = '0;
       for (int bank = 0; bank < 3; bank++) begin
         for (int group = 0; group < Groups; group++) begin
-          old_sums[lane] = old_sums[lane]
-                         | ({SUM_WIDTH{sum_select[lane][Groups * bank + group]}} & sums[bank][LANES * group + lane]);
+          for (int bit_index = 0; bit_index < SUM_WIDTH; bit_index++) begin
+            old_sums[lane][bit_index] = old_sums[lane][bit_index]
+                                      | (sum_select[lane][bit_index * 2 / SUM_WIDTH][Groups * bank + group]
+                                         & sums[bank][LANES * group + lane][bit_index]);
+          end
         end
       end
     end

@@ -37,6 +37,7 @@ module tone_input
   // RE stream with its symbol's settings
   output logic         re_valid,
   output logic [3:0]   re_subcarrier,
+  output logic [3:0]   re_subcarrier_copy,
   output logic [6:0]   re_prb,
   output logic [47:0]  re_data,
   output logic         symbol_estimates_valid,
@@ -187,6 +188,7 @@ module tone_input
 
   always_ff @(posedge clk) begin
     re_subcarrier <= delay_subcarrier[1];
+    re_subcarrier_copy <= delay_subcarrier[1];
     re_prb <= delay_prb[1];
     re_data <= delay_data[1];
   end

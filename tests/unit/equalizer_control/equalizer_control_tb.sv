@@ -71,6 +71,9 @@ module equalizer_control_tb;
   logic [LANES-1:0] lane_out_valid;
   logic [LANES-1:0][31:0] lane_out_llr;
   logic [LANES-1:0][15:0] lane_out_tag;
+  logic [LANES-1:0][3:0] lane_out_valid_copy;
+  logic [LANES-1:0][7:0] lane_out_unused_copy;
+  logic [LANES-1:0][1:0] lane_out_write_copy;
 
   equalizer_control #(.LANES(LANES)) dut (
     .clk                     (clk),
@@ -127,29 +130,35 @@ module equalizer_control_tb;
     .lane_tag                (lane_tag),
     .lane_out_valid          (lane_out_valid),
     .lane_out_llr            (lane_out_llr),
-    .lane_out_tag            (lane_out_tag)
+    .lane_out_tag            (lane_out_tag),
+    .lane_out_valid_copy     (lane_out_valid_copy),
+    .lane_out_unused_copy    (lane_out_unused_copy),
+    .lane_out_write_copy     (lane_out_write_copy)
   );
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     equalizer_lane u_equalizer_lane (
-      .clk           (clk),
-      .reset         (reset),
-      .scan_en       (1'b0),
-      .in_valid      (lane_valid[i]),
-      .in_single     (lane_single),
-      .in_re_0       (lane_re_0[i]),
-      .in_re_1       (lane_re_1[i]),
-      .in_estimate_0 (lane_estimate_0[i]),
-      .in_estimate_1 (lane_estimate_1[i]),
-      .in_mantissa_0 (lane_mantissa_0[i]),
-      .in_shift_0    (lane_shift_0[i]),
-      .in_mantissa_1 (lane_mantissa_1[i]),
-      .in_shift_1    (lane_shift_1[i]),
-      .in_scramble   (lane_scramble[i]),
-      .in_tag        (lane_tag[i]),
-      .out_valid     (lane_out_valid[i]),
-      .out_llr       (lane_out_llr[i]),
-      .out_tag       (lane_out_tag[i])
+      .clk             (clk),
+      .reset           (reset),
+      .scan_en         (1'b0),
+      .in_valid        (lane_valid[i]),
+      .in_single       (lane_single),
+      .in_re_0         (lane_re_0[i]),
+      .in_re_1         (lane_re_1[i]),
+      .in_estimate_0   (lane_estimate_0[i]),
+      .in_estimate_1   (lane_estimate_1[i]),
+      .in_mantissa_0   (lane_mantissa_0[i]),
+      .in_shift_0      (lane_shift_0[i]),
+      .in_mantissa_1   (lane_mantissa_1[i]),
+      .in_shift_1      (lane_shift_1[i]),
+      .in_scramble     (lane_scramble[i]),
+      .in_tag          (lane_tag[i]),
+      .out_valid       (lane_out_valid[i]),
+      .out_llr         (lane_out_llr[i]),
+      .out_tag         (lane_out_tag[i]),
+      .out_valid_copy  (lane_out_valid_copy[i]),
+      .out_unused_copy (lane_out_unused_copy[i]),
+      .out_write_copy  (lane_out_write_copy[i])
     );
   end
 
@@ -352,7 +361,10 @@ module equalizer_control_tb;
     if (!$value$plusargs("busy=%d", busy_percent)) begin
       busy_percent = 0;
     end
-    folder = {"build/equalizer_control/vectors/", case_name, "/"};
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = "build/equalizer_control/vectors";
+    end
+    folder = {folder, "/", case_name, "/"};
     $display("bench: case %s, %0d lanes, serving writes in %0d%% of cycles", case_name, LANES, busy_percent);
     $readmemh({folder, "params.hex"}, params);
     $readmemh({folder, "tone.hex"}, tone_vector);

@@ -2,7 +2,7 @@
 # Equalizer control unit runs: every case with 1, 2 and 3 lanes
 set -e
 cd "$(dirname "$0")/../../.."
-build=build/equalizer_control
+build=${BUILD:-build/equalizer_control}
 mkdir -p "$build"
 python3 tests/unit/equalizer_control/gen_vectors.py "$build/vectors"
 
@@ -23,7 +23,7 @@ for lanes in $lanes_list; do
   for name in $cases; do
     for busy in 0 30; do
       log="$build/run_lanes${lanes}_${name}_busy$busy.log"
-      "$build/obj_lanes$lanes/sim" +case=$name +busy=$busy > "$log" 2>&1 || true
+      "$build/obj_lanes$lanes/sim" +case=$name +busy=$busy +vectors=$build/vectors > "$log" 2>&1 || true
       verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1)
       echo "run: lanes $lanes case $name busy $busy: $verdict"
       case "$verdict" in

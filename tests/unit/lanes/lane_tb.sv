@@ -30,6 +30,9 @@ module lane_tb;
   logic out_valid;
   logic [31:0] out_llr;
   logic [15:0] out_tag;
+  logic [3:0] out_valid_copy;
+  logic [7:0] out_unused_copy;
+  logic [1:0] out_write_copy;
 
   equalizer_lane dut (.*);
 
@@ -57,6 +60,14 @@ module lane_tb;
   // Check every output against the queue, at exactly its latency
   always @(posedge clk) begin
     if (!reset) begin
+      if (out_valid_copy !== {4{out_valid}}) begin
+        $error("cycle %0d: valid copies %b, out_valid %b", cycle, out_valid_copy, out_valid);
+        errors++;
+      end
+      if (out_valid && (out_unused_copy !== {8{out_tag[13]}} || out_write_copy !== {2{out_tag[11]}})) begin
+        $error("cycle %0d: tag copies %b %b, tag %h", cycle, out_unused_copy, out_write_copy, out_tag);
+        errors++;
+      end
       if (out_valid) begin
         if (due_cycle.size() == 0) begin
           $error("unexpected out_valid in cycle %0d", cycle);
