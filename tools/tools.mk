@@ -53,3 +53,49 @@ layout_clean:
 	rm -rf $(LAYOUT_WORK) $(SYNTH_FOLDER)
 
 .PHONY: layout_inputs layout_floorplan layout_place layout_clean
+
+# Equivalence of the placed netlist with the RTL
+#
+# tools/equivalence.sh writes the netlist of the placed database with laypnr
+# and the reference of the RTL with gatesyn ref, and runs eqcheck in the
+# resolved work folder, guided by the stages of synthesis.
+PLACED_DB := $(LAYOUT_RESULTS)/3_place.odb
+PLACED_DEF := $(LAYOUT_RESULTS)/3_place.def
+EQUIVALENCE_WORK := build/ci/equivalence
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET_S ?= 600
+
+equivalence_placed:
+	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) \
+	  tools/equivalence.sh $(PLACED_DB) $(SYNTH_FOLDER) $(EQUIVALENCE_WORK)
+
+.PHONY: equivalence_placed
+
+# Clock tree, routing and the final layout
+#
+# The tree's skew bound, and the call that hands the tree back to the tree
+# builder after the SRAM clock pins are hung on it (so that timing repair may
+# still adjust it), take options of laypnr's tree builder. The final DEF, GDS
+# and parasitics are copied to one folder for sign-off, with the synthesized
+# netlist that the layout was made from, which a later synthesis replaces in
+# its own folder.
+LAYOUT_CTS_ARGS := -max_skew 30
+LAYOUT_CTS_KEEP_ARGS := -keep_tree -max_skew 30
+FINAL_FOLDER := build/flow/final
+LAYOUT += CTS_ARGS="$(LAYOUT_CTS_ARGS)" CTS_KEEP_ARGS="$(LAYOUT_CTS_KEEP_ARGS)"
+
+layout_cts: layout_inputs
+	$(LAYOUT) cts
+
+layout_route: layout_inputs
+	$(LAYOUT) route
+
+layout_final: layout_inputs
+	$(LAYOUT) finish
+	mkdir -p $(FINAL_FOLDER)
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_FOLDER)/pdcch_frontend.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_FOLDER)/pdcch_frontend.gds
+	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_FOLDER)/pdcch_frontend.spef
+	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(FINAL_FOLDER)/pdcch_frontend_synth.v
+
+.PHONY: layout_cts layout_route layout_final
