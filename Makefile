@@ -1,6 +1,7 @@
 # pdcch_frontend
 
 .PHONY: synth floorplan place check-layout clean
+.PHONY: cts route final picture signoff
 
 include tools/tools.mk
 
@@ -14,4 +15,84 @@ place: layout_place
 check-layout:
 	scripts/check_layout.py --results $(LAYOUT_RESULTS) --config flow/config.mk
 
+cts: layout_cts
+
+route: layout_route
+
+final: layout_final
+	python3 scripts/clock_report.py --def $(FINAL_FOLDER)/pdcch_frontend.def \
+	  --spef $(FINAL_FOLDER)/pdcch_frontend.spef --out $(FINAL_FOLDER)/clock_report
+
+# Picture of the routed layout, or of the placed one before routing
+PICTURE_DEF = $(firstword $(wildcard $(FINAL_FOLDER)/pdcch_frontend.def $(LAYOUT_RESULTS)/3_place.def))
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef)
+
+picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_LEFS="$(PICTURE_LEFS)" LAYOUT_PICTURE_DEF=$(PICTURE_DEF) \
+	  LAYOUT_PICTURE_OUT=doc/layout.png openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+
+# Full sign-off of the final layout, both modes
+signoff:
+	signoff run signoff/pdcch_frontend.toml --out build/signoff/full $(SIGNOFF_ARGS)
+
 clean: layout_clean
+
+# Equivalence of the placed netlist with the RTL, and the early sign-off of
+# the constraints and taps on the placed layout
+.PHONY: equivalence early ci
+SIGNOFF_JOBS ?= 4
+
+equivalence: equivalence_placed
+
+early:
+	signoff run signoff/pdcch_frontend.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
+
+# Continuous integration: every step runs, each into its log, and the
+# summary counts the steps that passed and failed
+CI_STEPS := bench place equivalence early
+CI_LOGS := build/ci/logs
+
+ci:
+	@mkdir -p $(CI_LOGS); \
+	passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step started $$(date +%H:%M:%S), log $(CI_LOGS)/$$step.log"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci_$$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    verdict=PASS; passed=$$((passed + 1)); \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  tail -n 12 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
+	  echo "$$verdict  $$step in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - begin )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci_bench:
+	signoff run signoff/pdcch_frontend.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-bench
+
+ci_place: place
+
+ci_equivalence: equivalence
+
+ci_early: early
+
+.PHONY: ci_bench ci_place ci_equivalence ci_early
+
+# Own sign-off scripts on the newest netlists
+OWN_LAYOUT_DEF = $(firstword $(foreach file,build/flow/final/pdcch_frontend.def $(LAYOUT_RESULTS)/6_final.def \
+  $(LAYOUT_RESULTS)/5_route.def $(LAYOUT_RESULTS)/4_cts.def $(LAYOUT_RESULTS)/3_place.def,$(wildcard $(file))))
+OWN_FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.def
+
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	scripts/x_check || status=1; \
+	scripts/fanout_check $(OWN_LAYOUT_DEF) || status=1; \
+	scripts/vt_check $(OWN_LAYOUT_DEF) || status=1; \
+	scripts/scan_check $(OWN_LAYOUT_DEF) || status=1; \
+	scripts/outline_check --def $(OWN_FLOORPLAN_DEF) --netlist $(LAYOUT_RESULTS)/1_2_yosys.v || status=1; \
+	exit $$status

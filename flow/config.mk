@@ -41,7 +41,7 @@ export MAX_ROUTING_LAYER = M7
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
@@ -50,3 +50,17 @@ export POST_SYNTH_TCL = $(abspath flow/check_constraints.tcl)
 export POST_MACRO_PLACE_TCL = $(abspath flow/check_macros.tcl)
 export POST_PDN_TCL = $(abspath flow/check_supply.tcl)
 export POST_GLOBAL_PLACE_TCL = $(abspath flow/save_global_place.tcl)
+
+# Clock tree, routing and final layout
+#
+# The tree is built with the SRAM clock pins taken off, which are then hung
+# on the register tree. Port budgets need the built tree, so the constraints
+# are read again before the timing repair of the tree step.
+export LAYOUT_SDC_FILE = $(abspath constraints/pdcch_frontend_flow.sdc)
+export LAYER_PARASITICS_FILE = $(abspath flow/parasitics.tcl)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(abspath flow/clock_prepare.tcl)
+export POST_CTS_TCL = $(abspath flow/clock_finish.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(abspath flow/global_route_report.tcl)
+export POST_DETAIL_ROUTE_TCL = $(abspath flow/detail_route_report.tcl)
+export POST_FINAL_REPORT_TCL = $(abspath flow/final_timing.tcl)

@@ -2,3 +2,12 @@ run,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 placement-1,detailed placement,1675 (synthesis),458.7,0.0,12.2,,not routed,,"register file, configuration shadow and phase sequencer only; SRAMs kept"
 placement-2,detailed placement,83276 (synthesis),-23.1,-44.0,-8.3,0.0997,not routed,34098,"all units but the input side; slow corner setup, fast corner hold, ideal clocks"
 placement-3,detailed placement,112890 (synthesis),-31.2,-78.0,-8.0,0.0999,not routed,39437,"every unit; 121576 cells placed without taps, over the ceiling of 100000"
+route-1,clock tree,112890 (synthesis),-89.4,-89.4,8.4,,not routed,41196,"placement-3 netlist; SRAM clock pins on register leaf nets; one miss: soft_ready to the soft output clock gate enable"
+route-1,detailed route,112890 (synthesis),-37.4,-37.4,5.1,0,0,41196,"extracted, both corners; 12865 hold buffers at the tree step"
+route-2,detailed route,79633 (synthesis),-4.3,-4.3,-4.8,0,0,35687,"hold margin 10: fast hold misses on three serving_data inputs; SRAM clocks 51 ps after the mean at SS"
+route-3,clock tree,80079 (synthesis),-6.3,-17.5,4.0,,not routed,36404,"own SRAM clock buffers, tree handed back to the tree builder, hold margin 20"
+route-3,global route,80079 (synthesis),13.9,0.0,20.0,0,not routed,36404,"17 gcell edges over the reduced capacity, all with free tracks"
+route-3,detailed route,80079 (synthesis),17.5,0.0,4.6,0,0,36404,"extracted; 108479 instances without fill and taps, 21846 hold buffers; signed off as signoff-1"
+route-4,clock tree,79971 (synthesis),1.9,0.0,12.7,,not routed,36729,"RTL of 18:37; SRAM clock buffers at least BUFx12f"
+route-4,global route,79971 (synthesis),18.7,0.0,20.0,0,not routed,36729,"1 gcell edge over the reduced capacity, with free tracks"
+route-4,detailed route,79971 (synthesis),19.8,0.0,7.8,0,0,36729,"extracted; 109106 instances without fill and taps, 22519 hold buffers; signed off as signoff-2"

@@ -3,8 +3,9 @@ include = "signoff/pdcch_frontend.limits.toml"
 design = "design.json"
 patience = 3
 
+# The final layout and the netlist it was made from, copied by 'make final'
 [files]
-synth = "build/flow/synth/pdcch_frontend.v"
+synth = "build/flow/final/pdcch_frontend_synth.v"
 def = "build/flow/final/pdcch_frontend.def"
 gds = "build/flow/final/pdcch_frontend.gds"
 

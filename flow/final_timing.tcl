@@ -1,0 +1,11 @@
+# Final timing with the extracted parasitics read at each corner
+
+source [file join [file dirname [info script]] stage_timing.tcl]
+
+# The stock report reads the extracted parasitics once, for one corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+stage_timing 6_final
+report_clock_skew > $::env(REPORTS_DIR)/6_final_clock_skew.rpt
+report_design_area
