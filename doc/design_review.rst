@@ -98,7 +98,8 @@ First review
        of the mean.
      - moderate
      - Clock ports at the middle of the north edge, port registers on balanced branches.
-     - the sign-off ``clocks`` check after the clock tree (not yet run)
+     - the sign-off ``clocks`` check on the routed layout at SS, TT and FF, and
+       ``scripts/clock_report.py`` (run record ``runs/layout.rst``)
 
 Second review
 -------------

@@ -138,3 +138,80 @@ The CRS estimates of PRB ``k`` lie at address ``k``: port 0 in [47:0], port 1 in
 and its shift in [116:112]. The DMRS estimate of port ``107 + q`` for EPDCCH pair ``p``
 lies at address ``128 + 4 p + q``: the estimate in [47:0], the reciprocal mantissa in
 [63:48] and the shift in [68:64].
+
+Subframe timeline
+-----------------
+
+Tones arrive one RE a cycle in symbol bursts of ``12 n_rb`` REs, which may follow each
+other without a gap. The input side writes the REG words of symbols 0 to 2 (0 to 3 when
+``n_rb`` is at most 10) and the EPDCCH words of the later symbols as the tones arrive,
+and correlates the aggressor CRS of symbols 0, 4, 7 and 11. The solve after symbol 11
+gives the aggressor estimates that the canceller uses from the next subframe on.
+
+Software writes the subframe record (``SUBFRAME``: subframe number, CFI, RNTI) once the
+PCFICH is decoded. The REG map is then built off the critical path. The CRS estimates
+arrive after CRS symbol 4, and the PDCCH phase equalizes every quadruplet into the LLR
+RAMs and streams every candidate. After symbol 13 the DMRS estimates arrive and the
+EPDCCH phase runs candidate by candidate. The rules that serialize the phases, abandon a
+phase whose tones are overwritten and match records to subframes, and the deadlines they
+put on the estimates and on software, are in :doc:`control`.
+
+Budgets
+-------
+
+The PDCCH phase of a full 20 MHz control region (100 PRBs, CFI 3, two CRS ports, 22
+candidates with two DCI sizes each, ``K`` of 44, 71 and 31) must end within 5,000 cycles
+of the first CRS estimate beat, with ``soft_ready`` high. The table gives the parts as
+measured on the RTL. The REG map (909 cycles at 100 PRBs, CFI 3) is built before the
+estimates arrive and is not on this path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycles
+   * - CRS estimates, 200 beats, and their last serving word
+     - about 210
+   * - Equalization of 387 LLR words with two lanes
+     - 1,571
+   * - Gathering, de-rate-matching and streaming of 44 decodes
+     - 2,414
+   * - Whole phase, bench run ``workload``
+     - 4,196
+
+With one lane the equalization alone takes 3,119 cycles and the phase misses the
+budget; with three lanes it takes 1,185. Two lanes are built (``LANES = 2``).
+
+Clocking and floorplan
+----------------------
+
+``core_clk`` (889 ps) clocks every unit but the register file, which runs on
+``fabric_clk`` (2.5 ns). The two are asynchronous and cross only through the
+handshakes in :doc:`control`. The port budgets count from the mean clock arrival at
+the registers, so the port registers are kept on branches balanced with the rest. The
+constraints are in :doc:`constraints` and the floorplan, macro rows and power grid in
+:doc:`floorplan`.
+
+Known limitations
+-----------------
+
+These are known and not yet designed out. Each is either stated as a rule for software
+and the modem or listed as open in the project's records.
+
+- With symbol bursts back to back, an EPDCCH phase must finish reading its tones before
+  the overwrite deadline in :doc:`control` (at start symbol 1 and 100 PRBs, 1,200 cycles
+  after the next subframe starts). A large candidate set does not fit, and the phase is
+  then abandoned and flagged. With the FFT's real symbol spacing this does not arise.
+- The serving estimate writer counts DMRS beats with the pair count of the current
+  shadow. A commit that changes the number of EPDCCH pairs between symbol 13 of a
+  subframe and its DMRS estimates leaves that subframe's EPDCCH phase with stale DMRS
+  words. Software must not change the pair count there. The bench does not cover it.
+- The EPDCCH PRB list must be written in ascending order, and no PRB may appear twice.
+  A commit does not check this yet. With a repeated PRB only the lower pair's region is
+  written.
+- When symbol 5 or 12 of a subframe is missing (a reset or the first commit in between),
+  the EPDCCH word that straddles it is completed with old carry data in the design but
+  shifted in the reference model. No bench run covers it.
+- At 6 PRBs the aggressor solve ends 9 cycles before the earliest next symbol 0 with
+  back-to-back bursts. The margin was worked out by hand and grows by 8 cycles a PRB.
