@@ -33,8 +33,11 @@ picture:
 	  LAYOUT_PICTURE_OUT=doc/layout.png openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
 # Full sign-off of the final layout, both modes
-signoff:
+# Full sign-off from the RTL: layout to GDS, the sign-off command, then the own
+# scripts; a failure of either stops make with its status
+signoff: final
 	signoff run signoff/pdcch_frontend.toml --out build/signoff/full $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks
 
 clean: layout_clean
 

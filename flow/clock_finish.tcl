@@ -131,6 +131,46 @@ if {[info exists ::env(CTS_KEEP_ARGS)] && $::env(CTS_KEEP_ARGS) ne ""} {
 estimate_parasitics -placement
 stage_timing 4_cts_tree
 
+# Give every signal port a buffer of its own, and hold the port nets
+#
+# The repair at the floorplan can take a port's buffer away to shorten a
+# path (it did on soft_ready, which reaches a clock gate's enable). A port
+# whose net has another load or driver gets a buffer beside its pin, and each
+# port net is then held, so the repairs below cannot take the buffer again.
+set port_buffers 0
+set held_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set port [$bterm getName]
+  if {$port in {core_clk fabric_clk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set buffered 0
+  if {[llength $iterms] == 1} {
+    set load_master [[[[lindex $iterms 0] getInst] getMaster] getName]
+    set buffered [regexp {^(BUF|INV|HB)} $load_master]
+  }
+  if {!$buffered && [llength $iterms] > 0} {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set safe [regsub -all {[^A-Za-z0-9_]} $port _]
+    if {[$bterm getIoType] ne "INPUT"} {
+      utl::error FLW 74 "Output port $port is driven without a buffer"
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
+      -buffer_name "port_buffer_$safe" -net_name "port_net_$safe"
+    incr port_buffers
+  }
+  $net setDoNotTouch 1
+  incr held_ports
+}
+puts "Clock tree: $port_buffers port buffers added, $held_ports port nets held"
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement

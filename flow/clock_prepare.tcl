@@ -18,3 +18,4 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "Clock tree: [expr {[llength $::sram_clock_pins] / 2}] SRAM clock pins taken off the clock nets"
+
