@@ -279,7 +279,9 @@ def read_def(path):
     for statement in _def_statements(text, "NETS"):
         head = statement.split("(", 1)[0].split()
         net = _def_name(head[1])
-        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+        # Connections come before the first option; routed points follow it
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
             if instance == "PIN":
                 netlist.port_nets[_def_name(pin)].append(net)
             else:
