@@ -159,3 +159,30 @@ cell on a macro, pin sides, routing layers, and the scan chains (every scan
 flop on exactly one chain, each chain on its planned clock, lengths within
 10%, no chain ending on a synchronizer's first stage, ``scan_en`` reaching every
 scan enable pin through buffers).
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit ``fbfcf40``. Its synthesis gives 17,707 um2 of standard
+cells and 19,599 um2 of macros after the layout (run signoff-4), and ``flow/outline.tcl``
+sizes the core from the synthesized area at 53% utilization and 3:2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * -
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 305.10
+     - 203.58
+     - 62,112
+   * - Die
+     - 309.42
+     - 207.90
+     - 64,328
+
+The core lies 2.16 um inside the die on every side. After clock trees, repair and hold
+buffers the cells and macros cover 60.4% of the core.

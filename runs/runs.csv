@@ -11,3 +11,5 @@ route-3,detailed route,80079 (synthesis),17.5,0.0,4.6,0,0,36404,"extracted; 1084
 route-4,clock tree,79971 (synthesis),1.9,0.0,12.7,,not routed,36729,"RTL of 18:37; SRAM clock buffers at least BUFx12f"
 route-4,global route,79971 (synthesis),18.7,0.0,20.0,0,not routed,36729,"1 gcell edge over the reduced capacity, with free tracks"
 route-4,detailed route,79971 (synthesis),19.8,0.0,7.8,0,0,36729,"extracted; 109106 instances without fill and taps, 22519 hold buffers; signed off as signoff-2"
+route-5,detailed route,81871 (synthesis),19.2,0.0,9.2,0,0,,"frozen RTL; soft_ready left without a port buffer by the floorplan repair; signed off as signoff-3 (FAIL port_buffers)"
+route-6,detailed route,81871 (synthesis),19.3,0.0,3.8,0,0,37306,"frozen RTL; port buffer added after the tree and port nets held; signed off as signoff-4 (PASS; extracted setup 26.3 SS, hold 6.8 FF)"

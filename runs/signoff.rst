@@ -1,0 +1,97 @@
+Sign-off runs
+=============
+
+Each run is ``signoff run signoff/pdcch_frontend.toml`` in full, both modes (``func``
+and ``shift``) at SS, TT and FF, on the layout named. The report is
+``build/signoff/full/report.json``; the lines below are excerpts of it.
+
+signoff-1: first full run (route-3)
+-----------------------------------
+
+Every layout and timing check passed on the first routed layout. Four checks failed::
+
+  FAIL  structure    unread_input: 8 unread inputs not listed under [[allow]]: ahb_hburst[0], ...
+  FAIL  crossings    unlisted/func: 227 crossings with no [[crossing]] entry
+  FAIL  rtl          24 of 21318 registers' next states differ from the RTL:
+                     u_candidate_combiner.u_rate_dematcher.d_data[0], ...
+  ERROR record       runs/signoff.csv has no row for pdcch_frontend
+
+The unread inputs are the AHB burst and protection signals and ``ahb_htrans[0]``, which
+the slave does not need; they are now listed with that reason. The crossings are the
+handshake levels (synchronizers) and the three held buses (qualified), now listed in the
+configuration. The ``rtl`` miss came from RTL edited after the layout was made (the
+combiner's fanout work), not from the layout. The figures were then recorded.
+
+signoff-2: route-4
+------------------
+
+``SIGNOFF PASS``, 28 checks passed and five not applicable (frozen, antenna, rebuilt,
+levels, faults). Setup slack 29.0 ps at SS, hold 9.1 ps at FF, port registers within
+8.9 ps of the mean arrival, IR drop 0.79%, power 78.7 mW. The layout was made from the
+RTL before the last fanout work, so the own fanout check failed on it (8 flops in 5
+registers above 24 sinks), and it does not stand for the frozen RTL.
+
+signoff-3: the frozen RTL (route-5)
+-----------------------------------
+
+On the layout of the RTL with every fanout copy, one item failed::
+
+  FAIL  electrical   port_buffers: 1 ports meet logic with no buffer or pad between: soft_ready
+
+The timing repair at the floorplan had taken the port buffer of ``soft_ready`` away to
+reach the soft value port's clock gate enable sooner, so the port drove two gates
+directly. The flow now gives every signal port without a buffer or inverter a buffer
+beside its pin after the tree is built, and holds every port net, so that the repairs
+after it cannot take the buffer again. Every other check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - signoff-2
+     - signoff-3
+     - signoff-4
+   * - Setup slack, worst corner (ps)
+     - 29.0
+     - 25.9
+     - 26.3
+   * - Hold slack, worst corner (ps)
+     - 9.1
+     - 4.2
+     - 6.8
+   * - Synthesized cells
+     - 79,961
+     - 81,871
+     - 81,871
+   * - Verdict
+     - PASS
+     - FAIL (port_buffers)
+     - PASS
+
+signoff-4: the frozen RTL with port buffers held (route-6)
+----------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on the RTL of commit ``fbfcf40``: the layout from
+synthesis to GDS, the sign-off command, then the own scripts::
+
+  Clock tree: 1 port buffers added, 259 port nets held
+  6_final timing: slow setup WNS 19.3 TNS 0.0, hold WNS 22.3 TNS 0.0; fast setup WNS 136.2 TNS 0.0, hold WNS 3.8 TNS 0.0
+  SIGNOFF PASS pdcch_frontend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  X CHECK PASSED: 11 cases
+  VT CHECK PASSED: SLVT 8.7% of 113230 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 22783 flops shifted
+  OUTLINE CHECK PASSED
+
+The fanout check first stopped on the routed DEF, because its reader took routed points
+for connections (a crash, which counts as a failure). With the reader fixed it runs and
+fails::
+
+  FAIL  u_candidate_combiner.u_llr_gather.beat_data: 4 bits above 24, up to 26 sinks
+  FANOUT CHECK FAILED: 4 datapath flops of 1 registers above 24 sinks
+
+Synthesis gave at most 20 sinks for these flops. The layout adds a scan-in sink for
+each, and the timing repair rebuilds logic behind them. The register needs another copy
+in the RTL, and then a new layout and sign-off run; that was not done, so the item is
+listed in ``signoff/pending``. The sign-off figures of this run are in
+``runs/signoff.csv``.
