@@ -75,7 +75,7 @@ ci:
 	test $$failed -eq 0
 
 ci_bench:
-	signoff run signoff/pdcch_frontend.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-bench
+	signoff run signoff/pdcch_frontend.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 ci_place: place
 
