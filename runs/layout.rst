@@ -227,3 +227,20 @@ own final figures were 9 ps worse in setup and 1 ps worse in hold.
 
 ``doc/layout.png`` is the routed layout of route-4, drawn by ``make picture``
 (``scripts/layout_picture.tcl``) with M4 and above hidden.
+
+route-7: a copy of the combiner's beat data (not kept)
+------------------------------------------------------
+
+To clear the fanout miss of signoff-4, ``llr_gather`` drove each of the two soft
+buffers from its own copy of ``beat_data``. Synthesis then gave no datapath flop above
+22 sinks, and every bench run passed. The layout missed setup at SS on the path that
+the earlier runs had only just closed::
+
+  soft_ready -> input594 -> ... -> u_candidate_combiner.u_soft_output_buffer.u_clock_gate.u_cell/ENA   -21.9
+
+The clock gate of the soft value port registers is clocked about 125 ps before the
+mean arrival, and its enable takes ``soft_ready`` (578 ps of input delay) through four
+gates. The repair closed it in routes 3 to 6 but not here, so the change was taken back
+and the sign-off run was stopped. The enable must not depend on ``soft_ready`` in the
+same cycle: the next RTL change moves ``soft_ready`` out of the clock gate's enable and
+into the data path of the port registers, together with the beat data copy.
