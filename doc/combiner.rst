@@ -135,8 +135,10 @@ Flow control
 The decoder takes a beat when ``soft_valid`` and ``soft_ready`` are both high. While
 ``soft_valid`` is high and ``soft_ready`` is low, every ``soft_*`` output holds. The outputs
 come from the first entry of the skid buffer. Because ``soft_ready`` arrives late in the cycle,
-it only moves the two skid entries. It enables the port data register through a clock gate
-and selects the next value of the two valid flags, so it has four loads. The combiner's
+it only moves the two skid entries. It selects the hold multiplexer of the port data
+registers and the next value of the two valid flags. The port data registers are clocked
+through a clock gate only while a beat waits, and ``soft_ready`` is kept out of that gate's
+enable, because the gate is clocked well before the registers' mean arrival. The combiner's
 pipeline stalls on the registered occupancy of the second entry, so it runs one cycle behind
 ``soft_ready``. The port valid flag has a copy for internal use, so that each port register
 drives its port alone.

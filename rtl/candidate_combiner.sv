@@ -112,7 +112,7 @@ module candidate_combiner
   logic [1:0][Lanes-1:0][1:0][14:0] beat_sum_select_copy;
   logic [4:0] beat_count;
   logic beat_first;
-  logic [Lanes-1:0][7:0] beat_data;
+  logic [1:0][Lanes-1:0][7:0] beat_data_copy;
   logic [6:0] beat_length;
   logic [9:0] beat_tag;
 
@@ -367,7 +367,7 @@ module candidate_combiner
     .beat_sum_select_copy (beat_sum_select_copy),
     .beat_count       (beat_count),
     .beat_first       (beat_first),
-    .beat_data        (beat_data),
+    .beat_data_copy   (beat_data_copy),
     .beat_length      (beat_length),
     .beat_tag         (beat_tag)
   );
@@ -391,7 +391,7 @@ module candidate_combiner
     .beat_sum_select_copy (beat_sum_select_copy),
     .beat_count  (beat_count),
     .beat_first  (beat_first),
-    .beat_data   (beat_data),
+    .beat_data_copy (beat_data_copy),
     .beat_length (beat_length),
     .beat_tag    (beat_tag),
     .step_valid  (step_valid),

@@ -39,7 +39,7 @@ module llr_gather #(
   output logic [1:0][LANES-1:0][1:0][14:0] beat_sum_select_copy,
   output logic [4:0]                      beat_count,
   output logic                            beat_first,
-  output logic [LANES-1:0][LLR_WIDTH-1:0] beat_data,
+  output logic [1:0][LANES-1:0][LLR_WIDTH-1:0] beat_data_copy,
   output logic [6:0]                      beat_length,
   output logic [9:0]                      beat_tag
 );
@@ -397,7 +397,7 @@ module llr_gather #(
     beat_sum_select_copy <= {(4 * LANES){sum_select_next}};
     beat_count <= take;
     beat_first <= first_pass;
-    beat_data <= rotated;
+    beat_data_copy <= {2{rotated}};
     beat_length <= length;
     beat_tag <= tag;
   end

@@ -21,7 +21,7 @@ module rate_dematcher #(
   input  logic [1:0][LANES-1:0][1:0][14:0] beat_sum_select_copy,
   input  logic [4:0]                      beat_count,
   input  logic                            beat_first,
-  input  logic [LANES-1:0][LLR_WIDTH-1:0] beat_data,
+  input  logic [1:0][LANES-1:0][LLR_WIDTH-1:0] beat_data_copy,
   input  logic [6:0]                      beat_length,
   input  logic [9:0]                      beat_tag,
 
@@ -139,7 +139,7 @@ module rate_dematcher #(
       .write_valid  (buffer_write),
       .write_select (beat_select),
       .sum_select   (beat_sum_select_copy[buffer]),
-      .write_data   (beat_data),
+      .write_data   (beat_data_copy[buffer]),
       .read_address (c_read_address[buffer]),
       .read_data    (buffer_data[buffer])
     );

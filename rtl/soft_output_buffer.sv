@@ -37,12 +37,13 @@ module soft_output_buffer #(
   // Load the port register when it is empty or taken
   assign out_load = ~valid_copy | out_ready;
 
-  // The late ready enables the port data through a clock gate instead of
-  // selecting a hold multiplexer on every bit, to keep its fanout low. The
-  // data loads only with a beat, so the ports stay known while idle.
+  // The port data is clocked only while a beat waits, so the ports stay
+  // known while idle. The late ready must not reach the clock gate's enable,
+  // whose clock comes well before the registers' mean arrival, so it selects
+  // a hold multiplexer on the port registers instead.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      ((out_load & (spare_valid | accept)) | reset),
+    .enable      (spare_valid | accept | reset),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -53,7 +54,7 @@ module soft_output_buffer #(
     always_ff @(posedge out_clk) begin
       if (reset) begin
         out_data[bit_index] <= 1'b0;
-      end else begin
+      end else if (out_load) begin
         out_data[bit_index] <= spare_valid_copy[bit_index * 3 / WIDTH] ? spare_data[bit_index] : in_data[bit_index];
       end
     end
