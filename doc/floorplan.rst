@@ -163,8 +163,8 @@ scan enable pin through buffers).
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen at commit ``fbfcf40``. Its synthesis gives 17,707 um2 of standard
-cells and 19,599 um2 of macros after the layout (run signoff-4), and ``flow/outline.tcl``
+The RTL is frozen at commit ``c7df693``. Its synthesis gives 17,757 um2 of standard
+cells and 19,599 um2 of macros after the layout (run signoff-5), and ``flow/outline.tcl``
 sizes the core from the synthesized area at 53% utilization and 3:2:
 
 .. list-table::
@@ -176,13 +176,13 @@ sizes the core from the synthesized area at 53% utilization and 3:2:
      - Height (um)
      - Area (um2)
    * - Core
-     - 305.10
+     - 305.26
      - 203.58
-     - 62,112
+     - 62,145
    * - Die
-     - 309.42
+     - 309.58
      - 207.90
-     - 64,328
+     - 64,362
 
 The core lies 2.16 um inside the die on every side. After clock trees, repair and hold
 buffers the cells and macros cover 60.4% of the core.

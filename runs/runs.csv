@@ -14,3 +14,4 @@ route-4,detailed route,79971 (synthesis),19.8,0.0,7.8,0,0,36729,"extracted; 1091
 route-5,detailed route,81871 (synthesis),19.2,0.0,9.2,0,0,,"frozen RTL; soft_ready left without a port buffer by the floorplan repair; signed off as signoff-3 (FAIL port_buffers)"
 route-6,detailed route,81871 (synthesis),19.3,0.0,3.8,0,0,37306,"frozen RTL; port buffer added after the tree and port nets held; signed off as signoff-4 (PASS; extracted setup 26.3 SS, hold 6.8 FF)"
 route-7,final,81893 (synthesis),-21.9,-21.9,7.2,0,,,"beat data copied per soft buffer (fanout 22 at synthesis); setup miss on soft_ready to the soft output clock gate enable; change taken back, sign-off stopped"
+route-8,detailed route,82063 (synthesis),16.8,0.0,1.9,0,0,37356,"frozen RTL c7df693; beat data copied per soft buffer, soft_ready out of the port clock gate enable; signed off as signoff-5 (PASS; extracted setup 27.4 SS, hold 4.1 FF)"

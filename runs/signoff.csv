@@ -1,15 +1,15 @@
 name,figure,value
 pdcch_frontend,bench_delivery_cycles,4196
-pdcch_frontend,cell_area_um2,17706.8
-pdcch_frontend,core_area_um2,62112.3
-pdcch_frontend,die_area_um2,64328.4
+pdcch_frontend,cell_area_um2,17757.4
+pdcch_frontend,core_area_um2,62145.2
+pdcch_frontend,die_area_um2,64362.1
 pdcch_frontend,excepted_endpoints,932
 pdcch_frontend,exceptions,9
-pdcch_frontend,hold_slack_ns,0.006814
+pdcch_frontend,hold_slack_ns,0.004139
 pdcch_frontend,max_delays_ns,1.489
 pdcch_frontend,period_ns,0.889
-pdcch_frontend,power_mw,78.964
-pdcch_frontend,setup_slack_ns,0.026315
-pdcch_frontend,synth_cells,81871
-pdcch_frontend,timed_endpoints,94298
-pdcch_frontend,wire_length_um,774866
+pdcch_frontend,power_mw,79.0529
+pdcch_frontend,setup_slack_ns,0.027442
+pdcch_frontend,synth_cells,82063
+pdcch_frontend,timed_endpoints,94810
+pdcch_frontend,wire_length_um,800275
