@@ -73,3 +73,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_delivery_cycles"
 max = 5000
+
+# outline at RTL freeze: 53% starting utilization of the frozen synthesis
+# area, 3:2, core 305.26 x 203.58 um inside a die of 309.58 x 207.90 um
+[[goal]]
+figure = "die_area_um2"
+max = 64400
