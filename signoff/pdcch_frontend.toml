@@ -79,3 +79,51 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.578]
+
+# Planted faults, one for each own sign-off script and one for the bench.
+# Each build damages the copied layout files in place, by relative path.
+[[fault]]
+name = "joined_register_copies"
+build = "python3 tests/faults/join_register_copies.py build/flow/final/pdcch_frontend.def"
+command = "scripts/fanout_check build/flow/final/pdcch_frontend.def"
+says = "FAIL  u_candidate_combiner.epdcch_copy: 1 bits above 24"
+needs = ["build/flow/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "slvt_repeaters"
+build = "python3 tests/faults/slvt_repeaters.py build/flow/final/pdcch_frontend.def"
+command = "scripts/vt_check build/flow/final/pdcch_frontend.def"
+says = "VT CHECK FAILED: SLVT"
+needs = ["build/flow/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "test_enable_tied_low"
+build = "python3 tests/faults/tie_test_enable.py build/flow/final/pdcch_frontend.def"
+command = "scripts/scan_check build/flow/final/pdcch_frontend.def"
+says = "SCAN CHECK FAILED"
+needs = ["build/flow/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "port_data_without_reset"
+patch = "tests/faults/port_data_without_reset.patch"
+command = "scripts/x_check workload"
+says = "X CHECK FAILED: 1 of 1 cases (workload)"
+
+[[fault]]
+name = "die_rounded_up"
+build = "python3 tests/faults/round_die.py build/flow/orfs/results/asap7/pdcch_frontend/base/2_floorplan.def"
+command = "scripts/outline_check --def build/flow/orfs/results/asap7/pdcch_frontend/base/2_floorplan.def --netlist build/flow/orfs/results/asap7/pdcch_frontend/base/1_2_yosys.v"
+says = "FAIL  die"
+needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/2_floorplan.def", "build/flow/orfs/results/asap7/pdcch_frontend/base/1_2_yosys.v"]
+
+[[fault]]
+name = "port_register_on_clock_root"
+build = "python3 tests/faults/register_on_clock_root.py build/flow/final/pdcch_frontend.def"
+command = "python3 scripts/clock_report.py --def build/flow/final/pdcch_frontend.def --spef build/flow/final/pdcch_frontend.spef --out build/faults/clock_report"
+says = "FAIL core_clk SS: port register u_candidate_combiner.u_soft_output_buffer.out_valid"
+needs = ["build/flow/final/pdcch_frontend.def", "build/flow/final/pdcch_frontend.spef"]
+
+[[fault]]
+name = "combiner_length_space"
+patch = "tests/faults/combiner_length_space.patch"
+fails = "bench"
