@@ -412,6 +412,59 @@ falling edge of its chain's clock. After exactly the traced length, each
 chain has an odd number of inversions. The netlist runs with the kit's cell
 models from X, with no timing.
 
+Planted faults
+--------------
+
+Every own script, and the bench, is seen to fail on a planted fault by the sign-off
+command's ``faults`` check (``signoff run signoff/pdcch_frontend.toml --only faults``).
+Each fault is planted in a copy of the project and its build, and the check runs the
+script on the clean copy first, where it must pass. The builds are small scripts in
+``tests/faults/`` that damage the copied layout file in place, so run one only on a
+copy of the build folder. The RTL faults are patches for ``patch -p1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Fault
+     - What it plants
+     - Caught by
+   * - ``joined_register_copies``
+     - The loads of every copy of ``epdcch_copy`` in the candidate combiner are
+       moved onto the lowest copy in the final DEF, as synthesis does when it
+       joins registers that are equal from reset.
+     - ``scripts/fanout_check``, one flop far above 24 sinks
+   * - ``slvt_repeaters``
+     - Every LVT buffer and inverter of the final DEF becomes SLVT, as after a
+       repair step that is left only the SLVT repeaters.
+     - ``scripts/vt_check``, SLVT share above 35%
+   * - ``test_enable_tied_low``
+     - The test enable of the soft port data clock gate is moved from the
+       ``scan_en`` tree to a tie-low cell, so the gate follows its functional
+       enable in shift.
+     - ``scripts/scan_check``, mismatches on two chains
+   * - ``port_data_without_reset``
+     - The soft port data registers lose their reset and their clock during a
+       reset (RTL patch).
+     - ``scripts/x_check``, ``soft_tag`` unknown after the first ``COMMIT``
+   * - ``die_rounded_up``
+     - The die of the floorplan DEF is rounded up to whole microns while the
+       core stays, so the east and north margins grow.
+     - ``scripts/outline_check``, die margin
+   * - ``port_register_on_clock_root``
+     - The ``soft_valid`` port register is clocked from the net after the root
+       buffer of ``core_clk`` instead of its leaf.
+     - ``scripts/clock_report.py``, port register far from the mean arrival
+   * - ``combiner_length_space``
+     - The candidate combiner picks the DCI size of a gathered candidate by the
+       search space at the head of the candidate list instead of the gathered
+       slot's (RTL patch).
+     - the bench, soft value mismatches in ten of eleven runs
+
+The bench passes every run with the X fault's patch applied, because it checks the
+soft data, ``soft_first``, ``soft_last`` and ``soft_tag`` only on a beat that is taken,
+so only the X check sees that fault.
+
 Negative checks
 ---------------
 
