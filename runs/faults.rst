@@ -1,0 +1,72 @@
+Planted fault runs
+==================
+
+The ``faults`` check plants each ``[[fault]]`` of ``signoff/pdcch_frontend.toml`` in a
+copy of the project and its build, runs the fault's command on a clean copy, where it
+must pass, and then on the damaged copy, where it must fail and print the line given
+under ``says``. The bench fault is judged by the sign-off command's own bench check.
+The faults and the check that catches each are described in the verification guide,
+section "Planted faults".
+
+faults-1: every own script and the bench
+----------------------------------------
+
+``signoff run signoff/pdcch_frontend.toml --only faults -j 4`` on the final layout of
+run signoff-5 (route-8) and the RTL of commit ``7bb71d9``::
+
+  PASS  faults       7 of 7 items passed, 290 s
+  SIGNOFF PARTIAL pdcch_frontend (not signed off): 1 passed; not run: lock, design, ...
+
+The whole run took 4 min 51 s of wall time. The clock report's two timer sessions, on
+the clean and on the damaged copy, take about 2.5 min each and set the length of the
+run. Every other command finished within a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Fault
+     - Clean copy
+     - Damaged copy
+   * - ``joined_register_copies``
+     - ``FANOUT CHECK PASSED: no datapath flop above 24 sinks``
+     - ``FAIL  u_candidate_combiner.epdcch_copy: 1 bits above 24, up to 142 sinks``
+   * - ``slvt_repeaters``
+     - ``VT CHECK PASSED: SLVT 9.2% of 113408 cells, limit 35%``
+     - ``VT CHECK FAILED: SLVT 44.4% of 113408 cells, limit 35%``
+   * - ``test_enable_tied_low``
+     - ``SCAN CHECK PASSED: 8 chains, 22911 flops shifted``
+     - ``scan: chain 1 length 3209: 256 bits compared, 136 mismatches, 5 unknown``
+       and ``SCAN CHECK FAILED: 3 problems``
+   * - ``port_data_without_reset``
+     - ``X CHECK PASSED: 1 cases``
+     - ``x_check: 9285 soft output misses``, ``X CHECK FAILED: 1 of 1 cases (workload)``
+   * - ``die_rounded_up``
+     - ``OUTLINE CHECK PASSED``
+     - ``FAIL  die 310.00 x 208.00 um, core margins 2.16, 2.16, 2.58, 2.26 um``
+   * - ``port_register_on_clock_root``
+     - ``clock report: PASS (0 faults, limit 30 ps)``
+     - ``FAIL core_clk SS: port register ...out_valid$_DFFE_PP_/CLK at 24.1 ps,
+       -234.8 ps from the mean 258.9``
+   * - ``combiner_length_space``
+     - bench passes
+     - ``run/test=aggressor_shifts: BENCH FAIL``
+
+Each fault was first planted by hand on a copy of the built file, and the script was
+seen to fail on it. The scan fault breaks two of the eight chains (1 and 5), and the X
+fault leaves ``soft_first``, ``soft_last`` and ``soft_tag`` unknown after the first
+``COMMIT`` while no beat has been sent::
+
+  x_check: MISS at 127000: soft_valid 0 soft_first x soft_last x soft_tag xxxxxxxxxx
+
+By hand the combiner patch failed ten of the eleven bench runs (all but
+``epdcch_distributed``), the first at soft beat 344 of ``workload``::
+
+  soft beat 344: got tag 061 first 1 last 0 data ef20e7, expected tag 061 first 1 last 0 data be3f97
+
+The bench passes every run with the X fault's patch applied (``--only bench``, 15 of
+15 items), so that fault is caught by the X check alone.
+
+The X fault runs only the ``workload`` case of the X check, and the clock report fault
+shifts a single register of ``core_clk``. The checks' response to faults of
+``fabric_clk`` registers and to the other X check cases was not tried.
