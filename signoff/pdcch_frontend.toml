@@ -127,3 +127,10 @@ needs = ["build/flow/final/pdcch_frontend.def", "build/flow/final/pdcch_frontend
 name = "combiner_length_space"
 patch = "tests/faults/combiner_length_space.patch"
 fails = "bench"
+
+[[fault]]
+name = "scan_holds_bypassed"
+build = "python3 tests/faults/bypass_scan_holds.py build/flow/final/pdcch_frontend.def"
+command = "scripts/hold_classes build/flow/final/pdcch_frontend.def"
+says = "hold buffers not classified"
+needs = ["build/flow/final/pdcch_frontend.def"]
