@@ -460,6 +460,11 @@ copy of the build folder. The RTL faults are patches for ``patch -p1``.
        search space at the head of the candidate list instead of the gathered
        slot's (RTL patch).
      - the bench, soft value mismatches in ten of eleven runs
+   * - ``scan_holds_bypassed``
+     - Every scan input that a hold buffer drives alone is moved back onto the
+       buffer's input net in the final DEF, as a chain stitched again after the
+       hold repair would be, and the buffers are left with no load.
+     - ``scripts/hold_classes``, hold buffers with no sink
 
 The bench passes every run with the X fault's patch applied, because it checks the
 soft data, ``soft_first``, ``soft_last`` and ``soft_tag`` only on a beat that is taken,

@@ -8,18 +8,27 @@ under ``says``. The bench fault is judged by the sign-off command's own bench ch
 The faults and the check that catches each are described in the verification guide,
 section "Planted faults".
 
-faults-1: every own script and the bench
-----------------------------------------
+faults-1: the own scripts and the bench
+---------------------------------------
 
 ``signoff run signoff/pdcch_frontend.toml --only faults -j 4`` on the final layout of
-run signoff-5 (route-8) and the RTL of commit ``7bb71d9``::
+run signoff-5 (route-8) and the RTL of commit ``7bb71d9``, with the first seven faults::
 
   PASS  faults       7 of 7 items passed, 290 s
-  SIGNOFF PARTIAL pdcch_frontend (not signed off): 1 passed; not run: lock, design, ...
 
 The whole run took 4 min 51 s of wall time. The clock report's two timer sessions, on
 the clean and on the damaged copy, take about 2.5 min each and set the length of the
 run. Every other command finished within a minute.
+
+faults-2: with the hold buffer classifier
+-----------------------------------------
+
+The same run after the hold buffer classifier was merged, with its fault last::
+
+  PASS  faults       8 of 8 items passed, 320 s
+  SIGNOFF PARTIAL pdcch_frontend (not signed off): 1 passed; not run: lock, design, ...
+
+The run took 5 min 21 s of wall time. The lines of both runs are below.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +60,9 @@ run. Every other command finished within a minute.
    * - ``combiner_length_space``
      - bench passes
      - ``run/test=aggressor_shifts: BENCH FAIL``
+   * - ``scan_holds_bypassed``
+     - ``hold_classes: PASS (25050 hold buffers in 8 s)``
+     - ``FAIL  15672 hold buffers not classified, e.g. ['hold10222 (no sink)', ...]``
 
 Each fault was first planted by hand on a copy of the built file, and the script was
 seen to fail on it. The scan fault breaks two of the eight chains (1 and 5), and the X
