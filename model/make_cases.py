@@ -847,6 +847,66 @@ def run_ahb():
     return case
 
 
+def commit_before_dmrs(case, old, new, record, following):
+    """Subframe n on old with a commit of new in its symbol 12. Symbol 0 of n + 1 follows
+    symbol 13 back to back and loads new before the DMRS estimates of n arrive."""
+    scene = case.scene
+    subframe = record["subframe"]
+    old_prbs = old["epdcch_prb"][:control.pair_count(old)]
+    new_prbs = new["epdcch_prb"][:control.pair_count(new)]
+    symbol12 = case.flag()
+    committed = case.flag()
+    symbols = scene.subframe(subframe, old_prbs, True)
+    dmrs = scene.dmrs_estimates(old_prbs)
+    crs = scene.crs_estimates()
+    start = case.flag()
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    case.signal(start)
+    for symbol in range(SYMBOLS):
+        if symbol == 12:
+            case.signal(symbol12)
+        case.tone(symbol, subframe, symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, crs)
+    case.fabric_wait(start)
+    case.write_record(record)
+    case.fabric_wait(symbol12)
+    case.commit(new)
+    case.fabric_signal(committed)
+    pdcch, epdcch = case.model.subframe(old, record, subframe, symbols, crs, dmrs)
+    case.expect_phase(pdcch)
+    case.expect_phase(epdcch)
+    case.pdcch_phases += 1
+    case.epdcch_phases += 1
+
+    # Subframe n + 1 starts with the new shadow while the DMRS estimates of n are still due
+    case.wait_flag(committed)
+    subframe = following["subframe"]
+    symbols = scene.subframe(subframe, new_prbs, True)
+    start = case.flag()
+    case.signal(start)
+    case.tone(0, subframe, symbols[0])
+    case.idle(200)
+    case.serving(DMRS, dmrs)
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    crs = scene.crs_estimates()
+    dmrs = scene.dmrs_estimates(new_prbs)
+    for symbol in range(1, SYMBOLS):
+        case.tone(symbol, subframe, symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, crs)
+    case.serving(DMRS, dmrs)
+    case.fabric_wait(start)
+    case.write_record(following)
+    pdcch, epdcch = case.model.subframe(new, following, subframe, symbols, crs, dmrs)
+    case.expect_phase(pdcch)
+    case.expect_phase(epdcch)
+    case.pdcch_phases += 1
+    case.epdcch_phases += 1
+
+
 def run_commit_during_phase():
     """A commit in symbol 12 of subframe n changes the pair set and sizes for n + 1."""
     scene = Scene(seed=101, n_rb=25, serving_cell_id=88, aggressor_ids=(90,))
@@ -862,56 +922,7 @@ def run_commit_during_phase():
     case.subframe(old, case.record(0, 2, 0x6001), 0)
 
     # Commit in symbol 12; symbol 0 of subframe 2 follows symbol 13 back to back
-    symbol12 = case.flag()
-    committed = case.flag()
-    symbols = scene.subframe(1, old["epdcch_prb"], True)
-    dmrs = scene.dmrs_estimates(old["epdcch_prb"])
-    crs = scene.crs_estimates()
-    start = case.flag()
-    case.wait_beats(len(case.expect))
-    case.idle(40)
-    case.signal(start)
-    for symbol in range(SYMBOLS):
-        if symbol == 12:
-            case.signal(symbol12)
-        case.tone(symbol, 1, symbols[symbol])
-        if symbol == 4:
-            case.serving(CRS, crs)
-    case.fabric_wait(start)
-    case.write_record(case.record(1, 2, 0x6001))
-    case.fabric_wait(symbol12)
-    case.commit(new)
-    case.fabric_signal(committed)
-    pdcch, epdcch = case.model.subframe(old, case.record(1, 2, 0x6001), 1, symbols, crs, dmrs)
-    case.expect_phase(pdcch)
-    case.expect_phase(epdcch)
-    case.pdcch_phases += 1
-    case.epdcch_phases += 1
-
-    # Subframe 2 starts with the new shadow while the DMRS estimates of 1 are still due
-    case.wait_flag(committed)
-    symbols = scene.subframe(2, new["epdcch_prb"], True)
-    start = case.flag()
-    case.signal(start)
-    case.tone(0, 2, symbols[0])
-    case.idle(200)
-    case.serving(DMRS, dmrs)
-    case.wait_beats(len(case.expect))
-    case.idle(40)
-    crs = scene.crs_estimates()
-    dmrs = scene.dmrs_estimates(new["epdcch_prb"])
-    for symbol in range(1, SYMBOLS):
-        case.tone(symbol, 2, symbols[symbol])
-        if symbol == 4:
-            case.serving(CRS, crs)
-    case.serving(DMRS, dmrs)
-    case.fabric_wait(start)
-    case.write_record(case.record(2, 1, 0x6002))
-    pdcch, epdcch = case.model.subframe(new, case.record(2, 1, 0x6002), 2, symbols, crs, dmrs)
-    case.expect_phase(pdcch)
-    case.expect_phase(epdcch)
-    case.pdcch_phases += 1
-    case.epdcch_phases += 1
+    commit_before_dmrs(case, old, new, case.record(1, 2, 0x6001), case.record(2, 1, 0x6002))
 
     # A commit in symbol 12 of subframe 3 loads while EPDCCH(3) runs in symbol 0 of 4
     third = dict(new, epdcch_dci_size_1=70, epdcch_dci_size_2=20, dci_size_1=30,
@@ -925,6 +936,18 @@ def run_commit_during_phase():
     case.commit(third)
     case.fabric_signal(committed)
     case.subframe(third, case.record(4, 2, 0x6004), 4, wait_symbol=1)
+
+    # New pair PRBs for subframe 5, then a commit in its symbol 12 that leaves two pairs
+    # before its DMRS estimates arrive; the set length must follow subframe 5
+    fourth = dict(third, epdcch_prb=[0, 4, 7, 10, 14, 17, 19, 22])
+    fifth = dict(fourth, epdcch_pair_code=0, epdcch_prb=[8, 16, 0, 0, 0, 0, 0, 0],
+                 epdcch_candidates=[2, 2, 1, 1, 0, 0])
+    committed = case.flag()
+    case.fabric_wait_beats(len(case.expect))
+    case.commit(fourth)
+    case.fabric_signal(committed)
+    case.wait_flag(committed)
+    commit_before_dmrs(case, fourth, fifth, case.record(5, 2, 0x6005), case.record(6, 3, 0x6006))
     case.finish()
     return case
 
