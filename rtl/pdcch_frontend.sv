@@ -463,6 +463,8 @@ module pdcch_frontend
     .scan_en       (scan_en),
     .configured    (configured),
     .tone_config   (tone_config),
+    .symbol_start  (symbol_start),
+    .symbol_index  (symbol_index),
     .serving_valid (serving_valid),
     .serving_first (serving_first),
     .serving_kind  (serving_kind),

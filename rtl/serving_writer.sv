@@ -8,6 +8,8 @@ module serving_writer
   input  logic         scan_en,
   input  logic         configured,
   input  config_t      tone_config,
+  input  logic         symbol_start,
+  input  logic [3:0]   symbol_index,
   input  logic         serving_valid,
   input  logic         serving_first,
   input  logic         serving_kind,
@@ -46,6 +48,18 @@ module serving_writer
     port_data <= serving_data;
   end
 
+  // Pair count of the subframe of the last symbol 13. DMRS estimates of subframe n
+  // may arrive after a commit has reached the shadow at the start of n + 1.
+  logic [1:0] dmrs_pair_code;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dmrs_pair_code <= '0;
+    end else if (symbol_start && symbol_index == 4'd13) begin
+      dmrs_pair_code <= tone_config.epdcch_pair_code;
+    end
+  end
+
   // Set length from the configuration, taken at the first beat
   logic [7:0] crs_total;
   logic [7:0] dmrs_total;
@@ -54,7 +68,7 @@ module serving_writer
   assign crs_total = {tone_config.n_rb, 1'b0};
 
   always_comb begin
-    case (tone_config.epdcch_pair_code)
+    case (dmrs_pair_code)
       2'd0: dmrs_total = 8'd8;
       2'd1: dmrs_total = 8'd16;
       default: dmrs_total = 8'd32;

@@ -16,6 +16,10 @@ module serving_writer_tb;
   logic scan_en = 1'b0;
   logic configured = 1'b0;
   config_t tone_config = '0;
+
+  // Every cycle counts as a symbol 13 start, so the pair count follows the stream
+  logic symbol_start = 1'b1;
+  logic [3:0] symbol_index = 4'd13;
   logic serving_valid = 1'b0;
   logic serving_first = 1'b0;
   logic serving_kind = 1'b0;
