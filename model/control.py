@@ -175,6 +175,9 @@ def config_errors(config):
             for pair in range(pair_count(config)):
                 if config["epdcch_prb"][pair] >= config["n_rb"]:
                     errors.append("epdcch_prb[%d]" % pair)
+            for pair in range(1, pair_count(config)):
+                if config["epdcch_prb"][pair] <= config["epdcch_prb"][pair - 1]:
+                    errors.append("epdcch_prb[%d]" % pair)
     return sorted(set(errors))
 
 

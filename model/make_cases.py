@@ -752,7 +752,16 @@ def run_ahb():
                  dict(default, epdcch_pair_code=3), dict(default, serving_cell_id=504),
                  dict(default, epdcch_enable=1, epdcch_prb=[0, 15, 0, 0, 0, 0, 0, 0], n_rb=15),
                  dict(default, epdcch_enable=1, epdcch_start_symbol=5)]
+
+    # PRB lists that are not strictly ascending over the configured pairs
+    bad_cases += [dict(default, epdcch_enable=1, n_rb=15, epdcch_pair_code=0,
+                       epdcch_prb=[6, 6, 0, 0, 0, 0, 0, 0]),
+                  dict(default, epdcch_enable=1, n_rb=15, epdcch_pair_code=1,
+                       epdcch_prb=[1, 4, 3, 9, 0, 0, 0, 0]),
+                  dict(default, epdcch_enable=1, n_rb=25, epdcch_pair_code=2,
+                       epdcch_prb=[0, 2, 5, 7, 11, 13, 18, 18])]
     for bad in bad_cases:
+        assert not control.config_valid(bad)
         case.stage(bad)
         case.write(control.COMMIT, 1, response=ERROR)
         case.read(control.STATUS, 0, COMMIT_PENDING)
