@@ -113,6 +113,9 @@ module register_file
       for (int pair = 0; pair < MaxEpdcchPairs; pair++) begin
         if (pair < pair_count && value.epdcch_prb[pair] >= value.n_rb) valid = 1'b0;
       end
+      for (int pair = 1; pair < MaxEpdcchPairs; pair++) begin
+        if (pair < pair_count && value.epdcch_prb[pair] <= value.epdcch_prb[pair-1]) valid = 1'b0;
+      end
     end
     return valid;
   endfunction

@@ -412,7 +412,7 @@ module control_tb;
     stage(1, 32'h0001_0000 | 32'(cell_id + 9'd1));
     stage(2, 32'h0001_0000 | 32'(cell_id + 9'd3));
     stage(5, {7'd0, 9'd77, 5'd0, start_symbol, 2'd0, 2'd1, 2'd0, 1'b1, epdcch_on});
-    stage(7, 32'h0405_0201);
+    stage(7, 32'h0504_0201);
   endtask
 
   task automatic wait_commit_done(input int limit = 10);
@@ -858,6 +858,10 @@ module control_tb;
     stage(8, 32'h0000_0032);
     write_register(RegCommit, 32'h1, 1'b1);
     stage(5, 32'h0000_0011);
+    write_register(RegCommit, 32'h1, 1'b1);
+    stage(7, 32'h0301_0200);
+    write_register(RegCommit, 32'h1, 1'b1);
+    stage(7, 32'h0302_0100);
     write_register(RegCommit, 32'h1, 1'b0);
     wait_commit_done();
     stage(8, 32'h0000_0000);
