@@ -71,13 +71,16 @@ class Frontend:
 
         return combiner.epdcch_stream(config, record, candidate)
 
-    def subframe(self, config, record, subframe, symbols, crs_beats, dmrs_beats):
+    def subframe(self, config, record, subframe, symbols, crs_beats, dmrs_beats, missing=()):
         """Run one whole subframe; returns (PDCCH beats, EPDCCH beats).
 
-        record None means no phase runs (no SUBFRAME record for this subframe).
+        record None means no phase runs (no SUBFRAME record for this subframe). The
+        symbols in missing never arrive.
         """
         self.load_shadow(config)
         for symbol in range(SYMBOLS):
+            if symbol in missing:
+                continue
             self.symbol(config, subframe, symbol, symbols[symbol])
             if symbol == 4 and crs_beats:
                 self.serving(config, equalizer.CRS, crs_beats)

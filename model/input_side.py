@@ -127,6 +127,7 @@ class InputSide:
         self.fresh = True
         self.expected = None
         self.carry = {}
+        self.previous = None
 
     def restart(self):
         """estimator_restart at a subframe start."""
@@ -158,6 +159,7 @@ class InputSide:
                 cleaned = self.cancel(config, symbol, pilots, offsets, colliding, swap, tones)
 
         writes = self.pack(config, symbol, serving_shift, cleaned)
+        self.previous = symbol
 
         if symbol == 11 and usable:
             for address in range(2 * n_rb):
@@ -287,7 +289,11 @@ class InputSide:
             if prb not in pairs:
                 continue
             pair = pairs[prb]
-            res = list(self.carry.get(pair, [])) if before % 4 else []
+            res = []
+            if before % 4 and self.previous == symbol - 1:
+                res = list(self.carry[pair])
+            elif before % 4:
+                res = [0] * (before % 4)
             for j in range(12):
                 if symbol in DMRS_SYMBOLS and j in DMRS_SUBCARRIERS:
                     continue

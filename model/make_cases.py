@@ -263,7 +263,8 @@ class Case:
     def subframe(self, config, record, subframe, wait_symbol=0, figure=False, hooks=None,
                  record_late=False, symbol_data=None, symbol0=None, before_record=None,
                  extra_records=(), send_dmrs=True, epdcch_cut=False, crs_after=4,
-                 pdcch_runs=True, epdcch_runs=True, later_records=(), record_written=False):
+                 pdcch_runs=True, epdcch_runs=True, later_records=(), record_written=False,
+                 missing=()):
         """One subframe of tones and estimates, its record and its expected beats.
 
         wait_symbol is the symbol before which the core waits for every beat so far,
@@ -277,7 +278,8 @@ class Case:
         come too late, so the PDCCH phase is abandoned while it equalizes.
         pdcch_runs and epdcch_runs False say that the phase is abandoned for a reason
         that the caller sets up. later_records are written after this subframe's own
-        record, and record_written says that an earlier subframe wrote it.
+        record, and record_written says that an earlier subframe wrote it. The symbols
+        in missing get no burst.
         """
         pdcch_late = crs_after == 13
         hooks = hooks or {}
@@ -291,7 +293,7 @@ class Case:
         # Expected beats from the model
         no_phases = record_late or pdcch_late or not pdcch_runs
         pdcch, epdcch_beats = self.model.subframe(config, None if no_phases else record, subframe,
-                                                  symbols, crs_beats, dmrs_beats)
+                                                  symbols, crs_beats, dmrs_beats, missing)
 
         # Core: tones with the estimates after symbols 4 and 13
         for symbol in range(SYMBOLS):
@@ -304,7 +306,7 @@ class Case:
                 self.signal(start)
             if symbol == 0 and symbol0 is not None:
                 symbol0(subframe, symbols[0])
-            else:
+            elif symbol not in missing:
                 self.tone(symbol, subframe, symbols[symbol])
             if symbol == crs_after:
                 if figure:
@@ -459,6 +461,11 @@ def run_small_bandwidth():
     # Subframe 6 gets no record: both its phases are abandoned
     case.subframe(config, case.record(6, 1, 0x0107), 6, record_late=True)
     case.subframe(config, case.record(7, 2, 0x0108), 7)
+
+    # Symbols 5 and 12 are left out, so the words that straddle them into symbols 6
+    # and 13 start with two zero REs
+    case.subframe(config, case.record(8, 1, 0x0109), 8, missing=(5,))
+    case.subframe(config, case.record(9, 3, 0x010A), 9, missing=(12,))
     case.finish(events=PDCCH_ABANDONED | EPDCCH_ABANDONED)
     return case
 
