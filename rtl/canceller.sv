@@ -193,6 +193,17 @@ module canceller
   logic [3:0] pair_count;
   logic [6:0] region_before;
   logic [9:0] reg_base;
+  logic [3:0] last_symbol;
+  logic carry_kept;
+
+  // A straddling word takes its first REs from the carry only when the burst just
+  // before was the symbol before; after a missing symbol 5 or 12 they are zero
+  always_ff @(posedge clk) begin
+    if (symbol_begin) begin
+      last_symbol <= begin_symbol;
+      carry_kept <= (begin_symbol == last_symbol + 4'd1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (symbol_begin) begin
@@ -378,6 +389,7 @@ module canceller
   logic [2:0] cancel_pair;
   logic [3:0] cancel_pair_index;
   logic cancel_pair_last;
+  logic cancel_carry_kept;
   logic [9:0] cancel_reg_base;
   logic [6:0] cancel_region_before;
   logic [3:0] cancel_symbol;
@@ -411,6 +423,7 @@ module canceller
     cancel_pair <= pair;
     cancel_pair_index <= pair_index;
     cancel_pair_last <= pair_last;
+    cancel_carry_kept <= carry_kept;
     cancel_reg_base <= reg_base;
     cancel_region_before <= region_before;
     cancel_symbol <= symbol_number;
@@ -500,6 +513,7 @@ module canceller
   logic [1:0] store_slot;
   logic [2:0] store_pair;
   logic [17:0] store_carry_in_copy;
+  logic [11:0] store_carry_kept_copy;
   logic store_carry_out;
   logic [6:0] store_prb;
   logic [1:0] store_symbol;
@@ -531,6 +545,7 @@ module canceller
     store_slot <= cancel_epdcch ? pair_re[1:0] : cancel_reg_slot;
     store_pair <= cancel_pair;
     store_carry_in_copy <= {18{cancel_epdcch & (cancel_pair_index == 4'd0) & (pair_re[1:0] == 2'd2)}};
+    store_carry_kept_copy <= {12{cancel_carry_kept}};
     store_carry_out <= cancel_epdcch & cancel_pair_last & (pair_re[1:0] == 2'd1);
     store_prb <= cancel_prb;
     store_symbol <= cancel_symbol[1:0];
@@ -550,11 +565,18 @@ module canceller
   // Each sixth of an assembly word with its own copy of the carry flag
   for (genvar slot = 0; slot < 3; slot++) begin : g_assembly
     for (genvar part = 0; part < 6; part++) begin : g_part
+      logic [7:0] carried;
+
+      if (slot == 2) begin : g_data
+        assign carried = store_data[8 * part +: 8];
+      end else begin : g_carry
+        assign carried = estimate_data[48 * slot + 8 * part +: 8] & {8{store_carry_kept_copy[6 * slot + part]}};
+      end
+
       always_ff @(posedge clk) begin
         if (store_valid_copy[slot]) begin
           if (store_carry_in_copy[6 * slot + part]) begin
-            assembly[slot][8 * part +: 8] <= (slot == 2) ? store_data[8 * part +: 8]
-                                                         : estimate_data[48 * slot + 8 * part +: 8];
+            assembly[slot][8 * part +: 8] <= carried;
           end else if (store_slot == 2'(slot)) begin
             assembly[slot][8 * part +: 8] <= store_data[8 * part +: 8];
           end
