@@ -982,7 +982,23 @@ def run_back_to_back():
         subframe = 5 + index
         case.subframe(config, case.record(subframe, cfi, 0x7A00 + index), subframe,
                       wait_symbol=1 if index else 0)
-    case.finish()
+
+    # The record of subframe 0 is taken about 470 cycles before subframe 1 starts, so
+    # the 909-cycle REG map is abandoned while it is built. The record of 1, written
+    # during 0, is held, and its map starts in the cycle after the abort.
+    late = case.flag()
+
+    def late_records():
+        case.fabric_wait(late)
+        case.fabric_idle(250)
+        case.write_record(case.record(0, 3, 0x7A05))
+        case.write_record(case.record(1, 1, 0x7A06))
+
+    case.subframe(config, case.record(0, 3, 0x7A05), 0, wait_symbol=1, pdcch_runs=False,
+                  record_written=True, hooks={13: lambda: case.signal(late)},
+                  before_record=late_records)
+    case.subframe(config, case.record(1, 1, 0x7A06), 1, wait_symbol=1, record_written=True)
+    case.finish(events=PDCCH_ABANDONED | EPDCCH_ABANDONED)
     return case
 
 
