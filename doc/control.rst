@@ -99,8 +99,13 @@ A staged configuration is invalid, and its commit is refused, when any of these 
 - ``ue_enable`` is 1 and ``dci_size_1`` or ``dci_size_2`` is outside 17 to 80,
 - ``pair_code`` is 3,
 - ``EPDCCH.enable`` is 1 and any of ``EPDCCH_SIZES`` is outside 17 to 80, the PRB of
-  a configured pair (pairs 0 to 1, 0 to 3 or 0 to 7) is ``n_rb`` or above,
+  a configured pair (pairs 0 to 1, 0 to 3 or 0 to 7) is ``n_rb`` or above, the PRB of
+  a configured pair other than pair 0 is not above the PRB of the pair before it,
   ``start_symbol`` is above 4, or ``scrambling_id`` is above 503.
+
+The PRBs of the configured pairs must therefore be strictly ascending. A refused
+commit leaves the configuration in force, and ``COMMIT[0]`` stays 0. PRBs of pairs
+beyond the pair count are not checked.
 
 .. _commit:
 
@@ -210,7 +215,9 @@ belongs to the latest subframe and is forgotten at the next subframe start, so t
 estimates of ``n`` must be delivered after symbol 4 of ``n`` starts and be complete
 before symbol 0 of ``n + 1`` starts. A ``serving_dmrs_done`` belongs to the subframe
 of the last symbol 13 and is forgotten at the next start of symbol 13, so the DMRS
-estimates of ``n`` must come after the last RE of symbol 13 of ``n``.
+estimates of ``n`` must come after the last RE of symbol 13 of ``n``. Their number is
+set by the pair count of ``n`` in the same way, taken when symbol 13 of ``n`` starts, so
+they may come after a commit has reached the shadow at the start of ``n + 1``.
 
 ``PHASES`` counts every phase that reaches its end pulse.
 
@@ -241,6 +248,14 @@ come in the cycle after ``phase_abort``. A ``pdcch_equalize_done`` or
 
 These reads are safe because the canceller's first write of a symbol needs four REs
 of it, so it comes at least 4 cycles after the symbol's ``symbol_start``.
+
+An abandonment can also fall while the REG map of PDCCH(n) is being built, when its
+record was taken less than ``T_map`` (see Deadlines) before the next subframe start.
+The builder then stops in the ``phase_abort`` cycle and writes no further map word. A
+``reg_map_done`` of that map in the cycle of the subframe start or of ``phase_abort``
+does not count. The partly written map is never read. The next ``reg_map_start``
+builds the map of the next record from its beginning, and it can come in the cycle
+after ``phase_abort`` when that record is already held.
 
 An abandoned PDCCH phase has streamed no soft values, since combining starts only
 after ``pdcch_equalize_done``. An abandoned EPDCCH phase has streamed a prefix of its
@@ -388,7 +403,8 @@ and then all in one run. The four-state simulator passes the combined run as wel
        read-only registers, an ERROR between two OKAY beats, IDLE and BUSY transfers,
        an unselected transfer and one stalled by another slave's ``ahb_hready``.
    * - ``commit``
-     - Each invalid configuration refused, a commit right after a staging write, a
+     - Each invalid configuration refused (a repeated and a falling PRB list among
+       them), a commit right after a staging write, a
        second commit while pending, a write of 0, the shadow load at the next subframe
        start, ``estimator_restart`` on a bandwidth change and not on a filter change.
    * - ``fabric_reset``

@@ -146,3 +146,56 @@ Second review
      - The SUBFRAME register carries the subframe number. A record is used only for its
        own subframe, and a stale one is discarded and flagged.
      - run ``ahb`` (late and stale records)
+
+Known limitations designed out
+------------------------------
+
+These cases stood in the specification as known limitations and are now designed out.
+Each failing case was first added to a bench run and seen to fail on the RTL as it
+stood, except L-4, whose outcome the RTL already met. The fix went into the
+specification, the reference model and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - A commit in symbol 12 of subframe 5 cuts eight EPDCCH pairs to two, and the
+       shadow loads it at symbol 0 of 6, before the DMRS estimates of 5. The serving
+       writer counted 8 beats, so EPDCCH(5) equalized pairs 2 to 7 with stale DMRS
+       words (400 soft value mismatches).
+     - serious
+     - A DMRS set has four beats for each pair of the subframe whose symbol 13 started
+       last. The serving writer latches the pair count at every symbol 13 start.
+     - run ``commit_during_phase`` (subframes 5 and 6)
+   * - L-2
+     - A commit of a PRB list that repeats or falls (6, 6 with two pairs, 1, 4, 3, 9
+       with four) got OKAY, and a repeated PRB left the higher pair's tone region
+       unwritten.
+     - moderate
+     - With EPDCCH enabled, the configured PRBs must be strictly ascending, or the
+       commit gets ERROR and the configuration in force stays.
+     - run ``ahb`` (three refused lists), control unit test ``commit``
+   * - L-3
+     - Symbol 5 of a subframe never arrives. The word that straddles into symbol 6 was
+       completed with the carry of an older symbol 12 in the RTL but shifted in the
+       model (40 soft value mismatches).
+     - moderate
+     - Words have fixed places. The straddling word takes its first two REs from
+       symbol 5 (12) only when the burst just before symbol 6 (13) was that symbol,
+       else they are 0. Words of a missing symbol keep their contents.
+     - run ``small_bandwidth`` (no symbol 5 in subframe 8, no symbol 12 in 9)
+   * - L-4
+     - The record of subframe 0 is taken about 470 cycles before subframe 1 starts,
+       while the next record is already held, so the 909-cycle REG map is abandoned
+       while it is built and the next map starts in the cycle after ``phase_abort``.
+     - moderate
+     - Specified: the builder stops at ``phase_abort``, a done pulse of that map does
+       not count, the partial map is never read, and the next map is built from its
+       start. A copy of the RTL whose builder ignores ``phase_abort`` fails the run.
+     - run ``back_to_back`` (subframes 0 and 1)

@@ -36,7 +36,10 @@ start that arrives while it is busy.
 
 ``phase_abort`` returns the unit to idle in the next cycle. The lanes' outputs of the
 abandoned phase are not written, because writes are blocked for the 12 cycles after
-an abort. A new phase cannot write sooner than that.
+an abort. A new phase cannot write sooner than that. An abort while the REG map is
+built also returns the builder to idle, so it writes no further map word and gives no
+``reg_map_done`` for that map after the ``phase_abort`` cycle. The next ``reg_map_start``, which can come in the
+cycle after ``phase_abort``, builds a whole new map.
 
 REG map
 -------

@@ -125,12 +125,15 @@ Control region
 EPDCCH region
   Only when ``epdcch_enable`` is set: PRB ``epdcch_prb[p]`` for pairs ``p`` below the
   pair count (2, 4 or 8 for ``epdcch_pair_code`` 0, 1 or 2), from symbol 3 (4 when
-  ``n_rb`` is at most 10) to symbol 13. When two pairs name one PRB, only the lower pair
-  is stored. DMRS REs (subcarriers 0, 1, 5, 6, 10 and 11 of the PRB in symbols 5, 6, 12
-  and 13) are left out and serving CRS REs are kept. RE ``e`` of pair ``p`` in arrival
-  order goes to word ``800 + 27 p + e div 4``. Symbols 5 and 12 end with half a word,
-  whose two REs wait in the aggressor RAM at address ``200 + p`` and complete the word
-  with the first two REs of symbols 6 and 13 (see Memories).
+  ``n_rb`` is at most 10) to symbol 13. The commit check keeps the configured PRBs
+  strictly ascending, so no two pairs name one PRB. DMRS REs (subcarriers 0, 1, 5, 6,
+  10 and 11 of the PRB in symbols 5, 6, 12 and 13) are left out and serving CRS REs are
+  kept. RE ``e`` of pair ``p`` in arrival order goes to word ``800 + 27 p + e div 4``.
+  Symbols 5 and 12 end with half a word, whose two REs wait in the aggressor RAM at
+  address ``200 + p`` and complete the word with the first two REs of symbols 6 and 13
+  (see Memories). The canceller keeps the symbol of the last burst and takes the
+  waiting REs only when symbol 6 (13) follows symbol 5 (12) directly. After a missing
+  symbol 5 or 12 the first two REs of the word are 0.
 
 Every word is written whole. RE ``j`` of a word is at bits ``[48j + 47:48j]``, packed as
 ``tone_data``. A REG word also holds the PRB in ``[198:192]`` and the symbol in

@@ -51,7 +51,8 @@ Ports
      - 4
      - in
      - core
-     - OFDM symbol of the subframe, 0 to 13. Constant over a symbol.
+     - OFDM symbol of the subframe, 0 to 13. Constant over a symbol. Symbols come in
+       order, and a symbol may be left out (see the tone words of the specification).
    * - ``tone_subframe``
      - 4
      - in
@@ -76,7 +77,9 @@ Ports
      - 1
      - in
      - core
-     - 0: CRS estimates (ports 0 and 1), 1: DMRS estimates (ports 107 to 110).
+     - 0: CRS estimates (ports 0 and 1), ``2 n_rb`` beats. 1: DMRS estimates (ports 107
+       to 110), four beats for each EPDCCH pair of the subframe whose symbol 13 started
+       last.
    * - ``serving_data``
      - 48
      - in
@@ -184,7 +187,9 @@ rules, with the ERROR cases of ``COMMIT`` and ``SUBFRAME``, are in
    * - 0x020
      - ``EPDCCH_PRB_LOW``
      - RW
-     - PRB of pairs 0 to 3 in [6:0], [14:8], [22:16], [30:24] (0)
+     - PRB of pairs 0 to 3 in [6:0], [14:8], [22:16], [30:24] (0). With EPDCCH enabled,
+       the PRBs of the configured pairs must be strictly ascending and below ``n_rb``,
+       or ``COMMIT`` gets ERROR.
    * - 0x024
      - ``EPDCCH_PRB_HIGH``
      - RW

@@ -255,7 +255,10 @@ which also ends the set.
      - ``4 P``, pair-major, ports 107 to 110
      - Address ``128 + 4 p + q``: estimate [47:0], mantissa [63:48], shift [68:64]
 
-``P`` is 2, 4 or 8 for ``epdcch_pair_code`` 0, 1 and 2, and code 3 is taken as 8. Unused
+``P`` is 2, 4 or 8 for ``epdcch_pair_code`` 0, 1 and 2, and code 3 is taken as 8. The
+code is that of the shadow at the last start of symbol 13, latched then, because the
+DMRS estimates of subframe ``n`` may arrive after a commit has reached the shadow at the
+start of ``n + 1``. The length of a set is taken at its first beat. Unused
 bits of a word are 0. A CRS port 0 beat is held until its port 1 beat arrives, so a set
 cut short after a port 0 beat writes no word for that PRB.
 

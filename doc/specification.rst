@@ -119,7 +119,15 @@ followed by the PRB index in [198:192] and the symbol in [201:200].
 Words 800 to 1,015 form the EPDCCH region: 27 words for each configured pair ``p``
 starting at ``800 + 27 p``. They hold the REs of the pair from symbol 3 (4 when ``n_rb``
 is at most 10) to symbol 13 in arrival order, DMRS REs left out and CRS REs kept, four
-REs to a word.
+REs to a word. Each word has a fixed place in this order, counted as if every symbol
+had arrived.
+
+A symbol whose burst never arrives writes no word, so the words that hold only its
+REs keep their old contents. In each pair the
+REs of symbols 5 and 12 end in the middle of a word, which the first two REs of
+symbols 6 and 13 complete. That word takes its first two REs from symbol 5 (12) only
+when the burst just before symbol 6 (13) was symbol 5 (12). Otherwise those two REs
+are written as 0.
 
 LLR words
 ~~~~~~~~~
@@ -137,7 +145,9 @@ The CRS estimates of PRB ``k`` lie at address ``k``: port 0 in [47:0], port 1 in
 [95:48], each packed as ``tone_data``, then the PRB's reciprocal mantissa in [111:96]
 and its shift in [116:112]. The DMRS estimate of port ``107 + q`` for EPDCCH pair ``p``
 lies at address ``128 + 4 p + q``: the estimate in [47:0], the reciprocal mantissa in
-[63:48] and the shift in [68:64].
+[63:48] and the shift in [68:64]. A DMRS set has four beats for each pair of the
+subframe whose symbol 13 started last, so a commit that reaches the shadow between
+that symbol 13 and the set does not change the set's length.
 
 Subframe timeline
 -----------------
@@ -203,15 +213,5 @@ and the modem or listed as open in the project's records.
   the overwrite deadline in :doc:`control` (at start symbol 1 and 100 PRBs, 1,200 cycles
   after the next subframe starts). A large candidate set does not fit, and the phase is
   then abandoned and flagged. With the FFT's real symbol spacing this does not arise.
-- The serving estimate writer counts DMRS beats with the pair count of the current
-  shadow. A commit that changes the number of EPDCCH pairs between symbol 13 of a
-  subframe and its DMRS estimates leaves that subframe's EPDCCH phase with stale DMRS
-  words. Software must not change the pair count there. The bench does not cover it.
-- The EPDCCH PRB list must be written in ascending order, and no PRB may appear twice.
-  A commit does not check this yet. With a repeated PRB only the lower pair's region is
-  written.
-- When symbol 5 or 12 of a subframe is missing (a reset or the first commit in between),
-  the EPDCCH word that straddles it is completed with old carry data in the design but
-  shifted in the reference model. No bench run covers it.
 - At 6 PRBs the aggressor solve ends 9 cycles before the earliest next symbol 0 with
   back-to-back bursts. The margin was worked out by hand and grows by 8 cycles a PRB.

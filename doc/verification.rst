@@ -36,7 +36,8 @@ its memories. For each subframe it feeds the 14 symbols to the input side model
 the CRS set (``model/equalizer.py``), and then runs the PDCCH phase
 (``model/equalizer_walk.py`` and ``model/combiner.py``) and, when enabled, the EPDCCH
 phase. Tone and serving RAM contents persist across subframes and resets, as the macros
-do. A core reset clears the estimator state. A shadow load that changes ``n_rb``, the
+do. A symbol that a run leaves out is skipped, so its words keep their old contents. A
+core reset clears the estimator state. A shadow load that changes ``n_rb``, the
 serving cell or an aggressor restarts the estimator.
 
 ``model/scenario.py`` makes the stimulus. A scene holds a serving cell with static
@@ -276,8 +277,10 @@ Runs
        starting at CFI + 1. The estimates are 0.3 of the channel, so that about one
        soft value in seven saturates. Subframe 4 gets no DMRS estimates, so EPDCCH(4) is
        abandoned before it starts (``EVENTS[1]``, no beats). Subframe 6 gets no
-       record, so both its phases are abandoned.
-     - DR-1, EPDCCH abandon rule
+       record, so both its phases are abandoned. Subframe 8 has no symbol 5 and
+       subframe 9 no symbol 12, so the words that straddle into symbols 6 and 13
+       start with two zero REs.
+     - DR-1, EPDCCH abandon rule, L-3 (missing symbols)
    * - ``aggressor_shifts``
      - Serving PCI 1, noise-free static channels. Aggressors 0 and 3 (shifts 3 apart)
        for four subframes, 0 and 6 (equal shifts), then 2 and 4 (free), then a
@@ -316,13 +319,13 @@ Runs
    * - ``ahb``
      - Reset values, reserved bits, ERROR for unmapped offsets, wrong sizes, misaligned
        addresses and writes to read-only registers, refused commits of invalid
-       configurations, INCR4 bursts with a BUSY cycle, IDLE transfers with the slave
+       configurations (EPDCCH PRB lists that repeat or fall among them), INCR4 bursts with a BUSY cycle, IDLE transfers with the slave
        selected, wait states of another slave, a read in the cycle after a write, ``COMMIT`` and ``SUBFRAME`` written while
        pending, stale records (past subframe, CFI 0, subframe 12), a late record
        that abandons PDCCH(2), CRS estimates sent after symbol 13, so that
        PDCCH(4) is abandoned while it equalizes, and the record of subframe 6
        written during subframe 5 and held (``STATUS[1]``) until 6 starts.
-     - second review case 5
+     - second review case 5, L-2 (PRB list check)
    * - ``commit_during_phase``
      - 25 PRBs, localized EPDCCH of 8 pairs. A commit in symbol 12 of subframe 1
        changes the pair PRBs, the mapping, the sizes and the scrambling ID. Symbol 0
@@ -330,13 +333,20 @@ Runs
        subframe 1 come 200 cycles after it. EPDCCH(1) must use the old configuration
        and subframe 2 the new one. A second commit in symbol 12 of subframe 3 changes
        the sizes, candidates, scrambling ID and start symbol (3) and loads at symbol 0
-       of subframe 4, while EPDCCH(3) streams.
-     - DR-3, second review case 2
+       of subframe 4, while EPDCCH(3) streams. Last, subframe 5 runs on eight new pair
+       PRBs, and a commit in its symbol 12 leaves two pairs. It loads at symbol 0 of
+       subframe 6, before the 32 DMRS beats of subframe 5 arrive, and EPDCCH(5) must
+       use all of them.
+     - DR-3, second review case 2, L-1 (DMRS set length)
    * - ``back_to_back``
      - 100 PRBs, two aggressors, distributed EPDCCH of 8 pairs with the start symbol
        from the CFI, CFI 3, 1, 2, 3 and 1. Symbol 0 of each subframe follows symbol 13
-       directly, and EPDCCH(n) streams while it is written.
-     - DR-2
+       directly, and EPDCCH(n) streams while it is written. Then the record of
+       subframe 0 is taken about 470 cycles before subframe 1 starts, so its REG map
+       (909 cycles) is abandoned while it is built (``EVENTS[0]`` and ``EVENTS[1]``).
+       The record of subframe 1, written during 0 and held, starts the next map in
+       the cycle after ``phase_abort``, and both phases of 1 are checked.
+     - DR-2, L-4 (abandoned REG map)
 
 Own sign-off scripts
 --------------------
@@ -451,7 +461,7 @@ Results
 Every run was built and run in Verilator 5.046 (``--binary --timing``) on the RTL as
 it stands, once with its default start and twice more with every register and
 memory at a random start value (``--x-initial unique``). All eleven runs pass in each,
-in about 7 s of simulation together. The workload gives ``FIGURE delivery_cycles
+in about 8 s of simulation together. The workload gives ``FIGURE delivery_cycles
 4196`` against the specification's 5,000. The sign-off command's ``bench`` check
 passes with all eleven runs.
 
@@ -520,7 +530,5 @@ limit on a design of this size.
        12 ``n_rb`` REs at one RE per cycle at most. Only a symbol of fewer than 31
        REs would show the change, and the interface allows none.
 
-Not covered by any run: an abandonment while the REG map is being built (its timing
-against a subframe start is not controlled closely enough to give a defined result),
-saturation of the estimator's statistics and of the solver's estimates, and saturation
-of the soft value sums, which random payloads do not reach.
+Not covered by any run: saturation of the estimator's statistics and of the solver's
+estimates, and saturation of the soft value sums, which random payloads do not reach.
