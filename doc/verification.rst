@@ -463,7 +463,8 @@ it stands, once with its default start and twice more with every register and
 memory at a random start value (``--x-initial unique``). All eleven runs pass in each,
 in about 8 s of simulation together. The workload gives ``FIGURE delivery_cycles
 4196`` against the specification's 5,000. The sign-off command's ``bench`` check
-passes with all eleven runs.
+passes with all eleven runs, and its ``coverage`` check reaches 98.8% of the lines and
+97.7% of the branches.
 
 In the four-state simulator every run ends with ``BENCH PASS``. The simulator still
 exits with a failure, because three concurrent assertions of ``joint_estimator`` fail
@@ -493,9 +494,10 @@ RTL.
        during a write (``soft beat 9003: got ... data d1b0c0, expected ... data 00b0c0``)
 
 With these runs, the check catches 30 of 30 mutants drawn over the whole design and
-17 of 20 in control logic. The three survivors are below. They change no output under
-any input that the interface allows, but the check cannot prove this within its time
-limit on a design of this size.
+18 of 20 in control logic. The two survivors are the first two below, and the third
+survived an earlier draw on the RTL before L-1 to L-4 of the design review. They
+change no output under any input that the interface allows, but the check cannot
+prove this within its time limit on a design of this size.
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,8 @@ Four behaviours that the specification listed as known limitations, or left with
 defined outcome, were given one and checked by the top-level testbench. For each, a
 case went into an existing bench run first and was run on the RTL as it stood. The
 specification, the reference model and the RTL were then changed, and the run passed.
-No run was added, so the bench still has eleven. The rows are L-1 to L-4 of
-``doc/design_review.rst``.
+No run was added, so the bench still has eleven. The four cases are L-1 to L-4 of the
+design review, under known limitations designed out.
 
 DMRS set length (L-1)
 ---------------------
@@ -101,7 +101,9 @@ All eleven runs pass with the sign-off command's ``bench`` check, and in Verilat
 from two more random start states. The runs take 7.5 s of simulation together (5.0 s
 before) and the workload still gives ``FIGURE delivery_cycles 4196``. The four-state
 X check passes on all eleven runs, and the lane, control and input side unit benches
-pass.
+pass. The sign-off command's ``coverage`` check reaches 98.8% of the lines and 97.7% of
+the branches, and its ``mutants`` check catches 30 of 30 mutants over the design and 18
+of 20 in control logic (17 of 20 on the earlier draw).
 
 The flow's synthesis script, run with three threads on the RTL before and after:
 
