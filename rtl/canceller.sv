@@ -196,8 +196,8 @@ module canceller
   logic [3:0] last_symbol;
   logic carry_kept;
 
-  // A straddling word takes its first REs from the carry only when the burst just
-  // before was the symbol before; after a missing symbol 5 or 12 they are zero
+  // Take the carry into a straddling word only when the last burst was the symbol
+  // before. After a missing symbol 5 or 12 the two carried REs are zero.
   always_ff @(posedge clk) begin
     if (symbol_begin) begin
       last_symbol <= begin_symbol;
