@@ -90,7 +90,22 @@ layout_cts: layout_inputs
 layout_route: layout_inputs
 	$(LAYOUT) route
 
-layout_final: layout_inputs
+# Timing ECO on the routed layout (tools/eco.tcl), run again only when the
+# routed layout is newer than its result. The final stage then starts from
+# the repaired layout, which takes the place of 5_route.odb.
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_MARGIN ?= 4
+ECO_RESULT := $(LAYOUT_RESULTS)/5_eco.odb
+
+layout_eco: layout_route
+	if [ ! $(ECO_RESULT) -nt $(LAYOUT_RESULTS)/5_3_fillcell.odb ]; then \
+	  $(LAYOUT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run && \
+	  cp $(ECO_RESULT) $(LAYOUT_RESULTS)/5_route.odb; \
+	fi
+	test $(ECO_RESULT) -nt $(LAYOUT_RESULTS)/5_3_fillcell.odb
+
+layout_final: layout_eco
 	$(LAYOUT) finish
 	mkdir -p $(FINAL_FOLDER)
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_FOLDER)/pdcch_frontend.def
@@ -98,4 +113,4 @@ layout_final: layout_inputs
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_FOLDER)/pdcch_frontend.spef
 	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(FINAL_FOLDER)/pdcch_frontend_synth.v
 
-.PHONY: layout_cts layout_route layout_final
+.PHONY: layout_cts layout_route layout_eco layout_final
