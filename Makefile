@@ -1,7 +1,7 @@
 # pdcch_frontend
 
 .PHONY: synth floorplan place check-layout clean
-.PHONY: cts route final picture signoff
+.PHONY: cts route eco final picture signoff
 
 include tools/tools.mk
 
@@ -18,6 +18,8 @@ check-layout:
 cts: layout_cts
 
 route: layout_route
+
+eco: layout_eco
 
 final: layout_final
 	python3 scripts/clock_report.py --def $(FINAL_FOLDER)/pdcch_frontend.def \
@@ -90,6 +92,9 @@ OWN_LAYOUT_DEF = $(firstword $(foreach file,build/flow/final/pdcch_frontend.def 
   $(LAYOUT_RESULTS)/5_route.def $(LAYOUT_RESULTS)/4_cts.def $(LAYOUT_RESULTS)/3_place.def,$(wildcard $(file))))
 OWN_FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.def
 
+# Fewer than 8,000 hold buffers, the aim of the hold work in runs/hold.rst
+HOLD_BUFFERS_MAX := 7999
+
 .PHONY: own-checks
 own-checks:
 	@status=0; \
@@ -97,5 +102,6 @@ own-checks:
 	scripts/fanout_check $(OWN_LAYOUT_DEF) || status=1; \
 	scripts/vt_check $(OWN_LAYOUT_DEF) || status=1; \
 	scripts/scan_check $(OWN_LAYOUT_DEF) || status=1; \
+	scripts/hold_classes $(OWN_LAYOUT_DEF) --max $(HOLD_BUFFERS_MAX) || status=1; \
 	scripts/outline_check --def $(OWN_FLOORPLAN_DEF) --netlist $(LAYOUT_RESULTS)/1_2_yosys.v || status=1; \
 	exit $$status

@@ -37,6 +37,40 @@ The layout file leaves ``scan_en`` free and times it against both clocks, so
 that timing repair also sees the shift paths and fixes their hold. It also
 stops the layout on any name in the constraints that matches nothing.
 
+Hold margins of the layout
+--------------------------
+
+The timing repair before routing works on estimated wires, so each class of
+hold endpoint gets the margin that the gap between estimate and extraction
+showed for that class on the route-8 layout (``runs/hold.rst``). The margins
+apply in the layout file only, and the repair of the routed layout reads the
+same file with ``hold_class_margins`` at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Endpoints
+     - Gap, 95th percentile (ps)
+     - Margin (ps)
+     - Set by
+   * - Register to register and scan links
+     - 2.0 and 2.4
+     - 3
+     - ``HOLD_SLACK_MARGIN``
+   * - SRAM inputs
+     - up to 11.9
+     - 12
+     - 9 ps more hold uncertainty on the macro clock pins
+   * - Data and AHB inputs
+     - 15.9
+     - 16
+     - minimum input delay of -13 ps
+
+The larger gaps of a few endpoints in each class (up to 20 ps) are left to the
+repair on extracted wires after routing (``make eco``), which aims at 4 ps of
+hold and 15 ps of setup slack at FF and SS.
+
 Clocks
 ------
 

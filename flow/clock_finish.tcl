@@ -28,69 +28,126 @@ proc clock_source_net {net} {
   return "NULL"
 }
 
-# Give each SRAM clock pin a buffer of its own, a copy of the leaf buffer of
-# the ungated tree's register that lies nearest to the pin (at least BUFx12f
-# for the 25 fF pin), fed from the same net as that leaf buffer. The macro is
-# then clocked with the registers around it, and its large pin and wire do
-# not slow a leaf of registers.
-set candidates {}
+# Port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+set sdc_folder [file dirname [file dirname $::env(LAYOUT_SDC_FILE)]]
+set here [pwd]
+cd $sdc_folder
+read_sdc $::env(LAYOUT_SDC_FILE)
+cd $here
+set_propagated_clock [all_clocks]
+
+# SRAM clock arrival
+#
+# Each SRAM clock pin gets a buffer of its own (BUFx12f for the 25 fF pin),
+# fed from the net of the ungated register tree that brings the pin closest
+# to the macro's planned arrival, the register mean at SS less the lead in
+# sram_clock.tcl, with a short wire. An early SRAM clock gives its inputs the
+# 50 ps of hold that the macro asks for without hold buffers, and its read
+# paths more time. The lead is bounded by the write paths' setup room; see
+# the clocking section of the specification.
+source [file join [file dirname [info script]] sram_clock.tcl]
+estimate_parasitics -placement
+
+set core_net [[$block findBTerm core_clk] getNet]
+set total 0.0
+set count 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set leaf [[$inst findITerm CLK] getNet]
-  if {$leaf ne "NULL"} {
-    lappend candidates [list $inst $leaf [clock_source_net $leaf]]
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set up "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        if {[$driver findITerm $pin] ne "NULL"} {
+          set up [[$driver findITerm $pin] getNet]
+        }
+      }
+    }
+    set net $up
+  }
+  if {$net eq $core_net} {
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
   }
 }
+set register_mean [expr {$total / $count}]
+puts [format "Clock tree: core_clk register mean arrival %.1f ps over %d registers" $register_mean $count]
+
+# Arrival at a clock net, taken at its driver's output
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  return ""
+}
+
+# Nets of the ungated core_clk tree, with their driver's place and arrival
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [clock_source_net $net] ne $core_net || [llength [$net getBTerms]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set arrival [net_arrival $net]
+      if {$arrival ne ""} {
+        lappend tree_nets [list $net $x $y $arrival]
+      }
+    }
+  }
+}
+puts "Clock tree: [llength $tree_nets] nets of the ungated core_clk tree to tap"
+
+# Pick the tap whose arrival, plus the buffer and the wire from the tap's
+# driver to the macro, comes nearest the plan. Each um of that wire costs
+# 0.1 ps of arrival and, since the stub loads the tap, 0.2 ps of penalty.
+proc choose_tap {tree_nets pin_x pin_y target buffer_ps dbu} {
+  set best {}
+  set best_cost 0
+  foreach entry $tree_nets {
+    lassign $entry net x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set expected [expr {$arrival + $buffer_ps + 0.1 * $distance}]
+    set cost [expr {abs($expected - $target) + 0.2 * $distance}]
+    if {![llength $best] || $cost < $best_cost} {
+      set best [list $net $distance $expected]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 set db [ord::get_db]
+set sram_buffers {}
 foreach {name net_name} $::sram_clock_pins {
   set macro [$block findInst $name]
-  set source [$block findNet $net_name]
+  set wrapper [string range $name 0 [expr {[string first . $name] - 1}]]
+  if {![dict exists $::sram_clock_lead_ps $wrapper]} {
+    utl::error FLW 75 "No planned clock lead for $wrapper in sram_clock.tcl"
+  }
+  if {[$block findNet $net_name] ne $core_net} {
+    utl::error FLW 71 "$name is not clocked by core_clk"
+  }
+  set target [expr {$register_mean - [dict get $::sram_clock_lead_ps $wrapper]}]
   set box [[$macro findITerm clk] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best "NULL"
-  set best_distance 0
-  foreach candidate $candidates {
-    lassign $candidate inst leaf root
-    if {$root ne $source} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 71 "No register sits on the ungated tree of $net_name"
-  }
+  lassign [choose_tap $tree_nets $pin_x $pin_y $target $::sram_clock_buffer_ps $dbu] tap distance expected
 
-  # The leaf buffer and the net that feeds it
-  set leaf [[$best findITerm CLK] getNet]
-  set leaf_buffer "NULL"
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-    }
-  }
-  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-    utl::error FLW 73 "The leaf net [$leaf getName] of $name has no clock buffer"
-  }
-  set feed [[$leaf_buffer findITerm A] getNet]
-
-  # The copy sits just outside the macro, beside its clock pin
-  set wrapper [string range $name 0 [expr {[string first . $name] - 1}]]
-  set master [$leaf_buffer getMaster]
-  if {[regexp {x([0-9]+)} [$master getName] -> drive] && $drive < 12} {
-    set master [$db findMaster BUFx12f_ASAP7_75t_L]
-  }
-  set buffer [odb::dbInst_create $block $master "clkbuf_sram_$wrapper"]
+  # Place the buffer just outside the macro, beside its clock pin
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "clkbuf_sram_$wrapper"]
   set net [odb::dbNet_create $block "clknet_sram_$wrapper"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $net
   [$macro findITerm clk] connect $net
   set macro_box [$macro getBBox]
@@ -102,8 +159,7 @@ foreach {name net_name} $::sram_clock_pins {
   }
   $buffer setLocation $x [expr {$pin_y - [[$buffer getMaster] getHeight]}]
   $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s on %s (%s), fed like %s of %s %.1f um away" $name [$buffer getName] \
-    [[$buffer getMaster] getName] [$leaf_buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  lappend sram_buffers $name $wrapper $target [$tap getName] $distance
 }
 global_connect
 
@@ -113,20 +169,22 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 
-# Port budgets now count from the mean arrival of the built tree
-set ::clock_tree_built 1
-set sdc_folder [file dirname [file dirname $::env(LAYOUT_SDC_FILE)]]
-set here [pwd]
-cd $sdc_folder
-read_sdc $::env(LAYOUT_SDC_FILE)
-cd $here
-set_propagated_clock [all_clocks]
+# Report each macro's arrival against its plan
+estimate_parasitics -placement
+foreach {name wrapper target tap distance} $sram_buffers {
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  puts [format "Clock tree: %-18s planned %6.1f ps, estimated %6.1f ps (%+.1f from the register mean), tap %s at %.0f um" \
+    $wrapper $target $arrival [expr {$arrival - $register_mean}] $tap $distance]
+}
 
 # Hand the tree with the SRAMs on it back to the tree builder, so that the
 # timing repair may still adjust it (options from the tool settings)
 if {[info exists ::env(CTS_KEEP_ARGS)] && $::env(CTS_KEEP_ARGS) ne ""} {
   clock_tree_synthesis {*}$::env(CTS_KEEP_ARGS)
 }
+
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
 
 estimate_parasitics -placement
 stage_timing 4_cts_tree

@@ -1,0 +1,20 @@
+# Planned SRAM clock arrival
+#
+# Lead of each macro's clock pin on the mean arrival of the core_clk
+# registers at SS, in ps. 60 ps covers the macro's 50 ps input hold at FF
+# without hold buffers; the lead is cut where the write paths have less
+# setup room (aggressor and statistics memories).
+set ::sram_clock_lead_ps [dict create \
+  u_aggressor_ram  40 \
+  u_statistics_ram 50 \
+  u_serving_ram    60 \
+  u_llr_ram_0      60 \
+  u_llr_ram_1      60 \
+  u_llr_ram_2      60 \
+  u_tone_ram_0     60 \
+  u_tone_ram_1     60 \
+  u_tone_ram_2     60 \
+  u_tone_ram_3     60]
+
+# Delay of the SRAM clock buffer and its wire at SS, counted below the tap
+set ::sram_clock_buffer_ps 25
