@@ -30,3 +30,16 @@ scan_shift_simulation:
 	  -f $(OWN_SCAN_FOLDER)/chains.args
 
 .PHONY: four_state_simulation scan_shift_simulation
+
+# Port timing behind scripts/view_check, one corner a session: laypnr reads
+# the routed database and its parasitics (flat), and the model in a wrapper
+VIEW_CHECK_FOLDER ?= build/own/view_check
+VIEW_CHECK_THREADS ?= 4
+view_port_timing:
+	mkdir -p $(VIEW_CHECK_FOLDER)
+	VIEW_CHECK_FOLDER=$(VIEW_CHECK_FOLDER) VIEW_CHECK_CORNER=$(VIEW_CHECK_CORNER) VIEW_CHECK_SIDE=$(VIEW_CHECK_SIDE) \
+	  VIEW_CHECK_DB=$(VIEW_CHECK_DB) VIEW_CHECK_SPEF=$(VIEW_CHECK_SPEF) \
+	  VIEW_CHECK_MODEL=$(VIEW_CHECK_MODEL) VIEW_CHECK_WRAPPER=$(VIEW_CHECK_WRAPPER) \
+	  laypnr -threads $(VIEW_CHECK_THREADS) -exit scripts/view_check_timing.tcl
+
+.PHONY: view_port_timing

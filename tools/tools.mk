@@ -99,3 +99,31 @@ layout_final: layout_inputs
 	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(FINAL_FOLDER)/pdcch_frontend_synth.v
 
 .PHONY: layout_cts layout_route layout_final
+
+# Hand-off views from the final database
+#
+# laypnr reads its own database. The layout session writes the DEF, the
+# abstract LEF and the netlist. Each corner has two sessions of its own: one
+# extracts the parasitics and measures the clock arrivals, and one writes the
+# timing model once the hand-off constraints exist, because the model writer
+# mixes the corners that one session holds.
+VIEWS_THREADS ?= 4
+VIEWS_SESSION = VIEWS_DB=$(VIEWS_DB) VIEWS_FOLDER=$(VIEWS_FOLDER) VIEWS_CORNER=$(VIEWS_CORNER) \
+  laypnr -threads $(VIEWS_THREADS) -exit
+
+views_layout:
+	$(VIEWS_SESSION) scripts/views_layout.tcl > $(VIEWS_FOLDER)/layout.log 2>&1 \
+	  || (tail -20 $(VIEWS_FOLDER)/layout.log; exit 1)
+	grep "^views:" $(VIEWS_FOLDER)/layout.log
+
+views_parasitics:
+	$(VIEWS_SESSION) scripts/views_parasitics.tcl > $(VIEWS_FOLDER)/parasitics_$(VIEWS_CORNER).log 2>&1 \
+	  || (tail -20 $(VIEWS_FOLDER)/parasitics_$(VIEWS_CORNER).log; exit 1)
+	grep "^views:" $(VIEWS_FOLDER)/parasitics_$(VIEWS_CORNER).log
+
+views_model:
+	$(VIEWS_SESSION) scripts/views_model.tcl > $(VIEWS_FOLDER)/model_$(VIEWS_CORNER).log 2>&1 \
+	  || (tail -20 $(VIEWS_FOLDER)/model_$(VIEWS_CORNER).log; exit 1)
+	grep "^views:" $(VIEWS_FOLDER)/model_$(VIEWS_CORNER).log
+
+.PHONY: views_layout views_parasitics views_model
