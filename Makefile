@@ -32,10 +32,10 @@ picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_LEFS="$(PICTURE_LEFS)" LAYOUT_PICTURE_DEF=$(PICTURE_DEF) \
 	  LAYOUT_PICTURE_OUT=doc/layout.png openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
-# Full sign-off of the final layout, both modes
-# Full sign-off from the RTL: layout to GDS, the sign-off command, then the own
-# scripts; a failure of either stops make with its status
-signoff: final
+# Full sign-off from the RTL: layout to GDS and the hand-off views, the
+# sign-off command, then the own scripts; a failure of either stops make with
+# its status
+signoff: final views
 	signoff run signoff/pdcch_frontend.toml --out build/signoff/full $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
@@ -98,4 +98,41 @@ own-checks:
 	scripts/vt_check $(OWN_LAYOUT_DEF) || status=1; \
 	scripts/scan_check $(OWN_LAYOUT_DEF) || status=1; \
 	scripts/outline_check --def $(OWN_FLOORPLAN_DEF) --netlist $(LAYOUT_RESULTS)/1_2_yosys.v || status=1; \
+	scripts/view_check --views $(VIEWS_FOLDER) --db $(VIEWS_DB) || status=1; \
 	exit $$status
+
+# Hand-off views from the final database, which a later step such as an ECO
+# may replace; the GDS beside it is already merged with the cells and SRAMs
+VIEWS_DB ?= $(LAYOUT_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
+VIEWS_FOLDER := build/views
+VIEWS_CORNERS := ss tt ff
+VIEWS_COMMITTED := views
+
+.PHONY: views views-update view-check
+views:
+	test -f $(VIEWS_DB) && test -f $(VIEWS_GDS)
+	rm -rf $(VIEWS_FOLDER)
+	mkdir -p $(VIEWS_FOLDER)
+	$(MAKE) --no-print-directory views_layout
+	cp $(VIEWS_GDS) $(VIEWS_FOLDER)/pdcch_frontend.gds
+	python3 scripts/views.py lef --def $(VIEWS_FOLDER)/pdcch_frontend.def \
+	  --abstract $(VIEWS_FOLDER)/pdcch_frontend_abstract.lef --out $(VIEWS_FOLDER)/pdcch_frontend.lef
+	python3 scripts/views.py pins --def $(VIEWS_FOLDER)/pdcch_frontend.def --out $(VIEWS_FOLDER)/pdcch_frontend_pins.tsv
+	for corner in $(VIEWS_CORNERS); do \
+	  $(MAKE) --no-print-directory views_parasitics VIEWS_CORNER=$$corner || exit 1; \
+	done
+	python3 scripts/views.py sdc --clocks $(VIEWS_FOLDER) --out $(VIEWS_FOLDER)/pdcch_frontend.sdc
+	for corner in $(VIEWS_CORNERS); do \
+	  $(MAKE) --no-print-directory views_model VIEWS_CORNER=$$corner || exit 1; \
+	  python3 scripts/views.py liberty --def $(VIEWS_FOLDER)/pdcch_frontend.def \
+	    --model $(VIEWS_FOLDER)/pdcch_frontend_$${corner}_model.lib --out $(VIEWS_FOLDER)/pdcch_frontend_$$corner.lib || exit 1; \
+	done
+
+# Copy the small views into the repository, after a new final layout
+views-update:
+	cp $(VIEWS_FOLDER)/pdcch_frontend.lef $(VIEWS_FOLDER)/pdcch_frontend_pins.tsv $(VIEWS_FOLDER)/pdcch_frontend.sdc \
+	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_FOLDER)/pdcch_frontend_$(corner).lib) $(VIEWS_COMMITTED)/
+
+view-check:
+	scripts/view_check --views $(VIEWS_FOLDER) --db $(VIEWS_DB)
