@@ -67,6 +67,31 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, protection is ignored, and only htrans[1] tells an active transfer"
 
+# Hand-off views, built by make views and copied by make views-update
+[[rebuilt]]
+committed = "views/pdcch_frontend.lef"
+built = "build/views/pdcch_frontend.lef"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_pins.tsv"
+built = "build/views/pdcch_frontend_pins.tsv"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend.sdc"
+built = "build/views/pdcch_frontend.sdc"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_ss.lib"
+built = "build/views/pdcch_frontend_ss.lib"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_tt.lib"
+built = "build/views/pdcch_frontend_tt.lib"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_ff.lib"
+built = "build/views/pdcch_frontend_ff.lib"
+
 # Port drivers and loads for every interface
 [[timing.port]]
 name = "*"
