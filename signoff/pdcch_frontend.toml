@@ -104,3 +104,12 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.578]
+
+# The fast timing model written with the slow corner's figures, as a model
+# writer session that holds both corners does
+[[fault]]
+name = "fast_model_from_slow_corner"
+build = "python3 tests/faults/mix_model_corners.py build/views/pdcch_frontend_ss.lib build/views/pdcch_frontend_ff.lib"
+command = "make --no-print-directory view-check"
+says = "port figures differ from the flat layout"
+needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.odb", "build/views/pdcch_frontend.def", "build/views/pdcch_frontend.gds", "build/views/pdcch_frontend.v", "build/views/pdcch_frontend.lef", "build/views/pdcch_frontend_ss.lib", "build/views/pdcch_frontend_tt.lib", "build/views/pdcch_frontend_ff.lib", "build/views/pdcch_frontend_ss.spef", "build/views/pdcch_frontend_tt.spef", "build/views/pdcch_frontend_ff.spef"]
