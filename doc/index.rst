@@ -16,5 +16,6 @@ downlink carrier. These pages are its specification and user guide.
    combiner
    constraints
    floorplan
+   integration
    verification
    design_review

@@ -1,0 +1,407 @@
+Integration
+===========
+
+``pdcch_frontend`` is a flat hard block of 309.58 x 207.90 um on ASAP7. The modem
+places four instances, one per aggregated carrier. Each instance takes tones and
+serving estimates from the FFT and the channel estimator on its west edge, streams
+soft values to the shared Viterbi decoder on its east edge, and is configured over
+AHB-Lite on its north edge. This page tells you what you receive, how the views are
+built, and what the block asks of the modem around it.
+
+Figures marked signoff-5 come from the sign-off run of that name on the layout of
+run route-8 (``runs/signoff.rst``), and the clock and pin figures from ``make views``
+on the same layout. They will change with the final layout, and each table names
+its run so that it can be updated.
+
+Views
+-----
+
+Every view is written from one final database. ``make views`` builds them into
+``build/views`` from the database named by ``VIEWS_DB``, which is the flow's
+``6_final.odb`` unless you give another one (for example the database of an ECO).
+The small views are also committed under ``views/``; after a new final layout you
+run ``make views``, then ``make views-update``, and commit the result. The sign-off
+configuration lists the committed views as rebuilt views, so a committed view that
+no longer matches its layout fails sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``build/views/pdcch_frontend.gds``
+     - The flow's GDS, merged with the standard cells. The kit has no layout for
+       its SRAMs, so ``fakeram7_256x256`` and ``fakeram_256x128`` are empty cells
+       that you replace with the memories' own layout.
+   * - Abstract
+     - ``views/pdcch_frontend.lef``
+     - ``CLASS BLOCK`` with the die as its size, site ``asap7sc7p5t`` and
+       ``SYMMETRY X``. Every signal pin has its layer and shape on its edge, and the
+       supply pins are the M8 and M9 straps. M1 to M7 are blocked over the whole
+       die, and M8 and M9 carry only the supply pins.
+   * - Gate netlist
+     - ``build/views/pdcch_frontend.v``
+     - Verilog of every logic cell, clock buffer and SRAM. Taps, fill and decaps
+       are left out, and so are the supply connections.
+   * - Timing models
+     - ``views/pdcch_frontend_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - One Liberty cell a corner, from the extracted layout (see below).
+   * - Parasitics
+     - ``build/views/pdcch_frontend_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - One extraction a corner. The kit's extraction rules hold one model for
+       every corner, so the three files have the same resistances and
+       capacitances. What differs between corners is only the cell library that
+       you time them with.
+   * - Constraints
+     - ``views/pdcch_frontend.sdc``
+     - The block's functional constraints in plain SDC (see Clocks).
+   * - Pin order
+     - ``views/pdcch_frontend_pins.tsv``
+     - Every pin with its direction, edge, position along the edge, layer,
+       offset, width and depth, written from the final DEF.
+
+Each corner's model is written in a session that holds only that corner, with the
+parasitics of that corner and the constraints of ``views/pdcch_frontend.sdc``.
+Those constraints set no input driver, because a driver on the clock port would be
+counted into every arc, and no derate, so the models are nominal. A model has
+setup and hold arcs of every input against ``core_clk`` or ``fabric_clk``, clock to
+output of every output (late and early, the early figures in the groups with an
+``sdf_cond``), the pin capacitances and the clock pins' pulse width. Its area is
+the die area (64,362 um2). The writer gives no leakage or power.
+
+The models are functional. ``scan_en`` is held at 0, so the scan ports have no
+arcs but the scan outputs' clock to output. Apply your own derates to the
+block's instances as to any cell. Note that the model writer adds a term for
+inputs of one cell that switch together, which OpenSTA leaves out: the AHB
+inputs' setup times in the models are up to 12 ps above OpenSTA's flat figures
+at SS, which is pessimistic.
+
+``make view-check`` (``scripts/view_check``, also run by ``make own-checks``)
+checks the views against the final layout:
+
+- the LEF's size, origin and site, and every pin's direction, layer and shapes
+  equal the final DEF's; blockages cover M1 to M7 only;
+- the GDS draws every cell that the DEF places, the SRAMs aside;
+- the netlist links against the cell and SRAM views;
+- at SS, TT and FF, the model gives the flat layout's setup and hold time of
+  every ``tone_*``, ``serving_*``, ``soft_ready`` and AHB input, and the late and
+  early clock to output of every ``soft_*`` and AHB output, within 1% or 2 ps.
+  The flat figures come from the routed database with that corner's parasitics,
+  the model's from the Liberty file alone, one corner a session.
+
+.. list-table:: View check on the signoff-5 layout
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Port figures compared
+     - Largest gap, model against flat
+   * - SS
+     - 464
+     - +0.50 ps (``soft_data[21]`` clock to output)
+   * - TT
+     - 464
+     - -0.26 ps (``soft_data[21]`` early clock to output)
+   * - FF
+     - 464
+     - -0.27 ps (``soft_tag[9]`` early clock to output)
+
+Pins and placement
+------------------
+
+The signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east edges
+and on M5 on the north edge. Offsets count from the west end of the north edge and
+from the south end of the west and east edges.
+
+.. list-table:: Pins by edge (signoff-5)
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Ports
+     - Layer
+     - Offsets (um)
+   * - West
+     - ``tone_*`` (58), ``serving_*`` (51)
+     - M4
+     - 112.2 to 207.1
+   * - West
+     - ``scan_in``, ``scan_out`` (16), ``scan_en``
+     - M4
+     - 11.7 to 200.9
+   * - East
+     - ``soft_*`` (38)
+     - M4
+     - 72.8 to 164.6
+   * - North
+     - ``ahb_*`` (93)
+     - M5
+     - 0.8 to 108.6
+   * - North
+     - ``core_clk``, ``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``
+     - M5
+     - 144.9 to 164.7, within 10 um of the middle
+
+The four instances stand in one column with their west edges on one line facing
+the FFT and their east edges facing the Viterbi decoder, so that every
+instance's tone and soft value wires have the same length. The AHB bus and the
+clocks enter from the north, so an instance can only abut another on its south
+edge. Place them in pairs: the lower instance of a pair in R0, the upper one
+mirrored about the x axis (MX, which the LEF allows), so that both north edges face
+one channel that carries the AHB bus, the clocks and the resets for the pair. The
+two pairs then abut south edge to south edge. Rotations and mirroring about the y
+axis would put the tone pins on the east edge and are not allowed. MX has not
+been tried in a layout.
+
+Clocks and resets
+-----------------
+
+The block's constraints count every port budget from the mean clock arrival at its
+registers, so the insertion delay cancels inside the block and the port registers
+sit within 30 ps of that mean (11.3 ps at signoff-5). When you build the modem's
+clock tree, treat each instance's clock pin as a sink with the insertion delay
+below, so that the neighbours' registers are clocked together with the block's.
+
+.. list-table:: Insertion delay from the clock pin (ps, signoff-5 layout, make views)
+   :header-rows: 1
+   :widths: 20 14 22 22 22
+
+   * - Clock
+     - Corner
+     - Mean
+     - Earliest register
+     - Latest register
+   * - ``core_clk``
+     - SS
+     - 258.9
+     - 245.3
+     - 271.2
+   * - ``core_clk``
+     - TT
+     - 194.3
+     - 183.8
+     - 203.6
+   * - ``core_clk``
+     - FF
+     - 158.3
+     - 149.4
+     - 168.2
+   * - ``fabric_clk``
+     - SS
+     - 122.8
+     - 120.4
+     - 124.1
+   * - ``fabric_clk``
+     - TT
+     - 89.7
+     - 86.2
+     - 90.9
+   * - ``fabric_clk``
+     - FF
+     - 70.9
+     - 66.8
+     - 72.4
+
+Each figure is the arrival at a register's clock pin midway between its early and
+late arrival with the 5% derates, as the budgets count it. ``views/pdcch_frontend.sdc``
+holds these means for the variable ``pdcch_corner`` (``ss``, ``tt`` or ``ff``, SS
+when unset) and adds them to the input delays and takes them off the output
+delays, so that it times the block from its clock pin with the same budgets.
+
+.. list-table:: Budgets from the mean arrival (ps)
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Ports
+     - Outside
+     - Inside
+     - What the neighbour must do
+   * - ``tone_*``
+     - 400
+     - 489
+     - The FFT's launch, logic and wire to the pin within 400 ps of the block's
+       mean ``core_clk`` arrival, every corner.
+   * - ``serving_*``
+     - 445
+     - 444
+     - The channel estimator's path within 445 ps.
+   * - ``soft_ready``
+     - 578
+     - 311
+     - The decoder's ready within 578 ps. The block uses it only in the
+       two-entry skid buffer of its output registers.
+   * - ``soft_*`` outputs
+     - 578
+     - 311
+     - The outputs come from flops through one inverter and a buffer and are
+       valid at most 311 ps after the mean arrival. The wire to the decoder and
+       its own logic get 578 ps.
+   * - ``ahb_*``
+     - 1,000
+     - 1,500
+     - The AHB interconnect's paths within 1 ns each way on ``fabric_clk``.
+
+The inside share includes the setup uncertainty (27 ps on ``core_clk``, 75 ps on
+``fabric_clk``). Every minimum delay is 0, so a neighbour clocked at the block's
+mean arrival meets the block's hold checks with any path. The block was closed with a BUFx4 repeater
+driving every input, the clocks included, and 10 fF on every output, and the
+neighbours must drive and load the ports no worse.
+
+``core_clk`` (889 ps) and ``fabric_clk`` (2.5 ns) are asynchronous to each other.
+They cross only through the handshakes of the control section, whose paths are
+bounded to one core period in the constraints. Do not relate the two clocks at the
+top. ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and enter two-flop
+synchronizers, and each path from a reset port is bounded to 600 ps.
+
+The reset of each domain follows the rules of the control section in the
+specification:
+
+#. At power-up, hold both resets low together for at least 10 ns (4 ``fabric_clk``
+   cycles) with both clocks running, since the resets act synchronously.
+#. You can release them in either order. The core sets ``STATUS[2]`` one cycle after its reset
+   ends, and software sees it at most 4 ``fabric_clk`` cycles later.
+#. Software writes the staging registers and ``COMMIT``. The configuration takes
+   effect at the next subframe start, and ``STATUS[3]`` then rises. Until then the
+   core ignores ``tone_*`` and ``serving_*``.
+#. A core reset alone returns the core to idle, drops the configuration, holds
+   ``soft_valid`` low and ignores the inputs until a new commit reaches the shadow.
+   ``COMMIT`` and ``SUBFRAME`` get ERROR while ``STATUS[2]`` is 0. After it, check
+   ``STATUS[3]`` and commit again.
+#. A fabric reset alone returns the registers to their defaults and leaves the core
+   running. While it is asserted the slave ignores every transfer and drives
+   ``ahb_hreadyout`` 1, ``ahb_hresp`` 0 and ``ahb_hrdata`` 0.
+
+Power
+-----
+
+The block's supply pins are the straps of its M8 and M9 mesh. Each strap is 1.6 um
+wide, the pitch is 21.6 um, and each VDD strap runs 2.6 um (centre to centre)
+from a VSS strap. The
+M9 straps run north to south over the core, with centres at 6.16 + 21.6 k um (VSS)
+and 8.76 + 21.6 k um (VDD) from the west edge, k from 0 to 13. The M8 straps run
+west to east at the same offsets from the south edge, k from 0 to 9, and from the
+north edge for an instance in MX. Continue the M9 straps with the modem's own M9
+mesh at the same pitch, which sets each instance's x position on the modem's grid,
+and keep the modem's M8 straps to the channels.
+
+The static IR drop within the block, fed at its M9 straps, was 1.03% on VDD and
+1.11% on VSS at signoff-5, against the specification's 2% per rail. The drops of
+the levels add, so the modem's grid may drop at most 0.97% of VDD and 0.89% of VSS
+from its bumps to the block's straps. The block drew 79.1 mW on the workload at TT
+(signoff-5).
+
+Scan
+----
+
+Every flop is a scan flop. The chains are stitched by location and shift with
+``scan_en`` at 1 and both clocks at 200 MHz (5 ns). Chains 0 to 6 are on
+``core_clk`` and chain 7 on ``fabric_clk``. The scan flops have only an inverted
+output, so a chain inverts at each stage, and its polarity follows from its length.
+
+.. list-table:: Scan chains (signoff-5)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0
+     - ``core_clk``
+     - 3,208
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 6
+     - ``core_clk``
+     - 3,209 each
+     - ``scan_in[1:6]``, ``scan_out[1:6]``
+   * - 7
+     - ``fabric_clk``
+     - 449
+     - ``scan_in[7]``, ``scan_out[7]``
+
+In shift mode the scan ports have 1 ns of the 5 ns period outside the block. In
+functional mode ``scan_en`` must be held at 0, and the scan ports carry no data.
+The shift of every chain is checked by simulation of the routed netlist
+(``scripts/scan_check``).
+
+Registers and software rules
+----------------------------
+
+The AHB-Lite slave answers word accesses to a 12-bit address space with no wait
+state. Every other access, and a write to a read-only register, gets the two-cycle
+ERROR response and changes nothing. The full map is in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Offset
+     - Register
+     - Use
+   * - 0x000
+     - ``ID``
+     - 0x5044_4331
+   * - 0x004 to 0x028
+     - staging
+     - Cell, aggressors, estimator, PDCCH and EPDCCH configuration, taken by
+       ``COMMIT``
+   * - 0x030
+     - ``COMMIT``
+     - Write 1 to commit the staging registers; reads 1 while pending
+   * - 0x034
+     - ``SUBFRAME``
+     - The subframe record: number, CFI and RNTI
+   * - 0x040
+     - ``STATUS``
+     - Commit and record pending, core active, configured, estimates valid
+   * - 0x044
+     - ``EVENTS``
+     - Abandoned phases and stale records, write 1 to clear
+   * - 0x048
+     - ``PHASES``
+     - Completed PDCCH and EPDCCH phases
+
+Software and the modem must keep these rules, which :doc:`control` states in full:
+
+- Commit only while ``COMMIT[0]`` is 0. A commit takes effect at the next subframe
+  start.
+- Write ``SUBFRAME`` for subframe ``n`` once its PCFICH is decoded, or during
+  ``n - 1``, and only while ``SUBFRAME[8]`` is 0. The record must be taken at least
+  the REG map time and the equalization time before symbol 0 of ``n + 1`` (909 and
+  1,571 cycles at 100 PRBs and CFI 3), or PDCCH(n) is abandoned.
+- Deliver the CRS estimates of ``n`` after symbol 4 of ``n`` starts and complete
+  them before symbol 0 of ``n + 1``. Deliver the DMRS estimates after the last RE
+  of symbol 13.
+- The block never stalls ``tone_*`` or ``serving_*``. The decoder must hold
+  ``soft_ready`` high for the PDCCH phase to end within 5,000 cycles (4,196 in the
+  bench run ``workload``), and must drop an open decode when the next
+  ``soft_first`` arrives, since an abandoned phase cuts its last decode short.
+
+The specification's known limitations that concern integration were these at
+signoff-5:
+
+- With symbol bursts back to back, a large EPDCCH candidate set may not finish
+  before its tones are overwritten, and the phase is then abandoned and flagged.
+- Software must not change the number of EPDCCH pairs between symbol 13 of a
+  subframe and its DMRS estimates.
+- The EPDCCH PRB list must be in ascending order with no PRB twice.
+- A missing symbol 5 or 12 (a reset or the first commit in between) leaves one
+  EPDCCH word with old data.
+
+What is open
+------------
+
+- Every figure on this page is from the signoff-5 layout and must be renewed from
+  the final run, with ``make views`` and ``make views-update``.
+- The GDS holds the SRAMs as empty cells, because the kit has none of their layout.
+- The timing models cover the functional mode only. Shift-mode timing of the scan
+  ports at the top needs the block's own shift constraints
+  (``constraints/pdcch_frontend_shift.sdc``) and has no model.
+- The models give no leakage or power, and the abstract has no antenna figures.
+- The flat figures that the models are checked against come from the same timer
+  that wrote them. OpenSTA reads the models in the check, but its own flat figures
+  were compared by hand only (the AHB inputs above).
+- Placement in MX has not been tried.
