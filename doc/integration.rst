@@ -74,10 +74,11 @@ the die area (64,362 um2). The writer gives no leakage or power.
 
 The models are functional. ``scan_en`` is held at 0, so the scan ports have no
 arcs but the scan outputs' clock to output. Apply your own derates to the
-block's instances as to any cell. Note that the model writer adds a term for
-inputs of one cell that switch together, which OpenSTA leaves out: the AHB
-inputs' setup times in the models are up to 12 ps above OpenSTA's flat figures
-at SS, which is pessimistic.
+block's instances as to any cell. Note that the model writer adds a delay for
+inputs of one cell that switch together, which OpenSTA leaves out. Against
+OpenSTA's flat timing at SS the models are therefore pessimistic on the AHB
+inputs and on the hold time of ``soft_ready``, by up to 26.4 ps (the setup of
+``ahb_hwdata[2]``), and agree within 0.6 ps on every other port.
 
 ``make view-check`` (``scripts/view_check``, also run by ``make own-checks``)
 checks the views against the final layout:
@@ -403,5 +404,5 @@ What is open
 - The models give no leakage or power, and the abstract has no antenna figures.
 - The flat figures that the models are checked against come from the same timer
   that wrote them. OpenSTA reads the models in the check, but its own flat figures
-  were compared by hand only (the AHB inputs above).
+  were compared at SS by hand only, and differ as said under Views.
 - Placement in MX has not been tried.
