@@ -147,14 +147,14 @@ from the south end of the west and east edges.
      - 144.9 to 164.7, within 10 um of the middle
 
 The four instances stand in one column with their west edges on one line facing
-the FFT and their east edges facing the Viterbi decoder, so that every
-instance's tone and soft value wires have the same length. The AHB bus and the
+the FFT and their east edges facing the Viterbi decoder. The AHB bus and the
 clocks enter from the north, so an instance can only abut another on its south
 edge. Place them in pairs: the lower instance of a pair in R0, the upper one
 mirrored about the x axis (MX, which the LEF allows), so that both north edges face
 one channel that carries the AHB bus, the clocks and the resets for the pair. The
-two pairs then abut south edge to south edge. Rotations and mirroring about the y
-axis would put the tone pins on the east edge and are not allowed. MX has not
+two pairs then abut, the mirrored instance of the lower pair on the R0 instance
+of the upper one, where neither edge has a pin. Rotations and mirroring about the
+y axis move the tone pins off the west edge and are not allowed. MX has not
 been tried in a layout.
 
 Clocks and resets
