@@ -35,7 +35,8 @@ picture:
 # Full sign-off from the RTL: layout to GDS and the hand-off views, the
 # sign-off command, then the own scripts; a failure of either stops make with
 # its status
-signoff: final views
+signoff: final
+	$(MAKE) --no-print-directory views
 	signoff run signoff/pdcch_frontend.toml --out build/signoff/full $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
