@@ -67,6 +67,31 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, protection is ignored, and only htrans[1] tells an active transfer"
 
+# Hand-off views, built by make views and copied by make views-update
+[[rebuilt]]
+committed = "views/pdcch_frontend.lef"
+built = "build/views/pdcch_frontend.lef"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_pins.tsv"
+built = "build/views/pdcch_frontend_pins.tsv"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend.sdc"
+built = "build/views/pdcch_frontend.sdc"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_ss.lib"
+built = "build/views/pdcch_frontend_ss.lib"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_tt.lib"
+built = "build/views/pdcch_frontend_tt.lib"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_ff.lib"
+built = "build/views/pdcch_frontend_ff.lib"
+
 # Port drivers and loads for every interface
 [[timing.port]]
 name = "*"
@@ -134,3 +159,12 @@ build = "python3 tests/faults/bypass_scan_holds.py build/flow/final/pdcch_fronte
 command = "scripts/hold_classes build/flow/final/pdcch_frontend.def"
 says = "hold buffers not classified"
 needs = ["build/flow/final/pdcch_frontend.def"]
+
+# The fast timing model written with the slow corner's figures, as a model
+# writer session that holds both corners does
+[[fault]]
+name = "fast_model_from_slow_corner"
+build = "python3 tests/faults/mix_model_corners.py build/views/pdcch_frontend_ss.lib build/views/pdcch_frontend_ff.lib"
+command = "make --no-print-directory view-check"
+says = "port figures differ from the flat layout"
+needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.odb", "build/views/pdcch_frontend.def", "build/views/pdcch_frontend.gds", "build/views/pdcch_frontend.v", "build/views/pdcch_frontend.lef", "build/views/pdcch_frontend_ss.lib", "build/views/pdcch_frontend_tt.lib", "build/views/pdcch_frontend_ff.lib", "build/views/pdcch_frontend_ss.spef", "build/views/pdcch_frontend_tt.spef", "build/views/pdcch_frontend_ff.spef"]
