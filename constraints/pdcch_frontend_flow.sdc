@@ -33,12 +33,14 @@ set_input_delay {*}$fabric_reference -min 0 -add_delay [get_ports scan_en]
 # the layout only: 9 ps more at the SRAM inputs, whose clock pins carry the
 # extra uncertainty, and 13 ps more on the data inputs, by a negative minimum
 # input delay. See the derivation in the constraints document.
-# The routed layout's repair reads these constraints with
-# hold_class_margins at 0, since it works on extracted wires.
+# The routed layout's repair and the final report read these constraints
+# with hold_class_margins at 0, since they work on extracted wires.
 if {![info exists ::hold_class_margins] || $::hold_class_margins} {
   set_clock_uncertainty -hold 17 [get_pins u_*.u_macro/clk]
   set_input_delay {*}$core_reference -min -13 [get_ports {tone_* serving_* soft_ready}]
   set_input_delay {*}$fabric_reference -min -13 $ahb_inputs
+} else {
+  unset_clock_uncertainty -hold [get_pins u_*.u_macro/clk]
 }
 
 # Restore the plain queries

@@ -39,17 +39,19 @@ set_propagated_clock [all_clocks]
 
 # SRAM clock arrival
 #
-# Each SRAM clock pin gets a buffer of its own (BUFx12f for the 25 fF pin),
-# fed from the net of the ungated register tree that brings the pin closest
-# to the macro's planned arrival, the register mean at SS less the lead in
-# sram_clock.tcl, with a short wire. An early SRAM clock gives its inputs the
-# 50 ps of hold that the macro asks for without hold buffers, and its read
-# paths more time. The lead is bounded by the write paths' setup room; see
-# the clocking section of the specification.
+# Each SRAM clock pin gets a branch of its own, tapped from the ungated
+# register tree at the net, between the leaf feed of the nearest register
+# and six levels above it, that brings the pin closest to the macro's
+# planned arrival: the register mean at SS less the lead in sram_clock.tcl.
+# An early SRAM clock gives the macro's inputs the 50 ps of hold that it asks
+# for without hold buffers, and its read paths more time. The lead is bounded
+# by the write paths' setup room; see the clocking section of the
+# specification.
 source [file join [file dirname [info script]] sram_clock.tcl]
 estimate_parasitics -placement
 
 set core_net [[$block findBTerm core_clk] getNet]
+set ungated_registers {}
 set total 0.0
 set count 0
 foreach inst [$block getInsts] {
@@ -73,60 +75,78 @@ foreach inst [$block getInsts] {
   if {$net eq $core_net} {
     set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
     incr count
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[clock_source_net $leaf] eq $core_net} {
+      lappend ungated_registers $inst $leaf
+    }
   }
 }
 set register_mean [expr {$total / $count}]
 puts [format "Clock tree: core_clk register mean arrival %.1f ps over %d registers" $register_mean $count]
 
-# Arrival at a clock net, taken at its driver's output
-proc net_arrival {net} {
+# The driver of a clock net, and the net that feeds it
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      return [$iterm getInst]
     }
   }
-  return ""
+  return "NULL"
 }
 
-# Nets of the ungated core_clk tree, with their driver's place and arrival
-set tree_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [clock_source_net $net] ne $core_net || [llength [$net getBTerms]]} {
-    continue
+proc feed_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+    return "NULL"
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      lassign [[$iterm getInst] getLocation] x y
-      set arrival [net_arrival $net]
-      if {$arrival ne ""} {
-        lappend tree_nets [list $net $x $y $arrival]
-      }
+  return [[$driver findITerm A] getNet]
+}
+
+# Build a branch from a tap net to a macro clock pin: a BUFx4 beside the
+# tap's driver, so that the tap carries only a short stub, then BUFx12f
+# repeaters at most sram_clock_spacing_um apart along the way, the last one
+# beside the clock pin. Unbuffered, a wire of 150 um before the 25 fF pin
+# costs some 70 ps at SS.
+proc build_branch {block wrapper tap pin_x pin_y side} {
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[net_driver $tap] getLocation] start_x start_y
+  set distance [expr {(abs($pin_x - $start_x) + abs($pin_y - $start_y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($distance / $::sram_clock_spacing_um)))}]
+  set cells {}
+  set input $tap
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set master [expr {$stage == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "clkbuf_sram_${wrapper}_$stage"]
+    set output [odb::dbNet_create $block "clknet_sram_${wrapper}_$stage"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {round($start_x + $fraction * ($pin_x - $start_x))}]
+    set y [expr {round($start_y + $fraction * ($pin_y - $start_y))}]
+    if {$stage == $stages} {
+      set x [expr {$side < 0 ? $pin_x - 2 * $dbu - [[$buffer getMaster] getWidth] : $pin_x + 2 * $dbu}]
+      set y [expr {$pin_y - [[$buffer getMaster] getHeight]}]
     }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    set input $output
   }
-}
-puts "Clock tree: [llength $tree_nets] nets of the ungated core_clk tree to tap"
-
-# Pick the tap whose arrival, plus the buffer and the wire from the tap's
-# driver to the macro, comes nearest the plan. Each um of that wire costs
-# 0.1 ps of arrival and, since the stub loads the tap, 0.2 ps of penalty.
-proc choose_tap {tree_nets pin_x pin_y target buffer_ps dbu} {
-  set best {}
-  set best_cost 0
-  foreach entry $tree_nets {
-    lassign $entry net x y arrival
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set expected [expr {$arrival + $buffer_ps + 0.1 * $distance}]
-    set cost [expr {abs($expected - $target) + 0.2 * $distance}]
-    if {![llength $best] || $cost < $best_cost} {
-      set best [list $net $distance $expected]
-      set best_cost $cost
-    }
-  }
-  return $best
+  return [list $cells $input $distance]
 }
 
-set db [ord::get_db]
+proc remove_branch {cells} {
+  foreach buffer $cells {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# For each macro, try taps from the leaf feed of the nearest register up to
+# six levels higher, and keep the branch that comes nearest the plan
 set sram_buffers {}
 foreach {name net_name} $::sram_clock_pins {
   set macro [$block findInst $name]
@@ -141,25 +161,42 @@ foreach {name net_name} $::sram_clock_pins {
   set box [[$macro findITerm clk] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [choose_tap $tree_nets $pin_x $pin_y $target $::sram_clock_buffer_ps $dbu] tap distance expected
+  set side [expr {$pin_x <= [[$macro getBBox] xMin] + $dbu ? -1 : 1}]
 
-  # Place the buffer just outside the macro, beside its clock pin
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "clkbuf_sram_$wrapper"]
-  set net [odb::dbNet_create $block "clknet_sram_$wrapper"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
-  [$macro findITerm clk] connect $net
-  set macro_box [$macro getBBox]
-  set step [expr {round(1.0 * $dbu)}]
-  if {$pin_x <= [$macro_box xMin] + $step} {
-    set x [expr {$pin_x - 2 * $step - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [expr {$pin_x + 2 * $step}]
+  # The nearest register on the ungated tree
+  set best "NULL"
+  set best_distance 0
+  foreach {inst leaf} $ungated_registers {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
   }
-  $buffer setLocation $x [expr {$pin_y - [[$buffer getMaster] getHeight]}]
-  $buffer setPlacementStatus PLACED
-  lappend sram_buffers $name $wrapper $target [$tap getName] $distance
+  set tap [feed_net [[$best findITerm CLK] getNet]]
+  if {$tap eq "NULL"} {
+    utl::error FLW 73 "The leaf of [$best getName] has no clock buffer"
+  }
+
+  set chosen {}
+  for {set levels 0} {$levels < 7 && $tap ne "NULL" && ![llength [$tap getBTerms]]} {incr levels} {
+    lassign [build_branch $block $wrapper $tap $pin_x $pin_y $side] cells last_net distance
+    [$macro findITerm clk] connect $last_net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set error [expr {abs($arrival - $target)}]
+    [$macro findITerm clk] disconnect
+    remove_branch $cells
+    if {![llength $chosen] || $error < [lindex $chosen 0]} {
+      set chosen [list $error $tap $levels $arrival]
+    }
+    set tap [feed_net $tap]
+  }
+  lassign $chosen error tap levels arrival
+  lassign [build_branch $block $wrapper $tap $pin_x $pin_y $side] cells last_net distance
+  [$macro findITerm clk] connect $last_net
+  lappend sram_buffers $name $wrapper $target [$tap getName] $levels [llength $cells] $distance
 }
 global_connect
 
@@ -171,10 +208,10 @@ detailed_placement
 
 # Report each macro's arrival against its plan
 estimate_parasitics -placement
-foreach {name wrapper target tap distance} $sram_buffers {
+foreach {name wrapper target tap levels stages distance} $sram_buffers {
   set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  puts [format "Clock tree: %-18s planned %6.1f ps, estimated %6.1f ps (%+.1f from the register mean), tap %s at %.0f um" \
-    $wrapper $target $arrival [expr {$arrival - $register_mean}] $tap $distance]
+  puts [format "Clock tree: %-18s planned %6.1f ps, estimated %6.1f ps (%+.1f from the register mean), tap %s %d levels above the leaf feed, %d buffers over %.0f um" \
+    $wrapper $target $arrival [expr {$arrival - $register_mean}] $tap $levels $stages $distance]
 }
 
 # Hand the tree with the SRAMs on it back to the tree builder, so that the

@@ -2,6 +2,15 @@
 
 source [file join [file dirname [info script]] stage_timing.tcl]
 
+# Constraints without the hold margins of the placement repair
+set ::clock_tree_built 1
+set ::hold_class_margins 0
+set here [pwd]
+cd [file dirname [file dirname $::env(LAYOUT_SDC_FILE)]]
+read_sdc $::env(LAYOUT_SDC_FILE)
+cd $here
+set_propagated_clock [all_clocks]
+
 # The stock report reads the extracted parasitics once, for one corner
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef

@@ -16,5 +16,5 @@ set ::sram_clock_lead_ps [dict create \
   u_tone_ram_2     60 \
   u_tone_ram_3     60]
 
-# Delay of the SRAM clock buffer and its wire at SS, counted below the tap
-set ::sram_clock_buffer_ps 25
+# Longest wire between the repeaters of an SRAM clock branch, in um
+set ::sram_clock_spacing_um 60
