@@ -203,6 +203,66 @@ the registers, so the port registers are kept on branches balanced with the rest
 constraints are in :doc:`constraints` and the floorplan, macro rows and power grid in
 :doc:`floorplan`.
 
+Clock tree
+~~~~~~~~~~
+
+The register tree of ``core_clk`` is built with a skew bound of 30 ps, and its
+register skew at SS is 21.4 ps on route-13 (``runs/hold.rst``). The SRAM clock pins
+are taken off the tree while it is built and then get branches of their own, because
+the macros want a clock that leads the registers around them. A macro asks for 50 ps
+of input hold at every corner, while the registers that write it launch 30 to 40 ps
+after the clock at FF, so a macro clocked with those registers needs hold buffers on
+each of its 100 to 270 inputs. A lead of the macro clock gives that hold instead, and
+the macro's read paths, which have over 490 ps of setup slack, gain it as well. The
+lead is taken from the write paths' setup room, and the macro's own 50 ps setup and
+the 27 ps of uncertainty must still fit.
+
+Each branch is tapped from the ungated register tree through a ``BUFx4`` beside the
+tap's driver, so that the tap sees a short stub, and reaches the macro on ``BUFx12f``
+repeaters at most 60 um apart. The tap is the level, from the leaf feed of the nearest
+register up to six levels above it, whose branch comes nearest the planned lead
+(``flow/sram_clock.tcl``). The table gives the plan and the result on route-13, with
+leads counted at SS from the mean register arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Write setup slack at SS, route-8 (ps)
+     - Planned lead (ps)
+     - Lead, route-13 (ps)
+     - Hold buffers at its inputs, route-8 and route-13
+   * - ``u_aggressor_ram``
+     - 75.7
+     - 40
+     - 34.7
+     - 101, 8
+   * - ``u_statistics_ram``
+     - 107.8
+     - 50
+     - 54.3
+     - 546, 45
+   * - ``u_serving_ram``
+     - 183.2
+     - 60
+     - 40.3
+     - 546, 194
+   * - ``u_llr_ram_0``, ``_1``, ``_2``
+     - 132.6, 138.2, 279.6
+     - 60
+     - 39.1, 52.4, 50.0
+     - 616, 38
+   * - ``u_tone_ram_0`` to ``_3``
+     - 169.6 to 269.2
+     - 60
+     - 53.9 to 62.0
+     - 214, 0
+
+The aggressor and statistics memories get less lead because their write paths have
+the least setup room. The serving memory reached 40 ps of its 60, since the levels
+above its nearest leaf came either short of the plan or too far past it, and its
+inputs keep 194 hold buffers.
+
 Known limitations
 -----------------
 

@@ -78,3 +78,107 @@ macros' clock nets. The margins of the next layout follow from this table: the
 repair's own margin is 3 ps for register and scan links, the SRAM inputs get
 9 ps more and the data inputs 13 ps more (16 ps in all), and what remains after
 routing is repaired on extracted wires by the ECO stage.
+
+Runs after the change
+---------------------
+
+Every run below orders the scan chains by clock leaf after the tree is built
+(``flow/scan_order.tcl``), which cut the links between leaves from about 2,000
+to 180 a chain, and repairs hold with the class margins above and the ECO stage
+on the routed layout. They differ in how the SRAM clock pins are tapped from
+the register tree. The SRAM leads are the extracted arrivals before the register
+mean at SS from ``scripts/clock_report.py``. Power is the vectorless estimate of
+the layout's grid analysis at SS; the workload power of the sign-off run was
+measured on route-8 and on the final layout only (``runs/signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SRAM taps
+     - Hold buffers
+     - Register skew at SS (ps)
+     - SRAM leads (ps)
+     - Cell area (um2)
+     - Power, vectorless (mW)
+   * - route-8
+     - leaf feed of the nearest register, buffer at the macro
+     - 25,050
+     - 25.8
+     - 2.8 early to 10.7 late
+     - 37,356
+     - not run
+   * - route-9
+     - walked up to the level nearest the plan, buffer at the macro
+     - 2,157
+     - 40.5
+     - 37 to 84
+     - 35,689
+     - 342
+   * - route-10
+     - as route-9, buffer beside the tap's driver
+     - 4,916
+     - 29.7
+     - up to 80, two memories late
+     - 35,942
+     - 353
+   * - route-11
+     - any ungated tree net, by arrival and distance, buffer at the macro
+     - 2,630
+     - 44.2
+     - up to 45
+     - 35,867
+     - 348
+   * - route-12
+     - isolated branch with repeaters, up to three levels up
+     - 2,804
+     - 20.2
+     - up to 24
+     - 35,829
+     - 358
+   * - route-13
+     - isolated branch with repeaters, up to six levels up
+     - 1,866
+     - 21.4
+     - 35 to 62
+     - 35,739
+     - 348
+
+Route-9 showed the cost of a long stub on a tap. Three SRAM buffers at the
+macros hung on ``clknet_2_1__f_core_clk`` and two on ``clknet_leaf_2_core_clk``,
+and 5,526 registers below those nets came 10 to 20 ps late, which spread the
+register skew to 40.5 ps. Moving the buffer to the tap's driver (route-10)
+cleared the skew but left an unbuffered wire of up to 200 um before the 25 fF
+pin, and two memories came late, with 963 and 718 hold buffers at their inputs.
+Route-12 isolates the tap with a ``BUFx4`` beside its driver and carries the
+clock to the macro on ``BUFx12f`` repeaters at most 60 um apart. That kept the
+register skew at 20 ps, and route-13, which may climb six levels, brought the
+leads to within a few ps of the plan of 40 to 60 ps.
+
+Route-13 by class (``scripts/hold_classes``)::
+
+  class                               buffers  most used
+  SRAM u_aggressor_ram                      8  BUFx2 8
+  SRAM u_llr_ram_2                         38  BUFx2 32, BUFx4 6
+  SRAM u_serving_ram                      194  BUFx4 109, BUFx2 85
+  SRAM u_statistics_ram                    45  BUFx2 39, BUFx4 6
+  ports                                   354  BUFx2 178, BUFx4 176
+  register to register                    726  BUFx2 520, BUFx4 206
+  scan links                              501  BUFx2 395, BUFx4 106
+  SRAM inputs, all macros                 285
+  total                                  1866
+
+Route-9 by class::
+
+  SRAM u_aggressor_ram 14, u_llr_ram_2 59, u_statistics_ram 4
+  ports 454, register to register 986, scan links 640, total 2,157
+
+The ECO stage on route-9 found two FF hold misses on extracted wires (worst
+-1.8 ps), added 78 buffers and routed them in one round (+8.9 ps after). On
+route-13 it found none (+9.1 ps at FF, +18.8 ps setup at SS before and after).
+
+The ports class stays near 350 buffers. Those are the data and AHB inputs,
+whose minimum input delay of 0 ps lands on port registers clocked at the mean
+arrival, with 16 ps of margin in the layout. The scan links that still need a
+buffer (about 500) are the links between leaves and the chain ends at the
+ports.

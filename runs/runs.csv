@@ -15,3 +15,8 @@ route-5,detailed route,81871 (synthesis),19.2,0.0,9.2,0,0,,"frozen RTL; soft_rea
 route-6,detailed route,81871 (synthesis),19.3,0.0,3.8,0,0,37306,"frozen RTL; port buffer added after the tree and port nets held; signed off as signoff-4 (PASS; extracted setup 26.3 SS, hold 6.8 FF)"
 route-7,final,81893 (synthesis),-21.9,-21.9,7.2,0,,,"beat data copied per soft buffer (fanout 22 at synthesis); setup miss on soft_ready to the soft output clock gate enable; change taken back, sign-off stopped"
 route-8,detailed route,82063 (synthesis),16.8,0.0,1.9,0,0,37356,"frozen RTL c7df693; beat data copied per soft buffer, soft_ready out of the port clock gate enable; signed off as signoff-5 (PASS; extracted setup 27.4 SS, hold 4.1 FF)"
+route-9,final,82073 (synthesis),15.9,0.0,1.5,2,0,35689,"scan chains by clock leaf, hold margins by class (3/12/16 ps), ECO stage; SRAM taps walked up from the leaf, buffer at the macro; 2157 hold buffers; register skew 40.5 ps at SS; sign-off slack check: setup +24.2 SS, hold +8.8 FF; hold column with the class margins"
+route-10,final,82073 (synthesis),16.5,0.0,-0.9,37,0,35942,"SRAM clock buffer beside the tap's driver; register skew 29.7 ps, SRAM clocks of the llr and serving memories late, 4916 hold buffers; hold column with the class margins"
+route-11,final,82188 (synthesis),19.9,0.0,-2.7,35,0,35867,"RTL with the specification's limitations designed out; tap chosen by arrival and distance, buffer at the macro; register skew 44.2 ps, 2630 hold buffers; hold column with the class margins (+10.3 without)"
+route-12,final,82188 (synthesis),25.3,0.0,4.6,24,0,35829,"isolated SRAM clock branch with repeaters, taps up to three levels above the leaf feed; register skew 20.2 ps, SRAM leads 15-29 ps, 2804 hold buffers; hold column with the class margins"
+route-13,final,82188 (synthesis),18.8,0.0,6.2,10,0,35739,"taps up to six levels above the leaf feed; register skew 21.4 ps, SRAM leads 35-62 ps, 1866 hold buffers; final report without the class margins"
