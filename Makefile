@@ -25,14 +25,14 @@ final: layout_final
 	python3 scripts/clock_report.py --def $(FINAL_FOLDER)/pdcch_frontend.def \
 	  --spef $(FINAL_FOLDER)/pdcch_frontend.spef --out $(FINAL_FOLDER)/clock_report
 
-# Picture of the routed layout, or of the placed one before routing
+# Picture of the routed layout, or of the placed one before routing: placement
+# density, SRAMs and the clock trunks (doc/layout.png is made by this target)
 PICTURE_DEF = $(firstword $(wildcard $(FINAL_FOLDER)/pdcch_frontend.def $(LAYOUT_RESULTS)/3_place.def))
-PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef)
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef)
 
 picture:
-	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_LEFS="$(PICTURE_LEFS)" LAYOUT_PICTURE_DEF=$(PICTURE_DEF) \
-	  LAYOUT_PICTURE_OUT=doc/layout.png openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out doc/layout.png
 
 # Full sign-off from the RTL: layout to GDS and the hand-off views, the
 # sign-off command, then the own scripts; a failure of either stops make with
