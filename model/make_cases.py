@@ -12,6 +12,7 @@ sys.path.insert(0, ROOT)
 from model import control  # noqa: E402
 from model.equalizer import CRS, DMRS  # noqa: E402
 from model.frontend import Frontend  # noqa: E402
+from model.saturation import Census, SaturationScene, check_saturation  # noqa: E402
 from model.scenario import Scene  # noqa: E402
 
 GENERATOR = "model/make_cases.py"
@@ -100,6 +101,7 @@ class Case:
         self.clear_events_after = False
         self.tone_gap = (0, 0)
         self.serving_gap = 0
+        self.census_wanted = False
 
     # Flags between the streams
     def flag(self):
@@ -459,8 +461,38 @@ def run_small_bandwidth():
     # Subframe 6 gets no record: both its phases are abandoned
     case.subframe(config, case.record(6, 1, 0x0107), 6, record_late=True)
     case.subframe(config, case.record(7, 2, 0x0108), 7)
+    saturation_subframes(case, config, 8)
     case.finish(events=PDCCH_ABANDONED | EPDCCH_ABANDONED)
     return case
+
+
+def saturation_subframes(case, config, first_subframe):
+    """Directed subframes that saturate every narrowing, the later two back to back.
+
+    Two coupled aggressors with no filtering give the solver the statistics of
+    symbol 11 alone. Symbol 0 of the second and third subframes follows symbol 13
+    without a gap, so the solve after symbol 11 runs against the shortest deadline.
+    """
+    saturating = dict(config, aggressor_1_id=4, aggressor_1_enable=1, aggressor_2_id=46,
+                      aggressor_2_enable=1, filter_shift=3, epdcch_pair_code=1,
+                      epdcch_prb=[0, 1, 3, 5, 0, 0, 0, 0], epdcch_candidates=[0, 0, 0, 0, 1, 0],
+                      epdcch_dci_size_1=17, epdcch_dci_size_2=40, epdcch_start_symbol=1)
+    scene = SaturationScene(seed=case.seed + 1, n_rb=config["n_rb"],
+                            serving_cell_id=saturating["serving_cell_id"],
+                            aggressor_ids=(saturating["aggressor_1_id"], saturating["aggressor_2_id"]),
+                            estimator=case.model.input)
+    case.scene = scene
+    case.fabric_wait_beats(len(case.expect))
+    case.commit(saturating)
+    committed = case.flag()
+    case.fabric_signal(committed)
+    case.wait_flag(committed)
+    for index, role in enumerate(("estimator", "canceller", "statistics")):
+        subframe = (first_subframe + index) % 10
+        record = case.record(subframe, 3, 0x0109 + index)
+        scene.plan(saturating, record, role)
+        case.subframe(saturating, record, subframe, wait_symbol=1 if index else 0)
+    case.census_wanted = True
 
 
 def run_aggressor_shifts():
@@ -969,9 +1001,14 @@ def main():
     args = parser.parse_args()
     for name in args.runs or RUNS:
         started = time.time()
-        case = RUNS[name]()
+        with Census() as census:
+            case = RUNS[name]()
         beats, tones = case.write_files(args.out)
         print("%-20s %6d soft beats %7d tones %5.1f s" % (name, beats, tones, time.time() - started))
+        for line in census.lines():
+            print("    saturated: " + line)
+        if case.census_wanted:
+            check_saturation(census)
 
 
 if __name__ == "__main__":
