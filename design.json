@@ -31,7 +31,8 @@
     "rtl/sram_256x256.sv",
     "rtl/synchronizer.sv",
     "rtl/tone_input.sv",
-    "rtl/tone_write_queue.sv"
+    "rtl/tone_write_queue.sv",
+    "tb/pdcch_frontend_invariants.sv"
   ],
   "inc": [],
   "clocks": [
