@@ -32,7 +32,10 @@
     "rtl/synchronizer.sv",
     "rtl/tone_input.sv",
     "rtl/tone_write_queue.sv",
-    "tb/pdcch_frontend_invariants.sv"
+    "tb/invariants/candidate_request_check.sv",
+    "tb/invariants/map_start_check.sv",
+    "tb/invariants/preparation_check.sv",
+    "tb/invariants/solve_margin_check.sv"
   ],
   "inc": [],
   "clocks": [
