@@ -53,10 +53,16 @@ module solve_margin_check (
 
   // The solve ends before the next symbol 0 samples the estimates-valid flag. The
   // pass action also runs on vacuous passes, so it prints only a new smallest
-  // margin, and the last figure printed is the run's.
+  // margin, and the last figure printed is the run's. The failure action is
+  // written out because the simulator reports nothing for an assertion that has
+  // a pass action alone.
   solve_before_symbol_0: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     symbol_begin && begin_symbol == 4'd0 |-> !solve_pending && !solver_done)
+  begin
     if (margin_sample && since_solve < smallest_margin) $display("FIGURE solve_margin_cycles %0d", since_solve);
+  end else begin
+    $error("solve still running at symbol 0");
+  end
 
 endmodule
 
