@@ -469,16 +469,16 @@ def run_small_bandwidth():
 def saturation_subframes(case, config, first_subframe):
     """Directed subframes that saturate every narrowing, the later two back to back.
 
-    Two coupled aggressors with no filtering give the solver the statistics of
-    symbol 11 alone. Symbol 0 of the second and third subframes follows symbol 13
-    without a gap, so the solve after symbol 11 runs against the shortest deadline.
+    Two aggressors with equal shifts and filter shift 3 let the filter mix symbols
+    whose cross terms differ, which the solver needs to leave 12 bits. Symbol 0 of
+    the second and third subframes follows symbol 13 without a gap, so the solve
+    after symbol 11 runs against the shortest deadline.
     """
     saturating = dict(config, aggressor_1_id=4, aggressor_1_enable=1, aggressor_2_id=46,
                       aggressor_2_enable=1, filter_shift=3, epdcch_pair_code=1,
                       epdcch_prb=[0, 1, 3, 5, 0, 0, 0, 0], epdcch_candidates=[0, 0, 0, 0, 1, 0],
                       epdcch_dci_size_1=17, epdcch_dci_size_2=40, epdcch_start_symbol=1)
     scene = SaturationScene(seed=case.seed + 1, n_rb=config["n_rb"],
-                            serving_cell_id=saturating["serving_cell_id"],
                             aggressor_ids=(saturating["aggressor_1_id"], saturating["aggressor_2_id"]),
                             estimator=case.model.input)
     case.scene = scene

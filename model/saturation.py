@@ -1,4 +1,4 @@
-"""Directed stimulus for the saturating narrowings, and a census of those the model takes."""
+"""Saturation stimulus and census."""
 
 import random
 import sys
@@ -142,18 +142,19 @@ def rounding_estimate():
 class SaturationScene:
     """Tones and estimates of 6-PRB subframes built to saturate every narrowing.
 
-    plan() names what the next subframe carries. An "estimator" subframe holds tones
-    at the limits on the aggressor CRS of symbol 0, tones chosen for the solver on
-    symbol 11 of the PRBs outside the EPDCCH set, lane test patterns in the REGs of
-    symbols 1 to 3 and an EPDCCH candidate whose LLRs all saturate with the sign of
-    their entry of the circular buffer. A "canceller" subframe holds tones at the
-    limit, against the sign of the subtracted term, on the aggressor CRS of symbol 0.
+    plan() names what the next subframe carries. An "estimator" subframe holds the
+    solver's tones on the CRS symbols of the PRBs outside the EPDCCH set, lane test
+    patterns in the REGs of symbols 1 to 3 and an EPDCCH candidate whose LLRs all
+    saturate with the sign of their entry of the circular buffer. A "canceller"
+    subframe holds tones at the limit, against the sign of the subtracted term, on
+    the aggressor CRS of symbol 0, and a "statistics" subframe holds -2048 - j2048 on
+    the aggressor CRS of every CRS symbol. estimator is the model's input side, whose
+    estimates the canceller subframe works against.
     """
 
-    def __init__(self, seed, n_rb, serving_cell_id, aggressor_ids, estimator):
+    def __init__(self, seed, n_rb, aggressor_ids, estimator):
         self.rng = random.Random(seed)
         self.n_rb = n_rb
-        self.serving_cell_id = serving_cell_id
         self.aggressor_ids = aggressor_ids
         self.estimator = estimator
         self.config = None
@@ -194,11 +195,6 @@ class SaturationScene:
                 for m in range(2 * self.n_rb):
                     positions.setdefault(6 * m + offset, []).append((a, port))
         return positions
-
-    def epdcch_prbs(self):
-        if not self.config["epdcch_enable"]:
-            return []
-        return self.config["epdcch_prb"][:equalizer_walk.PAIR_COUNTS[self.config["epdcch_pair_code"]]]
 
     def subframe(self, subframe, epdcch_prbs=(), epdcch_enable=False):
         n_sc = 12 * self.n_rb
