@@ -213,5 +213,8 @@ and the modem or listed as open in the project's records.
 - When symbol 5 or 12 of a subframe is missing (a reset or the first commit in between),
   the EPDCCH word that straddles it is completed with old carry data in the design but
   shifted in the reference model. No bench run covers it.
-- At 6 PRBs the aggressor solve ends 9 cycles before the earliest next symbol 0 with
-  back-to-back bursts. The margin was worked out by hand and grows by 8 cycles a PRB.
+- At 6 PRBs with back-to-back bursts the aggressor solve ends 9 cycles before the next
+  symbol 0 takes the estimates-valid flag (bench run ``small_bandwidth``,
+  ``FIGURE solve_margin_cycles 9``). The margin grows by 8 cycles a PRB, and run
+  ``back_to_back`` measures 761 cycles at 100 PRBs. The assertion
+  ``solve_before_symbol_0`` checks the deadline in every run.

@@ -48,7 +48,11 @@ section 6.10.1. Tones are quantized to 12 bits with saturation. The serving CRS
 estimates are the channel at each PRB's centre, quantized the same way. A run can
 scale the estimates down to drive the lanes into saturation. The payload is random, not an
 encoded DCI, because the bench compares soft values bit for bit rather than decoding
-them.
+them. ``model/saturation.py`` makes the directed subframes of the saturation section.
+
+While it writes a run, ``model/make_cases.py`` counts every narrowing of the unit
+models that saturates and prints one line for each place and direction, for example
+``saturated: solver estimate low 8``.
 
 Case files
 ----------
@@ -219,6 +223,21 @@ Checks
        ``FIGURE delivery_cycles N`` and fails above the specification's 5,000.
    * - Watchdog
      - Every run fails when its core cycle count reaches the limit in ``params.hex``.
+   * - Solve margin
+     - The core cycles from the end of each aggressor solve to the symbol 0 that takes
+       the estimates-valid flag. The run prints each new smallest figure as
+       ``FIGURE solve_margin_cycles N``, so its last one is the run's, and fails when
+       a solve is still running at that symbol 0 (``solve_before_symbol_0``).
+   * - Invariants
+     - The assertions of ``tb/invariants/`` (see Mutants) hold in every cycle out of
+       reset.
+
+The sign-off command does not let the bench reach inside the design, so the last two
+checks are concurrent assertions in ``tb/invariants/``. Each file holds one checker
+module and binds it into the unit whose signals it reads (``input_side``,
+``equalizer_control``, ``candidate_combiner``, ``crs_sequence``), and ``design.json``
+lists the files with the design's. Synthesis does not read them, and the gate-level
+runs leave them out. A failed assertion ends the run with ``%Error``, which fails it.
 
 The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` followed by ``$error``.
 Each mismatch prints the run's operation or beat number with the values seen and
@@ -276,8 +295,12 @@ Runs
        starting at CFI + 1. The estimates are 0.3 of the channel, so that about one
        soft value in seven saturates. Subframe 4 gets no DMRS estimates, so EPDCCH(4) is
        abandoned before it starts (``EVENTS[1]``, no beats). Subframe 6 gets no
-       record, so both its phases are abandoned.
-     - DR-1, EPDCCH abandon rule
+       record, so both its phases are abandoned. Then a commit of two aggressors with
+       equal shifts (PCI 4 and 46), filter shift 3, 4 pairs and one level-16
+       candidate with sizes 17 and 40, and three directed subframes (see
+       Saturation), the second and third with symbol 0 right after symbol 13. Prints
+       ``FIGURE solve_margin_cycles``.
+     - DR-1, EPDCCH abandon rule, every saturation, solve margin
    * - ``aggressor_shifts``
      - Serving PCI 1, noise-free static channels. Aggressors 0 and 3 (shifts 3 apart)
        for four subframes, 0 and 6 (equal shifts), then 2 and 4 (free), then a
@@ -337,6 +360,81 @@ Runs
        from the CFI, CFI 3, 1, 2, 3 and 1. Symbol 0 of each subframe follows symbol 13
        directly, and EPDCCH(n) streams while it is written.
      - DR-2
+
+Saturation
+----------
+
+Random payloads saturate only the lanes and the soft values. The three directed
+subframes at the end of ``small_bandwidth`` reach every other narrowing that an input
+can reach, and the bench compares their soft values with the model bit for bit. The
+case generator stops with ``saturation not reached`` when one of them is missing from
+the model's count of that run.
+
+1. The first subframe follows a commit that restarts the estimator. In PRBs 2 and 4,
+   the tones on the aggressor CRS of symbols 4, 7 and 11 are chosen among the corners
+   of the tone range, symbol by symbol, to drive one estimate of antenna 0 up and one
+   of antenna 1 down. The serving estimates are zero in PRB 0, of energy 256 in
+   PRB 1, of energy 2 in PRB 2 and (511, 0) on antenna 0 alone in PRB 4. The REGs of
+   PRB 2 carry tones at the limits, and those of PRB 4 carry an I of 1026 on
+   antenna 0, so that 511 x 1026 x 2^10 / 2^18 = 2047.99 rounds up to 2048. In the
+   four EPDCCH pairs every LLR of the level-16 candidate saturates, positive where
+   its entry of the size-17 circular buffer has an even stream and step sum and
+   negative elsewhere. Each entry takes about 18 of them.
+2. In the second subframe, the aggressor CRS of symbol 0 carry tones at the limit
+   against the sign of the term that the canceller subtracts.
+3. In the third subframe, the aggressor CRS of every CRS symbol carry -2048 - j2048.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 14 40
+
+   * - Narrowing
+     - Module
+     - Model count
+     - Reached by
+   * - Statistics, 14 bits
+     - ``joint_estimator``
+     - 8 high
+     - Subframe 3, in PRBs whose two pilots are both -1 - j or both -1 + j.
+   * - Solver estimates, 12 bits
+     - ``aggressor_solver``
+     - 4 high, 8 low
+     - Subframe 1, solved after symbol 11.
+   * - Canceller output, 12 bits
+     - ``canceller``
+     - 76 high, 264 low
+     - Subframes 2 and 3.
+   * - Lane normalization, 12 bits
+     - ``equalizer_lane``
+     - 1,427 high, 1,462 low, 36 by rounding
+     - PRBs 2 and 4 of subframe 1, and estimates 0.3 of the channel.
+   * - LLRs, 8 bits
+     - ``equalizer_lane``
+     - 2,466 high, 2,471 low
+     - Every run with small estimates.
+   * - Reciprocal mantissa, 16 bits
+     - ``serving_writer``
+     - 54 at 2^15, 3 at zero
+     - PRBs 0 to 2 of the serving estimates and the DMRS estimates of energy 4,096.
+   * - Soft value sums, 12 bits
+     - ``soft_buffer``
+     - 77 high, 67 low
+     - The level-16 candidate of subframe 1.
+   * - Soft values, 8 bits
+     - ``rate_dematcher``
+     - 2,222 high, 2,509 low
+     - Every run.
+
+Two saturations cannot happen, whatever the input. A statistics field is the sum of
+two terms ``conj(p) x`` of at least -4,096 each, so it never falls below -8,192. The
+filter adds ``(new - old + half) >> shift`` to the old field, and that lands between the
+old and the new value, both already within 14 bits (8 for the cross term). The filter's
+branches are excluded from the coverage check with this reason.
+
+The solver is hard to drive out of range. From the statistics of one symbol, a search
+over the corners of the tone range found no estimate beyond 2,048. Subframe 1 relies on
+the filter, which mixes symbols whose cross terms differ, and its filter shift (3),
+aggressor PCI (46) and PRBs were chosen by a search over those settings.
 
 Own sign-off scripts
 --------------------
@@ -416,7 +514,8 @@ Negative checks
 ---------------
 
 Each check of the bench was seen to fail on a bad input. The cases were copies of a
-run with one edit, and the design copies had one edit in ``soft_output_buffer``.
+run with one edit, and the design copies had one edit each, in ``soft_output_buffer``
+for the port checks and in the named unit for the assertions.
 
 .. list-table::
    :header-rows: 1
@@ -444,20 +543,51 @@ run with one edit, and the design copies had one edit in ``soft_output_buffer``.
      - ``soft_valid while the core is in reset``, and the data check
    * - ``soft_valid`` left undriven, in the four-state simulator
      - ``soft_valid unknown``
+   * - Directed EPDCCH tones of 100 instead of 1,000 (``small_bandwidth``, case
+       generator)
+     - ``saturation not reached: soft value sum high, soft value sum low``
+   * - Solve 16 cycles longer (``aggressor_solver``, two more periods)
+     - ``solve_before_symbol_0``: ``solve still running at symbol 0``, in
+       ``small_bandwidth`` at 21,914 ns. The soft values still matched, because the
+       directed tones of that symbol 0 clamp to the same value whether or not the
+       canceller subtracts.
+   * - ``phase_abort`` no longer idles the equalizer control (``ahb``)
+     - ``map_start_when_idle``
+   * - ``phase_abort`` no longer clears the combiner's slots (``epdcch_localized``)
+     - ``no_request_after_abort``
+   * - An EPDCCH slot filled when its candidate is taken (``epdcch_distributed``)
+     - ``epdcch_slot_filled_by_answer``
+   * - Reset value of ``epdcch_candidate_done`` set to 1, the surviving mutant
+       (``ahb``)
+     - ``answer_meets_request``, in the first cycle after the power-up reset
+   * - The combiner's reset sets both candidate requests (``ahb``)
+     - ``no_request_after_reset``
+   * - The sequence preparation never leaves its skip (``small_bandwidth``)
+     - ``prepared_before_read``
+   * - A skip of 2 (100 - ``n_rb``) bits (``workload``)
+     - ``skip_has_steps``
 
 Results
 -------
 
-Every run was built and run in Verilator 5.046 (``--binary --timing``) on the RTL as
-it stands, once with its default start and twice more with every register and
-memory at a random start value (``--x-initial unique``). All eleven runs pass in each,
-in about 7 s of simulation together. The workload gives ``FIGURE delivery_cycles
-4196`` against the specification's 5,000. The sign-off command's ``bench`` check
-passes with all eleven runs.
+The sign-off command's ``bench`` check of 20 December 2026, 23:08 UTC
+(``--only lock,design,bench``) passes with all eleven runs, in 8.8 s of simulation
+together. Its build starts every register and memory at a random value
+(``--x-initial unique``), and the same build also passes every run with two more
+seeds (``+verilator+seed+2`` and ``+3``). The workload gives ``FIGURE delivery_cycles
+4196`` against the specification's 5,000, and ``small_bandwidth`` gives ``FIGURE
+solve_margin_cycles 9``, the smallest of all runs.
 
-In the four-state simulator every run ends with ``BENCH PASS``. The simulator still
-exits with a failure, because three concurrent assertions of ``joint_estimator`` fail
-at the first clock edge (0.755 ns), before the synchronized reset is known.
+The coverage check of 20 December 2026, 23:09 UTC covers 99.07% of the lines (2,992
+of 3,020) and 98.60% of the branches (1,268 of 1,286), against 98.67% and 97.58%
+before the directed subframes. Every saturation branch of the table above is taken.
+Note that the check also counts branches evaluated on idle data, so the solver's
+saturation showed as covered before any run saturated it. The model's count is what
+shows a real saturation.
+
+In the four-state simulator every run ends with ``BENCH PASS``. ``scripts/x_check``
+passes all eleven runs with the checks of ``tb/invariants/`` bound in, and none of their
+assertions fails there.
 
 Mutants
 -------
@@ -482,17 +612,23 @@ RTL.
      - ``random_ready``, after the macro models were made to read the old word
        during a write (``soft beat 9003: got ... data d1b0c0, expected ... data 00b0c0``)
 
-With these runs, the check catches 30 of 30 mutants drawn over the whole design and
-17 of 20 in control logic. The three survivors are below. They change no output under
-any input that the interface allows, but the check cannot prove this within its time
-limit on a design of this size.
+The sign-off run of 20 December 2026, 23:10 UTC (``--only lock,design,bench,mutants``)
+catches 30 of 30 mutants drawn over the whole design and 18 of 20 in control logic.
+Its two survivors are the first two rows below. The third row survived an earlier draw
+and is no longer drawn. None of them changes an output under any input that the
+interface allows, but the check cannot prove this within its time limit on a design of
+this size. Each argument rests on invariants that the assertions named in the table
+check in every bench run. The checks are bound into the units from ``tb/invariants/``.
+The mutant check runs a flat netlist of the design, into which nothing is bound, so
+they are not checked on the mutants themselves.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 26 50 24
 
    * - Mutant
      - Why no output changes
+     - Assertions
    * - ``equalizer_control``: ``mode == Idle`` stuck at 1 in ``map_accept``
      - The phase sequencer pulses ``reg_map_start`` only in its state that waits for
        a record, and the equalizer control is idle whenever that state is entered.
@@ -502,14 +638,18 @@ limit on a design of this size.
        equalizer control to idle in the next cycle, which is the earliest cycle in
        which ``reg_map_start`` can follow it. So the idle term is true in every
        cycle in which ``reg_map_start`` is high.
+     - ``map_start_when_idle``
    * - ``equalizer_control``: reset value of ``epdcch_candidate_done`` set to 1
      - The signal is then high during a core reset, and for one cycle after it and
        after each ``phase_abort``. Its only load, the candidate combiner, takes the
        same reset or abort in the same cycle, so no candidate request is open when
        the pulse arrives, and the pulse only copies ``epdcch_candidate_res`` into
-       the RE count of the pending slot. That count is read only for a filled slot, and an
-       EPDCCH slot is filled only by a real answer, which writes the count in the
-       same cycle.
+       the RE count of the pending slot. That count is read only for a filled slot,
+       and an EPDCCH slot is filled only by a real answer, which writes the count in
+       the same cycle.
+     - ``no_request_after_reset``, ``no_request_after_abort``,
+       ``epdcch_slot_filled_by_answer``. ``answer_meets_request`` fails on the
+       mutant itself.
    * - ``crs_sequence`` of aggressor 1: the test that ends the skip inverted for
        ``prepared``
      - ``prepared`` then rises at the first skip step instead of after the last,
@@ -519,8 +659,7 @@ limit on a design of this size.
        which comes at least 12 ``n_rb`` (72) cycles later, because a symbol holds
        12 ``n_rb`` REs at one RE per cycle at most. Only a symbol of fewer than 31
        REs would show the change, and the interface allows none.
+     - ``prepared_before_read``, ``skip_has_steps``
 
 Not covered by any run: an abandonment while the REG map is being built (its timing
-against a subframe start is not controlled closely enough to give a defined result),
-saturation of the estimator's statistics and of the solver's estimates, and saturation
-of the soft value sums, which random payloads do not reach.
+against a subframe start is not controlled closely enough to give a defined result).
