@@ -119,7 +119,15 @@ followed by the PRB index in [198:192] and the symbol in [201:200].
 Words 800 to 1,015 form the EPDCCH region: 27 words for each configured pair ``p``
 starting at ``800 + 27 p``. They hold the REs of the pair from symbol 3 (4 when ``n_rb``
 is at most 10) to symbol 13 in arrival order, DMRS REs left out and CRS REs kept, four
-REs to a word.
+REs to a word. Each word has a fixed place in this order, counted as if every symbol
+had arrived.
+
+A symbol whose burst never arrives writes no word, so the words that hold only its
+REs keep their old contents. In each pair the
+REs of symbols 5 and 12 end in the middle of a word, which the first two REs of
+symbols 6 and 13 complete. That word takes its first two REs from symbol 5 (12) only
+when the burst just before symbol 6 (13) was symbol 5 (12). Otherwise those two REs
+are written as 0.
 
 LLR words
 ~~~~~~~~~
@@ -137,7 +145,9 @@ The CRS estimates of PRB ``k`` lie at address ``k``: port 0 in [47:0], port 1 in
 [95:48], each packed as ``tone_data``, then the PRB's reciprocal mantissa in [111:96]
 and its shift in [116:112]. The DMRS estimate of port ``107 + q`` for EPDCCH pair ``p``
 lies at address ``128 + 4 p + q``: the estimate in [47:0], the reciprocal mantissa in
-[63:48] and the shift in [68:64].
+[63:48] and the shift in [68:64]. A DMRS set has four beats for each pair of the
+subframe whose symbol 13 started last, so a commit that reaches the shadow between
+that symbol 13 and the set does not change the set's length.
 
 Subframe timeline
 -----------------
@@ -193,6 +203,66 @@ the registers, so the port registers are kept on branches balanced with the rest
 constraints are in :doc:`constraints` and the floorplan, macro rows and power grid in
 :doc:`floorplan`.
 
+Clock tree
+~~~~~~~~~~
+
+The register tree of ``core_clk`` is built with a skew bound of 30 ps, and its
+register skew at SS is 21.4 ps on route-13 (``runs/hold.rst``). The SRAM clock pins
+are taken off the tree while it is built and then get branches of their own, because
+the macros want a clock that leads the registers around them. A macro asks for 50 ps
+of input hold at every corner, while the registers that write it launch 30 to 40 ps
+after the clock at FF, so a macro clocked with those registers needs hold buffers on
+each of its 100 to 270 inputs. A lead of the macro clock gives that hold instead, and
+the macro's read paths, which have over 490 ps of setup slack, gain it as well. The
+lead is taken from the write paths' setup room, and the macro's own 50 ps setup and
+the 27 ps of uncertainty must still fit.
+
+Each branch is tapped from the ungated register tree through a ``BUFx4`` beside the
+tap's driver, so that the tap sees a short stub, and reaches the macro on ``BUFx12f``
+repeaters at most 60 um apart. The tap is the level, from the leaf feed of the nearest
+register up to six levels above it, whose branch comes nearest the planned lead
+(``flow/sram_clock.tcl``). The table gives the plan and the result on route-13, with
+leads counted at SS from the mean register arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Write setup slack at SS, route-8 (ps)
+     - Planned lead (ps)
+     - Lead, route-13 (ps)
+     - Hold buffers at its inputs, route-8 and route-13
+   * - ``u_aggressor_ram``
+     - 75.7
+     - 40
+     - 34.7
+     - 101, 8
+   * - ``u_statistics_ram``
+     - 107.8
+     - 50
+     - 54.3
+     - 546, 45
+   * - ``u_serving_ram``
+     - 183.2
+     - 60
+     - 40.3
+     - 546, 194
+   * - ``u_llr_ram_0``, ``_1``, ``_2``
+     - 132.6, 138.2, 279.6
+     - 60
+     - 39.1, 52.4, 50.0
+     - 616, 38
+   * - ``u_tone_ram_0`` to ``_3``
+     - 169.6 to 269.2
+     - 60
+     - 53.9 to 62.0
+     - 214, 0
+
+The aggressor and statistics memories get less lead because their write paths have
+the least setup room. The serving memory reached 40 ps of its 60, since the levels
+above its nearest leaf came either short of the plan or too far past it, and its
+inputs keep 194 hold buffers.
+
 Known limitations
 -----------------
 
@@ -203,16 +273,6 @@ and the modem or listed as open in the project's records.
   the overwrite deadline in :doc:`control` (at start symbol 1 and 100 PRBs, 1,200 cycles
   after the next subframe starts). A large candidate set does not fit, and the phase is
   then abandoned and flagged. With the FFT's real symbol spacing this does not arise.
-- The serving estimate writer counts DMRS beats with the pair count of the current
-  shadow. A commit that changes the number of EPDCCH pairs between symbol 13 of a
-  subframe and its DMRS estimates leaves that subframe's EPDCCH phase with stale DMRS
-  words. Software must not change the pair count there. The bench does not cover it.
-- The EPDCCH PRB list must be written in ascending order, and no PRB may appear twice.
-  A commit does not check this yet. With a repeated PRB only the lower pair's region is
-  written.
-- When symbol 5 or 12 of a subframe is missing (a reset or the first commit in between),
-  the EPDCCH word that straddles it is completed with old carry data in the design but
-  shifted in the reference model. No bench run covers it.
 - At 6 PRBs with back-to-back bursts the aggressor solve ends 9 cycles before the next
   symbol 0 takes the estimates-valid flag (bench run ``small_bandwidth``,
   ``FIGURE solve_margin_cycles 9``). The margin grows by 8 cycles a PRB, and run

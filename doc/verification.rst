@@ -36,7 +36,8 @@ its memories. For each subframe it feeds the 14 symbols to the input side model
 the CRS set (``model/equalizer.py``), and then runs the PDCCH phase
 (``model/equalizer_walk.py`` and ``model/combiner.py``) and, when enabled, the EPDCCH
 phase. Tone and serving RAM contents persist across subframes and resets, as the macros
-do. A core reset clears the estimator state. A shadow load that changes ``n_rb``, the
+do. A symbol that a run leaves out is skipped, so its words keep their old contents. A
+core reset clears the estimator state. A shadow load that changes ``n_rb``, the
 serving cell or an aggressor restarts the estimator.
 
 ``model/scenario.py`` makes the stimulus. A scene holds a serving cell with static
@@ -295,12 +296,13 @@ Runs
        starting at CFI + 1. The estimates are 0.3 of the channel, so that about one
        soft value in seven saturates. Subframe 4 gets no DMRS estimates, so EPDCCH(4) is
        abandoned before it starts (``EVENTS[1]``, no beats). Subframe 6 gets no
-       record, so both its phases are abandoned. Then a commit of two aggressors with
-       equal shifts (PCI 4 and 46), filter shift 3, 4 pairs and one level-16
-       candidate with sizes 17 and 40, and three directed subframes (see
-       Saturation), the second and third with symbol 0 right after symbol 13. Prints
-       ``FIGURE solve_margin_cycles``.
-     - DR-1, EPDCCH abandon rule, every saturation, solve margin
+       record, so both its phases are abandoned. Subframe 8 has no symbol 5 and
+       subframe 9 no symbol 12, so the words that straddle into symbols 6 and 13
+       start with two zero REs. Then a commit of two aggressors with equal shifts
+       (PCI 4 and 46), filter shift 3, 4 pairs and one level-16 candidate with sizes
+       17 and 40, and three directed subframes (see Saturation), the second and third
+       with symbol 0 right after symbol 13. Prints ``FIGURE solve_margin_cycles``.
+     - DR-1, EPDCCH abandon rule, L-3 (missing symbols), every saturation, solve margin
    * - ``aggressor_shifts``
      - Serving PCI 1, noise-free static channels. Aggressors 0 and 3 (shifts 3 apart)
        for four subframes, 0 and 6 (equal shifts), then 2 and 4 (free), then a
@@ -339,13 +341,13 @@ Runs
    * - ``ahb``
      - Reset values, reserved bits, ERROR for unmapped offsets, wrong sizes, misaligned
        addresses and writes to read-only registers, refused commits of invalid
-       configurations, INCR4 bursts with a BUSY cycle, IDLE transfers with the slave
+       configurations (EPDCCH PRB lists that repeat or fall among them), INCR4 bursts with a BUSY cycle, IDLE transfers with the slave
        selected, wait states of another slave, a read in the cycle after a write, ``COMMIT`` and ``SUBFRAME`` written while
        pending, stale records (past subframe, CFI 0, subframe 12), a late record
        that abandons PDCCH(2), CRS estimates sent after symbol 13, so that
        PDCCH(4) is abandoned while it equalizes, and the record of subframe 6
        written during subframe 5 and held (``STATUS[1]``) until 6 starts.
-     - second review case 5
+     - second review case 5, L-2 (PRB list check)
    * - ``commit_during_phase``
      - 25 PRBs, localized EPDCCH of 8 pairs. A commit in symbol 12 of subframe 1
        changes the pair PRBs, the mapping, the sizes and the scrambling ID. Symbol 0
@@ -353,13 +355,20 @@ Runs
        subframe 1 come 200 cycles after it. EPDCCH(1) must use the old configuration
        and subframe 2 the new one. A second commit in symbol 12 of subframe 3 changes
        the sizes, candidates, scrambling ID and start symbol (3) and loads at symbol 0
-       of subframe 4, while EPDCCH(3) streams.
-     - DR-3, second review case 2
+       of subframe 4, while EPDCCH(3) streams. Last, subframe 5 runs on eight new pair
+       PRBs, and a commit in its symbol 12 leaves two pairs. It loads at symbol 0 of
+       subframe 6, before the 32 DMRS beats of subframe 5 arrive, and EPDCCH(5) must
+       use all of them.
+     - DR-3, second review case 2, L-1 (DMRS set length)
    * - ``back_to_back``
      - 100 PRBs, two aggressors, distributed EPDCCH of 8 pairs with the start symbol
        from the CFI, CFI 3, 1, 2, 3 and 1. Symbol 0 of each subframe follows symbol 13
-       directly, and EPDCCH(n) streams while it is written.
-     - DR-2
+       directly, and EPDCCH(n) streams while it is written. Then the record of
+       subframe 0 is taken about 470 cycles before subframe 1 starts, so its REG map
+       (909 cycles) is abandoned while it is built (``EVENTS[0]`` and ``EVENTS[1]``).
+       The record of subframe 1, written during 0 and held, starts the next map in
+       the cycle after ``phase_abort``, and both phases of 1 are checked.
+     - DR-2, L-4 (abandoned REG map)
 
 Saturation
 ----------
@@ -510,6 +519,64 @@ falling edge of its chain's clock. After exactly the traced length, each
 chain has an odd number of inversions. The netlist runs with the kit's cell
 models from X, with no timing.
 
+Planted faults
+--------------
+
+Every own script, and the bench, is seen to fail on a planted fault by the sign-off
+command's ``faults`` check (``signoff run signoff/pdcch_frontend.toml --only faults``).
+Each fault is planted in a copy of the project and its build, and the check runs the
+script on the clean copy first, where it must pass. The builds are small scripts in
+``tests/faults/`` that damage the copied layout file in place, so run one only on a
+copy of the build folder. The RTL faults are patches for ``patch -p1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Fault
+     - What it plants
+     - Caught by
+   * - ``joined_register_copies``
+     - The loads of every copy of ``epdcch_copy`` in the candidate combiner are
+       moved onto the lowest copy in the final DEF, as synthesis does when it
+       joins registers that are equal from reset.
+     - ``scripts/fanout_check``, one flop far above 24 sinks
+   * - ``slvt_repeaters``
+     - Every LVT buffer and inverter of the final DEF becomes SLVT, as after a
+       repair step that is left only the SLVT repeaters.
+     - ``scripts/vt_check``, SLVT share above 35%
+   * - ``test_enable_tied_low``
+     - The test enable of the soft port data clock gate is moved from the
+       ``scan_en`` tree to a tie-low cell, so the gate follows its functional
+       enable in shift.
+     - ``scripts/scan_check``, mismatches on two chains
+   * - ``port_data_without_reset``
+     - The soft port data registers lose their reset and their clock during a
+       reset (RTL patch).
+     - ``scripts/x_check``, ``soft_tag`` unknown after the first ``COMMIT``
+   * - ``die_rounded_up``
+     - The die of the floorplan DEF is rounded up to whole microns while the
+       core stays, so the east and north margins grow.
+     - ``scripts/outline_check``, die margin
+   * - ``port_register_on_clock_root``
+     - The ``soft_valid`` port register is clocked from the net after the root
+       buffer of ``core_clk`` instead of its leaf.
+     - ``scripts/clock_report.py``, port register far from the mean arrival
+   * - ``combiner_length_space``
+     - The candidate combiner picks the DCI size of a gathered candidate by the
+       search space at the head of the candidate list instead of the gathered
+       slot's (RTL patch).
+     - the bench, soft value mismatches in ten of eleven runs
+   * - ``scan_holds_bypassed``
+     - Every scan input that a hold buffer drives alone is moved back onto the
+       buffer's input net in the final DEF, as a chain stitched again after the
+       hold repair would be, and the buffers are left with no load.
+     - ``scripts/hold_classes``, hold buffers with no sink
+
+The bench passes every run with the X fault's patch applied, because it checks the
+soft data, ``soft_first``, ``soft_last`` and ``soft_tag`` only on a beat that is taken,
+so only the X check sees that fault.
+
 Negative checks
 ---------------
 
@@ -614,8 +681,8 @@ RTL.
 
 The sign-off run of 20 December 2026, 23:10 UTC (``--only lock,design,bench,mutants``)
 catches 30 of 30 mutants drawn over the whole design and 18 of 20 in control logic.
-Its two survivors are the first two rows below. The third row survived an earlier draw
-and is no longer drawn. None of them changes an output under any input that the
+Its two survivors are the first two rows below. The third row survived an earlier draw,
+on the RTL before L-1 to L-4 of the design review, and is no longer drawn. None of them changes an output under any input that the
 interface allows, but the check cannot prove this within its time limit on a design of
 this size. Each argument rests on invariants that the assertions named in the table
 check in every bench run. The checks are bound into the units from ``tb/invariants/``.
@@ -661,5 +728,3 @@ they are not checked on the mutants themselves.
        REs would show the change, and the interface allows none.
      - ``prepared_before_read``, ``skip_has_steps``
 
-Not covered by any run: an abandonment while the REG map is being built (its timing
-against a subframe start is not controlled closely enough to give a defined result).

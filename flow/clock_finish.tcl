@@ -28,91 +28,6 @@ proc clock_source_net {net} {
   return "NULL"
 }
 
-# Give each SRAM clock pin a buffer of its own, a copy of the leaf buffer of
-# the ungated tree's register that lies nearest to the pin (at least BUFx12f
-# for the 25 fF pin), fed from the same net as that leaf buffer. The macro is
-# then clocked with the registers around it, and its large pin and wire do
-# not slow a leaf of registers.
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set leaf [[$inst findITerm CLK] getNet]
-  if {$leaf ne "NULL"} {
-    lappend candidates [list $inst $leaf [clock_source_net $leaf]]
-  }
-}
-set db [ord::get_db]
-foreach {name net_name} $::sram_clock_pins {
-  set macro [$block findInst $name]
-  set source [$block findNet $net_name]
-  set box [[$macro findITerm clk] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best "NULL"
-  set best_distance 0
-  foreach candidate $candidates {
-    lassign $candidate inst leaf root
-    if {$root ne $source} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 71 "No register sits on the ungated tree of $net_name"
-  }
-
-  # The leaf buffer and the net that feeds it
-  set leaf [[$best findITerm CLK] getNet]
-  set leaf_buffer "NULL"
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-    }
-  }
-  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-    utl::error FLW 73 "The leaf net [$leaf getName] of $name has no clock buffer"
-  }
-  set feed [[$leaf_buffer findITerm A] getNet]
-
-  # The copy sits just outside the macro, beside its clock pin
-  set wrapper [string range $name 0 [expr {[string first . $name] - 1}]]
-  set master [$leaf_buffer getMaster]
-  if {[regexp {x([0-9]+)} [$master getName] -> drive] && $drive < 12} {
-    set master [$db findMaster BUFx12f_ASAP7_75t_L]
-  }
-  set buffer [odb::dbInst_create $block $master "clkbuf_sram_$wrapper"]
-  set net [odb::dbNet_create $block "clknet_sram_$wrapper"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  [$macro findITerm clk] connect $net
-  set macro_box [$macro getBBox]
-  set step [expr {round(1.0 * $dbu)}]
-  if {$pin_x <= [$macro_box xMin] + $step} {
-    set x [expr {$pin_x - 2 * $step - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [expr {$pin_x + 2 * $step}]
-  }
-  $buffer setLocation $x [expr {$pin_y - [[$buffer getMaster] getHeight]}]
-  $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s on %s (%s), fed like %s of %s %.1f um away" $name [$buffer getName] \
-    [[$buffer getMaster] getName] [$leaf_buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
-}
-global_connect
-
-# Legalize the new buffers
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 set sdc_folder [file dirname [file dirname $::env(LAYOUT_SDC_FILE)]]
@@ -122,11 +37,191 @@ read_sdc $::env(LAYOUT_SDC_FILE)
 cd $here
 set_propagated_clock [all_clocks]
 
+# SRAM clock arrival
+#
+# Each SRAM clock pin gets a branch of its own, tapped from the ungated
+# register tree at the net, between the leaf feed of the nearest register
+# and six levels above it, that brings the pin closest to the macro's
+# planned arrival: the register mean at SS less the lead in sram_clock.tcl.
+# An early SRAM clock gives the macro's inputs the 50 ps of hold that it asks
+# for without hold buffers, and its read paths more time. The lead is bounded
+# by the write paths' setup room; see the clocking section of the
+# specification.
+source [file join [file dirname [info script]] sram_clock.tcl]
+estimate_parasitics -placement
+
+set core_net [[$block findBTerm core_clk] getNet]
+set ungated_registers {}
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set up "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        if {[$driver findITerm $pin] ne "NULL"} {
+          set up [[$driver findITerm $pin] getNet]
+        }
+      }
+    }
+    set net $up
+  }
+  if {$net eq $core_net} {
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[clock_source_net $leaf] eq $core_net} {
+      lappend ungated_registers $inst $leaf
+    }
+  }
+}
+set register_mean [expr {$total / $count}]
+puts [format "Clock tree: core_clk register mean arrival %.1f ps over %d registers" $register_mean $count]
+
+# The driver of a clock net, and the net that feeds it
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc feed_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+    return "NULL"
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+# Build a branch from a tap net to a macro clock pin: a BUFx4 beside the
+# tap's driver, so that the tap carries only a short stub, then BUFx12f
+# repeaters at most sram_clock_spacing_um apart along the way, the last one
+# beside the clock pin. Unbuffered, a wire of 150 um before the 25 fF pin
+# costs some 70 ps at SS.
+proc build_branch {block wrapper tap pin_x pin_y side} {
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[net_driver $tap] getLocation] start_x start_y
+  set distance [expr {(abs($pin_x - $start_x) + abs($pin_y - $start_y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($distance / $::sram_clock_spacing_um)))}]
+  set cells {}
+  set input $tap
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set master [expr {$stage == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "clkbuf_sram_${wrapper}_$stage"]
+    set output [odb::dbNet_create $block "clknet_sram_${wrapper}_$stage"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {round($start_x + $fraction * ($pin_x - $start_x))}]
+    set y [expr {round($start_y + $fraction * ($pin_y - $start_y))}]
+    if {$stage == $stages} {
+      set x [expr {$side < 0 ? $pin_x - 2 * $dbu - [[$buffer getMaster] getWidth] : $pin_x + 2 * $dbu}]
+      set y [expr {$pin_y - [[$buffer getMaster] getHeight]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    set input $output
+  }
+  return [list $cells $input $distance]
+}
+
+proc remove_branch {cells} {
+  foreach buffer $cells {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# For each macro, try taps from the leaf feed of the nearest register up to
+# six levels higher, and keep the branch that comes nearest the plan
+set sram_buffers {}
+foreach {name net_name} $::sram_clock_pins {
+  set macro [$block findInst $name]
+  set wrapper [string range $name 0 [expr {[string first . $name] - 1}]]
+  if {![dict exists $::sram_clock_lead_ps $wrapper]} {
+    utl::error FLW 75 "No planned clock lead for $wrapper in sram_clock.tcl"
+  }
+  if {[$block findNet $net_name] ne $core_net} {
+    utl::error FLW 71 "$name is not clocked by core_clk"
+  }
+  set target [expr {$register_mean - [dict get $::sram_clock_lead_ps $wrapper]}]
+  set box [[$macro findITerm clk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {$pin_x <= [[$macro getBBox] xMin] + $dbu ? -1 : 1}]
+
+  # The nearest register on the ungated tree
+  set best "NULL"
+  set best_distance 0
+  foreach {inst leaf} $ungated_registers {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set tap [feed_net [[$best findITerm CLK] getNet]]
+  if {$tap eq "NULL"} {
+    utl::error FLW 73 "The leaf of [$best getName] has no clock buffer"
+  }
+
+  set chosen {}
+  for {set levels 0} {$levels < 7 && $tap ne "NULL" && ![llength [$tap getBTerms]]} {incr levels} {
+    lassign [build_branch $block $wrapper $tap $pin_x $pin_y $side] cells last_net distance
+    [$macro findITerm clk] connect $last_net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set error [expr {abs($arrival - $target)}]
+    [$macro findITerm clk] disconnect
+    remove_branch $cells
+    if {![llength $chosen] || $error < [lindex $chosen 0]} {
+      set chosen [list $error $tap $levels $arrival]
+    }
+    set tap [feed_net $tap]
+  }
+  lassign $chosen error tap levels arrival
+  lassign [build_branch $block $wrapper $tap $pin_x $pin_y $side] cells last_net distance
+  [$macro findITerm clk] connect $last_net
+  lappend sram_buffers $name $wrapper $target [$tap getName] $levels [llength $cells] $distance
+}
+global_connect
+
+# Legalize the new buffers
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# Report each macro's arrival against its plan
+estimate_parasitics -placement
+foreach {name wrapper target tap levels stages distance} $sram_buffers {
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  puts [format "Clock tree: %-18s planned %6.1f ps, estimated %6.1f ps (%+.1f from the register mean), tap %s %d levels above the leaf feed, %d buffers over %.0f um" \
+    $wrapper $target $arrival [expr {$arrival - $register_mean}] $tap $levels $stages $distance]
+}
+
 # Hand the tree with the SRAMs on it back to the tree builder, so that the
 # timing repair may still adjust it (options from the tool settings)
 if {[info exists ::env(CTS_KEEP_ARGS)] && $::env(CTS_KEEP_ARGS) ne ""} {
   clock_tree_synthesis {*}$::env(CTS_KEEP_ARGS)
 }
+
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
 
 estimate_parasitics -placement
 stage_timing 4_cts_tree

@@ -265,7 +265,8 @@ class Case:
     def subframe(self, config, record, subframe, wait_symbol=0, figure=False, hooks=None,
                  record_late=False, symbol_data=None, symbol0=None, before_record=None,
                  extra_records=(), send_dmrs=True, epdcch_cut=False, crs_after=4,
-                 pdcch_runs=True, epdcch_runs=True, later_records=(), record_written=False):
+                 pdcch_runs=True, epdcch_runs=True, later_records=(), record_written=False,
+                 missing=()):
         """One subframe of tones and estimates, its record and its expected beats.
 
         wait_symbol is the symbol before which the core waits for every beat so far,
@@ -279,7 +280,8 @@ class Case:
         come too late, so the PDCCH phase is abandoned while it equalizes.
         pdcch_runs and epdcch_runs False say that the phase is abandoned for a reason
         that the caller sets up. later_records are written after this subframe's own
-        record, and record_written says that an earlier subframe wrote it.
+        record, and record_written says that an earlier subframe wrote it. The symbols
+        in missing get no burst.
         """
         pdcch_late = crs_after == 13
         hooks = hooks or {}
@@ -293,7 +295,7 @@ class Case:
         # Expected beats from the model
         no_phases = record_late or pdcch_late or not pdcch_runs
         pdcch, epdcch_beats = self.model.subframe(config, None if no_phases else record, subframe,
-                                                  symbols, crs_beats, dmrs_beats)
+                                                  symbols, crs_beats, dmrs_beats, missing)
 
         # Core: tones with the estimates after symbols 4 and 13
         for symbol in range(SYMBOLS):
@@ -306,7 +308,7 @@ class Case:
                 self.signal(start)
             if symbol == 0 and symbol0 is not None:
                 symbol0(subframe, symbols[0])
-            else:
+            elif symbol not in missing:
                 self.tone(symbol, subframe, symbols[symbol])
             if symbol == crs_after:
                 if figure:
@@ -461,7 +463,12 @@ def run_small_bandwidth():
     # Subframe 6 gets no record: both its phases are abandoned
     case.subframe(config, case.record(6, 1, 0x0107), 6, record_late=True)
     case.subframe(config, case.record(7, 2, 0x0108), 7)
-    saturation_subframes(case, config, 8)
+
+    # Symbols 5 and 12 are left out, so the words that straddle them into symbols 6
+    # and 13 start with two zero REs
+    case.subframe(config, case.record(8, 1, 0x0109), 8, missing=(5,))
+    case.subframe(config, case.record(9, 3, 0x010A), 9, missing=(12,))
+    saturation_subframes(case, config, 0)
     case.finish(events=PDCCH_ABANDONED | EPDCCH_ABANDONED)
     return case
 
@@ -784,7 +791,16 @@ def run_ahb():
                  dict(default, epdcch_pair_code=3), dict(default, serving_cell_id=504),
                  dict(default, epdcch_enable=1, epdcch_prb=[0, 15, 0, 0, 0, 0, 0, 0], n_rb=15),
                  dict(default, epdcch_enable=1, epdcch_start_symbol=5)]
+
+    # PRB lists that are not strictly ascending over the configured pairs
+    bad_cases += [dict(default, epdcch_enable=1, n_rb=15, epdcch_pair_code=0,
+                       epdcch_prb=[6, 6, 0, 0, 0, 0, 0, 0]),
+                  dict(default, epdcch_enable=1, n_rb=15, epdcch_pair_code=1,
+                       epdcch_prb=[1, 4, 3, 9, 0, 0, 0, 0]),
+                  dict(default, epdcch_enable=1, n_rb=25, epdcch_pair_code=2,
+                       epdcch_prb=[0, 2, 5, 7, 11, 13, 18, 18])]
     for bad in bad_cases:
+        assert not control.config_valid(bad)
         case.stage(bad)
         case.write(control.COMMIT, 1, response=ERROR)
         case.read(control.STATUS, 0, COMMIT_PENDING)
@@ -879,6 +895,66 @@ def run_ahb():
     return case
 
 
+def commit_before_dmrs(case, old, new, record, following):
+    """Subframe n on old with a commit of new in its symbol 12. Symbol 0 of n + 1 follows
+    symbol 13 back to back and loads new before the DMRS estimates of n arrive."""
+    scene = case.scene
+    subframe = record["subframe"]
+    old_prbs = old["epdcch_prb"][:control.pair_count(old)]
+    new_prbs = new["epdcch_prb"][:control.pair_count(new)]
+    symbol12 = case.flag()
+    committed = case.flag()
+    symbols = scene.subframe(subframe, old_prbs, True)
+    dmrs = scene.dmrs_estimates(old_prbs)
+    crs = scene.crs_estimates()
+    start = case.flag()
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    case.signal(start)
+    for symbol in range(SYMBOLS):
+        if symbol == 12:
+            case.signal(symbol12)
+        case.tone(symbol, subframe, symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, crs)
+    case.fabric_wait(start)
+    case.write_record(record)
+    case.fabric_wait(symbol12)
+    case.commit(new)
+    case.fabric_signal(committed)
+    pdcch, epdcch = case.model.subframe(old, record, subframe, symbols, crs, dmrs)
+    case.expect_phase(pdcch)
+    case.expect_phase(epdcch)
+    case.pdcch_phases += 1
+    case.epdcch_phases += 1
+
+    # Subframe n + 1 starts with the new shadow while the DMRS estimates of n are still due
+    case.wait_flag(committed)
+    subframe = following["subframe"]
+    symbols = scene.subframe(subframe, new_prbs, True)
+    start = case.flag()
+    case.signal(start)
+    case.tone(0, subframe, symbols[0])
+    case.idle(200)
+    case.serving(DMRS, dmrs)
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    crs = scene.crs_estimates()
+    dmrs = scene.dmrs_estimates(new_prbs)
+    for symbol in range(1, SYMBOLS):
+        case.tone(symbol, subframe, symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, crs)
+    case.serving(DMRS, dmrs)
+    case.fabric_wait(start)
+    case.write_record(following)
+    pdcch, epdcch = case.model.subframe(new, following, subframe, symbols, crs, dmrs)
+    case.expect_phase(pdcch)
+    case.expect_phase(epdcch)
+    case.pdcch_phases += 1
+    case.epdcch_phases += 1
+
+
 def run_commit_during_phase():
     """A commit in symbol 12 of subframe n changes the pair set and sizes for n + 1."""
     scene = Scene(seed=101, n_rb=25, serving_cell_id=88, aggressor_ids=(90,))
@@ -894,56 +970,7 @@ def run_commit_during_phase():
     case.subframe(old, case.record(0, 2, 0x6001), 0)
 
     # Commit in symbol 12; symbol 0 of subframe 2 follows symbol 13 back to back
-    symbol12 = case.flag()
-    committed = case.flag()
-    symbols = scene.subframe(1, old["epdcch_prb"], True)
-    dmrs = scene.dmrs_estimates(old["epdcch_prb"])
-    crs = scene.crs_estimates()
-    start = case.flag()
-    case.wait_beats(len(case.expect))
-    case.idle(40)
-    case.signal(start)
-    for symbol in range(SYMBOLS):
-        if symbol == 12:
-            case.signal(symbol12)
-        case.tone(symbol, 1, symbols[symbol])
-        if symbol == 4:
-            case.serving(CRS, crs)
-    case.fabric_wait(start)
-    case.write_record(case.record(1, 2, 0x6001))
-    case.fabric_wait(symbol12)
-    case.commit(new)
-    case.fabric_signal(committed)
-    pdcch, epdcch = case.model.subframe(old, case.record(1, 2, 0x6001), 1, symbols, crs, dmrs)
-    case.expect_phase(pdcch)
-    case.expect_phase(epdcch)
-    case.pdcch_phases += 1
-    case.epdcch_phases += 1
-
-    # Subframe 2 starts with the new shadow while the DMRS estimates of 1 are still due
-    case.wait_flag(committed)
-    symbols = scene.subframe(2, new["epdcch_prb"], True)
-    start = case.flag()
-    case.signal(start)
-    case.tone(0, 2, symbols[0])
-    case.idle(200)
-    case.serving(DMRS, dmrs)
-    case.wait_beats(len(case.expect))
-    case.idle(40)
-    crs = scene.crs_estimates()
-    dmrs = scene.dmrs_estimates(new["epdcch_prb"])
-    for symbol in range(1, SYMBOLS):
-        case.tone(symbol, 2, symbols[symbol])
-        if symbol == 4:
-            case.serving(CRS, crs)
-    case.serving(DMRS, dmrs)
-    case.fabric_wait(start)
-    case.write_record(case.record(2, 1, 0x6002))
-    pdcch, epdcch = case.model.subframe(new, case.record(2, 1, 0x6002), 2, symbols, crs, dmrs)
-    case.expect_phase(pdcch)
-    case.expect_phase(epdcch)
-    case.pdcch_phases += 1
-    case.epdcch_phases += 1
+    commit_before_dmrs(case, old, new, case.record(1, 2, 0x6001), case.record(2, 1, 0x6002))
 
     # A commit in symbol 12 of subframe 3 loads while EPDCCH(3) runs in symbol 0 of 4
     third = dict(new, epdcch_dci_size_1=70, epdcch_dci_size_2=20, dci_size_1=30,
@@ -957,6 +984,18 @@ def run_commit_during_phase():
     case.commit(third)
     case.fabric_signal(committed)
     case.subframe(third, case.record(4, 2, 0x6004), 4, wait_symbol=1)
+
+    # New pair PRBs for subframe 5, then a commit in its symbol 12 that leaves two pairs
+    # before its DMRS estimates arrive; the set length must follow subframe 5
+    fourth = dict(third, epdcch_prb=[0, 4, 7, 10, 14, 17, 19, 22])
+    fifth = dict(fourth, epdcch_pair_code=0, epdcch_prb=[8, 16, 0, 0, 0, 0, 0, 0],
+                 epdcch_candidates=[2, 2, 1, 1, 0, 0])
+    committed = case.flag()
+    case.fabric_wait_beats(len(case.expect))
+    case.commit(fourth)
+    case.fabric_signal(committed)
+    case.wait_flag(committed)
+    commit_before_dmrs(case, fourth, fifth, case.record(5, 2, 0x6005), case.record(6, 3, 0x6006))
     case.finish()
     return case
 
@@ -975,7 +1014,23 @@ def run_back_to_back():
         subframe = 5 + index
         case.subframe(config, case.record(subframe, cfi, 0x7A00 + index), subframe,
                       wait_symbol=1 if index else 0)
-    case.finish()
+
+    # The record of subframe 0 is taken about 470 cycles before subframe 1 starts, so
+    # the 909-cycle REG map is abandoned while it is built. The record of 1, written
+    # during 0, is held, and its map starts in the cycle after the abort.
+    late = case.flag()
+
+    def late_records():
+        case.fabric_wait(late)
+        case.fabric_idle(250)
+        case.write_record(case.record(0, 3, 0x7A05))
+        case.write_record(case.record(1, 1, 0x7A06))
+
+    case.subframe(config, case.record(0, 3, 0x7A05), 0, wait_symbol=1, pdcch_runs=False,
+                  record_written=True, hooks={13: lambda: case.signal(late)},
+                  before_record=late_records)
+    case.subframe(config, case.record(1, 1, 0x7A06), 1, wait_symbol=1, record_written=True)
+    case.finish(events=PDCCH_ABANDONED | EPDCCH_ABANDONED)
     return case
 
 

@@ -67,6 +67,31 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, protection is ignored, and only htrans[1] tells an active transfer"
 
+# Hand-off views, built by make views and copied by make views-update
+[[rebuilt]]
+committed = "views/pdcch_frontend.lef"
+built = "build/views/pdcch_frontend.lef"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_pins.tsv"
+built = "build/views/pdcch_frontend_pins.tsv"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend.sdc"
+built = "build/views/pdcch_frontend.sdc"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_ss.lib"
+built = "build/views/pdcch_frontend_ss.lib"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_tt.lib"
+built = "build/views/pdcch_frontend_tt.lib"
+
+[[rebuilt]]
+committed = "views/pdcch_frontend_ff.lib"
+built = "build/views/pdcch_frontend_ff.lib"
+
 # Port drivers and loads for every interface
 [[timing.port]]
 name = "*"
@@ -85,3 +110,67 @@ output_ns = [0.0, 0.578]
 module = "joint_estimator"
 text = ["if (sum > 16'sd8191) begin", "end else if (sum < -16'sd8192) begin", "if (sum > 10'sd127) begin", "end else if (sum < -10'sd128) begin"]
 reason = "the filter adds (new - old + half) >> shift to the old field, which lands between old and new, and both are already within 14 (8) bits"
+
+# Planted faults, one for each own sign-off script and one for the bench.
+# Each build damages the copied layout files in place, by relative path.
+[[fault]]
+name = "joined_register_copies"
+build = "python3 tests/faults/join_register_copies.py build/flow/final/pdcch_frontend.def"
+command = "scripts/fanout_check build/flow/final/pdcch_frontend.def"
+says = "FAIL  u_candidate_combiner.epdcch_copy: 1 bits above 24"
+needs = ["build/flow/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "slvt_repeaters"
+build = "python3 tests/faults/slvt_repeaters.py build/flow/final/pdcch_frontend.def"
+command = "scripts/vt_check build/flow/final/pdcch_frontend.def"
+says = "VT CHECK FAILED: SLVT"
+needs = ["build/flow/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "test_enable_tied_low"
+build = "python3 tests/faults/tie_test_enable.py build/flow/final/pdcch_frontend.def"
+command = "scripts/scan_check build/flow/final/pdcch_frontend.def"
+says = "SCAN CHECK FAILED"
+needs = ["build/flow/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "port_data_without_reset"
+patch = "tests/faults/port_data_without_reset.patch"
+command = "scripts/x_check workload"
+says = "X CHECK FAILED: 1 of 1 cases (workload)"
+
+[[fault]]
+name = "die_rounded_up"
+build = "python3 tests/faults/round_die.py build/flow/orfs/results/asap7/pdcch_frontend/base/2_floorplan.def"
+command = "scripts/outline_check --def build/flow/orfs/results/asap7/pdcch_frontend/base/2_floorplan.def --netlist build/flow/orfs/results/asap7/pdcch_frontend/base/1_2_yosys.v"
+says = "FAIL  die"
+needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/2_floorplan.def", "build/flow/orfs/results/asap7/pdcch_frontend/base/1_2_yosys.v"]
+
+[[fault]]
+name = "port_register_on_clock_root"
+build = "python3 tests/faults/register_on_clock_root.py build/flow/final/pdcch_frontend.def"
+command = "python3 scripts/clock_report.py --def build/flow/final/pdcch_frontend.def --spef build/flow/final/pdcch_frontend.spef --out build/faults/clock_report"
+says = "FAIL core_clk SS: port register u_candidate_combiner.u_soft_output_buffer.out_valid"
+needs = ["build/flow/final/pdcch_frontend.def", "build/flow/final/pdcch_frontend.spef"]
+
+[[fault]]
+name = "combiner_length_space"
+patch = "tests/faults/combiner_length_space.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_holds_bypassed"
+build = "python3 tests/faults/bypass_scan_holds.py build/flow/final/pdcch_frontend.def"
+command = "scripts/hold_classes build/flow/final/pdcch_frontend.def"
+says = "hold buffers not classified"
+needs = ["build/flow/final/pdcch_frontend.def"]
+
+# The fast timing model written with the slow corner's figures, as a model
+# writer session that holds both corners does
+[[fault]]
+name = "fast_model_from_slow_corner"
+build = "python3 tests/faults/mix_model_corners.py build/views/pdcch_frontend_ss.lib build/views/pdcch_frontend_ff.lib"
+command = "make --no-print-directory view-check"
+says = "port figures differ from the flat layout"
+needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.odb", "build/views/pdcch_frontend.def", "build/views/pdcch_frontend.gds", "build/views/pdcch_frontend.v", "build/views/pdcch_frontend.lef", "build/views/pdcch_frontend_ss.lib", "build/views/pdcch_frontend_tt.lib", "build/views/pdcch_frontend_ff.lib", "build/views/pdcch_frontend_ss.spef", "build/views/pdcch_frontend_tt.spef", "build/views/pdcch_frontend_ff.spef"]

@@ -90,7 +90,22 @@ layout_cts: layout_inputs
 layout_route: layout_inputs
 	$(LAYOUT) route
 
-layout_final: layout_inputs
+# Timing ECO on the routed layout (tools/eco.tcl), run again only when the
+# routed layout is newer than its result. The final stage then starts from
+# the repaired layout, which takes the place of 5_route.odb.
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_MARGIN ?= 4
+ECO_RESULT := $(LAYOUT_RESULTS)/5_eco.odb
+
+layout_eco: layout_route
+	if [ ! $(ECO_RESULT) -nt $(LAYOUT_RESULTS)/5_3_fillcell.odb ]; then \
+	  $(LAYOUT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run && \
+	  cp $(ECO_RESULT) $(LAYOUT_RESULTS)/5_route.odb; \
+	fi
+	test $(ECO_RESULT) -nt $(LAYOUT_RESULTS)/5_3_fillcell.odb
+
+layout_final: layout_eco
 	$(LAYOUT) finish
 	mkdir -p $(FINAL_FOLDER)
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_FOLDER)/pdcch_frontend.def
@@ -98,4 +113,32 @@ layout_final: layout_inputs
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_FOLDER)/pdcch_frontend.spef
 	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(FINAL_FOLDER)/pdcch_frontend_synth.v
 
-.PHONY: layout_cts layout_route layout_final
+.PHONY: layout_cts layout_route layout_eco layout_final
+
+# Hand-off views from the final database
+#
+# laypnr reads its own database. The layout session writes the DEF, the
+# abstract LEF and the netlist. Each corner has two sessions of its own: one
+# extracts the parasitics and measures the clock arrivals, and one writes the
+# timing model once the hand-off constraints exist, because the model writer
+# mixes the corners that one session holds.
+VIEWS_THREADS ?= 4
+VIEWS_SESSION = VIEWS_DB=$(VIEWS_DB) VIEWS_FOLDER=$(VIEWS_FOLDER) VIEWS_CORNER=$(VIEWS_CORNER) \
+  laypnr -threads $(VIEWS_THREADS) -exit
+
+views_layout:
+	$(VIEWS_SESSION) scripts/views_layout.tcl > $(VIEWS_FOLDER)/layout.log 2>&1 \
+	  || (tail -20 $(VIEWS_FOLDER)/layout.log; exit 1)
+	grep "^views:" $(VIEWS_FOLDER)/layout.log
+
+views_parasitics:
+	$(VIEWS_SESSION) scripts/views_parasitics.tcl > $(VIEWS_FOLDER)/parasitics_$(VIEWS_CORNER).log 2>&1 \
+	  || (tail -20 $(VIEWS_FOLDER)/parasitics_$(VIEWS_CORNER).log; exit 1)
+	grep "^views:" $(VIEWS_FOLDER)/parasitics_$(VIEWS_CORNER).log
+
+views_model:
+	$(VIEWS_SESSION) scripts/views_model.tcl > $(VIEWS_FOLDER)/model_$(VIEWS_CORNER).log 2>&1 \
+	  || (tail -20 $(VIEWS_FOLDER)/model_$(VIEWS_CORNER).log; exit 1)
+	grep "^views:" $(VIEWS_FOLDER)/model_$(VIEWS_CORNER).log
+
+.PHONY: views_layout views_parasitics views_model
