@@ -152,8 +152,10 @@ Known limitations designed out
 
 These cases stood in the specification as known limitations and are now designed out.
 Each failing case was first added to a bench run and seen to fail on the RTL as it
-stood, except L-4, whose outcome the RTL already met. The fix went into the
-specification, the reference model and the RTL.
+stood, except L-4 to L-7, whose outcome the RTL already met. For those, a copy of the
+RTL with one edit was seen to fail the new check (see Negative checks in
+:doc:`verification`). The fix went into the specification, the reference model and
+the RTL, or for L-5 to L-7 into the bench.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +201,29 @@ specification, the reference model and the RTL.
        not count, the partial map is never read, and the next map is built from its
        start. A copy of the RTL whose builder ignores ``phase_abort`` fails the run.
      - run ``back_to_back`` (subframes 0 and 1)
+   * - L-5
+     - At 6 PRBs with back-to-back bursts the aggressor solve must end before the next
+       symbol 0 takes the estimates-valid flag. The margin (9 cycles) was worked out
+       by hand, and no run measured it or would have failed on a later solve.
+     - minor
+     - Measured: ``FIGURE solve_margin_cycles 9`` at 6 PRBs and 761 at 100 PRBs. The
+       assertion ``solve_before_symbol_0`` checks the deadline in every run. A solve
+       made 16 cycles longer fails it.
+     - runs ``small_bandwidth`` and ``back_to_back``
+   * - L-6
+     - No run saturated the estimator statistics, the solver estimates, the canceller
+       output or the soft value sums, so a saturation that differed between model and
+       RTL would have passed.
+     - moderate
+     - Directed subframes reach every saturation that an input can reach, in both
+       directions, and the bench compares them bit for bit. The case generator stops
+       when one is missing. Model and RTL agreed. Two filter saturations cannot be
+       reached by any input and are excluded from coverage with that reason.
+     - run ``small_bandwidth`` (three directed subframes)
+   * - L-7
+     - The two surviving control mutants were argued unobservable from invariants
+       that nothing checked.
+     - minor
+     - Each invariant is an assertion bound into its unit from ``tb/invariants/`` and
+       checked in every run. The survivors stay listed in :doc:`verification`.
+     - every run
