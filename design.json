@@ -31,7 +31,11 @@
     "rtl/sram_256x256.sv",
     "rtl/synchronizer.sv",
     "rtl/tone_input.sv",
-    "rtl/tone_write_queue.sv"
+    "rtl/tone_write_queue.sv",
+    "tb/invariants/candidate_request_check.sv",
+    "tb/invariants/map_start_check.sv",
+    "tb/invariants/preparation_check.sv",
+    "tb/invariants/solve_margin_check.sv"
   ],
   "inc": [],
   "clocks": [
