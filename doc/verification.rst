@@ -541,9 +541,9 @@ copy of the build folder. The RTL faults are patches for ``patch -p1``.
        moved onto the lowest copy in the final DEF, as synthesis does when it
        joins registers that are equal from reset.
      - ``scripts/fanout_check``, one flop far above 24 sinks
-   * - ``slvt_repeaters``
-     - Every LVT buffer and inverter of the final DEF becomes SLVT, as after a
-       repair step that is left only the SLVT repeaters.
+   * - ``slvt_first``
+     - Every LVT logic cell of the final DEF (flops, clock gates and physical cells
+       aside) becomes SLVT, as in a layout whose Vt list names SLVT first.
      - ``scripts/vt_check``, SLVT share above 35%
    * - ``test_enable_tied_low``
      - The test enable of the soft port data clock gate is moved from the

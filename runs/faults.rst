@@ -40,9 +40,10 @@ The run took 5 min 21 s of wall time. The lines of both runs are below.
    * - ``joined_register_copies``
      - ``FANOUT CHECK PASSED: no datapath flop above 24 sinks``
      - ``FAIL  u_candidate_combiner.epdcch_copy: 1 bits above 24, up to 142 sinks``
-   * - ``slvt_repeaters``
+   * - ``slvt_repeaters`` (route-8), ``slvt_first`` (route-13)
      - ``VT CHECK PASSED: SLVT 9.2% of 113408 cells, limit 35%``
-     - ``VT CHECK FAILED: SLVT 44.4% of 113408 cells, limit 35%``
+     - ``VT CHECK FAILED: SLVT 44.4% of 113408 cells, limit 35%`` (route-8),
+       ``VT CHECK FAILED: SLVT 74.9% of 91156 cells, limit 35%`` (route-13)
    * - ``test_enable_tied_low``
      - ``SCAN CHECK PASSED: 8 chains, 22911 flops shifted``
      - ``scan: chain 1 length 3209: 256 bits compared, 136 mismatches, 5 unknown``
@@ -82,3 +83,12 @@ The bench passes every run with the X fault's patch applied (``--only bench``, 1
 The X fault runs only the ``workload`` case of the X check, and the clock report fault
 shifts a single register of ``core_clk``. The checks' response to faults of
 ``fabric_clk`` registers and to the other X check cases was not tried.
+
+Route-13
+--------
+
+On the route-13 layout the sign-off run's ``faults`` check caught 8 of 9 planted
+faults. ``slvt_repeaters`` was no longer caught: with 23,000 fewer hold buffers,
+every LVT repeater swapped to SLVT came to less than 35% of the cells, and
+``scripts/vt_check`` passed the damaged copy. The fault now swaps every LVT logic
+cell (``slvt_first``), which reaches 74.9% on route-13.

@@ -121,8 +121,8 @@ says = "FAIL  u_candidate_combiner.epdcch_copy: 1 bits above 24"
 needs = ["build/flow/final/pdcch_frontend.def"]
 
 [[fault]]
-name = "slvt_repeaters"
-build = "python3 tests/faults/slvt_repeaters.py build/flow/final/pdcch_frontend.def"
+name = "slvt_first"
+build = "python3 tests/faults/slvt_logic.py build/flow/final/pdcch_frontend.def"
 command = "scripts/vt_check build/flow/final/pdcch_frontend.def"
 says = "VT CHECK FAILED: SLVT"
 needs = ["build/flow/final/pdcch_frontend.def"]

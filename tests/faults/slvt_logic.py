@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT buffers and inverters in a DEF."""
+"""SLVT logic cells in a DEF."""
 
 import argparse
 import re
@@ -14,12 +14,12 @@ with open(arguments.def_file) as handle:
 if not text.rstrip().endswith("END DESIGN"):
     raise SystemExit(f"fault build: ERROR  {arguments.def_file} does not end with END DESIGN")
 
-# Swap every LVT buffer, hold buffer and inverter to its SLVT twin, as a
-# repair step does when its don't-use list leaves it only the SLVT repeaters
-component = re.compile(r"^(\s*- \S+ )((?:BUF|HB|INV|CKINV)\w*)_ASAP7_75t_L\b", re.M)
+# Swap every LVT logic cell to its SLVT twin, as a layout does whose Vt list
+# names SLVT first; flops, clock gates and physical cells stay
+component = re.compile(r"^(\s*- \S+ )(?!DFF|SDF|ICG|TAPCELL|FILLER|DECAP)(\w+)_ASAP7_75t_L\b", re.M)
 text, swapped = component.subn(r"\1\2_ASAP7_75t_SL", text)
 if swapped == 0:
-    raise SystemExit("fault build: ERROR  no LVT repeaters found")
-print(f"fault build: {swapped} repeaters swapped to SLVT", flush=True)
+    raise SystemExit("fault build: ERROR  no LVT logic cells found")
+print(f"fault build: {swapped} logic cells swapped to SLVT", flush=True)
 with open(arguments.def_file, "w") as handle:
     handle.write(text)
