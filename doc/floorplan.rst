@@ -128,6 +128,13 @@ upper half, so that both ends lie near the scan ports. A chain never ends on a
 synchronizer's first stage, and its last flop drives ``scan_out`` through a
 buffer. Timing repair then builds the buffer tree of ``scan_en``.
 
+Once the clock tree is built, ``flow/scan_order.tcl`` orders each chain again by
+clock leaf. A chain keeps its flops and its ends, but runs through the flops of one
+leaf net before it moves to the next, placed where that leaf's flops stood on
+average. A link between two flops of one leaf sees almost no skew, and needs no hold
+buffer. On route-13 this cut the links between leaves from about 2,000 to 180 a chain,
+and the hold buffers on scan links from 21,591 on route-8 to 501 (``runs/hold.rst``).
+
 Stage checks
 ------------
 
@@ -163,9 +170,10 @@ scan enable pin through buffers).
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen at commit ``c7df693``. Its synthesis gives 17,757 um2 of standard
-cells and 19,599 um2 of macros after the layout (run signoff-5), and ``flow/outline.tcl``
-sizes the core from the synthesized area at 53% utilization and 3:2:
+The RTL was frozen at commit ``c7df693`` and changed after that only for L-1 to L-3 of
+:doc:`design_review`, so the outline is that of the RTL of commit ``d74b3b1``. Its
+synthesis gives 13,331 um2 of standard cells and 19,599 um2 of macros, and
+``flow/outline.tcl`` sizes the core from that area at 53% utilization and 3:2:
 
 .. list-table::
    :header-rows: 1
@@ -176,13 +184,14 @@ sizes the core from the synthesized area at 53% utilization and 3:2:
      - Height (um)
      - Area (um2)
    * - Core
-     - 305.26
+     - 305.32
      - 203.58
-     - 62,145
+     - 62,156
    * - Die
-     - 309.58
+     - 309.64
      - 207.90
-     - 64,362
+     - 64,373
 
-The core lies 2.16 um inside the die on every side. After clock trees, repair and hold
-buffers the cells and macros cover 60.4% of the core.
+The core lies 2.16 um inside the die on every side, and the die stays within the
+specification's 64,400 um2. After clock trees, repair and hold buffers the cells and
+macros cover 57.5% of the core (route-13, 15,931 um2 of standard cells).

@@ -115,3 +115,26 @@ The largest datapath fanout on the final layout is 22 sinks. Setup slack is 27.4
 SS and hold slack 4.1 ps at FF, the port registers lie within 11.3 ps of the mean clock
 arrival, the IR drop is 1.11% and the power 79.1 mW on the workload at TT. The figures
 are recorded in ``runs/signoff.csv``.
+
+signoff-6: route-13, after the hold work
+----------------------------------------
+
+``make signoff`` in the working build on commit ``3a44dc1`` (route-13, the RTL with
+L-1 to L-3 of the design review, the bench before the saturation runs). Every layout,
+timing and function check passed, and two checks failed::
+
+  FAIL  faults       8 of 9 items passed, 300 s
+        fail slvt_repeaters: the command exited with 0 and did not print 'VT CHECK FAILED: SLVT'
+  FAIL  record       14 of 16 items passed, 0 s
+        fail cell_area_um2: 15931, recorded as 17757 (within 355)
+        fail wire_length_um: 8.3223e+05, recorded as 8.0028e+05 (within 1.6e+04)
+
+The ``record`` misses are the hold work itself: 1,826 um2 less cell area and 4% more
+wire, from the SRAM clock branches and the routing without 23,000 hold buffers. The
+fault ``slvt_repeaters`` no longer made the Vt share fail once the hold buffers were
+gone (``runs/faults.rst``), and was replaced by ``slvt_first``. Figures of the run:
+setup +23.1 ps at SS and hold +8.9 ps at FF in both modes, port registers within 5.9 ps
+of the mean arrival, register skew 19.2 ps, IR drop 0.98% on VDD and 1.10% on VSS,
+power 79.1 mW, DRC 0, LVS clean. The own scripts, run after it, all passed: 1,866 hold
+buffers, SLVT 10,093 cells (11.1%, against 10,433 and 9.2% on route-8, whose hold
+buffers were LVT), fanout 23 at most, scan shift through 8 chains, outline and views.
