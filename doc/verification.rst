@@ -488,6 +488,15 @@ check never reads as a pass. The simulator's command lines are in
      - the floorplan DEF and the synthesized netlist
      - Starting utilization 53% within one point, core aspect 1.5 within 2%,
        and a 2.16 um margin between core and die on every side.
+   * - ``scripts/hold_classes``
+     - a DEF or netlist of the layout
+     - Every hold buffer (``hold<N>``) is a buffer and is classified by the
+       endpoint it delays (SRAM inputs per macro, scan links, ports, register to
+       register), and there are fewer than 8,000 (``--max 7999``, the aim of the
+       hold work in ``runs/hold.rst``).
+   * - ``scripts/view_check``
+     - the views in ``build/views`` and the final database
+     - The hand-off views agree with the layout (see :doc:`integration`).
 
 ``scripts/check_layout.py`` already holds the placed design to the utilization
 ceiling after placement, the aspect range, the macro rows and the pin sides, so
