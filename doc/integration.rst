@@ -1,17 +1,16 @@
 Integration
 ===========
 
-``pdcch_frontend`` is a flat hard block of 309.58 x 207.90 um on ASAP7. The modem
+``pdcch_frontend`` is a flat hard block of 309.636 x 207.90 um on ASAP7. The modem
 places four instances, one per aggregated carrier. Each instance takes tones and
 serving estimates from the FFT and the channel estimator on its west edge, streams
 soft values to the shared Viterbi decoder on its east edge, and is configured over
 AHB-Lite on its north edge. This page tells you what you receive, how the views are
 built, and what the block asks of the modem around it.
 
-Figures marked signoff-5 come from the sign-off run of that name on the layout of
-run route-8 (``runs/signoff.rst``), and the clock and pin figures from ``make views``
-on the same layout. They will change with the final layout, and each table names
-its run so that it can be updated.
+Figures marked signoff-7 come from the release sign-off run of that name on the
+final layout, that of run route-13 (``runs/signoff.rst``), and the clock and pin
+figures from ``make views`` on the same layout. Each table names its source.
 
 Views
 -----
@@ -70,15 +69,17 @@ counted into every arc, and no derate, so the models are nominal. A model has
 setup and hold arcs of every input against ``core_clk`` or ``fabric_clk``, clock to
 output of every output (late and early, the early figures in the groups with an
 ``sdf_cond``), the pin capacitances and the clock pins' pulse width. Its area is
-the die area (64,362 um2). The writer gives no leakage or power.
+the die area (64,373 um2). The writer gives no leakage or power.
 
 The models are functional. ``scan_en`` is held at 0, so the scan ports have no
 arcs but the scan outputs' clock to output. Apply your own derates to the
 block's instances as to any cell. Note that the model writer adds a delay for
 inputs of one cell that switch together, which OpenSTA leaves out. Against
-OpenSTA's flat timing at SS the models are therefore pessimistic on the AHB
-inputs and on the hold time of ``soft_ready``, by up to 26.4 ps (the setup of
-``ahb_hwdata[2]``), and agree within 0.6 ps on every other port.
+OpenSTA's flat timing of the route-13 layout at SS the models are therefore
+pessimistic on the AHB inputs. Of the 464 figures, 54 lie more than 2 ps above
+OpenSTA's, all of them setup or hold times of AHB inputs, and the largest is 32.4 ps
+(the setup of ``ahb_hwdata[0]`` and ``ahb_hwdata[1]``). Every other port agrees
+within 0.6 ps, and no figure of the model is below OpenSTA's by more than 0.4 ps.
 
 ``make view-check`` (``scripts/view_check``, also run by ``make own-checks``)
 checks the views against the final layout:
@@ -93,7 +94,7 @@ checks the views against the final layout:
   The flat figures come from the routed database with that corner's parasitics,
   the model's from the Liberty file alone, one corner a session.
 
-.. list-table:: View check on the signoff-5 layout
+.. list-table:: View check on the final layout (route-13)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -102,13 +103,13 @@ checks the views against the final layout:
      - Largest gap, model against flat
    * - SS
      - 464
-     - +0.50 ps (``soft_data[21]`` clock to output)
+     - +0.51 ps (``soft_data[14]`` clock to output)
    * - TT
      - 464
-     - -0.26 ps (``soft_data[21]`` early clock to output)
+     - -0.28 ps (``soft_first`` early clock to output)
    * - FF
      - 464
-     - -0.27 ps (``soft_tag[9]`` early clock to output)
+     - -0.22 ps (``soft_tag[4]`` early clock to output)
 
 Pins and placement
 ------------------
@@ -117,7 +118,7 @@ The signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east edges
 and on M5 on the north edge. Offsets count from the west end of the north edge and
 from the south end of the west and east edges.
 
-.. list-table:: Pins by edge (signoff-5)
+.. list-table:: Pins by edge (make views, route-13)
    :header-rows: 1
    :widths: 12 40 12 36
 
@@ -128,23 +129,23 @@ from the south end of the west and east edges.
    * - West
      - ``tone_*`` (58), ``serving_*`` (51)
      - M4
-     - 112.2 to 207.1
+     - 113.4 to 206.5
    * - West
      - ``scan_in``, ``scan_out`` (16), ``scan_en``
      - M4
-     - 11.7 to 200.9
+     - 37.5 to 190.0
    * - East
      - ``soft_*`` (38)
      - M4
-     - 72.8 to 164.6
+     - 73.5 to 169.9
    * - North
      - ``ahb_*`` (93)
      - M5
-     - 0.8 to 108.6
+     - 0.8 to 104.7
    * - North
      - ``core_clk``, ``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``
      - M5
-     - 144.9 to 164.7, within 10 um of the middle
+     - 144.9 to 155.2, within 10 um of the middle
 
 The four instances stand in one column with their west edges on one line facing
 the FFT and their east edges facing the Viterbi decoder. The AHB bus and the
@@ -162,55 +163,59 @@ Clocks and resets
 
 The block's constraints count every port budget from the mean clock arrival at its
 registers, so the insertion delay cancels inside the block and the port registers
-sit within 30 ps of that mean (11.3 ps at signoff-5). When you build the modem's
+sit within 30 ps of that mean (5.9 ps at signoff-7). When you build the modem's
 clock tree, treat each instance's clock pin as a sink with the insertion delay
 below, so that the neighbours' registers are clocked together with the block's.
 
-.. list-table:: Insertion delay from the clock pin (ps, signoff-5 layout, make views)
+.. list-table:: Insertion delay from the clock pin (ps, route-13 layout, make views)
    :header-rows: 1
    :widths: 20 14 22 22 22
 
    * - Clock
      - Corner
      - Mean
-     - Earliest register
-     - Latest register
+     - Earliest clock pin
+     - Latest clock pin
    * - ``core_clk``
      - SS
-     - 258.9
-     - 245.3
-     - 271.2
+     - 275.5
+     - 213.6
+     - 286.3
    * - ``core_clk``
      - TT
-     - 194.3
-     - 183.8
-     - 203.6
+     - 207.5
+     - 160.4
+     - 215.0
    * - ``core_clk``
      - FF
-     - 158.3
-     - 149.4
-     - 168.2
+     - 169.4
+     - 130.1
+     - 177.5
    * - ``fabric_clk``
      - SS
-     - 122.8
-     - 120.4
-     - 124.1
+     - 125.3
+     - 123.2
+     - 126.9
    * - ``fabric_clk``
      - TT
-     - 89.7
-     - 86.2
-     - 90.9
+     - 91.4
+     - 88.2
+     - 93.3
    * - ``fabric_clk``
      - FF
-     - 70.9
-     - 66.8
-     - 72.4
+     - 72.2
+     - 68.4
+     - 74.4
 
-Each figure is the arrival at a register's clock pin midway between its early and
-late arrival with the 5% derates, as the budgets count it. ``views/pdcch_frontend.sdc``
-holds these means for the variable ``pdcch_corner`` (``ss``, ``tt`` or ``ff``, SS
-when unset) and adds them to the input delays and takes them off the output
-delays, so that it times the block from its clock pin with the same budgets.
+Each figure is the arrival at a register's or SRAM's clock pin midway between its
+early and late arrival with the 5% derates, as the budgets count it. The earliest
+``core_clk`` pin is an SRAM's at every corner, because the SRAM clock branches lead
+the registers on purpose (see Clock tree in :doc:`specification`). The flops alone
+span 264.9 to 286.4 ps at SS and 160.4 to 177.4 ps at FF in the layout's clock
+report (``scripts/clock_report.py``). ``views/pdcch_frontend.sdc`` holds the means
+for the variable ``pdcch_corner`` (``ss``, ``tt`` or ``ff``, SS when unset) and
+adds them to the input delays and takes them off the output delays, so that it
+times the block from its clock pin with the same budgets.
 
 .. list-table:: Budgets from the mean arrival (ps)
    :header-rows: 1
@@ -288,11 +293,11 @@ north edge for an instance in MX. Continue the M9 straps with the modem's own M9
 mesh at the same pitch, which sets each instance's x position on the modem's grid,
 and keep the modem's M8 straps to the channels.
 
-The static IR drop within the block, fed at its M9 straps, was 1.03% on VDD and
-1.11% on VSS at signoff-5, against the specification's 2% per rail. The drops of
-the levels add, so the modem's grid may drop at most 0.97% of VDD and 0.89% of VSS
-from its bumps to the block's straps. The block drew 79.1 mW on the workload at TT
-(signoff-5).
+The static IR drop within the block, fed at its M9 straps, is 0.98% on VDD and
+1.10% on VSS at signoff-7, against the specification's 2% per rail. The drops of
+the levels add, so the modem's grid may drop at most 1.02% of VDD and 0.90% of VSS
+from its bumps to the block's straps. The block draws 79.1 mW on the workload at TT
+(signoff-7).
 
 Scan
 ----
@@ -302,7 +307,7 @@ Every flop is a scan flop. The chains are stitched by location and shift with
 ``core_clk`` and chain 7 on ``fabric_clk``. The scan flops have only an inverted
 output, so a chain inverts at each stage, and its polarity follows from its length.
 
-.. list-table:: Scan chains (signoff-5)
+.. list-table:: Scan chains (route-13 layout, ``scripts/scan_check``)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -310,17 +315,17 @@ output, so a chain inverts at each stage, and its polarity follows from its leng
      - Clock
      - Flops
      - Ports
-   * - 0
+   * - 0 and 3
      - ``core_clk``
-     - 3,208
-     - ``scan_in[0]``, ``scan_out[0]``
-   * - 1 to 6
+     - 3,211 each, inverting
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[3]``, ``scan_out[3]``
+   * - 1, 2 and 4 to 6
      - ``core_clk``
-     - 3,209 each
-     - ``scan_in[1:6]``, ``scan_out[1:6]``
+     - 3,212 each, non-inverting
+     - ``scan_in[1:2]``, ``scan_out[1:2]``, ``scan_in[4:6]``, ``scan_out[4:6]``
    * - 7
      - ``fabric_clk``
-     - 449
+     - 449, inverting
      - ``scan_in[7]``, ``scan_out[7]``
 
 In shift mode the scan ports have 1 ns of the 5 ns period outside the block. In
@@ -369,34 +374,39 @@ Software and the modem must keep these rules, which :doc:`control` states in ful
 
 - Commit only while ``COMMIT[0]`` is 0. A commit takes effect at the next subframe
   start.
+- With EPDCCH enabled, the PRBs of the configured pairs must be strictly ascending
+  and below ``n_rb``. Otherwise ``COMMIT`` gets ERROR and the configuration in force
+  stays.
 - Write ``SUBFRAME`` for subframe ``n`` once its PCFICH is decoded, or during
   ``n - 1``, and only while ``SUBFRAME[8]`` is 0. The record must be taken at least
   the REG map time and the equalization time before symbol 0 of ``n + 1`` (909 and
   1,571 cycles at 100 PRBs and CFI 3), or PDCCH(n) is abandoned.
 - Deliver the CRS estimates of ``n`` after symbol 4 of ``n`` starts and complete
   them before symbol 0 of ``n + 1``. Deliver the DMRS estimates after the last RE
-  of symbol 13.
+  of symbol 13, four beats for each EPDCCH pair of ``n``, counted when symbol 13 of
+  ``n`` starts.
 - The block never stalls ``tone_*`` or ``serving_*``. The decoder must hold
   ``soft_ready`` high for the PDCCH phase to end within 5,000 cycles (4,196 in the
   bench run ``workload``), and must drop an open decode when the next
   ``soft_first`` arrives, since an abandoned phase cuts its last decode short.
 
-The specification's known limitations that concern integration were these at
-signoff-5:
+The specification's known limitations that concern integration are these:
 
 - With symbol bursts back to back, a large EPDCCH candidate set may not finish
   before its tones are overwritten, and the phase is then abandoned and flagged.
-- Software must not change the number of EPDCCH pairs between symbol 13 of a
-  subframe and its DMRS estimates.
-- The EPDCCH PRB list must be in ascending order with no PRB twice.
-- A missing symbol 5 or 12 (a reset or the first commit in between) leaves one
-  EPDCCH word with old data.
+  With the FFT's real symbol spacing this does not arise.
+- At 6 PRBs with symbol bursts back to back, the aggressor solve ends 9 cycles
+  before the next symbol 0 takes the estimates-valid flag (bench run
+  ``small_bandwidth``). The margin grows by 8 cycles a PRB and is 761 cycles at
+  100 PRBs.
+
+A commit between symbol 13 and the DMRS estimates, a repeated or falling PRB list
+and a missing symbol 5 or 12 no longer limit the block. Their behaviour is
+specified, and :doc:`design_review` lists how each was designed out.
 
 What is open
 ------------
 
-- Every figure on this page is from the signoff-5 layout and must be renewed from
-  the final run, with ``make views`` and ``make views-update``.
 - The GDS holds the SRAMs as empty cells, because the kit has none of their layout.
 - The timing models cover the functional mode only. Shift-mode timing of the scan
   ports at the top needs the block's own shift constraints
