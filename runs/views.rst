@@ -83,3 +83,15 @@ The check was seen to fail on three bad views, each restored afterwards:
 
 Not checked: the views in a modem-level layout, MX placement, and shift-mode timing
 through the models, which have no scan arcs.
+
+Route-13
+--------
+
+``make views`` and ``make view-check`` on route-13 passed: 464 port figures a corner,
+largest gaps +0.51 ps (SS, ``soft_data[14]`` clock to output), -0.28 ps (TT) and
+-0.22 ps (FF). Against OpenSTA's flat timing of the views' DEF and SS SPEF (OpenROAD,
+SS only, TT and FF not compared), 54 of the 464 figures of the SS model lie more than
+2 ps above it, all setup or hold times of AHB inputs, the largest 32.4 ps (setup of
+``ahb_hwdata[0]`` and ``[1]``). Every other port agrees within 0.56 ps, and no model
+figure lies more than 0.38 ps below OpenSTA. The eight unused AHB inputs, which
+OpenSTA reports with a slack of 0 and the model without a path, were left out.
