@@ -182,3 +182,36 @@ whose minimum input delay of 0 ps lands on port registers clocked at the mean
 arrival, with 16 ps of margin in the layout. The scan links that still need a
 buffer (about 500) are the links between leaves and the chain ends at the
 ports.
+
+Against the aim
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Route-8 (signoff-5)
+     - Route-13 (signoff-6)
+   * - Fewer than 8,000 hold buffers
+     - 25,050
+     - 1,866
+   * - Hold at FF at least +5 ps, both modes
+     - +4.1 ps
+     - +8.9 ps
+   * - Setup at SS at least +20 ps, both modes
+     - +27.4 ps
+     - +23.1 ps
+   * - No more SLVT
+     - 10,458 cells (9.2%)
+     - 10,093 cells (11.1%)
+   * - Standard cell area
+     - 17,757 um2
+     - 15,931 um2
+   * - Power on the workload (TT)
+     - 79.1 mW
+     - 79.1 mW
+
+The SLVT share rose although 365 fewer cells are SLVT, because 23,000 LVT hold buffers
+left the count. Setup at SS is 4.3 ps below route-8's and still above the aim; its
+worst path is an adder path of the search space (``runs/paths.rst``). The workload
+power is 79.1 mW on both layouts.

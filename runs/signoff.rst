@@ -136,5 +136,5 @@ gone (``runs/faults.rst``), and was replaced by ``slvt_first``. Figures of the r
 setup +23.1 ps at SS and hold +8.9 ps at FF in both modes, port registers within 5.9 ps
 of the mean arrival, register skew 19.2 ps, IR drop 0.98% on VDD and 1.10% on VSS,
 power 79.1 mW, DRC 0, LVS clean. The own scripts, run after it, all passed: 1,866 hold
-buffers, SLVT 10,093 cells (11.1%, against 10,433 and 9.2% on route-8, whose hold
+buffers, SLVT 10,093 cells (11.1%, against 10,458 and 9.2% on route-8, whose hold
 buffers were LVT), fanout 23 at most, scan shift through 8 chains, outline and views.
