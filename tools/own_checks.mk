@@ -13,10 +13,11 @@ MACRO_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/mo
 OWN_X_FOLDER ?= build/own/x_check
 OWN_X_TEST ?= workload
 OWN_X_BENCH ?= tests/x_check/x_check_tb.sv
+OWN_X_CHECKS ?= tb/invariants/solve_margin_check.sv
 four_state_simulation:
 	mkdir -p $(OWN_X_FOLDER)
 	$(OWN_SIMULATOR) --cache $(OWN_X_FOLDER)/cache --top x_check_tb \
-	  $(RTL_FILES) $(MACRO_MODELS) tb/pdcch_frontend_tb.sv $(OWN_X_BENCH) \
+	  $(RTL_FILES) $(MACRO_MODELS) tb/pdcch_frontend_tb.sv $(OWN_X_CHECKS) $(OWN_X_BENCH) \
 	  +test=$(OWN_X_TEST)
 
 # Scan shift of a stitched netlist with the kit's cell models, from X
