@@ -34,8 +34,7 @@
     "rtl/tone_write_queue.sv",
     "tb/invariants/candidate_request_check.sv",
     "tb/invariants/map_start_check.sv",
-    "tb/invariants/preparation_check.sv",
-    "tb/invariants/solve_margin_check.sv"
+    "tb/invariants/preparation_check.sv"
   ],
   "inc": [],
   "clocks": [

@@ -207,7 +207,8 @@ the RTL, or for L-5 to L-7 into the bench.
        by hand, and no run measured it or would have failed on a later solve.
      - minor
      - Measured: ``FIGURE solve_margin_cycles 9`` at 6 PRBs and 761 at 100 PRBs. The
-       assertion ``solve_before_symbol_0`` checks the deadline in every run. A solve
+       assertion ``solve_before_symbol_0`` checks the deadline in every four-state run of
+       ``scripts/x_check`` (the sign-off bench cannot hold it). A solve
        made 16 cycles longer fails it.
      - runs ``small_bandwidth`` and ``back_to_back``
    * - L-6

@@ -8,7 +8,7 @@ soft values to the shared Viterbi decoder on its east edge, and is configured ov
 AHB-Lite on its north edge. This page tells you what you receive, how the views are
 built, and what the block asks of the modem around it.
 
-Figures marked signoff-7 come from the release sign-off run of that name on the
+Figures marked signoff-8 come from the release sign-off run of that name on the
 final layout, that of run route-13 (``runs/signoff.rst``), and the clock and pin
 figures from ``make views`` on the same layout. Each table names its source.
 
@@ -163,7 +163,7 @@ Clocks and resets
 
 The block's constraints count every port budget from the mean clock arrival at its
 registers, so the insertion delay cancels inside the block and the port registers
-sit within 30 ps of that mean (5.9 ps at signoff-7). When you build the modem's
+sit within 30 ps of that mean (5.9 ps at signoff-8). When you build the modem's
 clock tree, treat each instance's clock pin as a sink with the insertion delay
 below, so that the neighbours' registers are clocked together with the block's.
 
@@ -294,10 +294,10 @@ mesh at the same pitch, which sets each instance's x position on the modem's gri
 and keep the modem's M8 straps to the channels.
 
 The static IR drop within the block, fed at its M9 straps, is 0.98% on VDD and
-1.10% on VSS at signoff-7, against the specification's 2% per rail. The drops of
+1.10% on VSS at signoff-8, against the specification's 2% per rail. The drops of
 the levels add, so the modem's grid may drop at most 1.02% of VDD and 0.90% of VSS
 from its bumps to the block's straps. The block draws 79.1 mW on the workload at TT
-(signoff-7).
+(signoff-8).
 
 Scan
 ----

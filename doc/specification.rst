@@ -277,4 +277,5 @@ and the modem or listed as open in the project's records.
   symbol 0 takes the estimates-valid flag (bench run ``small_bandwidth``,
   ``FIGURE solve_margin_cycles 9``). The margin grows by 8 cycles a PRB, and run
   ``back_to_back`` measures 761 cycles at 100 PRBs. The assertion
-  ``solve_before_symbol_0`` checks the deadline in every run.
+  ``solve_before_symbol_0`` checks the deadline in every four-state run of the bench
+  (``scripts/x_check``).

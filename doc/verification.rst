@@ -228,7 +228,8 @@ Checks
      - The core cycles from the end of each aggressor solve to the symbol 0 that takes
        the estimates-valid flag. The run prints each new smallest figure as
        ``FIGURE solve_margin_cycles N``, so its last one is the run's, and fails when
-       a solve is still running at that symbol 0 (``solve_before_symbol_0``).
+       a solve is still running at that symbol 0 (``solve_before_symbol_0``). This
+       check runs in the four-state runs of ``scripts/x_check`` only (see below).
    * - Invariants
      - The assertions of ``tb/invariants/`` (see Mutants) hold in every cycle out of
        reset.
@@ -239,6 +240,16 @@ module and binds it into the unit whose signals it reads (``input_side``,
 ``equalizer_control``, ``candidate_combiner``, ``crs_sequence``), and ``design.json``
 lists the files with the design's. Synthesis does not read them, and the gate-level
 runs leave them out. A failed assertion ends the run with ``%Error``, which fails it.
+
+The solve margin checker binds into ``input_side`` but reads four signals of its
+``joint_estimator``. The sign-off command's ``rtl`` check reads the files of
+``design.json`` with the module hierarchy kept, and refuses a reference across a
+module boundary (``Design elaboration failed``, run signoff-7). That checker is
+therefore not in ``design.json``, and the sign-off bench does not run it.
+``scripts/x_check`` compiles it into every one of its four-state runs
+(``OWN_X_CHECKS`` in ``tools/own_checks.mk``), where ``small_bandwidth`` prints
+``FIGURE solve_margin_cycles 9`` and ``back_to_back`` 761, and a failed assertion
+fails the script.
 
 The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` followed by ``$error``.
 Each mismatch prints the run's operation or beat number with the values seen and
@@ -651,8 +662,9 @@ The sign-off command's ``bench`` check of 20 December 2026, 23:08 UTC
 together. Its build starts every register and memory at a random value
 (``--x-initial unique``), and the same build also passes every run with two more
 seeds (``+verilator+seed+2`` and ``+3``). The workload gives ``FIGURE delivery_cycles
-4196`` against the specification's 5,000, and ``small_bandwidth`` gives ``FIGURE
-solve_margin_cycles 9``, the smallest of all runs.
+4196`` against the specification's 5,000, and ``small_bandwidth`` gave ``FIGURE
+solve_margin_cycles 9``, the smallest of all runs, while the solve margin checker was
+still in ``design.json``.
 
 The coverage check of 20 December 2026, 23:09 UTC covers 99.07% of the lines (2,992
 of 3,020) and 98.60% of the branches (1,268 of 1,286), against 98.67% and 97.58%
