@@ -138,3 +138,26 @@ of the mean arrival, register skew 19.2 ps, IR drop 0.98% on VDD and 1.10% on VS
 power 79.1 mW, DRC 0, LVS clean. The own scripts, run after it, all passed: 1,866 hold
 buffers, SLVT 10,093 cells (11.1%, against 10,458 and 9.2% on route-8, whose hold
 buffers were LVT), fanout 23 at most, scan shift through 8 chains, outline and views.
+
+signoff-7: the recording run (route-13)
+---------------------------------------
+
+``make signoff`` from a clean checkout of commit ``5c00f42`` rebuilt the layout,
+equal to route-13, and the views. Its sign-off step, run with both ``--release`` and
+``--record``, stopped at once::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The full run was then made with ``--record`` alone on the same build. It wrote the
+figures of route-13 to ``runs/signoff.csv`` and passed every check but one::
+
+  ERROR rtl          0 of 1 items passed, 64 s
+        error run: read_slang: yosys exited with 1: ERROR: Design elaboration failed
+
+The solve margin checker, listed in ``design.json`` with the design's files, reads
+four signals of ``joint_estimator`` from a bind into ``input_side``, and the RTL
+check reads those files with the module hierarchy kept, which refuses a reference
+across a module boundary. The checker left ``design.json`` and now runs in every
+four-state run of ``scripts/x_check``. The ``faults`` check caught all nine planted
+faults in 229 s. Figures: setup +23.1 ps at SS, hold +8.9 ps at FF, power 79.1 mW,
+15,931 um2 of standard cells, 832,226 um of wire.
