@@ -1,6 +1,5 @@
 name,figure,value
 pdcch_frontend,bench_delivery_cycles,4196
-pdcch_frontend,bench_solve_margin_cycles,801
 pdcch_frontend,cell_area_um2,15930.7
 pdcch_frontend,core_area_um2,62156.2
 pdcch_frontend,die_area_um2,64373.3
