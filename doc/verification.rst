@@ -673,6 +673,10 @@ Note that the check also counts branches evaluated on idle data, so the solver's
 saturation showed as covered before any run saturated it. The model's count is what
 shows a real saturation.
 
+The release run signoff-8 (``runs/signoff.rst``), with the solve margin checker out of
+``design.json``, passed the ``bench`` check with all eleven runs, and its coverage
+check covered 99.24% of the lines and 98.67% of the branches.
+
 In the four-state simulator every run ends with ``BENCH PASS``. ``scripts/x_check``
 passes all eleven runs with the checks of ``tb/invariants/`` bound in, and none of their
 assertions fails there.
@@ -701,7 +705,8 @@ RTL.
        during a write (``soft beat 9003: got ... data d1b0c0, expected ... data 00b0c0``)
 
 The sign-off run of 20 December 2026, 23:10 UTC (``--only lock,design,bench,mutants``)
-catches 30 of 30 mutants drawn over the whole design and 18 of 20 in control logic.
+catches 30 of 30 mutants drawn over the whole design and 18 of 20 in control logic, and
+so does the release run signoff-8.
 Its two survivors are the first two rows below. The third row survived an earlier draw,
 on the RTL before L-1 to L-4 of the design review, and is no longer drawn. None of them changes an output under any input that the
 interface allows, but the check cannot prove this within its time limit on a design of

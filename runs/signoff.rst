@@ -161,3 +161,35 @@ across a module boundary. The checker left ``design.json`` and now runs in every
 four-state run of ``scripts/x_check``. The ``faults`` check caught all nine planted
 faults in 229 s. Figures: setup +23.1 ps at SS, hold +8.9 ps at FF, power 79.1 mW,
 15,931 um2 of standard cells, 832,226 um of wire.
+
+signoff-8: release 1.0 (route-13)
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``c3d28c8``,
+with an empty build folder: synthesis, the layout with its ECO stage (the final DEF
+equals route-13's byte for byte), the views, the sign-off run with the release bars,
+then the own scripts::
+
+  PASS  rebuilt      6 of 6 items passed, 1 s
+  PASS  rtl          7 of 7 items passed, 1881 s
+  PASS  faults       9 of 9 items passed, 300 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_delivery_cycles=4196 synth_cells=82178 die_area_um2=64373 core_area_um2=62156
+    cell_area_um2=15931 wire_length_um=8.3223e+05 power_mw=79.14 period_ns=0.889
+    setup_slack_ns=0.023145 hold_slack_ns=0.008898 timed_endpoints=94890 exceptions=9
+    excepted_endpoints=932 max_delays_ns=1.489
+  SIGNOFF PASS pdcch_frontend: 31 passed; not applicable: frozen, antenna, levels
+
+  X CHECK PASSED: 11 cases
+  FANOUT CHECK PASSED: no datapath flop above 24 sinks
+  VT CHECK PASSED: SLVT 11.1% of 91156 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 22931 flops shifted
+  hold_classes: PASS (1866 hold buffers in 5 s)
+  OUTLINE CHECK PASSED
+  VIEW CHECK PASSED
+
+Setup +23.1 ps at SS and hold +8.9 ps at FF in both modes, port registers within 5.9 ps
+of the mean arrival, clock skew 19.2 ps, IR drop 0.98% on VDD and 1.10% on VSS, power
+79.1 mW, DRC 0, router markers 0, coverage 99.24% of lines and 98.67% of branches,
+mutants 30 of 30 and 18 of 20 in control logic (the two listed survivors). The worst
+paths are in ``runs/paths.rst``.
