@@ -1,7 +1,7 @@
 # pdcch_frontend
 
 .PHONY: synth floorplan place check-layout clean
-.PHONY: cts route eco final picture signoff
+.PHONY: cts route eco recover final picture signoff
 
 include tools/tools.mk
 
@@ -20,6 +20,8 @@ cts: layout_cts
 route: layout_route
 
 eco: layout_eco
+
+recover: layout_recover
 
 final: layout_final
 	python3 scripts/clock_report.py --def $(FINAL_FOLDER)/pdcch_frontend.def \

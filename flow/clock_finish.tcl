@@ -39,10 +39,12 @@ set_propagated_clock [all_clocks]
 
 # SRAM clock arrival
 #
-# Each SRAM clock pin gets a branch of its own, tapped from the ungated
-# register tree at the net, between the leaf feed of the nearest register
-# and six levels above it, that brings the pin closest to the macro's
-# planned arrival: the register mean at SS less the lead in sram_clock.tcl.
+# Each SRAM clock pin gets a branch of its own, through the macro's clock
+# gate, tapped from the ungated register tree at the net that brings the pin
+# closest to the macro's planned arrival: the register mean at SS less the
+# lead in sram_clock.tcl. The gate's enable register sits beside the gate on
+# an ordinary leaf, so it launches with the other registers, and the enable
+# still has most of a cycle because the gate is clocked well ahead of them.
 # An early SRAM clock gives the macro's inputs the 50 ps of hold that it asks
 # for without hold buffers, and its read paths more time. The lead is bounded
 # by the write paths' setup room; see the clocking section of the
@@ -102,22 +104,26 @@ proc feed_net {net} {
   return [[$driver findITerm A] getNet]
 }
 
-# Build a branch from a tap net to a macro clock pin: a BUFx4 beside the
-# tap's driver, so that the tap carries only a short stub, then BUFx12f
-# repeaters at most sram_clock_spacing_um apart along the way, the last one
-# beside the clock pin. Unbuffered, a wire of 150 um before the 25 fF pin
-# costs some 70 ps at SS.
-proc build_branch {block wrapper tap pin_x pin_y side} {
+# Build a branch from a tap net to a macro clock pin: the macro's clock gate
+# beside the tap's driver, so that the tap carries only a short stub, then
+# BUFx12f repeaters at most sram_clock_spacing_um apart along the way, the
+# last one beside the clock pin. Unbuffered, a wire of 150 um before the
+# 25 fF pin costs some 70 ps at SS.
+proc build_branch {block wrapper tap gate pin_x pin_y side trim} {
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
+  lassign $trim flavor extra
   lassign [[net_driver $tap] getLocation] start_x start_y
   set distance [expr {(abs($pin_x - $start_x) + abs($pin_y - $start_y)) / double($dbu)}]
-  set stages [expr {max(1, int(ceil($distance / $::sram_clock_spacing_um)))}]
+  set stages [expr {max(1, int(ceil($distance / $::sram_clock_spacing_um))) + $extra}]
+  $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_$flavor]
+  $gate setLocation $start_x $start_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $tap
+  set input [[$gate findITerm GCLK] getNet]
   set cells {}
-  set input $tap
-  for {set stage 0} {$stage <= $stages} {incr stage} {
-    set master [expr {$stage == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
-    set buffer [odb::dbInst_create $block [$db findMaster $master] "clkbuf_sram_${wrapper}_$stage"]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_$flavor] "clkbuf_sram_${wrapper}_$stage"]
     set output [odb::dbNet_create $block "clknet_sram_${wrapper}_$stage"]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
@@ -137,7 +143,8 @@ proc build_branch {block wrapper tap pin_x pin_y side} {
   return [list $cells $input $distance]
 }
 
-proc remove_branch {cells} {
+proc remove_branch {cells gate} {
+  [$gate findITerm CLK] disconnect
   foreach buffer $cells {
     set output [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
@@ -145,10 +152,48 @@ proc remove_branch {cells} {
   }
 }
 
-# For each macro, try taps from the leaf feed of the nearest register up to
-# six levels higher, and keep the branch that comes nearest the plan
+# Build a trial branch, time the macro's clock pin, and take it away
+proc try_branch {block wrapper name macro tap gate pin_x pin_y side trim target} {
+  lassign [build_branch $block $wrapper $tap $gate $pin_x $pin_y $side $trim] cells last_net length
+  [$macro findITerm clk] connect $last_net
+  estimate_parasitics -placement
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  [$macro findITerm clk] disconnect
+  remove_branch $cells $gate
+  return [list [expr {abs($arrival - $target)}] $tap $trim $arrival]
+}
+
+# Nets of the ungated register tree, with their driver's arrival and place,
+# as taps for the SRAM branches
+set tree_taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {[clock_source_net $net] ne $core_net} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  lappend tree_taps $net [get_property [get_pins [$driver getName]/Y] arrival_max_rise] $x $y
+}
+puts "Clock tree: [expr {[llength $tree_taps] / 4}] nets of the register tree can tap an SRAM branch"
+
+# Delays of a branch at SS for the first guess of a tap: the gate with its
+# first wire, and a repeater stage, as measured on the first gated layout
+set gate_delay_ps 45.0
+set stage_delay_ps 30.0
+
+# For each macro, try the leaf feed of the nearest register and up to eight
+# levels above it, and the four tree nets that the delays above put nearest
+# the plan, and keep the branch that comes nearest the plan
 set sram_buffers {}
-foreach {name net_name} $::sram_clock_pins {
+foreach {name net_name gate_name register_name between} $::sram_clock_pins {
+  set gate [$block findInst $gate_name]
+  set register [$block findInst $register_name]
   set macro [$block findInst $name]
   set wrapper [string range $name 0 [expr {[string first . $name] - 1}]]
   if {![dict exists $::sram_clock_lead_ps $wrapper]} {
@@ -178,25 +223,62 @@ foreach {name net_name} $::sram_clock_pins {
   if {$tap eq "NULL"} {
     utl::error FLW 73 "The leaf of [$best getName] has no clock buffer"
   }
-
-  set chosen {}
-  for {set levels 0} {$levels < 7 && $tap ne "NULL" && ![llength [$tap getBTerms]]} {incr levels} {
-    lassign [build_branch $block $wrapper $tap $pin_x $pin_y $side] cells last_net distance
-    [$macro findITerm clk] connect $last_net
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    set error [expr {abs($arrival - $target)}]
-    [$macro findITerm clk] disconnect
-    remove_branch $cells
-    if {![llength $chosen] || $error < [lindex $chosen 0]} {
-      set chosen [list $error $tap $levels $arrival]
-    }
+  set candidates {}
+  for {set levels 0} {$levels < 9 && $tap ne "NULL" && ![llength [$tap getBTerms]]} {incr levels} {
+    lappend candidates $tap
     set tap [feed_net $tap]
   }
-  lassign $chosen error tap levels arrival
-  lassign [build_branch $block $wrapper $tap $pin_x $pin_y $side] cells last_net distance
+
+  # Guess the branch delay from every tree net, and add the four best
+  set guesses {}
+  foreach {net arrival x y} $tree_taps {
+    set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+    set stages [expr {max(1, int(ceil($distance / $::sram_clock_spacing_um)))}]
+    set guess [expr {$arrival + $gate_delay_ps + $stages * $stage_delay_ps}]
+    lappend guesses [list [expr {abs($guess - $target)}] $net]
+  }
+  foreach guess [lrange [lsort -real -index 0 $guesses] 0 3] {
+    if {[lindex $guess 1] ni $candidates} {
+      lappend candidates [lindex $guess 1]
+    }
+  }
+
+  # Time each candidate with LVT cells, then trim the three best with SLVT
+  # cells, which come earlier, or with one more repeater, which comes later
+  set trials {}
+  foreach tap $candidates {
+    lappend trials [try_branch $block $wrapper $name $macro $tap $gate $pin_x $pin_y $side {L 0} $target]
+  }
+  set trials [lsort -real -index 0 $trials]
+  foreach trial [lrange $trials 0 2] {
+    set tap [lindex $trial 1]
+    foreach trim {{SL 0} {L 1}} {
+      lappend trials [try_branch $block $wrapper $name $macro $tap $gate $pin_x $pin_y $side $trim $target]
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $trials] 0] error tap trim arrival
+  lassign [build_branch $block $wrapper $tap $gate $pin_x $pin_y $side $trim] cells last_net length
   [$macro findITerm clk] connect $last_net
-  lappend sram_buffers $name $wrapper $target [$tap getName] $levels [llength $cells] $distance
+
+  # Put the gate's enable register beside the gate, on the leaf of the
+  # nearest register, so that it launches with the other registers
+  lassign [$gate getLocation] gate_x gate_y
+  set leaf "NULL"
+  set best_distance 0
+  foreach {inst inst_leaf} $ungated_registers {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$leaf eq "NULL" || $distance < $best_distance} {
+      set leaf $inst_leaf
+      set best_distance $distance
+    }
+  }
+  foreach cell [concat [list $register_name] $between] {
+    [$block findInst $cell] setLocation $gate_x $gate_y
+    [$block findInst $cell] setPlacementStatus PLACED
+  }
+  [$register findITerm CLK] connect $leaf
+  lappend sram_buffers $name $wrapper $target [$tap getName] [llength $cells] $length $trim [$leaf getName]
 }
 global_connect
 
@@ -208,10 +290,10 @@ detailed_placement
 
 # Report each macro's arrival against its plan
 estimate_parasitics -placement
-foreach {name wrapper target tap levels stages distance} $sram_buffers {
+foreach {name wrapper target tap stages length trim leaf} $sram_buffers {
   set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  puts [format "Clock tree: %-18s planned %6.1f ps, estimated %6.1f ps (%+.1f from the register mean), tap %s %d levels above the leaf feed, %d buffers over %.0f um" \
-    $wrapper $target $arrival [expr {$arrival - $register_mean}] $tap $levels $stages $distance]
+  puts [format "Clock tree: %-18s planned %6.1f ps, estimated %6.1f ps (%+.1f from the register mean), tap %s, %s cells, %d repeaters over %.0f um, enable register on %s" \
+    $wrapper $target $arrival [expr {$arrival - $register_mean}] $tap [lindex $trim 0] $stages $length $leaf]
 }
 
 # Hand the tree with the SRAMs on it back to the tree builder, so that the
