@@ -105,7 +105,24 @@ layout_eco: layout_route
 	fi
 	test $(ECO_RESULT) -nt $(LAYOUT_RESULTS)/5_3_fillcell.odb
 
-layout_final: layout_eco
+# Threshold voltage recovery on the routed layout, after the ECO. The floors
+# are the sign-off aims; the layout's own extraction read setup 4 ps below
+# sign-off on route-13 (18.8 against 23.1 ps), so they hold with that much
+# to spare. A cell is swapped only with the guard above the floor.
+RECOVER_SETUP_FLOOR ?= 20
+RECOVER_HOLD_FLOOR ?= 8
+RECOVER_GUARD ?= 15
+RECOVER_RESULT := $(LAYOUT_RESULTS)/5_recover.odb
+
+layout_recover: layout_eco
+	if [ ! $(RECOVER_RESULT) -nt $(ECO_RESULT) ]; then \
+	  $(LAYOUT) RECOVER_SETUP_FLOOR=$(RECOVER_SETUP_FLOOR) RECOVER_HOLD_FLOOR=$(RECOVER_HOLD_FLOOR) \
+	    RECOVER_GUARD=$(RECOVER_GUARD) RUN_SCRIPT=$(abspath flow/vt_recovery.tcl) RUN_LOG_NAME_STEM=5_5_recover run && \
+	  cp $(RECOVER_RESULT) $(LAYOUT_RESULTS)/5_route.odb; \
+	fi
+	test $(RECOVER_RESULT) -nt $(ECO_RESULT)
+
+layout_final: layout_recover
 	$(LAYOUT) finish
 	mkdir -p $(FINAL_FOLDER)
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_FOLDER)/pdcch_frontend.def
@@ -113,7 +130,7 @@ layout_final: layout_eco
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_FOLDER)/pdcch_frontend.spef
 	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(FINAL_FOLDER)/pdcch_frontend_synth.v
 
-.PHONY: layout_cts layout_route layout_eco layout_final
+.PHONY: layout_cts layout_route layout_eco layout_recover layout_final
 
 # Hand-off views from the final database
 #
