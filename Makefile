@@ -36,6 +36,27 @@ PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x
 picture:
 	python3 scripts/layout_picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out doc/layout.png
 
+# Write, read and clock gate paths of each SRAM at SS and FF, on the final
+# layout with the parasitics of the last full sign-off run
+SRAM_PATHS_RUN ?= build/signoff/full
+SRAM_PATHS_LIBS = $(wildcard $(foreach vt,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+.PHONY: sram-paths
+sram-paths:
+	mkdir -p build/sram_paths
+	for corner in SS FF; do \
+	  test -f $(SRAM_PATHS_RUN)/parasitics/$$corner.spef || exit 1; \
+	  libs="$(call SRAM_PATHS_LIBS,SS)"; \
+	  if [ $$corner = FF ]; then libs="$(call SRAM_PATHS_LIBS,FF)"; fi; \
+	  SRAM_PATHS_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PICTURE_LEFS)" \
+	  SRAM_PATHS_DEF=$(FINAL_FOLDER)/pdcch_frontend.def SRAM_PATHS_SDC=constraints/pdcch_frontend_func.sdc \
+	  SRAM_PATHS_SPEF=$(SRAM_PATHS_RUN)/parasitics/$$corner.spef SRAM_PATHS_LIBS="$$libs" \
+	  SRAM_PATHS_OUT=build/sram_paths/$$corner.tsv \
+	  openroad -exit -no_init -threads 4 scripts/sram_paths.tcl > build/sram_paths/$$corner.log 2>&1 || exit 1; \
+	  grep "^sram paths" build/sram_paths/$$corner.log | sed "s/^/$$corner /"; \
+	done
+
 # Full sign-off from the RTL: layout to GDS and the hand-off views, the
 # sign-off command, then the own scripts; a failure of either stops make with
 # its status
