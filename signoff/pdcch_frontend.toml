@@ -3,6 +3,20 @@ include = "signoff/pdcch_frontend.limits.toml"
 design = "design.json"
 patience = 3
 
+# Workload power at TT, 10% below the 79.1 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 71.2
+
+# Slack floors that the power recovery keeps, worst over both modes
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
 # The final layout and the netlist it was made from, copied by 'make final'
 [files]
 synth = "build/flow/final/pdcch_frontend_synth.v"
