@@ -143,3 +143,21 @@ views-update:
 
 view-check:
 	scripts/view_check --views $(VIEWS_FOLDER) --db $(VIEWS_DB)
+
+# Workload power of a sign-off build by group, kind and clock structure, at
+# TT with the leakage at SS. Both corners run at once, two threads each.
+POWER_RUN ?= build/signoff/full
+POWER_FOLDER := build/power
+POWER_THREADS ?= 2
+
+.PHONY: power-breakdown power_tt power_ss
+power-breakdown:
+	$(MAKE) --no-print-directory -j2 power_tt power_ss
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --tt $(POWER_FOLDER)/tt --ss $(POWER_FOLDER)/ss \
+	  --config signoff/pdcch_frontend.toml --out $(POWER_FOLDER)/breakdown.txt
+
+power_tt power_ss: power_%:
+	rm -rf $(POWER_FOLDER)/$*
+	mkdir -p $(POWER_FOLDER)/$*
+	POWER_RUN=$(POWER_RUN) POWER_CORNER=$(shell echo $* | tr a-z A-Z) POWER_OUT=$(POWER_FOLDER)/$* \
+	  openroad -no_splash -no_init -threads $(POWER_THREADS) -exit scripts/power_breakdown.tcl
