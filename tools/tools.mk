@@ -93,8 +93,8 @@ layout_route: layout_inputs
 # Timing ECO on the routed layout (tools/eco.tcl), run again only when the
 # routed layout is newer than its result. The final stage then starts from
 # the repaired layout, which takes the place of 5_route.odb.
-ECO_SETUP_MARGIN ?= 15
-ECO_HOLD_MARGIN ?= 4
+ECO_SETUP_MARGIN ?= 22
+ECO_HOLD_MARGIN ?= 10
 ECO_RESULT := $(LAYOUT_RESULTS)/5_eco.odb
 
 layout_eco: layout_route
