@@ -14,6 +14,10 @@ module aggressor_solver (
   output logic [7:0]   estimate_address,
   output logic [127:0] estimate_data,
 
+  // Accesses of the next cycle, for the RAMs' clock gates
+  output logic         statistics_read_next,
+  output logic         estimate_write_next,
+
   output logic         busy,
   output logic         done
 );
@@ -89,6 +93,12 @@ module aggressor_solver (
   assign statistics_read = front_read | back_read;
   assign statistics_address = (slot == 3'd0) ? period : period - 8'd1;
   assign estimate_address = period - 8'd3;
+
+  // Flag the accesses of the next cycle. The reads leave out the period
+  // bounds, to keep the comparators off the gate's enable, and so open the
+  // gate in a few idle slots at the end of a solve.
+  assign statistics_read_next = start | (busy & (slot == 3'd7 || slot == 3'd1));
+  assign estimate_write_next = busy & (slot == 3'd3) & (period >= 8'd3);
 
   // ---------------------------------------------------------------
   // Front: determinant and reciprocal

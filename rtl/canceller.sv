@@ -10,6 +10,8 @@ module canceller
   input  logic              ahead_valid,
   input  logic [3:0]        ahead_subcarrier,
   input  logic [6:0]        ahead_prb,
+  input  logic              ahead_valid_next,
+  input  logic [3:0]        ahead_subcarrier_next,
 
   // Symbol of the RE a stage before that, from its first RE on
   input  logic [3:0]        early_symbol,
@@ -20,6 +22,8 @@ module canceller
   input  logic [3:0]        re_subcarrier_copy,
   input  logic [6:0]        re_prb,
   input  logic [47:0]       re_data,
+  input  logic              re_valid_next,
+  input  logic [3:0]        re_subcarrier_next,
   input  logic              symbol_estimates_valid,
   input  logic [3:0]        symbol_number,
   input  config_t           symbol_config,
@@ -38,12 +42,14 @@ module canceller
   // Aggressor estimates, and the EPDCCH carry words in the same RAM
   output logic              estimate_read,
   output logic [7:0]        estimate_address,
+  output logic              estimate_read_next,
   input  logic [127:0]      estimate_data,
   input  logic              solver_write,
   output logic              carry_read,
   output logic              carry_write,
   output logic [2:0]        carry_pair,
   output logic [95:0]       carry_data,
+  output logic              carry_access_next,
 
   // Correlation stream for the estimator
   output logic              correlate_valid,
@@ -62,7 +68,8 @@ module canceller
   input  logic [3:0]        tone_read_reserve,
   output logic [3:0]        tone_write_enable,
   output logic [7:0]        tone_write_address,
-  output logic [255:0]      tone_write_data
+  output logic [255:0]      tone_write_data,
+  output logic [3:0]        tone_write_access_next
 );
 
   // ---------------------------------------------------------------
@@ -74,6 +81,7 @@ module canceller
   logic [2:0] serving_shift;
   logic [1:0] setup_serving_third;
   logic [1:0][2:0] aggressor_shift;
+  logic [1:0][1:0] aggressor_third;
   logic [1:0][2:0] setup_offset_0;
   logic [1:0][2:0] setup_offset_1;
   logic [1:0] setup_colliding;
@@ -123,11 +131,10 @@ module canceller
   assign setup_serving_third = (serving_shift >= 3'd3) ? 2'(serving_shift - 3'd3) : serving_shift[1:0];
 
   for (genvar a = 0; a < 2; a++) begin : g_offset
-    logic [1:0] third;
-    assign third = (aggressor_shift[a] >= 3'd3) ? 2'(aggressor_shift[a] - 3'd3) : aggressor_shift[a][1:0];
+    assign aggressor_third[a] = (aggressor_shift[a] >= 3'd3) ? 2'(aggressor_shift[a] - 3'd3) : aggressor_shift[a][1:0];
     assign setup_offset_0[a] = add_modulo_6(port_base, aggressor_shift[a]);
     assign setup_offset_1[a] = add_modulo_6(port_base + 3'd3 - ((port_base == 3'd3) ? 3'd6 : 3'd0), aggressor_shift[a]);
-    assign setup_colliding[a] = aggressor_enable[a] & (third != setup_serving_third);
+    assign setup_colliding[a] = aggressor_enable[a] & (aggressor_third[a] != setup_serving_third);
   end
 
   assign setup_coupled = setup_colliding[0] & setup_colliding[1]
@@ -347,6 +354,23 @@ module canceller
   // Both aggressors on one RE use the same word, h1 of port p and h2 of port p xor swap
   assign estimate_read = ahead_valid & ahead_crs_symbol & (|ahead_hit);
   assign estimate_address = {ahead_prb, ahead_hit[0] ? ahead_hit_port[0] : ahead_hit_port[1]};
+
+  // Flag the estimate reads of the next cycle. Both offsets of an aggressor
+  // are congruent to its shift modulo 3, so a subcarrier hits when its
+  // residue matches. This keeps the offset adders off the gate's enable.
+  logic [1:0] next_residue;
+  logic next_crs_symbol;
+  logic [1:0] next_hit;
+
+  assign next_residue = 2'(ahead_subcarrier_next % 4'd3);
+  assign next_crs_symbol = (early_symbol == 4'd0) | (early_symbol == 4'd4) | (early_symbol == 4'd7)
+                         | (early_symbol == 4'd11);
+
+  for (genvar a = 0; a < 2; a++) begin : g_next_hit
+    assign next_hit[a] = setup_colliding[a] & (next_residue == aggressor_third[a]);
+  end
+
+  assign estimate_read_next = ahead_valid_next & next_crs_symbol & (|next_hit);
 
   // The word arrives with the RE on the RE stream, kept only for the aggressors that subtract
   logic [1:0] subtract;
@@ -620,21 +644,29 @@ module canceller
   assign carry_pair = write_pending ? write_pair : read_wanted ? pair : read_pair;
   assign carry_data = {assembly[1], assembly[0]};
 
+  // Flag the carry accesses of the next cycle: a read wanted at the next RE
+  // or waiting now, and a pending write. A symbol's settings change only at
+  // its subcarrier 0, so this cycle's settings hold for a subcarrier 1 next.
+  assign carry_access_next = (re_valid_next & carry_symbol & (re_subcarrier_next == 4'd1))
+                           | ((read_wanted | read_pending) & solver_write)
+                           | (store_valid & store_carry_out) | (write_pending & solver_write);
+
   // The fourth RE completes a word
   assign emit = store_valid & (store_slot == 2'd3);
   assign emit_data = {store_epdcch ? 10'd0 : {store_symbol, 1'b0, store_prb},
                       store_data, assembly[2], assembly[1], assembly[0]};
 
   tone_write_queue u_write_queue (
-    .clk           (clk),
-    .reset         (reset),
-    .push          (emit),
-    .push_word     (store_word),
-    .push_data     (emit_data),
-    .read_reserve  (tone_read_reserve),
-    .write_enable  (tone_write_enable),
-    .write_address (tone_write_address),
-    .write_data    (tone_write_data)
+    .clk               (clk),
+    .reset             (reset),
+    .push              (emit),
+    .push_word         (store_word),
+    .push_data         (emit_data),
+    .read_reserve      (tone_read_reserve),
+    .write_enable      (tone_write_enable),
+    .write_address     (tone_write_address),
+    .write_data        (tone_write_data),
+    .write_access_next (tone_write_access_next)
   );
 
   // No carry access waits twice: a read is then in time for its RE, and a write finds its REs held

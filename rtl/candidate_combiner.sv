@@ -31,6 +31,7 @@ module candidate_combiner
   output logic [1:0]            llr_read_enable,
   output logic [7:0]            llr_read_address,
   input  logic [1:0][127:0]     llr_read_data,
+  output logic [1:0]            llr_read_access_next,
 
   // Soft values to the decoder
   output logic                  soft_valid,
@@ -357,6 +358,7 @@ module candidate_combiner
     .llr_read_enable  (llr_read_enable),
     .llr_read_address (llr_read_address),
     .llr_read_data    (llr_read_data),
+    .llr_read_access_next (llr_read_access_next),
     .beat_valid       (beat_valid),
     .beat_ready       (beat_ready),
     .beat_start       (beat_start),

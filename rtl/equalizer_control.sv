@@ -39,6 +39,7 @@ module equalizer_control
   output logic                        serving_read_enable,
   output logic [7:0]                  serving_read_address,
   input  logic [127:0]                serving_read_data,
+  output logic                        serving_read_access_next,
 
   // Map RAM
   output logic                        map_ram_enable,
@@ -46,11 +47,13 @@ module equalizer_control
   output logic [7:0]                  map_ram_address,
   output logic [127:0]                map_ram_write_data,
   input  logic [127:0]                map_ram_read_data,
+  output logic                        map_ram_access_next,
 
   // LLR RAMs 0 and 1
   output logic [1:0]                  llr_write_enable,
   output logic [7:0]                  llr_write_address,
   output logic [127:0]                llr_write_data,
+  output logic [1:0]                  llr_write_access_next,
 
   // Scrambling sequence
   output logic                        scramble_load,
@@ -77,7 +80,8 @@ module equalizer_control
   input  logic [LANES-1:0][15:0]      lane_out_tag,
   input  logic [LANES-1:0][3:0]       lane_out_valid_copy,
   input  logic [LANES-1:0][7:0]       lane_out_unused_copy,
-  input  logic [LANES-1:0][1:0]       lane_out_write_copy
+  input  logic [LANES-1:0][1:0]       lane_out_write_copy,
+  input  logic [LANES-1:0][1:0]       lane_out_write_next
 );
 
   // Queue depth covers the walk's pipeline and the entries in flight at full rate
@@ -117,6 +121,7 @@ module equalizer_control
   // ---------------------------------------------------------------------
 
   logic builder_write;
+  logic builder_write_next;
   logic [7:0] builder_address;
   logic [127:0] builder_data;
   logic builder_done;
@@ -139,6 +144,7 @@ module equalizer_control
     .map_write      (builder_write),
     .map_address    (builder_address),
     .map_write_data (builder_data),
+    .map_write_next (builder_write_next),
     .done           (builder_done),
     .reg_count      (reg_count),
     .cce_count      (cce_count),
@@ -319,6 +325,9 @@ module equalizer_control
   assign map_ram_address = builder_write ? builder_address : stage3_available[9:2];
   assign map_ram_write_data = builder_data;
 
+  // Flag the map accesses of the next cycle
+  assign map_ram_access_next = builder_write_next | stage2_valid;
+
   // Map entry: tone word [9:0], PRB [16:10]
   logic [16:0] map_entry;
 
@@ -491,6 +500,10 @@ module equalizer_control
   assign take = (unfetched != '0) && !serving_write_busy;
   assign serving_read_enable = take;
   assign serving_read_address = entry_serving_address[fetch_pointer];
+
+  // Flag a serving read for the next cycle while an entry still waits for its word
+  assign serving_read_access_next = (unfetched > CountWidth'(1))
+                                  || (unfetched == CountWidth'(1) && serving_write_busy) || push;
 
   always_ff @(posedge clk) begin
     if (reset || phase_abort) begin
@@ -1130,6 +1143,14 @@ module equalizer_control
   assign llr_write_address = write_address;
   assign llr_write_data = word_quarters;
   assign final_write = write_now && write_final && (drain == 4'd0);
+
+  // Flag the LLR writes of the next cycle
+  always_comb begin
+    llr_write_access_next = '0;
+    for (int i = 0; i < LANES; i++) begin
+      llr_write_access_next = llr_write_access_next | lane_out_write_next[i];
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Checks

@@ -21,7 +21,8 @@ module equalizer_lane (
   output logic [15:0] out_tag,
   output logic [3:0]  out_valid_copy,
   output logic [7:0]  out_unused_copy,
-  output logic [1:0]  out_write_copy
+  output logic [1:0]  out_write_copy,
+  output logic [1:0]  out_write_next
 );
 
   // Multiplier groups, group = 4 antenna + 2 term + half. Term 0 is conj(h0) a and
@@ -433,6 +434,9 @@ module equalizer_lane (
     out_unused_copy <= {8{tag_stage3[13]}};
     out_write_copy <= {2{tag_stage3[11]}};
   end
+
+  // Flag the LLR RAM that the next output writes, by its tag's RAM bit
+  assign out_write_next = {2{valid_stage[5] & tag_stage3[11]}} & {tag_stage3[8], ~tag_stage3[8]};
 
   // Pairs arrive at most every other cycle
   always_ff @(posedge clk) begin

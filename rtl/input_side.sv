@@ -28,6 +28,7 @@ module input_side
   output logic [3:0]   tone_write_enable,
   output logic [7:0]   tone_write_address,
   output logic [255:0] tone_write_data,
+  output logic [3:0]   tone_write_access_next,
 
   // Scrambling sequence for the equalizer
   input  logic         scramble_load,
@@ -42,16 +43,20 @@ module input_side
   output logic [7:0]   statistics_ram_address,
   output logic [127:0] statistics_ram_write_data,
   input  logic [127:0] statistics_ram_read_data,
+  output logic         statistics_ram_access_next,
   output logic         aggressor_ram_enable,
   output logic         aggressor_ram_write,
   output logic [7:0]   aggressor_ram_address,
   output logic [127:0] aggressor_ram_write_data,
-  input  logic [127:0] aggressor_ram_read_data
+  input  logic [127:0] aggressor_ram_read_data,
+  output logic         aggressor_ram_access_next
 );
 
   logic ahead_valid;
   logic [3:0] ahead_subcarrier;
   logic [6:0] ahead_prb;
+  logic ahead_valid_next;
+  logic [3:0] ahead_subcarrier_next;
   logic symbol_begin;
   logic symbol_begin_next;
   logic begin_accepted;
@@ -63,6 +68,8 @@ module input_side
   logic [3:0] re_subcarrier_copy;
   logic [6:0] re_prb;
   logic [47:0] re_data;
+  logic re_valid_next;
+  logic [3:0] re_subcarrier_next;
   logic symbol_estimates_valid;
   logic [3:0] symbol_number;
   config_t symbol_config;
@@ -84,6 +91,8 @@ module input_side
     .ahead_valid            (ahead_valid),
     .ahead_subcarrier       (ahead_subcarrier),
     .ahead_prb              (ahead_prb),
+    .ahead_valid_next       (ahead_valid_next),
+    .ahead_subcarrier_next  (ahead_subcarrier_next),
     .symbol_begin           (symbol_begin),
     .symbol_begin_next      (symbol_begin_next),
     .begin_accepted         (begin_accepted),
@@ -95,6 +104,8 @@ module input_side
     .re_subcarrier_copy     (re_subcarrier_copy),
     .re_prb                 (re_prb),
     .re_data                (re_data),
+    .re_valid_next          (re_valid_next),
+    .re_subcarrier_next     (re_subcarrier_next),
     .symbol_estimates_valid (symbol_estimates_valid),
     .symbol_number          (symbol_number),
     .symbol_config          (symbol_config)
@@ -129,11 +140,13 @@ module input_side
 
   logic estimate_read;
   logic [7:0] estimate_address;
+  logic estimate_read_next;
   logic solver_write;
   logic carry_read;
   logic carry_write;
   logic [2:0] carry_pair;
   logic [95:0] carry_data;
+  logic carry_access_next;
   logic correlate_valid;
   logic correlate_last;
   logic correlate_eleven;
@@ -152,12 +165,16 @@ module input_side
     .ahead_valid            (ahead_valid),
     .ahead_subcarrier       (ahead_subcarrier),
     .ahead_prb              (ahead_prb),
+    .ahead_valid_next       (ahead_valid_next),
+    .ahead_subcarrier_next  (ahead_subcarrier_next),
     .early_symbol           (symbol_index),
     .re_valid               (re_valid),
     .re_subcarrier          (re_subcarrier),
     .re_subcarrier_copy     (re_subcarrier_copy),
     .re_prb                 (re_prb),
     .re_data                (re_data),
+    .re_valid_next          (re_valid_next),
+    .re_subcarrier_next     (re_subcarrier_next),
     .symbol_estimates_valid (symbol_estimates_valid),
     .symbol_number          (symbol_number),
     .symbol_config          (symbol_config),
@@ -170,12 +187,14 @@ module input_side
     .group_step             (group_step),
     .estimate_read          (estimate_read),
     .estimate_address       (estimate_address),
+    .estimate_read_next     (estimate_read_next),
     .estimate_data          (aggressor_ram_read_data),
     .solver_write           (solver_write),
     .carry_read             (carry_read),
     .carry_write            (carry_write),
     .carry_pair             (carry_pair),
     .carry_data             (carry_data),
+    .carry_access_next      (carry_access_next),
     .correlate_valid        (correlate_valid),
     .correlate_last         (correlate_last),
     .correlate_eleven       (correlate_eleven),
@@ -190,43 +209,48 @@ module input_side
     .tone_read_reserve      (tone_read_reserve),
     .tone_write_enable      (tone_write_enable),
     .tone_write_address     (tone_write_address),
-    .tone_write_data        (tone_write_data)
+    .tone_write_data        (tone_write_data),
+    .tone_write_access_next (tone_write_access_next)
   );
 
   joint_estimator u_joint_estimator (
-    .clk                       (clk),
-    .reset                     (reset),
-    .scan_en                   (scan_en),
-    .estimator_restart         (estimator_restart),
-    .symbol_config             (symbol_config),
-    .correlate_valid           (correlate_valid),
-    .correlate_last            (correlate_last),
-    .correlate_eleven          (correlate_eleven),
-    .correlate_subcarrier      (correlate_subcarrier),
-    .correlate_prb             (correlate_prb),
-    .correlate_data            (correlate_data),
-    .correlate_hit             (correlate_hit),
-    .correlate_port            (correlate_port),
-    .correlate_pilot_1         (correlate_pilot_1),
-    .correlate_pilot_2         (correlate_pilot_2),
-    .correlate_cross           (correlate_cross),
-    .estimate_read             (estimate_read),
-    .estimate_address          (estimate_address),
-    .solver_write              (solver_write),
-    .carry_read                (carry_read),
-    .carry_write               (carry_write),
-    .carry_pair                (carry_pair),
-    .carry_data                (carry_data),
-    .aggressor_valid           (aggressor_valid),
-    .statistics_ram_enable     (statistics_ram_enable),
-    .statistics_ram_write      (statistics_ram_write),
-    .statistics_ram_address    (statistics_ram_address),
-    .statistics_ram_write_data (statistics_ram_write_data),
-    .statistics_ram_read_data  (statistics_ram_read_data),
-    .aggressor_ram_enable      (aggressor_ram_enable),
-    .aggressor_ram_write       (aggressor_ram_write),
-    .aggressor_ram_address     (aggressor_ram_address),
-    .aggressor_ram_write_data  (aggressor_ram_write_data)
+    .clk                        (clk),
+    .reset                      (reset),
+    .scan_en                    (scan_en),
+    .estimator_restart          (estimator_restart),
+    .symbol_config              (symbol_config),
+    .correlate_valid            (correlate_valid),
+    .correlate_last             (correlate_last),
+    .correlate_eleven           (correlate_eleven),
+    .correlate_subcarrier       (correlate_subcarrier),
+    .correlate_prb              (correlate_prb),
+    .correlate_data             (correlate_data),
+    .correlate_hit              (correlate_hit),
+    .correlate_port             (correlate_port),
+    .correlate_pilot_1          (correlate_pilot_1),
+    .correlate_pilot_2          (correlate_pilot_2),
+    .correlate_cross            (correlate_cross),
+    .estimate_read              (estimate_read),
+    .estimate_address           (estimate_address),
+    .estimate_read_next         (estimate_read_next),
+    .solver_write               (solver_write),
+    .carry_read                 (carry_read),
+    .carry_write                (carry_write),
+    .carry_pair                 (carry_pair),
+    .carry_data                 (carry_data),
+    .carry_access_next          (carry_access_next),
+    .aggressor_valid            (aggressor_valid),
+    .statistics_ram_enable      (statistics_ram_enable),
+    .statistics_ram_write       (statistics_ram_write),
+    .statistics_ram_address     (statistics_ram_address),
+    .statistics_ram_write_data  (statistics_ram_write_data),
+    .statistics_ram_read_data   (statistics_ram_read_data),
+    .statistics_ram_access_next (statistics_ram_access_next),
+    .aggressor_ram_enable       (aggressor_ram_enable),
+    .aggressor_ram_write        (aggressor_ram_write),
+    .aggressor_ram_address      (aggressor_ram_address),
+    .aggressor_ram_write_data   (aggressor_ram_write_data),
+    .aggressor_ram_access_next  (aggressor_ram_access_next)
   );
 
 endmodule

@@ -25,11 +25,13 @@ module joint_estimator
   // Estimate reads and EPDCCH carry words of the canceller
   input  logic         estimate_read,
   input  logic [7:0]   estimate_address,
+  input  logic         estimate_read_next,
   output logic         solver_write,
   input  logic         carry_read,
   input  logic         carry_write,
   input  logic [2:0]   carry_pair,
   input  logic [95:0]  carry_data,
+  input  logic         carry_access_next,
 
   output logic         aggressor_valid,
 
@@ -38,10 +40,12 @@ module joint_estimator
   output logic [7:0]   statistics_ram_address,
   output logic [127:0] statistics_ram_write_data,
   input  logic [127:0] statistics_ram_read_data,
+  output logic         statistics_ram_access_next,
   output logic         aggressor_ram_enable,
   output logic         aggressor_ram_write,
   output logic [7:0]   aggressor_ram_address,
-  output logic [127:0] aggressor_ram_write_data
+  output logic [127:0] aggressor_ram_write_data,
+  output logic         aggressor_ram_access_next
 );
 
   // ---------------------------------------------------------------
@@ -427,6 +431,8 @@ module joint_estimator
   logic [7:0] solver_read_address;
   logic [7:0] solver_write_address;
   logic [127:0] solver_write_data;
+  logic solver_read_next;
+  logic solver_write_next;
 
   assign filter_done = filter_active & (filter_step == 4'd11);
 
@@ -451,18 +457,20 @@ module joint_estimator
   end
 
   aggressor_solver u_solver (
-    .clk                (solver_clk),
-    .reset              (reset | estimator_restart),
-    .start_copy         (solver_start_copy),
-    .n_rb               (symbol_config.n_rb),
-    .statistics_read    (solver_read),
-    .statistics_address (solver_read_address),
-    .statistics_data    (statistics_ram_read_data),
-    .estimate_write     (solver_write),
-    .estimate_address   (solver_write_address),
-    .estimate_data      (solver_write_data),
-    .busy               (solver_busy),
-    .done               (solver_done)
+    .clk                  (solver_clk),
+    .reset                (reset | estimator_restart),
+    .start_copy           (solver_start_copy),
+    .n_rb                 (symbol_config.n_rb),
+    .statistics_read      (solver_read),
+    .statistics_address   (solver_read_address),
+    .statistics_data      (statistics_ram_read_data),
+    .estimate_write       (solver_write),
+    .estimate_address     (solver_write_address),
+    .estimate_data        (solver_write_data),
+    .statistics_read_next (solver_read_next),
+    .estimate_write_next  (solver_write_next),
+    .busy                 (solver_busy),
+    .done                 (solver_done)
   );
 
   // ---------------------------------------------------------------
@@ -485,6 +493,12 @@ module joint_estimator
   end
 
   assign statistics_ram_write_data = {filtered_cross, filtered_wide};
+
+  // Flag the RAM accesses of the next cycle. The filter's steps 0, 4, 7 and
+  // 11 follow a hand-off and steps 3, 6 and 10.
+  assign statistics_ram_access_next = solver_read_next | handoff
+    | (filter_active & (filter_step == 4'd3 || filter_step == 4'd6 || filter_step == 4'd10));
+  assign aggressor_ram_access_next = estimate_read_next | solver_write_next | carry_access_next;
 
   // Carry words at 200 to 207, above the estimates of 100 PRBs
   always_comb begin

@@ -27,6 +27,7 @@ module llr_gather #(
   output logic [1:0]                      llr_read_enable,
   output logic [7:0]                      llr_read_address,
   input  logic [1:0][127:0]               llr_read_data,
+  output logic [1:0]                      llr_read_access_next,
 
   // Beats for the soft buffers
   output logic                            beat_valid,
@@ -170,6 +171,36 @@ module llr_gather #(
   end
 
   assign llr_read_address = epdcch_copy ? read_pointer[7:0] : read_pointer[8:1];
+
+  // Flag the RAMs that the next cycle may read. The queue counts as full
+  // next only when no word can leave it now, which keeps the gearbox's
+  // compare off the gates' enables.
+  logic start_odd;
+  logic reads_follow;
+  logic next_pointer_odd;
+  logic pop_possible;
+  logic full_next;
+
+  assign start_odd = request_epdcch ? request_buffer : request_word[0];
+  assign reads_follow = busy && (reads_left > 9'd1 || (reads_left == 9'd1 && !issue));
+  assign next_pointer_odd = read_pointer[0] ^ issue;
+  assign pop_possible = (!beat_valid || beat_ready) && (count != 3'd0);
+  assign full_next = !pop_possible
+                   && (reserved == 3'(DEPTH) || (reserved == 3'(DEPTH - 1) && issue && !(epdcch && read_pointer[0])));
+
+  always_comb begin
+    llr_read_access_next = '0;
+    if (request_valid && !busy) begin
+      llr_read_access_next[start_odd] = 1'b1;
+    end
+    if (reads_follow && (!full_next || (epdcch && next_pointer_odd))) begin
+      if (epdcch) begin
+        llr_read_access_next[buffer] = 1'b1;
+      end else begin
+        llr_read_access_next[next_pointer_odd] = 1'b1;
+      end
+    end
+  end
 
   // Count words that are queued or on their way
   always_ff @(posedge clk) begin

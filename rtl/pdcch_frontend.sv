@@ -81,6 +81,7 @@ module pdcch_frontend
   logic [3:0] tone_write_enable;
   logic [7:0] tone_write_address;
   logic [255:0] tone_write_data;
+  logic [3:0] tone_write_access_next;
   logic [3:0] tone_read_reserve;
   logic [3:0] tone_read_enable;
   logic [1:0][3:0] tone_read_select_copy;
@@ -94,6 +95,8 @@ module pdcch_frontend
   logic [1:0] llr_read_enable;
   logic [7:0] llr_read_address;
   logic [1:0][127:0] llr_read_data;
+  logic [1:0] llr_write_access_next;
+  logic [1:0] llr_read_access_next;
 
   // Phase control
   config_t pdcch_config;
@@ -134,21 +137,25 @@ module pdcch_frontend
   logic [7:0] statistics_ram_address;
   logic [127:0] statistics_ram_write_data;
   logic [127:0] statistics_ram_read_data;
+  logic statistics_ram_access_next;
   logic aggressor_ram_enable;
   logic aggressor_ram_write;
   logic [7:0] aggressor_ram_address;
   logic [127:0] aggressor_ram_write_data;
   logic [127:0] aggressor_ram_read_data;
+  logic aggressor_ram_access_next;
   logic serving_ram_enable;
   logic serving_ram_write;
   logic [7:0] serving_ram_address;
   logic [127:0] serving_ram_write_data;
   logic [127:0] serving_ram_read_data;
+  logic serving_ram_access_next;
   logic map_ram_enable;
   logic map_ram_write;
   logic [7:0] map_ram_address;
   logic [127:0] map_ram_write_data;
   logic [127:0] map_ram_read_data;
+  logic map_ram_access_next;
 
   // Status towards the registers
   logic pdcch_abandoned;
@@ -173,6 +180,7 @@ module pdcch_frontend
     .clk        (core_clk),
     .test_enable (scan_en),
     .enable     (tone_read_enable[0] | tone_write_enable[0]),
+    .access_next (tone_read_reserve[0] | tone_write_access_next[0]),
     .write      (tone_ram_write[0]),
     .address    (tone_ram_address[0]),
     .write_data (tone_write_data),
@@ -183,6 +191,7 @@ module pdcch_frontend
     .clk        (core_clk),
     .test_enable (scan_en),
     .enable     (tone_read_enable[1] | tone_write_enable[1]),
+    .access_next (tone_read_reserve[1] | tone_write_access_next[1]),
     .write      (tone_ram_write[1]),
     .address    (tone_ram_address[1]),
     .write_data (tone_write_data),
@@ -193,6 +202,7 @@ module pdcch_frontend
     .clk        (core_clk),
     .test_enable (scan_en),
     .enable     (tone_read_enable[2] | tone_write_enable[2]),
+    .access_next (tone_read_reserve[2] | tone_write_access_next[2]),
     .write      (tone_ram_write[2]),
     .address    (tone_ram_address[2]),
     .write_data (tone_write_data),
@@ -203,6 +213,7 @@ module pdcch_frontend
     .clk        (core_clk),
     .test_enable (scan_en),
     .enable     (tone_read_enable[3] | tone_write_enable[3]),
+    .access_next (tone_read_reserve[3] | tone_write_access_next[3]),
     .write      (tone_ram_write[3]),
     .address    (tone_ram_address[3]),
     .write_data (tone_write_data),
@@ -222,6 +233,7 @@ module pdcch_frontend
     .clk        (core_clk),
     .test_enable (scan_en),
     .enable     (llr_write_enable[0] | llr_read_enable[0]),
+    .access_next (llr_write_access_next[0] | llr_read_access_next[0]),
     .write      (llr_ram_write[0]),
     .address    (llr_ram_address[0]),
     .write_data (llr_write_data),
@@ -232,6 +244,7 @@ module pdcch_frontend
     .clk        (core_clk),
     .test_enable (scan_en),
     .enable     (llr_write_enable[1] | llr_read_enable[1]),
+    .access_next (llr_write_access_next[1] | llr_read_access_next[1]),
     .write      (llr_ram_write[1]),
     .address    (llr_ram_address[1]),
     .write_data (llr_write_data),
@@ -242,6 +255,7 @@ module pdcch_frontend
     .clk        (core_clk),
     .test_enable (scan_en),
     .enable     (map_ram_enable),
+    .access_next (map_ram_access_next),
     .write      (map_ram_write),
     .address    (map_ram_address),
     .write_data (map_ram_write_data),
@@ -252,6 +266,7 @@ module pdcch_frontend
     .clk        (core_clk),
     .test_enable (scan_en),
     .enable     (statistics_ram_enable),
+    .access_next (statistics_ram_access_next),
     .write      (statistics_ram_write),
     .address    (statistics_ram_address),
     .write_data (statistics_ram_write_data),
@@ -262,6 +277,7 @@ module pdcch_frontend
     .clk        (core_clk),
     .test_enable (scan_en),
     .enable     (aggressor_ram_enable),
+    .access_next (aggressor_ram_access_next),
     .write      (aggressor_ram_write),
     .address    (aggressor_ram_address),
     .write_data (aggressor_ram_write_data),
@@ -272,6 +288,7 @@ module pdcch_frontend
     .clk        (core_clk),
     .test_enable (scan_en),
     .enable     (serving_ram_enable),
+    .access_next (serving_ram_access_next),
     .write      (serving_ram_write),
     .address    (serving_ram_address),
     .write_data (serving_ram_write_data),
@@ -412,40 +429,43 @@ module pdcch_frontend
   // ---------------------------------------------------------------------
 
   input_side u_input_side (
-    .clk                       (core_clk),
-    .reset                     (core_reset),
-    .scan_en                   (scan_en),
-    .configured                (configured),
-    .tone_config               (tone_config),
-    .estimator_restart         (estimator_restart),
-    .tone_valid                (tone_valid),
-    .tone_first                (tone_first),
-    .tone_symbol               (tone_symbol),
-    .tone_subframe             (tone_subframe),
-    .tone_data                 (tone_data),
-    .symbol_start              (symbol_start),
-    .symbol_index              (symbol_index),
-    .subframe_index            (subframe_index),
-    .aggressor_valid           (aggressor_valid),
-    .tone_read_reserve         (tone_read_reserve),
-    .tone_write_enable         (tone_write_enable),
-    .tone_write_address        (tone_write_address),
-    .tone_write_data           (tone_write_data),
-    .scramble_load             (scramble_load),
-    .scramble_init             (scramble_init),
-    .scramble_ready            (scramble_ready),
-    .scramble_advance          (scramble_advance),
-    .scramble_bits             (scramble_bits),
-    .statistics_ram_enable     (statistics_ram_enable),
-    .statistics_ram_write      (statistics_ram_write),
-    .statistics_ram_address    (statistics_ram_address),
-    .statistics_ram_write_data (statistics_ram_write_data),
-    .statistics_ram_read_data  (statistics_ram_read_data),
-    .aggressor_ram_enable      (aggressor_ram_enable),
-    .aggressor_ram_write       (aggressor_ram_write),
-    .aggressor_ram_address     (aggressor_ram_address),
-    .aggressor_ram_write_data  (aggressor_ram_write_data),
-    .aggressor_ram_read_data   (aggressor_ram_read_data)
+    .clk                        (core_clk),
+    .reset                      (core_reset),
+    .scan_en                    (scan_en),
+    .configured                 (configured),
+    .tone_config                (tone_config),
+    .estimator_restart          (estimator_restart),
+    .tone_valid                 (tone_valid),
+    .tone_first                 (tone_first),
+    .tone_symbol                (tone_symbol),
+    .tone_subframe              (tone_subframe),
+    .tone_data                  (tone_data),
+    .symbol_start               (symbol_start),
+    .symbol_index               (symbol_index),
+    .subframe_index             (subframe_index),
+    .aggressor_valid            (aggressor_valid),
+    .tone_read_reserve          (tone_read_reserve),
+    .tone_write_enable          (tone_write_enable),
+    .tone_write_address         (tone_write_address),
+    .tone_write_data            (tone_write_data),
+    .tone_write_access_next     (tone_write_access_next),
+    .scramble_load              (scramble_load),
+    .scramble_init              (scramble_init),
+    .scramble_ready             (scramble_ready),
+    .scramble_advance           (scramble_advance),
+    .scramble_bits              (scramble_bits),
+    .statistics_ram_enable      (statistics_ram_enable),
+    .statistics_ram_write       (statistics_ram_write),
+    .statistics_ram_address     (statistics_ram_address),
+    .statistics_ram_write_data  (statistics_ram_write_data),
+    .statistics_ram_read_data   (statistics_ram_read_data),
+    .statistics_ram_access_next (statistics_ram_access_next),
+    .aggressor_ram_enable       (aggressor_ram_enable),
+    .aggressor_ram_write        (aggressor_ram_write),
+    .aggressor_ram_address      (aggressor_ram_address),
+    .aggressor_ram_write_data   (aggressor_ram_write_data),
+    .aggressor_ram_read_data    (aggressor_ram_read_data),
+    .aggressor_ram_access_next  (aggressor_ram_access_next)
   );
 
   // ---------------------------------------------------------------------
@@ -454,33 +474,37 @@ module pdcch_frontend
 
   // Serving writer
   logic serving_write_enable;
+  logic serving_write_enable_next;
   logic [7:0] serving_write_address;
   logic [127:0] serving_write_data;
 
   serving_writer u_serving_writer (
-    .clk           (core_clk),
-    .reset         (core_reset),
-    .scan_en       (scan_en),
-    .configured    (configured),
-    .tone_config   (tone_config),
-    .symbol_start  (symbol_start),
-    .symbol_index  (symbol_index),
-    .serving_valid (serving_valid),
-    .serving_first (serving_first),
-    .serving_kind  (serving_kind),
-    .serving_data  (serving_data),
-    .write_enable  (serving_write_enable),
-    .write_address (serving_write_address),
-    .write_data    (serving_write_data),
-    .crs_done      (serving_crs_done),
-    .dmrs_done     (serving_dmrs_done)
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .configured        (configured),
+    .tone_config       (tone_config),
+    .symbol_start      (symbol_start),
+    .symbol_index      (symbol_index),
+    .serving_valid     (serving_valid),
+    .serving_first     (serving_first),
+    .serving_kind      (serving_kind),
+    .serving_data      (serving_data),
+    .write_enable      (serving_write_enable),
+    .write_address     (serving_write_address),
+    .write_data        (serving_write_data),
+    .write_enable_next (serving_write_enable_next),
+    .crs_done          (serving_crs_done),
+    .dmrs_done         (serving_dmrs_done)
   );
 
   // Serving RAM: a write wins over a read
   logic serving_read_enable;
   logic [7:0] serving_read_address;
+  logic serving_read_access_next;
 
   assign serving_ram_enable = serving_write_enable | serving_read_enable;
+  assign serving_ram_access_next = serving_write_enable_next | serving_read_access_next;
   assign serving_ram_write = serving_write_enable;
   assign serving_ram_address = serving_write_enable ? serving_write_address : serving_read_address;
   assign serving_ram_write_data = serving_write_data;
@@ -504,69 +528,74 @@ module pdcch_frontend
   logic [LANES-1:0][3:0] lane_out_valid_copy;
   logic [LANES-1:0][7:0] lane_out_unused_copy;
   logic [LANES-1:0][1:0] lane_out_write_copy;
+  logic [LANES-1:0][1:0] lane_out_write_next;
 
   equalizer_control #(
     .LANES (LANES)
   ) u_equalizer_control (
-    .clk                     (core_clk),
-    .reset                   (core_reset),
-    .scan_en                 (scan_en),
-    .pdcch_config            (pdcch_config),
-    .pdcch_record            (pdcch_record),
-    .epdcch_config           (epdcch_config),
-    .epdcch_record           (epdcch_record),
-    .phase_abort             (phase_abort),
-    .reg_map_start           (reg_map_start),
-    .reg_map_done            (reg_map_done),
-    .pdcch_cce_count         (pdcch_cce_count),
-    .pdcch_equalize_start    (pdcch_equalize_start),
-    .pdcch_equalize_done     (pdcch_equalize_done),
-    .epdcch_candidate_start  (epdcch_candidate_start),
-    .epdcch_candidate_buffer (epdcch_candidate_buffer),
-    .epdcch_candidate_level  (epdcch_candidate_level),
-    .epdcch_candidate_ecce   (epdcch_candidate_ecce),
-    .epdcch_candidate_done   (epdcch_candidate_done),
-    .epdcch_candidate_res    (epdcch_candidate_res),
-    .tone_read_reserve       (tone_read_reserve),
-    .tone_read_enable        (tone_read_enable),
-    .tone_read_select_copy   (tone_read_select_copy),
-    .tone_read_address       (tone_read_address),
-    .tone_read_data          (tone_read_data),
-    .serving_write_busy      (serving_write_enable),
-    .serving_read_enable     (serving_read_enable),
-    .serving_read_address    (serving_read_address),
-    .serving_read_data       (serving_ram_read_data),
-    .map_ram_enable          (map_ram_enable),
-    .map_ram_write           (map_ram_write),
-    .map_ram_address         (map_ram_address),
-    .map_ram_write_data      (map_ram_write_data),
-    .map_ram_read_data       (map_ram_read_data),
-    .llr_write_enable        (llr_write_enable),
-    .llr_write_address       (llr_write_address),
-    .llr_write_data          (llr_write_data),
-    .scramble_load           (scramble_load),
-    .scramble_init           (scramble_init),
-    .scramble_ready          (scramble_ready),
-    .scramble_advance        (scramble_advance),
-    .scramble_bits           (scramble_bits),
-    .lane_valid              (lane_valid),
-    .lane_single             (lane_single),
-    .lane_re_0               (lane_re_0),
-    .lane_re_1               (lane_re_1),
-    .lane_estimate_0         (lane_estimate_0),
-    .lane_estimate_1         (lane_estimate_1),
-    .lane_mantissa_0         (lane_mantissa_0),
-    .lane_shift_0            (lane_shift_0),
-    .lane_mantissa_1         (lane_mantissa_1),
-    .lane_shift_1            (lane_shift_1),
-    .lane_scramble           (lane_scramble),
-    .lane_tag                (lane_tag),
-    .lane_out_valid          (lane_out_valid),
-    .lane_out_llr            (lane_out_llr),
-    .lane_out_tag            (lane_out_tag),
-    .lane_out_valid_copy     (lane_out_valid_copy),
-    .lane_out_unused_copy    (lane_out_unused_copy),
-    .lane_out_write_copy     (lane_out_write_copy)
+    .clk                      (core_clk),
+    .reset                    (core_reset),
+    .scan_en                  (scan_en),
+    .pdcch_config             (pdcch_config),
+    .pdcch_record             (pdcch_record),
+    .epdcch_config            (epdcch_config),
+    .epdcch_record            (epdcch_record),
+    .phase_abort              (phase_abort),
+    .reg_map_start            (reg_map_start),
+    .reg_map_done             (reg_map_done),
+    .pdcch_cce_count          (pdcch_cce_count),
+    .pdcch_equalize_start     (pdcch_equalize_start),
+    .pdcch_equalize_done      (pdcch_equalize_done),
+    .epdcch_candidate_start   (epdcch_candidate_start),
+    .epdcch_candidate_buffer  (epdcch_candidate_buffer),
+    .epdcch_candidate_level   (epdcch_candidate_level),
+    .epdcch_candidate_ecce    (epdcch_candidate_ecce),
+    .epdcch_candidate_done    (epdcch_candidate_done),
+    .epdcch_candidate_res     (epdcch_candidate_res),
+    .tone_read_reserve        (tone_read_reserve),
+    .tone_read_enable         (tone_read_enable),
+    .tone_read_select_copy    (tone_read_select_copy),
+    .tone_read_address        (tone_read_address),
+    .tone_read_data           (tone_read_data),
+    .serving_write_busy       (serving_write_enable),
+    .serving_read_enable      (serving_read_enable),
+    .serving_read_address     (serving_read_address),
+    .serving_read_data        (serving_ram_read_data),
+    .serving_read_access_next (serving_read_access_next),
+    .map_ram_enable           (map_ram_enable),
+    .map_ram_write            (map_ram_write),
+    .map_ram_address          (map_ram_address),
+    .map_ram_write_data       (map_ram_write_data),
+    .map_ram_read_data        (map_ram_read_data),
+    .map_ram_access_next      (map_ram_access_next),
+    .llr_write_enable         (llr_write_enable),
+    .llr_write_address        (llr_write_address),
+    .llr_write_data           (llr_write_data),
+    .llr_write_access_next    (llr_write_access_next),
+    .scramble_load            (scramble_load),
+    .scramble_init            (scramble_init),
+    .scramble_ready           (scramble_ready),
+    .scramble_advance         (scramble_advance),
+    .scramble_bits            (scramble_bits),
+    .lane_valid               (lane_valid),
+    .lane_single              (lane_single),
+    .lane_re_0                (lane_re_0),
+    .lane_re_1                (lane_re_1),
+    .lane_estimate_0          (lane_estimate_0),
+    .lane_estimate_1          (lane_estimate_1),
+    .lane_mantissa_0          (lane_mantissa_0),
+    .lane_shift_0             (lane_shift_0),
+    .lane_mantissa_1          (lane_mantissa_1),
+    .lane_shift_1             (lane_shift_1),
+    .lane_scramble            (lane_scramble),
+    .lane_tag                 (lane_tag),
+    .lane_out_valid           (lane_out_valid),
+    .lane_out_llr             (lane_out_llr),
+    .lane_out_tag             (lane_out_tag),
+    .lane_out_valid_copy      (lane_out_valid_copy),
+    .lane_out_unused_copy     (lane_out_unused_copy),
+    .lane_out_write_copy      (lane_out_write_copy),
+    .lane_out_write_next      (lane_out_write_next)
   );
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -591,7 +620,8 @@ module pdcch_frontend
       .out_tag         (lane_out_tag[i]),
       .out_valid_copy  (lane_out_valid_copy[i]),
       .out_unused_copy (lane_out_unused_copy[i]),
-      .out_write_copy  (lane_out_write_copy[i])
+      .out_write_copy  (lane_out_write_copy[i]),
+      .out_write_next  (lane_out_write_next[i])
     );
   end
 
@@ -622,6 +652,7 @@ module pdcch_frontend
     .llr_read_enable         (llr_read_enable),
     .llr_read_address        (llr_read_address),
     .llr_read_data           (llr_read_data),
+    .llr_read_access_next    (llr_read_access_next),
     .soft_valid              (soft_valid),
     .soft_ready              (soft_ready),
     .soft_data               (soft_data),

@@ -12,6 +12,7 @@ module reg_map_builder (
   output logic         map_write,
   output logic [7:0]   map_address,
   output logic [127:0] map_write_data,
+  output logic         map_write_next,
   output logic         done,
   output logic [9:0]   reg_count,
   output logic [6:0]   cce_count,
@@ -143,6 +144,11 @@ module reg_map_builder (
   assign last_in_group = (group == 2'd2) || (symbol_next >= symbols);
   assign last_reg = last_in_group && (prb == n_rb_copy[1] - 7'd1) &&
                     ((group == 2'd3) || (group == 2'd2 && symbols == 3'd1));
+
+  // Flag the writes of the next cycle. The gate opens at every fourth REG
+  // slot, even for a REG that is left out, to keep the PCFICH and PHICH
+  // decode off its enable.
+  assign map_write_next = ((state == Generate) && (slot == 2'd3)) || ((state == Flush) && (slot != 2'd0));
 
   // Bit-reversed column index
   function automatic logic [4:0] reverse5(input logic [4:0] value);

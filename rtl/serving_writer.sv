@@ -17,6 +17,7 @@ module serving_writer
   output logic         write_enable,
   output logic [7:0]   write_address,
   output logic [127:0] write_data,
+  output logic         write_enable_next,
   output logic         crs_done,
   output logic         dmrs_done
 );
@@ -342,6 +343,7 @@ module serving_writer
   localparam int Last = DivideStages - 1;
 
   assign write_enable = valid_divide[Last];
+  assign write_enable_next = valid_divide[Last-1];
   assign write_address = address_divide[Last];
 
   // Place the reciprocal by kind; a DMRS word's upper estimate half is already zero

@@ -25,6 +25,8 @@ module tone_input
   output logic         ahead_valid,
   output logic [3:0]   ahead_subcarrier,
   output logic [6:0]   ahead_prb,
+  output logic         ahead_valid_next,
+  output logic [3:0]   ahead_subcarrier_next,
 
   // Symbol set-up, for the pilot generator
   output logic         symbol_begin,
@@ -40,6 +42,8 @@ module tone_input
   output logic [3:0]   re_subcarrier_copy,
   output logic [6:0]   re_prb,
   output logic [47:0]  re_data,
+  output logic         re_valid_next,
+  output logic [3:0]   re_subcarrier_next,
   output logic         symbol_estimates_valid,
   output logic [3:0]   symbol_number,
   output config_t      symbol_config
@@ -177,6 +181,8 @@ module tone_input
   assign ahead_valid = delay_valid[0];
   assign ahead_subcarrier = delay_subcarrier[0];
   assign ahead_prb = delay_prb[0];
+  assign ahead_valid_next = count_valid;
+  assign ahead_subcarrier_next = count_subcarrier;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -185,6 +191,9 @@ module tone_input
       re_valid <= delay_valid[1] & (symbol_begin ? configured : symbol_accepted);
     end
   end
+
+  assign re_valid_next = delay_valid[1];
+  assign re_subcarrier_next = delay_subcarrier[1];
 
   always_ff @(posedge clk) begin
     re_subcarrier <= delay_subcarrier[1];

@@ -11,7 +11,8 @@ module tone_write_queue #(
   input  logic [3:0]   read_reserve,
   output logic [3:0]   write_enable,
   output logic [7:0]   write_address,
-  output logic [255:0] write_data
+  output logic [255:0] write_data,
+  output logic [3:0]   write_access_next
 );
 
   // Entries stay in their slots and remember the older entries of their RAM;
@@ -113,6 +114,19 @@ module tone_write_queue #(
 
   assign write_address = entry_word[pop_index][9:2];
   assign write_data = {54'd0, entry_data[pop_index]};
+
+  // Flag the RAMs with an entry waiting in the next cycle, which covers its write
+  always_comb begin
+    write_access_next = '0;
+    if (push) begin
+      write_access_next[push_word[1:0]] = 1'b1;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i] && !(pop && pop_index == i[$clog2(DEPTH)-1:0])) begin
+        write_access_next[entry_word[i][1:0]] = 1'b1;
+      end
+    end
+  end
 
   // The queue must never overflow
   assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> |free);

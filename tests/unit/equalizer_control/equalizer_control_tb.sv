@@ -40,7 +40,9 @@ module equalizer_control_tb;
   logic [7:0] tone_read_address;
   logic [3:0][255:0] tone_read_data;
   logic serving_write_busy = 1'b0;
+  logic serving_write_busy_next = 1'b0;
   logic serving_read_enable;
+  logic serving_read_access_next;
   logic [7:0] serving_read_address;
   logic [127:0] serving_read_data;
   logic map_ram_enable;
@@ -48,6 +50,7 @@ module equalizer_control_tb;
   logic [7:0] map_ram_address;
   logic [127:0] map_ram_write_data;
   logic [127:0] map_ram_read_data;
+  logic map_ram_access_next;
   logic [1:0] llr_write_enable;
   logic [7:0] llr_write_address;
   logic [127:0] llr_write_data;
@@ -74,66 +77,70 @@ module equalizer_control_tb;
   logic [LANES-1:0][3:0] lane_out_valid_copy;
   logic [LANES-1:0][7:0] lane_out_unused_copy;
   logic [LANES-1:0][1:0] lane_out_write_copy;
+  logic [LANES-1:0][1:0] lane_out_write_next;
 
   equalizer_control #(.LANES(LANES)) dut (
-    .clk                     (clk),
-    .reset                   (reset),
-    .scan_en                 (1'b0),
-    .pdcch_config            (pdcch_config),
-    .pdcch_record            (pdcch_record),
-    .epdcch_config           (pdcch_config),
-    .epdcch_record           (pdcch_record),
-    .phase_abort             (phase_abort),
-    .reg_map_start           (reg_map_start),
-    .reg_map_done            (reg_map_done),
-    .pdcch_cce_count         (pdcch_cce_count),
-    .pdcch_equalize_start    (pdcch_equalize_start),
-    .pdcch_equalize_done     (pdcch_equalize_done),
-    .epdcch_candidate_start  (epdcch_candidate_start),
-    .epdcch_candidate_buffer (epdcch_candidate_buffer),
-    .epdcch_candidate_level  (epdcch_candidate_level),
-    .epdcch_candidate_ecce   (epdcch_candidate_ecce),
-    .epdcch_candidate_done   (epdcch_candidate_done),
-    .epdcch_candidate_res    (epdcch_candidate_res),
-    .tone_read_reserve       (tone_read_reserve),
-    .tone_read_enable        (tone_read_enable),
-    .tone_read_address       (tone_read_address),
-    .tone_read_data          (tone_read_data),
-    .serving_write_busy      (serving_write_busy),
-    .serving_read_enable     (serving_read_enable),
-    .serving_read_address    (serving_read_address),
-    .serving_read_data       (serving_read_data),
-    .map_ram_enable          (map_ram_enable),
-    .map_ram_write           (map_ram_write),
-    .map_ram_address         (map_ram_address),
-    .map_ram_write_data      (map_ram_write_data),
-    .map_ram_read_data       (map_ram_read_data),
-    .llr_write_enable        (llr_write_enable),
-    .llr_write_address       (llr_write_address),
-    .llr_write_data          (llr_write_data),
-    .scramble_load           (scramble_load),
-    .scramble_init           (scramble_init),
-    .scramble_ready          (scramble_ready),
-    .scramble_advance        (scramble_advance),
-    .scramble_bits           (scramble_bits),
-    .lane_valid              (lane_valid),
-    .lane_single             (lane_single),
-    .lane_re_0               (lane_re_0),
-    .lane_re_1               (lane_re_1),
-    .lane_estimate_0         (lane_estimate_0),
-    .lane_estimate_1         (lane_estimate_1),
-    .lane_mantissa_0         (lane_mantissa_0),
-    .lane_shift_0            (lane_shift_0),
-    .lane_mantissa_1         (lane_mantissa_1),
-    .lane_shift_1            (lane_shift_1),
-    .lane_scramble           (lane_scramble),
-    .lane_tag                (lane_tag),
-    .lane_out_valid          (lane_out_valid),
-    .lane_out_llr            (lane_out_llr),
-    .lane_out_tag            (lane_out_tag),
-    .lane_out_valid_copy     (lane_out_valid_copy),
-    .lane_out_unused_copy    (lane_out_unused_copy),
-    .lane_out_write_copy     (lane_out_write_copy)
+    .clk                      (clk),
+    .reset                    (reset),
+    .scan_en                  (1'b0),
+    .pdcch_config             (pdcch_config),
+    .pdcch_record             (pdcch_record),
+    .epdcch_config            (pdcch_config),
+    .epdcch_record            (pdcch_record),
+    .phase_abort              (phase_abort),
+    .reg_map_start            (reg_map_start),
+    .reg_map_done             (reg_map_done),
+    .pdcch_cce_count          (pdcch_cce_count),
+    .pdcch_equalize_start     (pdcch_equalize_start),
+    .pdcch_equalize_done      (pdcch_equalize_done),
+    .epdcch_candidate_start   (epdcch_candidate_start),
+    .epdcch_candidate_buffer  (epdcch_candidate_buffer),
+    .epdcch_candidate_level   (epdcch_candidate_level),
+    .epdcch_candidate_ecce    (epdcch_candidate_ecce),
+    .epdcch_candidate_done    (epdcch_candidate_done),
+    .epdcch_candidate_res     (epdcch_candidate_res),
+    .tone_read_reserve        (tone_read_reserve),
+    .tone_read_enable         (tone_read_enable),
+    .tone_read_address        (tone_read_address),
+    .tone_read_data           (tone_read_data),
+    .serving_write_busy       (serving_write_busy),
+    .serving_read_enable      (serving_read_enable),
+    .serving_read_address     (serving_read_address),
+    .serving_read_data        (serving_read_data),
+    .serving_read_access_next (serving_read_access_next),
+    .map_ram_enable           (map_ram_enable),
+    .map_ram_write            (map_ram_write),
+    .map_ram_address          (map_ram_address),
+    .map_ram_write_data       (map_ram_write_data),
+    .map_ram_read_data        (map_ram_read_data),
+    .map_ram_access_next      (map_ram_access_next),
+    .llr_write_enable         (llr_write_enable),
+    .llr_write_address        (llr_write_address),
+    .llr_write_data           (llr_write_data),
+    .scramble_load            (scramble_load),
+    .scramble_init            (scramble_init),
+    .scramble_ready           (scramble_ready),
+    .scramble_advance         (scramble_advance),
+    .scramble_bits            (scramble_bits),
+    .lane_valid               (lane_valid),
+    .lane_single              (lane_single),
+    .lane_re_0                (lane_re_0),
+    .lane_re_1                (lane_re_1),
+    .lane_estimate_0          (lane_estimate_0),
+    .lane_estimate_1          (lane_estimate_1),
+    .lane_mantissa_0          (lane_mantissa_0),
+    .lane_shift_0             (lane_shift_0),
+    .lane_mantissa_1          (lane_mantissa_1),
+    .lane_shift_1             (lane_shift_1),
+    .lane_scramble            (lane_scramble),
+    .lane_tag                 (lane_tag),
+    .lane_out_valid           (lane_out_valid),
+    .lane_out_llr             (lane_out_llr),
+    .lane_out_tag             (lane_out_tag),
+    .lane_out_valid_copy      (lane_out_valid_copy),
+    .lane_out_unused_copy     (lane_out_unused_copy),
+    .lane_out_write_copy      (lane_out_write_copy),
+    .lane_out_write_next      (lane_out_write_next)
   );
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -158,7 +165,8 @@ module equalizer_control_tb;
       .out_tag         (lane_out_tag[i]),
       .out_valid_copy  (lane_out_valid_copy[i]),
       .out_unused_copy (lane_out_unused_copy[i]),
-      .out_write_copy  (lane_out_write_copy[i])
+      .out_write_copy  (lane_out_write_copy[i]),
+      .out_write_next  (lane_out_write_next[i])
     );
   end
 
@@ -168,6 +176,7 @@ module equalizer_control_tb;
       .clk        (clk),
       .test_enable (1'b0),
       .enable     (tone_read_enable[ram]),
+      .access_next (tone_read_reserve[ram]),
       .write      (1'b0),
       .address    (tone_read_address),
       .write_data ('0),
@@ -180,6 +189,7 @@ module equalizer_control_tb;
     .clk        (clk),
     .test_enable (1'b0),
     .enable     (serving_write_busy | serving_read_enable),
+    .access_next (serving_write_busy_next | serving_read_access_next),
     .write      (serving_write_busy),
     .address    (serving_write_busy ? 8'd127 : serving_read_address),
     .write_data (serving_vector[127]),
@@ -190,6 +200,7 @@ module equalizer_control_tb;
     .clk        (clk),
     .test_enable (1'b0),
     .enable     (map_ram_enable),
+    .access_next (map_ram_access_next),
     .write      (map_ram_write),
     .address    (map_ram_address),
     .write_data (map_ram_write_data),
@@ -246,7 +257,8 @@ module equalizer_control_tb;
         written[ram][llr_write_address] <= 1'b1;
       end
     end
-    serving_write_busy <= !reset && ($urandom_range(99) < busy_percent);
+    serving_write_busy_next <= !reset && ($urandom_range(99) < busy_percent);
+    serving_write_busy <= !reset && serving_write_busy_next;
   end
 
   task automatic pulse(ref logic signal);
