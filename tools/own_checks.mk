@@ -1,7 +1,8 @@
 # Simulator runs behind the own sign-off scripts
 #
-# scripts/x_check and scripts/scan_check call these targets with make -f, so
-# that the simulator's command lines stay in this folder. Poppy runs both.
+# scripts/x_check, scripts/sram_access and scripts/scan_check call these
+# targets with make -f, so that the simulator's command lines stay in this
+# folder. Poppy runs them all.
 
 OWN_THREADS ?= 3
 OWN_SIMULATOR := poppy sim --threads $(OWN_THREADS) --build-threads $(OWN_THREADS)
@@ -20,6 +21,16 @@ four_state_simulation:
 	  $(RTL_FILES) $(MACRO_MODELS) tb/pdcch_frontend_tb.sv $(OWN_X_CHECKS) $(OWN_X_BENCH) \
 	  +test=$(OWN_X_TEST)
 
+# Bench case with a probe in every SRAM wrapper that counts its accesses and
+# the macro clock edges that its gate lets through (scripts/sram_access)
+OWN_ACCESS_FOLDER ?= build/own/sram_access
+OWN_ACCESS_TEST ?= workload
+sram_access_simulation:
+	mkdir -p $(OWN_ACCESS_FOLDER)
+	$(OWN_SIMULATOR) --cache $(OWN_ACCESS_FOLDER)/cache --top pdcch_frontend_tb \
+	  $(RTL_FILES) $(MACRO_MODELS) tb/pdcch_frontend_tb.sv tests/sram_access/sram_access_probe.sv \
+	  +test=$(OWN_ACCESS_TEST)
+
 # Scan shift of a stitched netlist with the kit's cell models, from X
 OWN_SCAN_FOLDER ?= build/own/scan
 scan_shift_simulation:
@@ -30,7 +41,7 @@ scan_shift_simulation:
 	  $(OWN_SCAN_FOLDER)/scan_netlist.v tests/scan_check/scan_shift_tb.sv \
 	  -f $(OWN_SCAN_FOLDER)/chains.args
 
-.PHONY: four_state_simulation scan_shift_simulation
+.PHONY: four_state_simulation sram_access_simulation scan_shift_simulation
 
 # Port timing behind scripts/view_check, one corner a session: laypnr reads
 # the routed database and its parasitics (flat), and the model in a wrapper

@@ -39,7 +39,12 @@ if {$by_unit} {
   set_keep_hierarchy -all
 }
 
-set_thread_count 8
+# Eight threads, or SYNTH_THREADS where a caller shares the machine
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 read_sdc -read_dir constraints -read_dir /opt/signoff constraints/pdcch_frontend_func.sdc
 
 if {$by_unit} {
