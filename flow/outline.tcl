@@ -37,11 +37,18 @@ set row_height 0.270
 set margin 2.160
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# Keep the outline of release 1.0, which this sizing gave on its netlist. A
+# later netlist may move the sizing by a site or a row, and the die must not
+# change; the outline check still holds the utilization within 1% of 53%.
+set sized [format "%.2f x %.2f um" $core_width $core_height]
+set core_width 305.316
+set core_height 203.580
 set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_ux $core_uy]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]]
 
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (sized %s), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $sized \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
