@@ -129,6 +129,8 @@ own-checks:
 	scripts/hold_classes $(OWN_LAYOUT_DEF) --max $(HOLD_BUFFERS_MAX) || status=1; \
 	scripts/outline_check --def $(OWN_FLOORPLAN_DEF) --netlist $(LAYOUT_RESULTS)/1_2_yosys.v || status=1; \
 	scripts/view_check --views $(VIEWS_FOLDER) --db $(VIEWS_DB) || status=1; \
+	scripts/sram_gate_proof || status=1; \
+	scripts/sram_access || status=1; \
 	exit $$status
 
 # Hand-off views from the final database, which a later step such as an ECO

@@ -180,6 +180,14 @@ command = "scripts/hold_classes build/flow/final/pdcch_frontend.def"
 says = "hold buffers not classified"
 needs = ["build/flow/final/pdcch_frontend.def"]
 
+# A tone RAM access that the write queue does not flag a cycle ahead, which
+# no bench run reaches and the SRAM clock gate proof finds
+[[fault]]
+name = "queue_flag_takes_wrong_slot"
+patch = "tests/faults/queue_flag_takes_wrong_slot.patch"
+command = "scripts/sram_gate_proof queue"
+says = "SRAM GATE PROOF FAILED: 1 of 1 units (queue)"
+
 # The fast timing model written with the slow corner's figures, as a model
 # writer session that holds both corners does
 [[fault]]
