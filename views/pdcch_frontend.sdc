@@ -9,8 +9,8 @@
 if {![info exists pdcch_corner]} {
   set pdcch_corner ss
 }
-set core_clk_arrival [dict get {ss 275.5 tt 207.5 ff 169.4} $pdcch_corner]
-set fabric_clk_arrival [dict get {ss 125.3 tt 91.4 ff 72.2} $pdcch_corner]
+set core_clk_arrival [dict get {ss 277.1 tt 209.0 ff 171.0} $pdcch_corner]
+set fabric_clk_arrival [dict get {ss 124.6 tt 91.0 ff 71.9} $pdcch_corner]
 
 # Clocks
 create_clock -name core_clk -period 889 [get_ports core_clk]
