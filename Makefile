@@ -171,8 +171,12 @@ view-check:
 
 # Workload power of a sign-off build by group, kind and clock structure, at
 # TT with the leakage at SS. Both corners run at once, two threads each.
+# POWER_DATABASE times another database of the same netlist with the run's
+# activity and parasitics, such as the layout before the recovery stage; the
+# tables are then written, and the total no longer matches the run's figure.
 POWER_RUN ?= build/signoff/full
-POWER_FOLDER := build/power
+POWER_FOLDER ?= build/power
+POWER_DATABASE ?=
 POWER_THREADS ?= 2
 
 .PHONY: power-breakdown power_tt power_ss
@@ -184,5 +188,5 @@ power-breakdown:
 power_tt power_ss: power_%:
 	rm -rf $(POWER_FOLDER)/$*
 	mkdir -p $(POWER_FOLDER)/$*
-	POWER_RUN=$(POWER_RUN) POWER_CORNER=$(shell echo $* | tr a-z A-Z) POWER_OUT=$(POWER_FOLDER)/$* \
+	POWER_RUN=$(POWER_RUN) POWER_DATABASE=$(POWER_DATABASE) POWER_CORNER=$(shell echo $* | tr a-z A-Z) POWER_OUT=$(POWER_FOLDER)/$* \
 	  openroad -no_splash -no_init -threads $(POWER_THREADS) -exit scripts/power_breakdown.tcl

@@ -23,6 +23,9 @@ proc plain {name} {
 # Check the inputs of the run
 set power_script $run/power/power.tcl
 set database $run/layout/final.odb
+if {[info exists ::env(POWER_DATABASE)] && $::env(POWER_DATABASE) ne ""} {
+  set database $::env(POWER_DATABASE)
+}
 set parasitics $run/parasitics/$corner.spef
 set ports $run/power/ports.sdc
 set activity $run/activity/activity.tcl
