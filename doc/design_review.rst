@@ -228,3 +228,91 @@ the RTL, or for L-5 to L-7 into the bench.
      - Each invariant is an assertion bound into its unit from ``tb/invariants/`` and
        checked in every run. The survivors stay listed in :doc:`verification`.
      - every run
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1 (power recovery at the released clock) was reviewed twice
+before the work: once on its budgets (DR-12 to DR-14), and once on the change plan of
+the SRAM clock gates, which changes the clock structure (DR-15 to DR-19). Run names are
+those of ``runs/signoff.rst`` and ``runs/runs.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - An SRAM clock gate with a repeater after it adds about 57 ps at SS to the
+       macro's branch, and its enable setup is checked at the gate, which sits that
+       much earlier than the macro. An enable decoded with the address would leave the
+       aggressor memory about -14 ps.
+     - serious
+     - Each gate's enable comes from a register set one cycle ahead of the access
+       (``access_ahead``, from the client's ``access_next``), placed beside the gate.
+       The specification's clock tree section budgets each macro's lead with the gate.
+     - ``make sram-paths`` (gate enable and enable register paths per macro at SS
+       and FF)
+   * - DR-13
+     - Route-13 already had leads of 34.7 and 39.1 ps, under a 40 to 60 ps window,
+       so a window shared by all macros fails before any power work.
+     - moderate
+     - Each macro has its own window, from its write setup room and its input hold,
+       in the specification's clock tree section. No more than 285 hold buffers on SRAM
+       inputs.
+     - the clock report's lead table and ``scripts/hold_classes``
+   * - DR-14
+     - Floors of +15 ps setup and +5 ps hold would let the recovery spend the margin
+       of release 1.0, which a parent's flat timing then takes.
+     - moderate
+     - Floors of +20 ps setup at SS and +8 ps hold at FF, as goals of the sign-off
+       configuration, and the recovery stage stops at them.
+     - the sign-off ``goals`` check
+   * - DR-15
+     - An enable register clocked from the gate's own branch runs 100 to 160 ps
+       before the register mean. It breaks the register skew aim, costs its scan
+       successor 3 to 7 hold buffers, and takes the time from its own input paths.
+     - serious
+     - The enable register stays an ordinary register: it is moved beside the gate
+       and put on the leaf of the nearest register. Only the gate's clock pin moves to
+       the branch. Its enable still has most of a cycle, because the gate is clocked
+       ahead of the register.
+     - the clock report (register skew at SS) and ``make sram-paths``
+   * - DR-16
+     - The equivalence job compares the macros at their pins, so a gated clock pin
+       cannot match the released RTL, and a bench assertion sees only the cycles that
+       the eleven runs reach, for example not a carry write deferred behind a solver
+       write.
+     - serious
+     - Each ``access_next`` is the client's enable decode on the next-state values of
+       its registers. A proof shows that every enabled cycle finds the gate open, and
+       the equivalence check compares the released RTL with a copy of the new RTL in
+       which each macro takes the ungated clock. The wrapper's assertion stays in
+       every run.
+     - see :doc:`verification` (SRAM clock gates)
+   * - DR-17
+     - The tap is the only control of a branch, one tree level apart, and a macro that
+       lands 5 ps short of its route-13 lead costs some 30 to 50 SRAM input hold
+       buffers.
+     - moderate
+     - The tap search covers every net of the register tree, and trims the three best
+       taps with SLVT cells on the gate and repeaters or with one more repeater.
+     - the clock report's lead table and ``scripts/hold_classes``
+   * - DR-18
+     - A new clock gate on a register bank moves the capture of its enable to the
+       gate, about 100 ps earlier, and nothing before the clock tree step sees it.
+     - moderate
+     - No register bank gate was added in this release (see ``runs/power.rst``). A
+       later one is timed through the tree step before it lands.
+     - not applicable in this release
+   * - DR-19
+     - After the SRAM gates the other levers have small ceilings at TT: the cells leak
+       0.24 mW there, and 31.0 mW is the fixed SRAM power of the configuration.
+     - minor
+     - The SRAM gates come first and are measured; the threshold voltage stage runs
+       with floors, and the other levers are recorded with their ceilings.
+     - ``runs/power.rst``

@@ -78,6 +78,41 @@ behind a wrapper (``sram_256x256``, ``sram_256x128``) that registers the read da
 front of the macro, so read data is available from a flop two cycles after the request.
 A memory's read data holds its value until the next read.
 
+The wrapper also gates the macro's clock, so that the macro sees a clock edge only in
+the cycles that access it. Its client drives ``access_next`` high in the cycle before
+each cycle with ``enable`` high. It may be high in a few more cycles, and the table
+below says where it is wider than the accesses. The wrapper registers it as
+``access_ahead``, which is the enable of the gate ``u_macro_gate``. Because the enable
+comes from a register, the gate can be clocked well ahead of the other registers (see
+Clock tree) and its enable still has most of a cycle. With ``scan_en`` high the gate is
+open in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Memory
+     - ``access_next`` is high in the cycle before
+   * - ``u_tone_ram_0`` to ``_3``
+     - a read reserved for the RAM, a push to the write queue for it, or an entry for
+       it still in the queue after this cycle's write. Wider only when two entries for
+       different RAMs wait and one of them is written.
+   * - ``u_llr_ram_0``, ``_1``
+     - a lane's last stage with an LLR word for the RAM, the start of a gather request
+       for it, or a read still to come in a request. Wider at the end of a request.
+   * - ``u_llr_ram_2``
+     - the map builder's write slot in its Generate and Flush states, or the REG walk's
+       second stage. Wider in Generate for slots without a REG.
+   * - ``u_statistics_ram``
+     - the filter's read and write steps, the hand-off, and the solver's reads. Wider
+       at the end of a solve.
+   * - ``u_aggressor_ram``
+     - an estimate read of a colliding aggressor at the next RE, a solver write slot,
+       and a carry read or write that is wanted or pending.
+   * - ``u_serving_ram``
+     - the serving writer's last stage, and an equalizer queue entry that still waits
+       for its serving word.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 20 58
@@ -207,61 +242,87 @@ Clock tree
 ~~~~~~~~~~
 
 The register tree of ``core_clk`` is built with a skew bound of 30 ps, and its
-register skew at SS is 21.4 ps on route-13 (``runs/hold.rst``). The SRAM clock pins
-are taken off the tree while it is built and then get branches of their own, because
-the macros want a clock that leads the registers around them. A macro asks for 50 ps
-of input hold at every corner, while the registers that write it launch 30 to 40 ps
-after the clock at FF, so a macro clocked with those registers needs hold buffers on
-each of its 100 to 270 inputs. A lead of the macro clock gives that hold instead, and
-the macro's read paths, which have over 490 ps of setup slack, gain it as well. The
-lead is taken from the write paths' setup room, and the macro's own 50 ps setup and
-the 27 ps of uncertainty must still fit.
+register skew at SS is 23.9 ps on route-14 (the clock report of ``make final``). The
+SRAM clock pins are taken off the tree while it is built and then get branches of their
+own, because the macros want a clock that leads the registers around them. A macro
+asks for 50 ps of input hold at every corner, while the registers that write it launch
+30 to 40 ps after the clock at FF, so a macro clocked with those registers needs hold
+buffers on each of its 100 to 270 inputs. A lead of the macro clock gives that hold
+instead, and the macro's read paths, which have over 490 ps of setup slack, gain it as
+well. The lead is taken from the write paths' setup room, and the macro's own 50 ps
+setup and the 27 ps of uncertainty must still fit.
 
-Each branch is tapped from the ungated register tree through a ``BUFx4`` beside the
-tap's driver, so that the tap sees a short stub, and reaches the macro on ``BUFx12f``
-repeaters at most 60 um apart. The tap is the level, from the leaf feed of the nearest
-register up to six levels above it, whose branch comes nearest the planned lead
-(``flow/sram_clock.tcl``). The table gives the plan and the result on route-13, with
-leads counted at SS from the mean register arrival.
+Each branch starts at the macro's clock gate (``u_macro_gate``, see Memories), which
+is placed beside the driver of the tap net, so that the tap sees only the gate's clock
+pin, and reaches the macro on ``BUFx12f`` repeaters at most 60 um apart. The gate and
+its first wire add about 40 ps at SS to the branch, so a tap lies about one tree level
+higher than it would without the gate. The tap is the net of the register tree whose
+branch comes nearest the planned arrival (``flow/sram_clock.tcl``). The candidates are
+the leaf feed of the nearest register and up to eight levels above it, and the four
+tree nets that a first estimate (45 ps for the gate, 30 ps a repeater) puts nearest
+the plan. Each candidate is timed with LVT cells, and the three best are also timed
+with SLVT cells on the gate and repeaters, which come earlier, and with one more
+repeater, which comes later.
+
+The gate's enable register ``access_ahead`` is an ordinary register: it is placed
+beside the gate and clocked from the leaf of the nearest register, so it launches with
+the others. Its path to the gate's enable is checked at the gate, which the branch
+clocks ahead of the register mean by the lead plus the gate and repeater delays. The
+enable therefore has 889 ps less that early arrival, the 27 ps of uncertainty, the
+gate's 45 to 53 ps of enable setup and about 76 ps of clock to output, which leaves
+more than 400 ps for the wire. The path into ``access_ahead`` is an ordinary register
+path.
+
+The window of each macro's lead runs from 35 ps, under which its inputs begin to need
+hold buffers, to its write setup room less the 20 ps setup floor of the sign-off
+configuration. The table gives the windows, the plan and the results, with leads
+counted at SS from the mean register arrival. Route-13 is the layout of release 1.0,
+without the gates, and route-14 the first with them.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Write setup slack at SS, route-8 (ps)
+     - Lead window (ps)
      - Planned lead (ps)
-     - Lead, route-13 (ps)
-     - Hold buffers at its inputs, route-8 and route-13
+     - Lead, route-13 and route-14 (ps)
+     - Hold buffers at its inputs, route-13 and route-14
    * - ``u_aggressor_ram``
      - 75.7
+     - 35 to 55
      - 40
-     - 34.7
-     - 101, 8
+     - 34.7, 43.4
+     - 8, 13
    * - ``u_statistics_ram``
      - 107.8
+     - 35 to 87
      - 50
-     - 54.3
-     - 546, 45
+     - 54.3, 65.2
+     - 45, 22
    * - ``u_serving_ram``
      - 183.2
+     - 35 to 163
      - 60
-     - 40.3
-     - 546, 194
+     - 40.3, 67.3
+     - 194, 0
    * - ``u_llr_ram_0``, ``_1``, ``_2``
      - 132.6, 138.2, 279.6
+     - 35 to 112, 118, 259
      - 60
-     - 39.1, 52.4, 50.0
-     - 616, 38
+     - 39.1, 52.4, 50.0 and 66.6, 73.4, 71.0
+     - 38, 15
    * - ``u_tone_ram_0`` to ``_3``
      - 169.6 to 269.2
+     - 35 to 149 or more
      - 60
-     - 53.9 to 62.0
-     - 214, 0
+     - 53.9 to 62.0 and 57.5 to 77.5
+     - 0, 0
 
-The aggressor and statistics memories get less lead because their write paths have
-the least setup room. The serving memory reached 40 ps of its 60, since the levels
-above its nearest leaf came either short of the plan or too far past it, and its
-inputs keep 194 hold buffers.
+Every lead of route-14 lies in its window. The aggressor memory gets the least lead
+because its write paths have the least setup room. The leads of route-14 lie 2 to 17 ps
+above the clock tree step's estimates, which the tap search works from, so most of them
+lie above their plan.
 
 Known limitations
 -----------------

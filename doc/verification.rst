@@ -508,6 +508,15 @@ check never reads as a pass. The simulator's command lines are in
    * - ``scripts/view_check``
      - the views in ``build/views`` and the final database
      - The hand-off views agree with the layout (see :doc:`integration`).
+   * - ``scripts/sram_gate_proof``
+     - the RTL of the units that access the SRAMs
+     - For every input sequence after a reset, every SRAM access finds its
+       clock gate open (see SRAM clock gates below).
+   * - ``scripts/sram_access``
+     - the RTL, one bench run (``workload`` unless you name another)
+     - Per SRAM, the cycles with the macro enabled against the clock edges
+       that its gate lets through. Every access must have its edge, and the
+       bench must pass.
 
 ``scripts/check_layout.py`` already holds the placed design to the utilization
 ceiling after placement, the aspect range, the macro rows and the pin sides, so
@@ -538,6 +547,83 @@ falling edge of its chain's clock. After exactly the traced length, each
 ``scan_out`` must repeat the pattern for another 256 cycles, inverted when the
 chain has an odd number of inversions. The netlist runs with the kit's cell
 models from X, with no timing.
+
+SRAM clock gates
+----------------
+
+Each SRAM wrapper clocks its macro through a clock gate whose enable,
+``access_ahead``, is the client's ``access_next`` registered one cycle ahead of the
+access (see Memories in :doc:`specification`). A macro does nothing on an edge with
+``ce_in`` low: the models in ``tb/models/`` keep both the memory and ``rd_out``, so the
+gate changes no output as long as every enabled cycle finds it open. Three checks
+cover that.
+
+- The assertion in each wrapper holds at every rising edge of every bench run and of
+  every four-state run of ``scripts/x_check``: a known ``enable`` implies
+  ``access_ahead``. Before the first reset the client logic is unknown, so an unknown
+  enable is not judged.
+- ``scripts/sram_gate_proof`` proves the same property for all inputs, unit by unit,
+  with the formal tools' PDR engine (``tests/sram_gate_proof/``). Each harness holds the
+  unit in reset for its first two cycles and then drives every input freely. The four
+  units (the tone write queue, the input side with the statistics and aggressor RAMs,
+  the LLR gather, and the equalizer control with its lanes and the serving writer)
+  take about 15 s together. The planted fault ``queue_flag_takes_wrong_slot`` fails
+  the queue proof in under a second with a trace of 13 steps.
+- ``tools/release_equivalence.sh`` compares a synthesis of the RTL with the RTL of
+  release 1.0 (commit ``c3d28c8``), with ``scan_en`` held at 0. Compared as they
+  stand, the two differ at the ten macro clock pins, which is the change itself. In
+  the ungated job the ten macro clock pins of the new netlist are tied back to
+  ``core_clk``, and the check proves the designs equal at every other macro pin and at
+  every port. Together with the proof above this gives the equivalence in functional
+  mode.
+
+On the workload run, ``scripts/sram_access`` counts the accesses and the clock edges
+that remain (52,370 core cycles; every macro saw every edge in release 1.0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Macro
+     - Accesses
+     - Clock edges
+     - Share of cycles
+   * - ``u_tone_ram_0`` to ``_3``
+     - 1,229 to 1,232
+     - equal to the accesses
+     - 2.35%
+   * - ``u_llr_ram_0``, ``_1``
+     - 1,590, 1,587
+     - 1,808, 1,807
+     - 3.45%
+   * - ``u_llr_ram_2``
+     - 2,904
+     - 2,940
+     - 5.61%
+   * - ``u_serving_ram``
+     - 2,622
+     - 2,622
+     - 5.01%
+   * - ``u_statistics_ram``
+     - 5,600
+     - 5,618
+     - 10.73%
+   * - ``u_aggressor_ram``
+     - 10,199
+     - 10,199
+     - 19.47%
+
+The extra edges of the LLR RAMs come from the gather's read flag, which is a superset
+at the end of a request, and those of the map RAM from the builder's slot 3.
+
+Note two limits. The flags hold only after a reset: from power-up without one, the
+proof finds a miss (a subcarrier count above 11 left from power-up). The block's
+state is undefined until ``core_rst_n`` has been asserted, so the interface needs
+that reset before use in any case. And the fault
+that DR-16 of :doc:`design_review` names, a carry write deferred behind a solver write
+and left out of the aggressor RAM's flag, was tried on a copy of the RTL: the input
+side proof did not finish within its 600 s limit, which the script counts as a
+failure, but gave no trace. Whether a bench run reaches that case was not measured.
 
 Planted faults
 --------------
