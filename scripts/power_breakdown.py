@@ -242,12 +242,18 @@ def breakdown(arguments):
         edges = pin_activity(f"{macro}.clk")["density"] / 2
         enable = pin_activity(f"{macro}.ce_in")["duty"]
         write = pin_activity(f"{macro}.we_in")["duty"]
-        reads = (enable - write) * edges
-        writes = write * edges
+
+        # Accesses count per core clock cycle, since a gated macro clock has
+        # fewer edges than the cycles in which its enables are sampled
+        if "core_clk" not in cycle_rate:
+            raise Failure("no core_clk among the clock roots")
+        cycles = cycle_rate["core_clk"]
+        reads = (enable - write) * cycles
+        writes = write * cycles
 
         # Check that the write enable is only high with the enable: the
         # wrapper's read capture gate counts the reads on its own
-        gate_reads = pin_activity(f"{wrapper}.u_read_gate.u_cell.ENA")["duty"] * edges
+        gate_reads = pin_activity(f"{wrapper}.u_read_gate.u_cell.ENA")["duty"] * cycles
         if abs(gate_reads - reads) > 0.01 * max(reads, 1.0):
             raise Failure(f"{macro}: {reads / 1e6:.3f} M reads/s from ce_in and we_in, "
                           f"{gate_reads / 1e6:.3f} M from the read gate")
@@ -256,7 +262,7 @@ def breakdown(arguments):
         at_access = internal * accesses / edges
         saving_mw += internal - at_access
         report(f"{wrapper:18s} {edges / 1e6:8.1f} {reads / 1e6:8.1f} {writes / 1e6:8.1f} "
-               f"{100 * (1 - accesses / edges):5.1f}% {internal:9.3f} {at_access:9.3f}")
+               f"{100 * (1 - accesses / cycles):5.1f}% {internal:9.3f} {at_access:9.3f}")
     report(f"internal power of the macros if clocked only on access: {saving_mw:.2f} mW less (estimate)")
 
     # Register bits behind clock gates, per unit
