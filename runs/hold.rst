@@ -215,3 +215,26 @@ The SLVT share rose although 365 fewer cells are SLVT, because 23,000 LVT hold b
 left the count. Setup at SS is 4.3 ps below route-8's and still above the aim; its
 worst path is an adder path of the search space (``runs/paths.rst``). The workload
 power is 79.1 mW on both layouts.
+
+Release 1.1 (route-14)
+----------------------
+
+Route-14 gates the SRAM clocks, so each branch now starts at the macro's clock gate
+and its tap lies about one tree level higher (``runs/power.rst``). The ECO stage aims
+at 22 ps of setup and 10 ps of hold, and the threshold voltage stage follows it. By
+class (``scripts/hold_classes``)::
+
+  SRAM u_aggressor_ram                     13  BUFx2 13
+  SRAM u_llr_ram_2                         15  BUFx2 11, BUFx4 4
+  SRAM u_statistics_ram                    22  BUFx2 14, BUFx4 8
+  ports                                   464  BUFx2 259, BUFx4 202, HB2xp67 2
+  register to register                    927  BUFx2 492, HB1xp67 263, BUFx4 154
+  scan links                              715  BUFx2 438, HB1xp67 181, BUFx4 70
+  SRAM inputs, all macros                  50
+  total                                  2156
+
+The SRAM inputs need 50 hold buffers against 285 on route-13, because every lead lies
+between 43 and 78 ps. The other classes grew by 525 buffers. Route-13 had no delay
+cells, and route-14 has 446 (``HB1xp67``, ``HB2xp67``), which only the ECO stage
+inserts, for its hold aim of 10 ps. Hold at FF
+is +11.8 ps and setup at SS +26.2 ps at signoff-9, and register skew at SS is 23.9 ps.

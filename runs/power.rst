@@ -253,3 +253,121 @@ Not measured
 - The nets from the ``core_clk`` and ``fabric_clk`` ports to the first tree
   buffer, which have no driving cell and are outside the sign-off total.
 - The power of the gates and enable registers that a change would add.
+
+Release 1.1 (route-14, signoff-9)
+---------------------------------
+
+The levers were taken in the order above, as far as the aim needed them. Route-14 is
+the first layout with gated SRAM clocks and the threshold voltage stage; signoff-9 is
+its full sign-off run, and ``make power-breakdown`` on its build folder reproduces its
+50.142 mW exactly. The figures of the stage before the recovery come from the same
+tables with the database of the ECO stage (``POWER_DATABASE``, after a round trip
+through DEF, since the two layout tools write different database revisions)::
+
+  make power-breakdown POWER_RUN=build/signoff/full
+  make power_tt power_ss POWER_DATABASE=<5_eco.odb as OpenROAD database> \
+    POWER_FOLDER=build/power_before_recovery
+
+============================  ========  ===========  ===========
+Workload power at TT (mW)     route-13  route-14,    route-14
+                                        before the   (signoff-9)
+                                        recovery
+============================  ========  ===========  ===========
+SRAM macros, model (e)          31.608                     3.108
+SRAM macros, fixed power        31.000       31.000       31.000
+Registers                        9.261                     9.225
+Clock tree buffers               4.669                     4.254
+Combinational logic              2.038                     1.975
+Repeaters                        0.340                     0.361
+Hold buffers                     0.173                     0.159
+Clock gates                      0.051                     0.061
+Internal                        41.668       13.008       12.986
+Switching                        4.944        4.702        4.697
+Leakage                          1.528        1.529        1.459
+Total                           79.140       50.239       50.142
+============================  ========  ===========  ===========
+
+The aim of at most 71.2 mW is met with 21.1 mW to spare, and the sign-off run holds it
+as a goal.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The gates took 28.5 mW (e) of SRAM model power away, as the breakdown of release 1.0
+predicted: each macro now sees only the edges of its accesses and the few cycles where
+its flag is wider (the verification page, SRAM clock gates, counts them). The clock
+tree lost 0.4 mW with the SRAM branches, which now toggle behind their gates. The ten
+gates and their enable registers add 0.010 mW and 10 flops.
+
+============================  ======  =========  ========  ==========
+SRAM (route-14)               Edges   Edges on   Accesses  Model (e)
+                              (M/s)   workload             (mW)
+============================  ======  =========  ========  ==========
+``u_aggressor_ram``            218.8     10,199    10,199       0.592
+``u_statistics_ram``           120.5      5,618     5,600       0.328
+``u_llr_ram_2``                 63.1      2,940     2,904       0.172
+``u_serving_ram``               56.3      2,622     2,622       0.153
+``u_llr_ram_0``, ``_1``         38.8      1,808     1,590       0.106
+``u_tone_ram_0`` to ``_3``      26.4      1,232     1,232       0.072
+============================  ======  =========  ========  ==========
+
+The edge rates come from the gate-level activity of signoff-9, and the counts from
+``scripts/sram_access`` on the RTL (``u_llr_ram_1`` and the tone RAMs differ from the
+rows' first macro by up to three accesses). The breakdown now counts reads and writes
+per core clock cycle rather than per macro clock edge, which was the same thing before
+the gates, and finds that clocking the macros only on their accesses would save a
+further 0.03 mW (e).
+
+The gate moves each macro's tap about one tree level up, and the gate's enable is
+checked at the gate, which is clocked some 190 ps before the register mean. The table
+gives the worst paths of each macro on route-14 (``make sram-paths``, with the
+parasitics of signoff-9 and the functional constraints): setup at SS and hold at FF of
+the write paths into the macro, of the gate's enable and of the path into its enable
+register.
+
+============================  =============  =============  =============
+Slack (ps), SS setup /        Write paths    Gate enable    Enable
+FF hold                                                     register
+============================  =============  =============  =============
+``u_aggressor_ram``            40.2 / 26.1   452.5 / 177.2   289.3 / 54.3
+``u_statistics_ram``           62.7 / 22.6   439.1 / 192.5   438.9 / 72.2
+``u_serving_ram``             334.3 / 23.2   505.9 / 153.3   339.8 / 61.6
+``u_llr_ram_0``               152.3 / 52.5   505.0 / 154.5    90.6 / 54.1
+``u_llr_ram_1``               142.3 / 52.2   508.4 / 155.3    98.6 / 59.0
+``u_llr_ram_2``               411.0 / 19.2   489.3 / 163.2   437.2 / 57.4
+``u_tone_ram_0``              176.3 / 30.9   485.1 / 163.2   303.0 / 56.6
+``u_tone_ram_1``              157.4 / 38.7   520.0 / 143.2   343.4 / 42.5
+``u_tone_ram_2``              120.3 / 29.4   543.6 / 131.6   295.7 / 58.0
+``u_tone_ram_3``               73.4 / 26.6   575.3 / 101.0   303.8 / 40.2
+============================  =============  =============  =============
+
+The gate's enable keeps over 430 ps at SS, so DR-12 is answered with room. The paths
+into the enable registers of the LLR RAMs are the tightest (91 and 99 ps), because
+their flags are the deepest (12 to 13 levels). The write paths of the aggressor memory
+keep 40.2 ps with a lead of 43.4 ps.
+
+Threshold voltage stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage after the ECO (``flow/vt_recovery.tcl``) swapped 7,062 SLVT logic cells to
+LVT on route-14 and took back 103 that left a path under the 20 ps floor. It gave
+0.097 mW of workload power and 0.409 mW of SS leakage (3.195 to 2.786 mW, the cells
+alone 1.906 to 1.497 mW), for 5.6 ps of setup in the layout's own timing (25.6 to
+20.0 ps). Sign-off then read +26.2 ps. SLVT cells fell from 11.1% of the cells on
+route-13 to 4.5%.
+
+Levers not taken
+~~~~~~~~~~~~~~~~
+
+The SRAM gates and the threshold voltage stage met the aim with 21.1 mW to spare, so
+the other levers stay for a later release, with these ceilings on route-14:
+
+- Gates on the ungated register banks of low duty, at most 5.6 mW (4,892 ungated bits
+  draw 7.3 mW). Each needs an RTL change whose enable is timed through the clock tree
+  step before it lands (DR-18).
+- Clock tree buffer sizes and leaf fanout, 4.25 mW in all. A change there moves every
+  SRAM tap and lead (DR-17, DR-19).
+- Data gating, at most about 1.6 mW of switching.
+
+The fixed SRAM power of 31.0 mW, which the sign-off configuration adds for the grid
+analysis, is now 62% of the total, and no design change moves it.

@@ -20,3 +20,4 @@ route-10,final,82073 (synthesis),16.5,0.0,-0.9,37,0,35942,"SRAM clock buffer bes
 route-11,final,82188 (synthesis),19.9,0.0,-2.7,35,0,35867,"RTL with the specification's limitations designed out; tap chosen by arrival and distance, buffer at the macro; register skew 44.2 ps, 2630 hold buffers; hold column with the class margins (+10.3 without)"
 route-12,final,82188 (synthesis),25.3,0.0,4.6,24,0,35829,"isolated SRAM clock branch with repeaters, taps up to three levels above the leaf feed; register skew 20.2 ps, SRAM leads 15-29 ps, 2804 hold buffers; hold column with the class margins"
 route-13,final,82188 (synthesis),18.8,0.0,6.2,10,0,35739,"taps up to six levels above the leaf feed; register skew 21.4 ps, SRAM leads 35-62 ps, 1866 hold buffers; final report without the class margins"
+route-14,final,82316 (synthesis),20.0,0.0,12.1,13,0,35677,"SRAM clocks gated in their wrappers: gate beside the tap driver, taps over the whole register tree trimmed with SLVT cells or a repeater, enable register on the nearest leaf; outline of release 1.0; ECO aims 22 and 10 ps; threshold voltage stage kept 7062 swaps (setup 25.6 to 20.0 ps in the layout timing, workload power 50.24 to 50.14 mW, SS leakage 3.19 to 2.79 mW); register skew 23.9 ps, SRAM leads 43-78 ps, 2156 hold buffers (50 on SRAM inputs), SLVT 4.5%; workload power 50.1 mW at signoff-9 against 79.1 mW on route-13"
