@@ -68,8 +68,10 @@ same file with ``hold_class_margins`` at 0.
      - minimum input delay of -13 ps
 
 The larger gaps of a few endpoints in each class (up to 20 ps) are left to the
-repair on extracted wires after routing (``make eco``), which aims at 4 ps of
-hold and 15 ps of setup slack at FF and SS.
+repair on extracted wires after routing (``make eco``), which aims at 10 ps of
+hold and 22 ps of setup slack at FF and SS. Those aims leave room above the floors
+of +8 ps hold and +20 ps setup for the threshold voltage stage that follows
+(``make recover``), which swaps SLVT cells to LVT until setup reaches its floor.
 
 Clocks
 ------

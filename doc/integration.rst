@@ -8,9 +8,10 @@ soft values to the shared Viterbi decoder on its east edge, and is configured ov
 AHB-Lite on its north edge. This page tells you what you receive, how the views are
 built, and what the block asks of the modem around it.
 
-Figures marked signoff-8 come from the release sign-off run of that name on the
-final layout, that of run route-13 (``runs/signoff.rst``), and the clock and pin
-figures from ``make views`` on the same layout. Each table names its source.
+Figures marked signoff-10 come from the release sign-off run of that name on the
+final layout of release 1.1, that of run route-14 (``runs/signoff.rst``), and the
+clock and pin figures from ``make views`` on the same layout. Each table names its
+source.
 
 Views
 -----
@@ -75,8 +76,9 @@ The models are functional. ``scan_en`` is held at 0, so the scan ports have no
 arcs but the scan outputs' clock to output. Apply your own derates to the
 block's instances as to any cell. Note that the model writer adds a delay for
 inputs of one cell that switch together, which OpenSTA leaves out. Against
-OpenSTA's flat timing of the route-13 layout at SS the models are therefore
-pessimistic on the AHB inputs. Of the 464 figures, 54 lie more than 2 ps above
+OpenSTA's flat timing of the route-13 layout of release 1.0 at SS the models were
+therefore pessimistic on the AHB inputs; this comparison was not repeated on
+route-14. Of the 464 figures, 54 lie more than 2 ps above
 OpenSTA's, all of them setup or hold times of AHB inputs, and the largest is 32.4 ps
 (the setup of ``ahb_hwdata[0]`` and ``ahb_hwdata[1]``). Every other port agrees
 within 0.6 ps, and no figure of the model is below OpenSTA's by more than 0.4 ps.
@@ -94,7 +96,7 @@ checks the views against the final layout:
   The flat figures come from the routed database with that corner's parasitics,
   the model's from the Liberty file alone, one corner a session.
 
-.. list-table:: View check on the final layout (route-13)
+.. list-table:: View check on the final layout (route-14)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -103,13 +105,13 @@ checks the views against the final layout:
      - Largest gap, model against flat
    * - SS
      - 464
-     - +0.51 ps (``soft_data[14]`` clock to output)
+     - +0.57 ps (``soft_data[17]`` clock to output)
    * - TT
      - 464
-     - -0.28 ps (``soft_first`` early clock to output)
+     - +0.39 ps (``soft_tag[5]`` clock to output)
    * - FF
      - 464
-     - -0.22 ps (``soft_tag[4]`` early clock to output)
+     - +0.26 ps (``soft_data[5]`` clock to output)
 
 Pins and placement
 ------------------
@@ -118,7 +120,7 @@ The signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east edges
 and on M5 on the north edge. Offsets count from the west end of the north edge and
 from the south end of the west and east edges.
 
-.. list-table:: Pins by edge (make views, route-13)
+.. list-table:: Pins by edge (make views, route-14)
    :header-rows: 1
    :widths: 12 40 12 36
 
@@ -129,23 +131,23 @@ from the south end of the west and east edges.
    * - West
      - ``tone_*`` (58), ``serving_*`` (51)
      - M4
-     - 113.4 to 206.5
+     - 118.1 to 206.7
    * - West
      - ``scan_in``, ``scan_out`` (16), ``scan_en``
      - M4
-     - 37.5 to 190.0
+     - 12.2 to 196.1
    * - East
      - ``soft_*`` (38)
      - M4
-     - 73.5 to 169.9
+     - 61.5 to 160.4
    * - North
      - ``ahb_*`` (93)
      - M5
-     - 0.8 to 104.7
+     - 0.8 to 106.6
    * - North
      - ``core_clk``, ``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``
      - M5
-     - 144.9 to 155.2, within 10 um of the middle
+     - 144.9 to 164.7, within 10 um of the middle
 
 The four instances stand in one column with their west edges on one line facing
 the FFT and their east edges facing the Viterbi decoder. The AHB bus and the
@@ -163,11 +165,11 @@ Clocks and resets
 
 The block's constraints count every port budget from the mean clock arrival at its
 registers, so the insertion delay cancels inside the block and the port registers
-sit within 30 ps of that mean (5.9 ps at signoff-8). When you build the modem's
+sit within 30 ps of that mean (10.2 ps at signoff-9). When you build the modem's
 clock tree, treat each instance's clock pin as a sink with the insertion delay
 below, so that the neighbours' registers are clocked together with the block's.
 
-.. list-table:: Insertion delay from the clock pin (ps, route-13 layout, make views)
+.. list-table:: Insertion delay from the clock pin (ps, route-14 layout, make views)
    :header-rows: 1
    :widths: 20 14 22 22 22
 
@@ -178,40 +180,40 @@ below, so that the neighbours' registers are clocked together with the block's.
      - Latest clock pin
    * - ``core_clk``
      - SS
-     - 275.5
-     - 213.6
-     - 286.3
+     - 277.1
+     - 199.7
+     - 289.5
    * - ``core_clk``
      - TT
-     - 207.5
-     - 160.4
-     - 215.0
+     - 209.0
+     - 147.7
+     - 218.2
    * - ``core_clk``
      - FF
-     - 169.4
-     - 130.1
-     - 177.5
+     - 171.0
+     - 118.2
+     - 178.7
    * - ``fabric_clk``
      - SS
-     - 125.3
-     - 123.2
-     - 126.9
+     - 124.6
+     - 122.7
+     - 127.5
    * - ``fabric_clk``
      - TT
-     - 91.4
-     - 88.2
-     - 93.3
+     - 91.0
+     - 87.8
+     - 93.7
    * - ``fabric_clk``
      - FF
-     - 72.2
-     - 68.4
-     - 74.4
+     - 71.9
+     - 67.9
+     - 74.3
 
 Each figure is the arrival at a register's or SRAM's clock pin midway between its
 early and late arrival with the 5% derates, as the budgets count it. The earliest
 ``core_clk`` pin is an SRAM's at every corner, because the SRAM clock branches lead
 the registers on purpose (see Clock tree in :doc:`specification`). The flops alone
-span 264.9 to 286.4 ps at SS and 160.4 to 177.4 ps at FF in the layout's clock
+span 265.6 to 289.5 ps at SS and 159.6 to 178.7 ps at FF in the layout's clock
 report (``scripts/clock_report.py``). ``views/pdcch_frontend.sdc`` holds the means
 for the variable ``pdcch_corner`` (``ss``, ``tt`` or ``ff``, SS when unset) and
 adds them to the input delays and takes them off the output delays, so that it
@@ -293,11 +295,12 @@ north edge for an instance in MX. Continue the M9 straps with the modem's own M9
 mesh at the same pitch, which sets each instance's x position on the modem's grid,
 and keep the modem's M8 straps to the channels.
 
-The static IR drop within the block, fed at its M9 straps, is 0.98% on VDD and
-1.10% on VSS at signoff-8, against the specification's 2% per rail. The drops of
-the levels add, so the modem's grid may drop at most 1.02% of VDD and 0.90% of VSS
-from its bumps to the block's straps. The block draws 79.1 mW on the workload at TT
-(signoff-8).
+The static IR drop within the block, fed at its M9 straps, is 0.69% on VDD and
+0.86% on VSS at signoff-9, against the specification's 2% per rail. The drops of
+the levels add, so the modem's grid may drop at most 1.31% of VDD and 1.14% of VSS
+from its bumps to the block's straps. The block draws 50.1 mW on the workload at TT
+(signoff-9), of which 31.0 mW is the fixed SRAM power that the sign-off
+configuration sets for the grid analysis, against 79.1 mW in release 1.0.
 
 Scan
 ----
@@ -307,7 +310,7 @@ Every flop is a scan flop. The chains are stitched by location and shift with
 ``core_clk`` and chain 7 on ``fabric_clk``. The scan flops have only an inverted
 output, so a chain inverts at each stage, and its polarity follows from its length.
 
-.. list-table:: Scan chains (route-13 layout, ``scripts/scan_check``)
+.. list-table:: Scan chains (route-14 layout, ``scripts/scan_check``)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -315,14 +318,14 @@ output, so a chain inverts at each stage, and its polarity follows from its leng
      - Clock
      - Flops
      - Ports
-   * - 0 and 3
+   * - 0 to 5
      - ``core_clk``
-     - 3,211 each, inverting
-     - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[3]``, ``scan_out[3]``
-   * - 1, 2 and 4 to 6
+     - 3,213 each, inverting
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+   * - 6
      - ``core_clk``
-     - 3,212 each, non-inverting
-     - ``scan_in[1:2]``, ``scan_out[1:2]``, ``scan_in[4:6]``, ``scan_out[4:6]``
+     - 3,214, non-inverting
+     - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``fabric_clk``
      - 449, inverting
