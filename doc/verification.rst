@@ -792,7 +792,12 @@ RTL.
 
 The sign-off run of 20 December 2026, 23:10 UTC (``--only lock,design,bench,mutants``)
 catches 30 of 30 mutants drawn over the whole design and 18 of 20 in control logic, and
-so does the release run signoff-8.
+so does the release run signoff-8. On the RTL of release 1.1, signoff-9 catches 29 of
+30 and 18 of 20. The new survivor changes the tone write queue's ``access_next`` flag
+(``pop_index`` stuck at 1): no bench run has two queued writes for different RAMs of
+which only one is written, and the bench was locked for that release. The SRAM gate
+proof finds it in under a second, and it stands as the planted fault
+``queue_flag_takes_wrong_slot``.
 Its two survivors are the first two rows below. The third row survived an earlier draw,
 on the RTL before L-1 to L-4 of the design review, and is no longer drawn. None of them changes an output under any input that the
 interface allows, but the check cannot prove this within its time limit on a design of
