@@ -1,13 +1,116 @@
 Worst paths of the release run
 ==============================
 
+Excerpts of the sign-off timing reports of run signoff-10 (the release run of release
+1.1 on commit ``ec03508``, layout route-14), mode ``func``. The clock tree lines are
+cut where marked. The paths of release 1.0 (signoff-8, route-13) follow.
+
+Worst setup path at SS (signoff-10)
+-----------------------------------
+
+From ``timing/func/SS/setup.rpt``. The path runs from the aggressor solver's
+``partial`` register through its sum of products, a chain of full adders, to the
+``product`` register, +26.2 ps::
+
+  Startpoint: u_input_side.u_joint_estimator.u_solver.partial[99]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by core_clk)
+  Endpoint: u_input_side.u_joint_estimator.u_solver.product[39]$_DFF_P_
+            (rising edge-triggered flip-flop clocked by core_clk)
+  Path Group: core_clk
+  Path Type: max
+  
+  Fanout       Cap      Slew     Delay      Time   Description
+  -------------------------------------------------------------------------------------
+                                0.0000    0.0000   clock core_clk (rise edge)
+                                0.0000    0.0000   clock source latency
+      ...
+                      0.0336    0.0031    0.3001 ^ u_input_side.u_joint_estimator.u_solver.partial[99]
+       5    5.6921    0.0677    0.0943    0.3944 v u_input_side.u_joint_estimator.u_solver.partial[99]
+       2    3.7702    0.0555    0.0374    0.4318 ^ rebuffer4431/Y (INVx1_ASAP7_75t_SL)
+       1    1.5234    0.0602    0.0738    0.5056 v _111855_/SN (FAx1_ASAP7_75t_L)
+       3    2.1074    0.0810    0.0898    0.5954 v _111856_/SN (FAx1_ASAP7_75t_L)
+       3    1.8165    0.0247    0.0387    0.6341 v _111859_/Y (AO22x1_ASAP7_75t_SL)
+       2    1.5742    0.0238    0.0476    0.6817 v _111861_/Y (OA33x2_ASAP7_75t_L)
+       1    0.5085    0.0171    0.0144    0.6961 ^ _111876_/Y (NAND2x1_ASAP7_75t_L)
+       1    0.9397    0.0205    0.0298    0.7260 ^ _111877_/Y (AO32x1_ASAP7_75t_L)
+       2    1.6513    0.0219    0.0211    0.7470 ^ _111879_/Y (AO21x1_ASAP7_75t_SL)
+       1    1.5861    0.0218    0.0116    0.7586 v _129612_/Y (AOI21x1_ASAP7_75t_SL)
+       1    1.4798    0.0678    0.0353    0.7939 ^ _129613_/CON (FAx1_ASAP7_75t_L)
+       1    0.6630    0.0432    0.0293    0.8232 v _129614_/CON (FAx1_ASAP7_75t_L)
+       1    1.4659    0.0274    0.0187    0.8419 ^ _129615_/Y (INVx1_ASAP7_75t_SL)
+       1    1.7837    0.0571    0.0304    0.8724 v _129617_/CON (FAx1_ASAP7_75t_L)
+       1    0.6396    0.0555    0.0329    0.9052 ^ _129619_/CON (FAx1_ASAP7_75t_L)
+       1    1.4911    0.0257    0.0151    0.9203 v _129620_/Y (INVx1_ASAP7_75t_SL)
+       1    0.6654    0.0561    0.0277    0.9481 ^ _138921_/CON (FAx1_ASAP7_75t_L)
+       1    1.4871    0.0259    0.0151    0.9632 v _138922_/Y (INVx1_ASAP7_75t_SL)
+       1    0.6647    0.0561    0.0278    0.9910 ^ _138959_/CON (FAx1_ASAP7_75t_L)
+       1    1.5433    0.0263    0.0155    1.0064 v _138960_/Y (INVx1_ASAP7_75t_SL)
+       1    1.5201    0.0679    0.0308    1.0373 ^ _138961_/CON (FAx1_ASAP7_75t_SL)
+       1    0.6464    0.0476    0.0466    1.0839 v _138962_/SN (FAx1_ASAP7_75t_SL)
+       1    0.5709    0.0199    0.0130    1.0969 ^ _138963_/Y (INVx1_ASAP7_75t_SL)
+                      0.0199    0.0000    1.0970 ^ u_input_side.u_joint_estimator.u_solver.product[39]
+                                          1.0970   data arrival time
+  
+                                0.8890    0.8890   clock core_clk (rise edge)
+                                0.0000    0.8890   clock source latency
+      ...
+                      0.0241    0.0010    1.1346 ^ u_input_side.u_joint_estimator.u_solver.product[39]
+                               -0.0270    1.1076   clock uncertainty
+                                0.0394    1.1470   clock reconvergence pessimism
+                               -0.0238    1.1232   library setup time
+                                          1.1232   data required time
+  -------------------------------------------------------------------------------------
+                                          1.1232   data required time
+                                         -1.0970   data arrival time
+  -------------------------------------------------------------------------------------
+                                          0.0262   slack (MET)
+
+Worst hold path at FF (signoff-10)
+----------------------------------
+
+From ``timing/func/FF/hold.rpt``. The path is a scan link between two copies of the
+serving writer's divisor behind one clock gate, +11.8 ps::
+
+  Startpoint: u_serving_writer.divisor_copy[0][0][3]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by core_clk)
+  Endpoint: u_serving_writer.divisor_copy[0][1][3]$_DFF_P_
+            (rising edge-triggered flip-flop clocked by core_clk)
+  Path Group: core_clk
+  Path Type: min
+  
+  Fanout       Cap      Slew     Delay      Time   Description
+  -------------------------------------------------------------------------------------
+                                0.0000    0.0000   clock core_clk (rise edge)
+                                0.0000    0.0000   clock source latency
+      ...
+                      0.0187    0.0016    0.1590 ^ u_serving_writer.divisor_copy[0][0][3]$_DFF_P_/CLK 
+       2    1.9503    0.0163    0.0272    0.1862 v u_serving_writer.divisor_copy[0][0][3]$_DFF_P_/QN (
+                      0.0163    0.0001    0.1863 v u_serving_writer.divisor_copy[0][1][3]$_DFF_P_/SI (
+                                          0.1863   data arrival time
+  
+                                0.0000    0.0000   clock core_clk (rise edge)
+                                0.0000    0.0000   clock source latency
+      ...
+                      0.0214    0.0023    0.1866 ^ u_serving_writer.divisor_copy[0][1][3]$_DFF_P_/CLK 
+                                0.0080    0.1946   clock uncertainty
+                               -0.0269    0.1677   clock reconvergence pessimism
+                                0.0068    0.1745   library hold time
+                                          0.1745   data required time
+  -------------------------------------------------------------------------------------
+                                          0.1745   data required time
+                                         -0.1863   data arrival time
+  -------------------------------------------------------------------------------------
+                                          0.0118   slack (MET)
+
+Release 1.0
+-----------
 Excerpts of the sign-off timing reports of run signoff-8 (the release run on commit
 ``c3d28c8``, layout route-13), mode ``func``. The clock tree lines are cut where
 marked. In mode ``shift`` the worst hold path is the same, and the worst setup slack
 at SS is +250.0 ps.
 
-Worst setup path at SS
-----------------------
+Worst setup path at SS (signoff-8)
+----------------------------------
 
 From ``timing/func/SS/setup.rpt``. The path is the upper partial sum of the UE search
 space hash (``sum_high`` of the ``Y_k`` product by 39,827 in ``search_space``), a chain
@@ -59,8 +162,8 @@ of 15 full adders and a majority gate after the ``partial`` register::
   -------------------------------------------------------------------------------------
                                           0.0231   slack (MET)
 
-Worst hold path at FF
----------------------
+Worst hold path at FF (signoff-8)
+---------------------------------
 
 From ``timing/func/FF/hold.rpt``. The path is a scan link from the soft output
 register to its spare copy, whose flops sit behind two different clock gates of

@@ -193,3 +193,76 @@ of the mean arrival, clock skew 19.2 ps, IR drop 0.98% on VDD and 1.10% on VSS, 
 79.1 mW, DRC 0, router markers 0, coverage 99.24% of lines and 98.67% of branches,
 mutants 30 of 30 and 18 of 20 in control logic (the two listed survivors). The worst
 paths are in ``runs/paths.rst``.
+
+signoff-9: release 1.1 record (route-14)
+----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit ``9c01b85``, on the first layout with
+gated SRAM clocks. It renewed
+``runs/signoff.csv``::
+
+  PASS  rebuilt      6 of 6 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 280 s
+  PASS  clocks       16 of 16 items passed, 881 s
+  PASS  power        4 of 4 items passed, 883 s
+  PASS  mutants      2 of 2 items passed, 1126 s
+  PASS  rtl          7 of 7 items passed, 1323 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 183 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pdcch_frontend: 30 passed; not applicable: frozen, antenna, levels, record
+
+  X CHECK PASSED: 11 cases
+  FANOUT CHECK PASSED: no datapath flop above 24 sinks
+  VT CHECK PASSED: SLVT 4.5% of 90529 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 22941 flops shifted
+  hold_classes: PASS (2156 hold buffers in 3 s)
+  OUTLINE CHECK PASSED
+  VIEW CHECK PASSED
+  SRAM GATE PROOF PASSED: 4 units
+  PASS  sram_access: every access of 10 wrappers had its clock edge
+
+Power 50.14 mW on the workload at TT against 79.14 mW at signoff-8, setup +26.2 ps at
+SS and hold +11.8 ps at FF in both modes, port registers within 10.2 ps of the mean
+arrival, clock skew 24.9 ps, IR drop 0.69% on VDD and 0.86% on VSS, DRC 0, router
+markers 0, coverage 99.24% of lines and 98.68% of branches, mutants 29 of 30 and 18 of
+20 in control logic. The new survivor is a fault in the tone write queue's flag, which
+no bench run reaches and the SRAM gate proof finds (``doc/verification.rst``, SRAM
+clock gates).
+The five goals of the configuration hold: delivery, die area, power at most 71.2 mW,
+setup at least 20 ps and hold at least 8 ps.
+
+signoff-10: release 1.1 (route-14)
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``ec03508``,
+with an empty build folder: synthesis, the layout with its ECO and threshold voltage
+stages (the final DEF equals route-14's byte for byte), the views, the sign-off run
+with the release bars, then the own scripts, in 39 min 52 s::
+
+  PASS  rebuilt      6 of 6 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 251 s
+  PASS  clocks       16 of 16 items passed, 788 s
+  PASS  power        4 of 4 items passed, 923 s
+  PASS  mutants      2 of 2 items passed, 1120 s
+  PASS  rtl          7 of 7 items passed, 1936 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 142 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_delivery_cycles=4196 synth_cells=82306 die_area_um2=64373 core_area_um2=62156
+    cell_area_um2=15869 wire_length_um=8.1745e+05 power_mw=50.142 period_ns=0.889
+    setup_slack_ns=0.026207 hold_slack_ns=0.011805 timed_endpoints=94950 exceptions=9
+    excepted_endpoints=932 max_delays_ns=1.489
+  SIGNOFF PASS pdcch_frontend: 31 passed; not applicable: frozen, antenna, levels
+
+  X CHECK PASSED: 11 cases
+  FANOUT CHECK PASSED: no datapath flop above 24 sinks
+  VT CHECK PASSED: SLVT 4.5% of 90529 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 22941 flops shifted
+  hold_classes: PASS (2156 hold buffers in 3 s)
+  OUTLINE CHECK PASSED
+  VIEW CHECK PASSED
+  SRAM GATE PROOF PASSED: 4 units
+  PASS  sram_access: every access of 10 wrappers had its clock edge
+
+Its figures equal signoff-9's. The worst paths are in ``runs/paths.rst``.
