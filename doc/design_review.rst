@@ -290,8 +290,8 @@ those of ``runs/signoff.rst`` and ``runs/runs.csv``.
      - serious
      - Each ``access_next`` is the client's enable decode on the next-state values of
        its registers. A proof shows that every enabled cycle finds the gate open, and
-       the equivalence check compares the released RTL with a copy of the new RTL in
-       which each macro takes the ungated clock. The wrapper's assertion stays in
+       the equivalence check compares the released RTL with a synthesis of the new RTL
+       in which each macro takes the ungated clock. The wrapper's assertion stays in
        every run.
      - see :doc:`verification` (SRAM clock gates)
    * - DR-17
