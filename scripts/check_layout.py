@@ -28,6 +28,10 @@ PIN_SIDES = [(r"^(tone_|serving_|scan_)", "west"),
 CHAIN_CLOCKS = ["core_clk"] * 7 + ["fabric_clk"]
 CHAIN_SPREAD_MAX = 1.10
 
+# Cells that timing repair puts on a net with one input A and one output Y: buffers,
+# delay cells and inverters, the clock inverters included
+REPEATERS = ("BUF", "HB", "INV", "CKINV")
+
 # Routing layers
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_TOP_LAYERS = {"M8", "M9"}
@@ -321,7 +325,7 @@ def check_chains(design):
                 continue
             found.append(current)
             for inst, pin in loads.get(current, []):
-                if pin == "A" and inst != "PIN" and components[inst]["master"].startswith(("BUF", "INV")):
+                if pin == "A" and inst != "PIN" and components[inst]["master"].startswith(REPEATERS):
                     frontier.append(pin_net.get((inst, "Y")))
         return found
 
@@ -367,7 +371,7 @@ def check_chains(design):
                 continue
             if pin in ("SE",):
                 enable_pins += 1
-            elif pin == "A" and components[inst]["master"].startswith(("BUF", "INV")):
+            elif pin == "A" and components[inst]["master"].startswith(REPEATERS):
                 frontier.append(pin_net.get((inst, "Y")))
     check(enable_pins >= len(flops), f"scan_en reaches {enable_pins} SE pins for {len(flops)} scan flops")
     check(len(visited) > 1 or not flops, f"scan_en drives a buffer tree of {len(visited) - 1} nets")
