@@ -8,10 +8,10 @@ soft values to the shared Viterbi decoder on its east edge, and is configured ov
 AHB-Lite on its north edge. This page tells you what you receive, how the views are
 built, and what the block asks of the modem around it.
 
-Figures marked signoff-10 come from the release sign-off run of that name on the
-final layout of release 1.1, that of run route-14 (``runs/signoff.rst``), and the
-clock and pin figures from ``make views`` on the same layout. Each table names its
-source.
+Figures marked signoff-9 come from the sign-off run of that name on the final layout
+of release 1.1, that of run route-14, whose release run signoff-11 gave the same
+figures (``runs/signoff.rst``), and the clock and pin figures from ``make views`` on
+the same layout. Each table names its source.
 
 Views
 -----

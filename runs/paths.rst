@@ -1,8 +1,9 @@
 Worst paths of the release run
 ==============================
 
-Excerpts of the sign-off timing reports of run signoff-10 (the release run of release
-1.1 on commit ``ec03508``, layout route-14), mode ``func``. The clock tree lines are
+Excerpts of the sign-off timing reports of run signoff-10 (the first release run of
+release 1.1, on commit ``ec03508``, layout route-14), mode ``func``. The release run
+signoff-11 on ``b45ce71`` has the same layout and the same slacks. The clock tree lines are
 cut where marked. The paths of release 1.0 (signoff-8, route-13) follow.
 
 Worst setup path at SS (signoff-10)

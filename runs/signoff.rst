@@ -232,8 +232,8 @@ clock gates).
 The five goals of the configuration hold: delivery, die area, power at most 71.2 mW,
 setup at least 20 ps and hold at least 8 ps.
 
-signoff-10: release 1.1 (route-14)
-----------------------------------
+signoff-10: first release run of release 1.1 (route-14)
+-------------------------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``ec03508``,
 with an empty build folder: synthesis, the layout with its ECO and threshold voltage
@@ -265,4 +265,44 @@ with the release bars, then the own scripts, in 39 min 52 s::
   SRAM GATE PROOF PASSED: 4 units
   PASS  sram_access: every access of 10 wrappers had its clock edge
 
-Its figures equal signoff-9's. The worst paths are in ``runs/paths.rst``.
+Its figures equal signoff-9's. The worst paths are in ``runs/paths.rst``. CI of
+``ec03508`` then failed one step: the layout check after placement found ``scan_en``
+at only 22,341 of the 22,941 scan enable pins, because the placement repair had put a
+``CKINVDCx20`` on the scan enable tree and the check's trace followed only ``BUF`` and
+``INV`` cells. The scan shift simulation of this run had passed. Commit ``b45ce71``
+lets the trace follow every repeater the repair uses, and the release was made again.
+
+signoff-11: release 1.1 (route-14)
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``b45ce71``,
+with an empty build folder, in 25 min 4 s. The final DEF equals route-14's byte for
+byte, and every figure equals signoff-10's and signoff-9's::
+
+  PASS  rebuilt      6 of 6 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 254 s
+  PASS  power        4 of 4 items passed, 714 s
+  PASS  clocks       16 of 16 items passed, 809 s
+  PASS  rtl          7 of 7 items passed, 1019 s
+  PASS  mutants      2 of 2 items passed, 1062 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 128 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_delivery_cycles=4196 synth_cells=82306 die_area_um2=64373 core_area_um2=62156
+    cell_area_um2=15869 wire_length_um=8.1745e+05 power_mw=50.142 period_ns=0.889
+    setup_slack_ns=0.026207 hold_slack_ns=0.011805 timed_endpoints=94950 exceptions=9
+    excepted_endpoints=932 max_delays_ns=1.489
+  SIGNOFF PASS pdcch_frontend: 31 passed; not applicable: frozen, antenna, levels
+
+  X CHECK PASSED: 11 cases
+  FANOUT CHECK PASSED: no datapath flop above 24 sinks
+  VT CHECK PASSED: SLVT 4.5% of 90529 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 22941 flops shifted
+  hold_classes: PASS (2156 hold buffers in 2 s)
+  OUTLINE CHECK PASSED
+  VIEW CHECK PASSED
+  SRAM GATE PROOF PASSED: 4 units
+  PASS  sram_access: every access of 10 wrappers had its clock edge
+
+CI (``.ci/run`` from a fresh clone of ``b45ce71`` with an empty HOME) passed all four
+steps in 666 s, the layout check after placement included.
