@@ -33,14 +33,19 @@ A candidate occupies one of two candidate slots, which alternate. The gather tak
 candidate in its slot twice, for size 0 and then size 1, and writes each decode into the
 free soft buffer while the other soft buffer streams the previous decode.
 
+.. _search-spaces:
+
 Search spaces
 -------------
 
 The PDCCH list follows TS 36.213, section 9.1.1. With ``N`` = ``pdcch_cce_count``, the
-candidate ``m`` of level ``L`` starts at CCE ``L ((Y + m) mod floor(N / L))``, with ``Y = 0``
-in the common space and ``Y = Y_k`` in the UE-specific space, where
-``Y_k = 39827 Y_(k-1) mod 65537``, ``Y_(-1)`` is the RNTI and ``k`` is the subframe of
-``pdcch_record``. A level with ``floor(N / L) = 0`` has no candidates. The order is:
+candidate ``m`` of level ``L`` starts at CCE ``L ((Y + m + M(L) n_CI) mod floor(N / L))``,
+with ``Y = 0`` and ``n_CI = 0`` in the common space and ``Y = Y_k`` in the UE-specific
+space, where ``Y_k = 39827 Y_(k-1) mod 65537``, ``Y_(-1)`` is the RNTI and ``k`` is the
+subframe of ``pdcch_record``. ``M(L)`` is the level's candidate count in the UE-specific
+space (6, 6, 2 and 2 for ``L`` = 1, 2, 4 and 8), and ``n_CI`` is ``carrier_indicator``
+while ``carrier_indicator_enable`` is set and 0 while it is clear. A level with
+``floor(N / L) = 0`` has no candidates. The order is:
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +59,7 @@ in the common space and ``Y = Y_k`` in the UE-specific space, where
    * - common
      - 4, 8
      - 4, 2
-     - ``dci_size_1``
+     - ``dci_size_1``, or ``common_dci_size_1`` while ``carrier_indicator_enable`` is set
      - ``dci_size_common``
    * - UE-specific
      - 1, 2, 4, 8
@@ -65,11 +70,11 @@ in the common space and ``Y = Y_k`` in the UE-specific space, where
 A space is left out when its enable bit is clear. Candidates of one level are taken with
 ``m`` ascending, and the two sizes of one candidate follow each other, size 0 first.
 
-The EPDCCH list follows TS 36.213, section 9.1.4, for one set with ``b = 0``. The set has
-``N_ECCE = 4 P`` ECCEs for ``P`` pairs. ``Y`` is hashed as above (``A = 39827``,
-``D = 65537``) from the RNTI and subframe of ``epdcch_record``. Candidate ``m`` of level
-``L`` starts at ECCE ``L ((Y + floor(m N_ECCE / (L M))) mod (N_ECCE / L))``, where ``M`` is
-the level's field of ``epdcch_candidates``. Levels run from 1 to 32 and are skipped when
+The EPDCCH list follows TS 36.213, section 9.1.4, for one set with ``b = n_CI`` as above.
+The set has ``N_ECCE = 4 P`` ECCEs for ``P`` pairs. ``Y`` is hashed as above
+(``A = 39827``, ``D = 65537``) from the RNTI and subframe of ``epdcch_record``. Candidate
+``m`` of level ``L`` starts at ECCE ``L ((Y + floor(m N_ECCE / (L M)) + n_CI) mod (N_ECCE / L))``,
+where ``M`` is the level's field of ``epdcch_candidates``. Levels run from 1 to 32 and are skipped when
 ``L > N_ECCE`` or ``M = 0``. Both sizes use ``epdcch_dci_size_1`` and then
 ``epdcch_dci_size_2``.
 

@@ -60,7 +60,7 @@ to a staging register checks and commits the new value.
    * - ``ahb_hsize`` other than 2 (word), or ``ahb_haddr[1:0]`` not 0
      - ERROR
      - none
-   * - Offset not in the register table (0x02C, 0x038, 0x03C, 0x04C and above)
+   * - Offset not in the register table (0x038, 0x03C, 0x04C and above)
      - ERROR
      - none
    * - Write to ``ID``, ``STATUS`` or ``PHASES``
@@ -97,6 +97,8 @@ A staged configuration is invalid, and its commit is refused, when any of these 
 - ``serving_cell_id`` is above 503, or an enabled aggressor's ``cell_id`` is above 503,
 - ``common_enable`` is 1 and ``dci_size_1`` or ``dci_size_common`` is outside 17 to 80,
 - ``ue_enable`` is 1 and ``dci_size_1`` or ``dci_size_2`` is outside 17 to 80,
+- ``carrier_indicator_enable`` and ``common_enable`` are both 1 and ``common_dci_size_1``
+  is outside 17 to 80,
 - ``pair_code`` is 3,
 - ``EPDCCH.enable`` is 1 and any of ``EPDCCH_SIZES`` is outside 17 to 80, the PRB of
   a configured pair (pairs 0 to 1, 0 to 3 or 0 to 7) is ``n_rb`` or above, the PRB of

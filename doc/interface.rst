@@ -135,7 +135,7 @@ Registers
 ---------
 
 Every register is 32 bits wide and word aligned. Reserved bits read as 0 and
-ignore writes. Registers at 0x004 to 0x028 are staging registers: they take
+ignore writes. Registers at 0x004 to 0x02C are staging registers: they take
 effect in the core only after a commit (see :ref:`commit`).
 
 Only word accesses are answered with OKAY, with no wait state. A byte or halfword
@@ -198,10 +198,14 @@ rules, with the ERROR cases of ``COMMIT`` and ``SUBFRAME``, are in
      - ``EPDCCH_CANDIDATES``
      - RW
      - Candidates per aggregation level, 4 bits each: [3:0] level 1 (2), [7:4] level 2 (4), [11:8] level 4 (2), [15:12] level 8 (2), [19:16] level 16 (1), [23:20] level 32 (0)
+   * - 0x02C
+     - ``CARRIER``
+     - RW
+     - [2:0] ``carrier_indicator`` (0), [8] ``carrier_indicator_enable`` (0), [22:16] ``common_dci_size_1`` (0)
    * - 0x030
      - ``COMMIT``
      - RW
-     - Write [0] = 1 to commit 0x004 to 0x028, a write of 0 does nothing. ERROR while
+     - Write [0] = 1 to commit 0x004 to 0x02C, a write of 0 does nothing. ERROR while
        the core is not active, a commit is pending, or the staged configuration is
        invalid (:ref:`register-access`). Reads [0] = commit pending.
    * - 0x034
@@ -232,3 +236,15 @@ rules, with the ERROR cases of ``COMMIT`` and ``SUBFRAME``, are in
        at 256 and is cleared by a core reset.
 
 DCI sizes are the code block sizes K with the 16-bit CRC, from 17 to 80.
+
+``CARRIER`` serves cross-carrier scheduling (TS 36.213, sections 9.1.1 and 9.1.4). Set
+``carrier_indicator_enable`` when the scheduling cell's DCI formats carry the carrier
+indicator field, and ``carrier_indicator`` to the value ``n_CI`` of the carrier whose
+candidates this instance decodes. The UE-specific PDCCH space and the EPDCCH set then
+start at the offsets of :ref:`search-spaces`. The field lengthens format 0/1A in the
+UE-specific space only, so the common space then decodes its size 0 with
+``common_dci_size_1`` in place of ``PDCCH.dci_size_1``. Set ``dci_size_1``,
+``dci_size_2`` and ``EPDCCH_SIZES`` to the sizes with the field. With the enable clear,
+``carrier_indicator`` and ``common_dci_size_1`` are ignored, and the block behaves as
+without the register. A read returns the fields as written, like the other staging
+registers, and ``CARRIER`` takes effect only with a commit.
