@@ -24,9 +24,14 @@ read_liberty $libraries
 # negative-edge flops; scan flops and clock gates only come from the RTL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* DHL* DLL* DFFASRHQNx1_* ICG*}
 
-# Read the RTL, package first
-set sources [lsort [glob rtl/*.sv]]
-set package rtl/pdcch_pkg.sv
+# Read the RTL, package first, from SYNTH_SOURCE where a patched copy is
+# synthesized
+set source_root .
+if {[info exists ::env(SYNTH_SOURCE)]} {
+  set source_root $::env(SYNTH_SOURCE)
+}
+set sources [lsort [glob $source_root/rtl/*.sv]]
+set package $source_root/rtl/pdcch_pkg.sv
 set sources [linsert [lsearch -all -inline -not -exact $sources $package] 0 $package]
 read_rtl -top pdcch_frontend {*}$sources
 

@@ -32,6 +32,16 @@ $(NETLIST): $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) tools/synthesize.
 	python3 tools/unit_cells.py $(NETLIST) | tail -2
 	cat $(SYNTH_FOLDER)/unit_cells.txt
 
+# Synthesis of release 1.2's patched copy, with the same script and libraries
+ECO1_SYNTH_FOLDER := $(ECO1)/synth
+ECO1_NETLIST := $(ECO1_SYNTH_FOLDER)/pdcch_frontend.v
+
+$(ECO1_NETLIST): $(ECO1_APPLIED) $(wildcard constraints/*.sdc) tools/synthesize.tcl
+	mkdir -p $(ECO1_SYNTH_FOLDER)
+	SYNTH_SOURCE=$(ECO1_SOURCE) gatesyn tools/synthesize.tcl $(ECO1_SYNTH_FOLDER) > $(ECO1_SYNTH_FOLDER)/synthesis.log 2>&1 \
+	  || (tail -20 $(ECO1_SYNTH_FOLDER)/synthesis.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO1_SYNTH_FOLDER)/synthesis.log
+
 # A new netlist, constraint or layout setting starts the layout afresh,
 # because the flow does not track its hooks
 LAYOUT_NETLIST := $(LAYOUT_RESULTS)/1_2_yosys.v
