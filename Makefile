@@ -3,7 +3,29 @@
 .PHONY: synth floorplan place check-layout clean
 .PHONY: cts route eco recover final picture signoff
 
+# Release 1.2 adds the carrier indicator as a functional ECO on release 1.1,
+# whose RTL, bench and layout scripts stay as they are. The patches of the
+# RTL, the bench and the model are applied to a copy in the build folder.
+ECO1 := build/eco1
+ECO1_SOURCE := $(ECO1)/src
+ECO1_APPLIED := $(ECO1_SOURCE)/applied
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+
 include tools/tools.mk
+
+.PHONY: eco1-sources eco1-synth
+eco1-sources: $(ECO1_APPLIED)
+
+$(ECO1_APPLIED): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.py)
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb model $(ECO1_SOURCE)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+eco1-synth: $(ECO1_NETLIST)
 
 synth: $(NETLIST)
 
