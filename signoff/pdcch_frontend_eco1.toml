@@ -1,0 +1,85 @@
+# PDCCH/EPDCCH front end, release 1.2: sign-off of the carrier indicator ECO
+include = "signoff/pdcch_frontend_eco1.limits.toml"
+design = "eco/eco1/design.json"
+patience = 3
+
+# Release 1.1 floors: workload power at TT, 10% below the 79.1 mW of
+# release 1.0
+[[goal]]
+figure = "power_mw"
+max = 71.2
+
+# Slack floors that the power recovery keeps, worst over both modes
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+# The ECO's layout, and the synthesis of the patched RTL that its cones
+# come from
+[files]
+synth = "build/eco1/synth/pdcch_frontend.v"
+def = "build/eco1/final/pdcch_frontend.def"
+gds = "build/eco1/final/pdcch_frontend.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdcch_frontend_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdcch_frontend_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# Reset ports are asynchronous and enter two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "reset ports are asynchronous and enter two-flop synchronizers"
+
+# Handshake requests and acknowledges, and the core's reset state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.commit_request", "u_register_file.record_request", "u_register_file.status_acknowledge", "u_config_shadow.commit_acknowledge", "u_config_shadow.record_acknowledge", "u_config_shadow.status_request", "u_config_shadow.core_active"]
+reason = "four-phase handshake levels and the core's out-of-reset level, each through a two-flop synchronizer"
+
+# Held buses, sampled only after their synchronized request
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.commit_config"]
+to = ["u_config_shadow.staging"]
+reason = "the committed configuration is held from before the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.record_bus"]
+to = ["u_config_shadow.subframe_record"]
+reason = "the subframe record is held from before the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_shadow.status_bus"]
+reason = "the status bus is held while its request is high and is captured only on the synchronized request"
+
+# AHB-Lite inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are taken as single transfers, protection is ignored, and only htrans[1] tells an active transfer"
+
