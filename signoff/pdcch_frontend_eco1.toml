@@ -25,6 +25,14 @@ synth = "build/eco1/synth/pdcch_frontend.v"
 def = "build/eco1/final/pdcch_frontend.def"
 gds = "build/eco1/final/pdcch_frontend.gds"
 
+# The ECO starts from release 1.1's final layout, whose ports, pins, outline
+# and placement it keeps
+[frozen]
+start = "build/flow/final/pdcch_frontend.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill cells are taken out where the ECO's cells go, and the rows are filled again after routing"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pdcch_frontend_func.sdc"]
