@@ -316,3 +316,64 @@ those of ``runs/signoff.rst`` and ``runs/runs.csv``.
      - The SRAM gates come first and are measured; the threshold voltage stage runs
        with floors, and the other levers are recorded with their ceilings.
      - ``runs/power.rst``
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 (the carrier indicator as a functional ECO on release 1.1) was
+reviewed before the work (DR-20 to DR-24). Run names are those of ``runs/signoff.rst``
+and ``runs/eco1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - At 20 MHz FDD with the field configured, format 1A with CRC is 44 bits in the
+       common space and 47 in the UE-specific space (TS 36.212, section 5.3.3.1), but
+       the combiner decodes the first size of both spaces from ``dci_size_1``. Either
+       the common formats or the UE-specific format 0/1A would then fail their CRC,
+       even at ``n_CI = 0``. The padding rules make the gap other than 3 bits at some
+       bandwidths.
+     - serious
+     - ``CARRIER`` holds ``carrier_indicator_enable`` and a first size of the common
+       space, ``common_dci_size_1``, beside ``n_CI``. With the enable clear the common
+       space uses ``dci_size_1`` as in release 1.1.
+     - a bench run with both first sizes in one subframe (``runs/eco1.rst``)
+   * - DR-21
+     - Reported: soft buffers sized for 3 x 73 entries would overflow at 3 x 76 with
+       the field.
+     - none
+     - No fault: the soft buffers hold 3 x 80 entries, and the interface already
+       allows sizes from 17 to 80.
+     - a bench run with the largest formats and the field on both channels
+   * - DR-22
+     - A new shadow bit clocked from the nearest core leaf can land below a soft
+       buffer's clock gate and miss a commit for a whole subframe. A staging bit on
+       another register's write gate is written only with that register, and a sink on
+       an SRAM branch moves that macro's lead.
+     - serious
+     - Each new register is clocked below the gate of the rest of its register word,
+       never from an SRAM or port register branch.
+     - the ECO configuration's ``rtl`` and ``gatesim`` checks, and the clock report's
+       leads and skew on the ECO layout
+   * - DR-23
+     - Every empty site of route-14 holds a fill cell, so new cells need fill taken
+       out, and each fill cell taken out fails a frozen placement that keeps them.
+     - moderate
+     - The ECO takes fill out only where it places cells and fills the rows again
+       after routing. The frozen table excepts fill cells with that reason, and tap
+       cells stay frozen.
+     - the ECO configuration's ``frozen`` check
+   * - DR-24
+     - The fabric staging bits sit beside the core side of the commit handshake, so
+       the nearest scan chain can be a core chain, which mixes the two clocks in shift.
+     - moderate
+     - Each new register goes into the nearest chain of its own clock, next to a flop
+       on the same leaf, the shortest chains first.
+     - ``scripts/scan_check`` (shift through every chain) on the ECO layout
