@@ -18,7 +18,7 @@ clock is acted on by a register of the other clock at most four of its edges lat
 Normal operation
 ----------------
 
-You write the staging registers (0x004 to 0x028), then write 1 to ``COMMIT``. The
+You write the staging registers (0x004 to 0x02C), then write 1 to ``COMMIT``. The
 configuration crosses into the core within a few cycles and takes effect at the next
 subframe start, that is the first RE of symbol 0 of any subframe. From then on, for
 every subframe ``n`` you write ``SUBFRAME`` with ``n``, its CFI and its RNTI once the

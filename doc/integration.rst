@@ -353,10 +353,10 @@ ERROR response and changes nothing. The full map is in :doc:`interface`.
    * - 0x000
      - ``ID``
      - 0x5044_4331
-   * - 0x004 to 0x028
+   * - 0x004 to 0x02C
      - staging
-     - Cell, aggressors, estimator, PDCCH and EPDCCH configuration, taken by
-       ``COMMIT``
+     - Cell, aggressors, estimator, PDCCH and EPDCCH configuration and the carrier
+       indicator, taken by ``COMMIT``
    * - 0x030
      - ``COMMIT``
      - Write 1 to commit the staging registers; reads 1 while pending
