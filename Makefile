@@ -27,6 +27,11 @@ $(ECO1_APPLIED): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.p
 
 eco1-synth: $(ECO1_NETLIST)
 
+# Proof that the patched RTL equals release 1.1 while CARRIER stays at reset
+.PHONY: eco1-equivalence
+eco1-equivalence: eco1-sources
+	scripts/eco1_equivalence
+
 synth: $(NETLIST)
 
 floorplan: layout_floorplan
