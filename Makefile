@@ -27,6 +27,17 @@ $(ECO1_APPLIED): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.p
 
 eco1-synth: $(ECO1_NETLIST)
 
+# Logic cones of the ECO: the changes that the layout ECO makes to release
+# 1.1's routed database, from its netlist and the synthesis of the patched RTL
+ECO1_CONES := $(ECO1)/cones
+ECO1_DATABASE_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+ECO1_DATABASE_DEF ?= $(FINAL_FOLDER)/pdcch_frontend.def
+
+.PHONY: eco1-cones
+eco1-cones: $(ECO1_NETLIST)
+	python3 scripts/eco_cones.py --database $(ECO1_DATABASE_NETLIST) --def $(ECO1_DATABASE_DEF) \
+	  --synthesis $(ECO1_NETLIST) --out $(ECO1_CONES)
+
 synth: $(NETLIST)
 
 floorplan: layout_floorplan
