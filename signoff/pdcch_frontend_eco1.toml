@@ -91,3 +91,12 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, protection is ignored, and only htrans[1] tells an active transfer"
 
+
+# An added cell dropped from the ECO's changes, which the cone derivation's
+# self-check must refuse
+[[fault]]
+name = "eco_cell_dropped"
+build = "python3 tests/faults/eco_cones_drop_cell.py scripts/eco_cones.py"
+command = "python3 scripts/eco_cones.py --database build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v --def build/flow/final/pdcch_frontend.def --synthesis build/eco1/synth/pdcch_frontend.v --out build/faults/eco_cones"
+says = "ECO CONES FAILED: edited database"
+needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v", "build/flow/final/pdcch_frontend.def", "build/eco1/synth/pdcch_frontend.v"]
