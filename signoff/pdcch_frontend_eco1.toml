@@ -100,3 +100,11 @@ build = "python3 tests/faults/eco_cones_drop_cell.py scripts/eco_cones.py"
 command = "python3 scripts/eco_cones.py --database build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v --def build/flow/final/pdcch_frontend.def --synthesis build/eco1/synth/pdcch_frontend.v --out build/faults/eco_cones"
 says = "ECO CONES FAILED: edited database"
 needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v", "build/flow/final/pdcch_frontend.def", "build/eco1/synth/pdcch_frontend.v"]
+
+# The common space's first size taken from common_dci_size_1 whatever the
+# carrier indicator enable holds, which the equivalence with release 1.1 finds
+[[fault]]
+name = "common_size_without_enable"
+build = "make --no-print-directory eco1-sources && python3 tests/faults/common_size_without_enable.py build/eco1/src/rtl/candidate_combiner.sv"
+command = "make --no-print-directory eco1-equivalence"
+says = "ECO EQUIVALENCE FAILED: register u_frontend.u_candidate_combiner.u_llr_gather.length[6:0] differs"
