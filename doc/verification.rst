@@ -625,6 +625,116 @@ and left out of the aggressor RAM's flag, was tried on a copy of the RTL: the in
 side proof did not finish within its 600 s limit, which the script counts as a
 failure, but gave no trace. Whether a bench run reaches that case was not measured.
 
+Release 1.2 equivalence
+-----------------------
+
+``make eco1-equivalence`` proves that the patched RTL of release 1.2
+(``build/eco1/src/rtl``, written by ``make eco1-sources``) behaves as the RTL of
+release 1.1 as long as software never accesses ``CARRIER``. In every cycle, with no
+bound, it compares every output port, every input pin of the ten macros and the next
+value of every register of release 1.1 with its namesake in the patched RTL. The
+script, ``scripts/eco1_equivalence``, prints what it holds and assumes as it runs and
+ends with ``ECO EQUIVALENCE PASSED`` or ``ECO EQUIVALENCE FAILED`` and the reason. It
+exits with 1 on a difference and with 2 when it cannot run (a missing tool or file, a
+time-out, a solver that gives no answer).
+
+Both RTLs are elaborated inside ``tests/eco1_equivalence/no_carrier_access.sv``, which
+hands them the same address. A transfer to word 0x02C (``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` high) is moved to 0x038, which neither release maps, so both answer
+it with ERROR. The input sequences that reach the two designs are therefore exactly
+those without a ``CARRIER`` access, reads included. ``scan_en`` is held at 0. Every
+other input, both resets included, is free in every cycle, and the outputs of each
+macro are inputs shared by the two designs.
+
+Yosys elaborates each RTL (``read_slang``, with the assertions left out), flattens it
+and keeps every register. The script cuts each register into an input for its present
+value and outputs for its next value and its clock, and builds a check of one step
+with the two designs side by side. ABC solves it with no conflict limit. A clock input
+is 1 in a step in which that clock rises, so the two clocks may rise in any order or
+together. ``tests/eco1_equivalence/clock_gate_cell.sv`` stands in for the clock gate
+cell and lets an edge through when the enable is 1, which is the value that the cell's
+latch holds at the edge.
+
+The step starts from any pair of states that meets the start condition below. The
+check shows that for every input the two designs give the same outputs and macro pins,
+and that the next pair of states meets the condition again. By induction the designs
+then agree in every later cycle, through any reset of either clock domain. Registers
+are paired by name and bit index. The new fields sit at the top of ``config_t``, so
+the bits of release 1.1 keep their indices in every copy of the configuration.
+
+.. list-table:: Start condition
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Registers
+     - Condition
+   * - every register of release 1.1
+     - equals its namesake in the patched RTL
+   * - ``write_phase`` and ``write_word`` of the register file
+     - no write to 0x02C in its data phase
+   * - the new bits of the register file's ``staging``, ``tone_config``,
+       ``pdcch_config`` and ``config_copy``
+     - 0
+   * - the new bits of ``commit_config``
+     - 0 while ``commit_request`` or one of its two synchronizer stages in
+       ``config_shadow`` is 1
+   * - the new bits of the core ``staging``
+     - 0 while ``staging_valid`` is 1
+   * - the new bits of ``symbol_config`` in the tone input
+     - none, since nothing reads them
+
+The commit bus, the core staging and ``symbol_config`` have no reset in either
+release, so the condition lets their new bits hold anything while they cannot be
+copied on or read. Every other new bit has a reset to 0 and is written only by a
+``CARRIER`` write or from another new bit. The proof therefore covers every run from a
+common start that meets the condition, such as both designs with the new register at
+its reset value and no transfer in flight. It does not cover a start in which those
+bits hold other values from power-up: there a register without a reset,
+such as the search space's ``quotient``, can load another value in the cycle before the
+reset reaches it, which the check would count as a difference although that value is
+overwritten before it is read.
+
+.. list-table:: Result on the patch of ``eco/eco1``
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Figure
+   * - registers of release 1.1
+     - 2,052 (24,096 bits), every bit paired by name
+   * - new register bits
+     - 77, 11 in each of the seven configuration copies of the table
+   * - output ports compared
+     - 9 (79 bits, ``scan_out`` included)
+   * - macro input pins compared
+     - 50 (1,902 bits)
+   * - points of the step check
+     - 2,112, all proved
+   * - run time
+     - 50 to 60 s (two Yosys runs side by side, then one)
+
+Note these limits. Undefined values of the RTL (an array read out of range, a value
+that no branch assigns) are taken as 0 in both designs, and the script prints how many
+bits that concerns (17,353 in release 1.1 and 17,428 in the patched RTL). A patch that
+renames or renumbers a register of release 1.1 fails the check, and a new register that
+is not 0 while ``CARRIER`` holds its reset value needs its own row in the start
+condition, which the script holds with the register file's and the handshake's names.
+
+The planted fault ``common_size_without_enable`` of the ECO's sign-off configuration
+drops ``carrier_indicator_enable`` from the common space's size select in the patched
+copy, so the common space takes ``common_dci_size_1`` (0 at reset) as its first size.
+The check then fails on the gather's ``length`` and ``segment_left``, the code length of
+a request. Without the address move of the harness the check fails as well, on
+``ahb_hreadyout``, ``ahb_hresp`` and ``write_phase``, because release 1.1 answers a
+transfer to 0x02C with ERROR and the patched RTL with OKAY.
+
+The equivalence checker of the layout's checks was tried first, with the same harness
+around both RTLs. It proved release 1.1 against itself but gave no answer for the
+patched RTL within 600 s, even with the new bits tied to 0, because the state that
+separates the two designs, a ``CARRIER`` write in its data phase, is excluded only by a
+relation between two registers that its search does not find. ``tools/README.rst``
+gives the details.
+
 Planted faults
 --------------
 
