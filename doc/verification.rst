@@ -730,7 +730,7 @@ transfer to 0x02C with ERROR and the patched RTL with OKAY.
 
 The equivalence checker of the layout's checks was tried first, with the same harness
 around both RTLs. It proved release 1.1 against itself but gave no answer for the
-patched RTL within 600 s, even with the new bits tied to 0, because the state that
+patched RTL within its 600 s budget, even with the new bits tied to 0, because the state that
 separates the two designs, a ``CARRIER`` write in its data phase, is excluded only by a
 relation between two registers that its search does not find. ``tools/README.rst``
 gives the details.
