@@ -7,8 +7,11 @@
 OWN_THREADS ?= 3
 OWN_SIMULATOR := poppy sim --threads $(OWN_THREADS) --build-threads $(OWN_THREADS)
 KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-MACRO_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/ICGx2_ASAP7_75t_L.sv
+
+# RTL and bench files of a design file, such as a patched copy's
+OWN_DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(OWN_DESIGN)'))['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(OWN_DESIGN)'))['bench']['files']))")
 
 # Four-state run of one bench case from power-up, registers and memories at X
 OWN_X_FOLDER ?= build/own/x_check
@@ -18,7 +21,7 @@ OWN_X_CHECKS ?= tb/invariants/solve_margin_check.sv
 four_state_simulation:
 	mkdir -p $(OWN_X_FOLDER)
 	$(OWN_SIMULATOR) --cache $(OWN_X_FOLDER)/cache --top x_check_tb \
-	  $(RTL_FILES) $(MACRO_MODELS) tb/pdcch_frontend_tb.sv $(OWN_X_CHECKS) $(OWN_X_BENCH) \
+	  $(RTL_FILES) $(BENCH_FILES) $(OWN_X_CHECKS) $(OWN_X_BENCH) \
 	  +test=$(OWN_X_TEST)
 
 # Bench case with a probe in every SRAM wrapper that counts its accesses and
@@ -28,7 +31,7 @@ OWN_ACCESS_TEST ?= workload
 sram_access_simulation:
 	mkdir -p $(OWN_ACCESS_FOLDER)
 	$(OWN_SIMULATOR) --cache $(OWN_ACCESS_FOLDER)/cache --top pdcch_frontend_tb \
-	  $(RTL_FILES) $(MACRO_MODELS) tb/pdcch_frontend_tb.sv tests/sram_access/sram_access_probe.sv \
+	  $(RTL_FILES) $(BENCH_FILES) tests/sram_access/sram_access_probe.sv \
 	  +test=$(OWN_ACCESS_TEST)
 
 # Scan shift of a stitched netlist with the kit's cell models, from X
