@@ -141,6 +141,9 @@ OWN_FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.def
 # Fewer than 8,000 hold buffers, the aim of the hold work in runs/hold.rst
 HOLD_BUFFERS_MAX := 7999
 
+# Register skew bound of the clock trees (specification, Clock tree)
+REGISTER_SKEW_MAX := 30
+
 .PHONY: own-checks
 own-checks:
 	@status=0; \
@@ -150,6 +153,7 @@ own-checks:
 	scripts/scan_check $(OWN_LAYOUT_DEF) || status=1; \
 	scripts/hold_classes $(OWN_LAYOUT_DEF) --max $(HOLD_BUFFERS_MAX) || status=1; \
 	scripts/outline_check --def $(OWN_FLOORPLAN_DEF) --netlist $(LAYOUT_RESULTS)/1_2_yosys.v || status=1; \
+	python3 scripts/clock_report.py --judge $(FINAL_FOLDER)/clock_report --leads --skew-max $(REGISTER_SKEW_MAX) || status=1; \
 	scripts/view_check --views $(VIEWS_FOLDER) --db $(VIEWS_DB) || status=1; \
 	scripts/sram_gate_proof || status=1; \
 	scripts/sram_access || status=1; \

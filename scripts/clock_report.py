@@ -4,9 +4,11 @@
 Measures each clock over all its registers and SRAM clock pins in a layout,
 one timer session per corner (scripts/clock_report.tcl), and fails where a
 register on a port path lies further from its clock's mean arrival than the
-limit, or where a clock has no built tree.
+limit, or where a clock has no built tree. With --leads it also fails an SRAM
+clock whose lead on the register mean at SS lies outside its window, and with
+--skew-max a register skew above that bound at any corner.
 
-  clock_report.py --def F.def [--spef F.spef] --out DIR
+  clock_report.py --def F.def [--spef F.spef] --out DIR [--leads] [--skew-max PS]
   clock_report.py --judge DIR      (judge latency files measured before)
 """
 
@@ -19,6 +21,21 @@ import sys
 
 CORNERS = {"slow": "SS", "fast": "FF"}
 FLAVOURS = ["L", "SL"]
+
+# Lead windows of the SRAM clocks at SS, in ps (specification, Clock tree).
+# The tone memories all take the least upper bound of the four.
+LEAD_WINDOWS_PS = {
+    "u_aggressor_ram": (35.0, 55.0),
+    "u_statistics_ram": (35.0, 87.0),
+    "u_serving_ram": (35.0, 163.0),
+    "u_llr_ram_0": (35.0, 112.0),
+    "u_llr_ram_1": (35.0, 118.0),
+    "u_llr_ram_2": (35.0, 259.0),
+    "u_tone_ram_0": (35.0, 149.0),
+    "u_tone_ram_1": (35.0, 149.0),
+    "u_tone_ram_2": (35.0, 149.0),
+    "u_tone_ram_3": (35.0, 149.0),
+}
 
 
 def platform_files(corner):
@@ -70,10 +87,11 @@ def measure(args):
         sys.exit(1)
 
 
-def judge(folder, limit):
+def judge(folder, limit, leads=False, skew_max=None):
     """Print the figures of each clock and corner; return the faults."""
     faults = []
     lines = []
+    seen_macros = set()
     for corner in CORNERS:
         path = os.path.join(folder, f"{corner}.tsv")
         if not os.path.exists(path):
@@ -111,6 +129,29 @@ def judge(folder, limit):
                 if abs(latency - mean) > limit:
                     faults.append(f"{clock} {CORNERS[corner]}: port register {pin} at {latency:.1f} ps, "
                                   f"{latency - mean:+.1f} ps from the mean {mean:.1f} (limit {limit:g})")
+            register_skew = max(registers) - min(registers)
+            if skew_max is not None and register_skew > skew_max:
+                faults.append(f"{clock} {CORNERS[corner]}: register skew {register_skew:.1f} ps "
+                              f"(limit {skew_max:g})")
+
+            # Lead of each SRAM clock on the register mean
+            if not macros or not leads:
+                continue
+            macro_leads = sorted((pin.split(".")[0], mean - latency) for _, _, latency, pin in macros)
+            lines.append(f"{clock:10s} {CORNERS[corner]}  SRAM leads  "
+                         + "  ".join(f"{name} {lead:.1f}" for name, lead in macro_leads))
+            if CORNERS[corner] != "SS":
+                continue
+            for name, lead in macro_leads:
+                seen_macros.add(name)
+                window = LEAD_WINDOWS_PS.get(name)
+                if window is None:
+                    faults.append(f"{clock} SS: SRAM clock of {name} has no lead window")
+                elif not window[0] <= lead <= window[1]:
+                    faults.append(f"{clock} SS: lead of {name} {lead:.1f} ps, window {window[0]:g} to {window[1]:g}")
+    if leads:
+        for name in sorted(set(LEAD_WINDOWS_PS) - seen_macros):
+            faults.append(f"SS: no SRAM clock pin of {name}")
     return lines, faults
 
 
@@ -123,6 +164,8 @@ def main():
     parser.add_argument("--out", help="folder for the latency files")
     parser.add_argument("--judge", help="judge the latency files in this folder, measuring nothing")
     parser.add_argument("--limit", type=float, default=30.0, help="port register offset from the mean, ps")
+    parser.add_argument("--leads", action="store_true", help="hold each SRAM clock lead at SS to its window")
+    parser.add_argument("--skew-max", type=float, help="largest register skew of a clock at any corner, ps")
     args = parser.parse_args()
     if args.judge:
         folder = args.judge
@@ -131,14 +174,19 @@ def main():
             parser.error("give --def and --out, or --judge")
         measure(args)
         folder = args.out
-    lines, faults = judge(folder, args.limit)
+    lines, faults = judge(folder, args.limit, args.leads, args.skew_max)
     for line in lines:
         print(line)
     for fault in faults[:20]:
         print("FAIL " + fault)
     if len(faults) > 20:
         print(f"FAIL ... {len(faults) - 20} more")
-    print(f"clock report: {'FAIL' if faults else 'PASS'} ({len(faults)} faults, limit {args.limit:g} ps)")
+    bounds = [f"port registers within {args.limit:g} ps"]
+    if args.skew_max is not None:
+        bounds.append(f"register skew within {args.skew_max:g} ps")
+    if args.leads:
+        bounds.append("SRAM leads in their windows")
+    print(f"clock report: {'FAIL' if faults else 'PASS'} ({len(faults)} faults; {', '.join(bounds)})")
     return 1 if faults else 0
 
 
