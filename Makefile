@@ -79,13 +79,14 @@ sram-paths:
 	  grep "^sram paths" build/sram_paths/$$corner.log | sed "s/^/$$corner /"; \
 	done
 
-# Full sign-off from the RTL: layout to GDS and the hand-off views, the
-# sign-off command, then the own scripts; a failure of either stops make with
-# its status
+# Full sign-off from the RTL: release 1.1's layout to GDS and its hand-off
+# views, the sign-off command, then the own scripts, and the same for the
+# ECO's layout of release 1.2; a failure of either stops make with its status
 signoff: final
 	$(MAKE) --no-print-directory views
 	signoff run signoff/pdcch_frontend.toml --out build/signoff/full $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory signoff-eco1
 
 clean: layout_clean
 
@@ -163,9 +164,9 @@ own-checks:
 # may replace; the GDS beside it is already merged with the cells and SRAMs
 VIEWS_DB ?= $(LAYOUT_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
-VIEWS_FOLDER := build/views
+VIEWS_FOLDER ?= build/views
 VIEWS_CORNERS := ss tt ff
-VIEWS_COMMITTED := views
+VIEWS_COMMITTED ?= views
 
 .PHONY: views views-update view-check
 views:
@@ -189,11 +190,59 @@ views:
 
 # Copy the small views into the repository, after a new final layout
 views-update:
+	mkdir -p $(VIEWS_COMMITTED)
 	cp $(VIEWS_FOLDER)/pdcch_frontend.lef $(VIEWS_FOLDER)/pdcch_frontend_pins.tsv $(VIEWS_FOLDER)/pdcch_frontend.sdc \
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_FOLDER)/pdcch_frontend_$(corner).lib) $(VIEWS_COMMITTED)/
 
 view-check:
 	scripts/view_check --views $(VIEWS_FOLDER) --db $(VIEWS_DB)
+
+# Release 1.2 on the ECO's final layout, which the layout ECO writes with its
+# database (make eco1-final)
+ECO1_FINAL := $(ECO1)/final
+ECO1_DEF := $(ECO1_FINAL)/pdcch_frontend.def
+ECO1_SPEF := $(ECO1_FINAL)/pdcch_frontend.spef
+ECO1_DESIGN := eco/eco1/design.json
+ECO1_OWN := build/own/eco1
+
+.PHONY: signoff-eco1 own-checks-eco1 eco1-views eco1-views-update eco1-view-check
+signoff-eco1: eco1-final $(ECO1_NETLIST)
+	$(MAKE) --no-print-directory eco1-views
+	signoff run signoff/pdcch_frontend_eco1.toml --out build/signoff/eco1 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks-eco1
+
+# Own sign-off scripts on the ECO: the patched copy's RTL and bench, and the
+# ECO's layout, views and database. The outline is release 1.1's, frozen, so
+# the check reads the ECO's final DEF with the synthesis of the patched RTL.
+own-checks-eco1: $(ECO1_APPLIED) $(ECO1_NETLIST)
+	@status=0; \
+	scripts/x_check --design $(ECO1_DESIGN) --out $(ECO1_OWN)/x_check || status=1; \
+	scripts/fanout_check $(ECO1_DEF) || status=1; \
+	scripts/vt_check $(ECO1_DEF) || status=1; \
+	scripts/scan_check $(ECO1_DEF) --out $(ECO1_OWN)/scan || status=1; \
+	scripts/hold_classes $(ECO1_DEF) --max $(HOLD_BUFFERS_MAX) || status=1; \
+	scripts/outline_check --def $(ECO1_DEF) --netlist $(ECO1_NETLIST) || status=1; \
+	python3 scripts/clock_report.py --def $(ECO1_DEF) --spef $(ECO1_SPEF) --out $(ECO1_FINAL)/clock_report \
+	  --leads --skew-max $(REGISTER_SKEW_MAX) || status=1; \
+	scripts/view_check --views $(ECO1_VIEWS_FOLDER) --db $(ECO1_VIEWS_DB) --out $(ECO1_OWN)/view_check || status=1; \
+	scripts/sram_gate_proof --design $(ECO1_DESIGN) --out $(ECO1_OWN)/sram_gate_proof || status=1; \
+	scripts/sram_access --design $(ECO1_DESIGN) --out $(ECO1_OWN)/sram_access || status=1; \
+	exit $$status
+
+# Hand-off views of the ECO, from the database that the layout ECO writes
+ECO1_VIEWS_DB ?= $(ECO1_FINAL)/pdcch_frontend.odb
+ECO1_VIEWS_GDS ?= $(ECO1_FINAL)/pdcch_frontend.gds
+ECO1_VIEWS_FOLDER ?= $(ECO1)/views
+
+eco1-views:
+	$(MAKE) --no-print-directory views VIEWS_DB=$(ECO1_VIEWS_DB) VIEWS_GDS=$(ECO1_VIEWS_GDS) \
+	  VIEWS_FOLDER=$(ECO1_VIEWS_FOLDER)
+
+eco1-views-update:
+	$(MAKE) --no-print-directory views-update VIEWS_FOLDER=$(ECO1_VIEWS_FOLDER) VIEWS_COMMITTED=views/eco1
+
+eco1-view-check:
+	scripts/view_check --views $(ECO1_VIEWS_FOLDER) --db $(ECO1_VIEWS_DB) --out $(ECO1_OWN)/view_check
 
 # Workload power of a sign-off build by group, kind and clock structure, at
 # TT with the leakage at SS. Both corners run at once, two threads each.
