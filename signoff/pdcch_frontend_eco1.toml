@@ -91,3 +91,123 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, protection is ignored, and only htrans[1] tells an active transfer"
 
+
+# Hand-off views of the ECO layout, built by make eco1-views and copied by
+# make eco1-views-update
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend.lef"
+built = "build/eco1/views/pdcch_frontend.lef"
+
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend_pins.tsv"
+built = "build/eco1/views/pdcch_frontend_pins.tsv"
+
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend.sdc"
+built = "build/eco1/views/pdcch_frontend.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend_ss.lib"
+built = "build/eco1/views/pdcch_frontend_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend_tt.lib"
+built = "build/eco1/views/pdcch_frontend_tt.lib"
+
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend_ff.lib"
+built = "build/eco1/views/pdcch_frontend_ff.lib"
+
+# Planted faults of release 1.1, on the ECO's layout, views and patched copy.
+# Each build damages the copied layout files in place, by relative path; an
+# RTL fault is patched into rtl/ and reaches the patched copy through make
+# eco1-sources, as an RTL change would.
+[[fault]]
+name = "joined_register_copies"
+build = "python3 tests/faults/join_register_copies.py build/eco1/final/pdcch_frontend.def"
+command = "scripts/fanout_check build/eco1/final/pdcch_frontend.def"
+says = "FAIL  u_candidate_combiner.epdcch_copy: 1 bits above 24"
+needs = ["build/eco1/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "slvt_first"
+build = "python3 tests/faults/slvt_logic.py build/eco1/final/pdcch_frontend.def"
+command = "scripts/vt_check build/eco1/final/pdcch_frontend.def"
+says = "VT CHECK FAILED: SLVT"
+needs = ["build/eco1/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "test_enable_tied_low"
+build = "python3 tests/faults/tie_test_enable.py build/eco1/final/pdcch_frontend.def"
+command = "scripts/scan_check build/eco1/final/pdcch_frontend.def --out build/own/eco1/scan"
+says = "SCAN CHECK FAILED"
+needs = ["build/eco1/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "port_data_without_reset"
+patch = "tests/faults/port_data_without_reset.patch"
+build = "make --no-print-directory eco1-sources"
+command = "scripts/x_check --design eco/eco1/design.json --out build/own/eco1/x_check workload"
+says = "X CHECK FAILED: 1 of 1 cases (workload)"
+
+[[fault]]
+name = "die_rounded_up"
+build = "python3 tests/faults/round_die.py build/eco1/final/pdcch_frontend.def"
+command = "scripts/outline_check --def build/eco1/final/pdcch_frontend.def --netlist build/eco1/synth/pdcch_frontend.v"
+says = "FAIL  die"
+needs = ["build/eco1/final/pdcch_frontend.def", "build/eco1/synth/pdcch_frontend.v"]
+
+[[fault]]
+name = "port_register_on_clock_root"
+build = "python3 tests/faults/register_on_clock_root.py build/eco1/final/pdcch_frontend.def"
+command = "python3 scripts/clock_report.py --def build/eco1/final/pdcch_frontend.def --spef build/eco1/final/pdcch_frontend.spef --out build/faults/eco1/clock_report --leads --skew-max 30"
+says = "FAIL core_clk SS: port register u_candidate_combiner.u_soft_output_buffer.out_valid"
+needs = ["build/eco1/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.spef"]
+
+# A configuration shadow register clocked from the aggressor memory's branch,
+# which launches a lead early and moves that lead, and the same memory's
+# clock taken off its branch to the root of the tree
+[[fault]]
+name = "register_on_sram_branch"
+build = "python3 tests/faults/register_on_sram_branch.py build/eco1/final/pdcch_frontend.def"
+command = "python3 scripts/clock_report.py --def build/eco1/final/pdcch_frontend.def --spef build/eco1/final/pdcch_frontend.spef --out build/faults/eco1/clock_report --leads --skew-max 30"
+says = "FAIL core_clk SS: register skew"
+needs = ["build/eco1/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.spef"]
+
+[[fault]]
+name = "sram_clock_on_root"
+build = "python3 tests/faults/register_on_clock_root.py build/eco1/final/pdcch_frontend.def --register u_aggressor_ram.u_macro --pin clk"
+command = "python3 scripts/clock_report.py --def build/eco1/final/pdcch_frontend.def --spef build/eco1/final/pdcch_frontend.spef --out build/faults/eco1/clock_report --leads --skew-max 30"
+says = "FAIL core_clk SS: lead of u_aggressor_ram"
+needs = ["build/eco1/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.spef"]
+
+[[fault]]
+name = "combiner_length_space"
+patch = "tests/faults/combiner_length_space.patch"
+build = "make --no-print-directory eco1-sources"
+fails = "bench"
+
+[[fault]]
+name = "scan_holds_bypassed"
+build = "python3 tests/faults/bypass_scan_holds.py build/eco1/final/pdcch_frontend.def"
+command = "scripts/hold_classes build/eco1/final/pdcch_frontend.def"
+says = "hold buffers not classified"
+needs = ["build/eco1/final/pdcch_frontend.def"]
+
+# A tone RAM access that the write queue does not flag a cycle ahead, which
+# no bench run reaches and the SRAM clock gate proof finds
+[[fault]]
+name = "queue_flag_takes_wrong_slot"
+patch = "tests/faults/queue_flag_takes_wrong_slot.patch"
+build = "make --no-print-directory eco1-sources"
+command = "scripts/sram_gate_proof --design eco/eco1/design.json --out build/own/eco1/sram_gate_proof queue"
+says = "SRAM GATE PROOF FAILED: 1 of 1 units (queue)"
+
+# The fast timing model written with the slow corner's figures, as a model
+# writer session that holds both corners does
+[[fault]]
+name = "fast_model_from_slow_corner"
+build = "python3 tests/faults/mix_model_corners.py build/eco1/views/pdcch_frontend_ss.lib build/eco1/views/pdcch_frontend_ff.lib"
+command = "make --no-print-directory eco1-view-check"
+says = "port figures differ from the flat layout"
+needs = ["build/eco1/final/pdcch_frontend.odb", "build/eco1/views/pdcch_frontend.def", "build/eco1/views/pdcch_frontend.gds", "build/eco1/views/pdcch_frontend.v", "build/eco1/views/pdcch_frontend.lef", "build/eco1/views/pdcch_frontend_ss.lib", "build/eco1/views/pdcch_frontend_tt.lib", "build/eco1/views/pdcch_frontend_ff.lib", "build/eco1/views/pdcch_frontend_ss.spef", "build/eco1/views/pdcch_frontend_tt.spef", "build/eco1/views/pdcch_frontend_ff.spef"]
