@@ -102,7 +102,7 @@ early:
 
 # Continuous integration: every step runs, each into its log, and the
 # summary counts the steps that passed and failed
-CI_STEPS := bench place equivalence early
+CI_STEPS := bench eco1_bench place equivalence early
 CI_LOGS := build/ci/logs
 
 ci:
@@ -126,13 +126,19 @@ ci:
 ci_bench:
 	signoff run signoff/pdcch_frontend.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
+# The ECO's bench, coverage and mutants on the patched copy
+CI_ECO1_CHECKS := lock,design,bench,coverage,mutants
+
+ci_eco1_bench: eco1-sources
+	signoff run signoff/pdcch_frontend_eco1.toml -j $(SIGNOFF_JOBS) --only $(CI_ECO1_CHECKS) --out build/signoff/ci-eco1-bench
+
 ci_place: place
 
 ci_equivalence: equivalence
 
 ci_early: early
 
-.PHONY: ci_bench ci_place ci_equivalence ci_early
+.PHONY: ci_bench ci_eco1_bench ci_place ci_equivalence ci_early
 
 # Own sign-off scripts on the newest netlists
 OWN_LAYOUT_DEF = $(firstword $(foreach file,build/flow/final/pdcch_frontend.def $(LAYOUT_RESULTS)/6_final.def \
