@@ -527,7 +527,9 @@ The X check wraps the top-level testbench in ``tests/x_check/x_check_tb.sv``,
 which watches the ports through the bench's own signals and samples them in the
 middle of each clock cycle. ``scripts/x_check --rtl FOLDER`` runs a copy of the
 design files instead of the project's, which you can use to try a change
-before you make it.
+before you make it. ``--design FILE`` takes the RTL, the bench and its runs from
+another design file, such as ``eco/eco1/design.json`` of the patched copy, and
+``scripts/sram_access`` and ``scripts/sram_gate_proof`` take the same option.
 
 Fanout is counted through buffers (``BUF``, ``HB``) and inverters (``INV``,
 ``CKINV``). A sink is any other cell's input pin or an output port, and a scan
@@ -625,6 +627,25 @@ and left out of the aggressor RAM's flag, was tried on a copy of the RTL: the in
 side proof did not finish within its 600 s limit, which the script counts as a
 failure, but gave no trace. Whether a bench run reaches that case was not measured.
 
+Own scripts on release 1.2
+--------------------------
+
+``make own-checks-eco1`` runs the same scripts on release 1.2. The X check, the SRAM
+access count and the SRAM gate proof read the patched copy in ``build/eco1/src``
+through ``eco/eco1/design.json``, and the layout scripts read the ECO's final DEF in
+``build/eco1/final``. The outline check reads that DEF with the synthesis of the
+patched RTL. The die and rows are release 1.1's and must still match the plan, while
+the starting utilization then counts the ECO's cells in the frozen core. The clock
+report is measured on the ECO's DEF and parasitics into ``build/eco1/final/clock_report``,
+and the view check reads the views in ``build/eco1/views`` and the ECO's database.
+
+On both releases the clock report is also held to the register skew bound of 30 ps at
+SS and FF (``--skew-max``), and each SRAM clock's lead on the register mean at SS to
+its window in the specification's Clock tree table (``--leads``). The tone memories
+share the least upper bound of the four, 149 ps. A register that an ECO clocks from an
+SRAM branch launches a lead early, which shows as register skew, and moves that
+macro's lead.
+
 Planted faults
 --------------
 
@@ -682,6 +703,27 @@ copy of the build folder. The RTL faults are patches for ``patch -p1``.
 The bench passes every run with the X fault's patch applied, because it checks the
 soft data, ``soft_first``, ``soft_last`` and ``soft_tag`` only on a beat that is taken,
 so only the X check sees that fault.
+
+The configuration of release 1.2 (``signoff/pdcch_frontend_eco1.toml``) plants the same
+faults in the ECO's final DEF, parasitics and views. The RTL patches are applied to
+``rtl/`` of the copy, and ``make eco1-sources`` carries them into the patched copy, as
+it does any RTL change. Two more faults cover the clock report's skew and lead bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Fault
+     - What it plants
+     - Caught by
+   * - ``register_on_sram_branch``
+     - The ``configured`` register of the configuration shadow is clocked from the
+       aggressor memory's clock branch instead of its leaf.
+     - ``scripts/clock_report.py``, register skew above 30 ps
+   * - ``sram_clock_on_root``
+     - The aggressor memory's clock pin is moved from its branch to the net after the
+       root buffer of ``core_clk``.
+     - ``scripts/clock_report.py``, lead outside its window
 
 Negative checks
 ---------------
