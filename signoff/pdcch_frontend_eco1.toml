@@ -211,3 +211,12 @@ build = "python3 tests/faults/mix_model_corners.py build/eco1/views/pdcch_fronte
 command = "make --no-print-directory eco1-view-check"
 says = "port figures differ from the flat layout"
 needs = ["build/eco1/final/pdcch_frontend.odb", "build/eco1/views/pdcch_frontend.def", "build/eco1/views/pdcch_frontend.gds", "build/eco1/views/pdcch_frontend.v", "build/eco1/views/pdcch_frontend.lef", "build/eco1/views/pdcch_frontend_ss.lib", "build/eco1/views/pdcch_frontend_tt.lib", "build/eco1/views/pdcch_frontend_ff.lib", "build/eco1/views/pdcch_frontend_ss.spef", "build/eco1/views/pdcch_frontend_tt.spef", "build/eco1/views/pdcch_frontend_ff.spef"]
+
+# An added cell dropped from the ECO's changes, which the cone derivation's
+# self-check must refuse
+[[fault]]
+name = "eco_cell_dropped"
+build = "python3 tests/faults/eco_cones_drop_cell.py scripts/eco_cones.py"
+command = "python3 scripts/eco_cones.py --database build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v --def build/flow/final/pdcch_frontend.def --synthesis build/eco1/synth/pdcch_frontend.v --out build/faults/eco_cones"
+says = "ECO CONES FAILED: edited database"
+needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v", "build/flow/final/pdcch_frontend.def", "build/eco1/synth/pdcch_frontend.v"]
