@@ -13,7 +13,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 
 include tools/tools.mk
 
-.PHONY: eco1-sources eco1-synth
+.PHONY: eco1-sources eco1-synth eco1-layout
 eco1-sources: $(ECO1_APPLIED)
 
 $(ECO1_APPLIED): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.py)
@@ -26,6 +26,12 @@ $(ECO1_APPLIED): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.p
 	touch $@
 
 eco1-synth: $(ECO1_NETLIST)
+
+# Layout of the ECO on release 1.1's final layout, from the change file of
+# the cone derivation, into build/eco1/final, with its clock report
+eco1-layout: eco1_layout
+	python3 scripts/clock_report.py --def $(ECO1_FINAL)/pdcch_frontend.def \
+	  --spef $(ECO1_FINAL)/pdcch_frontend.spef --out $(ECO1_FINAL)/clock_report
 
 synth: $(NETLIST)
 

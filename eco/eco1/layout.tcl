@@ -1,0 +1,963 @@
+# Carrier indicator ECO on the release 1.1 layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname $::env(LAYER_PARASITICS_FILE)] stage_timing.tcl]
+
+set started [clock seconds]
+set stage $::env(ECO1_STAGE)
+set results $::env(RESULTS_DIR)
+set stages {edit place route fill timing}
+set position [lsearch -exact $stages $stage]
+if {$position < 0} {
+  utl::error FLW 101 "Unknown ECO stage $stage, not one of $stages"
+}
+
+# Read the layout that the previous stage saved
+if {$position == 0} {
+  read_db $::env(ECO1_START)
+} else {
+  read_db $results/eco1_[lindex $stages [expr {$position - 1}]].odb
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the constraints as the repair on extracted wires reads them
+set ::clock_tree_built 1
+set ::hold_class_margins 0
+set here [pwd]
+cd [file dirname [file dirname $::env(LAYOUT_SDC_FILE)]]
+read_sdc $::env(LAYOUT_SDC_FILE)
+cd $here
+set_propagated_clock [all_clocks]
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+
+# Record of the edit: new cells, new registers with their siblings,
+# removed cells and every net whose pins changed
+set record_file $results/eco1_edit.record
+if {$position == 0} {
+  set ::record [dict create cells {} registers {} removed {} nets {}]
+} else {
+  set channel [open $record_file]
+  set ::record [read $channel]
+  close $channel
+}
+
+proc note_net {net} {
+  if {[$net getName] ni [dict get $::record nets]} {
+    dict lappend ::record nets [$net getName]
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_fill {inst} {
+  return [string match FILLER_* [$inst getName]]
+}
+
+# Follow a clock pin back through clock gates and buffers to its port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Rows and placed cells by row height, for the search of free sites
+proc index_rows {block} {
+  set ::row_segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::row_segments [$box yMin] \
+      [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set ::row_heights [lsort -integer [dict keys $::row_segments]]
+  set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set ::occupied [dict create]
+  set ::fills [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[is_fill $inst]} {
+      dict lappend ::fills [$box yMin] [list [$box xMin] [$box xMax] $inst]
+      continue
+    }
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+      dict lappend ::occupied $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# Nearest place for a cell of this width whose sites hold only fill
+proc free_sites {x y width} {
+  set best {}
+  set best_cost 0
+  set rows [lsort -integer -index 0 [lmap row_y $::row_heights {list [expr {abs($row_y - $y)}] $row_y}]]
+  foreach row $rows {
+    lassign $row distance row_y
+    if {$best ne {} && $distance >= $best_cost} {
+      break
+    }
+    set cells {}
+    if {[dict exists $::occupied $row_y]} {
+      set cells [lsort -integer -index 0 [dict get $::occupied $row_y]]
+    }
+    foreach segment [dict get $::row_segments $row_y] {
+      lassign $segment row_start row_end orient site
+      set gap_start $row_start
+      foreach cell [concat $cells [list [list $row_end $row_end]]] {
+        lassign $cell cell_start cell_end
+        if {$cell_end <= $gap_start || $cell_start > $row_end} {
+          continue
+        }
+        set gap_end [expr {min($cell_start, $row_end)}]
+        if {$gap_end - $gap_start >= $width} {
+          set place [expr {min(max($x, $gap_start), $gap_end - $width)}]
+          set place [expr {$row_start + (($place - $row_start) / $site) * $site}]
+          if {$place < $gap_start} {
+            incr place $site
+          }
+          set cost [expr {abs($place - $x) + $distance}]
+          if {$place + $width <= $gap_end && ($best eq {} || $cost < $best_cost)} {
+            set best [list $place $row_y $orient]
+            set best_cost $cost
+          }
+        }
+        set gap_start [expr {max($gap_start, $cell_end)}]
+      }
+    }
+  }
+  return $best
+}
+
+# Put a cell on free sites next to (x, y), its centre, and take out the fill
+# cells under it
+proc place_on_fill {inst x y} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set spot [free_sites [expr {$x - $width / 2}] [expr {$y - [$master getHeight] / 2}] $width]
+  if {$spot eq {}} {
+    utl::error FLW 102 "No free sites for [$inst getName]"
+  }
+  lassign $spot place_x place_y orient
+  set kept {}
+  set removed 0
+  foreach fill [expr {[dict exists $::fills $place_y] ? [dict get $::fills $place_y] : {}}] {
+    lassign $fill fill_start fill_end fill_inst
+    if {$fill_end > $place_x && $fill_start < $place_x + $width} {
+      odb::dbInst_destroy $fill_inst
+      incr removed
+    } else {
+      lappend kept $fill
+    }
+  }
+  dict set ::fills $place_y $kept
+  dict lappend ::occupied $place_y [list $place_x [expr {$place_x + $width}]]
+  $inst setOrient $orient
+  $inst setLocation $place_x $place_y
+  $inst setPlacementStatus PLACED
+  return $removed
+}
+
+# Legalize the given cells with every other cell locked, and count the other
+# cells that moved. The fill stays in place and locked, so the legalizer's
+# warning about fill cells is expected.
+proc legalize {block cells} {
+  set own [dict create]
+  foreach inst $cells {
+    dict set own $inst 1
+  }
+  set others {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $own $inst]} {
+      lappend others $inst [$inst getPlacementStatus] [$inst getLocation]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set moved 0
+  foreach {inst status location} $others {
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+    $inst setPlacementStatus $status
+  }
+  return $moved
+}
+
+# Route the nets whose pins changed: their old wires go, global routing takes
+# them in one incremental session, and detailed routing closes what is open
+proc route_nets {block names report} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set rerouted 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -verbose 1
+
+  # Count the router's markers, and check that each net has wires and no
+  # antenna violation
+  set markers 0
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+  set antennas 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      utl::error FLW 141 "Net $name has no wires after routing"
+    }
+    incr antennas [check_antennas -net $name]
+  }
+  return [list $rerouted $markers $antennas]
+}
+
+# Count the fill cells
+proc fill_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+switch $stage {
+  edit {
+    # Time the start layout on its own parasitics
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO1_START_SPEF)
+    }
+    stage_timing eco1_start
+
+    # Whether a clock net reaches an SRAM clock pin, through buffers and
+    # clock gates
+    proc clocks_macro {net {depth 0}} {
+      if {$depth > 16} {
+        return 0
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+          return 1
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+          continue
+        }
+        set output [[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL" && [clocks_macro [$output getNet] [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+      return 0
+    }
+
+    # The port that drives a net through repeaters
+    proc source_port {net} {
+      for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+          return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+          return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      return ""
+    }
+
+    # Procedures of the change file
+    proc find_inst {name} {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 110 "No cell $name in the layout"
+      }
+      return $inst
+    }
+
+    proc find_pin {inst pin} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 111 "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
+      }
+      return $iterm
+    }
+
+    # Port nets are held for their port buffers: the change must use the net
+    # on the far side of the buffer, as the layout has it
+    proc check_port_net {net} {
+      if {[$net isDoNotTouch]} {
+        set buffers [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+        utl::error FLW 109 "The change touches the port net [$net getName]; use the net behind its buffer $buffers"
+      }
+    }
+
+    proc eco_net {name} {
+      if {[$::block findNet $name] ne "NULL"} {
+        utl::error FLW 112 "Net $name exists already"
+      }
+      note_net [odb::dbNet_create $::block $name]
+    }
+
+    proc eco_cell {name master_name} {
+      set master [$::db findMaster $master_name]
+      if {$master eq "NULL"} {
+        utl::error FLW 113 "No cell type $master_name for $name"
+      }
+      if {[$::block findInst $name] ne "NULL"} {
+        utl::error FLW 114 "Cell $name exists already"
+      }
+      odb::dbInst_create $::block $master $name
+      dict lappend ::record cells $name
+    }
+
+    # A new register becomes the scan flop of its size and Vt, clocked from
+    # its sibling's clock leaf, with scan enable from the sibling's
+    proc eco_register {name master_name sibling_name} {
+      if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|SL|R)$} $master_name -> size vt]} {
+        utl::error FLW 115 "$name is a $master_name, which has no scan twin"
+      }
+      set sibling [find_inst $sibling_name]
+      if {![string match SDFH* [[$sibling getMaster] getName]]} {
+        utl::error FLW 116 "Sibling $sibling_name of $name is no scan flop"
+      }
+      set leaf [[$sibling findITerm CLK] getNet]
+      if {[clocks_macro $leaf]} {
+        utl::error FLW 117 "Sibling $sibling_name of $name is clocked from an SRAM branch ([$leaf getName])"
+      }
+      set scan_enable [[$sibling findITerm SE] getNet]
+      if {$scan_enable eq "NULL" || [source_port $scan_enable] ne "scan_en"} {
+        utl::error FLW 129 "Scan enable of $sibling_name does not come from scan_en"
+      }
+      eco_cell $name SDFHx${size}_ASAP7_75t_$vt
+      set inst [$::block findInst $name]
+      [$inst findITerm CLK] connect $leaf
+      [$inst findITerm SE] connect $scan_enable
+      note_net $leaf
+      note_net $scan_enable
+      dict lappend ::record registers $name $sibling_name
+    }
+
+    proc eco_disconnect {name pin} {
+      set iterm [find_pin [find_inst $name] $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 118 "$name/$pin is not connected"
+      }
+      check_port_net $net
+      note_net $net
+      $iterm disconnect
+    }
+
+    proc eco_connect {name pin net_name} {
+      set inst [find_inst $name]
+      if {[dict exists [dict get $::record registers] $name] && $pin in {CLK SE SI}} {
+        utl::error FLW 119 "The change file names $pin of the new register $name"
+      }
+      set iterm [find_pin $inst $pin]
+      set net [$::block findNet $net_name]
+      if {$net eq "NULL"} {
+        utl::error FLW 120 "No net $net_name for $name/$pin"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        utl::error FLW 121 "$name/$pin is on [[$iterm getNet] getName] and was not disconnected"
+      }
+      check_port_net $net
+      $iterm connect $net
+      note_net $net
+    }
+
+    # A removed cell must have lost every load; nets left without pins go
+    proc eco_remove {name} {
+      set inst [find_inst $name]
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+          utl::error FLW 122 "$name still drives [$net getName]"
+        }
+        check_port_net $net
+        lappend nets $net
+      }
+      foreach net $nets {
+        note_net $net
+      }
+      odb::dbInst_destroy $inst
+      dict lappend ::record removed $name
+      foreach net $nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          dict set ::record nets [lsearch -all -inline -not -exact [dict get $::record nets] [$net getName]]
+          odb::dbNet_destroy $net
+        } elseif {[net_driver $net] ne "NULL" && [llength [$net getITerms]] == 1} {
+          puts "eco1 edit: warning, [$net getName] is left without loads"
+        }
+      }
+    }
+
+    # Apply the changes
+    set ::block $block
+    set ::db $db
+    source $::env(ECO1_CHANGES)
+
+    # Every input of a new cell must be connected
+    foreach name [dict get $::record cells] {
+      set inst [$block findInst $name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+          utl::error FLW 123 "Input $name/[[$iterm getMTerm] getName] is not connected"
+        }
+      }
+    }
+
+    # Chains from their scan_in ports, through repeaters from each flop's QN
+    # to the next scan input
+    proc next_scan_flop {net seen} {
+      set queue [list $net]
+      set visited [dict create]
+      while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $visited $net]} {
+          continue
+        }
+        dict set visited $net 1
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen [$iterm getInst]]} {
+            return [$iterm getInst]
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output ne "NULL"} {
+              lappend queue $output
+            }
+          }
+        }
+      }
+      return "NULL"
+    }
+
+    proc trace_chains {block} {
+      set chains {}
+      set index 0
+      while {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+        set flops {}
+        set seen [dict create]
+        set net [$scan_in getNet]
+        while {$net ne "NULL" && [set flop [next_scan_flop $net $seen]] ne "NULL"} {
+          dict set seen $flop 1
+          lappend flops $flop
+          set net [[$flop findITerm QN] getNet]
+        }
+
+        # The chain must end at its own scan_out port
+        set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+        set last "NULL"
+        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+          set driver [net_driver $net]
+          if {$driver eq "NULL"} {
+            break
+          }
+          if {![is_repeater [$driver getInst]]} {
+            set last [$driver getInst]
+            break
+          }
+          set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {![llength $flops] || $last ne [lindex $flops end]} {
+          utl::error FLW 124 "Scan chain $index does not reach scan_out\[$index\] from its last flop"
+        }
+        lappend chains $flops
+        incr index
+      }
+      return $chains
+    }
+
+    # The load to move behind a new flop: the next scan input, or the
+    # repeater that leads to the scan_out port, taken back through repeaters
+    # that serve only the chain
+    proc chain_entry {block chain position index} {
+      if {$position < [llength $chain] - 1} {
+        set iterm [[lindex $chain [expr {$position + 1}]] findITerm SI]
+      } else {
+        set driver [net_driver [[$block findBTerm "scan_out\[$index\]"] getNet]]
+        if {![is_repeater [$driver getInst]]} {
+          utl::error FLW 128 "scan_out\[$index\] is driven by a flop without a buffer"
+        }
+        set iterm [[$driver getInst] findITerm A]
+      }
+      while {1} {
+        set net [$iterm getNet]
+        set driver [net_driver $net]
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] || ![is_repeater [$driver getInst]]} {
+          return $iterm
+        }
+        set iterm [[$driver getInst] findITerm A]
+      }
+    }
+
+    # Stitch each new register behind a flop of its own leaf: its sibling if
+    # that is on a chain of its clock, else a flop of the leaf on the
+    # shortest such chain
+    set chains [trace_chains $block]
+    set lengths_before [lmap chain $chains {llength $chain}]
+    set chain_clocks [lmap chain $chains {clock_port [[lindex $chain 0] findITerm CLK]}]
+    set scan_nets 0
+    foreach {name sibling_name} [dict get $::record registers] {
+      set inst [$block findInst $name]
+      set sibling [$block findInst $sibling_name]
+      set leaf [[$sibling findITerm CLK] getNet]
+      set clock [clock_port [$sibling findITerm CLK]]
+      if {$clock eq ""} {
+        utl::error FLW 125 "Cannot trace the clock of $sibling_name to a port"
+      }
+      set after {}
+      set index 0
+      foreach chain $chains chain_clock $chain_clocks {
+        set found [lsearch -exact $chain $sibling]
+        if {$found >= 0 && $chain_clock eq $clock} {
+          set after [list $index $found]
+        }
+        incr index
+      }
+      if {$after eq {}} {
+        set shortest {}
+        foreach iterm [$leaf getITerms] {
+          set flop [$iterm getInst]
+          set index 0
+          foreach chain $chains chain_clock $chain_clocks {
+            set found [lsearch -exact $chain $flop]
+            if {$found >= 0 && $chain_clock eq $clock && ($shortest eq {} || [llength $chain] < $shortest)} {
+              set after [list $index $found]
+              set shortest [llength $chain]
+            }
+            incr index
+          }
+        }
+      }
+      if {$after eq {}} {
+        utl::error FLW 126 "No flop of [$leaf getName] is on a $clock chain for $name"
+      }
+      lassign $after index found
+      set chain [lindex $chains $index]
+      set entry [chain_entry $block $chain $found $index]
+      set link [$entry getNet]
+      $entry disconnect
+      [$inst findITerm SI] connect $link
+      set output [[$inst findITerm QN] getNet]
+      if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "eco1_scan_[incr scan_nets]"]
+        [$inst findITerm QN] connect $output
+      }
+      $entry connect $output
+      note_net $link
+      note_net $output
+      lset chains $index [linsert $chain [expr {$found + 1}] $inst]
+      puts "eco1 edit: $name stitched into chain $index ($clock) after [[lindex $chain $found] getName]"
+    }
+
+    # Trace the chains again: each must hold its flops and the new ones
+    set index 0
+    foreach chain [trace_chains $block] expected $chains {
+      if {$chain ne $expected} {
+        utl::error FLW 127 "Scan chain $index does not trace as stitched"
+      }
+      puts "eco1 edit: scan chain $index, [lindex $lengths_before $index] flops before, [llength $chain] after"
+      incr index
+    }
+    global_connect
+
+    puts [format "eco1 edit: %d cells added (%d registers), %d removed, %d nets with changed pins" \
+      [llength [dict get $::record cells]] [expr {[llength [dict get $::record registers]] / 2}] \
+      [llength [dict get $::record removed]] [llength [dict get $::record nets]]]
+  }
+
+  place {
+    # Place each new cell at the centre of the pins that it connects to:
+    # the driver of each input and the loads of each output, leaving out the
+    # clock and scan enable. Cells next to other new cells take their
+    # places from the previous pass.
+    set new_cells [lmap name [dict get $record cells] {$block findInst $name}]
+    set centres [dict create]
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set next [dict create]
+      foreach inst $new_cells {
+        set points {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "SE"} {
+            continue
+          }
+          set others {}
+          if {[$iterm isOutputSignal]} {
+            foreach other [$net getITerms] {
+              if {$other ne $iterm} {
+                lappend others [$other getInst]
+              }
+            }
+            foreach bterm [$net getBTerms] {
+              lappend others $bterm
+            }
+          } else {
+            set driver [net_driver $net]
+            if {$driver ne "NULL"} {
+              lappend others [$driver getInst]
+            }
+            foreach bterm [$net getBTerms] {
+              lappend others $bterm
+            }
+          }
+          foreach other $others {
+            if {[dict exists $centres $other]} {
+              lappend points [dict get $centres $other]
+            } elseif {[string match *dbBTerm $other] || [$other isPlaced]} {
+              set box [$other getBBox]
+              lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+          }
+        }
+        if {[llength $points]} {
+          set x 0
+          set y 0
+          foreach point $points {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+          }
+          dict set next $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        }
+      }
+      set centres $next
+    }
+    foreach inst $new_cells {
+      if {![dict exists $centres $inst]} {
+        utl::error FLW 130 "[$inst getName] connects to no placed pin"
+      }
+    }
+
+    # Put each cell on the nearest free sites, taking out only the fill
+    # cells there
+    index_rows $block
+    set removed 0
+    foreach inst $new_cells {
+      lassign [dict get $centres $inst] x y
+      incr removed [place_on_fill $inst $x $y]
+    }
+
+    # Legalize the new cells alone
+    set moved [legalize $block $new_cells]
+    if {$moved} {
+      utl::error FLW 131 "Legalizing the new cells moved $moved other cells"
+    }
+    check_placement -verbose
+
+    # Displacement from the centre of the pins
+    set largest 0.0
+    set worst ""
+    foreach inst $new_cells {
+      lassign [dict get $centres $inst] x y
+      set box [$inst getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+      if {$distance > $largest} {
+        set largest $distance
+        set worst [$inst getName]
+      }
+    }
+    puts [format "eco1 place: %d new cells placed, %d fill cells taken out, %d other cells moved" \
+      [llength $new_cells] $removed $moved]
+    puts [format "eco1 place: largest displacement %.2f um (%s)" $largest $worst]
+  }
+
+  route {
+    # Route the nets whose pins changed
+    lassign [route_nets $block [dict get $record nets] $::env(REPORTS_DIR)/eco1_route_drc.rpt] rerouted markers antennas
+    puts "eco1 route: $rerouted nets rerouted, $markers router markers left, $antennas antenna violations"
+    if {$markers || $antennas} {
+      utl::error FLW 140 "Routing left $markers markers (see $::env(REPORTS_DIR)/eco1_route_drc.rpt) and $antennas antenna violations"
+    }
+  }
+
+  fill {
+    # Fill the gaps that the new and removed cells left
+    set fill_before [fill_count $block]
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    puts "eco1 fill: [expr {[fill_count $block] - $fill_before}] fill cells added"
+  }
+
+  timing {
+    # Extract, and give the parasitics to both corners
+    proc extract_both {spef} {
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      write_spef $spef
+      foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+      }
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_both $results/eco1_timing.spef
+    stage_timing eco1_timing
+
+    # Repair the new logic alone, aiming 2 ps above the floors for the
+    # change that routing brings. Every start cell and every net whose pins
+    # the edit left alone is held, and the repair's cells and the new cells
+    # that it resized are placed on fill, routed and filled around as above.
+    set setup_floor $::env(ECO1_SETUP_FLOOR)
+    set hold_floor $::env(ECO1_HOLD_FLOOR)
+    set new_names [dict create]
+    foreach name [dict get $record cells] {
+      dict set new_names $name 1
+    }
+    set changed_nets [dict create]
+    foreach name [dict get $record nets] {
+      dict set changed_nets $name 1
+    }
+    set added 0
+    for {set round 1} {$round <= $::env(ECO1_REPAIR_ROUNDS)} {incr round} {
+      set setup [worst_slack -max -corner slow]
+      set hold [worst_slack -min -corner fast]
+      if {$setup >= $setup_floor && $hold >= $hold_floor} {
+        break
+      }
+
+      # Cells on the failing paths that run through new cells or changed
+      # nets, clock trees aside
+      set path_cells [dict create]
+      set failing 0
+      foreach {delay corner floor} [list max slow $setup_floor min fast $hold_floor] {
+        foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $floor \
+                            -group_path_count 1000 -endpoint_path_count 1] {
+          incr failing
+          set cells {}
+          set touched 0
+          foreach pin [[$path_end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+              continue
+            }
+            set inst [$iterm getInst]
+            lappend cells $inst
+            if {[dict exists $new_names [$inst getName]] || [dict exists $changed_nets [[$iterm getNet] getName]]} {
+              set touched 1
+            }
+          }
+          if {$touched} {
+            foreach inst $cells {
+              dict set path_cells $inst 1
+            }
+          }
+        }
+      }
+      puts "eco1 timing: round $round, $failing failing ends, [dict size $path_cells] cells on those through the new logic"
+      if {![dict size $path_cells]} {
+        break
+      }
+
+      # Take out the fill cells within 2 um of those cells, so that the
+      # repair finds room; the fill stage puts back what it leaves
+      index_rows $block
+      set fill_before [fill_count $block]
+      set room [expr {2 * $dbu}]
+      foreach inst [dict keys $path_cells] {
+        set box [$inst getBBox]
+        dict for {row_y row_fills} $::fills {
+          if {$row_y < [$box yMin] - $room || $row_y > [$box yMax] + $room} {
+            continue
+          }
+          set kept {}
+          foreach fill $row_fills {
+            lassign $fill fill_start fill_end fill_inst
+            if {$fill_end > [$box xMin] - $room && $fill_start < [$box xMax] + $room} {
+              odb::dbInst_destroy $fill_inst
+            } else {
+              lappend kept $fill
+            }
+          }
+          dict set ::fills $row_y $kept
+        }
+      }
+      set opened [expr {$fill_before - [fill_count $block]}]
+
+      # Hold the start cells and the unchanged nets
+      set start_cells [dict create]
+      set new_masters [dict create]
+      set new_nets [dict create]
+      set held {}
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $new_names $name]} {
+          dict set new_masters $name [[$inst getMaster] getName]
+          dict set new_nets $name [lmap iterm [$inst getITerms] {
+            expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
+          }]
+          continue
+        }
+        dict set start_cells $name [list [$inst getLocation] [[$inst getMaster] getName]]
+        lappend held $inst [$inst isDoNotTouch]
+        $inst setDoNotTouch 1
+      }
+      foreach net [$block getNets] {
+        if {![dict exists $changed_nets [$net getName]]} {
+          lappend held $net [$net isDoNotTouch]
+          $net setDoNotTouch 1
+        }
+      }
+
+      if {$setup < $setup_floor} {
+        repair_timing -setup -setup_margin [expr {$setup_floor + 2}] -skip_pin_swap -skip_gate_cloning
+      }
+      if {$hold < $hold_floor} {
+        repair_timing -hold -hold_margin [expr {$hold_floor + 2}]
+      }
+      foreach {object flag} $held {
+        $object setDoNotTouch $flag
+      }
+
+      # Cells that the repair added or resized, and their nets
+      set cells {}
+      set nets {}
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name]} {
+          if {[dict get $start_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            utl::error FLW 150 "The repair moved or resized the start cell $name"
+          }
+          continue
+        }
+        if {![dict exists $new_masters $name]} {
+          dict set new_names $name 1
+          incr added
+        } elseif {[dict get $new_masters $name] eq [[$inst getMaster] getName]} {
+          continue
+        }
+        lappend cells $inst
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] 1
+            lappend nets [$net getName]
+          }
+        }
+      }
+      dict for {name names} $new_nets {
+        if {[$block findInst $name] eq "NULL"} {
+          dict unset new_names $name
+          foreach net_name $names {
+            if {$net_name ne "" && [$block findNet $net_name] ne "NULL"} {
+              lappend nets $net_name
+            }
+          }
+        }
+      }
+      puts "eco1 timing: repair round $round changed [llength $cells] cells, [llength $nets] nets"
+      if {![llength $nets]} {
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        break
+      }
+
+      # Place, route and fill around them
+      foreach inst $cells {
+        $inst setPlacementStatus NONE
+      }
+      index_rows $block
+      foreach inst $cells {
+        lassign [$inst getLocation] x y
+        place_on_fill $inst [expr {$x + [[$inst getMaster] getWidth] / 2}] [expr {$y + [[$inst getMaster] getHeight] / 2}]
+      }
+      set moved [legalize $block $cells]
+      if {$moved} {
+        utl::error FLW 151 "Legalizing the repair's cells moved $moved other cells"
+      }
+      lassign [route_nets $block [lsort -unique $nets] $::env(REPORTS_DIR)/eco1_timing_drc.rpt] rerouted markers antennas
+      if {$markers || $antennas} {
+        utl::error FLW 152 "Routing left $markers markers (see $::env(REPORTS_DIR)/eco1_timing_drc.rpt) and $antennas antenna violations"
+      }
+      set fill_open [fill_count $block]
+      filler_placement $::env(FILL_CELLS)
+      global_connect
+      check_placement -verbose
+      puts "eco1 timing: round $round, $opened fill cells taken out for room, $rerouted nets rerouted,\
+        [expr {[fill_count $block] - $fill_open}] fill cells put back"
+      extract_both $results/eco1_timing.spef
+      stage_timing eco1_timing_$round
+    }
+
+    # Floors of sign-off, on the layout's own extraction
+    set setup [worst_slack -max -corner slow]
+    set hold [worst_slack -min -corner fast]
+    puts [format "eco1 timing: setup %.1f ps at SS (floor %s), hold %.1f ps at FF (floor %s), %d cells added by the repair" \
+      $setup $setup_floor $hold $hold_floor $added]
+    if {$setup < $setup_floor || $hold < $hold_floor} {
+      write_db $results/eco1_timing-failed.odb
+      utl::error FLW 153 "The ECO layout misses the slack floors (paths in $::env(REPORTS_DIR))"
+    }
+    write_sdc -no_timestamp $results/eco1_timing.sdc
+  }
+}
+
+write_db $results/eco1_$stage.odb
+if {$stage eq "edit"} {
+  set channel [open $record_file w]
+  puts $channel $::record
+  close $channel
+}
+puts "eco1 $stage: [expr {[clock seconds] - $started}] s"
