@@ -169,3 +169,78 @@ views_model:
 	grep "^views:" $(VIEWS_FOLDER)/model_$(VIEWS_CORNER).log
 
 .PHONY: views_layout views_parasitics views_model
+
+# Layout of release 1.2's ECO
+#
+# eco/eco1/layout.tcl runs in the flow's environment, one laypnr session a
+# stage, on release 1.1's final database and the change file of the cone
+# derivation. Each stage saves its database in the ECO's own work folder, so
+# that make starts again from the first stage whose input changed. The last
+# database becomes 6_1_fill.odb of the flow variant eco1, whose final report
+# and GDS targets write the final DEF, SPEF, netlist and GDS.
+ECO1_LAYOUT_WORK := $(ECO1)/layout
+ECO1_RESULTS := $(ECO1_LAYOUT_WORK)/results/asap7/pdcch_frontend/eco1
+ECO1_LOGS := $(ECO1_LAYOUT_WORK)/logs/asap7/pdcch_frontend/eco1
+ECO1_START := $(LAYOUT_RESULTS)/6_final.odb
+ECO1_START_SPEF := $(LAYOUT_RESULTS)/6_final.spef
+ECO1_SCRIPT := eco/eco1/layout.tcl
+ECO1_CHANGES := $(ECO1)/cones/changes.tcl
+ECO1_FINAL := $(ECO1)/final
+ECO1_THREADS ?= 4
+ECO1_SETUP_FLOOR ?= 20
+ECO1_HOLD_FLOOR ?= 8
+ECO1_REPAIR_ROUNDS ?= 3
+ECO1_STAGES := edit place route fill timing
+
+ECO1_LAYOUT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(ECO1_LAYOUT_WORK)) \
+  FLOW_VARIANT=eco1 \
+  OPENROAD_EXE=/usr/local/bin/laypnr \
+  NUM_CORES=$(ECO1_THREADS) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  ECO1_START=$(abspath $(ECO1_START)) \
+  ECO1_START_SPEF=$(abspath $(ECO1_START_SPEF)) \
+  ECO1_CHANGES=$(abspath $(ECO1_CHANGES)) \
+  ECO1_SETUP_FLOOR=$(ECO1_SETUP_FLOOR) \
+  ECO1_HOLD_FLOOR=$(ECO1_HOLD_FLOOR) \
+  ECO1_REPAIR_ROUNDS=$(ECO1_REPAIR_ROUNDS)
+
+$(ECO1_RESULTS)/eco1_edit.odb: $(ECO1_START) $(ECO1_CHANGES)
+$(ECO1_RESULTS)/eco1_place.odb: $(ECO1_RESULTS)/eco1_edit.odb
+$(ECO1_RESULTS)/eco1_route.odb: $(ECO1_RESULTS)/eco1_place.odb
+$(ECO1_RESULTS)/eco1_fill.odb: $(ECO1_RESULTS)/eco1_route.odb
+$(ECO1_RESULTS)/eco1_timing.odb: $(ECO1_RESULTS)/eco1_fill.odb
+
+$(ECO1_RESULTS)/eco1_%.odb: $(ECO1_SCRIPT)
+	rm -f $@
+	$(ECO1_LAYOUT) ECO1_STAGE=$* RUN_SCRIPT=$(abspath $(ECO1_SCRIPT)) RUN_LOG_NAME_STEM=eco1_$* run > /dev/null 2>&1 \
+	  || (tail -30 $(ECO1_LOGS)/eco1_$*.log; exit 1)
+	grep -E "^eco1 $*:|^eco1_[a-z0-9_]+ timing: slow" $(ECO1_LOGS)/eco1_$*.log
+	test -f $@
+
+# Final report and GDS of the flow variant
+$(ECO1_FINAL)/pdcch_frontend.def: $(ECO1_RESULTS)/eco1_timing.odb
+	cp $(ECO1_RESULTS)/eco1_timing.odb $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(ECO1_RESULTS)/eco1_timing.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	rm -f $(ECO1_RESULTS)/6_final.*
+	$(ECO1_LAYOUT) do-6_report do-gds > $(ECO1_LOGS)/eco1_final.log 2>&1 || (tail -20 $(ECO1_LOGS)/eco1_final.log; exit 1)
+	grep "^6_final timing:" $(ECO1_LOGS)/6_report.log
+	mkdir -p $(ECO1_FINAL)
+	for kind in gds spef v def; do \
+	  cp $(ECO1_RESULTS)/6_final.$$kind $(ECO1_FINAL)/pdcch_frontend.$$kind || exit 1; \
+	done
+
+# A run from a given stage on (ECO1_FROM=route, say), with the script taken
+# as older than the stages before it
+ECO1_FROM ?=
+eco1_layout:
+	$(if $(ECO1_FROM),$(if $(filter $(ECO1_FROM),$(ECO1_STAGES)),rm -f $(ECO1_RESULTS)/eco1_$(ECO1_FROM).odb,\
+	  $(error ECO1_FROM is one of $(ECO1_STAGES))))
+	$(MAKE) --no-print-directory $(if $(ECO1_FROM),-o $(ECO1_SCRIPT)) $(ECO1_FINAL)/pdcch_frontend.def
+
+.PHONY: eco1_layout
+
+$(ECO1_START):
+	@echo "The ECO starts from release 1.1's final database $@: run make final first"
+	@exit 1
