@@ -337,13 +337,28 @@ switch $stage {
       return $iterm
     }
 
-    # Port nets are held for their port buffers: the change must use the net
-    # on the far side of the buffer, as the layout has it
+    # Port nets are held for the buffer that each port has in the layout. A
+    # new load of a port goes on the net on the core side of that buffer; any
+    # other change of a port net stops the edit.
     proc check_port_net {net} {
       if {[$net isDoNotTouch]} {
         set buffers [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
-        utl::error FLW 109 "The change touches the port net [$net getName]; use the net behind its buffer $buffers"
+        utl::error FLW 109 "The change touches the port net [$net getName], which only its port buffer $buffers may use"
       }
+    }
+
+    proc core_side {net} {
+      if {![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+        return $net
+      }
+      set buffer [[lindex [$net getITerms] 0] getInst]
+      if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        return $net
+      }
+      if {[[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+        return [[$buffer findITerm Y] getNet]
+      }
+      return [[$buffer findITerm A] getNet]
     }
 
     proc eco_net {name} {
@@ -415,6 +430,10 @@ switch $stage {
       }
       if {[$iterm getNet] ne "NULL"} {
         utl::error FLW 121 "$name/$pin is on [[$iterm getNet] getName] and was not disconnected"
+      }
+      if {[$iterm isInputSignal] && [set inside [core_side $net]] ne $net} {
+        puts "eco1 edit: $name/$pin goes on [$inside getName], the core side of the port buffer of [$net getName]"
+        set net $inside
       }
       check_port_net $net
       $iterm connect $net
@@ -756,10 +775,28 @@ switch $stage {
     extract_both $results/eco1_timing.spef
     stage_timing eco1_timing
 
-    # Repair the new logic alone, aiming 2 ps above the floors for the
-    # change that routing brings. Every start cell and every net whose pins
-    # the edit left alone is held, and the repair's cells and the new cells
-    # that it resized are placed on fill, routed and filled around as above.
+    # Change LVT gates of start cells to SLVT in place: the footprint is the
+    # same, so no cell moves and no wire changes
+    proc swap_to_slvt {cells} {
+      set swapped 0
+      foreach inst $cells {
+        if {[regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base] && [$inst findITerm CLK] eq "NULL"
+            && [llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]} {
+          replace_cell [$inst getName] ${base}_ASAP7_75t_SL
+          incr swapped
+        }
+      }
+      return $swapped
+    }
+
+    # Repair in rounds until the floors are met. A failing path through new
+    # cells or changed nets gets a repair of the new logic alone, aiming 2 ps
+    # above the floors for the change that routing brings: every start cell
+    # and every net whose pins the edit left alone is held, the fill cells
+    # stay where they are, and the repair's cells are placed on fill, routed
+    # and filled around as above. A setup path of start cells alone, which
+    # the new wires around it slowed, and a path through the new logic that
+    # this repair no longer helps, get SLVT gates in place of LVT ones.
     set setup_floor $::env(ECO1_SETUP_FLOOR)
     set hold_floor $::env(ECO1_HOLD_FLOOR)
     set new_names [dict create]
@@ -771,16 +808,20 @@ switch $stage {
       dict set changed_nets $name 1
     }
     set added 0
+    set swapped 0
+    set new_logic_worst {}
+    set new_logic_done 0
     for {set round 1} {$round <= $::env(ECO1_REPAIR_ROUNDS)} {incr round} {
-      set setup [worst_slack -max -corner slow]
-      set hold [worst_slack -min -corner fast]
-      if {$setup >= $setup_floor && $hold >= $hold_floor} {
+      if {[worst_slack -max -corner slow] >= $setup_floor && [worst_slack -min -corner fast] >= $hold_floor} {
         break
       }
 
-      # Cells on the failing paths that run through new cells or changed
-      # nets, clock trees aside
-      set path_cells [dict create]
+      # Cells on the failing paths, clock trees aside, by whether the path
+      # runs through new cells or changed nets
+      set new_logic_cells [dict create]
+      set new_logic_setup_cells [dict create]
+      set start_setup_cells [dict create]
+      set worst {}
       set failing 0
       foreach {delay corner floor} [list max slow $setup_floor min fast $hold_floor] {
         foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $floor \
@@ -799,24 +840,52 @@ switch $stage {
               set touched 1
             }
           }
-          if {$touched} {
-            foreach inst $cells {
-              dict set path_cells $inst 1
+          set slack [sta::time_sta_ui [$path_end slack]]
+          if {$touched && ($worst eq {} || $slack < $worst)} {
+            set worst $slack
+          }
+          foreach inst $cells {
+            if {$touched} {
+              dict set new_logic_cells $inst 1
+            }
+            if {$delay eq "max" && ![dict exists $new_names [$inst getName]]} {
+              dict set [expr {$touched ? "new_logic_setup_cells" : "start_setup_cells"}] $inst 1
             }
           }
         }
       }
-      puts "eco1 timing: round $round, $failing failing ends, [dict size $path_cells] cells on those through the new logic"
-      if {![dict size $path_cells]} {
-        break
+
+      # The repair of the new logic is done once a round of it gains under
+      # half a ps on those paths
+      if {$new_logic_worst ne {} && $worst ne {} && $worst < $new_logic_worst + 0.5} {
+        set new_logic_done 1
+      }
+      set new_logic_worst $worst
+      puts "eco1 timing: round $round, $failing failing ends, [dict size $new_logic_cells] cells on those through\
+        the new logic, [dict size $start_setup_cells] on setup paths of start cells alone"
+
+      set cells [dict keys $start_setup_cells]
+      if {$new_logic_done} {
+        lappend cells {*}[dict keys $new_logic_setup_cells]
+      }
+      set round_swaps [swap_to_slvt $cells]
+      incr swapped $round_swaps
+      puts "eco1 timing: round $round, $round_swaps start cells changed to SLVT in place"
+      if {![dict size $new_logic_cells] || $new_logic_done} {
+        if {!$round_swaps} {
+          break
+        }
+        stage_timing eco1_timing_$round
+        continue
       }
 
-      # Take out the fill cells within 2 um of those cells, so that the
-      # repair finds room; the fill stage puts back what it leaves
+      # Take out the fill cells within 2 um of the cells on the paths through
+      # the new logic, so that the repair finds room; what the repair leaves
+      # is filled again below
       index_rows $block
       set fill_before [fill_count $block]
       set room [expr {2 * $dbu}]
-      foreach inst [dict keys $path_cells] {
+      foreach inst [dict keys $new_logic_cells] {
         set box [$inst getBBox]
         dict for {row_y row_fills} $::fills {
           if {$row_y < [$box yMin] - $room || $row_y > [$box yMax] + $room} {
@@ -836,7 +905,7 @@ switch $stage {
       }
       set opened [expr {$fill_before - [fill_count $block]}]
 
-      # Hold the start cells and the unchanged nets
+      # Hold the start cells, the fill and the unchanged nets
       set start_cells [dict create]
       set new_masters [dict create]
       set new_nets [dict create]
@@ -851,24 +920,30 @@ switch $stage {
           continue
         }
         dict set start_cells $name [list [$inst getLocation] [[$inst getMaster] getName]]
-        lappend held $inst [$inst isDoNotTouch]
+        lappend held $inst [$inst isDoNotTouch] [$inst getPlacementStatus]
         $inst setDoNotTouch 1
+        if {[is_fill $inst]} {
+          $inst setPlacementStatus FIRM
+        }
       }
       foreach net [$block getNets] {
         if {![dict exists $changed_nets [$net getName]]} {
-          lappend held $net [$net isDoNotTouch]
+          lappend held $net [$net isDoNotTouch] {}
           $net setDoNotTouch 1
         }
       }
 
-      if {$setup < $setup_floor} {
+      if {[worst_slack -max -corner slow] < $setup_floor} {
         repair_timing -setup -setup_margin [expr {$setup_floor + 2}] -skip_pin_swap -skip_gate_cloning
       }
-      if {$hold < $hold_floor} {
+      if {[worst_slack -min -corner fast] < $hold_floor} {
         repair_timing -hold -hold_margin [expr {$hold_floor + 2}]
       }
-      foreach {object flag} $held {
+      foreach {object flag status} $held {
         $object setDoNotTouch $flag
+        if {$status ne {}} {
+          $object setPlacementStatus $status
+        }
       }
 
       # Cells that the repair added or resized, and their nets
@@ -907,11 +982,17 @@ switch $stage {
           }
         }
       }
-      puts "eco1 timing: repair round $round changed [llength $cells] cells, [llength $nets] nets"
-      if {![llength $nets]} {
-        filler_placement $::env(FILL_CELLS)
-        global_connect
-        break
+
+      # A change that the repair took back can leave its net without wires
+      dict for {name flag} $changed_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend nets $name
+        }
+      }
+      puts "eco1 timing: round $round, the repair changed [llength $cells] cells and [llength [lsort -unique $nets]] nets"
+      if {![llength $cells]} {
+        set new_logic_done 1
       }
 
       # Place, route and fill around them
@@ -927,9 +1008,12 @@ switch $stage {
       if {$moved} {
         utl::error FLW 151 "Legalizing the repair's cells moved $moved other cells"
       }
-      lassign [route_nets $block [lsort -unique $nets] $::env(REPORTS_DIR)/eco1_timing_drc.rpt] rerouted markers antennas
-      if {$markers || $antennas} {
-        utl::error FLW 152 "Routing left $markers markers (see $::env(REPORTS_DIR)/eco1_timing_drc.rpt) and $antennas antenna violations"
+      set rerouted 0
+      if {[llength $nets]} {
+        lassign [route_nets $block [lsort -unique $nets] $::env(REPORTS_DIR)/eco1_timing_drc.rpt] rerouted markers antennas
+        if {$markers || $antennas} {
+          utl::error FLW 152 "Routing left $markers markers (see $::env(REPORTS_DIR)/eco1_timing_drc.rpt) and $antennas antenna violations"
+        }
       }
       set fill_open [fill_count $block]
       filler_placement $::env(FILL_CELLS)
@@ -944,8 +1028,9 @@ switch $stage {
     # Floors of sign-off, on the layout's own extraction
     set setup [worst_slack -max -corner slow]
     set hold [worst_slack -min -corner fast]
-    puts [format "eco1 timing: setup %.1f ps at SS (floor %s), hold %.1f ps at FF (floor %s), %d cells added by the repair" \
-      $setup $setup_floor $hold $hold_floor $added]
+    puts [format "eco1 timing: setup %.1f ps at SS (floor %s), hold %.1f ps at FF (floor %s)" \
+      $setup $setup_floor $hold $hold_floor]
+    puts "eco1 timing: $added cells added by the repair, $swapped start cells changed to SLVT"
     if {$setup < $setup_floor || $hold < $hold_floor} {
       write_db $results/eco1_timing-failed.odb
       utl::error FLW 153 "The ECO layout misses the slack floors (paths in $::env(REPORTS_DIR))"
