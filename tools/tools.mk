@@ -189,7 +189,7 @@ ECO1_FINAL := $(ECO1)/final
 ECO1_THREADS ?= 4
 ECO1_SETUP_FLOOR ?= 20
 ECO1_HOLD_FLOOR ?= 8
-ECO1_REPAIR_ROUNDS ?= 3
+ECO1_REPAIR_ROUNDS ?= 4
 ECO1_STAGES := edit place route fill timing
 
 ECO1_LAYOUT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
