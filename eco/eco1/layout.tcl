@@ -37,8 +37,8 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 }
 source $::env(LAYER_PARASITICS_FILE)
 
-# Record of the edit: new cells, new registers with their siblings,
-# removed cells and every net whose pins changed
+# Record of the edit: new cells, registers with their siblings, removed
+# cells, and nets whose pins changed
 set record_file $results/eco1_edit.record
 if {$position == 0} {
   set ::record [dict create cells {} registers {} removed {} nets {}]
@@ -71,7 +71,7 @@ proc is_fill {inst} {
   return [string match FILLER_* [$inst getName]]
 }
 
-# Follow a clock pin back through clock gates and buffers to its port
+# Clock port of a clock pin
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -94,7 +94,7 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Rows and placed cells by row height, for the search of free sites
+# Index rows, cells and fill by height
 proc index_rows {block} {
   set ::row_segments [dict create]
   foreach row [$block getRows] {
@@ -121,7 +121,7 @@ proc index_rows {block} {
   }
 }
 
-# Nearest place for a cell of this width whose sites hold only fill
+# Find the nearest sites that hold only fill
 proc free_sites {x y width} {
   set best {}
   set best_cost 0
@@ -163,8 +163,7 @@ proc free_sites {x y width} {
   return $best
 }
 
-# Put a cell on free sites next to (x, y), its centre, and take out the fill
-# cells under it
+# Place a cell centred near (x, y), in place of fill
 proc place_on_fill {inst x y} {
   set master [$inst getMaster]
   set width [$master getWidth]
@@ -192,9 +191,9 @@ proc place_on_fill {inst x y} {
   return $removed
 }
 
-# Legalize the given cells with every other cell locked, and count the other
-# cells that moved. The fill stays in place and locked, so the legalizer's
-# warning about fill cells is expected.
+# Legalize the given cells alone, and count the other cells that moved.
+# The fill stays locked in place, so the legalizer's warning about fill is
+# expected.
 proc legalize {block cells} {
   set own [dict create]
   foreach inst $cells {
@@ -218,8 +217,7 @@ proc legalize {block cells} {
   return $moved
 }
 
-# Route the nets whose pins changed: their old wires go, global routing takes
-# them in one incremental session, and detailed routing closes what is open
+# Route the given nets again
 proc route_nets {block names report} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
@@ -237,8 +235,7 @@ proc route_nets {block names report} {
   global_route -end_incremental
   detailed_route -output_drc $report -verbose 1
 
-  # Count the router's markers, and check that each net has wires and no
-  # antenna violation
+  # Count markers, open nets and antenna violations
   set markers 0
   set channel [open $report]
   foreach line [split [read $channel] \n] {
@@ -274,14 +271,13 @@ proc fill_count {block} {
 
 switch $stage {
   edit {
-    # Time the start layout on its own parasitics
+    # Time the start layout
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(ECO1_START_SPEF)
     }
     stage_timing eco1_start
 
-    # Whether a clock net reaches an SRAM clock pin, through buffers and
-    # clock gates
+    # Clock nets that reach an SRAM
     proc clocks_macro {net {depth 0}} {
       if {$depth > 16} {
         return 0
@@ -305,7 +301,7 @@ switch $stage {
       return 0
     }
 
-    # The port that drives a net through repeaters
+    # Port behind a net's repeaters
     proc source_port {net} {
       for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -320,7 +316,7 @@ switch $stage {
       return ""
     }
 
-    # Procedures of the change file
+    # Change file procedures
     proc find_inst {name} {
       set inst [$::block findInst $name]
       if {$inst eq "NULL"} {
@@ -380,8 +376,7 @@ switch $stage {
       dict lappend ::record cells $name
     }
 
-    # A new register becomes the scan flop of its size and Vt, clocked from
-    # its sibling's clock leaf, with scan enable from the sibling's
+    # New register as a scan flop on its sibling's leaf and scan enable
     proc eco_register {name master_name sibling_name} {
       if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|SL|R)$} $master_name -> size vt]} {
         utl::error FLW 115 "$name is a $master_name, which has no scan twin"
@@ -440,7 +435,7 @@ switch $stage {
       note_net $net
     }
 
-    # A removed cell must have lost every load; nets left without pins go
+    # Remove a dead cell, and the nets left empty
     proc eco_remove {name} {
       set inst [find_inst $name]
       set nets {}
@@ -470,12 +465,12 @@ switch $stage {
       }
     }
 
-    # Apply the changes
+    # Apply the change file
     set ::block $block
     set ::db $db
     source $::env(ECO1_CHANGES)
 
-    # Every input of a new cell must be connected
+    # Check the inputs of new cells
     foreach name [dict get $::record cells] {
       set inst [$block findInst $name]
       foreach iterm [$inst getITerms] {
@@ -485,8 +480,7 @@ switch $stage {
       }
     }
 
-    # Chains from their scan_in ports, through repeaters from each flop's QN
-    # to the next scan input
+    # Trace the scan chains
     proc next_scan_flop {net seen} {
       set queue [list $net]
       set visited [dict create]
@@ -527,7 +521,7 @@ switch $stage {
           set net [[$flop findITerm QN] getNet]
         }
 
-        # The chain must end at its own scan_out port
+        # Check the chain's end
         set net [[$block findBTerm "scan_out\[$index\]"] getNet]
         set last "NULL"
         for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -550,9 +544,9 @@ switch $stage {
       return $chains
     }
 
-    # The load to move behind a new flop: the next scan input, or the
-    # repeater that leads to the scan_out port, taken back through repeaters
-    # that serve only the chain
+    # Load that moves behind a new flop: the next scan input, or the
+    # repeater towards scan_out, taken back through repeaters that serve only
+    # the chain, so that hold buffers keep their link
     proc chain_entry {block chain position index} {
       if {$position < [llength $chain] - 1} {
         set iterm [[lindex $chain [expr {$position + 1}]] findITerm SI]
@@ -573,9 +567,8 @@ switch $stage {
       }
     }
 
-    # Stitch each new register behind a flop of its own leaf: its sibling if
-    # that is on a chain of its clock, else a flop of the leaf on the
-    # shortest such chain
+    # Stitch each new register behind its sibling, or behind another flop of
+    # its leaf on the shortest chain of its clock
     set chains [trace_chains $block]
     set lengths_before [lmap chain $chains {llength $chain}]
     set chain_clocks [lmap chain $chains {clock_port [[lindex $chain 0] findITerm CLK]}]
@@ -633,7 +626,7 @@ switch $stage {
       puts "eco1 edit: $name stitched into chain $index ($clock) after [[lindex $chain $found] getName]"
     }
 
-    # Trace the chains again: each must hold its flops and the new ones
+    # Check the stitched chains
     set index 0
     foreach chain [trace_chains $block] expected $chains {
       if {$chain ne $expected} {
@@ -650,10 +643,9 @@ switch $stage {
   }
 
   place {
-    # Place each new cell at the centre of the pins that it connects to:
-    # the driver of each input and the loads of each output, leaving out the
-    # clock and scan enable. Cells next to other new cells take their
-    # places from the previous pass.
+    # Find the centre of each new cell's pins: the driver of each input
+    # and the loads of each output, clock and scan enable aside. A pin on
+    # another new cell counts from that cell's centre in the previous pass.
     set new_cells [lmap name [dict get $record cells] {$block findInst $name}]
     set centres [dict create]
     for {set pass 0} {$pass < 8} {incr pass} {
@@ -711,8 +703,7 @@ switch $stage {
       }
     }
 
-    # Put each cell on the nearest free sites, taking out only the fill
-    # cells there
+    # Place the new cells in place of fill
     index_rows $block
     set removed 0
     foreach inst $new_cells {
@@ -720,14 +711,14 @@ switch $stage {
       incr removed [place_on_fill $inst $x $y]
     }
 
-    # Legalize the new cells alone
+    # Legalize them
     set moved [legalize $block $new_cells]
     if {$moved} {
       utl::error FLW 131 "Legalizing the new cells moved $moved other cells"
     }
     check_placement -verbose
 
-    # Displacement from the centre of the pins
+    # Report the displacement
     set largest 0.0
     set worst ""
     foreach inst $new_cells {
@@ -745,7 +736,7 @@ switch $stage {
   }
 
   route {
-    # Route the nets whose pins changed
+    # Route the changed nets
     lassign [route_nets $block [dict get $record nets] $::env(REPORTS_DIR)/eco1_route_drc.rpt] rerouted markers antennas
     puts "eco1 route: $rerouted nets rerouted, $markers router markers left, $antennas antenna violations"
     if {$markers || $antennas} {
@@ -754,7 +745,7 @@ switch $stage {
   }
 
   fill {
-    # Fill the gaps that the new and removed cells left
+    # Fill the gaps
     set fill_before [fill_count $block]
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -763,7 +754,7 @@ switch $stage {
   }
 
   timing {
-    # Extract, and give the parasitics to both corners
+    # Extract for both corners
     proc extract_both {spef} {
       extract_parasitics -ext_model_file $::env(RCX_RULES)
       write_spef $spef
@@ -775,8 +766,7 @@ switch $stage {
     extract_both $results/eco1_timing.spef
     stage_timing eco1_timing
 
-    # Change LVT gates of start cells to SLVT in place: the footprint is the
-    # same, so no cell moves and no wire changes
+    # Swap LVT gates to SLVT, which have the same footprint
     proc swap_to_slvt {cells} {
       set swapped 0
       foreach inst $cells {
@@ -789,14 +779,11 @@ switch $stage {
       return $swapped
     }
 
-    # Repair in rounds until the floors are met. A failing path through new
-    # cells or changed nets gets a repair of the new logic alone, aiming 2 ps
-    # above the floors for the change that routing brings: every start cell
-    # and every net whose pins the edit left alone is held, the fill cells
-    # stay where they are, and the repair's cells are placed on fill, routed
-    # and filled around as above. A setup path of start cells alone, which
-    # the new wires around it slowed, and a path through the new logic that
-    # this repair no longer helps, get SLVT gates in place of LVT ones.
+    # Repair in rounds until the floors hold. Paths through new cells or
+    # changed nets get a repair of the new logic alone, aimed 2 ps above the
+    # floors to allow for routing. Start cells never move: on a setup path of
+    # start cells alone, which new wires nearby slowed, or once the new
+    # logic's repair stops gaining, their LVT gates become SLVT in place.
     set setup_floor $::env(ECO1_SETUP_FLOOR)
     set hold_floor $::env(ECO1_HOLD_FLOOR)
     set new_names [dict create]
@@ -816,8 +803,7 @@ switch $stage {
         break
       }
 
-      # Cells on the failing paths, clock trees aside, by whether the path
-      # runs through new cells or changed nets
+      # Collect the cells of failing paths, with or without new logic
       set new_logic_cells [dict create]
       set new_logic_setup_cells [dict create]
       set start_setup_cells [dict create]
@@ -855,8 +841,7 @@ switch $stage {
         }
       }
 
-      # The repair of the new logic is done once a round of it gains under
-      # half a ps on those paths
+      # Stop the repair of the new logic once it gains under 0.5 ps
       if {$new_logic_worst ne {} && $worst ne {} && $worst < $new_logic_worst + 0.5} {
         set new_logic_done 1
       }
@@ -879,9 +864,8 @@ switch $stage {
         continue
       }
 
-      # Take out the fill cells within 2 um of the cells on the paths through
-      # the new logic, so that the repair finds room; what the repair leaves
-      # is filled again below
+      # Take out the fill within 2 um of those cells, since the repair sees
+      # no room in filled rows; the rows are filled again below
       index_rows $block
       set fill_before [fill_count $block]
       set room [expr {2 * $dbu}]
@@ -905,7 +889,8 @@ switch $stage {
       }
       set opened [expr {$fill_before - [fill_count $block]}]
 
-      # Hold the start cells, the fill and the unchanged nets
+      # Hold the start cells and unchanged nets. The fill is fixed too,
+      # because the repair shifts fill cells that are merely placed.
       set start_cells [dict create]
       set new_masters [dict create]
       set new_nets [dict create]
@@ -946,7 +931,7 @@ switch $stage {
         }
       }
 
-      # Cells that the repair added or resized, and their nets
+      # Collect the repair's cells and nets
       set cells {}
       set nets {}
       foreach inst [$block getInsts] {
@@ -983,7 +968,7 @@ switch $stage {
         }
       }
 
-      # A change that the repair took back can leave its net without wires
+      # Add nets whose wires a taken-back change removed
       dict for {name flag} $changed_nets {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -995,7 +980,7 @@ switch $stage {
         set new_logic_done 1
       }
 
-      # Place, route and fill around them
+      # Place, route and fill
       foreach inst $cells {
         $inst setPlacementStatus NONE
       }
@@ -1025,7 +1010,7 @@ switch $stage {
       stage_timing eco1_timing_$round
     }
 
-    # Floors of sign-off, on the layout's own extraction
+    # Check the floors
     set setup [worst_slack -max -corner slow]
     set hold [worst_slack -min -corner fast]
     puts [format "eco1 timing: setup %.1f ps at SS (floor %s), hold %.1f ps at FF (floor %s)" \
