@@ -459,8 +459,6 @@ switch $stage {
         if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
           dict set ::record nets [lsearch -all -inline -not -exact [dict get $::record nets] [$net getName]]
           odb::dbNet_destroy $net
-        } elseif {[net_driver $net] ne "NULL" && [llength [$net getITerms]] == 1} {
-          puts "eco1 edit: warning, [$net getName] is left without loads"
         }
       }
     }
@@ -469,6 +467,14 @@ switch $stage {
     set ::block $block
     set ::db $db
     source $::env(ECO1_CHANGES)
+
+    # Report nets that the change leaves without loads
+    foreach name [dict get $::record nets] {
+      set net [$block findNet $name]
+      if {[net_driver $net] ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        puts "eco1 edit: warning, $name is left without loads"
+      }
+    }
 
     # Check the inputs of new cells
     foreach name [dict get $::record cells] {
