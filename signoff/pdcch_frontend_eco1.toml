@@ -85,6 +85,25 @@ scheme = "qualified"
 from = ["u_config_shadow.status_bus"]
 reason = "the status bus is held while its request is high and is captured only on the synchronized request"
 
+# Port drivers and loads for every interface
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Shift mode: scan ports only toggle at 200 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.578]
+
+# Filter saturation that no input reaches
+[[coverage.exclude]]
+module = "joint_estimator"
+text = ["if (sum > 16'sd8191) begin", "end else if (sum < -16'sd8192) begin", "if (sum > 10'sd127) begin", "end else if (sum < -10'sd128) begin"]
+reason = "the filter adds (new - old + half) >> shift to the old field, which lands between old and new, and both are already within 14 (8) bits"
+
 # AHB-Lite inputs that the slave does not need
 [[allow]]
 what = "unread_input"
