@@ -220,9 +220,7 @@ views-update:
 view-check:
 	scripts/view_check --views $(VIEWS_FOLDER) --db $(VIEWS_DB)
 
-# Release 1.2 on the ECO's final layout, which the layout ECO writes with its
-# database (make eco1-final)
-ECO1_FINAL := $(ECO1)/final
+# Release 1.2 on the ECO's final layout (make eco1-final)
 ECO1_DEF := $(ECO1_FINAL)/pdcch_frontend.def
 ECO1_SPEF := $(ECO1_FINAL)/pdcch_frontend.spef
 ECO1_DESIGN := eco/eco1/design.json
@@ -252,8 +250,8 @@ own-checks-eco1: $(ECO1_APPLIED) $(ECO1_NETLIST)
 	scripts/sram_access --design $(ECO1_DESIGN) --out $(ECO1_OWN)/sram_access || status=1; \
 	exit $$status
 
-# Hand-off views of the ECO, from the database that the layout ECO writes
-ECO1_VIEWS_DB ?= $(ECO1_FINAL)/pdcch_frontend.odb
+# Hand-off views of the ECO, from the final database of its flow variant
+ECO1_VIEWS_DB ?= $(ECO1_RESULTS)/6_final.odb
 ECO1_VIEWS_GDS ?= $(ECO1_FINAL)/pdcch_frontend.gds
 ECO1_VIEWS_FOLDER ?= $(ECO1)/views
 

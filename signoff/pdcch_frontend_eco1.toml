@@ -229,7 +229,7 @@ name = "fast_model_from_slow_corner"
 build = "python3 tests/faults/mix_model_corners.py build/eco1/views/pdcch_frontend_ss.lib build/eco1/views/pdcch_frontend_ff.lib"
 command = "make --no-print-directory eco1-view-check"
 says = "port figures differ from the flat layout"
-needs = ["build/eco1/final/pdcch_frontend.odb", "build/eco1/views/pdcch_frontend.def", "build/eco1/views/pdcch_frontend.gds", "build/eco1/views/pdcch_frontend.v", "build/eco1/views/pdcch_frontend.lef", "build/eco1/views/pdcch_frontend_ss.lib", "build/eco1/views/pdcch_frontend_tt.lib", "build/eco1/views/pdcch_frontend_ff.lib", "build/eco1/views/pdcch_frontend_ss.spef", "build/eco1/views/pdcch_frontend_tt.spef", "build/eco1/views/pdcch_frontend_ff.spef"]
+needs = ["build/eco1/layout/results/asap7/pdcch_frontend/eco1/6_final.odb", "build/eco1/views/pdcch_frontend.def", "build/eco1/views/pdcch_frontend.gds", "build/eco1/views/pdcch_frontend.v", "build/eco1/views/pdcch_frontend.lef", "build/eco1/views/pdcch_frontend_ss.lib", "build/eco1/views/pdcch_frontend_tt.lib", "build/eco1/views/pdcch_frontend_ff.lib", "build/eco1/views/pdcch_frontend_ss.spef", "build/eco1/views/pdcch_frontend_tt.spef", "build/eco1/views/pdcch_frontend_ff.spef"]
 
 # An added cell dropped from the ECO's changes, which the cone derivation's
 # self-check must refuse
