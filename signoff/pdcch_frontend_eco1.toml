@@ -1,5 +1,5 @@
 # PDCCH/EPDCCH front end, release 1.2: sign-off of the carrier indicator ECO
-include = "signoff/pdcch_frontend_eco1.limits.toml"
+include = ["signoff/pdcch_frontend_eco1.limits.toml", "signoff/pdcch_frontend_eco1_removed.toml"]
 design = "eco/eco1/design.json"
 patience = 3
 
@@ -26,12 +26,13 @@ def = "build/eco1/final/pdcch_frontend.def"
 gds = "build/eco1/final/pdcch_frontend.gds"
 
 # The ECO starts from release 1.1's final layout, whose ports, pins, outline
-# and placement it keeps
+# and placement it keeps. The check already leaves fill cells aside, which the
+# ECO takes out where its cells go and puts back after routing. The included
+# list excepts the old cells of the replaced cones.
 [frozen]
 start = "build/flow/final/pdcch_frontend.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out where the ECO's cells go, and the rows are filled again after routing"
+reason = "the ECO removes the old cells of the logic cones that it replaces"
 
 [[mode]]
 name = "func"

@@ -573,8 +573,8 @@ switch $stage {
       }
     }
 
-    # Stitch each new register behind its sibling, or behind another flop of
-    # its leaf on the shortest chain of its clock
+    # Stitch each new register behind a flop of its leaf, on the shortest
+    # chain of its clock
     set chains [trace_chains $block]
     set lengths_before [lmap chain $chains {llength $chain}]
     set chain_clocks [lmap chain $chains {clock_port [[lindex $chain 0] findITerm CLK]}]
@@ -588,27 +588,20 @@ switch $stage {
         utl::error FLW 125 "Cannot trace the clock of $sibling_name to a port"
       }
       set after {}
-      set index 0
-      foreach chain $chains chain_clock $chain_clocks {
-        set found [lsearch -exact $chain $sibling]
-        if {$found >= 0 && $chain_clock eq $clock} {
-          set after [list $index $found]
+      set shortest {}
+      foreach iterm [$leaf getITerms] {
+        set flop [$iterm getInst]
+        if {$flop eq $inst} {
+          continue
         }
-        incr index
-      }
-      if {$after eq {}} {
-        set shortest {}
-        foreach iterm [$leaf getITerms] {
-          set flop [$iterm getInst]
-          set index 0
-          foreach chain $chains chain_clock $chain_clocks {
-            set found [lsearch -exact $chain $flop]
-            if {$found >= 0 && $chain_clock eq $clock && ($shortest eq {} || [llength $chain] < $shortest)} {
-              set after [list $index $found]
-              set shortest [llength $chain]
-            }
-            incr index
+        set index 0
+        foreach chain $chains chain_clock $chain_clocks {
+          set found [lsearch -exact $chain $flop]
+          if {$found >= 0 && $chain_clock eq $clock && ($shortest eq {} || [llength $chain] < $shortest)} {
+            set after [list $index $found]
+            set shortest [llength $chain]
           }
+          incr index
         }
       }
       if {$after eq {}} {
@@ -653,10 +646,35 @@ switch $stage {
     # and the loads of each output, clock and scan enable aside. A pin on
     # another new cell counts from that cell's centre in the previous pass.
     set new_cells [lmap name [dict get $record cells] {$block findInst $name}]
+
+    # Put each new register at the centre of its clock leaf's other sinks, so
+    # that its clock arrives with theirs
+    set leaf_centres [dict create]
+    foreach {name sibling_name} [dict get $record registers] {
+      set inst [$block findInst $name]
+      set x 0
+      set y 0
+      set count 0
+      foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {![$iterm isInputSignal] || ![$sink isPlaced]} {
+          continue
+        }
+        set box [$sink getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+      dict set leaf_centres $inst [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+
     set centres [dict create]
     for {set pass 0} {$pass < 8} {incr pass} {
-      set next [dict create]
+      set next $leaf_centres
       foreach inst $new_cells {
+        if {[dict exists $leaf_centres $inst]} {
+          continue
+        }
         set points {}
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
@@ -895,8 +913,9 @@ switch $stage {
       }
       set opened [expr {$fill_before - [fill_count $block]}]
 
-      # Hold the start cells and unchanged nets. The fill is fixed too,
-      # because the repair shifts fill cells that are merely placed.
+      # Hold the start cells, the fill among them, and the unchanged nets.
+      # They are fixed in place too, because the repair's legalization shifts
+      # cells that are merely placed.
       set start_cells [dict create]
       set new_masters [dict create]
       set new_nets [dict create]
@@ -913,7 +932,7 @@ switch $stage {
         dict set start_cells $name [list [$inst getLocation] [[$inst getMaster] getName]]
         lappend held $inst [$inst isDoNotTouch] [$inst getPlacementStatus]
         $inst setDoNotTouch 1
-        if {[is_fill $inst]} {
+        if {[$inst isPlaced] && ![$inst isFixed]} {
           $inst setPlacementStatus FIRM
         }
       }
