@@ -27,6 +27,24 @@ $(ECO1_APPLIED): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.p
 
 eco1-synth: $(ECO1_NETLIST)
 
+# Bench cases of release 1.2, written by the patched copy's model into
+# tests/cases. The check writes every run into the build folder and compares
+# it with tests/cases, so the release 1.1 cases must still come out byte for
+# byte from the patched model, and the committed release 1.2 cases must be
+# current.
+ECO1_CASES := ahb_carrier carrier_indicator
+ECO1_CASES_CHECK := $(ECO1)/cases
+
+.PHONY: eco1-cases eco1-cases-check
+eco1-cases: $(ECO1_APPLIED)
+	python3 $(ECO1_SOURCE)/model/make_cases.py --out tests/cases $(ECO1_CASES)
+
+eco1-cases-check: $(ECO1_APPLIED)
+	rm -rf $(ECO1_CASES_CHECK)
+	python3 $(ECO1_SOURCE)/model/make_cases.py --out $(ECO1_CASES_CHECK)
+	diff -r $(ECO1_CASES_CHECK) tests/cases
+	@echo "eco1-cases-check: every run equals its case in tests/cases"
+
 synth: $(NETLIST)
 
 floorplan: layout_floorplan
