@@ -76,8 +76,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=aggressor_shifts",
-      "+test=ahb",
+      "+test=ahb_carrier",
       "+test=back_to_back",
+      "+test=carrier_indicator",
       "+test=commit_during_phase",
       "+test=core_reset",
       "+test=epdcch_distributed",
