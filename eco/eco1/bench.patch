@@ -260,7 +260,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
      # Commits of invalid configurations are refused
      bad_cases = [dict(default, n_rb=7), dict(default, dci_size_1=16), dict(default, dci_size_common=81),
-@@ -799,15 +830,37 @@
+@@ -799,15 +830,42 @@
                         epdcch_prb=[1, 4, 3, 9, 0, 0, 0, 0]),
                    dict(default, epdcch_enable=1, n_rb=25, epdcch_pair_code=2,
                         epdcch_prb=[0, 2, 5, 7, 11, 13, 18, 18])]
@@ -272,6 +272,11 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +                      for size in (0, 16, 81, 127)]
 +        bad_cases += [dict(default, carrier_indicator_enable=1, carrier_indicator=7, common_dci_size_1=81,
 +                           ue_enable=0)]
++
++        # dci_size_1 is still checked while the common space is enabled, although
++        # only the UE-specific space then decodes it
++        bad_cases += [dict(default, carrier_indicator_enable=1, common_dci_size_1=44, ue_enable=0,
++                           dci_size_1=16)]
      for bad in bad_cases:
          assert not control.config_valid(bad)
          case.stage(bad)
@@ -299,7 +304,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      case.beat(values[0][0], values[0][1], write=True, burst=3)
      case.beat(values[1][0], values[1][1], write=True, sequential=True, burst=3)
      case.beat(values[2][0], 0, write=True, busy=True, sequential=True, burst=3)
-@@ -825,7 +878,10 @@
+@@ -825,7 +883,10 @@
      case.other(0x804, 1, write=True)
      case.beat(control.PDCCH, control.pack_register(config, control.PDCCH))
      case.other(0x808, 5)
@@ -311,7 +316,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      case.beat(control.CELL, control.pack_register(config, control.CELL))
  
      # An IDLE transfer with the slave selected changes nothing
-@@ -1034,6 +1090,96 @@
+@@ -1034,6 +1095,96 @@
      return case
  
  
@@ -408,7 +413,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  RUNS = {
      "workload": run_workload,
      "epdcch_localized": run_epdcch_localized,
-@@ -1044,8 +1190,10 @@
+@@ -1044,8 +1195,10 @@
      "core_reset": run_core_reset,
      "fabric_reset": run_fabric_reset,
      "ahb": run_ahb,
