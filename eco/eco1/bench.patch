@@ -109,7 +109,7 @@ diff -ruN a/model/control.py b/model/control.py
  READ_ONLY = (ID, STATUS, PHASES)
  MAPPED = (ID,) + STAGING + (COMMIT, SUBFRAME, STATUS, EVENTS, PHASES)
  
-@@ -41,6 +44,8 @@
+@@ -41,10 +44,13 @@
               ("epdcch_pair_code", 4, 2), ("epdcch_start_symbol", 8, 3),
               ("epdcch_scrambling_id", 16, 9)],
      EPDCCH_SIZES: [("epdcch_dci_size_1", 0, 7), ("epdcch_dci_size_2", 8, 7)],
@@ -118,7 +118,12 @@ diff -ruN a/model/control.py b/model/control.py
  }
  
  # Order and widths of config_t, most significant field first
-@@ -71,6 +76,7 @@
+ CONFIG_LAYOUT = [
++    ("carrier_indicator", 3), ("carrier_indicator_enable", 1), ("common_dci_size_1", 7),
+     ("n_rb", 7), ("serving_cell_id", 9), ("phich_ng", 2),
+     ("aggressor_1_id", 9), ("aggressor_1_enable", 1),
+     ("aggressor_2_id", 9), ("aggressor_2_enable", 1),
+@@ -71,6 +77,7 @@
          "epdcch_dci_size_1": 46, "epdcch_dci_size_2": 73,
          "epdcch_candidates": [2, 4, 2, 2, 1, 0],
          "epdcch_prb": [0] * MAX_PAIRS,
@@ -126,7 +131,7 @@ diff -ruN a/model/control.py b/model/control.py
      }
  
  
-@@ -120,9 +126,14 @@
+@@ -120,9 +127,14 @@
      return config
  
  
@@ -144,7 +149,7 @@ diff -ruN a/model/control.py b/model/control.py
  
  
  def config_bits(config):
-@@ -161,6 +172,9 @@
+@@ -161,6 +173,9 @@
          for name in ("dci_size_1", "dci_size_2"):
              if not _size_valid(config[name]):
                  errors.append(name)
