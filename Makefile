@@ -13,7 +13,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 
 include tools/tools.mk
 
-.PHONY: eco1-sources eco1-synth
+.PHONY: eco1-sources eco1-synth eco1-layout
 eco1-sources: $(ECO1_APPLIED)
 
 $(ECO1_APPLIED): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.py)
@@ -26,6 +26,23 @@ $(ECO1_APPLIED): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.p
 	touch $@
 
 eco1-synth: $(ECO1_NETLIST)
+
+# Logic cones of the ECO: the changes that the layout ECO makes to release
+# 1.1's routed database, from its netlist and the synthesis of the patched RTL
+ECO1_CONES := $(ECO1)/cones
+ECO1_DATABASE_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+ECO1_DATABASE_DEF ?= $(FINAL_FOLDER)/pdcch_frontend.def
+
+.PHONY: eco1-cones
+eco1-cones: $(ECO1_NETLIST)
+	python3 scripts/eco_cones.py --database $(ECO1_DATABASE_NETLIST) --def $(ECO1_DATABASE_DEF) \
+	  --synthesis $(ECO1_NETLIST) --out $(ECO1_CONES)
+
+# Layout of the ECO on release 1.1's final layout, from the change file of
+# the cone derivation, into build/eco1/final, with its clock report
+eco1-layout: eco1_layout
+	python3 scripts/clock_report.py --def $(ECO1_FINAL)/pdcch_frontend.def \
+	  --spef $(ECO1_FINAL)/pdcch_frontend.spef --out $(ECO1_FINAL)/clock_report
 
 # Bench cases of release 1.2, written by the patched copy's model into
 # tests/cases. The check writes every run into the build folder and compares

@@ -85,9 +85,37 @@ scheme = "qualified"
 from = ["u_config_shadow.status_bus"]
 reason = "the status bus is held while its request is high and is captured only on the synchronized request"
 
+# Port drivers and loads for every interface
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Shift mode: scan ports only toggle at 200 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.578]
+
+# Filter saturation that no input reaches
+[[coverage.exclude]]
+module = "joint_estimator"
+text = ["if (sum > 16'sd8191) begin", "end else if (sum < -16'sd8192) begin", "if (sum > 10'sd127) begin", "end else if (sum < -10'sd128) begin"]
+reason = "the filter adds (new - old + half) >> shift to the old field, which lands between old and new, and both are already within 14 (8) bits"
+
 # AHB-Lite inputs that the slave does not need
 [[allow]]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, protection is ignored, and only htrans[1] tells an active transfer"
 
+
+# An added cell dropped from the ECO's changes, which the cone derivation's
+# self-check must refuse
+[[fault]]
+name = "eco_cell_dropped"
+build = "python3 tests/faults/eco_cones_drop_cell.py scripts/eco_cones.py"
+command = "python3 scripts/eco_cones.py --database build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v --def build/flow/final/pdcch_frontend.def --synthesis build/eco1/synth/pdcch_frontend.v --out build/faults/eco_cones"
+says = "ECO CONES FAILED: edited database"
+needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v", "build/flow/final/pdcch_frontend.def", "build/eco1/synth/pdcch_frontend.v"]
