@@ -33,16 +33,30 @@ ECO1_CONES := $(ECO1)/cones
 ECO1_DATABASE_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 ECO1_DATABASE_DEF ?= $(FINAL_FOLDER)/pdcch_frontend.def
 
-.PHONY: eco1-cones
-eco1-cones: $(ECO1_NETLIST)
+# The frozen placement of the ECO's sign-off excepts the cells that the
+# change file removes, listed in a generated file that the configuration
+# includes; the derivation fails when the committed list is not current.
+ECO1_REMOVED := signoff/pdcch_frontend_eco1_removed.toml
+
+.PHONY: eco1-cones eco1-frozen-list
+eco1-cones: $(ECO1_CHANGES)
+
+$(ECO1_CHANGES): $(ECO1_NETLIST) $(ECO1_DATABASE_NETLIST) scripts/eco_cones.py
 	python3 scripts/eco_cones.py --database $(ECO1_DATABASE_NETLIST) --def $(ECO1_DATABASE_DEF) \
 	  --synthesis $(ECO1_NETLIST) --out $(ECO1_CONES)
+	python3 scripts/eco_frozen_list.py $@ $(ECO1_REMOVED) --check
+
+eco1-frozen-list:
+	python3 scripts/eco_frozen_list.py $(ECO1_CHANGES) $(ECO1_REMOVED)
 
 # Layout of the ECO on release 1.1's final layout, from the change file of
 # the cone derivation, into build/eco1/final, with its clock report
+.PHONY: eco1-final
 eco1-layout: eco1_layout
 	python3 scripts/clock_report.py --def $(ECO1_FINAL)/pdcch_frontend.def \
-	  --spef $(ECO1_FINAL)/pdcch_frontend.spef --out $(ECO1_FINAL)/clock_report
+	  --spef $(ECO1_FINAL)/pdcch_frontend.spef --out $(ECO1_FINAL)/clock_report --leads --skew-max $(REGISTER_SKEW_MAX)
+
+eco1-final: eco1-layout
 
 # Bench cases of release 1.2, written by the patched copy's model into
 # tests/cases. The check writes every run into the build folder and compares

@@ -240,3 +240,25 @@ build = "python3 tests/faults/eco_cones_drop_cell.py scripts/eco_cones.py"
 command = "python3 scripts/eco_cones.py --database build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v --def build/flow/final/pdcch_frontend.def --synthesis build/eco1/synth/pdcch_frontend.v --out build/faults/eco_cones"
 says = "ECO CONES FAILED: edited database"
 needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v", "build/flow/final/pdcch_frontend.def", "build/eco1/synth/pdcch_frontend.v"]
+
+# The same write queue fault, which the patched bench's carrier_indicator run
+# reaches and the SRAM wrapper's assertion catches
+[[fault]]
+name = "queue_flag_takes_wrong_slot_in_bench"
+patch = "tests/faults/queue_flag_takes_wrong_slot.patch"
+build = "make --no-print-directory eco1-sources"
+fails = "bench"
+
+# The common space's first size taken from common_dci_size_1 with the enable
+# clear, and the carrier offset added in the common space
+[[fault]]
+name = "common_size_without_enable"
+patch = "tests/faults/common_size_without_enable.patch"
+build = "make --no-print-directory eco1-sources"
+fails = "bench"
+
+[[fault]]
+name = "carrier_offset_in_common_space"
+patch = "tests/faults/carrier_offset_in_common_space.patch"
+build = "make --no-print-directory eco1-sources"
+fails = "bench"
