@@ -13,7 +13,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 
 include tools/tools.mk
 
-.PHONY: eco1-sources eco1-synth
+.PHONY: eco1-sources eco1-synth eco1-layout
 eco1-sources: $(ECO1_APPLIED)
 
 $(ECO1_APPLIED): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv model/*.py)
@@ -33,10 +33,48 @@ ECO1_CONES := $(ECO1)/cones
 ECO1_DATABASE_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 ECO1_DATABASE_DEF ?= $(FINAL_FOLDER)/pdcch_frontend.def
 
-.PHONY: eco1-cones
-eco1-cones: $(ECO1_NETLIST)
+# The frozen placement of the ECO's sign-off excepts the cells that the
+# change file removes, listed in a generated file that the configuration
+# includes; the derivation fails when the committed list is not current.
+ECO1_REMOVED := signoff/pdcch_frontend_eco1_removed.toml
+
+.PHONY: eco1-cones eco1-frozen-list
+eco1-cones: $(ECO1_CHANGES)
+
+$(ECO1_CHANGES): $(ECO1_NETLIST) $(ECO1_DATABASE_NETLIST) scripts/eco_cones.py
 	python3 scripts/eco_cones.py --database $(ECO1_DATABASE_NETLIST) --def $(ECO1_DATABASE_DEF) \
 	  --synthesis $(ECO1_NETLIST) --out $(ECO1_CONES)
+	python3 scripts/eco_frozen_list.py $@ $(ECO1_REMOVED) --check
+
+eco1-frozen-list:
+	python3 scripts/eco_frozen_list.py $(ECO1_CHANGES) $(ECO1_REMOVED)
+
+# Layout of the ECO on release 1.1's final layout, from the change file of
+# the cone derivation, into build/eco1/final, with its clock report
+.PHONY: eco1-final
+eco1-layout: eco1_layout
+	python3 scripts/clock_report.py --def $(ECO1_FINAL)/pdcch_frontend.def \
+	  --spef $(ECO1_FINAL)/pdcch_frontend.spef --out $(ECO1_FINAL)/clock_report --leads --skew-max $(REGISTER_SKEW_MAX)
+
+eco1-final: eco1-layout
+
+# Bench cases of release 1.2, written by the patched copy's model into
+# tests/cases. The check writes every run into the build folder and compares
+# it with tests/cases, so the release 1.1 cases must still come out byte for
+# byte from the patched model, and the committed release 1.2 cases must be
+# current.
+ECO1_CASES := ahb_carrier carrier_indicator
+ECO1_CASES_CHECK := $(ECO1)/cases
+
+.PHONY: eco1-cases eco1-cases-check
+eco1-cases: $(ECO1_APPLIED)
+	python3 $(ECO1_SOURCE)/model/make_cases.py --out tests/cases $(ECO1_CASES)
+
+eco1-cases-check: $(ECO1_APPLIED)
+	rm -rf $(ECO1_CASES_CHECK)
+	python3 $(ECO1_SOURCE)/model/make_cases.py --out $(ECO1_CASES_CHECK)
+	diff -r $(ECO1_CASES_CHECK) tests/cases
+	@echo "eco1-cases-check: every run equals its case in tests/cases"
 
 # Proof that the patched RTL equals release 1.1 while CARRIER stays at reset
 .PHONY: eco1-equivalence
@@ -95,13 +133,14 @@ sram-paths:
 	  grep "^sram paths" build/sram_paths/$$corner.log | sed "s/^/$$corner /"; \
 	done
 
-# Full sign-off from the RTL: layout to GDS and the hand-off views, the
-# sign-off command, then the own scripts; a failure of either stops make with
-# its status
+# Full sign-off from the RTL: release 1.1's layout to GDS and its hand-off
+# views, the sign-off command, then the own scripts, and the same for the
+# ECO's layout of release 1.2; a failure of either stops make with its status
 signoff: final
 	$(MAKE) --no-print-directory views
 	signoff run signoff/pdcch_frontend.toml --out build/signoff/full $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory signoff-eco1
 
 clean: layout_clean
 
@@ -117,7 +156,7 @@ early:
 
 # Continuous integration: every step runs, each into its log, and the
 # summary counts the steps that passed and failed
-CI_STEPS := bench place equivalence early
+CI_STEPS := bench eco1_bench place equivalence early
 CI_LOGS := build/ci/logs
 
 ci:
@@ -141,13 +180,19 @@ ci:
 ci_bench:
 	signoff run signoff/pdcch_frontend.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
+# The ECO's bench, coverage and mutants on the patched copy
+CI_ECO1_CHECKS := lock,design,bench,coverage,mutants
+
+ci_eco1_bench: eco1-sources
+	signoff run signoff/pdcch_frontend_eco1.toml -j $(SIGNOFF_JOBS) --only $(CI_ECO1_CHECKS) --out build/signoff/ci-eco1-bench
+
 ci_place: place
 
 ci_equivalence: equivalence
 
 ci_early: early
 
-.PHONY: ci_bench ci_place ci_equivalence ci_early
+.PHONY: ci_bench ci_eco1_bench ci_place ci_equivalence ci_early
 
 # Own sign-off scripts on the newest netlists
 OWN_LAYOUT_DEF = $(firstword $(foreach file,build/flow/final/pdcch_frontend.def $(LAYOUT_RESULTS)/6_final.def \
@@ -156,6 +201,9 @@ OWN_FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.def
 
 # Fewer than 8,000 hold buffers, the aim of the hold work in runs/hold.rst
 HOLD_BUFFERS_MAX := 7999
+
+# Register skew bound of the clock trees (specification, Clock tree)
+REGISTER_SKEW_MAX := 30
 
 .PHONY: own-checks
 own-checks:
@@ -166,6 +214,7 @@ own-checks:
 	scripts/scan_check $(OWN_LAYOUT_DEF) || status=1; \
 	scripts/hold_classes $(OWN_LAYOUT_DEF) --max $(HOLD_BUFFERS_MAX) || status=1; \
 	scripts/outline_check --def $(OWN_FLOORPLAN_DEF) --netlist $(LAYOUT_RESULTS)/1_2_yosys.v || status=1; \
+	python3 scripts/clock_report.py --judge $(FINAL_FOLDER)/clock_report --leads --skew-max $(REGISTER_SKEW_MAX) || status=1; \
 	scripts/view_check --views $(VIEWS_FOLDER) --db $(VIEWS_DB) || status=1; \
 	scripts/sram_gate_proof || status=1; \
 	scripts/sram_access || status=1; \
@@ -175,9 +224,9 @@ own-checks:
 # may replace; the GDS beside it is already merged with the cells and SRAMs
 VIEWS_DB ?= $(LAYOUT_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
-VIEWS_FOLDER := build/views
+VIEWS_FOLDER ?= build/views
 VIEWS_CORNERS := ss tt ff
-VIEWS_COMMITTED := views
+VIEWS_COMMITTED ?= views
 
 .PHONY: views views-update view-check
 views:
@@ -201,11 +250,57 @@ views:
 
 # Copy the small views into the repository, after a new final layout
 views-update:
+	mkdir -p $(VIEWS_COMMITTED)
 	cp $(VIEWS_FOLDER)/pdcch_frontend.lef $(VIEWS_FOLDER)/pdcch_frontend_pins.tsv $(VIEWS_FOLDER)/pdcch_frontend.sdc \
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_FOLDER)/pdcch_frontend_$(corner).lib) $(VIEWS_COMMITTED)/
 
 view-check:
 	scripts/view_check --views $(VIEWS_FOLDER) --db $(VIEWS_DB)
+
+# Release 1.2 on the ECO's final layout (make eco1-final)
+ECO1_DEF := $(ECO1_FINAL)/pdcch_frontend.def
+ECO1_SPEF := $(ECO1_FINAL)/pdcch_frontend.spef
+ECO1_DESIGN := eco/eco1/design.json
+ECO1_OWN := build/own/eco1
+
+.PHONY: signoff-eco1 own-checks-eco1 eco1-views eco1-views-update eco1-view-check
+signoff-eco1: eco1-final $(ECO1_NETLIST)
+	$(MAKE) --no-print-directory eco1-views
+	signoff run signoff/pdcch_frontend_eco1.toml --out build/signoff/eco1 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks-eco1
+
+# Own sign-off scripts on the ECO: the patched copy's RTL and bench, and the
+# ECO's layout, views and database. The outline is release 1.1's, frozen, so
+# the check reads the ECO's final DEF with the synthesis of the patched RTL.
+own-checks-eco1: $(ECO1_APPLIED) $(ECO1_NETLIST)
+	@status=0; \
+	scripts/x_check --design $(ECO1_DESIGN) --out $(ECO1_OWN)/x_check || status=1; \
+	scripts/fanout_check $(ECO1_DEF) || status=1; \
+	scripts/vt_check $(ECO1_DEF) || status=1; \
+	scripts/scan_check $(ECO1_DEF) --out $(ECO1_OWN)/scan || status=1; \
+	scripts/hold_classes $(ECO1_DEF) --max $(HOLD_BUFFERS_MAX) || status=1; \
+	scripts/outline_check --def $(ECO1_DEF) --netlist $(ECO1_NETLIST) || status=1; \
+	python3 scripts/clock_report.py --def $(ECO1_DEF) --spef $(ECO1_SPEF) --out $(ECO1_FINAL)/clock_report \
+	  --leads --skew-max $(REGISTER_SKEW_MAX) || status=1; \
+	scripts/view_check --views $(ECO1_VIEWS_FOLDER) --db $(ECO1_VIEWS_DB) --out $(ECO1_OWN)/view_check || status=1; \
+	scripts/sram_gate_proof --design $(ECO1_DESIGN) --out $(ECO1_OWN)/sram_gate_proof || status=1; \
+	scripts/sram_access --design $(ECO1_DESIGN) --out $(ECO1_OWN)/sram_access || status=1; \
+	exit $$status
+
+# Hand-off views of the ECO, from the final database of its flow variant
+ECO1_VIEWS_DB ?= $(ECO1_RESULTS)/6_final.odb
+ECO1_VIEWS_GDS ?= $(ECO1_FINAL)/pdcch_frontend.gds
+ECO1_VIEWS_FOLDER ?= $(ECO1)/views
+
+eco1-views:
+	$(MAKE) --no-print-directory views VIEWS_DB=$(ECO1_VIEWS_DB) VIEWS_GDS=$(ECO1_VIEWS_GDS) \
+	  VIEWS_FOLDER=$(ECO1_VIEWS_FOLDER)
+
+eco1-views-update:
+	$(MAKE) --no-print-directory views-update VIEWS_FOLDER=$(ECO1_VIEWS_FOLDER) VIEWS_COMMITTED=views/eco1
+
+eco1-view-check:
+	scripts/view_check --views $(ECO1_VIEWS_FOLDER) --db $(ECO1_VIEWS_DB) --out $(ECO1_OWN)/view_check
 
 # Workload power of a sign-off build by group, kind and clock structure, at
 # TT with the leakage at SS. Both corners run at once, two threads each.

@@ -1,5 +1,5 @@
 # PDCCH/EPDCCH front end, release 1.2: sign-off of the carrier indicator ECO
-include = "signoff/pdcch_frontend_eco1.limits.toml"
+include = ["signoff/pdcch_frontend_eco1.limits.toml", "signoff/pdcch_frontend_eco1_removed.toml"]
 design = "eco/eco1/design.json"
 patience = 3
 
@@ -26,12 +26,13 @@ def = "build/eco1/final/pdcch_frontend.def"
 gds = "build/eco1/final/pdcch_frontend.gds"
 
 # The ECO starts from release 1.1's final layout, whose ports, pins, outline
-# and placement it keeps
+# and placement it keeps. The check already leaves fill cells aside, which the
+# ECO takes out where its cells go and puts back after routing. The included
+# list excepts the old cells of the replaced cones.
 [frozen]
 start = "build/flow/final/pdcch_frontend.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out where the ECO's cells go, and the rows are filled again after routing"
+reason = "the ECO removes the old cells of the logic cones that it replaces"
 
 [[mode]]
 name = "func"
@@ -85,12 +86,151 @@ scheme = "qualified"
 from = ["u_config_shadow.status_bus"]
 reason = "the status bus is held while its request is high and is captured only on the synchronized request"
 
+# Port drivers and loads for every interface
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Shift mode: scan ports only toggle at 200 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.578]
+
+# Filter saturation that no input reaches
+[[coverage.exclude]]
+module = "joint_estimator"
+text = ["if (sum > 16'sd8191) begin", "end else if (sum < -16'sd8192) begin", "if (sum > 10'sd127) begin", "end else if (sum < -10'sd128) begin"]
+reason = "the filter adds (new - old + half) >> shift to the old field, which lands between old and new, and both are already within 14 (8) bits"
+
 # AHB-Lite inputs that the slave does not need
 [[allow]]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, protection is ignored, and only htrans[1] tells an active transfer"
 
+
+# Hand-off views of the ECO layout, built by make eco1-views and copied by
+# make eco1-views-update
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend.lef"
+built = "build/eco1/views/pdcch_frontend.lef"
+
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend_pins.tsv"
+built = "build/eco1/views/pdcch_frontend_pins.tsv"
+
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend.sdc"
+built = "build/eco1/views/pdcch_frontend.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend_ss.lib"
+built = "build/eco1/views/pdcch_frontend_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend_tt.lib"
+built = "build/eco1/views/pdcch_frontend_tt.lib"
+
+[[rebuilt]]
+committed = "views/eco1/pdcch_frontend_ff.lib"
+built = "build/eco1/views/pdcch_frontend_ff.lib"
+
+# Planted faults of release 1.1, on the ECO's layout, views and patched copy.
+# Each build damages the copied layout files in place, by relative path; an
+# RTL fault is patched into rtl/ and reaches the patched copy through make
+# eco1-sources, as an RTL change would.
+[[fault]]
+name = "joined_register_copies"
+build = "python3 tests/faults/join_register_copies.py build/eco1/final/pdcch_frontend.def"
+command = "scripts/fanout_check build/eco1/final/pdcch_frontend.def"
+says = "FAIL  u_candidate_combiner.epdcch_copy: 1 bits above 24"
+needs = ["build/eco1/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "slvt_first"
+build = "python3 tests/faults/slvt_logic.py build/eco1/final/pdcch_frontend.def"
+command = "scripts/vt_check build/eco1/final/pdcch_frontend.def"
+says = "VT CHECK FAILED: SLVT"
+needs = ["build/eco1/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "test_enable_tied_low"
+build = "python3 tests/faults/tie_test_enable.py build/eco1/final/pdcch_frontend.def"
+command = "scripts/scan_check build/eco1/final/pdcch_frontend.def --out build/own/eco1/scan"
+says = "SCAN CHECK FAILED"
+needs = ["build/eco1/final/pdcch_frontend.def"]
+
+[[fault]]
+name = "port_data_without_reset"
+patch = "tests/faults/port_data_without_reset.patch"
+build = "make --no-print-directory eco1-sources"
+command = "scripts/x_check --design eco/eco1/design.json --out build/own/eco1/x_check workload"
+says = "X CHECK FAILED: 1 of 1 cases (workload)"
+
+[[fault]]
+name = "die_rounded_up"
+build = "python3 tests/faults/round_die.py build/eco1/final/pdcch_frontend.def"
+command = "scripts/outline_check --def build/eco1/final/pdcch_frontend.def --netlist build/eco1/synth/pdcch_frontend.v"
+says = "FAIL  die"
+needs = ["build/eco1/final/pdcch_frontend.def", "build/eco1/synth/pdcch_frontend.v"]
+
+[[fault]]
+name = "port_register_on_clock_root"
+build = "python3 tests/faults/register_on_clock_root.py build/eco1/final/pdcch_frontend.def"
+command = "python3 scripts/clock_report.py --def build/eco1/final/pdcch_frontend.def --spef build/eco1/final/pdcch_frontend.spef --out build/faults/eco1/clock_report --leads --skew-max 30"
+says = "FAIL core_clk SS: port register u_candidate_combiner.u_soft_output_buffer.out_valid"
+needs = ["build/eco1/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.spef"]
+
+# A configuration shadow register clocked from the aggressor memory's branch,
+# which launches a lead early and moves that lead, and the same memory's
+# clock taken off its branch to the root of the tree
+[[fault]]
+name = "register_on_sram_branch"
+build = "python3 tests/faults/register_on_sram_branch.py build/eco1/final/pdcch_frontend.def"
+command = "python3 scripts/clock_report.py --def build/eco1/final/pdcch_frontend.def --spef build/eco1/final/pdcch_frontend.spef --out build/faults/eco1/clock_report --leads --skew-max 30"
+says = "FAIL core_clk SS: register skew"
+needs = ["build/eco1/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.spef"]
+
+[[fault]]
+name = "sram_clock_on_root"
+build = "python3 tests/faults/register_on_clock_root.py build/eco1/final/pdcch_frontend.def --register u_aggressor_ram.u_macro --pin clk"
+command = "python3 scripts/clock_report.py --def build/eco1/final/pdcch_frontend.def --spef build/eco1/final/pdcch_frontend.spef --out build/faults/eco1/clock_report --leads --skew-max 30"
+says = "FAIL core_clk SS: lead of u_aggressor_ram"
+needs = ["build/eco1/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.spef"]
+
+[[fault]]
+name = "combiner_length_space"
+patch = "tests/faults/combiner_length_space.patch"
+build = "make --no-print-directory eco1-sources"
+fails = "bench"
+
+[[fault]]
+name = "scan_holds_bypassed"
+build = "python3 tests/faults/bypass_scan_holds.py build/eco1/final/pdcch_frontend.def"
+command = "scripts/hold_classes build/eco1/final/pdcch_frontend.def"
+says = "hold buffers not classified"
+needs = ["build/eco1/final/pdcch_frontend.def"]
+
+# A tone RAM access that the write queue does not flag a cycle ahead, which
+# no bench run reaches and the SRAM clock gate proof finds
+[[fault]]
+name = "queue_flag_takes_wrong_slot"
+patch = "tests/faults/queue_flag_takes_wrong_slot.patch"
+build = "make --no-print-directory eco1-sources"
+command = "scripts/sram_gate_proof --design eco/eco1/design.json --out build/own/eco1/sram_gate_proof queue"
+says = "SRAM GATE PROOF FAILED: 1 of 1 units (queue)"
+
+# The fast timing model written with the slow corner's figures, as a model
+# writer session that holds both corners does
+[[fault]]
+name = "fast_model_from_slow_corner"
+build = "python3 tests/faults/mix_model_corners.py build/eco1/views/pdcch_frontend_ss.lib build/eco1/views/pdcch_frontend_ff.lib"
+command = "make --no-print-directory eco1-view-check"
+says = "port figures differ from the flat layout"
+needs = ["build/eco1/layout/results/asap7/pdcch_frontend/eco1/6_final.odb", "build/eco1/views/pdcch_frontend.def", "build/eco1/views/pdcch_frontend.gds", "build/eco1/views/pdcch_frontend.v", "build/eco1/views/pdcch_frontend.lef", "build/eco1/views/pdcch_frontend_ss.lib", "build/eco1/views/pdcch_frontend_tt.lib", "build/eco1/views/pdcch_frontend_ff.lib", "build/eco1/views/pdcch_frontend_ss.spef", "build/eco1/views/pdcch_frontend_tt.spef", "build/eco1/views/pdcch_frontend_ff.spef"]
 
 # An added cell dropped from the ECO's changes, which the cone derivation's
 # self-check must refuse
@@ -101,10 +241,33 @@ command = "python3 scripts/eco_cones.py --database build/flow/orfs/results/asap7
 says = "ECO CONES FAILED: edited database"
 needs = ["build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.v", "build/flow/final/pdcch_frontend.def", "build/eco1/synth/pdcch_frontend.v"]
 
-# The common space's first size taken from common_dci_size_1 whatever the
-# carrier indicator enable holds, which the equivalence with release 1.1 finds
+# The same write queue fault, which the patched bench's carrier_indicator run
+# reaches and the SRAM wrapper's assertion catches
+[[fault]]
+name = "queue_flag_takes_wrong_slot_in_bench"
+patch = "tests/faults/queue_flag_takes_wrong_slot.patch"
+build = "make --no-print-directory eco1-sources"
+fails = "bench"
+
+# The common space's first size taken from common_dci_size_1 with the enable
+# clear, and the carrier offset added in the common space
 [[fault]]
 name = "common_size_without_enable"
-build = "make --no-print-directory eco1-sources && python3 tests/faults/common_size_without_enable.py build/eco1/src/rtl/candidate_combiner.sv"
+patch = "tests/faults/common_size_without_enable.patch"
+build = "make --no-print-directory eco1-sources"
+fails = "bench"
+
+[[fault]]
+name = "carrier_offset_in_common_space"
+patch = "tests/faults/carrier_offset_in_common_space.patch"
+build = "make --no-print-directory eco1-sources"
+fails = "bench"
+
+# The same common space fault, which the equivalence with release 1.1 finds
+# with CARRIER at reset
+[[fault]]
+name = "common_size_without_enable_in_proof"
+patch = "tests/faults/common_size_without_enable.patch"
+build = "make --no-print-directory eco1-sources"
 command = "make --no-print-directory eco1-equivalence"
 says = "ECO EQUIVALENCE FAILED: register u_frontend.u_candidate_combiner.u_llr_gather.length[6:0] differs"
