@@ -285,6 +285,7 @@ own-checks-eco1: $(ECO1_APPLIED) $(ECO1_NETLIST)
 	scripts/view_check --views $(ECO1_VIEWS_FOLDER) --db $(ECO1_VIEWS_DB) --out $(ECO1_OWN)/view_check || status=1; \
 	scripts/sram_gate_proof --design $(ECO1_DESIGN) --out $(ECO1_OWN)/sram_gate_proof || status=1; \
 	scripts/sram_access --design $(ECO1_DESIGN) --out $(ECO1_OWN)/sram_access || status=1; \
+	scripts/eco1_equivalence || status=1; \
 	exit $$status
 
 # Hand-off views of the ECO, from the final database of its flow variant

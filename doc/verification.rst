@@ -741,7 +741,8 @@ gives the details.
 Own scripts on release 1.2
 --------------------------
 
-``make own-checks-eco1`` runs the same scripts on release 1.2. The X check, the SRAM
+``make own-checks-eco1`` runs the same scripts on release 1.2, and the equivalence
+with release 1.1 above. The X check, the SRAM
 access count and the SRAM gate proof read the patched copy in ``build/eco1/src``
 through ``eco/eco1/design.json``, and the layout scripts read the ECO's final DEF in
 ``build/eco1/final``. The outline check reads that DEF with the synthesis of the
