@@ -25,6 +25,30 @@ synth = "build/eco1/synth/pdcch_frontend.v"
 def = "build/eco1/final/pdcch_frontend.def"
 gds = "build/eco1/final/pdcch_frontend.gds"
 
+# Size of the ECO, from its cones in runs/eco1.rst: 488 cells added and 249
+# removed, with a seventh more for the timing repair of the new logic, no
+# more than 50 gates resized in place, no start cell moved, and at most one
+# and a half times the 969 nets that the cones change rerouted
+[[goal]]
+figure = "cells_added"
+max = 560
+
+[[goal]]
+figure = "cells_removed"
+max = 249
+
+[[goal]]
+figure = "cells_resized"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1450
+
 # The ECO starts from release 1.1's final layout, whose ports, pins, outline
 # and placement it keeps. The check already leaves fill cells aside, which the
 # ECO takes out where its cells go and puts back after routing. The included
