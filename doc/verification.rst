@@ -627,6 +627,47 @@ and left out of the aggressor RAM's flag, was tried on a copy of the RTL: the in
 side proof did not finish within its 600 s limit, which the script counts as a
 failure, but gave no trace. Whether a bench run reaches that case was not measured.
 
+Release 1.2 bench
+-----------------
+
+The bench of release 1.2 runs on the patched copy (``eco/eco1/design.json``) and holds
+twelve runs: the eleven above, with ``ahb`` replaced by ``ahb_carrier``, and
+``carrier_indicator``. The bench itself is unchanged, because the case files drive it,
+and the patched model writes the two new cases (``make eco1-cases``). ``make
+eco1-cases-check`` writes all thirteen cases from the patched model into the build folder
+and fails unless every committed case comes out byte for byte, so the model of release
+1.2 still writes release 1.1's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Stimulus and checks
+     - Covers
+   * - ``ahb_carrier``
+     - ``ahb`` with the accesses to 0x02C that expect ERROR replaced: the reset value,
+       reserved bits, write and read-back of ``CARRIER``, ERROR on misaligned and
+       halfword accesses to it, commits refused with ``common_dci_size_1`` at 0, 16,
+       81 and 127 while ``carrier_indicator_enable`` and ``common_enable`` are set, and
+       commits accepted at 17 and 80, with the enable clear and with the common space
+       off.
+     - ``CARRIER`` access and validity rules
+   * - ``carrier_indicator``
+     - 20 MHz, CFI 3, two aggressors, with the longer sizes of the field, at ``n_CI`` =
+       0, 3 and 7 (the last with ``Y_k`` = 65,536), each after its own commit, with
+       ``FIGURE delivery_cycles`` for each subframe. 20 MHz, localized EPDCCH on 8 pairs,
+       size 80 on both channels, ``n_CI`` = 7, 2 and 0 and then the enable cleared,
+       each committed in symbol 12 while the EPDCCH phase streams. 1.4 MHz,
+       distributed EPDCCH on 2 pairs, ``n_CI`` = 7, 5 and 1, so that the offsets wrap at
+       the smallest level sizes, with both first sizes in one subframe. A fabric reset
+       at the end. Its back-to-back subframes also write the tone write queue's slot 0
+       while slot 1 waits.
+     - DR-20, DR-21, delivery with the field, release 1.1's surviving mutant
+
+The run record of the carrier indicator ECO gives the figures of these runs, and what
+changed against ``ahb``.
+
 Release 1.2 equivalence
 -----------------------
 
