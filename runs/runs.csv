@@ -21,3 +21,4 @@ route-11,final,82188 (synthesis),19.9,0.0,-2.7,35,0,35867,"RTL with the specific
 route-12,final,82188 (synthesis),25.3,0.0,4.6,24,0,35829,"isolated SRAM clock branch with repeaters, taps up to three levels above the leaf feed; register skew 20.2 ps, SRAM leads 15-29 ps, 2804 hold buffers; hold column with the class margins"
 route-13,final,82188 (synthesis),18.8,0.0,6.2,10,0,35739,"taps up to six levels above the leaf feed; register skew 21.4 ps, SRAM leads 35-62 ps, 1866 hold buffers; final report without the class margins"
 route-14,final,82316 (synthesis),20.0,0.0,12.1,13,0,35677,"SRAM clocks gated in their wrappers: gate beside the tap driver, taps over the whole register tree trimmed with SLVT cells or a repeater, enable register on the nearest leaf; outline of release 1.0; ECO aims 22 and 10 ps; threshold voltage stage kept 7062 swaps (setup 25.6 to 20.0 ps in the layout timing, workload power 50.24 to 50.14 mW, SS leakage 3.19 to 2.79 mW); register skew 23.9 ps, SRAM leads 43-78 ps, 2156 hold buffers (50 on SRAM inputs), SLVT 4.5%; workload power 50.1 mW at signoff-9 against 79.1 mW on route-13"
+eco1-1,ECO final,82387 (patched synthesis),20.1,0.0,11.1,,0,35718,"carrier indicator ECO on route-14: 488 cells added (59 registers) and 249 removed over 64 changed endpoints, 566 fill cells taken out where they went, 0 start cells moved, 969 nets rerouted by the ECO and 177 by the repair, 0 router markers; repair of the new logic: 42 cells, 32 start gates to SLVT; new registers at their leaf centres, register skew 23.9 ps"
