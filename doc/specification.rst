@@ -19,7 +19,10 @@ The block supports frame structure type 1 (FDD) with the normal cyclic prefix, t
 serving CRS ports (ports 0 and 1, transmit diversity for the control channels), two
 receive antennas and bandwidths of 6, 15, 25, 50, 75 and 100 PRBs. Each aggressor cell
 is taken to transmit CRS on ports 0 and 1. One EPDCCH set of 2, 4 or 8 PRB pairs is
-supported, localized or distributed, with aggregation levels up to 32.
+supported, localized or distributed, with aggregation levels up to 32. With cross-carrier
+scheduling, an instance that decodes the scheduling cell's control region can search the
+candidates of one scheduled cell, given by its carrier indicator (``CARRIER``, from
+release 1.2).
 
 Units
 -----
@@ -227,6 +230,10 @@ estimates arrive and is not on this path.
 
 With one lane the equalization alone takes 3,119 cycles and the phase misses the
 budget; with three lanes it takes 1,185. Two lanes are built (``LANES = 2``).
+
+With the carrier indicator field every size grows by up to 3 bits (47, 74 and 44 at
+20 MHz), and each decode takes about one more cycle for every three soft values. The
+same region then takes up to 4,284 cycles (bench run ``carrier_indicator``).
 
 Clocking and floorplan
 ----------------------
