@@ -231,9 +231,10 @@ estimates arrive and is not on this path.
 With one lane the equalization alone takes 3,119 cycles and the phase misses the
 budget; with three lanes it takes 1,185. Two lanes are built (``LANES = 2``).
 
-With the carrier indicator field every size grows by up to 3 bits (47, 74 and 44 at
-20 MHz), and each decode takes about one more cycle for every three soft values. The
-same region then takes up to 4,284 cycles (bench run ``carrier_indicator``).
+With the carrier indicator field the UE-specific sizes grow by 3 bits (47 and 74 at
+20 MHz), while the common space keeps 44 and 31. A decode streams one code bit's three
+soft values a cycle, so each UE-specific decode takes 3 cycles more, and the same region
+took 4,284 cycles (bench run ``carrier_indicator``).
 
 Clocking and floorplan
 ----------------------
