@@ -184,7 +184,16 @@ The run eco1-1 gave, in the layout's own timing:
    * - timing, before repair
      - setup -21.9 ps at SS (87 failing endpoints), hold +10.7 ps at FF
    * - timing, after one round
-     - setup +20.1 ps, hold +10.7 ps: 42 cells added, 32 start cells changed to SLVT
+     - setup +20.1 ps, hold +10.7 ps: 42 cells added, 32 start cells changed to SLVT;
+       82 cells and 177 nets changed in all, 8,279 fill cells taken out around the
+       failing cells for room and 8,141 put back
+   * - final report
+     - setup +20.1 ps at SS, hold +11.1 ps at FF
+
+Each stage runs with four threads. ``make eco1-final`` from an empty build folder
+gave every figure above again, with a final DEF of MD5
+``8e4af4f3bbc18f49a72bb38fe603494d``; the release run is compared with it
+(``runs/signoff.rst``).
 
 The first trial stitched every new bit of a word behind the same sibling, and placed the
 new registers at the centre of their logic. Their leaves then reached them 8 to 18 ps

@@ -13,3 +13,17 @@ pdcch_frontend,setup_slack_ns,0.026207
 pdcch_frontend,synth_cells,82306
 pdcch_frontend,timed_endpoints,94950
 pdcch_frontend,wire_length_um,817451
+pdcch_frontend_eco1,bench_delivery_cycles,4196
+pdcch_frontend_eco1,cell_area_um2,15910.5
+pdcch_frontend_eco1,core_area_um2,62156.2
+pdcch_frontend_eco1,die_area_um2,64373.3
+pdcch_frontend_eco1,excepted_endpoints,976
+pdcch_frontend_eco1,exceptions,9
+pdcch_frontend_eco1,hold_slack_ns,0.010057
+pdcch_frontend_eco1,max_delays_ns,1.489
+pdcch_frontend_eco1,period_ns,0.889
+pdcch_frontend_eco1,power_mw,50.1469
+pdcch_frontend_eco1,setup_slack_ns,0.025897
+pdcch_frontend_eco1,synth_cells,82377
+pdcch_frontend_eco1,timed_endpoints,95186
+pdcch_frontend_eco1,wire_length_um,824940

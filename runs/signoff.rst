@@ -306,3 +306,73 @@ byte, and every figure equals signoff-10's and signoff-9's::
 
 CI (``.ci/run`` from a fresh clone of ``b45ce71`` with an empty HOME) passed all four
 steps in 666 s, the layout check after placement included.
+
+signoff-12: release 1.2 record (route-14 and eco1-1)
+----------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit ``418214b``, from an empty build
+folder: release 1.1's synthesis and layout (the final DEF equals route-14's byte for
+byte), its views, ``signoff/pdcch_frontend.toml`` and the own scripts; then the
+patched synthesis, the layout ECO (figures of eco1-1, ``runs/eco1.rst``), the ECO's
+views, ``signoff/pdcch_frontend_eco1.toml`` and the own scripts on the ECO. Release
+1.1's configuration wrote the same 14 figures as signoff-9, so ``runs/signoff.csv``
+changed only by the 14 new rows of ``pdcch_frontend_eco1``.
+
+Release 1.1 (route-14)::
+
+  PASS  rebuilt      6 of 6 items passed, 2 s
+  PASS  slack        36 of 36 items passed, 861 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 486 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pdcch_frontend: 30 passed; not applicable: frozen, antenna, levels, record
+
+Release 1.2 (the ECO layout)::
+
+  PASS  rebuilt      6 of 6 items passed, 3 s
+  PASS  bench        16 of 16 items passed, 238 s
+  PASS  equiv        6 of 6 items passed, 752 s
+  PASS  slack        36 of 36 items passed, 752 s
+  PASS  frozen       6 of 6 items passed, 848 s
+  PASS  mutants      2 of 2 items passed, 966 s
+  PASS  gatesim      24 of 24 items passed, 2122 s
+  PASS  rtl          7 of 7 items passed, 3276 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       17 of 17 items passed, 625 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_delivery_cycles=4196 synth_cells=82377 die_area_um2=64373 core_area_um2=62156
+    cell_area_um2=15910 wire_length_um=8.2494e+05 power_mw=50.147 period_ns=0.889
+    setup_slack_ns=0.025897 hold_slack_ns=0.010057 timed_endpoints=95186 exceptions=9
+    excepted_endpoints=976 max_delays_ns=1.489
+  SIGNOFF PASS pdcch_frontend_eco1: 31 passed; not applicable: antenna, levels, record
+
+  goals | cells_added 530 (at most 560), cells_removed 249 (at most 249),
+          cells_resized 32 (at most 50), cells_moved 0 (at most 0),
+          nets_rerouted 1360 (at most 1450)
+  frozen | ports, pins, pin_order, outline, placement: 0 changes;
+           listed: 0 frozen.except names that match no change
+
+  X CHECK PASSED: 12 cases
+  FANOUT CHECK PASSED: no datapath flop above 24 sinks
+  VT CHECK PASSED: SLVT 4.7% of 90810 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 23000 flops shifted
+  hold_classes: PASS (2152 hold buffers in 10 s)
+  OUTLINE CHECK PASSED
+  clock report: PASS (0 faults; port registers within 30 ps, register skew within 30 ps,
+    SRAM leads in their windows)
+  VIEW CHECK PASSED
+  SRAM GATE PROOF PASSED: 4 units
+  PASS  sram_access: every access of 10 wrappers had its clock edge
+  ECO EQUIVALENCE PASSED
+
+Every other check of both configurations passed as well, and every own script passed
+on release 1.1's layout as in signoff-11. On the ECO layout: setup +25.9 ps at SS
+(release 1.1: +26.2), hold +10.1 ps at FF (+11.8), in both modes; the worst hold path
+is now ``ahb_hwrite`` to the register file's ``write_phase``, an endpoint of the
+register decode cone. Port skew 10.2 ps, clock skew 24.9 ps, IR drop 0.69% on VDD and
+0.86% on VSS, workload power 50.15 mW at TT (50.14), DRC 0, LVS clean, router markers
+0, no signal above M7. Coverage 99.25% of lines and 98.69% of branches, mutants 30 of
+30 and 18 of 20 in control logic; the worst delivery of the twelve runs is 4,284 cycles
+(``carrier_indicator``). The ECO's clock report gives register skew 23.9 ps at SS and
+SRAM leads of 43.6 to 77.6 ps, each within 0.2 ps of route-14's. The views of the
+ECO layout equal those committed in ``views/eco1/``.
