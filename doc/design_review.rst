@@ -344,14 +344,16 @@ and ``runs/eco1.rst``.
      - ``CARRIER`` holds ``carrier_indicator_enable`` and a first size of the common
        space, ``common_dci_size_1``, beside ``n_CI``. With the enable clear the common
        space uses ``dci_size_1`` as in release 1.1.
-     - a bench run with both first sizes in one subframe (``runs/eco1.rst``)
+     - the bench run ``carrier_indicator``, with both first sizes in one subframe
+       (``runs/eco1.rst``), in the ``bench`` check of signoff-12 and signoff-13
    * - DR-21
      - Reported: soft buffers sized for 3 x 73 entries would overflow at 3 x 76 with
        the field.
      - none
      - No fault: the soft buffers hold 3 x 80 entries, and the interface already
        allows sizes from 17 to 80.
-     - a bench run with the largest formats and the field on both channels
+     - the bench run ``carrier_indicator``, with size 80 and the field on both
+       channels, in the ``bench`` check of signoff-12 and signoff-13
    * - DR-22
      - A new shadow bit clocked from the nearest core leaf can land below a soft
        buffer's clock gate and miss a commit for a whole subframe. A staging bit on
@@ -361,7 +363,9 @@ and ``runs/eco1.rst``.
      - Each new register is clocked below the gate of the rest of its register word,
        never from an SRAM or port register branch.
      - the ECO configuration's ``rtl`` and ``gatesim`` checks, and the clock report's
-       leads and skew on the ECO layout
+       leads and skew on the ECO layout (eco1-1, signoff-12, signoff-13); the port
+       register case has no separate check, since route-14 has no branch of its own
+       for port registers
    * - DR-23
      - Every empty site of route-14 holds a fill cell, so new cells need fill taken
        out, and each fill cell taken out fails a frozen placement that keeps them.
@@ -369,11 +373,12 @@ and ``runs/eco1.rst``.
      - The ECO takes fill out only where it places cells and fills the rows again
        after routing. The frozen table excepts fill cells with that reason, and tap
        cells stay frozen.
-     - the ECO configuration's ``frozen`` check
+     - the ECO configuration's ``frozen`` check (signoff-12, signoff-13)
    * - DR-24
      - The fabric staging bits sit beside the core side of the commit handshake, so
        the nearest scan chain can be a core chain, which mixes the two clocks in shift.
      - moderate
      - Each new register goes into the nearest chain of its own clock, next to a flop
        on the same leaf, the shortest chains first.
-     - ``scripts/scan_check`` (shift through every chain) on the ECO layout
+     - ``scripts/scan_check`` (shift through every chain) on the ECO layout, in
+       ``make own-checks-eco1`` after signoff-12 and signoff-13

@@ -8,10 +8,14 @@ soft values to the shared Viterbi decoder on its east edge, and is configured ov
 AHB-Lite on its north edge. This page tells you what you receive, how the views are
 built, and what the block asks of the modem around it.
 
-Figures marked signoff-9 come from the sign-off run of that name on the final layout
-of release 1.1, that of run route-14, whose release run signoff-11 gave the same
-figures (``runs/signoff.rst``), and the clock and pin figures from ``make views`` on
-the same layout. Each table names its source.
+This page describes release 1.2, whose layout is the ECO of the carrier indicator on
+release 1.1's route-14 (``runs/eco1.rst``). Figures marked signoff-12 come from the
+sign-off run of that name on the ECO's final layout with the configuration
+``signoff/pdcch_frontend_eco1.toml``, whose release run signoff-13 gave the same
+figures (``runs/signoff.rst``), and the clock and pin figures from ``make eco1-views``
+on the same layout. Each table names its source. Release 1.1's pins, outline and
+supply straps are frozen in the ECO, so its instances and release 1.2's are
+interchangeable in the floorplan.
 
 Views
 -----
@@ -23,6 +27,13 @@ The small views are also committed under ``views/``; after a new final layout yo
 run ``make views``, then ``make views-update``, and commit the result. The sign-off
 configuration lists the committed views as rebuilt views, so a committed view that
 no longer matches its layout fails sign-off.
+
+Release 1.2's views come from the ECO's final database: ``make eco1-views`` builds
+them into ``build/eco1/views``, ``make eco1-views-update`` copies the small ones
+into ``views/eco1/``, and the ECO's configuration lists those as rebuilt views.
+The file names below are the same there. Its abstract and pin order are equal to
+release 1.1's; its timing models and constraints differ by the clock arrivals and
+the paths of the new logic.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +107,7 @@ checks the views against the final layout:
   The flat figures come from the routed database with that corner's parasitics,
   the model's from the Liberty file alone, one corner a session.
 
-.. list-table:: View check on the final layout (route-14)
+.. list-table:: View check on the ECO's final layout (make own-checks-eco1 after signoff-12)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -111,7 +122,7 @@ checks the views against the final layout:
      - +0.39 ps (``soft_tag[5]`` clock to output)
    * - FF
      - 464
-     - +0.26 ps (``soft_data[5]`` clock to output)
+     - +0.25 ps (``soft_data[5]`` clock to output)
 
 Pins and placement
 ------------------
@@ -120,7 +131,7 @@ The signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east edges
 and on M5 on the north edge. Offsets count from the west end of the north edge and
 from the south end of the west and east edges.
 
-.. list-table:: Pins by edge (make views, route-14)
+.. list-table:: Pins by edge (make eco1-views, equal to route-14's)
    :header-rows: 1
    :widths: 12 40 12 36
 
@@ -165,11 +176,11 @@ Clocks and resets
 
 The block's constraints count every port budget from the mean clock arrival at its
 registers, so the insertion delay cancels inside the block and the port registers
-sit within 30 ps of that mean (10.2 ps at signoff-9). When you build the modem's
+sit within 30 ps of that mean (10.2 ps at signoff-12). When you build the modem's
 clock tree, treat each instance's clock pin as a sink with the insertion delay
 below, so that the neighbours' registers are clocked together with the block's.
 
-.. list-table:: Insertion delay from the clock pin (ps, route-14 layout, make views)
+.. list-table:: Insertion delay from the clock pin (ps, ECO layout, make eco1-views)
    :header-rows: 1
    :widths: 20 14 22 22 22
 
@@ -180,41 +191,43 @@ below, so that the neighbours' registers are clocked together with the block's.
      - Latest clock pin
    * - ``core_clk``
      - SS
-     - 277.1
+     - 277.2
      - 199.7
-     - 289.5
+     - 289.6
    * - ``core_clk``
      - TT
-     - 209.0
+     - 209.1
      - 147.7
      - 218.2
    * - ``core_clk``
      - FF
      - 171.0
      - 118.2
-     - 178.7
+     - 178.8
    * - ``fabric_clk``
      - SS
-     - 124.6
-     - 122.7
-     - 127.5
+     - 125.5
+     - 123.1
+     - 131.2
    * - ``fabric_clk``
      - TT
-     - 91.0
-     - 87.8
-     - 93.7
+     - 91.6
+     - 88.1
+     - 96.0
    * - ``fabric_clk``
      - FF
-     - 71.9
-     - 67.9
-     - 74.3
+     - 72.4
+     - 68.1
+     - 76.3
 
 Each figure is the arrival at a register's or SRAM's clock pin midway between its
 early and late arrival with the 5% derates, as the budgets count it. The earliest
 ``core_clk`` pin is an SRAM's at every corner, because the SRAM clock branches lead
 the registers on purpose (see Clock tree in :doc:`specification`). The flops alone
-span 265.6 to 289.5 ps at SS and 159.6 to 178.7 ps at FF in the layout's clock
-report (``scripts/clock_report.py``). ``views/pdcch_frontend.sdc`` holds the means
+span 265.6 to 289.6 ps at SS and 159.7 to 178.7 ps at FF in the ECO layout's clock
+report (``scripts/clock_report.py``). Against route-14, the ECO moves no figure of
+``core_clk`` by more than 0.1 ps; the new fabric staging flops raise the latest
+``fabric_clk`` pin by 3.7 ps at SS, within the 8.1 ps skew of that clock. ``views/pdcch_frontend.sdc`` holds the means
 for the variable ``pdcch_corner`` (``ss``, ``tt`` or ``ff``, SS when unset) and
 adds them to the input delays and takes them off the output delays, so that it
 times the block from its clock pin with the same budgets.
@@ -296,11 +309,12 @@ mesh at the same pitch, which sets each instance's x position on the modem's gri
 and keep the modem's M8 straps to the channels.
 
 The static IR drop within the block, fed at its M9 straps, is 0.69% on VDD and
-0.86% on VSS at signoff-9, against the specification's 2% per rail. The drops of
+0.86% on VSS at signoff-12, against the specification's 2% per rail. The drops of
 the levels add, so the modem's grid may drop at most 1.31% of VDD and 1.14% of VSS
 from its bumps to the block's straps. The block draws 50.1 mW on the workload at TT
-(signoff-9), of which 31.0 mW is the fixed SRAM power that the sign-off
-configuration sets for the grid analysis, against 79.1 mW in release 1.0.
+(signoff-12, 50.15 mW against 50.14 in release 1.1), of which 31.0 mW is the fixed
+SRAM power that the sign-off configuration sets for the grid analysis, against
+79.1 mW in release 1.0.
 
 Scan
 ----
@@ -310,7 +324,7 @@ Every flop is a scan flop. The chains are stitched by location and shift with
 ``core_clk`` and chain 7 on ``fabric_clk``. The scan flops have only an inverted
 output, so a chain inverts at each stage, and its polarity follows from its length.
 
-.. list-table:: Scan chains (route-14 layout, ``scripts/scan_check``)
+.. list-table:: Scan chains (ECO layout, ``scripts/scan_check``)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -318,18 +332,22 @@ output, so a chain inverts at each stage, and its polarity follows from its leng
      - Clock
      - Flops
      - Ports
-   * - 0 to 5
+   * - 0 to 4
      - ``core_clk``
      - 3,213 each, inverting
-     - ``scan_in[0:5]``, ``scan_out[0:5]``
-   * - 6
+     - ``scan_in[0:4]``, ``scan_out[0:4]``
+   * - 5 and 6
      - ``core_clk``
-     - 3,214, non-inverting
-     - ``scan_in[6]``, ``scan_out[6]``
+     - 3,232 each, non-inverting
+     - ``scan_in[5:6]``, ``scan_out[5:6]``
    * - 7
      - ``fabric_clk``
-     - 449, inverting
+     - 471, inverting
      - ``scan_in[7]``, ``scan_out[7]``
+
+In release 1.1, chains 5 and 6 held 3,213 and 3,214 flops and chain 7 held 449; the
+ECO's 59 new registers went into the shortest chains of their clocks. Update the
+test program's chain lengths and polarities with the release.
 
 In shift mode the scan ports have 1 ns of the 5 ns period outside the block. In
 functional mode ``scan_en`` must be held at 0, and the scan ports carry no data.
@@ -377,6 +395,12 @@ Software and the modem must keep these rules, which :doc:`control` states in ful
 
 - Commit only while ``COMMIT[0]`` is 0. A commit takes effect at the next subframe
   start.
+- With cross-carrier scheduling, set ``CARRIER``: ``carrier_indicator`` (``n_CI``),
+  ``carrier_indicator_enable``, and ``common_dci_size_1``, the first size of the
+  common space, which differs from the UE-specific ``dci_size_1`` when the field is
+  configured. With the enable and ``common_enable`` set, ``common_dci_size_1`` must
+  lie within 17 to 80, or ``COMMIT`` gets ERROR and the configuration in force
+  stays. With the enable clear the block behaves as release 1.1.
 - With EPDCCH enabled, the PRBs of the configured pairs must be strictly ascending
   and below ``n_rb``. Otherwise ``COMMIT`` gets ERROR and the configuration in force
   stays.
@@ -390,7 +414,8 @@ Software and the modem must keep these rules, which :doc:`control` states in ful
   ``n`` starts.
 - The block never stalls ``tone_*`` or ``serving_*``. The decoder must hold
   ``soft_ready`` high for the PDCCH phase to end within 5,000 cycles (4,196 in the
-  bench run ``workload``), and must drop an open decode when the next
+  bench run ``workload``, and 4,284 with the carrier indicator field in every size in
+  the run ``carrier_indicator``), and must drop an open decode when the next
   ``soft_first`` arrives, since an abandoned phase cuts its last decode short.
 
 The specification's known limitations that concern integration are these:
