@@ -376,3 +376,61 @@ register decode cone. Port skew 10.2 ps, clock skew 24.9 ps, IR drop 0.69% on VD
 (``carrier_indicator``). The ECO's clock report gives register skew 23.9 ps at SS and
 SRAM leads of 43.6 to 77.6 ps, each within 0.2 ps of route-14's. The views of the
 ECO layout equal those committed in ``views/eco1/``.
+
+signoff-13: release 1.2 (route-14 and the ECO layout)
+-----------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``07f0390``,
+with an empty build folder, in 2 h 40 min (9,636 s): release 1.1's synthesis and layout,
+its views, its configuration with the release bars and its own scripts; then the
+patched synthesis, the layout ECO, the ECO's views, the ECO's configuration with the
+release bars and the own scripts on the ECO. The final DEF of release 1.1 equals
+route-14's byte for byte (MD5 ``630e8679cc7badf3014a6832e378c800``), and the ECO's final
+DEF equals signoff-12's (MD5 ``8e4af4f3bbc18f49a72bb38fe603494d``). Every figure equals
+signoff-12's.
+
+Release 1.1 (route-14)::
+
+  PASS  rebuilt      6 of 6 items passed, 2 s
+  PASS  slack        36 of 36 items passed, 882 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 575 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS pdcch_frontend: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.2 (the ECO layout)::
+
+  PASS  rebuilt      6 of 6 items passed, 2 s
+  PASS  slack        36 of 36 items passed, 818 s
+  PASS  frozen       6 of 6 items passed, 946 s
+  PASS  rtl          7 of 7 items passed, 3175 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       17 of 17 items passed, 564 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_delivery_cycles=4196 synth_cells=82377 die_area_um2=64373 core_area_um2=62156
+    cell_area_um2=15910 wire_length_um=8.2494e+05 power_mw=50.147 period_ns=0.889
+    setup_slack_ns=0.025897 hold_slack_ns=0.010057 timed_endpoints=95186 exceptions=9
+    excepted_endpoints=976 max_delays_ns=1.489
+  SIGNOFF PASS pdcch_frontend_eco1: 32 passed; not applicable: antenna, levels
+
+  X CHECK PASSED: 12 cases
+  FANOUT CHECK PASSED: no datapath flop above 24 sinks
+  VT CHECK PASSED: SLVT 4.7% of 90810 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 23000 flops shifted
+  hold_classes: PASS (2152 hold buffers in 7 s)
+  OUTLINE CHECK PASSED
+  clock report: PASS (0 faults; port registers within 30 ps, register skew within 30 ps,
+    SRAM leads in their windows)
+  VIEW CHECK PASSED
+  SRAM GATE PROOF PASSED: 4 units
+  PASS  sram_access: every access of 10 wrappers had its clock edge
+  ECO EQUIVALENCE PASSED
+
+Every own script on release 1.1's layout passed as well, with the figures of signoff-11.
+The run took far longer than signoff-11's 25 minutes: most of it is the two
+configurations' ``rtl``, ``gatesim`` and ``faults`` checks, run one after the other.
+
+CI (``.ci/run`` with an empty HOME) passed all five steps on two fresh clones of
+``418214b``, whose test inputs equal ``07f0390``'s; both ran beside the record or release
+runs, and took 2,474 s and 2,322 s. The time of CI alone, against its 20-minute aim, was
+not measured.
