@@ -427,8 +427,9 @@ Release 1.2 (the ECO layout)::
   ECO EQUIVALENCE PASSED
 
 Every own script on release 1.1's layout passed as well, with the figures of signoff-11.
-The run took far longer than signoff-11's 25 minutes: most of it is the two
-configurations' ``rtl``, ``gatesim`` and ``faults`` checks, run one after the other.
+The run took 2 h 40 min against signoff-11's 25 minutes. It holds two configurations
+where signoff-11 held one, but release 1.1's half alone also ran longer here on the same
+inputs; the cause was not looked into.
 
 CI (``.ci/run`` with an empty HOME) passed all five steps on two fresh clones of
 ``418214b``, whose test inputs equal ``07f0390``'s; both ran beside the record or release
