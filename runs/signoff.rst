@@ -432,6 +432,6 @@ where signoff-11 held one, but release 1.1's half alone also ran longer here on 
 inputs; the cause was not looked into.
 
 CI (``.ci/run`` with an empty HOME) passed all five steps on two fresh clones of
-``418214b``, whose test inputs equal ``07f0390``'s; both ran beside the record or release
-runs, and took 2,474 s and 2,322 s. The time of CI alone, against its 20-minute aim, was
-not measured.
+``418214b``, whose test inputs equal ``07f0390``'s, in 2,474 s and 2,322 s beside the
+record and release runs, and on a fresh clone of ``75d20f1`` alone in 2,047 s, over
+the 20-minute aim (README, Release 1.2).
