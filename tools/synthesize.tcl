@@ -50,7 +50,18 @@ if {[info exists ::env(SYNTH_THREADS)]} {
   set threads $::env(SYNTH_THREADS)
 }
 set_thread_count $threads
-read_sdc -read_dir constraints -read_dir /opt/signoff constraints/pdcch_frontend_func.sdc
+# Functional constraints, or SYNTH_SDC for another part such as a speed grade,
+# which may read files from its own folder and from constraints/
+set sdc constraints/pdcch_frontend_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set sdc $::env(SYNTH_SDC)
+}
+set sdc_folders [lsort -unique [list constraints [file dirname $sdc]]]
+set read_dirs {}
+foreach folder $sdc_folders {
+  lappend read_dirs -read_dir $folder
+}
+read_sdc {*}$read_dirs -read_dir /opt/signoff $sdc
 
 if {$by_unit} {
   synthesize

@@ -5,6 +5,12 @@
 SYNTH_FOLDER := build/flow/synth
 NETLIST := $(SYNTH_FOLDER)/pdcch_frontend.v
 LAYOUT_WORK := build/flow/orfs
+# Layout settings, flow constraints and the netlist that the layout starts
+# from; the speed grade names its own (Makefile, grade-* targets)
+LAYOUT_CONFIG := flow/config.mk
+LAYOUT_FLOW_SDC := constraints/pdcch_frontend_flow.sdc
+LAYOUT_SOURCE_NETLIST := $(NETLIST)
+LAYOUT_SETTINGS := $(wildcard constraints/*.sdc) $(wildcard flow/*)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/pdcch_frontend/base
 LAYOUT_THREADS ?= 8
 
@@ -15,7 +21,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFL* 
 # The netlist and its constraints stand in for the flow's own synthesis,
 # so make is told that both are up to date
 LAYOUT := $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
   WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=/usr/local/bin/laypnr \
   NUM_CORES=$(LAYOUT_THREADS) \
@@ -42,14 +48,25 @@ $(ECO1_NETLIST): $(ECO1_APPLIED) $(wildcard constraints/*.sdc) tools/synthesize.
 	  || (tail -20 $(ECO1_SYNTH_FOLDER)/synthesis.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO1_SYNTH_FOLDER)/synthesis.log
 
+# Synthesis of the speed grade: its copy of the sources with its own
+# functional constraints, with the stages kept for the equivalence check
+GRADE_SYNTH_FOLDER := $(GRADE)/synth
+GRADE_NETLIST := $(GRADE_SYNTH_FOLDER)/pdcch_frontend.v
+
+$(GRADE_NETLIST): $(GRADE_APPLIED) $(wildcard constraints/*.sdc) $(wildcard grade_1g2/*.sdc) tools/synthesize.tcl
+	mkdir -p $(GRADE_SYNTH_FOLDER)
+	SYNTH_SOURCE=$(GRADE_SOURCE) SYNTH_SDC=$(GRADE_FUNC_SDC) gatesyn tools/synthesize.tcl $(GRADE_SYNTH_FOLDER) \
+	  > $(GRADE_SYNTH_FOLDER)/synthesis.log 2>&1 || (tail -20 $(GRADE_SYNTH_FOLDER)/synthesis.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(GRADE_SYNTH_FOLDER)/synthesis.log
+
 # A new netlist, constraint or layout setting starts the layout afresh,
 # because the flow does not track its hooks
 LAYOUT_NETLIST := $(LAYOUT_RESULTS)/1_2_yosys.v
-$(LAYOUT_NETLIST): $(NETLIST) $(wildcard constraints/*.sdc) $(wildcard flow/*)
+$(LAYOUT_NETLIST): $(LAYOUT_SOURCE_NETLIST) $(LAYOUT_SETTINGS)
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS)
-	cp $(NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	cp constraints/pdcch_frontend_flow.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_SOURCE_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_FLOW_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 layout_inputs: $(LAYOUT_NETLIST)
 
@@ -150,7 +167,7 @@ layout_final: layout_recover
 # timing model once the hand-off constraints exist, because the model writer
 # mixes the corners that one session holds.
 VIEWS_THREADS ?= 4
-VIEWS_SESSION = VIEWS_DB=$(VIEWS_DB) VIEWS_FOLDER=$(VIEWS_FOLDER) VIEWS_CORNER=$(VIEWS_CORNER) \
+VIEWS_SESSION = VIEWS_DB=$(VIEWS_DB) VIEWS_FOLDER=$(VIEWS_FOLDER) VIEWS_CORNER=$(VIEWS_CORNER) VIEWS_SDC=$(VIEWS_SDC) \
   laypnr -threads $(VIEWS_THREADS) -exit
 
 views_layout:
@@ -244,3 +261,15 @@ eco1_layout:
 $(ECO1_START):
 	@echo "The ECO starts from release 1.1's final database $@: run make final first"
 	@exit 1
+
+# Worst setup and hold path of each class of endpoint (scripts/path_classes.tcl)
+# on a database of the layout, by default the placed one
+PATH_CLASSES_DB ?= $(LAYOUT_RESULTS)/3_place.odb
+PATH_CLASSES_OUT ?= $(basename $(PATH_CLASSES_DB))_classes.tsv
+
+.PHONY: path-classes
+path-classes:
+	$(LAYOUT) PATH_CLASSES_DB=$(abspath $(PATH_CLASSES_DB)) PATH_CLASSES_OUT=$(abspath $(PATH_CLASSES_OUT)) \
+	  RUN_SCRIPT=$(abspath scripts/path_classes.tcl) RUN_LOG_NAME_STEM=path_classes run > /dev/null 2>&1 \
+	  || (tail -20 $(LAYOUT_WORK)/logs/asap7/pdcch_frontend/base/path_classes.log; exit 1)
+	grep "^path classes:" $(LAYOUT_WORK)/logs/asap7/pdcch_frontend/base/path_classes.log
