@@ -11,6 +11,16 @@ ECO1_SOURCE := $(ECO1)/src
 ECO1_APPLIED := $(ECO1_SOURCE)/applied
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 
+# Release 1.3 adds a 1.2 GHz speed grade of release 1.2, with its own
+# constraints, layout settings and any RTL patch in grade_1g2/, on a copy of
+# release 1.2's patched sources in build/1g2, and builds there.
+GRADE := build/1g2
+GRADE_SOURCE := $(GRADE)/src
+GRADE_APPLIED := $(GRADE_SOURCE)/applied
+GRADE_PATCHES := $(sort $(wildcard grade_1g2/*.patch))
+GRADE_FUNC_SDC := grade_1g2/pdcch_frontend_1g2_func.sdc
+GRADE_FLOW_SDC := grade_1g2/pdcch_frontend_1g2_flow.sdc
+
 include tools/tools.mk
 
 .PHONY: eco1-sources eco1-synth eco1-layout
@@ -81,15 +91,42 @@ eco1-cases-check: $(ECO1_APPLIED)
 eco1-equivalence: eco1-sources
 	scripts/eco1_equivalence
 
+# Sources of the speed grade: release 1.2's patched copy, with the speed
+# grade's own patches on top, if any
+.PHONY: grade-sources grade-synth
+grade-sources: $(GRADE_APPLIED)
+
+$(GRADE_APPLIED): $(ECO1_APPLIED) $(GRADE_PATCHES)
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO1_SOURCE)/model $(GRADE_SOURCE)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+grade-synth: $(GRADE_NETLIST)
+
+# Layout of the speed grade: the layout targets below, with the speed grade's
+# settings, netlist and folders (make grade-place, grade-final)
+GRADE_LAYOUT_ARGS := LAYOUT_WORK=$(GRADE)/orfs LAYOUT_CONFIG=grade_1g2/config.mk \
+  LAYOUT_FLOW_SDC=$(GRADE_FLOW_SDC) LAYOUT_SOURCE_NETLIST=$(GRADE_NETLIST) \
+  LAYOUT_SETTINGS="$(wildcard constraints/*.sdc flow/* grade_1g2/*.mk grade_1g2/*.sdc grade_1g2/*.tcl)" FINAL_FOLDER=$(GRADE)/final \
+  FINAL_CLOCK_REPORT_ARGS="--sdc $(GRADE_FUNC_SDC)"
+
+.PHONY: grade-floorplan grade-place grade-cts grade-route grade-eco grade-recover grade-final grade-path-classes
+grade-floorplan grade-place grade-cts grade-route grade-eco grade-recover grade-final grade-path-classes: grade-%: $(GRADE_NETLIST)
+	$(MAKE) --no-print-directory $* $(GRADE_LAYOUT_ARGS)
+
 synth: $(NETLIST)
 
 floorplan: layout_floorplan
 
 place: layout_place
-	scripts/check_layout.py --results $(LAYOUT_RESULTS) --config flow/config.mk
+	scripts/check_layout.py --results $(LAYOUT_RESULTS) --config $(LAYOUT_CONFIG)
 
 check-layout:
-	scripts/check_layout.py --results $(LAYOUT_RESULTS) --config flow/config.mk
+	scripts/check_layout.py --results $(LAYOUT_RESULTS) --config $(LAYOUT_CONFIG)
 
 cts: layout_cts
 
@@ -99,9 +136,10 @@ eco: layout_eco
 
 recover: layout_recover
 
+FINAL_CLOCK_REPORT_ARGS :=
 final: layout_final
 	python3 scripts/clock_report.py --def $(FINAL_FOLDER)/pdcch_frontend.def \
-	  --spef $(FINAL_FOLDER)/pdcch_frontend.spef --out $(FINAL_FOLDER)/clock_report
+	  --spef $(FINAL_FOLDER)/pdcch_frontend.spef --out $(FINAL_FOLDER)/clock_report $(FINAL_CLOCK_REPORT_ARGS)
 
 # Picture of the routed layout, or of the placed one before routing: placement
 # density, SRAMs and the clock trunks (doc/layout.png is made by this target)
@@ -133,14 +171,28 @@ sram-paths:
 	  grep "^sram paths" build/sram_paths/$$corner.log | sed "s/^/$$corner /"; \
 	done
 
-# Full sign-off from the RTL: release 1.1's layout to GDS and its hand-off
-# views, the sign-off command, then the own scripts, and the same for the
-# ECO's layout of release 1.2; a failure of either stops make with its status
-signoff: final
+# Full sign-off from the RTL of all three parts: release 1.1's layout to GDS
+# and its hand-off views, the sign-off command, then the own scripts; the
+# same for the ECO's layout of release 1.2 and for the speed grade of release
+# 1.3. The final DEFs of releases 1.1 and 1.2 must first equal their records
+# (runs/release_defs.tsv). A failure stops make with its status, and each
+# part's time is printed.
+SIGNOFF_PARTS := base eco1 grade
+
+signoff: final eco1-final
+	scripts/release_defs_check
+	@for part in $(SIGNOFF_PARTS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory signoff-$$part; status=$$?; \
+	  echo "signoff: part $$part took $$(( $$(date +%s) - start )) s, status $$status"; \
+	  test $$status -eq 0 || exit $$status; \
+	done
+
+.PHONY: signoff-base
+signoff-base: final
 	$(MAKE) --no-print-directory views
 	signoff run signoff/pdcch_frontend.toml --out build/signoff/full $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory signoff-eco1
 
 clean: layout_clean
 
@@ -227,6 +279,7 @@ VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_FOLDER ?= build/views
 VIEWS_CORNERS := ss tt ff
 VIEWS_COMMITTED ?= views
+VIEWS_SDC ?= constraints/pdcch_frontend_func.sdc
 
 .PHONY: views views-update view-check
 views:
@@ -241,7 +294,7 @@ views:
 	for corner in $(VIEWS_CORNERS); do \
 	  $(MAKE) --no-print-directory views_parasitics VIEWS_CORNER=$$corner || exit 1; \
 	done
-	python3 scripts/views.py sdc --clocks $(VIEWS_FOLDER) --out $(VIEWS_FOLDER)/pdcch_frontend.sdc
+	python3 scripts/views.py sdc --clocks $(VIEWS_FOLDER) --sdc $(VIEWS_SDC) --out $(VIEWS_FOLDER)/pdcch_frontend.sdc
 	for corner in $(VIEWS_CORNERS); do \
 	  $(MAKE) --no-print-directory views_model VIEWS_CORNER=$$corner || exit 1; \
 	  python3 scripts/views.py liberty --def $(VIEWS_FOLDER)/pdcch_frontend.def \
@@ -324,3 +377,72 @@ power_tt power_ss: power_%:
 	mkdir -p $(POWER_FOLDER)/$*
 	POWER_RUN=$(POWER_RUN) POWER_DATABASE=$(POWER_DATABASE) POWER_CORNER=$(shell echo $* | tr a-z A-Z) POWER_OUT=$(POWER_FOLDER)/$* \
 	  openroad -no_splash -no_init -threads $(POWER_THREADS) -exit scripts/power_breakdown.tcl
+
+# Release 1.3: the speed grade on its final layout (make grade-final)
+GRADE_RESULTS := $(GRADE)/orfs/results/asap7/pdcch_frontend/base
+GRADE_FINAL := $(GRADE)/final
+GRADE_DEF := $(GRADE_FINAL)/pdcch_frontend.def
+GRADE_SPEF := $(GRADE_FINAL)/pdcch_frontend.spef
+GRADE_DESIGN := grade_1g2/design.json
+GRADE_WINDOWS := grade_1g2/lead_windows.tsv
+GRADE_OWN := build/own/1g2
+
+.PHONY: signoff-grade own-checks-grade grade-views grade-views-update grade-view-check grade-sources-check
+signoff-grade: grade-final
+	$(MAKE) --no-print-directory grade-views
+	signoff run signoff/pdcch_frontend_1g2.toml --out build/signoff/1g2 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks-grade
+
+# The speed grade's sources against release 1.2's: equal file for file while
+# grade_1g2/ holds no RTL patch
+grade-sources-check: $(GRADE_APPLIED)
+	@if [ -z "$(GRADE_PATCHES)" ]; then \
+	  diff -r $(ECO1_SOURCE)/rtl $(GRADE_SOURCE)/rtl && diff -r $(ECO1_SOURCE)/tb $(GRADE_SOURCE)/tb \
+	    && diff -r $(ECO1_SOURCE)/model $(GRADE_SOURCE)/model \
+	    && echo "grade sources: no patch, RTL, bench and model equal release 1.2's"; \
+	else \
+	  echo "grade sources: patched by $(GRADE_PATCHES)"; \
+	fi
+
+# Own sign-off scripts on the speed grade: its copy of the RTL and bench, and
+# its layout, views and database, with the lead windows of its first
+# placement and its functional constraints
+own-checks-grade: $(GRADE_APPLIED) $(GRADE_NETLIST)
+	@status=0; \
+	$(MAKE) --no-print-directory grade-sources-check || status=1; \
+	scripts/x_check --design $(GRADE_DESIGN) --out $(GRADE_OWN)/x_check || status=1; \
+	scripts/fanout_check $(GRADE_DEF) || status=1; \
+	scripts/vt_check $(GRADE_DEF) || status=1; \
+	scripts/scan_check $(GRADE_DEF) --out $(GRADE_OWN)/scan || status=1; \
+	scripts/hold_classes $(GRADE_DEF) --max $(HOLD_BUFFERS_MAX) || status=1; \
+	scripts/outline_check --def $(GRADE_RESULTS)/2_floorplan.def --netlist $(GRADE_NETLIST) || status=1; \
+	python3 scripts/clock_report.py --def $(GRADE_DEF) --spef $(GRADE_SPEF) --out $(GRADE_FINAL)/clock_report \
+	  --sdc $(GRADE_FUNC_SDC) --leads --windows $(GRADE_WINDOWS) --skew-max $(REGISTER_SKEW_MAX) || status=1; \
+	scripts/view_check --views $(GRADE_VIEWS_FOLDER) --db $(GRADE_VIEWS_DB) --out $(GRADE_OWN)/view_check || status=1; \
+	scripts/sram_gate_proof --design $(GRADE_DESIGN) --out $(GRADE_OWN)/sram_gate_proof || status=1; \
+	scripts/sram_access --design $(GRADE_DESIGN) --out $(GRADE_OWN)/sram_access || status=1; \
+	exit $$status
+
+# Hand-off views of the speed grade, from its final database, with its own
+# functional constraints
+GRADE_VIEWS_DB ?= $(GRADE_RESULTS)/6_final.odb
+GRADE_VIEWS_GDS ?= $(GRADE_FINAL)/pdcch_frontend.gds
+GRADE_VIEWS_FOLDER ?= $(GRADE)/views
+
+grade-views:
+	$(MAKE) --no-print-directory views VIEWS_DB=$(GRADE_VIEWS_DB) VIEWS_GDS=$(GRADE_VIEWS_GDS) \
+	  VIEWS_FOLDER=$(GRADE_VIEWS_FOLDER) VIEWS_SDC=$(GRADE_FUNC_SDC)
+
+grade-views-update:
+	$(MAKE) --no-print-directory views-update VIEWS_FOLDER=$(GRADE_VIEWS_FOLDER) VIEWS_COMMITTED=views/1g2
+
+grade-view-check:
+	scripts/view_check --views $(GRADE_VIEWS_FOLDER) --db $(GRADE_VIEWS_DB) --out $(GRADE_OWN)/view_check
+
+# SRAM lead windows of the speed grade from the write rooms of its placement
+# (scripts/lead_windows.py); the table is committed with its generator
+.PHONY: grade-lead-windows
+grade-lead-windows:
+	$(MAKE) --no-print-directory grade-path-classes
+	python3 scripts/lead_windows.py $(GRADE_RESULTS)/3_place_classes.tsv --out $(GRADE_WINDOWS) \
+	  --source "the speed grade's placement at 833 ps"

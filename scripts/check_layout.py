@@ -135,9 +135,14 @@ def read_def(path):
 
 
 def read_config(path):
+    """Settings of a config.mk, with those of the files it includes first."""
     settings = {}
     with open(path) as config:
         for line in config:
+            include = re.match(r"\s*include\s+(?:\$\(abspath\s+)?([^\s)]+)\)?\s*$", line)
+            if include:
+                settings.update(read_config(include.group(1)))
+                continue
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)

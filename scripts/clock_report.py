@@ -6,9 +6,12 @@ one timer session per corner (scripts/clock_report.tcl), and fails where a
 register on a port path lies further from its clock's mean arrival than the
 limit, or where a clock has no built tree. With --leads it also fails an SRAM
 clock whose lead on the register mean at SS lies outside its window, and with
---skew-max a register skew above that bound at any corner.
+--skew-max a register skew above that bound at any corner. The windows are
+release 1.1's unless --windows names a table of another part's (macro, low
+and high lead in ps, tab-separated, # for comments).
 
   clock_report.py --def F.def [--spef F.spef] --out DIR [--leads] [--skew-max PS]
+                  [--windows TABLE] [--sdc F.sdc]
   clock_report.py --judge DIR      (judge latency files measured before)
 """
 
@@ -85,6 +88,28 @@ def measure(args):
             failed = True
     if failed:
         sys.exit(1)
+
+
+def read_windows(path):
+    """Lead windows from a table: macro, low and high bound in ps."""
+    windows = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[:3] == ["macro", "low_ps", "high_ps"]:
+                continue
+            try:
+                name, low, high = fields[0], float(fields[1]), float(fields[2])
+            except (IndexError, ValueError):
+                sys.exit(f"clock report: FAIL (unparsed line {number} of {path}: {line.rstrip()})")
+            if low > high:
+                sys.exit(f"clock report: FAIL ({name} has a closed window in {path}: {low:g} to {high:g} ps)")
+            windows[name] = (low, high)
+    if not windows:
+        sys.exit(f"clock report: FAIL ({path} holds no window)")
+    return windows
 
 
 def judge(folder, limit, leads=False, skew_max=None):
@@ -166,7 +191,11 @@ def main():
     parser.add_argument("--limit", type=float, default=30.0, help="port register offset from the mean, ps")
     parser.add_argument("--leads", action="store_true", help="hold each SRAM clock lead at SS to its window")
     parser.add_argument("--skew-max", type=float, help="largest register skew of a clock at any corner, ps")
+    parser.add_argument("--windows", help="table of lead windows (default: release 1.1's)")
     args = parser.parse_args()
+    if args.windows:
+        LEAD_WINDOWS_PS.clear()
+        LEAD_WINDOWS_PS.update(read_windows(args.windows))
     if args.judge:
         folder = args.judge
     else:

@@ -112,8 +112,25 @@ class ConstraintRecorder:
         for name in self.KEPT | self.LEFT_OUT:
             self.tcl.eval(f"proc {name} {{args}} {{ record_command {name} {{*}}$args }}")
 
+    OVERRIDDEN = {"set_input_delay", "set_output_delay", "set_max_delay"}
+
     def record(self, *words):
-        self.commands.append(list(words))
+        # A later port delay or path bound on the same clock, ports and sides
+        # replaces the earlier one, as in the timer (a part's constraints read
+        # the common file and then set their own budgets), unless it adds
+        words = list(words)
+        if words[0] in self.OVERRIDDEN and "-add_delay" not in words:
+            key = self.override_key(words)
+            for index, earlier in enumerate(self.commands):
+                if earlier[0] == words[0] and self.override_key(earlier) == key:
+                    self.commands[index] = words
+                    return
+        self.commands.append(words)
+
+    @staticmethod
+    def override_key(words):
+        return tuple(word for index, word in enumerate(words)
+                     if index == 0 or not (re.fullmatch(r"-?\d+(\.\d+)?", word) and words[index - 1] != "-clock"))
 
     def read(self, path):
         self.tcl.eval(f"source {{{path}}}")
@@ -142,7 +159,7 @@ def brace(word):
 
 def write_constraints(args):
     arrivals = layout_views.read_clock_files(args.clocks, CORNERS)
-    commands = ConstraintRecorder().read(FUNCTIONAL_SDC)
+    commands = ConstraintRecorder().read(args.sdc)
     groups = {"clocks": [], "mode": [], "ports": [], "exceptions": []}
     left_out = set()
     for words in commands:
@@ -158,10 +175,10 @@ def write_constraints(args):
         else:
             groups["exceptions"].append(" ".join(brace(word) for word in words))
     if not groups["clocks"] or not groups["ports"]:
-        sys.exit(f"views: no clocks or port delays recorded from {FUNCTIONAL_SDC}")
+        sys.exit(f"views: no clocks or port delays recorded from {args.sdc}")
 
     lines = [header("#", "Functional constraints").rstrip(), "#",
-             f"# Derived from {FUNCTIONAL_SDC}. Times are in ps and loads in fF.", ""]
+             f"# Derived from {args.sdc}. Times are in ps and loads in fF.", ""]
     lines += ["# Mean clock arrival at the registers, by corner (ss, tt or ff)",
               "if {![info exists pdcch_corner]} {", "  set pdcch_corner ss", "}"]
     for clock in sorted(arrivals):
@@ -219,6 +236,7 @@ def main():
     sdc = commands.add_parser("sdc")
     sdc.add_argument("--clocks", required=True, help="folder of clocks_CORNER.tsv")
     sdc.add_argument("--out", required=True)
+    sdc.add_argument("--sdc", default=FUNCTIONAL_SDC, help=f"functional constraints (default {FUNCTIONAL_SDC})")
     liberty = commands.add_parser("liberty")
     liberty.add_argument("--def", dest="layout", required=True)
     liberty.add_argument("--model", required=True)

@@ -13,9 +13,14 @@ extract_parasitics -ext_model_file $rules
 write_spef $folder/pdcch_frontend_$corner.spef
 read_spef $folder/pdcch_frontend_$corner.spef
 
-# Read the functional constraints as sign-off does, with the tree built
+# Read the functional constraints as sign-off does, with the tree built:
+# release 1.1's, or VIEWS_SDC for another part
 set ::clock_tree_built 1
-read_sdc constraints/pdcch_frontend_func.sdc
+set sdc constraints/pdcch_frontend_func.sdc
+if {[info exists ::env(VIEWS_SDC)] && $::env(VIEWS_SDC) ne ""} {
+  set sdc $::env(VIEWS_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Measure the mean arrival that the port budgets count from, and the spread
