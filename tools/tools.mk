@@ -108,6 +108,11 @@ equivalence_placed:
 # its own folder.
 LAYOUT_CTS_ARGS := -max_skew 30
 LAYOUT_CTS_KEEP_ARGS := -keep_tree -max_skew 30
+
+# The speed grade's tree is bound at 25 ps, 5 ps inside the register skew
+# limit: with the bound at the limit, its run 1g2-3 came out at 30.2 ps
+GRADE_CTS_ARGS := -max_skew 25
+GRADE_CTS_KEEP_ARGS := -keep_tree -max_skew 25
 FINAL_FOLDER := build/flow/final
 LAYOUT += CTS_ARGS="$(LAYOUT_CTS_ARGS)" CTS_KEEP_ARGS="$(LAYOUT_CTS_KEEP_ARGS)"
 
