@@ -109,10 +109,16 @@ grade-synth: $(GRADE_NETLIST)
 
 # Layout of the speed grade: the layout targets below, with the speed grade's
 # settings, netlist and folders (make grade-place, grade-final)
-GRADE_LAYOUT_ARGS := LAYOUT_WORK=$(GRADE)/orfs LAYOUT_CONFIG=grade_1g2/config.mk \
+# The speed grade's repairs also leave the clock inverters (CKINVDC) out of
+# the data paths: release 1.1's scan order step follows a chain through
+# buffers and inverters only, and stopped on one that the repair had put on a
+# scan link of run 1g2-2 (runs/grade_1g2.rst).
+GRADE_DONT_USE := $(LAYOUT_DONT_USE) CKINV*
+GRADE_LAYOUT_ARGS := LAYOUT_WORK=$(GRADE)/orfs LAYOUT_CONFIG=grade_1g2/config.mk LAYOUT_DONT_USE="$(GRADE_DONT_USE)" \
   LAYOUT_FLOW_SDC=$(GRADE_FLOW_SDC) LAYOUT_SOURCE_NETLIST=$(GRADE_NETLIST) \
-  LAYOUT_SETTINGS="$(wildcard constraints/*.sdc flow/* grade_1g2/*.mk grade_1g2/*.sdc grade_1g2/*.tcl)" FINAL_FOLDER=$(GRADE)/final \
-  FINAL_CLOCK_REPORT_ARGS="--sdc $(GRADE_FUNC_SDC)"
+  LAYOUT_SETTINGS="$(wildcard constraints/*.sdc flow/* grade_1g2/*.mk grade_1g2/*.sdc grade_1g2/*.tcl views/eco1/pdcch_frontend_pins.tsv)" FINAL_FOLDER=$(GRADE)/final \
+  FINAL_CLOCK_REPORT_ARGS="--sdc $(GRADE_FUNC_SDC)" \
+  LAYOUT_CTS_ARGS="$(GRADE_CTS_ARGS)" LAYOUT_CTS_KEEP_ARGS="$(GRADE_CTS_KEEP_ARGS)"
 
 .PHONY: grade-floorplan grade-place grade-cts grade-route grade-eco grade-recover grade-final grade-path-classes
 grade-floorplan grade-place grade-cts grade-route grade-eco grade-recover grade-final grade-path-classes: grade-%: $(GRADE_NETLIST)
@@ -153,22 +159,25 @@ picture:
 # Write, read and clock gate paths of each SRAM at SS and FF, on the final
 # layout with the parasitics of the last full sign-off run
 SRAM_PATHS_RUN ?= build/signoff/full
+SRAM_PATHS_LAYOUT ?= $(FINAL_FOLDER)/pdcch_frontend.def
+SRAM_PATHS_CONSTRAINTS ?= constraints/pdcch_frontend_func.sdc
+SRAM_PATHS_FOLDER ?= build/sram_paths
 SRAM_PATHS_LIBS = $(wildcard $(foreach vt,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 .PHONY: sram-paths
 sram-paths:
-	mkdir -p build/sram_paths
+	mkdir -p $(SRAM_PATHS_FOLDER)
 	for corner in SS FF; do \
 	  test -f $(SRAM_PATHS_RUN)/parasitics/$$corner.spef || exit 1; \
 	  libs="$(call SRAM_PATHS_LIBS,SS)"; \
 	  if [ $$corner = FF ]; then libs="$(call SRAM_PATHS_LIBS,FF)"; fi; \
 	  SRAM_PATHS_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PICTURE_LEFS)" \
-	  SRAM_PATHS_DEF=$(FINAL_FOLDER)/pdcch_frontend.def SRAM_PATHS_SDC=constraints/pdcch_frontend_func.sdc \
+	  SRAM_PATHS_DEF=$(SRAM_PATHS_LAYOUT) SRAM_PATHS_SDC=$(SRAM_PATHS_CONSTRAINTS) \
 	  SRAM_PATHS_SPEF=$(SRAM_PATHS_RUN)/parasitics/$$corner.spef SRAM_PATHS_LIBS="$$libs" \
-	  SRAM_PATHS_OUT=build/sram_paths/$$corner.tsv \
-	  openroad -exit -no_init -threads 4 scripts/sram_paths.tcl > build/sram_paths/$$corner.log 2>&1 || exit 1; \
-	  grep "^sram paths" build/sram_paths/$$corner.log | sed "s/^/$$corner /"; \
+	  SRAM_PATHS_OUT=$(SRAM_PATHS_FOLDER)/$$corner.tsv \
+	  openroad -exit -no_init -threads 4 scripts/sram_paths.tcl > $(SRAM_PATHS_FOLDER)/$$corner.log 2>&1 || exit 1; \
+	  grep "^sram paths" $(SRAM_PATHS_FOLDER)/$$corner.log | sed "s/^/$$corner /"; \
 	done
 
 # Full sign-off from the RTL of all three parts: release 1.1's layout to GDS
@@ -365,12 +374,13 @@ POWER_RUN ?= build/signoff/full
 POWER_FOLDER ?= build/power
 POWER_DATABASE ?=
 POWER_THREADS ?= 2
+POWER_CONFIG ?= signoff/pdcch_frontend.toml
 
 .PHONY: power-breakdown power_tt power_ss
 power-breakdown:
 	$(MAKE) --no-print-directory -j2 power_tt power_ss
 	python3 scripts/power_breakdown.py --run $(POWER_RUN) --tt $(POWER_FOLDER)/tt --ss $(POWER_FOLDER)/ss \
-	  --config signoff/pdcch_frontend.toml --out $(POWER_FOLDER)/breakdown.txt
+	  --config $(POWER_CONFIG) --out $(POWER_FOLDER)/breakdown.txt
 
 power_tt power_ss: power_%:
 	rm -rf $(POWER_FOLDER)/$*
@@ -446,3 +456,16 @@ grade-lead-windows:
 	$(MAKE) --no-print-directory grade-path-classes
 	python3 scripts/lead_windows.py $(GRADE_RESULTS)/3_place_classes.tsv --out $(GRADE_WINDOWS) \
 	  --source "the speed grade's placement at 833 ps"
+
+# The SRAM paths of the speed grade, with the parasitics of its last sign-off
+# run
+.PHONY: grade-sram-paths
+grade-sram-paths:
+	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_RUN=$(or $(GRADE_SRAM_PATHS_RUN),build/signoff/1g2) \
+	  SRAM_PATHS_LAYOUT=$(GRADE_DEF) SRAM_PATHS_CONSTRAINTS=$(GRADE_FUNC_SDC) SRAM_PATHS_FOLDER=$(GRADE)/sram_paths
+
+# Workload power of the speed grade's sign-off run by group and kind
+.PHONY: grade-power-breakdown
+grade-power-breakdown:
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/1g2 POWER_FOLDER=$(GRADE)/power \
+	  POWER_CONFIG=signoff/pdcch_frontend_1g2.toml

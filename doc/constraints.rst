@@ -160,3 +160,115 @@ Exceptions
 
 Both bounds ignore clock latency. There is no false path between the clocks
 and no clock group.
+
+The 1.2 GHz speed grade
+-----------------------
+
+The speed grade ``pdcch_frontend_1g2`` (release 1.3) is release 1.2's function closed
+at 833 ps. Its constraints are in ``grade_1g2/``. Each of its mode files sets the
+periods and the scan port delay, reads ``constraints/pdcch_frontend_common.sdc`` as
+release 1.1 does, and then reads ``grade_1g2/pdcch_frontend_1g2_budgets.sdc``, which
+sets the core-clock port budgets and the crossing bounds again for the shorter period.
+A later port delay or path bound on the same ports and clocks replaces the earlier one,
+in the timer and in the hand-off constraints that ``make grade-views`` derives. The
+shift mode is release 1.1's file unchanged, since shift runs at 5.0 ns in both parts.
+Uncertainties, derates, case analysis, drivers, loads, the reset bound and the layout's
+hold margins by class are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 28
+
+   * - File
+     - ``core_clk``
+     - ``fabric_clk``
+     - ``scan_en``
+     - Used by
+   * - ``grade_1g2/pdcch_frontend_1g2_func.sdc``
+     - 833
+     - 2500
+     - 0
+     - synthesis, sign-off mode ``func``
+   * - ``constraints/pdcch_frontend_shift.sdc``
+     - 5000
+     - 5000
+     - 1
+     - sign-off mode ``shift``
+   * - ``grade_1g2/pdcch_frontend_1g2_flow.sdc``
+     - 833
+     - 2500
+     - free
+     - floorplan, placement and the later layout steps
+
+The neighbouring FFT, channel estimator and Viterbi decoder run on the same faster
+clock, so each core-clock port keeps its share of the cycle. The budget is that share
+of 833 ps, rounded up to the ps; ``ahb_*`` keeps 1.0 ns on the fabric clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 12 14 14 14
+
+   * - Ports
+     - Clock
+     - Share
+     - Release 1.2 (889 ps)
+     - Exact at 833 ps
+     - Speed grade
+   * - ``tone_*`` in
+     - ``core_clk``
+     - 45%
+     - 400
+     - 374.85
+     - 375
+   * - ``serving_*`` in
+     - ``core_clk``
+     - 50%
+     - 445
+     - 416.5
+     - 417
+   * - ``soft_ready`` in, other ``soft_*`` out
+     - ``core_clk``
+     - 65%
+     - 578
+     - 541.45
+     - 542
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - 40% of 2.5 ns
+     - 1000
+     - 1000
+     - 1000
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - both
+     - 20%
+     - 178
+     - 166.6
+     - 167
+
+The minimum delays stay 0, counted from the mean register arrival. As in release 1.1,
+the one scan port delay also serves chain 7 on the fabric clock, where the scan ports
+are false paths in ``func`` anyway.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Paths (speed grade)
+     - Constraint
+     - Reason
+   * - ``fabric_clk`` to ``core_clk`` and back
+     - at most 833 ps, no hold
+     - As in release 1.1: every crossing is a request or acknowledge into a two-flop
+       synchronizer or a bus held stable until the handshake returns, and one core
+       period, now 833 ps, lets a bus settle before the synchronized request
+       captures it.
+   * - ``core_rst_n``, ``fabric_rst_n`` to their synchronizers
+     - at most 600 ps, no hold
+     - Unchanged: the bound is a route across the same outline, not a share of the
+       period.
+   * - ``scan_in``, ``scan_out`` in mode ``func``
+     - false
+     - No functional data while ``scan_en`` is held at 0.
+   * - ``scan_en``
+     - case analysis, 0 in ``func``, 1 in ``shift``
+     - The mode's value of the scan enable.

@@ -371,8 +371,10 @@ and ``runs/eco1.rst``.
        out, and each fill cell taken out fails a frozen placement that keeps them.
      - moderate
      - The ECO takes fill out only where it places cells and fills the rows again
-       after routing. The frozen table excepts fill cells with that reason, and tap
-       cells stay frozen.
+       after routing. The configuration leaves fill cells to the ``frozen`` check,
+       which sets them aside itself, and excepts only the 249 cells that the ECO
+       removes, in a list generated from its change file
+       (``signoff/pdcch_frontend_eco1_removed.toml``). Tap cells stay frozen.
      - the ECO configuration's ``frozen`` check (signoff-12, signoff-13)
    * - DR-24
      - The fabric staging bits sit beside the core side of the commit handshake, so

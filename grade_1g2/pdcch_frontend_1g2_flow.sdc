@@ -44,6 +44,27 @@ if {![info exists ::hold_class_margins] || $::hold_class_margins} {
   unset_clock_uncertainty -hold [get_pins u_*.u_macro/clk]
 }
 
+# Write paths of the aggressor and statistics memories (DR-25)
+#
+# These two memories have the least write room, the setup slack of their
+# write paths with the macro clock at the register mean: 103.7 and 107.3 ps
+# at the speed grade's first placement (run 1g2-3). Their clocks will lead the
+# registers by 45 and 50 ps (grade_1g2/sram_clock.tcl), sign-off wants 20 ps
+# of setup on top, and routing took up to 49 ps of the room that placement
+# showed (release 1.1's aggressor memory). Before the tree is built, the
+# clocks are ideal, so a setup uncertainty on the two clock pins of 130 ps
+# more than the clock's makes the placer and its repair shorten these write
+# paths, by cells, threshold voltage and placement, until each has 130 ps of
+# room. Once the tree is built, the leads are real and the extra uncertainty
+# is taken off. Scripts that measure the room set write_room_margins to 0.
+set write_room_pins [get_pins {u_aggressor_ram.u_macro/clk u_statistics_ram.u_macro/clk}]
+if {(![info exists ::clock_tree_built] || !$::clock_tree_built)
+    && (![info exists ::write_room_margins] || $::write_room_margins)} {
+  set_clock_uncertainty -setup [expr {27 + 130}] $write_room_pins
+} else {
+  unset_clock_uncertainty -setup $write_room_pins
+}
+
 # Restore the plain queries
 foreach query {get_ports get_pins get_cells get_clocks get_lib_cells} {
   rename $query {}

@@ -64,7 +64,10 @@ outside the configuration copies.
      - 4
      - ``core_clk``, phase gate (``n_CI`` and the enable only)
 
-Synthesis went from 82,316 to 82,387 cells and from 22,941 to 23,000 registers. The
+Synthesis went from 82,316 to 82,387 instances and from 22,941 to 23,000 registers.
+These are the synthesis log's counts, which include the ten SRAM macros; without them
+the netlists hold 82,306 and 82,377 cells, the counts that sign-off's ``synth_cells``
+and the README give. The
 synthesized worst slack is in the serving writer's divider in both runs, which the patch
 does not touch. On route-14's parasitics the new logic's tightest endpoint is the
 search-space quotient (+34.5 ps at SS), so the three-operand dividend stays a plain

@@ -16,6 +16,7 @@ read_db $::env(PATH_CLASSES_DB)
 set block [ord::get_db_block]
 set built [expr {[llength [get_cells -quiet -hierarchical clkbuf_sram_*]] > 0}]
 set ::hold_class_margins 0
+set ::write_room_margins 0
 set ::clock_tree_built $built
 set here [pwd]
 cd [file dirname [file dirname $::env(LAYOUT_SDC_FILE)]]

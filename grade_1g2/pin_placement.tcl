@@ -1,0 +1,59 @@
+# Pins of release 1.2, for a pin-compatible part
+#
+# Places every signal pin where release 1.2's pin table (views/eco1, the
+# committed hand-off view of its final layout) puts it: same edge, layer,
+# centre offset and shape, so the speed grade takes release 1.2's slot in
+# the modem's floorplan. Run at the floorplan as the flow's footprint script,
+# which leaves the flow's own pin placer out.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_x [expr {double([$die xMax]) / $dbu}]
+set die_y [expr {double([$die yMax]) / $dbu}]
+set table [file join [file dirname [file dirname [info script]]] views eco1 pdcch_frontend_pins.tsv]
+if {[info exists ::env(GRADE_PIN_TABLE)]} {
+  set table $::env(GRADE_PIN_TABLE)
+}
+
+set placed 0
+set channel [open $table r]
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string match "pin\t*" $line] || $line eq ""} {
+    continue
+  }
+  lassign [split $line \t] name direction edge position layer offset width depth
+  if {$edge eq "core"} {
+    continue
+  }
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 80 "Pin $name of $table is not a port of the design"
+  }
+  set half [expr {$depth / 2.0}]
+  switch -- $edge {
+    west  { set location [list $half $offset]; set size [list $depth $width] }
+    east  { set location [list [expr {$die_x - $half}] $offset]; set size [list $depth $width] }
+    north { set location [list $offset [expr {$die_y - $half}]]; set size [list $width $depth] }
+    south { set location [list $offset $half]; set size [list $width $depth] }
+    default { utl::error FLW 81 "Pin $name has no edge in $table: $edge" }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+  # Placed, as the flow's pin placer leaves its pins and release 1.2's DEF has
+  # them; no later step of the flow places pins
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    $bpin setPlacementStatus PLACED
+  }
+  incr placed
+}
+close $channel
+
+# Every signal port must now have its pin
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![llength [$bterm getBPins]]} {
+    utl::error FLW 82 "Port [$bterm getName] has no pin in $table"
+  }
+}
+puts "Pins: $placed pins placed as in $table"
