@@ -275,6 +275,7 @@ PATH_CLASSES_OUT ?= $(basename $(PATH_CLASSES_DB))_classes.tsv
 .PHONY: path-classes
 path-classes:
 	$(LAYOUT) PATH_CLASSES_DB=$(abspath $(PATH_CLASSES_DB)) PATH_CLASSES_OUT=$(abspath $(PATH_CLASSES_OUT)) \
+	  PATH_CLASSES_SPEF=$(if $(PATH_CLASSES_SPEF),$(abspath $(PATH_CLASSES_SPEF))) \
 	  RUN_SCRIPT=$(abspath scripts/path_classes.tcl) RUN_LOG_NAME_STEM=path_classes run > /dev/null 2>&1 \
 	  || (tail -20 $(LAYOUT_WORK)/logs/asap7/pdcch_frontend/base/path_classes.log; exit 1)
 	grep "^path classes:" $(LAYOUT_WORK)/logs/asap7/pdcch_frontend/base/path_classes.log
