@@ -216,23 +216,34 @@ early:
 	signoff run signoff/pdcch_frontend.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
 # Continuous integration: every step runs, each into its log, and the
-# summary counts the steps that passed and failed
-CI_STEPS := bench eco1_bench place equivalence early
+# summary counts the steps that passed and failed. The steps run in four
+# lanes side by side, each lane's steps in turn: the two benches, release
+# 1.1's placement with its equivalence and early sign-off, and the speed
+# grade's placement with its pin check and early sign-off. The patched
+# sources that several lanes read are made first.
+CI_LANES := "bench" "eco1_bench" "place equivalence early" "grade_place grade_early"
+CI_STEPS := bench eco1_bench place equivalence early grade_place grade_early
 CI_LOGS := build/ci/logs
 
 ci:
-	@mkdir -p $(CI_LOGS); \
-	passed=0; failed=0; begin=$$(date +%s); \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.verdict; begin=$$(date +%s); \
+	echo "ci: making the patched sources, log $(CI_LOGS)/sources.log"; \
+	$(MAKE) --no-print-directory eco1-sources grade-sources > $(CI_LOGS)/sources.log 2>&1 \
+	  || { tail -n 12 $(CI_LOGS)/sources.log; echo "ci: the patched sources could not be made"; exit 1; }; \
+	for steps in $(CI_LANES); do \
+	  ( for step in $$steps; do \
+	      start=$$(date +%s); \
+	      echo "ci: $$step started $$(date +%H:%M:%S), log $(CI_LOGS)/$$step.log"; \
+	      if $(MAKE) --no-print-directory ci_$$step > $(CI_LOGS)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	      echo "$$verdict  $$step in $$(( $$(date +%s) - start )) s" > $(CI_LOGS)/$$step.verdict; \
+	    done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step started $$(date +%H:%M:%S), log $(CI_LOGS)/$$step.log"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci_$$step > $(CI_LOGS)/$$step.log 2>&1; then \
-	    verdict=PASS; passed=$$((passed + 1)); \
-	  else \
-	    verdict=FAIL; failed=$$((failed + 1)); \
-	  fi; \
-	  tail -n 12 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
-	  echo "$$verdict  $$step in $$(( $$(date +%s) - start )) s"; \
+	  tail -n 12 $(CI_LOGS)/$$step.log 2>/dev/null | sed 's/^/    /'; \
+	  if [ -f $(CI_LOGS)/$$step.verdict ]; then cat $(CI_LOGS)/$$step.verdict; else echo "FAIL  $$step: no verdict"; fi; \
+	  if grep -q '^PASS' $(CI_LOGS)/$$step.verdict 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - begin )) s"; \
 	echo "$$passed passed, $$failed failed"; \
@@ -253,7 +264,16 @@ ci_equivalence: equivalence
 
 ci_early: early
 
-.PHONY: ci_bench ci_eco1_bench ci_place ci_equivalence ci_early
+# The speed grade's constraints through global placement: its synthesis,
+# floorplan and placement with the layout check, its pins against release
+# 1.2's, and the early sign-off of its constraints and taps
+ci_grade_place: grade-place
+	$(MAKE) --no-print-directory grade-pin-check
+
+ci_grade_early:
+	signoff run signoff/pdcch_frontend_1g2.toml -j $(SIGNOFF_JOBS) --early $(GRADE_RESULTS)/3_place.def --out build/signoff/early-1g2
+
+.PHONY: ci_bench ci_eco1_bench ci_place ci_equivalence ci_early ci_grade_place ci_grade_early
 
 # Own sign-off scripts on the newest netlists
 OWN_LAYOUT_DEF = $(firstword $(foreach file,build/flow/final/pdcch_frontend.def $(LAYOUT_RESULTS)/6_final.def \
@@ -420,6 +440,10 @@ grade-sources-check: $(GRADE_APPLIED)
 own-checks-grade: $(GRADE_APPLIED) $(GRADE_NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory grade-sources-check || status=1; \
+	$(MAKE) --no-print-directory grade-pin-check GRADE_PIN_DEF=$(GRADE_DEF) || status=1; \
+	RTL_DIR=$(GRADE_SOURCE)/rtl OUT=$(GRADE_OWN)/lanes tests/unit/lanes/run.sh > /dev/null 2>&1 \
+	  && echo "lane unit benches: lane_tb and serving_writer_tb passed on the speed grade's RTL" \
+	  || { echo "lane unit benches FAILED (log in $(GRADE_OWN)/lanes)"; status=1; }; \
 	scripts/x_check --design $(GRADE_DESIGN) --out $(GRADE_OWN)/x_check || status=1; \
 	scripts/fanout_check $(GRADE_DEF) || status=1; \
 	scripts/vt_check $(GRADE_DEF) || status=1; \
@@ -469,3 +493,21 @@ grade-sram-paths:
 grade-power-breakdown:
 	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/1g2 POWER_FOLDER=$(GRADE)/power \
 	  POWER_CONFIG=signoff/pdcch_frontend_1g2.toml
+
+# The speed grade's pins against release 1.2's pin table (views/eco1), on its
+# placed layout by default; the table of a DEF comes from scripts/views.py
+GRADE_PIN_DEF ?= $(GRADE_RESULTS)/3_place.def
+GRADE_PIN_TABLE := views/eco1/pdcch_frontend_pins.tsv
+
+.PHONY: grade-pin-check
+grade-pin-check:
+	mkdir -p $(GRADE)/pin_check
+	python3 scripts/views.py pins --def $(GRADE_PIN_DEF) --out $(GRADE)/pin_check/pins.tsv > /dev/null
+	grep -v '^#' $(GRADE_PIN_TABLE) > $(GRADE)/pin_check/release.tsv
+	grep -v '^#' $(GRADE)/pin_check/pins.tsv > $(GRADE)/pin_check/grade.tsv
+	@if diff $(GRADE)/pin_check/release.tsv $(GRADE)/pin_check/grade.tsv > $(GRADE)/pin_check/pins.diff; then \
+	  echo "pin check: every pin and strap of $(GRADE_PIN_DEF) equals release 1.2's table"; \
+	else \
+	  echo "PIN CHECK FAILED: $$(grep -c '^<' $(GRADE)/pin_check/pins.diff) rows of release 1.2's table differ in $(GRADE_PIN_DEF)"; \
+	  exit 1; \
+	fi

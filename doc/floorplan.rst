@@ -195,3 +195,67 @@ synthesis gives 13,331 um2 of standard cells and 19,599 um2 of macros, and
 The core lies 2.16 um inside the die on every side, and the die stays within the
 specification's 64,400 um2. After clock trees, repair and hold buffers the cells and
 macros cover 57.5% of the core (route-13, 15,931 um2 of standard cells).
+
+The 1.2 GHz speed grade
+-----------------------
+
+The speed grade ``pdcch_frontend_1g2`` (release 1.3) is laid out by ``make grade-place``
+to ``make grade-final`` under ``build/1g2``, with ``grade_1g2/config.mk``, which reads
+``flow/config.mk`` and names only what differs. It starts from release 1.1's floorplan,
+macro placement, power grid, scan and clock tree. Each change below was made where a
+run of ``runs/grade_1g2.rst`` called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Item
+     - Speed grade
+     - Reason
+   * - Outline
+     - Release 1.1's, fixed by ``flow/outline.tcl``: die 309.64 x 207.90 um, core
+       305.32 x 203.58 um; the speed grade's synthesis (13,458 um2 of cells) starts
+       at 53.2%
+     - Pin compatibility with release 1.2 (DR-29)
+   * - Pins
+     - Every signal pin where release 1.2's pin table (``views/eco1``) puts it, placed
+       at the floorplan by ``grade_1g2/pin_placement.tcl`` in place of the flow's pin
+       placer
+     - The flow's placer puts each pin where the netlist's placement pulls it: run
+       1g2-1 moved 247 of the 261 pins, which release 1.2's slot cannot take
+   * - SRAM rows, channels and blockages
+     - Release 1.1's (``flow/macro_placement.tcl``)
+     - The paths did not call for a change: the SRAM read paths keep over 530 ps at
+       SS on run 1g2-4, and the write paths are shortened in place (below)
+   * - Power grid
+     - Release 1.1's (``flow/power_grid.tcl``)
+     - IR drop is judged by sign-off; no run called for a change
+   * - Scan
+     - Release 1.1's swap, stitch and order scripts; the repairs leave clock
+       inverters (``CKINVDC``) out of data paths
+     - The scan order step follows a chain through buffers and inverters only, and
+       stopped on a ``CKINVDCx16`` that the repair had put on a scan link (run 1g2-2)
+   * - Clock tree
+     - Release 1.1's step, with the tree's skew bound at 25 ps instead of 30, and the
+       SRAM clock leads planned for 833 ps (``grade_1g2/sram_clock.tcl``, read by the
+       speed grade's copy of the step, ``grade_1g2/clock_finish.tcl``)
+     - With the bound at the 30 ps limit, run 1g2-3 ended at 30.2 ps of register skew;
+       the aggressor memory's lead, planned at 40 ps, came within 2 ps of its window's
+       floor of 35 ps, so it is planned at 45 ps
+   * - Aggressor and statistics memory write paths
+     - Held to 130 ps of write room before the tree is built, by a setup uncertainty
+       on their two clock pins in the speed grade's layout constraints (DR-25)
+     - At 833 ps these two have the least room; the placer and its repair then
+       shortened them by cells, threshold voltage and placement
+
+Lead windows
+~~~~~~~~~~~~
+
+Each macro's lead window runs, as the specification derives it, from 35 ps to its write
+room less the 20 ps setup floor. ``make grade-lead-windows`` measures the rooms on the
+speed grade's placement (``scripts/path_classes.tcl``, with ideal clocks and without the
+write room margin) and writes ``grade_1g2/lead_windows.tsv``, which the clock report of
+the speed grade judges. The rooms come from the placement, and routing takes part of
+them (66 ps of the aggressor memory's on run 1g2-4), so the routed write slack at SS in
+``make grade-sram-paths`` is the figure that holds the 20 ps floor; sign-off's own slack
+check judges it again.

@@ -10,9 +10,10 @@ export SYNTH_NETLIST_FILES = $(abspath build/1g2/synth/pdcch_frontend.v)
 export SDC_FILE = $(abspath grade_1g2/pdcch_frontend_1g2_flow.sdc)
 export LAYOUT_SDC_FILE = $(abspath grade_1g2/pdcch_frontend_1g2_flow.sdc)
 
-# Pins of release 1.2, from its pin table, placed at the floorplan in place
-# of the flow's pin placer (flow/pin_placement.tcl gives only the sides, and
-# the placer would put the pins where this netlist's placement pulls them)
+# Pins of release 1.2, from its pin table, placed and fixed at the floorplan.
+# The flow's pin placer, which the place stage still runs, then leaves them
+# (flow/pin_placement.tcl gives it only the sides, and it would put the pins
+# where this netlist's placement pulls them)
 export FOOTPRINT_TCL = $(abspath grade_1g2/pin_placement.tcl)
 
 # Clock tree step with the speed grade's SRAM clock lead plan

@@ -3,8 +3,10 @@
 # Places every signal pin where release 1.2's pin table (views/eco1, the
 # committed hand-off view of its final layout) puts it: same edge, layer,
 # centre offset and shape, so the speed grade takes release 1.2's slot in
-# the modem's floorplan. Run at the floorplan as the flow's footprint script,
-# which leaves the flow's own pin placer out.
+# the modem's floorplan. The pins are FIXED, so the flow's pin placer, which
+# the place stage still runs, leaves them where they are. Run at the
+# floorplan, so that its repair and the first global placement see the
+# pins, and again before the pin placer.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,11 +40,6 @@ while {[gets $channel line] >= 0} {
     default { utl::error FLW 81 "Pin $name has no edge in $table: $edge" }
   }
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size
-  # Placed, as the flow's pin placer leaves its pins and release 1.2's DEF has
-  # them; no later step of the flow places pins
-  foreach bpin [[$block findBTerm $name] getBPins] {
-    $bpin setPlacementStatus PLACED
-  }
   incr placed
 }
 close $channel

@@ -3,10 +3,11 @@
 # Runs in the flow's environment on PATH_CLASSES_DB (a placed or later
 # database of the flow's results) and writes PATH_CLASSES_OUT, one line a
 # class: setup slack at the slow corner, hold slack at the fast corner, and
-# the worst setup path's start and end. Before the clock tree is built the
-# clocks are ideal, so an SRAM's write setup slack is its write room, the
-# lead that its clock could take with no setup slack left (specification,
-# Clock tree). Wires are estimated from the placement.
+# the worst setup path's start and end. Wires carry the parasitics of
+# PATH_CLASSES_SPEF where it is given, and are estimated from the placement
+# otherwise. Before the clock tree is built the clocks are ideal, so an
+# SRAM's write setup slack is its write room, the lead that its clock could
+# take with no setup slack left (specification, Clock tree).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -29,7 +30,14 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[info exists ::env(PATH_CLASSES_SPEF)] && $::env(PATH_CLASSES_SPEF) ne ""} {
+  # Extracted parasitics of a routed layout, for both corners
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(PATH_CLASSES_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Pins of the macros: inputs other than the clock, and outputs
 set macro_inputs [dict create]

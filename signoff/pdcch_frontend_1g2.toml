@@ -246,3 +246,12 @@ build = "python3 tests/faults/round_die.py build/flow/final/pdcch_frontend.def"
 command = "scripts/release_defs_check"
 says = "RELEASE DEF CHECK FAILED: build/flow/final/pdcch_frontend.def (release 1.1) differs"
 needs = ["build/flow/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.def"]
+
+# A pin of the speed grade moved along its edge, which release 1.2's slot
+# cannot take
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/move_pin.py build/1g2/final/pdcch_frontend.def"
+command = "make --no-print-directory grade-pin-check GRADE_PIN_DEF=build/1g2/final/pdcch_frontend.def"
+says = "PIN CHECK FAILED: 1 rows of release 1.2's table differ"
+needs = ["build/1g2/final/pdcch_frontend.def", "views/eco1/pdcch_frontend_pins.tsv"]

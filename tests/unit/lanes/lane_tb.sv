@@ -33,6 +33,7 @@ module lane_tb;
   logic [3:0] out_valid_copy;
   logic [7:0] out_unused_copy;
   logic [1:0] out_write_copy;
+  logic [1:0] out_write_next;
 
   equalizer_lane dut (.*);
 

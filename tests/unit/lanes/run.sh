@@ -10,7 +10,9 @@ cd "$root"
 echo "run: writing vectors"
 python3 tests/unit/lanes/make_vectors.py "$out" "${SEED:-1}"
 
-rtl="rtl/pdcch_pkg.sv rtl/clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv"
+# RTL_DIR names another copy of the sources, such as a speed grade's
+src=${RTL_DIR:-rtl}
+rtl="$src/pdcch_pkg.sv $src/clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv"
 status=0
 passed=0
 failed=0
@@ -18,8 +20,8 @@ failed=0
 for bench in lane_tb serving_writer_tb; do
   echo "run: building $bench"
   case $bench in
-    lane_tb) sources="$rtl rtl/equalizer_lane.sv" ;;
-    serving_writer_tb) sources="$rtl rtl/serving_writer.sv" ;;
+    lane_tb) sources="$rtl $src/equalizer_lane.sv" ;;
+    serving_writer_tb) sources="$rtl $src/serving_writer.sv" ;;
   esac
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --top-module $bench --Mdir "$out/obj_$bench" -o $bench \

@@ -25,6 +25,7 @@ module serving_writer_tb;
   logic serving_kind = 1'b0;
   logic [47:0] serving_data = '0;
   logic write_enable;
+  logic write_enable_next;
   logic [7:0] write_address;
   logic [127:0] write_data;
   logic crs_done;
