@@ -511,3 +511,8 @@ grade-pin-check:
 	  echo "PIN CHECK FAILED: $$(grep -c '^<' $(GRADE)/pin_check/pins.diff) rows of release 1.2's table differ in $(GRADE_PIN_DEF)"; \
 	  exit 1; \
 	fi
+
+# Picture of the speed grade's routed layout (doc/layout_1g2.png)
+.PHONY: grade-picture
+grade-picture:
+	python3 scripts/layout_picture.py --def $(GRADE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out doc/layout_1g2.png

@@ -384,3 +384,87 @@ and ``runs/eco1.rst``.
        on the same leaf, the shortest chains first.
      - ``scripts/scan_check`` (shift through every chain) on the ECO layout, in
        ``make own-checks-eco1`` after signoff-12 and signoff-13
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3 (a 1.2 GHz speed grade of release 1.2 in the same outline and
+pins) was reviewed before the work (DR-25 to DR-29), at 800 ps as first written and
+restated at 833 ps. Run names are those of ``runs/grade_1g2.rst`` and
+``runs/signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - On route-8's write paths the aggressor and statistics memories have 19.7 and
+       51.8 ps of write room at 833 ps, so their lead windows (35 ps to the room less
+       the 20 ps floor) close unless their write paths gain about 35 and 3 ps; the LLR
+       memories keep 77 to 224 ps.
+     - high
+     - The windows of all ten macros are derived again from the speed grade's own
+       placement at 833 ps: its first placement gave rooms of 91.1 ps (aggressor) to
+       360.6 ps (1g2-5a). Before the tree, the aggressor and statistics memories' write
+       paths are held to 130 ps of room by a setup uncertainty on their clock pins in
+       the layout constraints, which the placer and its repair meet by cells, threshold
+       voltage and placement: 166.3 and 219.5 ps (1g2-5). The leads are then planned
+       inside the windows (``grade_1g2/sram_clock.tcl``). One SRAM input hold buffer
+       remains, against the ceiling of 285.
+     - ``make grade-path-classes`` on the placements 1g2-5a and 1g2-5, and
+       ``make grade-sram-paths`` at SS and FF on 1g2-5 (routed write slack at least
+       37.9 ps, write hold at least 22.0 ps); the clock report's lead table against
+       ``grade_1g2/lead_windows.tsv`` and ``scripts/hold_classes`` in
+       ``make own-checks-grade`` (signoff-14)
+   * - DR-26
+     - A registered write stage moves a write onto the next cycle's read in the single
+       port schedule (statistics filter, step 11 and the next PRB's step 0), and past
+       the clock gate that ``access_ahead`` opens for the original cycle.
+     - high
+     - No write stage was added: every SRAM write path closes at 833 ps by layout, and
+       the speed grade's RTL is release 1.2's, file for file. Were a stage ever needed,
+       it would move the whole macro interface and ``access_ahead`` together,
+       reschedule the clients and renew the gate proof and the access check, as a patch
+       in ``grade_1g2/``.
+     - ``make grade-sources-check`` (no patch, RTL, bench and model equal release
+       1.2's), and on the speed grade's copy the bench runs ``back_to_back`` and
+       ``workload`` with the port conflict assertions (``bench`` check of signoff-14),
+       ``scripts/sram_gate_proof`` and ``scripts/sram_access`` in
+       ``make own-checks-grade``
+   * - DR-27
+     - EPDCCH takes 11 of its 11 cycles from tone read to LLR write, so a retimed lane
+       stage breaks the lanes' fixed latency of 6.
+     - high
+     - The lanes and their operand path close within their six stages by layout: the
+       lanes were -40.0 ps at the first placement (1g2-5a) and close at +20.0 ps on the
+       final layout (1g2-5), the operand path from the tone RAM output registers keeps
+       over 215 ps at every stage. No RTL change.
+     - the latency assertion in every bench run (``bench`` check of signoff-14), the
+       lane unit bench on the speed grade's RTL in ``make own-checks-grade``, and the
+       path classes at placement and on the final layout (``runs/grade_1g2.rst``)
+   * - DR-28
+     - The plan ended each lead window at the write room, leaving 0 ps on paths that
+       rest on typical-only SRAM views, and dropped the +20 ps setup and +8 ps hold
+       floors, while hold inside the block reads 4 to 6 ps worse in flat timing at a
+       parent (DR-14).
+     - moderate
+     - The floors are goals of the speed grade's locked limits, and each window ends at
+       the room less 20 ps (``scripts/lead_windows.py``).
+     - the ``goals`` and ``slack`` checks of ``signoff/pdcch_frontend_1g2.toml``
+       (signoff-14), and the clock report's lead table against the windows in
+       ``make own-checks-grade``
+   * - DR-29
+     - The outline check holds synthesis to 12,722 to 13,965 um2 of cells beside
+       19,599 um2 of macros in the 62,156 um2 core; a tighter synthesis or retimed RTL
+       would grow past it.
+     - high
+     - The speed grade's synthesis keeps release 1.2's script and settings and changes
+       only the constraints: 13,458 um2 (53.2% starting utilization) against release
+       1.2's 13,382 um2; the rest of the timing is taken in layout.
+     - ``scripts/outline_check`` on the speed grade's floorplan and netlist, before
+       layout (``runs/grade_1g2.rst``) and in ``make own-checks-grade`` (signoff-14)

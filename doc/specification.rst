@@ -246,6 +246,16 @@ the registers, so the port registers are kept on branches balanced with the rest
 constraints are in :doc:`constraints` and the floorplan, macro rows and power grid in
 :doc:`floorplan`.
 
+The 1.2 GHz speed grade ``pdcch_frontend_1g2`` (release 1.3) is the same function, RTL,
+outline, pins and pin order as release 1.2, closed at 833 ps at SS with the same OCV and
+uncertainty. Its core-clock port budgets keep their share of the shorter cycle
+(``tone_*`` 375 ps, ``serving_*`` 417 ps, ``soft_*`` 542 ps, the core scan ports 167 ps
+in functional mode), ``ahb_*`` keeps 1.0 ns on the fabric clock, and the crossings are
+bounded to 833 ps (:doc:`constraints`). Every cycle count of this specification holds
+for it unchanged, so it decodes the same control region in 833/889 of the time: the
+4,196 cycles of the ``workload`` run take 3.50 us instead of 3.73 us. Its lead windows
+come from its own placement (:doc:`floorplan`, ``grade_1g2/lead_windows.tsv``).
+
 Clock tree
 ~~~~~~~~~~
 

@@ -92,3 +92,33 @@ faults. ``slvt_repeaters`` was no longer caught: with 23,000 fewer hold buffers,
 every LVT repeater swapped to SLVT came to less than 35% of the cells, and
 ``scripts/vt_check`` passed the damaged copy. The fault now swaps every LVT logic
 cell (``slvt_first``), which reaches 74.9% on route-13.
+
+Release 1.3
+-----------
+
+The speed grade's configuration (``signoff/pdcch_frontend_1g2.toml``) plants release
+1.2's faults on the speed grade's layout, views and copy of the sources, less the two
+that belong to the ECO's cone derivation and its equivalence proof, and two new ones.
+Each new check was first seen to fail by hand:
+
+- ``release_def_changed``: the die of release 1.1's final DEF rounded up by
+  ``tests/faults/round_die.py``. ``scripts/release_defs_check``, which ``make signoff``
+  runs before it signs anything off, fails::
+
+    FAIL  release 1.1: build/flow/final/pdcch_frontend.def has MD5 a5688fbba36428547ca9e5c24af62de6, recorded 630e8679cc7badf3014a6832e378c800
+    RELEASE DEF CHECK FAILED: build/flow/final/pdcch_frontend.def (release 1.1) differs
+
+- ``pin_moved``: one pin moved along its edge by ``tests/faults/move_pin.py``.
+  ``make grade-pin-check`` fails on a copy of release 1.2's own final DEF with
+  ``soft_ready`` moved by 0.384 um::
+
+    PIN CHECK FAILED: 1 rows of release 1.2's table differ in /tmp/insp/eco1_copy.def
+
+  and on the final DEF of run 1g2-4, whose pins the flow's pin placer had moved::
+
+    PIN CHECK FAILED: 253 rows of release 1.2's table differ in .../1g2-4/final/pdcch_frontend.def
+
+The clock report of the speed grade judges the leads against
+``grade_1g2/lead_windows.tsv``; a table with a closed window or an unparsed line stops
+it with ``clock report: FAIL``, and the planted faults ``register_on_sram_branch`` and
+``sram_clock_on_root`` run it with that table.

@@ -22,3 +22,9 @@ route-12,final,82188 (synthesis),25.3,0.0,4.6,24,0,35829,"isolated SRAM clock br
 route-13,final,82188 (synthesis),18.8,0.0,6.2,10,0,35739,"taps up to six levels above the leaf feed; register skew 21.4 ps, SRAM leads 35-62 ps, 1866 hold buffers; final report without the class margins"
 route-14,final,82316 (synthesis),20.0,0.0,12.1,13,0,35677,"SRAM clocks gated in their wrappers: gate beside the tap driver, taps over the whole register tree trimmed with SLVT cells or a repeater, enable register on the nearest leaf; outline of release 1.0; ECO aims 22 and 10 ps; threshold voltage stage kept 7062 swaps (setup 25.6 to 20.0 ps in the layout timing, workload power 50.24 to 50.14 mW, SS leakage 3.19 to 2.79 mW); register skew 23.9 ps, SRAM leads 43-78 ps, 2156 hold buffers (50 on SRAM inputs), SLVT 4.5%; workload power 50.1 mW at signoff-9 against 79.1 mW on route-13"
 eco1-1,ECO final,82387 (patched synthesis),20.1,0.0,11.1,,0,35718,"carrier indicator ECO on route-14: 488 cells added (59 registers) and 249 removed over 64 changed endpoints, 566 fill cells taken out where they went, 0 start cells moved, 969 nets rerouted by the ECO and 177 by the repair, 0 router markers; repair of the new logic: 42 cells, 32 start gates to SLVT; new registers at their leaf centres, register skew 23.9 ps"
+1g2-1,final,83210 (speed grade synthesis),20.0,0.0,12.2,,0,,"speed grade at 833 ps with release 1.1's settings and pin placer; sign-off timing, clocks, power and frozen run: setup +23.7 ps, hold +11.8 ps, 51.98 mW, register skew 19.7 ps, leads 42.7-78.4 ps, 2753 hold buffers (115 on SRAM inputs), SLVT 7.3%; frozen failed, 247 pins moved; discarded"
+1g2-2,clock tree,83210 (speed grade synthesis),-77.4,-7979.0,-20.4,,not routed,,"release 1.2's pins placed at the floorplan from its pin table; placement figures; the scan order step stopped: a CKINVDCx16 on a scan link of chain 3 after 1247 flops"
+1g2-3,final,83210 (speed grade synthesis),20.0,0.0,12.1,,0,35720,"repairs without clock inverters; register skew 30.2 ps at SS over the 30 ps limit (tree bound 30), aggressor lead 36.8 ps (planned 40, tap estimate 21.8), routed write slack 39.8 ps; 1614 hold buffers (43 on SRAM inputs), SLVT 7.1%; pins moved again by the place stage's pin placer"
+1g2-4,final,83210 (speed grade synthesis),18.7,0.0,12.3,,0,35843,"tree bound 25 ps, lead plan 45/50/60 ps, 130 ps write room margin on the aggressor and statistics memories before the tree (placement rooms 173.3 and 194.0 ps); register skew 22.4 ps, leads 58.2-83.0 ps, routed write slack 48.7 and 84.9 ps, 1701 hold buffers (55 on SRAM inputs); 253 pins moved by the place stage's pin placer"
+1g2-5a,detailed placement,83210 (speed grade synthesis),-40.0,-436.3,-22.6,,not routed,,"1g2-5 through placement without the write room margin, outside make: the first placement at 833 ps with the part's pins; write rooms 91.1 (aggressor) and 142.0 ps (statistics)"
+1g2-5,final,83210 (speed grade synthesis),20.0,0.0,12.2,,0,35735,"pins fixed at the floorplan, equal to release 1.2's table; placement -46.3 ps (TNS -1000.1), ECO stage +25.5/+12.3, threshold voltage stage to the 20 ps floor; register skew 18.7 ps, port registers within 8.9 ps, leads 45.8-84.3 ps in their windows, routed write slack 37.9 ps (aggressor) and more, 1604 hold buffers (1 on an SRAM input), SLVT 7.7% of 91421 cells"

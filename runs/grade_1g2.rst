@@ -1,0 +1,336 @@
+The 1.2 GHz speed grade
+=======================
+
+Record of ``pdcch_frontend_1g2`` (release 1.3): release 1.2's function closed at 833 ps in
+release 1.2's outline and pins. Its files are in ``grade_1g2/`` and its builds under
+``build/1g2``. Slacks are in ps, setup at SS and hold at FF, in the layout's own timing
+unless a sign-off run is named. All layout runs used 8 threads.
+
+Synthesis
+---------
+
+``make grade-synth`` synthesizes the speed grade's copy of the sources (release 1.2's
+patched copy, ``make grade-sources``; no patch of its own) with release 1.2's script and
+settings and only the functional constraints changed to
+``grade_1g2/pdcch_frontend_1g2_func.sdc`` (DR-29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Synthesis
+     - Speed grade (833 ps)
+     - Release 1.2 (889 ps)
+   * - Instances in the synthesis log (with the ten SRAM macros)
+     - 83,210
+     - 82,387
+   * - Cells without the SRAM macros
+     - 83,200
+     - 82,377
+   * - Registers
+     - 23,000
+     - 23,000
+   * - Standard cell area, outline check
+     - 13,458 um2 (53.2% starting utilization)
+     - 13,382 um2 (53.1%)
+   * - Estimated miss of the clock with ideal clocks (synthesis report)
+     - 106 ps
+     - 19 ps
+
+The outline check allows at most 13,965 um2 (54%), so 507 um2 are left. Both netlists
+have their latest path in the serving writer's divider.
+
+First placement at 833 ps
+-------------------------
+
+The table gives the worst path of each class with scan flops, clock gates, OCV and
+uncertainty in and ideal clocks (``make grade-path-classes`` on the placed database).
+1g2-5a is run 1g2-5 through placement without the write room margin of DR-25 (the flow
+constraints with that margin at 0 ps, an experiment outside make), that is, the first
+placement at 833 ps with the part's pins. 1g2-5 is the placement that make builds. The
+last columns are the final layout of 1g2-5 with its extracted parasitics and the clock
+tree built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Class
+     - 1g2-5a setup
+     - 1g2-5a hold
+     - 1g2-5 setup
+     - 1g2-5 hold
+     - final setup
+     - final hold
+   * - Lanes (endpoints in ``g_lane[*]``)
+     - -40.0
+     - 22.4
+     - -46.3
+     - 22.5
+     - 20.0
+     - 17.3
+   * - Lane operands (tone RAM output registers to lanes)
+     - 215.6
+     - 78.1
+     - 237.5
+     - 79.7
+     - 247.5
+     - 65.1
+   * - Solver
+     - 3.7
+     - 22.6
+     - -1.8
+     - 23.1
+     - 23.6
+     - 17.3
+   * - Serving writer divider
+     - 1.5
+     - 15.6
+     - -7.7
+     - 14.8
+     - 21.8
+     - 17.3
+   * - SRAM writes, worst of ten
+     - 91.1 (aggressor)
+     - -13.6
+     - 166.3 (aggressor)
+     - -12.3
+     - 36.2 (aggressor)
+     - 22.0
+   * - SRAM reads, worst of ten
+     - 479.6
+     - 186.0
+     - 481.1
+     - 186.0
+     - 542.0
+     - 102.4
+   * - ``tone_*`` inputs
+     - 312.8
+     - -0.1
+     - 311.9
+     - 0.0
+     - 190.2
+     - 37.7
+   * - ``serving_*`` inputs
+     - 207.1
+     - 15.6
+     - 213.3
+     - 14.8
+     - 149.8
+     - 33.8
+   * - ``soft_ready``
+     - 65.8
+     - 29.3
+     - 68.0
+     - 28.2
+     - 29.3
+     - 25.7
+   * - ``soft_*`` outputs
+     - 85.8
+     - 46.2
+     - 86.3
+     - 46.8
+     - 83.5
+     - 33.9
+   * - ``ahb_*`` inputs and fabric paths
+     - 455.7
+     - 15.3
+     - 451.8
+     - 14.9
+     - 379.8
+     - 14.3
+   * - ``ahb_*`` outputs
+     - 1257.0
+     - 56.5
+     - 1255.7
+     - 56.4
+     - 1239.3
+     - 51.4
+   * - Core to fabric, fabric to core (833 ps bounds)
+     - 358.6, 137.0
+     - 
+     - 371.0, 139.5
+     - 
+     - 124.1, 82.9
+     - 
+   * - All
+     - -40.0
+     - -13.6
+     - -46.3
+     - -12.3
+     - 20.0
+     - 12.2
+
+Before the tree the lanes are the only class far from closing (39 failing endpoints on
+1g2-5a), with the solver and the serving writer's divider near 0. Placement hold misses
+of -14 ps are the SRAM inputs with ideal clocks, which the leads answer. On the final
+layout the lanes close at +20.0 ps without an RTL change (DR-27): the repair after the
+tree and the ECO stage bought it by sizing, SLVT cells and buffering.
+
+SRAM write rooms and lead windows
+---------------------------------
+
+The write room of a macro is its write setup slack at SS with ideal clocks. The window
+of its lead runs from 35 ps to the room less the 20 ps floor (specification, Clock tree).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 14 12 12
+
+   * - Macro
+     - Room, 1g2-5a
+     - Window, 1g2-5a
+     - Room, 1g2-5
+     - Window, 1g2-5 (``grade_1g2/lead_windows.tsv``)
+     - Lead, 1g2-5
+     - Write slack, 1g2-5 final
+   * - ``u_aggressor_ram``
+     - 91.1
+     - 35 to 71.1
+     - 166.3
+     - 35 to 146.3
+     - 45.8
+     - 37.9
+   * - ``u_statistics_ram``
+     - 142.0
+     - 35 to 122.0
+     - 219.5
+     - 35 to 199.5
+     - 57.5
+     - 87.6
+   * - ``u_serving_ram``
+     - 255.9
+     - 35 to 235.9
+     - 251.7
+     - 35 to 231.7
+     - 67.3
+     - 203.5
+   * - ``u_llr_ram_0``
+     - 168.5
+     - 35 to 148.5
+     - 194.9
+     - 35 to 174.9
+     - 56.9
+     - 119.4
+   * - ``u_llr_ram_1``
+     - 161.0
+     - 35 to 141.0
+     - 187.4
+     - 35 to 167.4
+     - 84.3
+     - 84.9
+   * - ``u_llr_ram_2``
+     - 360.6
+     - 35 to 340.6
+     - 356.3
+     - 35 to 336.3
+     - 81.5
+     - 274.0
+   * - ``u_tone_ram_0``
+     - 232.5
+     - 35 to 212.5
+     - 241.8
+     - 35 to 221.8
+     - 68.9
+     - 131.5
+   * - ``u_tone_ram_1``
+     - 255.6
+     - 35 to 235.6
+     - 229.0
+     - 35 to 209.0
+     - 65.6
+     - 132.5
+   * - ``u_tone_ram_2``
+     - 170.5
+     - 35 to 150.5
+     - 194.0
+     - 35 to 174.0
+     - 61.9
+     - 66.8
+   * - ``u_tone_ram_3``
+     - 182.4
+     - 35 to 162.4
+     - 191.5
+     - 35 to 171.5
+     - 71.0
+     - 54.2
+
+The leads are those of 1g2-5's clock report at SS, and the write slacks those of
+``make grade-sram-paths`` on 1g2-5's final layout with the layout's own extraction. Every
+lead lies in both sets of windows. At FF the worst write hold is +22.0 ps
+(``u_statistics_ram``).
+
+On route-8's write paths the aggressor and statistics memories would have had 19.7 and
+51.8 ps of room at 833 ps (DR-25). At the speed grade's own first placement they have
+91.1 and 142.0 ps, and with the write room margin (below) 166.3 and 219.5 ps: the placer
+and its repair shortened the two memories' worst write paths by 75 and 78 ps. Routing
+takes much of a placement's room: on 1g2-5 the aggressor memory's routed room (lead plus
+write slack) is 83.7 ps of the 166.3 at placement. The windows therefore bound the
+planned leads, and the routed write slack, which sign-off judges again, holds the
+20 ps floor.
+
+Layout runs
+-----------
+
+Each run went from synthesis to the final layout with ``make grade-final``, and each
+changed what the run before it showed wrong. ``runs/runs.csv`` holds one row for each.
+
+1g2-1: release 1.1's flow at 833 ps
+  The speed grade's constraints and netlist with release 1.1's settings. Placement
+  -54.8 ps (TNS -1,218.7), hold -20.1 ps. Final layout: setup +20.0 ps, hold +12.2 ps;
+  a sign-off run of its timing, clock, power and frozen checks read setup +23.7 ps,
+  hold +11.8 ps and 51.98 mW, register skew 19.7 ps, leads 42.7 to 78.4 ps, 2,753 hold
+  buffers (115 on SRAM inputs), SLVT 7.3%. The frozen table failed: the flow's pin
+  placer had put 247 of the 261 pins elsewhere than release 1.2.
+
+1g2-2: release 1.2's pins
+  ``grade_1g2/pin_placement.tcl`` places every pin from release 1.2's pin table at the
+  floorplan. Placement -77.4 ps (TNS -7,979.0). The clock tree step stopped in release
+  1.1's scan order script: chain 3 broke after 1,247 flops, where the placement repair
+  had put a ``CKINVDCx16`` clock inverter on a scan link, which the script's trace does
+  not follow.
+
+1g2-3: no clock inverters in data paths
+  The speed grade's repairs leave ``CKINV*`` out. Placement -56.1 ps (TNS -3,178.9);
+  final setup +20.0 ps, hold +12.1 ps; 1,614 hold buffers (43 on SRAM inputs), SLVT
+  7.1%. The register skew at SS was 30.2 ps, over the 30 ps limit, with the tree bound
+  at 30 ps; the latest registers sat below the capture clock gate of the equalizer
+  control. The aggressor memory's lead, planned at 40 ps, was estimated at 21.8 ps by
+  the tree step's tap search and came out at 36.8 ps, within 2 ps of its window's
+  floor; its routed write slack was 39.8 ps. (Its pins were later found moved, see
+  1g2-4.)
+
+1g2-4: tree bound 25 ps, leads for 833 ps, write room margin (DR-25)
+  The tree is bound at 25 ps. The speed grade's copy of the clock tree step reads its
+  own lead plan: aggressor memory 45 ps, statistics memory 50 ps, the others 60 ps.
+  Before the tree, the aggressor and statistics memories' clock pins carry 130 ps of
+  extra setup uncertainty, so that the placer and its repair shorten their write paths
+  until each has 130 ps of room. Placement rooms went to 173.3 and 194.0 ps; final
+  register skew 22.4 ps, leads 58.2 to 83.0 ps, routed write slack 48.7 and 84.9 ps;
+  1,701 hold buffers (55 on SRAM inputs). The pin table of its views then showed 253
+  pins away from release 1.2's: the place stage runs the flow's pin placer again, since
+  the footprint setting that left it out does not reach that stage, so 1g2-2 to 1g2-4
+  all had moved pins.
+
+1g2-5: pins fixed (final)
+  The pins are placed FIXED at the floorplan, and the pin placer leaves them (0 pins
+  placed). ``make grade-pin-check`` finds every pin and strap equal to release 1.2's
+  table on the placed and the final layout. Placement -46.3 ps (TNS -1,000.1), hold
+  -21.3 ps. After the tree +16.0 ps, at global route +16.8 ps, after the ECO stage
+  +25.5 ps setup and +12.3 ps hold, after the threshold voltage stage and in the final
+  report +20.0 ps and +12.2 ps. Register skew 18.7 ps at SS and 18.0 ps at FF, port
+  registers within 8.9 ps of the mean arrival, leads 45.8 to 84.3 ps, each in its
+  window. 1,604 hold buffers, 1 on an SRAM input (release 1.0 had 285). SLVT 7.7% of
+  91,421 cells. No datapath flop above 24 sinks.
+
+Found on the way
+----------------
+
+- The lane and serving writer unit benches (``tests/unit/lanes``) had not built since
+  release 1.1 gave the lane and the serving writer their ``access_next`` outputs
+  (``out_write_next``, ``write_enable_next``), and no make target ran them. They now
+  declare those outputs, pass on release 1.1's and the speed grade's RTL, and run in
+  ``make own-checks-grade``.
+- The flow's clock inverters on data paths can stop release 1.1's scan order script.
+  Release 1.1's own layout has one ``CKINVDCx16`` on a data path, not on a scan link,
+  and is unchanged.
