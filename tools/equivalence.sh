@@ -3,6 +3,10 @@
 #
 # tools/equivalence.sh PLACED_ODB SYNTH_FOLDER WORK
 #
+# The database may be any saved stage of the layout, the final one too.
+# EQUIVALENCE_RTL names the folder of the RTL (default rtl), such as a
+# patched copy's build/eco1/src/rtl.
+#
 # Writes the netlist of the placed database (scan chains stitched) with
 # laypnr, the reference of the RTL with gatesyn ref (SRAM macros as boxes)
 # and proves them equal with eqcheck, guided by the stages that synthesis
@@ -23,6 +27,7 @@ root=$(pwd -P)
 mkdir -p "$3"
 work=$(realpath "$3")
 threads=${EQUIVALENCE_THREADS:-4}
+rtl_folder=${EQUIVALENCE_RTL:-rtl}
 budget=${EQUIVALENCE_BUDGET_S:-600}
 
 # The placed database must come from the RTL as it stands
@@ -32,7 +37,7 @@ for file in "$placed_db" "$synthesized" "$stages"; do
     exit 1
   fi
 done
-stale=$(find rtl -name '*.sv' -newer "$synthesized" | sort)
+stale=$(find "$rtl_folder" -name '*.sv' -newer "$synthesized" | sort)
 if [ -n "$stale" ]; then
   echo "FAIL  equivalence: RTL newer than the synthesized netlist, run the placement again:" $stale
   exit 1
@@ -90,9 +95,9 @@ EOF
 
 # Reference of the RTL, package first, macros as boxes, without scan_out
 echo "equivalence: reference of the RTL"
-sources=(rtl/pdcch_pkg.sv)
-for file in $(ls rtl/*.sv | sort); do
-  [ "$file" = rtl/pdcch_pkg.sv ] || sources+=("$file")
+sources=("$rtl_folder/pdcch_pkg.sv")
+for file in $(ls "$rtl_folder"/*.sv | sort); do
+  [ "$file" = "$rtl_folder/pdcch_pkg.sv" ] || sources+=("$file")
 done
 library_options=()
 for library in "${libraries[@]}"; do
@@ -127,4 +132,4 @@ if [ $status -ne 0 ]; then
   echo "FAIL  equivalence: eqcheck exit $status (1 difference, 2 no answer, 3 to 5 refused or could not run); see $work/out/run.log"
   exit 1
 fi
-echo "PASS  equivalence: placed netlist equal to the RTL"
+echo "PASS  equivalence: netlist of $1 equal to the RTL in $rtl_folder"

@@ -279,3 +279,27 @@ path-classes:
 	  RUN_SCRIPT=$(abspath scripts/path_classes.tcl) RUN_LOG_NAME_STEM=path_classes run > /dev/null 2>&1 \
 	  || (tail -20 $(LAYOUT_WORK)/logs/asap7/pdcch_frontend/base/path_classes.log; exit 1)
 	grep "^path classes:" $(LAYOUT_WORK)/logs/asap7/pdcch_frontend/base/path_classes.log
+
+# Equivalence of each part's final netlist with its RTL: release 1.1's final
+# database with rtl/, the ECO's with the patched copy, and the speed grade's
+# with its copy, each guided by the stages of its own synthesis
+FINAL_EQUIVALENCE_WORK := build/final_equivalence
+FINAL_EQUIVALENCE_BUDGET_S ?= 1200
+
+.PHONY: final-equivalence final_equivalence_base final_equivalence_eco1 final_equivalence_grade
+final-equivalence: final_equivalence_base final_equivalence_eco1 final_equivalence_grade
+
+final_equivalence_base:
+	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET_S=$(FINAL_EQUIVALENCE_BUDGET_S) \
+	  tools/equivalence.sh $(LAYOUT_RESULTS)/6_final.odb $(SYNTH_FOLDER) $(FINAL_EQUIVALENCE_WORK)/base
+
+final_equivalence_eco1: $(ECO1_APPLIED)
+	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET_S=$(FINAL_EQUIVALENCE_BUDGET_S) \
+	  EQUIVALENCE_RTL=$(ECO1_SOURCE)/rtl \
+	  tools/equivalence.sh $(ECO1_RESULTS)/6_final.odb $(ECO1_SYNTH_FOLDER) $(FINAL_EQUIVALENCE_WORK)/eco1
+
+final_equivalence_grade: $(GRADE_APPLIED)
+	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET_S=$(FINAL_EQUIVALENCE_BUDGET_S) \
+	  EQUIVALENCE_RTL=$(GRADE_SOURCE)/rtl \
+	  tools/equivalence.sh $(GRADE)/orfs/results/asap7/pdcch_frontend/base/6_final.odb $(GRADE_SYNTH_FOLDER) \
+	  $(FINAL_EQUIVALENCE_WORK)/grade
