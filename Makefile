@@ -184,18 +184,21 @@ sram-paths:
 # and its hand-off views, the sign-off command, then the own scripts; the
 # same for the ECO's layout of release 1.2 and for the speed grade of release
 # 1.3. The final DEFs of releases 1.1 and 1.2 must first equal their records
-# (runs/release_defs.tsv). A failure stops make with its status, and each
-# part's time is printed.
+# (runs/release_defs.tsv). Every part runs, each part's time and status is
+# printed, and make fails at the end if any part failed.
 SIGNOFF_PARTS := base eco1 grade
 
 signoff: final eco1-final
 	scripts/release_defs_check
-	@for part in $(SIGNOFF_PARTS); do \
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory signoff-$$part; status=$$?; \
 	  echo "signoff: part $$part took $$(( $$(date +%s) - start )) s, status $$status"; \
-	  test $$status -eq 0 || exit $$status; \
-	done
+	  test $$status -eq 0 || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: parts failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed: $(SIGNOFF_PARTS)"
 
 .PHONY: signoff-base
 signoff-base: final

@@ -17,6 +17,55 @@ on the same layout. Each table names its source. Release 1.1's pins, outline and
 supply straps are frozen in the ECO, so its instances and release 1.2's are
 interchangeable in the floorplan.
 
+Which part to place
+-------------------
+
+Release 1.3 adds a second part for the same slot. Both parts have release 1.2's
+function (the same RTL, registers and software rules), outline, pins, pin order and
+supply straps, so the modem's floorplan takes either in the same place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - 
+     - ``pdcch_frontend`` (release 1.2)
+     - ``pdcch_frontend_1g2`` (release 1.3)
+   * - Core clock at SS
+     - 889 ps (1.125 GHz)
+     - 833 ps (1.2 GHz)
+   * - Port budgets of ``core_clk`` (in, out)
+     - ``tone_*`` 400, ``serving_*`` 445, ``soft_*`` 578 ps
+     - ``tone_*`` 375, ``serving_*`` 417, ``soft_*`` 542 ps
+   * - PDCCH phase of a 20 MHz, CFI 3 region (4,196 cycles)
+     - 3.73 us
+     - 3.50 us
+   * - Setup at SS, hold at FF (sign-off)
+     - +25.9 ps, +10.1 ps (signoff-12)
+     - @SETUP@, @HOLD@ (signoff-14)
+   * - Workload power at TT
+     - 50.1 mW (signoff-12)
+     - @POWER@ (signoff-14)
+   * - ``core_clk`` insertion, mean at SS, TT, FF
+     - 277.2, 209.1, 171.0 ps
+     - 237.8, 183.3, 153.9 ps
+   * - Views
+     - ``views/eco1/``
+     - ``views/1g2/``
+
+Place the release 1.2 part where the FFT, the channel estimator and the Viterbi decoder
+run at 889 ps or slower, and the 1.2 GHz part where they run at 833 ps, as in modem
+variants whose carriers need the control region decoded sooner. The 1.2 GHz part's
+port budgets assume that its neighbours keep their share of the shorter cycle. By
+those budgets it would also meet release 1.2's constraints at 889 ps, since each port
+leaves more of the longer cycle inside the block (489 ps after a tone input instead of
+458, 311 ps before a soft output instead of 291), but it was not timed there. Its
+``core_clk`` insertion is about 40 ps shorter at SS, so the modem's tree must be
+balanced to the part that it places, from that part's own constraints
+(``views/1g2/pdcch_frontend.sdc`` holds its mean arrivals). The rest of this page
+describes release 1.2's part; the speed grade differs as the table says and as its
+views give.
+
 Views
 -----
 

@@ -339,3 +339,11 @@ runs them. It prints ``N passed, N failed`` and exits non-zero on a failure.
 Both testbenches also pass in the four-state simulator. Each was seen to fail on a bad
 expectation: the plusarg ``+corrupt`` flips one expected bit, and the run then ends with
 a mismatch.
+
+From release 1.1 to release 1.3 neither testbench built, since release 1.1 gave the
+lane and the serving writer their ``access_next`` outputs (``out_write_next``,
+``write_enable_next``) and the testbenches did not declare them, and no make target ran
+them. Release 1.3 declares them. Both pass again on release 1.1's RTL and on the speed
+grade's copy (``RTL_DIR=build/1g2/src/rtl``), both fail with ``+corrupt``, and
+``make own-checks-grade`` runs them. The four-state simulator was not run on them
+again.
