@@ -47,9 +47,9 @@ The table gives the worst path of each class with scan flops, clock gates, OCV a
 uncertainty in and ideal clocks (``make grade-path-classes`` on the placed database).
 1g2-5a is run 1g2-5 through placement without the write room margin of DR-25 (the flow
 constraints with that margin at 0 ps, an experiment outside make), that is, the first
-placement at 833 ps with the part's pins. 1g2-5 is the placement that make builds. The
-last columns are the final layout of 1g2-5 with its extracted parasitics and the clock
-tree built.
+placement at 833 ps with the part's pins. 1g2-5 is the placement that make builds; runs
+1g2-6 and 1g2-7 share it, since they changed only the clock tree step. The last columns
+are the final layout of 1g2-7 with its extracted parasitics and the clock tree built.
 
 .. list-table::
    :header-rows: 1
@@ -68,90 +68,90 @@ tree built.
      - -46.3
      - 22.5
      - 20.0
-     - 17.3
+     - 17.2
    * - Lane operands (tone RAM output registers to lanes)
      - 215.6
      - 78.1
      - 237.5
      - 79.7
-     - 247.5
-     - 65.1
+     - 219.8
+     - 68.7
    * - Solver
      - 3.7
      - 22.6
      - -1.8
      - 23.1
-     - 23.6
-     - 17.3
+     - 21.3
+     - 16.7
    * - Serving writer divider
      - 1.5
      - 15.6
      - -7.7
      - 14.8
-     - 21.8
-     - 17.3
+     - 20.4
+     - 16.9
    * - SRAM writes, worst of ten
      - 91.1 (aggressor)
      - -13.6
      - 166.3 (aggressor)
      - -12.3
-     - 36.2 (aggressor)
-     - 22.0
+     - 33.6 (aggressor)
+     - 22.8
    * - SRAM reads, worst of ten
      - 479.6
      - 186.0
      - 481.1
      - 186.0
-     - 542.0
-     - 102.4
+     - 544.6
+     - 100.3
    * - ``tone_*`` inputs
      - 312.8
      - -0.1
      - 311.9
      - 0.0
-     - 190.2
-     - 37.7
+     - 193.5
+     - 33.1
    * - ``serving_*`` inputs
      - 207.1
      - 15.6
      - 213.3
      - 14.8
-     - 149.8
-     - 33.8
+     - 169.0
+     - 22.2
    * - ``soft_ready``
      - 65.8
      - 29.3
      - 68.0
      - 28.2
-     - 29.3
-     - 25.7
+     - 24.5
+     - 24.5
    * - ``soft_*`` outputs
      - 85.8
      - 46.2
      - 86.3
      - 46.8
-     - 83.5
-     - 33.9
+     - 89.1
+     - 33.6
    * - ``ahb_*`` inputs and fabric paths
      - 455.7
      - 15.3
      - 451.8
      - 14.9
-     - 379.8
-     - 14.3
+     - 370.7
+     - 14.0
    * - ``ahb_*`` outputs
      - 1257.0
      - 56.5
      - 1255.7
      - 56.4
-     - 1239.3
-     - 51.4
+     - 1236.0
+     - 50.3
    * - Core to fabric, fabric to core (833 ps bounds)
      - 358.6, 137.0
      - 
      - 371.0, 139.5
      - 
-     - 124.1, 82.9
+     - 126.6, 74.4
      - 
    * - All
      - -40.0
@@ -159,7 +159,7 @@ tree built.
      - -46.3
      - -12.3
      - 20.0
-     - 12.2
+     - 12.1
 
 Before the tree the lanes are the only class far from closing (39 failing endpoints on
 1g2-5a), with the solver and the serving writer's divider near 0. Placement hold misses
@@ -182,90 +182,90 @@ of its lead runs from 35 ps to the room less the 20 ps floor (specification, Clo
      - Window, 1g2-5a
      - Room, 1g2-5
      - Window, 1g2-5 (``grade_1g2/lead_windows.tsv``)
-     - Lead, 1g2-5
-     - Write slack, 1g2-5 final
+     - Lead, 1g2-7
+     - Write slack, 1g2-7 final
    * - ``u_aggressor_ram``
      - 91.1
      - 35 to 71.1
      - 166.3
      - 35 to 146.3
      - 45.8
-     - 37.9
+     - 34.0
    * - ``u_statistics_ram``
      - 142.0
      - 35 to 122.0
      - 219.5
      - 35 to 199.5
-     - 57.5
-     - 87.6
+     - 57.0
+     - 83.7
    * - ``u_serving_ram``
      - 255.9
      - 35 to 235.9
      - 251.7
      - 35 to 231.7
-     - 67.3
-     - 203.5
+     - 68.2
+     - 208.5
    * - ``u_llr_ram_0``
      - 168.5
      - 35 to 148.5
      - 194.9
      - 35 to 174.9
-     - 56.9
-     - 119.4
+     - 56.7
+     - 110.3
    * - ``u_llr_ram_1``
      - 161.0
      - 35 to 141.0
      - 187.4
      - 35 to 167.4
-     - 84.3
-     - 84.9
+     - 87.8
+     - 72.4
    * - ``u_llr_ram_2``
      - 360.6
      - 35 to 340.6
      - 356.3
      - 35 to 336.3
      - 81.5
-     - 274.0
+     - 287.3
    * - ``u_tone_ram_0``
      - 232.5
      - 35 to 212.5
      - 241.8
      - 35 to 221.8
-     - 68.9
-     - 131.5
+     - 70.1
+     - 131.3
    * - ``u_tone_ram_1``
      - 255.6
      - 35 to 235.6
      - 229.0
      - 35 to 209.0
-     - 65.6
-     - 132.5
+     - 65.5
+     - 135.8
    * - ``u_tone_ram_2``
      - 170.5
      - 35 to 150.5
      - 194.0
      - 35 to 174.0
-     - 61.9
-     - 66.8
+     - 61.6
+     - 76.7
    * - ``u_tone_ram_3``
      - 182.4
      - 35 to 162.4
      - 191.5
      - 35 to 171.5
-     - 71.0
-     - 54.2
+     - 70.7
+     - 60.1
 
-The leads are those of 1g2-5's clock report at SS, and the write slacks those of
-``make grade-sram-paths`` on 1g2-5's final layout with the layout's own extraction. Every
-lead lies in both sets of windows. At FF the worst write hold is +22.0 ps
+The leads are those of 1g2-7's clock report at SS, and the write slacks those of
+``make grade-sram-paths`` on 1g2-7's final layout with the layout's own extraction. Every
+lead lies in both sets of windows. At FF the worst write hold is +22.8 ps
 (``u_statistics_ram``).
 
 On route-8's write paths the aggressor and statistics memories would have had 19.7 and
 51.8 ps of room at 833 ps (DR-25). At the speed grade's own first placement they have
 91.1 and 142.0 ps, and with the write room margin (below) 166.3 and 219.5 ps: the placer
 and its repair shortened the two memories' worst write paths by 75 and 78 ps. Routing
-takes much of a placement's room: on 1g2-5 the aggressor memory's routed room (lead plus
-write slack) is 83.7 ps of the 166.3 at placement. The windows therefore bound the
+takes much of a placement's room: on 1g2-7 the aggressor memory's routed room (lead plus
+write slack) is 79.8 ps of the 166.3 at placement. The windows therefore bound the
 planned leads, and the routed write slack, which sign-off judges again, holds the
 20 ps floor.
 
@@ -312,16 +312,42 @@ changed what the run before it showed wrong. ``runs/runs.csv`` holds one row for
   the footprint setting that left it out does not reach that stage, so 1g2-2 to 1g2-4
   all had moved pins.
 
-1g2-5: pins fixed (final)
+1g2-5: pins fixed
   The pins are placed FIXED at the floorplan, and the pin placer leaves them (0 pins
   placed). ``make grade-pin-check`` finds every pin and strap equal to release 1.2's
   table on the placed and the final layout. Placement -46.3 ps (TNS -1,000.1), hold
   -21.3 ps. After the tree +16.0 ps, at global route +16.8 ps, after the ECO stage
   +25.5 ps setup and +12.3 ps hold, after the threshold voltage stage and in the final
-  report +20.0 ps and +12.2 ps. Register skew 18.7 ps at SS and 18.0 ps at FF, port
-  registers within 8.9 ps of the mean arrival, leads 45.8 to 84.3 ps, each in its
-  window. 1,604 hold buffers, 1 on an SRAM input (release 1.0 had 285). SLVT 7.7% of
-  91,421 cells. No datapath flop above 24 sinks.
+  report +20.0 ps and +12.2 ps. Register skew 18.7 ps, leads 45.8 to 84.3 ps, 1,604 hold
+  buffers (1 on an SRAM input), SLVT 7.7%, and every own script passed. The sign-off
+  run signoff-15 then failed its ``equiv`` check: the next states of two registers,
+  ``u_input_side.u_canceller.u_write_queue.entry_data[218]`` and
+  ``u_candidate_combiner.u_rate_dematcher.d_data[19]``, differed from the synthesized
+  netlist's, and the bench failed on the final netlist in every gate-level run
+  (watchdog). The same check passed on the placed DEF and failed on the DEF after the
+  clock tree step. eqcheck had not decided the final netlist (INCONCLUSIVE after
+  1,200 s).
+
+1g2-6: timing repair without pin swaps (discarded)
+  To rule out the repair's rebuilt cones of logic (291 at the tree step), the repair
+  kept the netlist's logic and pin order. Timing closed the same way (+20.2 ps,
+  +12.3 ps), and the same two registers still differed, so the setting was taken out
+  again.
+
+1g2-7: scan chain ends mended (final)
+  ``entry_data[218]`` was the last flop of scan chain 4 as stitched. Release 1.1's scan
+  order step ends each reordered chain by moving the first repeater after the old last
+  flop's output to the new last flop; the placement repair had given that repeater the
+  register's own hold path as a load as well, which then read another flop. The speed
+  grade's copy of the step (``grade_1g2/scan_order.tcl``) moves only the scan_out
+  port's own repeaters. The placement is 1g2-5's. Setup at SS +10.8 ps at global
+  route, after the ECO stage +24.5 ps setup and +12.2 ps hold, and in the final report
+  +20.0 ps and +12.1 ps. The sign-off ``equiv`` check passes on its final DEF (6 of 6
+  items). Register skew 19.0 ps at SS and 18.5 ps at FF, port registers within 9.5 ps
+  of the mean arrival, leads 45.8 to 87.8 ps, each in its window, routed write slack at
+  least 34.0 ps at SS (aggressor memory) and write hold at least 22.8 ps at FF. 1,598
+  hold buffers, 6 on SRAM inputs (release 1.0 had 285). SLVT 8.2% of 91,315 cells. No
+  datapath flop above 24 sinks. Design area 35,723 um2.
 
 Found on the way
 ----------------
@@ -334,3 +360,8 @@ Found on the way
 - The flow's clock inverters on data paths can stop release 1.1's scan order script.
   Release 1.1's own layout has one ``CKINVDCx16`` on a data path, not on a scan link,
   and is unchanged.
+- Release 1.1's scan order step can rewire logic at a chain's end, where the repair
+  shares the first repeater after the last flop with logic (1g2-5). Releases 1.1 and
+  1.2 are not affected: the sign-off ``equiv`` and gate-level checks pass on their final
+  netlists, and eqcheck proves each equal to its RTL. Their scripts are locked and stay
+  as they are; only the speed grade reads the mended copy.

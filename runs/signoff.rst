@@ -435,3 +435,53 @@ CI (``.ci/run`` with an empty HOME) passed all five steps on two fresh clones of
 ``418214b``, whose test inputs equal ``07f0390``'s, in 2,474 s and 2,322 s beside the
 record and release runs, and on a fresh clone of ``75d20f1`` alone in 2,047 s, over
 the 20-minute aim (README, Release 1.2).
+
+signoff-14: release 1.3 record, first attempt (stopped after release 1.1's part)
+--------------------------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit ``e79c854``, with the parts in the order
+base, eco1, grade. The sign-off command was now version 1.6d. Release 1.1's and 1.2's
+synthesis and layouts were rebuilt from scratch (the synthesis script had gained the
+``SYNTH_SDC`` setting), and ``scripts/release_defs_check`` found both final DEFs equal
+to their records (MD5 ``630e8679cc7badf3014a6832e378c800`` and
+``8e4af4f3bbc18f49a72bb38fe603494d``). Release 1.1's part then took 2,558 s and failed
+one check::
+
+  PASS  slack        36 of 36 items passed, 324 s
+  PASS  power        4 of 4 items passed, 930 s
+  PASS  gatesim      22 of 22 items passed, 983 s
+  PASS  drc          3 of 3 items passed, 1112 s
+  PASS  mutants      2 of 2 items passed, 1180 s
+  FAIL  rtl          5 of 6 items passed, 2185 s
+        fail registers: 152 of 22031 registers' next states differ from the RTL:
+             g_lane[0].u_equalizer_lane.first_llr[0], ... and 147 more
+        note: 924 registers of the RTL have no partner: g_lane[1].u_equalizer_lane.group_sum[23], ...
+        note: 920 registers of the final netlist have no partner:
+             g_lane[0].u_equalizer_lane.bound_copy[0][0][0], ...
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 215 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_delivery_cycles=4196 synth_cells=82306 ... power_mw=50.142 period_ns=0.889
+    setup_slack_ns=0.026207 hold_slack_ns=0.011805 timed_endpoints=94950 exceptions=9
+  SIGNOFF FAIL pdcch_frontend (not signed off): 29 passed; failed: rtl
+
+Every other check passed with signoff-11's figures, and ``runs/signoff.csv`` did not
+change. The same netlist passed ``rtl`` (7 of 7 items) in signoff-11 and signoff-13. The
+unpaired registers are the bits of unpacked arrays of vectors (the lanes' ``group_sum``,
+``combined``, ``shift_copy``, ``signed_mantissa``, ``normalized``, ``normalized_copy``
+and ``bound_copy``, the serving writer's ``divisor_copy`` and the REG map builder's
+``group_remainder``), which this version's RTL reader names by one flat index
+(``group_sum[23]``) while the netlist keeps word and bit (``group_sum[0][23]``); the 152
+registers that differ are fed by them. make then stopped, so the ECO's and the speed
+grade's parts did not run.
+
+The three configurations now list those arrays under ``[[retimed]]``, so that what they
+feed rests on the check's random runs, and ``make final-equivalence`` proves each part's
+whole final netlist equal to its RTL with eqcheck. On release 1.1's and the ECO's final
+databases it gave EQUIVALENT (exit 0) in under a minute each::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+    with registers free (not paired one to one), assuming inputs held at constants:
+    scan_en=0; ... boxes, compared at their pins alone: 10
+  PASS  equivalence: netlist of build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.odb equal to the RTL in rtl
+  PASS  equivalence: netlist of build/eco1/layout/results/asap7/pdcch_frontend/eco1/6_final.odb equal to the RTL in build/eco1/src/rtl
