@@ -414,13 +414,13 @@ restated at 833 ps. Run names are those of ``runs/grade_1g2.rst`` and
        paths are held to 130 ps of room by a setup uncertainty on their clock pins in
        the layout constraints, which the placer and its repair meet by cells, threshold
        voltage and placement: 166.3 and 219.5 ps (1g2-5). The leads are then planned
-       inside the windows (``grade_1g2/sram_clock.tcl``). One SRAM input hold buffer
-       remains, against the ceiling of 285.
+       inside the windows (``grade_1g2/sram_clock.tcl``). Six SRAM input hold buffers
+       remain on the final layout (1g2-7), against the ceiling of 285.
      - ``make grade-path-classes`` on the placements 1g2-5a and 1g2-5, and
-       ``make grade-sram-paths`` at SS and FF on 1g2-5 (routed write slack at least
-       37.9 ps, write hold at least 22.0 ps); the clock report's lead table against
+       ``make grade-sram-paths`` at SS and FF on the final layout 1g2-7 (routed write
+       slack at least 35.0 ps, write hold at least 21.5 ps); the clock report's lead table against
        ``grade_1g2/lead_windows.tsv`` and ``scripts/hold_classes`` in
-       ``make own-checks-grade`` (signoff-14)
+       ``make own-checks-grade`` (signoff-16)
    * - DR-26
      - A registered write stage moves a write onto the next cycle's read in the single
        port schedule (statistics filter, step 11 and the next PRB's step 0), and past
@@ -433,7 +433,7 @@ restated at 833 ps. Run names are those of ``runs/grade_1g2.rst`` and
        in ``grade_1g2/``.
      - ``make grade-sources-check`` (no patch, RTL, bench and model equal release
        1.2's), and on the speed grade's copy the bench runs ``back_to_back`` and
-       ``workload`` with the port conflict assertions (``bench`` check of signoff-14),
+       ``workload`` with the port conflict assertions (``bench`` check of signoff-16),
        ``scripts/sram_gate_proof`` and ``scripts/sram_access`` in
        ``make own-checks-grade``
    * - DR-27
@@ -442,9 +442,9 @@ restated at 833 ps. Run names are those of ``runs/grade_1g2.rst`` and
      - high
      - The lanes and their operand path close within their six stages by layout: the
        lanes were -40.0 ps at the first placement (1g2-5a) and close at +20.0 ps on the
-       final layout (1g2-5), the operand path from the tone RAM output registers keeps
-       over 215 ps at every stage. No RTL change.
-     - the latency assertion in every bench run (``bench`` check of signoff-14), the
+       final layout (1g2-7) in the layout's own timing, and the operand path from the
+       tone RAM output registers keeps over 215 ps at every stage. No RTL change.
+     - the latency assertion in every bench run (``bench`` check of signoff-16), the
        lane unit bench on the speed grade's RTL in ``make own-checks-grade``, and the
        path classes at placement and on the final layout (``runs/grade_1g2.rst``)
    * - DR-28
@@ -456,7 +456,7 @@ restated at 833 ps. Run names are those of ``runs/grade_1g2.rst`` and
      - The floors are goals of the speed grade's locked limits, and each window ends at
        the room less 20 ps (``scripts/lead_windows.py``).
      - the ``goals`` and ``slack`` checks of ``signoff/pdcch_frontend_1g2.toml``
-       (signoff-14), and the clock report's lead table against the windows in
+       (signoff-16), and the clock report's lead table against the windows in
        ``make own-checks-grade``
    * - DR-29
      - The outline check holds synthesis to 12,722 to 13,965 um2 of cells beside
@@ -467,4 +467,4 @@ restated at 833 ps. Run names are those of ``runs/grade_1g2.rst`` and
        only the constraints: 13,458 um2 (53.2% starting utilization) against release
        1.2's 13,382 um2; the rest of the timing is taken in layout.
      - ``scripts/outline_check`` on the speed grade's floorplan and netlist, before
-       layout (``runs/grade_1g2.rst``) and in ``make own-checks-grade`` (signoff-14)
+       layout (``runs/grade_1g2.rst``) and in ``make own-checks-grade`` (signoff-16)

@@ -225,16 +225,20 @@ run of ``runs/grade_1g2.rst`` called for it.
        1g2-1 moved 247 of the 261 pins, which release 1.2's slot cannot take
    * - SRAM rows, channels and blockages
      - Release 1.1's (``flow/macro_placement.tcl``)
-     - The paths did not call for a change: the SRAM read paths keep over 530 ps at
-       SS on run 1g2-4, and the write paths are shortened in place (below)
+     - The paths did not call for a change: the SRAM read paths keep over 540 ps at
+       SS on run 1g2-7, and the write paths are shortened in place (below)
    * - Power grid
      - Release 1.1's (``flow/power_grid.tcl``)
      - IR drop is judged by sign-off; no run called for a change
    * - Scan
-     - Release 1.1's swap, stitch and order scripts; the repairs leave clock
-       inverters (``CKINVDC``) out of data paths
-     - The scan order step follows a chain through buffers and inverters only, and
-       stopped on a ``CKINVDCx16`` that the repair had put on a scan link (run 1g2-2)
+     - Release 1.1's swap and stitch scripts; its order step in a copy
+       (``grade_1g2/scan_order.tcl``) that moves only the scan_out port's own
+       repeaters at a chain's end; the repairs leave clock inverters (``CKINVDC``) out
+       of data paths
+     - The order step follows a chain through buffers and inverters only, and stopped
+       on a ``CKINVDCx16`` that the repair had put on a scan link (run 1g2-2); at a
+       chain's end it had moved a repeater that also fed the last flop's hold path,
+       which changed that register's function (run 1g2-5, found by sign-off)
    * - Clock tree
      - Release 1.1's step, with the tree's skew bound at 25 ps instead of 30, and the
        SRAM clock leads planned for 833 ps (``grade_1g2/sram_clock.tcl``, read by the
@@ -256,6 +260,6 @@ room less the 20 ps setup floor. ``make grade-lead-windows`` measures the rooms 
 speed grade's placement (``scripts/path_classes.tcl``, with ideal clocks and without the
 write room margin) and writes ``grade_1g2/lead_windows.tsv``, which the clock report of
 the speed grade judges. The rooms come from the placement, and routing takes part of
-them (66 ps of the aggressor memory's on run 1g2-4), so the routed write slack at SS in
+them (86.5 ps of the aggressor memory's 166.3 ps on run 1g2-7), so the routed write slack at SS in
 ``make grade-sram-paths`` is the figure that holds the 20 ps floor; sign-off's own slack
 check judges it again.

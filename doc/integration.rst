@@ -42,13 +42,13 @@ supply straps, so the modem's floorplan takes either in the same place.
      - 3.50 us
    * - Setup at SS, hold at FF (sign-off)
      - +25.9 ps, +10.1 ps (signoff-12)
-     - @SETUP@, @HOLD@ (signoff-14)
+     - +24.4 ps, +11.7 ps (signoff-16)
    * - Workload power at TT
      - 50.1 mW (signoff-12)
-     - @POWER@ (signoff-14)
+     - 51.6 mW (signoff-16)
    * - ``core_clk`` insertion, mean at SS, TT, FF
      - 277.2, 209.1, 171.0 ps
-     - 237.8, 183.3, 153.9 ps
+     - 238.4, 183.8, 154.5 ps
    * - Views
      - ``views/eco1/``
      - ``views/1g2/``

@@ -1040,3 +1040,27 @@ they are not checked on the mutants themselves.
        REs would show the change, and the interface allows none.
      - ``prepared_before_read``, ``skip_has_steps``
 
+
+The 1.2 GHz speed grade
+-----------------------
+
+The speed grade of release 1.3 has no RTL of its own: ``make grade-sources`` copies
+release 1.2's patched sources into ``build/1g2/src`` and ``make grade-sources-check``
+finds every RTL, bench and model file equal to release 1.2's. Its sign-off
+configuration runs release 1.2's twelve bench runs with the latency assertion, coverage
+and mutants on that copy, the bench on its synthesized and final netlists (``gatesim``),
+and compares its final netlist with the synthesized one (``equiv``) and with the RTL
+(``rtl``). ``make own-checks-grade`` adds the X check, the SRAM gate proof and access
+check and the lane unit benches on the copy.
+
+``make final-equivalence`` proves with eqcheck that the final netlist of each part
+equals its RTL: release 1.1's route-14, the ECO layout with the patched copy, and the
+speed grade with its copy (``tools/README.rst``). It stands beside the ``rtl`` check,
+whose RTL reader in the sign-off command's version 1.6d cannot pair the registers of
+unpacked arrays of vectors by name; the three configurations list those arrays under
+``[[retimed]]`` (``runs/signoff.rst``, signoff-14).
+
+The ``equiv`` check found a real fault on the speed grade's run 1g2-5: release 1.1's
+scan order step had rewired the hold path of the last flop of a scan chain, and the
+bench failed on that final netlist. The speed grade reads a mended copy of the step
+(``runs/grade_1g2.rst``).

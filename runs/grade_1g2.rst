@@ -365,3 +365,45 @@ Found on the way
   1.2 are not affected: the sign-off ``equiv`` and gate-level checks pass on their final
   netlists, and eqcheck proves each equal to its RTL. Their scripts are locked and stay
   as they are; only the speed grade reads the mended copy.
+
+Sign-off and power
+------------------
+
+Run 1g2-7 passed its configuration in signoff-16 (``runs/signoff.rst``): SIGNOFF PASS,
+setup +24.4 ps at SS and hold +11.7 ps at FF in both modes, 51.60 mW on the workload at
+TT, IR drop 0.70% (VDD) and 0.62% (VSS). Workload power by group at TT from ``make
+grade-power-breakdown`` on that build, beside release 1.1's (``runs/power.rst``,
+signoff-9 build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group (mW)
+     - Release 1.1 (889 ps)
+     - Speed grade (833 ps)
+   * - SRAM macros, fixed power of the configuration
+     - 31.000
+     - 31.000
+   * - SRAM macros, model
+     - 3.108
+     - 3.224
+   * - Registers
+     - 9.225
+     - 9.857
+   * - Clock tree buffers and inverters
+     - 4.254
+     - 4.764
+   * - Combinational logic
+     - 1.975
+     - 2.147
+   * - Repeaters, hold buffers and clock gates
+     - 0.581
+     - 0.610
+   * - Total
+     - 50.142
+     - 51.602
+
+Leakage at SS is 3.23 mW against release 1.1's 2.79 mW after its threshold voltage
+stage. The clock runs 6.7% faster, which accounts for most of the 1.46 mW; the rest is
+leakage of the larger SLVT share (8.2% against 4.5%).

@@ -13,6 +13,20 @@ pdcch_frontend,setup_slack_ns,0.026207
 pdcch_frontend,synth_cells,82306
 pdcch_frontend,timed_endpoints,94950
 pdcch_frontend,wire_length_um,817451
+pdcch_frontend_1g2,bench_delivery_cycles,4196
+pdcch_frontend_1g2,cell_area_um2,15914.7
+pdcch_frontend_1g2,core_area_um2,62156.2
+pdcch_frontend_1g2,die_area_um2,64373.3
+pdcch_frontend_1g2,excepted_endpoints,1214
+pdcch_frontend_1g2,exceptions,11
+pdcch_frontend_1g2,hold_slack_ns,0.011705
+pdcch_frontend_1g2,max_delays_ns,2.322
+pdcch_frontend_1g2,period_ns,0.833
+pdcch_frontend_1g2,power_mw,51.6025
+pdcch_frontend_1g2,setup_slack_ns,0.024375
+pdcch_frontend_1g2,synth_cells,83200
+pdcch_frontend_1g2,timed_endpoints,95186
+pdcch_frontend_1g2,wire_length_um,817945
 pdcch_frontend_eco1,bench_delivery_cycles,4196
 pdcch_frontend_eco1,cell_area_um2,15910.5
 pdcch_frontend_eco1,core_area_um2,62156.2

@@ -485,3 +485,126 @@ databases it gave EQUIVALENT (exit 0) in under a minute each::
     scan_en=0; ... boxes, compared at their pins alone: 10
   PASS  equivalence: netlist of build/flow/orfs/results/asap7/pdcch_frontend/base/6_final.odb equal to the RTL in rtl
   PASS  equivalence: netlist of build/eco1/layout/results/asap7/pdcch_frontend/eco1/6_final.odb equal to the RTL in build/eco1/src/rtl
+
+signoff-15: release 1.3 record, releases 1.1 and 1.2 (the speed grade's part failed)
+------------------------------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_PARTS="grade eco1 base"`` on commit
+``35a5bda`` (the ``[[retimed]]`` entries, and make going on through every part). Both
+release DEFs equal their records. The speed grade's part ran first on run 1g2-5's layout
+and failed ``equiv`` and ``rtl`` (the same two registers, see ``runs/grade_1g2.rst``),
+``gatesim`` (12 of 24 items: the bench failed on the final netlist in every run), and
+``power`` and ``ir``, whose workload runs on the final netlist. It was stopped by hand
+after 1,350 s, and its figures were not recorded. The other two parts passed, with the
+figures of signoff-12 and signoff-13, so ``runs/signoff.csv`` did not change.
+
+Release 1.2 (the ECO layout), 2,274 s with its views and own scripts, beside a CI run
+of ten minutes::
+
+  PASS  equiv        6 of 6 items passed, 278 s
+  PASS  slack        36 of 36 items passed, 290 s
+  PASS  frozen       6 of 6 items passed, 301 s
+  PASS  power        4 of 4 items passed, 1232 s
+  PASS  mutants      2 of 2 items passed, 1289 s
+  PASS  gatesim      24 of 24 items passed, 1373 s
+  PASS  drc          3 of 3 items passed, 1454 s
+  PASS  ir           2 of 2 items passed, 1510 s
+  PASS  rtl          7 of 7 items passed, 1679 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       17 of 17 items passed, 220 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_delivery_cycles=4196 synth_cells=82377 ... power_mw=50.147 period_ns=0.889
+    setup_slack_ns=0.025897 hold_slack_ns=0.010057 timed_endpoints=95186 exceptions=9
+  SIGNOFF PASS pdcch_frontend_eco1: 31 passed; not applicable: antenna, levels, record
+
+Release 1.1 (route-14), 1,748 s with its views and own scripts, alone::
+
+  PASS  equiv        6 of 6 items passed, 226 s
+  PASS  slack        36 of 36 items passed, 298 s
+  PASS  power        4 of 4 items passed, 957 s
+  PASS  gatesim      22 of 22 items passed, 1104 s
+  PASS  drc          3 of 3 items passed, 1179 s
+  PASS  mutants      2 of 2 items passed, 1199 s
+  PASS  rtl          7 of 7 items passed, 1260 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 237 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_delivery_cycles=4196 synth_cells=82306 ... power_mw=50.142 period_ns=0.889
+    setup_slack_ns=0.026207 hold_slack_ns=0.011805 timed_endpoints=94950 exceptions=9
+  SIGNOFF PASS pdcch_frontend: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every own script passed on both layouts, as in signoff-13 (the ECO's equivalence with
+release 1.1 included).
+
+On the length of the runs: release 1.1's configuration took 25 minutes in signoff-11
+and its part 29 minutes here, and its slowest checks were ``rtl`` (1,019 s then, 1,260 s
+here) and ``mutants``. In signoff-13, release 1.1's ``slack`` alone took 882 s against
+254 s in signoff-11; that run, like signoff-12, shared the machine with two CI runs
+(see signoff-13), which is the likely cause, though it was not measured apart. make now
+prints each part's time.
+
+signoff-16: release 1.3 record, the speed grade
+-----------------------------------------------
+
+``make signoff-grade SIGNOFF_ARGS=--record`` on commit ``488db38``, the speed grade's part
+of ``make signoff`` alone, on run 1g2-7 with its views rebuilt, in 2,722 s with its own
+scripts. It wrote the 14 figures of ``pdcch_frontend_1g2`` to ``runs/signoff.csv``::
+
+  PASS  rebuilt      6 of 6 items passed, 1 s
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  bench        16 of 16 items passed, 117 s
+  PASS  slack        36 of 36 items passed, 300 s
+  PASS  equiv        6 of 6 items passed, 305 s
+  PASS  frozen       4 of 4 items passed, 310 s
+  PASS  coverage     7 of 7 items passed, 328 s
+  PASS  mutants      2 of 2 items passed, 424 s
+  PASS  lvs          7 of 7 items passed, 474 s
+  PASS  routing      6 of 6 items passed, 785 s
+  PASS  power        4 of 4 items passed, 878 s
+  PASS  clocks       16 of 16 items passed, 954 s
+  PASS  sdc          21 of 21 items passed, 954 s
+  PASS  ir           2 of 2 items passed, 1171 s
+  PASS  gatesim      24 of 24 items passed, 1186 s
+  PASS  drc          3 of 3 items passed, 1187 s
+  PASS  rtl          7 of 7 items passed, 2078 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       17 of 17 items passed, 255 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_delivery_cycles=4196 synth_cells=83200 die_area_um2=64373 core_area_um2=62156
+    cell_area_um2=15915 wire_length_um=8.1795e+05 power_mw=51.602 period_ns=0.833
+    setup_slack_ns=0.024375 hold_slack_ns=0.011705 timed_endpoints=95186 exceptions=11
+    excepted_endpoints=1214 max_delays_ns=2.322
+  SIGNOFF PASS pdcch_frontend_1g2: 31 passed; not applicable: antenna, levels, record
+
+  grade sources: no patch, RTL, bench and model equal release 1.2's
+  pin check: every pin and strap of build/1g2/final/pdcch_frontend.def equals release 1.2's table
+  lane unit benches: lane_tb and serving_writer_tb passed on the speed grade's RTL
+  X CHECK PASSED: 12 cases
+  FANOUT CHECK PASSED: no datapath flop above 24 sinks
+  VT CHECK PASSED: SLVT 8.2% of 91315 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 23000 flops shifted
+  hold_classes: PASS (1598 hold buffers in 4 s)
+  OUTLINE CHECK PASSED
+  clock report: PASS (0 faults; port registers within 30 ps, register skew within 30 ps,
+    SRAM leads in their windows)
+  VIEW CHECK PASSED
+  SRAM GATE PROOF PASSED: 4 units
+  PASS  sram_access: every access of 10 wrappers had its clock edge
+
+Setup +24.4 ps at SS in both modes (shift +285.2 ps), hold +11.7 ps at FF in both modes
+(+30.2 ps at SS, +17.7 ps at TT). Port registers within 9.1 ps of the mean arrival,
+clock skew 19.0 ps. IR drop 0.70% on VDD and 0.62% on VSS. Workload power 51.60 mW at
+TT; ``make grade-power-breakdown`` reproduces it exactly and gives it by group
+(README). Coverage 99.25% of lines and 98.69% of branches, mutants 30 of 30 and 18 of
+20 in control logic, worst delivery 4,284 cycles (``carrier_indicator``), DRC 0, LVS
+clean, router markers 0, no signal above M7. ``make grade-sram-paths`` with this run's
+parasitics gives a write setup slack of at least 35.0 ps at SS (the aggressor memory)
+and a write hold of at least 21.5 ps at FF (the statistics memory).
+
+``exceptions=11`` and ``max_delays_ns=2.322`` count the two crossing bounds of the
+common constraints (889 ps) beside the speed grade's (833 ps), since the check counts
+the commands as written; the timer keeps the later bound only, as the effective
+constraints of the run show (``set_max_delay ... 0.833000`` for both directions).
+
+eqcheck proves the speed grade's final netlist equal to its RTL (``make
+final-equivalence``, EQUIVALENT, exit 0).
