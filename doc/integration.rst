@@ -22,7 +22,10 @@ Which part to place
 
 Release 1.3 adds a second part for the same slot. Both parts have release 1.2's
 function (the same RTL, registers and software rules), outline, pins, pin order and
-supply straps, so the modem's floorplan takes either in the same place.
+supply straps, so the modem's floorplan takes either in the same place. The speed
+grade's figures come from its record run signoff-16; its release run signoff-17, from a
+clean checkout of release 1.3's commit, gave the same figures on the same final
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +45,10 @@ supply straps, so the modem's floorplan takes either in the same place.
      - 3.50 us
    * - Setup at SS, hold at FF (sign-off)
      - +25.9 ps, +10.1 ps (signoff-12)
-     - +24.4 ps, +11.7 ps (signoff-16)
+     - +24.4 ps, +11.7 ps (signoff-16, signoff-17)
    * - Workload power at TT
      - 50.1 mW (signoff-12)
-     - 51.6 mW (signoff-16)
+     - 51.6 mW (signoff-16, signoff-17)
    * - ``core_clk`` insertion, mean at SS, TT, FF
      - 277.2, 209.1, 171.0 ps
      - 238.4, 183.8, 154.5 ps

@@ -371,7 +371,10 @@ Sign-off and power
 
 Run 1g2-7 passed its configuration in signoff-16 (``runs/signoff.rst``): SIGNOFF PASS,
 setup +24.4 ps at SS and hold +11.7 ps at FF in both modes, 51.60 mW on the workload at
-TT, IR drop 0.70% (VDD) and 0.62% (VSS). Workload power by group at TT from ``make
+TT, IR drop 0.70% (VDD) and 0.62% (VSS). The release run signoff-17 rebuilt the speed
+grade from a clean checkout of ``e6faf06``: its final DEF equals run 1g2-7's byte for
+byte (MD5 ``776dab8d7b799557f53101f69309e9ba``), and its configuration passed again with
+the same figures. Workload power by group at TT from ``make
 grade-power-breakdown`` on that build, beside release 1.1's (``runs/power.rst``,
 signoff-9 build):
 

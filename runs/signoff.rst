@@ -608,3 +608,111 @@ constraints of the run show (``set_max_delay ... 0.833000`` for both directions)
 
 eqcheck proves the speed grade's final netlist equal to its RTL (``make
 final-equivalence``, EQUIVALENT, exit 0).
+
+signoff-17: release 1.3 (route-14, the ECO layout and the speed grade)
+----------------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``e6faf06``,
+with an empty build folder and the machine to itself, in 2 h 22 min (8,529 s): release
+1.1's synthesis and layout and the ECO's layout of release 1.2 (572 s together), the
+check of their final DEFs against ``runs/release_defs.tsv``, then the three parts, each
+with its views, its configuration with the release bars and its own scripts::
+
+  pass  release 1.1: build/flow/final/pdcch_frontend.def MD5 630e8679cc7badf3014a6832e378c800
+  pass  release 1.2: build/eco1/final/pdcch_frontend.def MD5 8e4af4f3bbc18f49a72bb38fe603494d
+  RELEASE DEF CHECK PASSED: 2 final DEFs equal their records
+  signoff: part base took 1981 s, status 0
+  signoff: part eco1 took 2594 s, status 0
+  signoff: part grade took 3382 s, status 0
+  signoff: every part passed: base eco1 grade
+
+The speed grade's part includes its synthesis and its layout from the RTL to GDS. Its
+final DEF equals run 1g2-7's, on which signoff-16 was run, byte for byte (MD5
+``776dab8d7b799557f53101f69309e9ba``). The hand-off views that each part built equal
+the committed ones in ``views/``, ``views/eco1/`` and ``views/1g2/`` file for file
+(compared with ``cmp`` after the run).
+
+Release 1.1 (route-14)::
+
+  PASS  rebuilt      6 of 6 items passed, 1 s
+  PASS  slack        36 of 36 items passed, 335 s
+  PASS  rtl          7 of 7 items passed, 1434 s
+  PASS  ir           2 of 2 items passed, 1475 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       10 of 10 items passed, 231 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_delivery_cycles=4196 synth_cells=82306 die_area_um2=64373 core_area_um2=62156
+    cell_area_um2=15869 wire_length_um=8.1745e+05 power_mw=50.142 period_ns=0.889
+    setup_slack_ns=0.026207 hold_slack_ns=0.011805 timed_endpoints=94950 exceptions=9
+    excepted_endpoints=932 max_delays_ns=1.489
+  SIGNOFF PASS pdcch_frontend: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.2 (the ECO layout)::
+
+  PASS  rebuilt      6 of 6 items passed, 1 s
+  PASS  slack        36 of 36 items passed, 406 s
+  PASS  frozen       6 of 6 items passed, 420 s
+  PASS  rtl          7 of 7 items passed, 1665 s
+  PASS  ir           2 of 2 items passed, 1686 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  faults       17 of 17 items passed, 334 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_delivery_cycles=4196 synth_cells=82377 die_area_um2=64373 core_area_um2=62156
+    cell_area_um2=15910 wire_length_um=8.2494e+05 power_mw=50.147 period_ns=0.889
+    setup_slack_ns=0.025897 hold_slack_ns=0.010057 timed_endpoints=95186 exceptions=9
+    excepted_endpoints=976 max_delays_ns=1.489
+  SIGNOFF PASS pdcch_frontend_eco1: 32 passed; not applicable: antenna, levels
+
+Release 1.3, the speed grade (run 1g2-7)::
+
+  PASS  rebuilt      6 of 6 items passed, 1 s
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  bench        16 of 16 items passed, 125 s
+  PASS  slack        36 of 36 items passed, 353 s
+  PASS  equiv        6 of 6 items passed, 365 s
+  PASS  frozen       4 of 4 items passed, 386 s
+  PASS  coverage     7 of 7 items passed, 408 s
+  PASS  lvs          7 of 7 items passed, 591 s
+  PASS  mutants      2 of 2 items passed, 621 s
+  PASS  routing      6 of 6 items passed, 1067 s
+  PASS  sdc          21 of 21 items passed, 1139 s
+  PASS  gatesim      24 of 24 items passed, 1350 s
+  PASS  drc          3 of 3 items passed, 1392 s
+  PASS  power        4 of 4 items passed, 1415 s
+  PASS  ir           2 of 2 items passed, 1605 s
+  PASS  rtl          7 of 7 items passed, 2375 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       17 of 17 items passed, 314 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_delivery_cycles=4196 synth_cells=83200 die_area_um2=64373 core_area_um2=62156
+    cell_area_um2=15915 wire_length_um=8.1795e+05 power_mw=51.602 period_ns=0.833
+    setup_slack_ns=0.024375 hold_slack_ns=0.011705 timed_endpoints=95186 exceptions=11
+    excepted_endpoints=1214 max_delays_ns=2.322
+  SIGNOFF PASS pdcch_frontend_1g2: 32 passed; not applicable: antenna, levels
+
+  grade sources: no patch, RTL, bench and model equal release 1.2's
+  pin check: every pin and strap of build/1g2/final/pdcch_frontend.def equals release 1.2's table
+  lane unit benches: lane_tb and serving_writer_tb passed on the speed grade's RTL
+  X CHECK PASSED: 12 cases
+  FANOUT CHECK PASSED: no datapath flop above 24 sinks
+  VT CHECK PASSED: SLVT 8.2% of 91315 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 23000 flops shifted
+  hold_classes: PASS (1598 hold buffers in 5 s)
+  OUTLINE CHECK PASSED
+  clock report: PASS (0 faults; port registers within 30 ps, register skew within 30 ps,
+    SRAM leads in their windows)
+  VIEW CHECK PASSED
+  SRAM GATE PROOF PASSED: 4 units
+  PASS  sram_access: every access of 10 wrappers had its clock edge
+
+Each configuration's ``record`` check compared its figures with ``runs/signoff.csv``
+and found them equal: release 1.1's and 1.2's with signoff-9 and signoff-12, the speed
+grade's with signoff-16. Every own script passed on all three layouts, with the figures
+of signoff-11 (release 1.1), signoff-13 (release 1.2, the ECO's equivalence with
+release 1.1 included) and signoff-16 (the speed grade). The part times are longer than
+in the record runs (base 1,981 s against 1,748 s in signoff-15, eco1 2,594 s against
+2,274 s); the speed grade's 3,382 s holds its synthesis and layout, which signoff-16's
+2,722 s did not. The times beside the checks are when each ended, from the start of
+its configuration's run; the checks run side by side. The last to end was ``ir`` in
+release 1.1's run (1,475 s), ``ir`` in release 1.2's (1,686 s) and ``rtl`` in the
+speed grade's (2,375 s).
