@@ -345,5 +345,9 @@ lane and the serving writer their ``access_next`` outputs (``out_write_next``,
 ``write_enable_next``) and the testbenches did not declare them, and no make target ran
 them. Release 1.3 declares them. Both pass again on release 1.1's RTL and on the speed
 grade's copy (``RTL_DIR=build/1g2/src/rtl``), both fail with ``+corrupt``, and
-``make own-checks-grade`` runs them. The four-state simulator was not run on them
-again.
+``make own-checks-grade`` runs them. After release 1.3's release run, both were also
+run by hand in the four-state simulator on the vectors of seed 1, on release 1.1's RTL
+and on the speed grade's copy: each ended ``BENCH PASS`` (lane 5,998 outputs, serving
+writer 379 events, 0 errors) and, with ``+corrupt``, ``BENCH FAIL`` with one error and
+exit 1. No make target runs the four-state simulator on them, so CI and sign-off do
+not repeat it.
