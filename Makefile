@@ -165,6 +165,30 @@ SRAM_PATHS_FOLDER ?= build/sram_paths
 SRAM_PATHS_LIBS = $(wildcard $(foreach vt,LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
+# Worst setup and hold slack of a final layout at SS, TT and FF from any
+# functional constraints, with the parasitics of a full sign-off run. Used to
+# time the speed grade against release 1.2's constraints at 889 ps:
+#   make worst-slack WORST_SLACK_RUN=build/signoff/1g2 WORST_SLACK_LAYOUT=build/1g2/final/pdcch_frontend.def
+WORST_SLACK_RUN ?= build/signoff/full
+WORST_SLACK_LAYOUT ?= $(FINAL_FOLDER)/pdcch_frontend.def
+WORST_SLACK_CONSTRAINTS ?= constraints/pdcch_frontend_func.sdc
+WORST_SLACK_FOLDER ?= build/worst_slack/$(basename $(notdir $(WORST_SLACK_CONSTRAINTS)))
+
+.PHONY: worst-slack
+worst-slack:
+	mkdir -p $(WORST_SLACK_FOLDER)
+	for corner in SS TT FF; do \
+	  test -f $(WORST_SLACK_RUN)/parasitics/$$corner.spef || exit 1; \
+	  WORST_SLACK_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PICTURE_LEFS)" \
+	  WORST_SLACK_DEF=$(WORST_SLACK_LAYOUT) WORST_SLACK_SDC=$(WORST_SLACK_CONSTRAINTS) \
+	  WORST_SLACK_SPEF=$(WORST_SLACK_RUN)/parasitics/$$corner.spef WORST_SLACK_CORNER=$$corner \
+	  WORST_SLACK_LIBS="$$(case $$corner in SS) echo "$(call SRAM_PATHS_LIBS,SS)";; \
+	    TT) echo "$(call SRAM_PATHS_LIBS,TT)";; FF) echo "$(call SRAM_PATHS_LIBS,FF)";; esac)" \
+	  openroad -exit -no_init -threads 4 scripts/worst_slack.tcl > $(WORST_SLACK_FOLDER)/$$corner.log 2>&1 || exit 1; \
+	  test $$(grep -c "^worst slack $$corner " $(WORST_SLACK_FOLDER)/$$corner.log) -eq 2 || exit 1; \
+	  grep "^worst slack" $(WORST_SLACK_FOLDER)/$$corner.log; \
+	done
+
 .PHONY: sram-paths
 sram-paths:
 	mkdir -p $(SRAM_PATHS_FOLDER)

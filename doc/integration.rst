@@ -60,9 +60,14 @@ Place the release 1.2 part where the FFT, the channel estimator and the Viterbi 
 run at 889 ps or slower, and the 1.2 GHz part where they run at 833 ps, as in modem
 variants whose carriers need the control region decoded sooner. The 1.2 GHz part's
 port budgets assume that its neighbours keep their share of the shorter cycle. By
-those budgets it would also meet release 1.2's constraints at 889 ps, since each port
+those budgets it also meets release 1.2's constraints at 889 ps, since each port
 leaves more of the longer cycle inside the block (489 ps after a tone input instead of
-458, 311 ps before a soft output instead of 291), but it was not timed there. Its
+458, 311 ps before a soft output instead of 291). ``make worst-slack`` timed it there on
+the build of the release run signoff-17 (its final layout and the sign-off run's
+parasitics, ``func`` mode only): setup +54.9 ps at SS, hold +11.7 ps at FF, +30.2 ps
+at SS and +17.7 ps at TT. The same target with the speed grade's own constraints gives
+sign-off's figures (+24.4 ps setup at SS, +11.7 ps hold at FF). That is a timing run,
+not a sign-off of the part against release 1.2's constraints. Its
 ``core_clk`` insertion is about 40 ps shorter at SS, so the modem's tree must be
 balanced to the part that it places, from that part's own constraints
 (``views/1g2/pdcch_frontend.sdc`` holds its mean arrivals). The rest of this page

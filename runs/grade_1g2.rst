@@ -374,7 +374,28 @@ setup +24.4 ps at SS and hold +11.7 ps at FF in both modes, 51.60 mW on the work
 TT, IR drop 0.70% (VDD) and 0.62% (VSS). The release run signoff-17 rebuilt the speed
 grade from a clean checkout of ``e6faf06``: its final DEF equals run 1g2-7's byte for
 byte (MD5 ``776dab8d7b799557f53101f69309e9ba``), and its configuration passed again with
-the same figures. Workload power by group at TT from ``make
+the same figures. On that build, ``make worst-slack`` (``func`` mode, the sign-off run's
+parasitics) gives with release 1.2's constraints at 889 ps, and with the speed grade's
+own at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst slack (ps)
+     - Release 1.2's constraints (889 ps)
+     - Speed grade's constraints (833 ps)
+   * - Setup at SS, TT, FF
+     - +54.9, +123.8, +148.8
+     - +24.4, +103.8, +128.8
+   * - Hold at SS, TT, FF
+     - +30.2, +17.7, +11.7
+     - +30.2, +17.7, +11.7
+
+The speed grade's column equals sign-off's figures. The worst setup path at 889 ps ends
+on the soft output buffer's ``out_data`` registers.
+
+Workload power by group at TT from ``make
 grade-power-breakdown`` on that build, beside release 1.1's (``runs/power.rst``,
 signoff-9 build):
 
