@@ -1053,7 +1053,7 @@ and compares its final netlist with the synthesized one (``equiv``) and with the
 (``rtl``). ``make own-checks-grade`` adds the X check, the SRAM gate proof and access
 check and the lane unit benches on the copy.
 
-``make final-equivalence`` proves with eqcheck that the final netlist of each part
+``make final-equivalence`` proves with the equivalence checker that the final netlist of each part
 equals its RTL: release 1.1's route-14, the ECO layout with the patched copy, and the
 speed grade with its copy (``tools/README.rst``). It stands beside the ``rtl`` check,
 whose RTL reader in the sign-off command's version 1.6d cannot pair the registers of

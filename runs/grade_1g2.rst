@@ -325,7 +325,7 @@ changed what the run before it showed wrong. ``runs/runs.csv`` holds one row for
   ``u_candidate_combiner.u_rate_dematcher.d_data[19]``, differed from the synthesized
   netlist's, and the bench failed on the final netlist in every gate-level run
   (watchdog). The same check passed on the placed DEF and failed on the DEF after the
-  clock tree step. eqcheck had not decided the final netlist (INCONCLUSIVE after
+  clock tree step. The equivalence checker had not decided the final netlist (INCONCLUSIVE after
   1,200 s).
 
 1g2-6: timing repair without pin swaps (discarded)
@@ -363,7 +363,7 @@ Found on the way
 - Release 1.1's scan order step can rewire logic at a chain's end, where the repair
   shares the first repeater after the last flop with logic (1g2-5). Releases 1.1 and
   1.2 are not affected: the sign-off ``equiv`` and gate-level checks pass on their final
-  netlists, and eqcheck proves each equal to its RTL. Their scripts are locked and stay
+  netlists, and the equivalence checker proves each equal to its RTL. Their scripts are locked and stay
   as they are; only the speed grade reads the mended copy.
 
 Sign-off and power

@@ -29,4 +29,4 @@ eco1-1,ECO final,82387 (patched synthesis),20.1,0.0,11.1,,0,35718,"carrier indic
 1g2-5a,detailed placement,83210 (speed grade synthesis),-40.0,-436.3,-22.6,,not routed,,"1g2-5 through placement without the write room margin, outside make: the first placement at 833 ps with the part's pins; write rooms 91.1 (aggressor) and 142.0 ps (statistics)"
 1g2-5,final,83210 (speed grade synthesis),20.0,0.0,12.2,,0,35735,"pins fixed at the floorplan, equal to release 1.2's table; placement -46.3 ps (TNS -1000.1), ECO stage +25.5/+12.3, threshold voltage stage to the 20 ps floor; register skew 18.7 ps, leads 45.8-84.3 ps, 1604 hold buffers (1 on an SRAM input), SLVT 7.7%; signoff-15 failed equiv: two registers' next states changed by release 1.1's scan order step at the ends of the chains, bench fails on the final netlist"
 1g2-6,final,83210 (speed grade synthesis),20.2,0.0,12.3,,0,,"as 1g2-5 with the timing repair keeping logic and pin order (no rebuilt cones): the same two registers still differed; discarded"
-1g2-7,final,83210 (speed grade synthesis),20.0,0.0,12.1,,0,35723,"1g2-5's placement; the speed grade's scan order step moves only the scan_out port's own repeaters at the chain ends; equiv passes, eqcheck EQUIVALENT to the RTL; register skew 19.0 ps, port registers within 9.5 ps, leads 45.8-87.8 ps in their windows, routed write slack at least 34.0 ps, 1598 hold buffers (6 on SRAM inputs), SLVT 8.2% of 91315 cells"
+1g2-7,final,83210 (speed grade synthesis),20.0,0.0,12.1,,0,35723,"1g2-5's placement; the speed grade's scan order step moves only the scan_out port's own repeaters at the chain ends; equiv passes, the equivalence checker EQUIVALENT to the RTL; register skew 19.0 ps, port registers within 9.5 ps, leads 45.8-87.8 ps in their windows, routed write slack at least 34.0 ps, 1598 hold buffers (6 on SRAM inputs), SLVT 8.2% of 91315 cells"

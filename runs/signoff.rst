@@ -477,7 +477,7 @@ grade's parts did not run.
 
 The three configurations now list those arrays under ``[[retimed]]``, so that what they
 feed rests on the check's random runs, and ``make final-equivalence`` proves each part's
-whole final netlist equal to its RTL with eqcheck. On release 1.1's and the ECO's final
+whole final netlist equal to its RTL with the equivalence checker. On release 1.1's and the ECO's final
 databases it gave EQUIVALENT (exit 0) in under a minute each::
 
   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
@@ -606,7 +606,7 @@ common constraints (889 ps) beside the speed grade's (833 ps), since the check c
 the commands as written; the timer keeps the later bound only, as the effective
 constraints of the run show (``set_max_delay ... 0.833000`` for both directions).
 
-eqcheck proves the speed grade's final netlist equal to its RTL (``make
+The equivalence checker proves the speed grade's final netlist equal to its RTL (``make
 final-equivalence``, EQUIVALENT, exit 0).
 
 signoff-17: release 1.3 (route-14, the ECO layout and the speed grade)
