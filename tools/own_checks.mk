@@ -1,8 +1,8 @@
 # Simulator runs behind the own sign-off scripts
 #
-# scripts/x_check, scripts/sram_access and scripts/scan_check call these
-# targets with make -f, so that the simulator's command lines stay in this
-# folder. Poppy runs them all.
+# scripts/x_check, scripts/sram_access, scripts/scan_check and
+# scripts/lane_benches_four_state call these targets with make -f, so that
+# the simulator's command lines stay in this folder. Poppy runs them all.
 
 OWN_THREADS ?= 3
 OWN_SIMULATOR := poppy sim --threads $(OWN_THREADS) --build-threads $(OWN_THREADS)
@@ -44,7 +44,23 @@ scan_shift_simulation:
 	  $(OWN_SCAN_FOLDER)/scan_netlist.v tests/scan_check/scan_shift_tb.sv \
 	  -f $(OWN_SCAN_FOLDER)/chains.args
 
-.PHONY: four_state_simulation sram_access_simulation scan_shift_simulation
+# Lane unit bench in four states, on a copy of the RTL and written vectors
+UNIT_RTL_DIR ?= rtl
+UNIT_BENCH ?= lane_tb
+UNIT_FOLDER ?= build/own/lanes_four_state
+UNIT_VECTORS ?= $(UNIT_FOLDER)/vectors
+UNIT_PLUSARGS ?=
+UNIT_SOURCE_lane_tb := equalizer_lane.sv
+UNIT_SOURCE_serving_writer_tb := serving_writer.sv
+unit_four_state_simulation:
+	test -n "$(UNIT_SOURCE_$(UNIT_BENCH))"
+	mkdir -p $(UNIT_FOLDER)
+	$(OWN_SIMULATOR) --cache $(UNIT_FOLDER)/cache_$(UNIT_BENCH) --top $(UNIT_BENCH) \
+	  $(UNIT_RTL_DIR)/pdcch_pkg.sv $(UNIT_RTL_DIR)/clock_gate.sv tb/models/ICGx2_ASAP7_75t_L.sv \
+	  $(UNIT_RTL_DIR)/$(UNIT_SOURCE_$(UNIT_BENCH)) tests/unit/lanes/$(UNIT_BENCH).sv \
+	  +vectors_dir=$(UNIT_VECTORS) $(UNIT_PLUSARGS)
+
+.PHONY: four_state_simulation sram_access_simulation scan_shift_simulation unit_four_state_simulation
 
 # Port timing behind scripts/view_check, one corner a session: laypnr reads
 # the routed database and its parasitics (flat), and the model in a wrapper
