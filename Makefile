@@ -147,6 +147,17 @@ final: layout_final
 	python3 scripts/clock_report.py --def $(FINAL_FOLDER)/pdcch_frontend.def \
 	  --spef $(FINAL_FOLDER)/pdcch_frontend.spef --out $(FINAL_FOLDER)/clock_report $(FINAL_CLOCK_REPORT_ARGS)
 
+# Lane unit benches in the four-state simulator, on release 1.1's RTL and
+# on release 1.2's patched copy (--corrupt of the script plants a fault)
+LANES_FOUR_STATE := build/own/lanes_four_state
+
+.PHONY: lane-benches-four-state
+lane-benches-four-state: $(ECO1_APPLIED)
+	@status=0; \
+	scripts/lane_benches_four_state --rtl rtl --out $(LANES_FOUR_STATE)/base || status=1; \
+	scripts/lane_benches_four_state --rtl $(ECO1_SOURCE)/rtl --out $(LANES_FOUR_STATE)/eco1 || status=1; \
+	exit $$status
+
 # Picture of the routed layout, or of the placed one before routing: placement
 # density, SRAMs and the clock trunks (doc/layout.png is made by this target)
 PICTURE_DEF = $(firstword $(wildcard $(FINAL_FOLDER)/pdcch_frontend.def $(LAYOUT_RESULTS)/3_place.def))

@@ -349,5 +349,15 @@ grade's copy (``RTL_DIR=build/1g2/src/rtl``), both fail with ``+corrupt``, and
 run by hand in the four-state simulator on the vectors of seed 1, on release 1.1's RTL
 and on the speed grade's copy: each ended ``BENCH PASS`` (lane 5,998 outputs, serving
 writer 379 events, 0 errors) and, with ``+corrupt``, ``BENCH FAIL`` with one error and
-exit 1. No make target runs the four-state simulator on them, so CI and sign-off do
-not repeat it.
+exit 1.
+
+``make lane-benches-four-state`` repeats that run on release 1.1's RTL and on release
+1.2's patched copy (``build/eco1/src/rtl``). For each copy,
+``scripts/lane_benches_four_state`` writes the vectors of seed 1, runs both testbenches
+in the four-state simulator and passes only when each log has ``BENCH PASS`` and no
+error line. A build failure, a missing log, a time-out or an unread summary fails it.
+With ``--corrupt`` it passes ``+corrupt`` and expects exactly one error and
+``BENCH FAIL`` from each testbench. Both copies passed with 5,998 lane outputs, 379
+serving writer events and 0 errors, and the target took 2.1 s. With ``--corrupt`` on
+the patched copy, each testbench failed with one error, as expected. CI and
+``make signoff`` do not call the target.
