@@ -303,3 +303,14 @@ final_equivalence_grade: $(GRADE_APPLIED)
 	  EQUIVALENCE_RTL=$(GRADE_SOURCE)/rtl \
 	  tools/equivalence.sh $(GRADE)/orfs/results/asap7/pdcch_frontend/base/6_final.odb $(GRADE_SYNTH_FOLDER) \
 	  $(FINAL_EQUIVALENCE_WORK)/grade
+
+# Synthesis of the compact derivative: its copy of release 1.2's sources,
+# with release 1.2's script and settings
+COMPACT_SYNTH_FOLDER := $(COMPACT)/synth
+COMPACT_NETLIST := $(COMPACT_SYNTH_FOLDER)/pdcch_frontend.v
+
+$(COMPACT_NETLIST): $(COMPACT_APPLIED) $(wildcard constraints/*.sdc) tools/synthesize.tcl
+	mkdir -p $(COMPACT_SYNTH_FOLDER)
+	SYNTH_SOURCE=$(COMPACT_SOURCE) gatesyn tools/synthesize.tcl $(COMPACT_SYNTH_FOLDER) > $(COMPACT_SYNTH_FOLDER)/synthesis.log 2>&1 \
+	  || (tail -20 $(COMPACT_SYNTH_FOLDER)/synthesis.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(COMPACT_SYNTH_FOLDER)/synthesis.log
