@@ -21,6 +21,15 @@ GRADE_PATCHES := $(sort $(wildcard grade_1g2/*.patch))
 GRADE_FUNC_SDC := grade_1g2/pdcch_frontend_1g2_func.sdc
 GRADE_FLOW_SDC := grade_1g2/pdcch_frontend_1g2_flow.sdc
 
+# Release 1.4 adds a compact derivative of release 1.2 in a smaller die,
+# with spare cells. Its design file, layout settings, hooks that differ and
+# layout-only constraints are in compact/. It builds in build/compact from a
+# copy of release 1.2's patched sources.
+COMPACT := build/compact
+COMPACT_SOURCE := $(COMPACT)/src
+COMPACT_APPLIED := $(COMPACT_SOURCE)/applied
+COMPACT_FLOW_SDC := compact/pdcch_frontend_compact_flow.sdc
+
 include tools/tools.mk
 
 .PHONY: eco1-sources eco1-synth eco1-layout
@@ -221,9 +230,9 @@ sram-paths:
 # 1.3. The final DEFs of releases 1.1 and 1.2 must first equal their records
 # (runs/release_defs.tsv). Every part runs, each part's time and status is
 # printed, and make fails at the end if any part failed.
-SIGNOFF_PARTS := base eco1 grade
+SIGNOFF_PARTS := base eco1 grade compact
 
-signoff: final eco1-final
+signoff: final eco1-final grade-final
 	scripts/release_defs_check
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -259,14 +268,14 @@ early:
 # 1.1's placement with its equivalence and early sign-off, and the speed
 # grade's placement with its pin check and early sign-off. The patched
 # sources that several lanes read are made first.
-CI_LANES := "bench" "eco1_bench" "place equivalence early" "grade_place grade_early"
-CI_STEPS := bench eco1_bench place equivalence early grade_place grade_early
+CI_LANES := "bench" "eco1_bench" "place equivalence early" "grade_place grade_early" "compact_place compact_early"
+CI_STEPS := bench eco1_bench place equivalence early grade_place grade_early compact_place compact_early
 CI_LOGS := build/ci/logs
 
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.verdict; begin=$$(date +%s); \
 	echo "ci: making the patched sources, log $(CI_LOGS)/sources.log"; \
-	$(MAKE) --no-print-directory eco1-sources grade-sources > $(CI_LOGS)/sources.log 2>&1 \
+	$(MAKE) --no-print-directory eco1-sources grade-sources compact-sources > $(CI_LOGS)/sources.log 2>&1 \
 	  || { tail -n 12 $(CI_LOGS)/sources.log; echo "ci: the patched sources could not be made"; exit 1; }; \
 	for steps in $(CI_LANES); do \
 	  ( for step in $$steps; do \
@@ -311,7 +320,16 @@ ci_grade_place: grade-place
 ci_grade_early:
 	signoff run signoff/pdcch_frontend_1g2.toml -j $(SIGNOFF_JOBS) --early $(GRADE_RESULTS)/3_place.def --out build/signoff/early-1g2
 
-.PHONY: ci_bench ci_eco1_bench ci_place ci_equivalence ci_early ci_grade_place ci_grade_early
+# The derivative's placement with its layout check, spare cells and pin
+# order, and the early sign-off of its constraints and taps
+ci_compact_place: compact-place
+	$(MAKE) --no-print-directory compact-pin-check
+	$(MAKE) --no-print-directory compact-spare-check COMPACT_SPARE_DEF=$(COMPACT_RESULTS)/3_place.def
+
+ci_compact_early:
+	signoff run signoff/pdcch_frontend_compact.toml -j $(SIGNOFF_JOBS) --early $(COMPACT_RESULTS)/3_place.def --out build/signoff/early-compact
+
+.PHONY: ci_bench ci_eco1_bench ci_place ci_equivalence ci_early ci_grade_place ci_grade_early ci_compact_place ci_compact_early
 
 # Own sign-off scripts on the newest netlists
 OWN_LAYOUT_DEF = $(firstword $(foreach file,build/flow/final/pdcch_frontend.def $(LAYOUT_RESULTS)/6_final.def \
@@ -554,3 +572,166 @@ grade-pin-check:
 .PHONY: grade-picture
 grade-picture:
 	python3 scripts/layout_picture.py --def $(GRADE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out doc/layout_1g2.png
+
+# Release 1.4: the compact derivative
+#
+# Sources: release 1.2's patched copy, file for file
+.PHONY: compact-sources compact-sources-check compact-synth
+compact-sources: $(COMPACT_APPLIED)
+
+$(COMPACT_APPLIED): $(ECO1_APPLIED)
+	rm -rf $(COMPACT_SOURCE)
+	mkdir -p $(COMPACT_SOURCE)
+	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO1_SOURCE)/model $(COMPACT_SOURCE)/
+	touch $@
+
+compact-sources-check: $(COMPACT_APPLIED)
+	diff -r $(ECO1_SOURCE)/rtl $(COMPACT_SOURCE)/rtl
+	diff -r $(ECO1_SOURCE)/tb $(COMPACT_SOURCE)/tb
+	diff -r $(ECO1_SOURCE)/model $(COMPACT_SOURCE)/model
+	@echo "compact sources: RTL, bench and model equal release 1.2's"
+
+compact-synth: $(COMPACT_NETLIST)
+
+# Layout of the derivative: the layout targets with its settings, netlist
+# and folders (make compact-place, compact-final). It keeps the speed
+# grade's list of cells left out (clock inverters off the data paths, for
+# the scan order step) and its tree bound of 25 ps.
+COMPACT_RESULTS := $(COMPACT)/orfs/results/asap7/pdcch_frontend/base
+COMPACT_FINAL := $(COMPACT)/final
+COMPACT_LAYOUT_ARGS := LAYOUT_WORK=$(COMPACT)/orfs LAYOUT_CONFIG=compact/config.mk LAYOUT_DONT_USE="$(GRADE_DONT_USE)" \
+  LAYOUT_FLOW_SDC=$(COMPACT_FLOW_SDC) LAYOUT_SOURCE_NETLIST=$(COMPACT_NETLIST) \
+  LAYOUT_SETTINGS="$(wildcard constraints/*.sdc flow/* compact/*.mk compact/*.sdc compact/*.tcl grade_1g2/scan_order.tcl views/eco1/pdcch_frontend_pins.tsv views/eco1/pdcch_frontend.lef)" \
+  FINAL_FOLDER=$(COMPACT_FINAL) LAYOUT_CTS_ARGS="$(GRADE_CTS_ARGS)" LAYOUT_CTS_KEEP_ARGS="$(GRADE_CTS_KEEP_ARGS)"
+
+.PHONY: compact-floorplan compact-place compact-cts compact-route compact-eco compact-recover compact-path-classes compact-final
+compact-floorplan compact-place compact-cts compact-route compact-eco compact-recover compact-path-classes: compact-%: $(COMPACT_NETLIST)
+	$(MAKE) --no-print-directory $* $(COMPACT_LAYOUT_ARGS)
+
+# The final layout, with the spare cell plan beside it
+compact-final: $(COMPACT_NETLIST)
+	$(MAKE) --no-print-directory final $(COMPACT_LAYOUT_ARGS)
+	cp $(COMPACT_RESULTS)/spares.tsv $(COMPACT_FINAL)/spares.tsv
+
+# Sign-off of the derivative on its final layout, with its views
+COMPACT_DEF := $(COMPACT_FINAL)/pdcch_frontend.def
+COMPACT_SPEF := $(COMPACT_FINAL)/pdcch_frontend.spef
+COMPACT_DESIGN := compact/design.json
+COMPACT_WINDOWS := compact/lead_windows.tsv
+COMPACT_OWN := build/own/compact
+COMPACT_FUNC_SDC := constraints/pdcch_frontend_func.sdc
+
+.PHONY: signoff-compact own-checks-compact
+signoff-compact: compact-final
+	$(MAKE) --no-print-directory compact-views
+	signoff run signoff/pdcch_frontend_compact.toml --out build/signoff/compact $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks-compact
+
+# Own sign-off scripts on the derivative: its copy of the RTL and bench, its
+# layout, spare cells, outline at its own 65%, views and database, with the
+# lead windows of its first placement
+own-checks-compact: $(COMPACT_APPLIED) $(COMPACT_NETLIST)
+	@status=0; \
+	$(MAKE) --no-print-directory compact-sources-check || status=1; \
+	$(MAKE) --no-print-directory compact-pin-check COMPACT_PIN_DEF=$(COMPACT_DEF) || status=1; \
+	RTL_DIR=$(COMPACT_SOURCE)/rtl OUT=$(COMPACT_OWN)/lanes tests/unit/lanes/run.sh > /dev/null 2>&1 \
+	  && echo "lane unit benches: lane_tb and serving_writer_tb passed on the derivative's RTL" \
+	  || { echo "lane unit benches FAILED (log in $(COMPACT_OWN)/lanes)"; status=1; }; \
+	scripts/x_check --design $(COMPACT_DESIGN) --out $(COMPACT_OWN)/x_check || status=1; \
+	scripts/fanout_check $(COMPACT_DEF) || status=1; \
+	scripts/vt_check $(COMPACT_DEF) || status=1; \
+	scripts/scan_check $(COMPACT_DEF) --out $(COMPACT_OWN)/scan || status=1; \
+	scripts/hold_classes $(COMPACT_DEF) --max $(HOLD_BUFFERS_MAX) --sram-max $(SRAM_HOLD_BUFFERS_MAX) || status=1; \
+	$(MAKE) --no-print-directory compact-outline-check || status=1; \
+	$(MAKE) --no-print-directory compact-spare-check || status=1; \
+	python3 scripts/clock_report.py --def $(COMPACT_DEF) --spef $(COMPACT_SPEF) --out $(COMPACT_FINAL)/clock_report \
+	  --sdc $(COMPACT_FUNC_SDC) --leads --windows $(COMPACT_WINDOWS) --skew-max $(REGISTER_SKEW_MAX) || status=1; \
+	scripts/view_check --views $(COMPACT_VIEWS_FOLDER) --db $(COMPACT_VIEWS_DB) --out $(COMPACT_OWN)/view_check || status=1; \
+	scripts/sram_gate_proof --design $(COMPACT_DESIGN) --out $(COMPACT_OWN)/sram_gate_proof || status=1; \
+	scripts/sram_access --design $(COMPACT_DESIGN) --out $(COMPACT_OWN)/sram_access || status=1; \
+	exit $$status
+
+# At most 285 hold buffers at SRAM inputs, release 1.0's count
+SRAM_HOLD_BUFFERS_MAX := 285
+
+# The outline at the derivative's own starting utilization of 65%, with the
+# spare cells counted, on its floorplan
+COMPACT_OUTLINE_DEF ?= $(COMPACT_RESULTS)/2_floorplan.def
+.PHONY: compact-outline-check compact-spare-check
+compact-outline-check:
+	scripts/outline_check --def $(COMPACT_OUTLINE_DEF) --netlist $(COMPACT_NETLIST) \
+	  --utilization 0.65 --band 0.65:0.66 --spares $(COMPACT_FINAL)/spares.tsv
+
+# Spare cells against their plan, on the final layout by default, with the
+# spares that ECOs use
+COMPACT_SPARE_DEF ?= $(COMPACT_DEF)
+COMPACT_SPARE_PLAN ?= $(if $(filter $(COMPACT_DEF),$(COMPACT_SPARE_DEF)),$(COMPACT_FINAL),$(COMPACT_RESULTS))/spares.tsv
+compact-spare-check:
+	scripts/spare_check --def $(COMPACT_SPARE_DEF) --plan $(COMPACT_SPARE_PLAN) --used compact/spares_used.tsv \
+	  --out $(COMPACT_OWN)/spares
+
+# Hand-off views of the derivative, from its final database
+COMPACT_VIEWS_DB ?= $(COMPACT_RESULTS)/6_final.odb
+COMPACT_VIEWS_GDS ?= $(COMPACT_FINAL)/pdcch_frontend.gds
+COMPACT_VIEWS_FOLDER ?= $(COMPACT)/views
+
+.PHONY: compact-views compact-views-update compact-view-check
+compact-views:
+	$(MAKE) --no-print-directory views VIEWS_DB=$(COMPACT_VIEWS_DB) VIEWS_GDS=$(COMPACT_VIEWS_GDS) \
+	  VIEWS_FOLDER=$(COMPACT_VIEWS_FOLDER) VIEWS_SDC=$(COMPACT_FUNC_SDC)
+
+compact-views-update:
+	$(MAKE) --no-print-directory views-update VIEWS_FOLDER=$(COMPACT_VIEWS_FOLDER) VIEWS_COMMITTED=views/compact
+
+compact-view-check:
+	scripts/view_check --views $(COMPACT_VIEWS_FOLDER) --db $(COMPACT_VIEWS_DB) --out $(COMPACT_OWN)/view_check
+
+# SRAM lead windows of the derivative from the write rooms of its first
+# placement (scripts/lead_windows.py); the table is committed with its
+# generator
+.PHONY: compact-lead-windows compact-sram-paths compact-power-breakdown compact-picture
+compact-lead-windows:
+	$(MAKE) --no-print-directory compact-path-classes
+	python3 scripts/lead_windows.py $(COMPACT_RESULTS)/3_place_classes.tsv --out $(COMPACT_WINDOWS) \
+	  --source "the compact derivative's first placement at 889 ps"
+
+compact-sram-paths:
+	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_RUN=$(or $(COMPACT_SRAM_PATHS_RUN),build/signoff/compact) \
+	  SRAM_PATHS_LAYOUT=$(COMPACT_DEF) SRAM_PATHS_CONSTRAINTS=$(COMPACT_FUNC_SDC) SRAM_PATHS_FOLDER=$(COMPACT)/sram_paths
+
+compact-power-breakdown:
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/compact POWER_FOLDER=$(COMPACT)/power \
+	  POWER_CONFIG=signoff/pdcch_frontend_compact.toml
+
+compact-picture:
+	python3 scripts/layout_picture.py --def $(COMPACT_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out doc/layout_compact.png
+
+# The derivative's pins: each signal pin on release 1.2's edge, in its order,
+# with its layer and shape (views/eco1), and every pin and strap at the
+# offsets of the derivative's own table (views/compact); on its placed
+# layout by default
+COMPACT_PIN_DEF ?= $(COMPACT_RESULTS)/3_place.def
+COMPACT_PIN_RELEASE := views/eco1/pdcch_frontend_pins.tsv
+COMPACT_PIN_TABLE := views/compact/pdcch_frontend_pins.tsv
+
+.PHONY: compact-pin-check
+compact-pin-check:
+	mkdir -p $(COMPACT)/pin_check
+	python3 scripts/views.py pins --def $(COMPACT_PIN_DEF) --out $(COMPACT)/pin_check/pins.tsv > /dev/null
+	awk -F'\t' '!/^#/ && $$3 != "core" {print $$1, $$2, $$3, $$4, $$5, $$7, $$8}' $(COMPACT_PIN_RELEASE) > $(COMPACT)/pin_check/release_order.txt
+	awk -F'\t' '!/^#/ && $$3 != "core" {print $$1, $$2, $$3, $$4, $$5, $$7, $$8}' $(COMPACT)/pin_check/pins.tsv > $(COMPACT)/pin_check/compact_order.txt
+	@if diff $(COMPACT)/pin_check/release_order.txt $(COMPACT)/pin_check/compact_order.txt > $(COMPACT)/pin_check/order.diff; then \
+	  echo "pin check: every signal pin of $(COMPACT_PIN_DEF) is on release 1.2's edge, in its order, with its layer and shape"; \
+	else \
+	  echo "PIN CHECK FAILED: $$(grep -c '^<' $(COMPACT)/pin_check/order.diff) rows of release 1.2's table differ in edge, order, layer or shape"; \
+	  exit 1; \
+	fi
+	@test -f $(COMPACT_PIN_TABLE) || { echo "PIN CHECK FAILED: $(COMPACT_PIN_TABLE) is missing"; exit 1; }
+	grep -v '^#' $(COMPACT_PIN_TABLE) > $(COMPACT)/pin_check/table.tsv
+	grep -v '^#' $(COMPACT)/pin_check/pins.tsv > $(COMPACT)/pin_check/compact.tsv
+	@if diff $(COMPACT)/pin_check/table.tsv $(COMPACT)/pin_check/compact.tsv > $(COMPACT)/pin_check/pins.diff; then \
+	  echo "pin check: every pin and strap of $(COMPACT_PIN_DEF) equals the derivative's table"; \
+	else \
+	  echo "PIN CHECK FAILED: $$(grep -c '^<' $(COMPACT)/pin_check/pins.diff) rows of the derivative's table differ"; \
+	  exit 1; \
+	fi
