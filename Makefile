@@ -268,8 +268,8 @@ early:
 # 1.1's placement with its equivalence and early sign-off, and the speed
 # grade's placement with its pin check and early sign-off. The patched
 # sources that several lanes read are made first.
-CI_LANES := "bench" "eco1_bench" "place equivalence early" "grade_place grade_early" "compact_place compact_early"
-CI_STEPS := bench eco1_bench place equivalence early grade_place grade_early compact_place compact_early
+CI_LANES := "bench" "eco1_bench" "place equivalence early" "grade_place grade_early"
+CI_STEPS := bench eco1_bench place equivalence early grade_place grade_early
 CI_LOGS := build/ci/logs
 
 ci:
@@ -321,7 +321,9 @@ ci_grade_early:
 	signoff run signoff/pdcch_frontend_1g2.toml -j $(SIGNOFF_JOBS) --early $(GRADE_RESULTS)/3_place.def --out build/signoff/early-1g2
 
 # The derivative's placement with its layout check, spare cells and pin
-# order, and the early sign-off of its constraints and taps
+# order, and the early sign-off of its constraints and taps. They join
+# CI_LANES once the layout check exempts the spare flops from the chains and
+# views/compact holds the derivative's pin table.
 ci_compact_place: compact-place
 	$(MAKE) --no-print-directory compact-pin-check
 	$(MAKE) --no-print-directory compact-spare-check COMPACT_SPARE_DEF=$(COMPACT_RESULTS)/3_place.def
