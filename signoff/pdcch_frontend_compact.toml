@@ -247,13 +247,13 @@ command = "scripts/release_defs_check"
 says = "RELEASE DEF CHECK FAILED: build/flow/final/pdcch_frontend.def (release 1.1) differs"
 needs = ["build/flow/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.def"]
 
-# A pin of the derivative moved along its edge, which release 1.2's slot
-# cannot take
+# A pin of the derivative moved along its edge, off the offsets of its own
+# pin table (views/compact)
 [[fault]]
 name = "pin_moved"
 build = "python3 tests/faults/move_pin.py build/compact/final/pdcch_frontend.def"
 command = "make --no-print-directory compact-pin-check COMPACT_PIN_DEF=build/compact/final/pdcch_frontend.def"
-says = "PIN CHECK FAILED: 1 rows of release 1.2's table differ"
+says = "PIN CHECK FAILED: 1 rows of the derivative's table differ"
 needs = ["build/compact/final/pdcch_frontend.def", "views/eco1/pdcch_frontend_pins.tsv"]
 
 # Registers of unpacked arrays of vectors that the rtl check cannot pair by

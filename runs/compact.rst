@@ -1,0 +1,113 @@
+The compact derivative
+======================
+
+Record of ``pdcch_frontend_compact`` (release 1.4): release 1.2's function closed at
+889 ps in a die of at most 53,600 um2, with spare cells. Its files are in ``compact/``
+and its builds under ``build/compact``. Slacks are in ps, setup at SS and hold at FF, in
+the layout's own timing unless a sign-off run is named. All layout runs used 8 threads.
+No sign-off run has been made on the derivative yet.
+
+Synthesis
+---------
+
+``make compact-synth`` synthesizes the derivative's copy of release 1.2's sources with
+release 1.2's script and settings. The netlist equals release 1.2's: 82,387 instances
+with the ten SRAM macros, 23,000 registers, 32,645.3 um2 with the macros and 13,382 um2
+of standard cells. ``make compact-sources-check`` compares the copy with release 1.2's
+file for file.
+
+Outline
+-------
+
+The core is sized for 65% starting utilization at about 3:2, counting the synthesized
+cells, the 80 spare groups (150 um2) and the SRAMs (19,599 um2), and is floored to whole
+sites and rows:
+
+.. code-block:: text
+
+   Outline: cells 13382 um2, spares 150 um2 (80 groups), macros 19599 um2,
+   core 276.480 x 184.140 um, die 52920 um2, utilization 65.08%
+
+Run compact-1
+-------------
+
+The first complete layout (commit of this record's files, ``make compact-final``). The
+spare groups are placed after global placement, because the scan chains are stitched
+at the skip-IO placement and the stitcher would take the spare flops into the chains.
+A first attempt that placed them after the power grid stopped in the stitcher on the
+spare flops' held feedback nets. The pins were first spread with one shift for the
+whole edge, which pushed ``core_rst_n`` 12.7 um from the middle of the north edge and
+failed the layout check. Only the pins past an end of the edge are now pushed, and the
+clocks and resets stand within 9 um of the middle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - compact-1
+     - Aim
+   * - Placement setup at SS, worst class (lanes)
+     - +0.6
+     - 
+   * - Placement hold at FF, before the hold repair
+     - -21.0
+     - 
+   * - Global route overflow, last iteration
+     - 22 tracks on 22 gcell edges, none short
+     - 
+   * - Detailed route markers
+     - 0
+     - 0
+   * - Final setup at SS
+     - +20.1
+     - at least +20
+   * - Final hold at FF
+     - +12.2
+     - at least +8
+   * - Register skew at SS (FF)
+     - 28.9 (20.4)
+     - at most 30
+   * - Port registers, worst from the mean arrival at SS
+     - +7.6
+     - within 30
+   * - SRAM leads at SS
+     - 36.1 to 72.0, each in its window
+     - 
+   * - Hold buffers (at SRAM inputs)
+     - 2,729 (92)
+     - fewer than 8,000 (at most 285)
+   * - Largest datapath fanout
+     - at most 24
+     - 24
+   * - SLVT share
+     - 3.6%
+     - at most 35%
+   * - Design area after routing
+     - 35,950 um2, 71%
+     - 
+
+Placement path classes (setup at SS, hold at FF, with ideal clocks):
+
+.. code-block:: text
+
+   lanes                      setup      0.6 ps  hold     22.1 ps
+   solver                     setup      7.6 ps  hold     22.7 ps
+   serving_writer             setup     16.7 ps  hold      3.7 ps
+   u_aggressor_ram_write      setup    124.6 ps  hold      7.7 ps
+   u_statistics_ram_write     setup    156.5 ps  hold    -12.0 ps
+   soft_ready                 setup     87.0 ps  hold     26.7 ps
+
+The lead windows (``compact/lead_windows.tsv``, ``make compact-lead-windows``) run from
+35 ps to each macro's write room less the 20 ps floor. The tightest is
+``u_aggressor_ram`` at 104.6 ps. Its lead of 36.1 ps at SS is 1.1 ps inside the lower
+end.
+
+Checks run on compact-1, each passing: the clock report with leads and windows, the
+hold buffer classes with ``--sram-max 285``, the fanout and Vt checks, the pin check on
+release 1.2's edge and order and on the derivative's own table (which failed, as it
+must, on a pin moved by ``tests/faults/move_pin.py``), and the view check on the views
+in ``views/compact``. Not run yet: the sign-off command, the spare check, the outline
+check at 65%, the scan check, the X check, the SRAM proofs and the power breakdown. The
+layout check fails after placement on the 160 spare flops, which stand off the scan
+chains by design, until it exempts them by name.
