@@ -31,7 +31,7 @@ sites and rows:
 Run compact-1
 -------------
 
-The first complete layout (commit of this record's files, ``make compact-final``). The
+The first complete layout, ``make compact-final`` on commit 649e77d. The
 spare groups are placed after global placement, because the scan chains are stitched
 at the skip-IO placement and the stitcher would take the spare flops into the chains.
 A first attempt that placed them after the power grid stopped in the stitcher on the
