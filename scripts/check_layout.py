@@ -28,6 +28,9 @@ PIN_SIDES = [(r"^(tone_|serving_|scan_)", "west"),
 CHAIN_CLOCKS = ["core_clk"] * 7 + ["fabric_clk"]
 CHAIN_SPREAD_MAX = 1.10
 
+# Spare flops hold their own state and stay off the chains, with SE on scan_en
+SPARE = re.compile(r"spare_g\d+_\w+")
+
 # Cells that timing repair puts on a net with one input A and one output Y: buffers,
 # delay cells and inverters, the clock inverters included
 REPEATERS = ("BUF", "HB", "INV", "CKINV")
@@ -309,7 +312,10 @@ def check_chains(design):
                 return None
         return None
 
-    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and not SPARE.fullmatch(n)}
+    spares = [n for n, c in components.items() if c["master"].startswith("SDFH") and SPARE.fullmatch(n)]
+    if spares:
+        print(f"  {len(spares)} spare flops left off the chains and the scan enable count")
     plain = [n for n, c in components.items() if re.match(r"^DFF|^DHL|^DLL", c["master"])]
     check(not plain, f"{len(plain)} flops without scan" + (f": {plain[:3]}" if plain else ""))
 
@@ -375,7 +381,7 @@ def check_chains(design):
             if inst == "PIN":
                 continue
             if pin in ("SE",):
-                enable_pins += 1
+                enable_pins += 0 if SPARE.fullmatch(inst) else 1
             elif pin == "A" and components[inst]["master"].startswith(REPEATERS):
                 frontier.append(pin_net.get((inst, "Y")))
     check(enable_pins >= len(flops), f"scan_en reaches {enable_pins} SE pins for {len(flops)} scan flops")
