@@ -282,12 +282,13 @@ path-classes:
 
 # Equivalence of each part's final netlist with its RTL: release 1.1's final
 # database with rtl/, the ECO's with the patched copy, and the speed grade's
-# with its copy, each guided by the stages of its own synthesis
+# with its copy, and the derivative's with its copy, each guided by the
+# stages of its own synthesis
 FINAL_EQUIVALENCE_WORK := build/final_equivalence
 FINAL_EQUIVALENCE_BUDGET_S ?= 1200
 
-.PHONY: final-equivalence final_equivalence_base final_equivalence_eco1 final_equivalence_grade
-final-equivalence: final_equivalence_base final_equivalence_eco1 final_equivalence_grade
+.PHONY: final-equivalence final_equivalence_base final_equivalence_eco1 final_equivalence_grade final_equivalence_compact
+final-equivalence: final_equivalence_base final_equivalence_eco1 final_equivalence_grade final_equivalence_compact
 
 final_equivalence_base:
 	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET_S=$(FINAL_EQUIVALENCE_BUDGET_S) \
@@ -303,6 +304,12 @@ final_equivalence_grade: $(GRADE_APPLIED)
 	  EQUIVALENCE_RTL=$(GRADE_SOURCE)/rtl \
 	  tools/equivalence.sh $(GRADE)/orfs/results/asap7/pdcch_frontend/base/6_final.odb $(GRADE_SYNTH_FOLDER) \
 	  $(FINAL_EQUIVALENCE_WORK)/grade
+
+final_equivalence_compact: $(COMPACT_APPLIED)
+	EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET_S=$(FINAL_EQUIVALENCE_BUDGET_S) \
+	  EQUIVALENCE_RTL=$(COMPACT_SOURCE)/rtl \
+	  tools/equivalence.sh $(COMPACT)/orfs/results/asap7/pdcch_frontend/base/6_final.odb $(COMPACT_SYNTH_FOLDER) \
+	  $(FINAL_EQUIVALENCE_WORK)/compact
 
 # Synthesis of the compact derivative: its copy of release 1.2's sources,
 # with release 1.2's script and settings
