@@ -224,15 +224,16 @@ sram-paths:
 	  grep "^sram paths" $(SRAM_PATHS_FOLDER)/$$corner.log | sed "s/^/$$corner /"; \
 	done
 
-# Full sign-off from the RTL of all three parts: release 1.1's layout to GDS
+# Full sign-off from the RTL of all four parts: release 1.1's layout to GDS
 # and its hand-off views, the sign-off command, then the own scripts; the
-# same for the ECO's layout of release 1.2 and for the speed grade of release
-# 1.3. The final DEFs of releases 1.1 and 1.2 must first equal their records
+# same for the ECO's layout of release 1.2, for the speed grade of release
+# 1.3 and for the compact derivative of release 1.4. The final DEFs of
+# releases 1.1, 1.2 and 1.3 must first equal their records
 # (runs/release_defs.tsv). Every part runs, each part's time and status is
 # printed, and make fails at the end if any part failed.
 SIGNOFF_PARTS := base eco1 grade compact
 
-signoff: final eco1-final grade-final
+signoff: final eco1-final grade-final compact-final
 	scripts/release_defs_check
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -263,13 +264,14 @@ early:
 	signoff run signoff/pdcch_frontend.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
 # Continuous integration: every step runs, each into its log, and the
-# summary counts the steps that passed and failed. The steps run in four
+# summary counts the steps that passed and failed. The steps run in five
 # lanes side by side, each lane's steps in turn: the two benches, release
-# 1.1's placement with its equivalence and early sign-off, and the speed
-# grade's placement with its pin check and early sign-off. The patched
-# sources that several lanes read are made first.
-CI_LANES := "bench" "eco1_bench" "place equivalence early" "grade_place grade_early"
-CI_STEPS := bench eco1_bench place equivalence early grade_place grade_early
+# 1.1's placement with its equivalence and early sign-off, the speed grade's
+# placement with its pin check and early sign-off, and the compact
+# derivative's placement with its pin and spare checks and early sign-off.
+# The patched sources that several lanes read are made first.
+CI_LANES := "bench" "eco1_bench" "place equivalence early" "grade_place grade_early" "compact_place compact_early"
+CI_STEPS := bench eco1_bench place equivalence early grade_place grade_early compact_place compact_early
 CI_LOGS := build/ci/logs
 
 ci:
@@ -321,9 +323,8 @@ ci_grade_early:
 	signoff run signoff/pdcch_frontend_1g2.toml -j $(SIGNOFF_JOBS) --early $(GRADE_RESULTS)/3_place.def --out build/signoff/early-1g2
 
 # The derivative's placement with its layout check, spare cells and pin
-# order, and the early sign-off of its constraints and taps. They join
-# CI_LANES once the layout check exempts the spare flops from the chains and
-# views/compact holds the derivative's pin table.
+# order against its own pin table (views/compact), and the early sign-off of
+# its constraints and taps
 ci_compact_place: compact-place
 	$(MAKE) --no-print-directory compact-pin-check
 	$(MAKE) --no-print-directory compact-spare-check COMPACT_SPARE_DEF=$(COMPACT_RESULTS)/3_place.def

@@ -95,8 +95,8 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are taken as single transfers, protection is ignored, and only htrans[1] tells an active transfer"
 
 
-# Hand-off views of the derivative, built by make grade-views and copied by
-# make grade-views-update
+# Hand-off views of the derivative, built by make compact-views and copied by
+# make compact-views-update
 [[rebuilt]]
 committed = "views/compact/pdcch_frontend.lef"
 built = "build/compact/views/pdcch_frontend.lef"
@@ -157,9 +157,43 @@ says = "X CHECK FAILED: 1 of 1 cases (workload)"
 [[fault]]
 name = "die_rounded_up"
 build = "python3 tests/faults/round_die.py build/compact/final/pdcch_frontend.def"
-command = "scripts/outline_check --def build/compact/final/pdcch_frontend.def --netlist build/compact/final/pdcch_frontend_synth.v"
+command = "scripts/outline_check --def build/compact/final/pdcch_frontend.def --netlist build/compact/final/pdcch_frontend_synth.v --utilization 0.65 --band 0.65:0.66 --spares build/compact/final/spares.tsv"
 says = "FAIL  die"
-needs = ["build/compact/final/pdcch_frontend.def", "build/compact/final/pdcch_frontend_synth.v"]
+needs = ["build/compact/final/pdcch_frontend.def", "build/compact/final/pdcch_frontend_synth.v", "build/compact/final/spares.tsv"]
+
+# The core sized at 64% starting utilization in place of the derivative's
+# 65%: the die then passes its limit (the plan's review finding on the
+# outline), which the outline check's band of 65% to 66% refuses
+[[fault]]
+name = "core_sized_at_64"
+build = "python3 tests/faults/size_core.py build/compact/final/pdcch_frontend.def --netlist build/compact/final/pdcch_frontend_synth.v --spares build/compact/final/spares.tsv --utilization 0.64"
+command = "scripts/outline_check --def build/compact/final/pdcch_frontend.def --netlist build/compact/final/pdcch_frontend_synth.v --utilization 0.65 --band 0.65:0.66 --spares build/compact/final/spares.tsv"
+says = "FAIL  starting utilization"
+needs = ["build/compact/final/pdcch_frontend.def", "build/compact/final/pdcch_frontend_synth.v", "build/compact/final/spares.tsv"]
+
+# Spare cells: an unused spare moved off its planned site, as a repair or
+# legalization would; a spare gate's input left on no net; and a spare
+# connected into the logic without a row in the list of used spares
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/move_spare.py build/compact/final/pdcch_frontend.def"
+command = "scripts/spare_check --def build/compact/final/pdcch_frontend.def --plan build/compact/final/spares.tsv --used compact/spares_used.tsv --out build/faults/compact/spares"
+says = "moved, location"
+needs = ["build/compact/final/pdcch_frontend.def", "build/compact/final/spares.tsv"]
+
+[[fault]]
+name = "spare_untied"
+build = "python3 tests/faults/untie_spare.py build/compact/final/pdcch_frontend.def"
+command = "scripts/spare_check --def build/compact/final/pdcch_frontend.def --plan build/compact/final/spares.tsv --used compact/spares_used.tsv --out build/faults/compact/spares"
+says = "untied (on no net)"
+needs = ["build/compact/final/pdcch_frontend.def", "build/compact/final/spares.tsv"]
+
+[[fault]]
+name = "spare_connected_unlisted"
+build = "python3 tests/faults/connect_spare.py build/compact/final/pdcch_frontend.def"
+command = "scripts/spare_check --def build/compact/final/pdcch_frontend.def --plan build/compact/final/spares.tsv --used compact/spares_used.tsv --out build/faults/compact/spares"
+says = "connected but not listed"
+needs = ["build/compact/final/pdcch_frontend.def", "build/compact/final/spares.tsv"]
 
 [[fault]]
 name = "port_register_on_clock_root"
@@ -260,9 +294,8 @@ needs = ["build/compact/final/pdcch_frontend.def", "views/eco1/pdcch_frontend_pi
 # name: its RTL reader (signoff 1.6d) names each bit by one flat index
 # (group_sum[23]) where the netlist keeps the word and the bit
 # (group_sum[0][23]). The release runs signoff-11 and signoff-13 paired them
-# on the same netlists. What they feed rests on the check's random runs, and
-# The equivalence checker proves each part's whole final netlist equal to its RTL
-# (make final-equivalence, runs/signoff.rst).
+# on the same netlists. The equivalence checker proves each part's whole
+# final netlist equal to its RTL (make final-equivalence, runs/signoff.rst).
 [[retimed]]
 registers = ["g_lane*.u_equalizer_lane.group_sum*", "g_lane*.u_equalizer_lane.combined*", "g_lane*.u_equalizer_lane.shift_copy*", "g_lane*.u_equalizer_lane.signed_mantissa*", "g_lane*.u_equalizer_lane.normalized*", "g_lane*.u_equalizer_lane.bound_copy*", "u_serving_writer.divisor_copy*", "u_equalizer_control.u_reg_map_builder.group_remainder*"]
 reason = "the rtl check's reader names the bits of these unpacked arrays by a flat index, the netlist by word and bit, so they cannot be paired by name; the equivalence checker proves each final netlist equal to the RTL"
