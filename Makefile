@@ -647,6 +647,7 @@ own-checks-compact: $(COMPACT_APPLIED) $(COMPACT_NETLIST)
 	scripts/hold_classes $(COMPACT_DEF) --max $(HOLD_BUFFERS_MAX) --sram-max $(SRAM_HOLD_BUFFERS_MAX) || status=1; \
 	$(MAKE) --no-print-directory compact-outline-check || status=1; \
 	$(MAKE) --no-print-directory compact-spare-check || status=1; \
+	$(MAKE) --no-print-directory compact-spare-eco-trial > /dev/null || { echo "spare ECO trial FAILED"; status=1; }; \
 	python3 scripts/clock_report.py --def $(COMPACT_DEF) --spef $(COMPACT_SPEF) --out $(COMPACT_FINAL)/clock_report \
 	  --sdc $(COMPACT_FUNC_SDC) --leads --windows $(COMPACT_WINDOWS) --skew-max $(REGISTER_SKEW_MAX) || status=1; \
 	scripts/view_check --views $(COMPACT_VIEWS_FOLDER) --db $(COMPACT_VIEWS_DB) --out $(COMPACT_OWN)/view_check || status=1; \
@@ -672,6 +673,44 @@ COMPACT_SPARE_PLAN ?= $(if $(filter $(COMPACT_DEF),$(COMPACT_SPARE_DEF)),$(COMPA
 compact-spare-check:
 	scripts/spare_check --def $(COMPACT_SPARE_DEF) --plan $(COMPACT_SPARE_PLAN) --used compact/spares_used.tsv \
 	  --out $(COMPACT_OWN)/spares
+
+# The 16 um gap where the two SRAM rows overlap, at global route: the nets
+# whose guides enter it or run through it, and the router's overflow markers
+# in it, of which there must be none
+.PHONY: compact-gap-route
+compact-gap-route:
+	python3 scripts/gap_route.py --def $(COMPACT_RESULTS)/5_1_grt.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  --guides $(COMPACT_RESULTS)/route.guide --congestion $(COMPACT)/orfs/reports/asap7/pdcch_frontend/base/congestion.rpt
+
+# Trial of the spare flops' hook-up before the whole set: a placement with
+# 16 groups in its own work folder (the outline then counts 16 groups' area),
+# with the flow's constraint check after placement, and the early sign-off
+# of its constraints on that placement
+COMPACT_TRIAL := build/compact_trial
+COMPACT_TRIAL_ARGS := $(subst $(COMPACT)/orfs,$(COMPACT_TRIAL)/orfs,$(subst $(COMPACT_FINAL),$(COMPACT_TRIAL)/final,$(COMPACT_LAYOUT_ARGS)))
+.PHONY: compact-spare-trial
+compact-spare-trial: $(COMPACT_NETLIST)
+	$(MAKE) --no-print-directory place $(COMPACT_TRIAL_ARGS) SPARE_GROUPS=16
+	grep "^Constraints:" $(COMPACT_TRIAL)/orfs/logs/asap7/pdcch_frontend/base/3_5_place_dp.log
+	signoff run signoff/pdcch_frontend_compact.toml -j $(SIGNOFF_JOBS) --early \
+	  $(COMPACT_TRIAL)/orfs/results/asap7/pdcch_frontend/base/3_place.def --out build/signoff/early-compact-trial
+
+# A trial metal-only change on a copy of the final layout: the first unused
+# AO22 drives a logic input (tests/faults/connect_spare.py) and is listed as
+# used, so the spare check must pass in its ECO mode and report the coverage
+# that is left
+COMPACT_SPARE_TRIAL := $(COMPACT_OWN)/spare_eco_trial
+.PHONY: compact-spare-eco-trial
+compact-spare-eco-trial:
+	rm -rf $(COMPACT_SPARE_TRIAL)
+	mkdir -p $(COMPACT_SPARE_TRIAL)
+	cp $(COMPACT_DEF) $(COMPACT_SPARE_TRIAL)/pdcch_frontend.def
+	python3 tests/faults/connect_spare.py $(COMPACT_SPARE_TRIAL)/pdcch_frontend.def --spare spare_g00_ao22
+	scripts/spare_check --def $(COMPACT_SPARE_TRIAL)/pdcch_frontend.def --plan $(COMPACT_FINAL)/spares.tsv \
+	  --used tests/faults/spares_used_trial.tsv --eco --out $(COMPACT_SPARE_TRIAL)/spares \
+	  | tee $(COMPACT_SPARE_TRIAL)/spare_check.log
+	grep -q "^SPARE CHECK PASSED: .* 1 used$$" $(COMPACT_SPARE_TRIAL)/spare_check.log
 
 # Hand-off views of the derivative, from its final database
 COMPACT_VIEWS_DB ?= $(COMPACT_RESULTS)/6_final.odb
@@ -708,6 +747,14 @@ compact-power-breakdown:
 
 compact-picture:
 	python3 scripts/layout_picture.py --def $(COMPACT_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out doc/layout_compact.png
+
+# Picture of the derivative's global route: guide demand on M2 to M7 and the
+# router's overflow markers (doc/congestion_compact.png)
+.PHONY: compact-congestion-picture
+compact-congestion-picture:
+	python3 scripts/congestion_picture.py --def $(COMPACT_RESULTS)/5_1_grt.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --guides $(COMPACT_RESULTS)/route.guide --congestion $(COMPACT)/orfs/reports/asap7/pdcch_frontend/base/congestion.rpt \
+	  --out doc/congestion_compact.png
 
 # The derivative's pins: each signal pin on release 1.2's edge, in its order,
 # with its layer and shape (views/eco1), and every pin and strap at the
