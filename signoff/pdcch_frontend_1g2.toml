@@ -245,7 +245,7 @@ name = "release_def_changed"
 build = "python3 tests/faults/round_die.py build/flow/final/pdcch_frontend.def"
 command = "scripts/release_defs_check"
 says = "RELEASE DEF CHECK FAILED: build/flow/final/pdcch_frontend.def (release 1.1) differs"
-needs = ["build/flow/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.def"]
+needs = ["build/flow/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.def", "build/1g2/final/pdcch_frontend.def"]
 
 # A pin of the speed grade moved along its edge, which release 1.2's slot
 # cannot take
