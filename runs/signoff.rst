@@ -716,3 +716,100 @@ in the record runs (base 1,981 s against 1,748 s in signoff-15, eco1 2,594 s aga
 its configuration's run; the checks run side by side. The last to end was ``ir`` in
 release 1.1's run (1,475 s), ``ir`` in release 1.2's (1,686 s) and ``rtl`` in the
 speed grade's (2,375 s).
+
+signoff-18: release 1.4 record, the compact derivative
+------------------------------------------------------
+
+``make signoff-compact SIGNOFF_ARGS=--record`` on commit ``3d8196b``, the derivative's
+part of ``make signoff`` alone, on run compact-1 rebuilt on a new machine (its views
+rebuilt equal to ``views/compact`` byte for byte), in 3,000 s with its views. It wrote
+the 14 figures of ``pdcch_frontend_compact`` to ``runs/signoff.csv``. Every check passed
+but ``faults``, where the planted fault ``release_def_changed`` could not run: its
+command, the release DEF check, now also reads release 1.3's final DEF, which the
+fault's copy of the project lacked (the project is over 3 GB, so large built files are
+copied only when named)::
+
+  PASS  rebuilt      6 of 6 items passed, 1 s
+  PASS  lock         3 of 3 items passed, 1 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 53 s
+  PASS  size         2 of 2 items passed, 61 s
+  PASS  grid         7 of 7 items passed, 68 s
+  PASS  structure    7 of 7 items passed, 77 s
+  PASS  bench        16 of 16 items passed, 120 s
+  PASS  macros       11 of 11 items passed, 140 s
+  PASS  crossings    7 of 7 items passed, 207 s
+  PASS  design       14 of 14 items passed, 262 s
+  PASS  equiv        6 of 6 items passed, 293 s
+  PASS  parasitics   3 of 3 items passed, 309 s
+  PASS  electrical   13 of 13 items passed, 309 s
+  PASS  corners      11 of 11 items passed, 317 s
+  PASS  slack        36 of 36 items passed, 318 s
+  PASS  frozen       2 of 2 items passed, 325 s
+  PASS  coverage     7 of 7 items passed, 336 s
+  PASS  lvs          7 of 7 items passed, 480 s
+  PASS  routing      6 of 6 items passed, 854 s
+  PASS  exceptions   3 of 3 items passed, 1092 s
+  PASS  clocks       16 of 16 items passed, 1093 s
+  PASS  constrained  19 of 19 items passed, 1093 s
+  PASS  sdc          21 of 21 items passed, 1094 s
+  PASS  power        4 of 4 items passed, 1138 s
+  PASS  mutants      2 of 2 items passed, 1157 s
+  PASS  gatesim      24 of 24 items passed, 1169 s
+  PASS  drc          3 of 3 items passed, 1183 s
+  PASS  ir           2 of 2 items passed, 1252 s
+  PASS  rtl          7 of 7 items passed, 2565 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  ERROR faults       20 of 21 items passed, 236 s
+          error release_def_changed: the command fails without the fault: RELEASE DEF CHECK
+          FAILED: build/1g2/final/pdcch_frontend.def (release 1.3) is missing
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_delivery_cycles=4196 synth_cells=82377 die_area_um2=52920 core_area_um2=50911
+    cell_area_um2=16169 wire_length_um=8.0067e+05 power_mw=50.835 period_ns=0.889
+    setup_slack_ns=0.027482 hold_slack_ns=0.011767 timed_endpoints=95826 exceptions=9
+    excepted_endpoints=976 max_delays_ns=1.489
+  SIGNOFF FAIL pdcch_frontend_compact (not signed off): 30 passed; failed: faults; not
+    applicable: antenna, levels, record
+
+Commit ``9720655`` adds release 1.3's final DEF to that fault's files, in the speed
+grade's configuration as well, whose copy of the fault had the same gap since
+``runs/release_defs.tsv`` gained release 1.3's row. ``signoff run --only faults`` then
+passed on both (derivative 21 of 21 in 246 s, speed grade 17 of 17 in 268 s, each with
+its own output folder). The whole derivative's part is signed off by the release run
+below, not by this record run.
+
+The own scripts, ``make own-checks-compact`` on the same build::
+
+  compact sources: RTL, bench and model equal release 1.2's
+  pin check (release 1.2's edge and order, and the derivative's own table): passed
+  lane unit benches: lane_tb and serving_writer_tb passed on the derivative's RTL
+  X CHECK PASSED: 12 cases
+  FANOUT CHECK PASSED: no datapath flop above 24 sinks
+  VT CHECK PASSED: SLVT 3.6% of 93074 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 23000 flops shifted
+  hold_classes: PASS (2729 hold buffers in 4 s)
+  OUTLINE CHECK PASSED
+  SPARE CHECK PASSED: 1280 spares in 80 groups, 0 used
+  (spare ECO trial) SPARE CHECK PASSED: 1280 spares in 80 groups, 1 used
+  clock report: PASS (0 faults; port registers within 30 ps, register skew within 30 ps,
+    SRAM leads in their windows)
+  VIEW CHECK PASSED
+  SRAM GATE PROOF PASSED: 4 units
+  PASS  sram_access: every access of 10 wrappers had its clock edge
+
+Setup +27.5 ps at SS in both modes (shift +230.8 ps), hold +11.8 ps at FF in both modes
+(+30.0 ps at SS, +17.4 ps at TT). Port registers within 6.6 ps of the mean arrival,
+clock skew 27.5 ps, clock slew 28.4 ps at most. IR drop 0.64% on VDD and 0.60% on VSS.
+Workload power 50.84 mW at TT; ``make compact-power-breakdown`` reproduces it exactly
+and gives it by group (README). Coverage 99.25% of lines and 98.69% of branches,
+mutants 30 of 30 and 18 of 20 in control logic (survivors 107 and 108, the two of the
+equalizer control that the verification guide lists), delivery 4,196 cycles on ``workload``, DRC 0,
+LVS clean, no signal above M7. The ``rtl`` check paired the registers behind
+``[[retimed]]`` only by its random cycles (580 of 68,202 compare points), as it did on
+release 1.2; the derivative's synthesized netlist equals release 1.2's byte for byte
+(MD5 ``5cf8d557ac099edc8ea30f7e065ca960``), so the entry stands for the same reason.
+
+The equivalence checker proves the derivative's final netlist, spares included, equal
+to its RTL (``make final_equivalence_compact``, EQUIVALENT, exit 0): the 160 spare flops
+are registers that no output sees.
