@@ -548,6 +548,14 @@ grade-sram-paths:
 	  SRAM_PATHS_LAYOUT=$(GRADE_DEF) SRAM_PATHS_CONSTRAINTS=$(GRADE_FUNC_SDC) SRAM_PATHS_FOLDER=$(GRADE)/sram_paths
 
 # Workload power of the speed grade's sign-off run by group and kind
+# Release 1.2's breakdown, on a sign-off build of the ECO's configuration
+# (build/signoff/eco1, from make signoff or signoff run --only power), which
+# the derivative's breakdown stands beside
+.PHONY: eco1-power-breakdown
+eco1-power-breakdown:
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/eco1 POWER_FOLDER=$(ECO1)/power \
+	  POWER_CONFIG=signoff/pdcch_frontend_eco1.toml
+
 .PHONY: grade-power-breakdown
 grade-power-breakdown:
 	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/1g2 POWER_FOLDER=$(GRADE)/power \
