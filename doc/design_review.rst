@@ -468,3 +468,81 @@ restated at 833 ps. Run names are those of ``runs/grade_1g2.rst`` and
        1.2's 13,382 um2; the rest of the timing is taken in layout.
      - ``scripts/outline_check`` on the speed grade's floorplan and netlist, before
        layout (``runs/grade_1g2.rst``) and in ``make own-checks-grade`` (signoff-16)
+
+Release 1.4 review
+------------------
+
+The plan for release 1.4 (a compact derivative of release 1.2's function in a die of at
+most 53,600 um2, with spare cells) was reviewed before the work (DR-30 to DR-33). Run
+names are those of ``runs/compact.rst`` and ``runs/signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - About 200 spare scan flops with clock, D, SI and SE on tie cells are unclocked
+       registers: about 800 unconstrained endpoint pins stop the flow's constraint
+       check after detailed placement and fail sign-off's constrained check, and the
+       flops break the layout check's rules that every scan flop sits on a chain and
+       that ``scan_en`` reaches every scan enable.
+     - high
+     - Each spare flop (two a group, 160 in all) is an ordinary timed register:
+       ``compact/spare_cells.tcl`` clocks it from ``core_clk`` before the tree is built,
+       so the tree builder puts it on an ungated leaf of the register tree; it holds
+       its state through an inverter from QN back to D and SI, and its SE is on
+       ``scan_en``. It stays off the chains, and the layout check
+       (``scripts/check_layout.py``) and ``scripts/scan_check`` exempt spares by
+       their name (``spare_g<group>_<type>``) and count them apart.
+     - The trial with 16 groups (``make compact-spare-trial``): the flow's constraint
+       check after detailed placement ("every endpoint, clock pin and port is timed")
+       and ``signoff run --early`` (constrained 19 of 19); the same on the whole set of
+       80 groups (compact-1's placement, CI's early step); the clock report's register
+       skew and the ``structure``, ``clocks`` and ``slack`` checks of signoff-18
+   * - DR-31
+     - The kit has no 2:1 mux, so a MUX2 spare type has no cell and its 25 um rule
+       fails everywhere; a register deep in an SRAM pin channel is about 85 um from
+       the nearest row outside the channel's blockage.
+     - moderate
+     - Each spare type is a kit cell, with an AO22 and an inverter in place of the mux
+       (``compact/spare_types.tcl``), and the group area counted into the outline. A
+       group stands at the open end of each of the five pin channels; the distance
+       rule covers the logic rows, and the cells in the channels are reported on
+       their own.
+     - ``scripts/spare_check`` on the first placement (CI's placement step) and on the
+       final layout in ``make own-checks-compact``: worst 21.5 um of 25 over all
+       types on compact-1, each channel's mouth group within 2.5 um, the channel
+       cells reported at 41.5 to 86.2 um
+   * - DR-32
+     - A later metal-only fix that connects a spare leaves an input of a cell named as
+       a spare untied, or drives logic from it, and the spare check fails the first
+       ECO that uses a spare.
+     - moderate
+     - An ECO lists the spares it uses in ``compact/spares_used.tsv`` (name and
+       reason). The check judges ties, size, place and connections on unused spares
+       only, applies the distance rule on the base layout and, with ``--eco``, reports
+       the coverage that is left.
+     - The planted faults ``spare_connected_unlisted``, ``spare_untied`` and
+       ``spare_moved`` of ``signoff/pdcch_frontend_compact.toml``, which the check
+       fails; ``make compact-spare-eco-trial`` (a spare AO22 wired into the logic and
+       listed, which passes with the coverage left) in ``make own-checks-compact``
+   * - DR-33
+     - The requirements' 53% starting utilization needs a die of about 64,700 um2 for
+       this netlist, so 65% replaced it without being said; a core sized at 64.0%,
+       inside a 1% band, gives a die of 53,790 um2 over the limit, which is crossed
+       at 64.24%.
+     - moderate
+     - 65% is the derivative's own target, with its reason in the specification
+       (Clocking and floorplan), Floorplan and placement (The compact derivative) and
+       the README. ``compact/outline.tcl`` rounds
+       the core down to whole sites and rows, which keeps it at or just above 65%
+       (65.08%, die 52,920 um2), and the outline check takes 65% to 66% for this
+       part.
+     - ``make compact-outline-check`` on the floorplan in ``make own-checks-compact``,
+       and the planted fault ``core_sized_at_64`` (64.08%, die 53,729 um2), which the
+       check fails on its starting utilization

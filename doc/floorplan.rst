@@ -263,3 +263,99 @@ the speed grade judges. The rooms come from the placement, and routing takes par
 them (86.5 ps of the aggressor memory's 166.3 ps on run 1g2-7), so the routed write slack at SS in
 ``make grade-sram-paths`` is the figure that holds the 20 ps floor; sign-off's own slack
 check judges it again.
+
+The compact derivative
+----------------------
+
+The compact derivative ``pdcch_frontend_compact`` (release 1.4) is laid out by
+``make compact-place`` to ``make compact-final`` under ``build/compact``, with
+``compact/config.mk``, which reads ``flow/config.mk`` and names only what differs. Its
+netlist is release 1.2's, and the modem's slot for it is a sixth smaller than release
+1.2's die, so the outline and everything that follows from it are planned again. Each
+plan below was judged at global placement and global route (``runs/compact.rst``)
+before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Item
+     - Compact derivative
+     - Reason
+   * - Outline
+     - ``compact/outline.tcl`` sizes the core at 65% starting utilization and 3:2,
+       counting the synthesized cells (13,382 um2), the spare cells (80 groups,
+       150 um2) and the SRAMs (19,599 um2), and rounds it down to whole sites and
+       rows: core 276.48 x 184.14 um (65.08%), die 280.80 x 188.46 um (52,920 um2)
+     - 65% is this part's own target, in place of the 53% of the other parts
+       (specification, Floorplan): the die limit of 53,600 um2 is crossed below
+       64.24%, so the outline check takes 65% to 66% for this part (DR-33)
+   * - SRAM rows
+     - Release 1.1's arrangement (``flow/macro_placement.tcl``): the south row
+       (statistics, aggressor and the four tone memories, 204.4 um) along the south
+       edge from the west, the north row (serving and the three LLR memories,
+       86.9 um) at the east end of the north edge. In the lower core the rows
+       overlap from x = 191.7 to 206.6 um with a gap of 16.1 um between them,
+       against 35.6 um in release 1.1
+     - The data flow is unchanged: tones and the serving cell's input enter on the
+       west edge and are written into the south row's memories, the logic fills the
+       rows north of them, and the combiner reads the LLR memories beside the east
+       edge's ``soft_*`` pins. At global route 1,126 nets enter the gap and
+       89 run through it, with no overflow in it (``make compact-gap-route``)
+   * - Channels and blockages
+     - Release 1.1's widths (10, 14 and 14 um in the south row, 10 and 10 um in the
+       north row), each under a soft placement blockage
+     - A channel's width follows from its macros' pins and the interface registers
+       and hold buffers that stand in it, not from the core's size; compact-1 has 92
+       hold buffers on SRAM inputs, against the ceiling of 285
+   * - Placement density
+     - ``PLACE_DENSITY`` 0.70, against 0.62
+     - The free rows now fill to about 65% (about 24,700 um2 of rows for the final
+       layout's 16,000 um2 of cells), so the target must lie above that fill, with
+       room for the tree, the repairs and the hold buffers
+   * - Pins
+     - Every pin keeps release 1.2's edge, layer, shape and order along its edge
+       (``compact/pin_placement.tcl``); the offsets on the west and north edges scale
+       with the edge, the east pins go to the stretch of the east edge below the north
+       SRAM row, and only pins past an end of an edge are pushed back, so the clocks
+       and resets stand within 9 um of the middle of the north edge. The pin table
+       in ``views/compact`` gives the offsets
+     - The modem's routing to the block keeps its order (the ``[frozen]`` ports and
+       pin order of sign-off); one shift for a whole edge moved ``core_rst_n``
+       12.7 um from the middle and failed the layout check (``runs/compact.rst``)
+   * - Power grid
+     - Release 1.1's grid (``flow/power_grid.tcl``), with the same widths and pitches
+     - The straps' pitch is fixed in um, so the smaller die keeps the same density of
+       straps and feed points per area; IR drop is judged by sign-off on the final
+       layout (``runs/compact.rst``)
+   * - Spare cells
+     - ``compact/spare_cells.tcl`` after global placement: one group at the open end
+       of each of the five pin channels, the other 75 evenly along ten lines across
+       the free rows, each group fixed, with inputs tied and outputs open (DR-30,
+       DR-31)
+     - No logic cell in the rows lies farther than about 25 um from a spare of each
+       type; the groups are placed before the detailed placer, which moves the logic
+       off them, and after the scan stitch, which would take the spare flops into
+       the chains
+   * - Scan and clock tree
+     - Release 1.1's swap and stitch, the speed grade's order step
+       (``grade_1g2/scan_order.tcl``), and the speed grade's tree bound of 25 ps with
+       the SRAM clock leads planned for this layout (``compact/sram_clock.tcl``, read
+       by ``compact/clock_finish.tcl``, which also sets the spare flops
+       ``dont_touch`` once they hang on the tree)
+     - Release 1.1's order step stopped on a clock inverter and moved a chain end's
+       shared repeater in the speed grade's runs; the tree builder stops on a held
+       sink, so the spare flops are held only after the tree
+
+The picture shows the global route of compact-1 (``make compact-congestion-picture``):
+the mean count of nets on each layer of each gcell, M2 to M7, from dark blue (none) to
+yellow (16, the capacity that the router gives most gcell edges), the SRAMs in grey and
+the router's 21 overflow markers in red: 12 in the south-east logic beside the
+combiner's pins (x 244 to 256 um), 8 just above the tone memories (x 99 to 132 um), one
+in the channel between the serving and the first LLR memory, and none in the gap
+between the rows. Each is one or two tracks over capacity on one gcell edge (usage 24.5%
+of all tracks, M4 the fullest layer at 35.1%), and detailed routing ended with no
+violation.
+
+.. image:: congestion_compact.png
+   :alt: Global route demand of the compact derivative, with the overflow markers

@@ -256,6 +256,18 @@ for it unchanged, so it decodes the same control region in 833/889 of the time: 
 4,196 cycles of the ``workload`` run take 3.50 us instead of 3.73 us. Its lead windows
 come from its own placement (:doc:`floorplan`, ``grade_1g2/lead_windows.tsv``).
 
+The compact derivative ``pdcch_frontend_compact`` (release 1.4) is release 1.2's
+function, RTL, constraints, ports and pin order, closed at 889 ps in a die of at most
+53,600 um2, a sixth below release 1.2's 64,373 um2, because the modem's next floorplan
+gives each carrier a slot a sixth smaller. Its core is sized at 65% starting
+utilization, counting the synthesized cells, the spare cells and the macros, at 3:2.
+65% is this part's own target and replaces the 53% of the requirements for it alone: at
+53% the same netlist needs a die of about 64,700 um2, and the die limit is crossed below
+64.24%, so the outline check takes 65% to 66% for this part. It holds spare cells, about
+1% of the standard cell area in groups over the logic rows, for a later fix in the metal
+layers alone (:doc:`integration`, Metal-only fixes). Every cycle count of this
+specification holds for it unchanged.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -1064,3 +1064,18 @@ The ``equiv`` check found a real fault on the speed grade's run 1g2-5: release 1
 scan order step had rewired the hold path of the last flop of a scan chain, and the
 bench failed on that final netlist. The speed grade reads a mended copy of the step
 (``runs/grade_1g2.rst``).
+
+The compact derivative
+----------------------
+
+The compact derivative of release 1.4 has no RTL of its own either: ``make
+compact-sources`` copies release 1.2's patched sources into ``build/compact/src``, and
+``make compact-sources-check`` finds every RTL, bench and model file equal to release
+1.2's. Its configuration runs the same bench runs, coverage, mutants, ``gatesim``,
+``equiv`` and ``rtl`` on that copy and on the derivative's netlists (signoff-18: 99.25%
+of lines, 98.69% of branches, 30 of 30 and 18 of 20 mutants, with the two survivors
+above), and ``make own-checks-compact`` adds the X check, the SRAM gate proof and access
+check, the lane unit benches and the scan shift through every chain, with the 160 spare
+flops counted apart. The spare flops are registers that no output sees: the equivalence
+checker proves the derivative's final netlist, spares included, equal to its RTL
+(``make final_equivalence_compact``).
