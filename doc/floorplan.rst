@@ -318,7 +318,7 @@ before detailed routing.
        (``compact/pin_placement.tcl``); the offsets on the west and north edges scale
        with the edge, the east pins go to the stretch of the east edge below the north
        SRAM row, and only pins past an end of an edge are pushed back, so the clocks
-       and resets stand within 9 um of the middle of the north edge. The pin table
+       and resets stand within 9.4 um of the middle of the north edge. The pin table
        in ``views/compact`` gives the offsets
      - The modem's routing to the block keeps its order (the ``[frozen]`` ports and
        pin order of sign-off); one shift for a whole edge moved ``core_rst_n``

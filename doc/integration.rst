@@ -20,41 +20,71 @@ interchangeable in the floorplan.
 Which part to place
 -------------------
 
-Release 1.3 adds a second part for the same slot. Both parts have release 1.2's
-function (the same RTL, registers and software rules), outline, pins, pin order and
-supply straps, so the modem's floorplan takes either in the same place. The speed
-grade's figures come from its record run signoff-16; its release run signoff-17, from a
-clean checkout of release 1.3's commit, gave the same figures on the same final
-layout.
+Release 1.3 adds a second part for the same slot, and release 1.4 a third part for a
+smaller slot. All three have release 1.2's function (the same RTL, registers and
+software rules), ports and pin order along each edge. The speed grade also keeps
+release 1.2's outline, pin offsets and supply straps, so the modem's floorplan takes
+either in the same place; the compact part has an outline and pin offsets of its own.
+The speed grade's figures come from its record run signoff-16, the compact part's from
+its record run signoff-18; their release runs signoff-17 and signoff-19, each from a
+clean checkout of its release's commit, gave the same figures on the same final
+layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - 
      - ``pdcch_frontend`` (release 1.2)
      - ``pdcch_frontend_1g2`` (release 1.3)
+     - ``pdcch_frontend_compact`` (release 1.4)
+   * - Die (um)
+     - 309.64 x 207.90 (64,373 um2)
+     - 309.64 x 207.90 (64,373 um2)
+     - 280.80 x 188.46 (52,920 um2)
    * - Core clock at SS
      - 889 ps (1.125 GHz)
      - 833 ps (1.2 GHz)
+     - 889 ps (1.125 GHz)
    * - Port budgets of ``core_clk`` (in, out)
      - ``tone_*`` 400, ``serving_*`` 445, ``soft_*`` 578 ps
      - ``tone_*`` 375, ``serving_*`` 417, ``soft_*`` 542 ps
+     - ``tone_*`` 400, ``serving_*`` 445, ``soft_*`` 578 ps
    * - PDCCH phase of a 20 MHz, CFI 3 region (4,196 cycles)
      - 3.73 us
      - 3.50 us
+     - 3.73 us
    * - Setup at SS, hold at FF (sign-off)
      - +25.9 ps, +10.1 ps (signoff-12)
      - +24.4 ps, +11.7 ps (signoff-16, signoff-17)
+     - +27.5 ps, +11.8 ps (signoff-18)
    * - Workload power at TT
      - 50.1 mW (signoff-12)
      - 51.6 mW (signoff-16, signoff-17)
+     - 50.8 mW (signoff-18)
    * - ``core_clk`` insertion, mean at SS, TT, FF
      - 277.2, 209.1, 171.0 ps
      - 238.4, 183.8, 154.5 ps
+     - 291.4, 216.4, 174.0 ps
+   * - ``fabric_clk`` insertion, mean at SS, TT, FF
+     - 125.5, 91.6, 72.4 ps
+     - 117.5, 90.7, 76.1 ps
+     - 166.6, 121.5, 95.4 ps
+   * - Spare cells for metal-only fixes
+     - none
+     - none
+     - 80 groups (Metal-only fixes, below)
    * - Views
      - ``views/eco1/``
      - ``views/1g2/``
+     - ``views/compact/``
+
+Place the compact part where the modem's floorplan gives a carrier the smaller slot. It
+runs at release 1.2's clock and port budgets, so its neighbours see release 1.2's
+timing, but its clock insertion is about 14 ps longer on ``core_clk`` and 41 ps longer
+on ``fabric_clk`` at SS, and its pins stand at other offsets (Pins and placement), so
+the modem's tree and routing are balanced and drawn to the part that it places, from
+that part's own views.
 
 Place the release 1.2 part where the FFT, the channel estimator and the Viterbi decoder
 run at 889 ps or slower, and the 1.2 GHz part where they run at 833 ps, as in modem
@@ -71,8 +101,9 @@ not a sign-off of the part against release 1.2's constraints. Its
 ``core_clk`` insertion is about 40 ps shorter at SS, so the modem's tree must be
 balanced to the part that it places, from that part's own constraints
 (``views/1g2/pdcch_frontend.sdc`` holds its mean arrivals). The rest of this page
-describes release 1.2's part; the speed grade differs as the table says and as its
-views give.
+describes release 1.2's part; the speed grade and the compact part differ as the table
+says and as their views give, and the compact part's pin offsets as Pins and placement
+gives.
 
 Views
 -----
@@ -216,6 +247,41 @@ from the south end of the west and east edges.
      - ``core_clk``, ``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``
      - M5
      - 144.9 to 164.7, within 10 um of the middle
+
+The compact part keeps every pin's edge, layer, shape and order along its edge, at its
+own offsets (``views/compact/pdcch_frontend_pins.tsv``, from run compact-1's final DEF):
+
+.. list-table:: Pins by edge of the compact part (make compact-views)
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Ports
+     - Layer
+     - Offsets (um)
+   * - West
+     - ``tone_*`` (58), ``serving_*`` (51)
+     - M4
+     - 104.0 to 185.5
+   * - West
+     - ``scan_in``, ``scan_out`` (16), ``scan_en``
+     - M4
+     - 11.1 to 162.0
+   * - East
+     - ``soft_*`` (38)
+     - M4
+     - 37.8 to 98.1, below the north SRAM row
+   * - North
+     - ``ahb_*`` (93)
+     - M5
+     - 3.0 to 111.8
+   * - North
+     - ``core_clk``, ``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``
+     - M5
+     - 131.0 to 149.4, within 10 um of the middle
+
+Its supply pins are the M8 and M9 straps of release 1.1's grid at the same pitches,
+cut to the smaller die (9 straps of each rail on M8 and 13 on M9).
 
 The four instances stand in one column with their west edges on one line facing
 the FFT and their east edges facing the Viterbi decoder. The AHB bus and the
@@ -489,6 +555,45 @@ A commit between symbol 13 and the DMRS estimates, a repeated or falling PRB lis
 and a missing symbol 5 or 12 no longer limit the block. Their behaviour is
 specified, and :doc:`design_review` lists how each was designed out.
 
+Metal-only fixes
+----------------
+
+The compact part carries 80 groups of spare cells, so that a later logic fix can be
+made by changing the metal layers alone, keeping every transistor layer of the part.
+Each group holds, in this order along its row, a tie-low cell, a scan flop (SDFHx1)
+with its hold inverter, NAND2, NOR2, AOI22, OAI22, AO22, XOR2, three inverters, a
+buffer, a second scan flop with its hold inverter and a tie-high cell, all x1 cells
+but the BUFx2. Instances are named ``spare_g<group>_<type>`` (``spare_g17_xor2``,
+``spare_g17_flop1``); the final DEF places them, and ``make compact-final`` writes
+their planned places to ``build/compact/final/spares.tsv``. Five groups stand at the
+mouths of the SRAM pin channels, and the other 75 across the logic rows, so that no
+logic cell in the rows is farther than 21.5 um from a spare of each type.
+
+- Unused gates have every input on their group's tie-low net and their outputs open.
+  To use one, take its inputs off the tie net, wire them and its output into the
+  logic, and remove the cut wire of the old driver where the new cell replaces it. The
+  kit has no 2:1 mux: the AO22 with one of the group's inverters on the select makes
+  one (Y = A1 A2 + B1 B2, with the select on A2 and its inverse on B2).
+- Unused flops are ordinary timed registers on ungated ``core_clk`` leaves, with SE on
+  ``scan_en`` and D and SI fed from their own output through the hold inverter, so
+  they hold their state. Use one by moving D alone to the new data; the clock, scan
+  enable and SI stay as they are, so the flop stays off the scan chains and its
+  clock and scan timing do not change. SDFHx1 has only QN: the new logic takes the
+  inverted output. The flops have no reset.
+- List each spare that the fix uses, with its reason, in ``compact/spares_used.tsv``.
+  ``scripts/spare_check`` then judges ties, size, place and connections on the unused
+  spares only, and with ``--eco`` reports the coverage that is left for the next fix.
+  A spare that a fix wires without listing it fails the check, as does an unused
+  spare that a repair resized or moved. ``make compact-spare-eco-trial`` tries this on
+  a copy of the final layout: one AO22 wired into the logic and listed.
+- The sign-off configuration needs no entry for the spare cells: signoff-18 passed
+  every check with them in place. An ECO's configuration keeps the planted faults of
+  the spare check.
+
+The spares are fixed at placement and kept out of the repairs, the threshold voltage
+stage and the fill, so every final layout of the part has them where the plan puts
+them. No fix has yet been made with them on a routed layout.
+
 What is open
 ------------
 
@@ -501,3 +606,5 @@ What is open
   that wrote them. OpenSTA reads the models in the check, but its own flat figures
   were compared at SS by hand only, and differ as said under Views.
 - Placement in MX has not been tried.
+- The compact part's metal-only fix with the spares is tried on a copy of the final DEF
+  only, not routed.

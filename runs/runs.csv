@@ -30,3 +30,5 @@ eco1-1,ECO final,82387 (patched synthesis),20.1,0.0,11.1,,0,35718,"carrier indic
 1g2-5,final,83210 (speed grade synthesis),20.0,0.0,12.2,,0,35735,"pins fixed at the floorplan, equal to release 1.2's table; placement -46.3 ps (TNS -1000.1), ECO stage +25.5/+12.3, threshold voltage stage to the 20 ps floor; register skew 18.7 ps, leads 45.8-84.3 ps, 1604 hold buffers (1 on an SRAM input), SLVT 7.7%; signoff-15 failed equiv: two registers' next states changed by release 1.1's scan order step at the ends of the chains, bench fails on the final netlist"
 1g2-6,final,83210 (speed grade synthesis),20.2,0.0,12.3,,0,,"as 1g2-5 with the timing repair keeping logic and pin order (no rebuilt cones): the same two registers still differed; discarded"
 1g2-7,final,83210 (speed grade synthesis),20.0,0.0,12.1,,0,35723,"1g2-5's placement; the speed grade's scan order step moves only the scan_out port's own repeaters at the chain ends; equiv passes, the equivalence checker EQUIVALENT to the RTL; register skew 19.0 ps, port registers within 9.5 ps, leads 45.8-87.8 ps in their windows, routed write slack at least 34.0 ps, 1598 hold buffers (6 on SRAM inputs), SLVT 8.2% of 91315 cells"
+compact-trial,detailed placement,82387 (release 1.2's synthesis),-29.1,-349.8,-20.9,,not routed,35312,"the compact derivative's outline with 16 spare groups in place of 80 (make compact-spare-trial); the flow's constraint check after placement times every endpoint, clock pin and port, and signoff run --early passes (constrained 19 of 19): the spare flops' hook-up (DR-30) before the whole set"
+compact-1,final,82387 (release 1.2's synthesis),20.1,0.0,12.2,22 tracks on 22 gcell edges,0,35950,"the compact derivative: core 276.48 x 184.14 um at 65.08% with 80 spare groups, PLACE_DENSITY 0.70, pins spread in release 1.2's order; first placement +0.6 ps setup, -21.0 ps hold; register skew 28.9 ps, port registers within 7.6 ps, leads 36.1-72.0 ps in their windows, 2729 hold buffers (92 on SRAM inputs), SLVT 3.6% of 93074 cells; signoff-18 +27.5 ps setup, +11.8 ps hold, 50.8 mW"
