@@ -99,7 +99,23 @@ Placement path classes (setup at SS, hold at FF, with ideal clocks):
    soft_ready                 setup     87.0 ps  hold     26.7 ps
 
 The lead windows (``compact/lead_windows.tsv``, ``make compact-lead-windows``) run from
-35 ps to each macro's write room less the 20 ps floor. The tightest is
+35 ps to each macro's write room less the 20 ps floor. Write rooms at the first
+placement (write setup slack at SS with ideal clocks), in ps:
+
+.. code-block:: text
+
+   macro              write room   window
+   u_aggressor_ram         124.6   35 to 104.6
+   u_statistics_ram        156.5   35 to 136.5
+   u_tone_ram_3            208.6   35 to 188.6
+   u_tone_ram_2            210.9   35 to 190.9
+   u_llr_ram_1             229.2   35 to 209.2
+   u_serving_ram           233.6   35 to 213.6
+   u_llr_ram_0             236.8   35 to 216.8
+   u_tone_ram_1            244.6   35 to 224.6
+   u_tone_ram_0            256.8   35 to 236.8
+   u_llr_ram_2             482.8   35 to 462.8
+ The tightest is
 ``u_aggressor_ram`` at 104.6 ps. Its lead of 36.1 ps at SS is 1.1 ps inside the lower
 end.
 
