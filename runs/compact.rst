@@ -115,8 +115,8 @@ placement (write setup slack at SS with ideal clocks), in ps:
    u_tone_ram_1            244.6   35 to 224.6
    u_tone_ram_0            256.8   35 to 236.8
    u_llr_ram_2             482.8   35 to 462.8
- The tightest is
-``u_aggressor_ram`` at 104.6 ps. Its lead of 36.1 ps at SS is 1.1 ps inside the lower
+
+The tightest is ``u_aggressor_ram``, whose window ends at 104.6 ps. Its lead of 36.1 ps at SS is 1.1 ps inside the lower
 end.
 
 Checks run on compact-1, each passing: the clock report with leads and windows, the
