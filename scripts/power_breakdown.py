@@ -75,8 +75,12 @@ def read_config(path):
         config = tomllib.load(handle)
     macro_mw = dict(config.get("power", {}).get("macro_mw", {}))
     # Take the include from the project root, as the sign-off command does
-    if "include" in config:
-        included = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(path))), config["include"])
+    # (one file or a list of files)
+    includes = config.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    for name in includes:
+        included = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(path))), name)
         if not os.path.isfile(included):
             raise Failure(f"missing input {included}")
         with open(included, "rb") as handle:
