@@ -813,3 +813,54 @@ release 1.2; the derivative's synthesized netlist equals release 1.2's byte for 
 The equivalence checker proves the derivative's final netlist, spares included, equal
 to its RTL (``make final_equivalence_compact``, EQUIVALENT, exit 0): the 160 spare flops
 are registers that no output sees.
+
+signoff-19: release 1.4 (route-14, the ECO layout, the speed grade and the compact part)
+----------------------------------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``ef49e7e`` with
+an empty build folder, in 3 h 41 min (13,282 s): each part's synthesis and layout, the
+release DEF check, then the four parts. The three earlier releases' final DEFs equalled
+their records (``RELEASE DEF CHECK PASSED: 3 final DEFs equal their records``), and the
+compact part's final DEF equals compact-1's (MD5 ``1822df7c1b1477f79038cd705d346053``)::
+
+  SIGNOFF PASS pdcch_frontend: 30 passed; not applicable: lock, frozen, antenna, levels
+  signoff: part base took 2676 s, status 0
+  SIGNOFF PASS pdcch_frontend_eco1: 31 passed; not applicable: lock, antenna, levels
+  signoff: part eco1 took 3328 s, status 0
+  SIGNOFF PASS pdcch_frontend_1g2: 31 passed; not applicable: lock, antenna, levels
+  signoff: part grade took 2928 s, status 0
+  SIGNOFF PASS pdcch_frontend_compact: 31 passed; not applicable: lock, antenna, levels
+  signoff: part compact took 3237 s, status 0
+  signoff: every part passed: base eco1 grade compact
+
+Each configuration's ``record`` check passed 16 of 16 items against ``runs/signoff.csv``:
+release 1.1's and 1.2's figures equal signoff-9's and signoff-12's, the speed grade's
+signoff-16's and the compact part's signoff-18's. The compact part's ``faults`` check
+passed 21 of 21 (signoff-18 had lacked one file there). Every own script passed on all
+four layouts; the compact part's own scripts::
+
+  compact sources: RTL, bench and model equal release 1.2's
+  pin check: every signal pin of build/compact/final/pdcch_frontend.def is on release
+    1.2's edge, in its order, with its layer and shape
+  pin check: every pin and strap of build/compact/final/pdcch_frontend.def equals the
+    derivative's table
+  lane unit benches: lane_tb and serving_writer_tb passed on the derivative's RTL
+  X CHECK PASSED: 12 cases
+  FANOUT CHECK PASSED: no datapath flop above 24 sinks
+  VT CHECK PASSED: SLVT 3.6% of 93074 cells, limit 35%
+  SCAN CHECK PASSED: 8 chains, 23000 flops shifted
+  hold_classes: PASS (2729 hold buffers in 5 s)
+  OUTLINE CHECK PASSED
+  SPARE CHECK PASSED: 1280 spares in 80 groups, 0 used
+  (the spare ECO trial passed: no failure line)
+  clock report: PASS (0 faults; port registers within 30 ps, register skew within 30 ps,
+    SRAM leads in their windows)
+  VIEW CHECK PASSED
+  SRAM GATE PROOF PASSED: 4 units
+  PASS  sram_access: every access of 10 wrappers had its clock edge
+
+The part times are longer than in the record runs (base 2,676 s against 1,981 s in
+signoff-17; the compact part's 3,237 s against signoff-18's 3,000 s), and each holds its
+part's make of the views; the ``rtl`` check is the last to end in each part (about
+2,600 s). ``make eco1-power-breakdown`` on this run's build of release 1.2 gives its
+power by group, 50.147 mW as sign-off gives it (README).
