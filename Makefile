@@ -358,6 +358,7 @@ own-checks:
 	scripts/view_check --views $(VIEWS_FOLDER) --db $(VIEWS_DB) || status=1; \
 	scripts/sram_gate_proof || status=1; \
 	scripts/sram_access || status=1; \
+	$(MAKE) --no-print-directory final_equivalence_base || status=1; \
 	exit $$status
 
 # Hand-off views from the final database, which a later step such as an ECO
@@ -427,6 +428,7 @@ own-checks-eco1: $(ECO1_APPLIED) $(ECO1_NETLIST)
 	scripts/sram_gate_proof --design $(ECO1_DESIGN) --out $(ECO1_OWN)/sram_gate_proof || status=1; \
 	scripts/sram_access --design $(ECO1_DESIGN) --out $(ECO1_OWN)/sram_access || status=1; \
 	scripts/eco1_equivalence || status=1; \
+	$(MAKE) --no-print-directory final_equivalence_eco1 || status=1; \
 	exit $$status
 
 # Hand-off views of the ECO, from the final database of its flow variant
@@ -514,6 +516,7 @@ own-checks-grade: $(GRADE_APPLIED) $(GRADE_NETLIST)
 	scripts/view_check --views $(GRADE_VIEWS_FOLDER) --db $(GRADE_VIEWS_DB) --out $(GRADE_OWN)/view_check || status=1; \
 	scripts/sram_gate_proof --design $(GRADE_DESIGN) --out $(GRADE_OWN)/sram_gate_proof || status=1; \
 	scripts/sram_access --design $(GRADE_DESIGN) --out $(GRADE_OWN)/sram_access || status=1; \
+	$(MAKE) --no-print-directory final_equivalence_grade || status=1; \
 	exit $$status
 
 # Hand-off views of the speed grade, from its final database, with its own
@@ -661,6 +664,7 @@ own-checks-compact: $(COMPACT_APPLIED) $(COMPACT_NETLIST)
 	scripts/view_check --views $(COMPACT_VIEWS_FOLDER) --db $(COMPACT_VIEWS_DB) --out $(COMPACT_OWN)/view_check || status=1; \
 	scripts/sram_gate_proof --design $(COMPACT_DESIGN) --out $(COMPACT_OWN)/sram_gate_proof || status=1; \
 	scripts/sram_access --design $(COMPACT_DESIGN) --out $(COMPACT_OWN)/sram_access || status=1; \
+	$(MAKE) --no-print-directory final_equivalence_compact || status=1; \
 	exit $$status
 
 # At most 285 hold buffers at SRAM inputs, release 1.0's count

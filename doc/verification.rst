@@ -1053,12 +1053,14 @@ and compares its final netlist with the synthesized one (``equiv``) and with the
 (``rtl``). ``make own-checks-grade`` adds the X check, the SRAM gate proof and access
 check and the lane unit benches on the copy.
 
-``make final-equivalence`` proves with the equivalence checker that the final netlist of each part
-equals its RTL: release 1.1's route-14, the ECO layout with the patched copy, and the
-speed grade with its copy (``tools/README.rst``). It stands beside the ``rtl`` check,
-whose RTL reader in the sign-off command's version 1.6d cannot pair the registers of
-unpacked arrays of vectors by name; the three configurations list those arrays under
-``[[retimed]]`` (``runs/signoff.rst``, signoff-14).
+The equivalence checker proves that the final netlist of each part equals its RTL:
+release 1.1's final layout with ``rtl/``, the ECO layout with the patched copy, and the
+speed grade and the derivative with their copies (``tools/README.rst``). Each part's own
+checks run this proof (``final_equivalence_base``, ``_eco1``, ``_grade`` and
+``_compact``), so ``make signoff`` fails on a difference, an undecided proof or a proof
+that cannot run. It stands beside the ``rtl`` check, whose RTL reader in the sign-off
+command's version 1.6d cannot pair the registers of unpacked arrays of vectors by name.
+The four configurations list those arrays under ``[[retimed]]``, and nothing else.
 
 The ``equiv`` check found a real fault on the speed grade's run 1g2-5: release 1.1's
 scan order step had rewired the hold path of the last flop of a scan chain, and the

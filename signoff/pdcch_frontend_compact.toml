@@ -293,9 +293,9 @@ needs = ["build/compact/final/pdcch_frontend.def", "views/eco1/pdcch_frontend_pi
 # Registers of unpacked arrays of vectors that the rtl check cannot pair by
 # name: its RTL reader (signoff 1.6d) names each bit by one flat index
 # (group_sum[23]) where the netlist keeps the word and the bit
-# (group_sum[0][23]). The release runs signoff-11 and signoff-13 paired them
-# on the same netlists. The equivalence checker proves each part's whole
-# final netlist equal to its RTL (make final-equivalence, runs/signoff.rst).
+# (group_sum[0][23]). The equivalence checker proves the part's whole final
+# netlist equal to its RTL in the own checks that make signoff runs after
+# this configuration, and a difference or an undecided proof fails them.
 [[retimed]]
-registers = ["g_lane*.u_equalizer_lane.group_sum*", "g_lane*.u_equalizer_lane.combined*", "g_lane*.u_equalizer_lane.shift_copy*", "g_lane*.u_equalizer_lane.signed_mantissa*", "g_lane*.u_equalizer_lane.normalized*", "g_lane*.u_equalizer_lane.bound_copy*", "u_serving_writer.divisor_copy*", "u_equalizer_control.u_reg_map_builder.group_remainder*"]
+registers = ["g_lane*.u_equalizer_lane.group_sum*", "g_lane*.u_equalizer_lane.combined*", "g_lane*.u_equalizer_lane.shift_copy*", "g_lane*.u_equalizer_lane.signed_mantissa*", "g_lane*.u_equalizer_lane.normalized*", "g_lane*.u_equalizer_lane.bound_copy*", "u_serving_writer.divisor_copy*"]
 reason = "the rtl check's reader names the bits of these unpacked arrays by a flat index, the netlist by word and bit, so they cannot be paired by name; the equivalence checker proves each final netlist equal to the RTL"
