@@ -93,8 +93,10 @@ and is kept in bank ``i`` at entry ``t``. The gearbox writes at most 16 LLRs a c
 one bank and in a group of 16 entries starting at a multiple of 16, so every LLR lane always
 writes the same entries.
 
-The first pass over the buffer writes each LLR, and later passes add to it. Sums saturate at
-12 bits, which can only happen for EPDCCH with more than 16 repetitions. Positions that the
+The first pass over the buffer writes each LLR, and later passes add to it. Each addition
+saturates at 12 bits, so a position that has reached the limit stays there until a later LLR
+of the other sign brings it back. Saturation can only happen for EPDCCH with more than 16
+repetitions. Positions that the
 LLRs never reach (``E < 3K``) read as 0.
 
 Streaming
@@ -152,7 +154,8 @@ Timing of a phase
 -----------------
 
 ``pdcch_combine_done`` and ``epdcch_combine_done`` are single-cycle pulses after the last
-beat of the phase has been taken by the decoder. A phase with no candidates ends about 10
+beat of the phase has been taken by the decoder. The done pulse comes 2 cycles after the
+cycle in which the decoder takes the phase's last beat. A phase with no candidates ends about 10
 cycles after its start. ``Y`` is hashed in 4 cycles per step (up to 40 cycles) while the
 common space is walked, so only a phase without the common space waits for it. With
 ``soft_ready`` held high, a PDCCH phase takes about the sum of ``K`` over its decodes,
