@@ -230,7 +230,8 @@ module equalizer_control
   logic [5:0] removed;
   logic [10:0] shifted_position;
 
-  assign output_column = {column[0], column[1], column[2], column[3], column[4]};
+  // Invert the column permutation of TS 36.212 Table 5.1.4-2 (bit reversal, then XOR 16)
+  assign output_column = {~column[0], column[1], column[2], column[3], column[4]};
   assign walk_go = (mode == Pdcch) && !scramble_wait && (quadruplet != quadruplet_total) && (reserved < CountWidth'(Depth));
 
   always_comb begin

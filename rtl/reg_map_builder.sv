@@ -150,9 +150,9 @@ module reg_map_builder (
   // decode off its enable.
   assign map_write_next = ((state == Generate) && (slot == 2'd3)) || ((state == Flush) && (slot != 2'd0));
 
-  // Bit-reversed column index
-  function automatic logic [4:0] reverse5(input logic [4:0] value);
-    return {value[0], value[1], value[2], value[3], value[4]};
+  // Column permutation of TS 36.212 Table 5.1.4-2
+  function automatic logic [4:0] permuted_column(input logic [4:0] value);
+    return {value[0], value[1], value[2], value[3], ~value[4]};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -296,7 +296,7 @@ module reg_map_builder (
           done <= 1'b1;
           dummies <= 5'({rows, 5'd0} - reg_count);
           for (int c = 0; c < 32; c++) begin
-            dummy_mask[c] <= (reverse5(5'(c)) < 5'({rows, 5'd0} - reg_count));
+            dummy_mask[c] <= (permuted_column(5'(c)) < 5'({rows, 5'd0} - reg_count));
           end
         end
 
