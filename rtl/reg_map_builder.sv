@@ -279,14 +279,15 @@ module reg_map_builder (
           end
         end
 
-        // Reduce the cell ID modulo N_REG, 32 steps cover N_REG of 20 and more
+        // Reduce the cell ID modulo N_REG. The smallest N_REG is 14 (15 PRBs, CFI 1,
+        // Ng = 2), and 40 steps take 503 below any N_REG of 13 and more.
         Offset: begin
           step <= step + 7'd1;
           if (cell_offset >= reg_count) begin
             cell_offset <= cell_offset - reg_count;
           end
           rows <= 5'((reg_count + 10'd31) >> 5);
-          if (step == 7'd31) begin
+          if (step == 7'd39) begin
             state <= Finish;
           end
         end
@@ -342,6 +343,9 @@ module reg_map_builder (
 
   // The top 15 bits of every accumulator slot stay zero
   assert property (@(posedge clk) disable iff (reset !== 1'b0) (state == Flush) |-> (accumulator[127:113] == '0));
+
+  // The cell offset ends below N_REG
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state == Finish) |-> (cell_offset < reg_count));
 
   // N_RB holds still while a map is built
   assert property (@(posedge clk) disable iff (reset !== 1'b0) (state != Idle) |-> (n_rb_copy == {6{n_rb}}));
