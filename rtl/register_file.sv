@@ -458,8 +458,8 @@ module register_file
         read_value[0] = commit_busy;
         read_value[1] = record_busy;
         read_value[2] = core_active_sync;
-        read_value[3] = configured_copy;
-        read_value[4] = aggressor_valid_copy;
+        read_value[3] = configured_copy & core_active_sync;
+        read_value[4] = aggressor_valid_copy & core_active_sync;
       end
       WordEvents: read_value[2:0] = events_next;
       WordPhases: begin
