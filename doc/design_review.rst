@@ -194,7 +194,7 @@ the RTL, or for L-5 to L-7 into the bench.
      - run ``small_bandwidth`` (no symbol 5 in subframe 8, no symbol 12 in 9)
    * - L-4
      - The record of subframe 0 is taken about 470 cycles before subframe 1 starts,
-       while the next record is already held, so the 909-cycle REG map is abandoned
+       while the next record is already held, so the 917-cycle REG map is abandoned
        while it is built and the next map starts in the cycle after ``phase_abort``.
      - moderate
      - Specified: the builder stops at ``phase_abort``, a done pulse of that map does

@@ -66,17 +66,25 @@ to a word: entry ``m`` lies at address ``m div 4``, bits [32e+16:32e] with
 
 Quadruplet ``q`` of the logical order (quadruplets ``9 n`` to ``9 n + 8`` form CCE
 ``n``) is found through the sub-block interleaver of TS 36.212, section 5.1.4.2.1, on
-quadruplets and through the cyclic shift of section 6.8.5:
+quadruplets and through the cyclic shift of section 6.8.5. The interleaver uses the
+inter-column permutation ``P`` of Table 5.1.4-2 (for convolutional codes), which is
+``P(c) = bitrev5(c) XOR 1``:
 
 * ``R = ceil(N_REG / 32)`` rows and ``N_D = 32 R - N_REG`` dummy entries.
-* ``(row, col) = divmod(q + N_D, 32)``, and the output column is ``c = bitrev5(col)``.
+* ``(row, col) = divmod(q + N_D, 32)``, and the output column is
+  ``c = bitrev5(col) XOR 16``, the column with ``P(c) = col``.
 * ``j = c R + row - D(c)``, where ``D(c)`` counts the columns ``c' <= c`` with
-  ``bitrev5(c') < N_D``, each of which holds one removed dummy.
+  ``P(c') < N_D``, each of which holds one removed dummy.
 * The REG is ``a((j - cell_id) mod N_REG)``.
 
-The builder needs 72 cycles of setup, one cycle per candidate REG, and 32 cycles to
-reduce the cell ID modulo ``N_REG``. At 100 PRBs and CFI 3 the map is ready 909 cycles
-after ``reg_map_start``.
+For example, 6 PRBs with CFI 3, ``phich_ng`` 0 and cell 0 give ``N_REG`` = 59, ``R`` = 2
+and ``N_D`` = 5, and ``a(0)``, ``a(1)`` and ``a(2)`` carry quadruplets 28, 12 and 44.
+
+The builder needs 72 cycles of setup, one cycle per candidate REG, and 40 cycles to
+reduce the cell ID modulo ``N_REG`` by subtraction. The smallest ``N_REG`` is 14 (15
+PRBs, CFI 1, ``phich_ng`` 3), and 40 steps reduce cell ID 503 for any ``N_REG`` of 13
+or more. ``T_map`` is 117 cycles plus one cycle per candidate REG, so the map is ready 917
+cycles after ``reg_map_start`` at 100 PRBs and CFI 3.
 
 PDCCH walk
 ----------

@@ -529,7 +529,7 @@ Software and the modem must keep these rules, which :doc:`control` states in ful
   stays.
 - Write ``SUBFRAME`` for subframe ``n`` once its PCFICH is decoded, or during
   ``n - 1``, and only while ``SUBFRAME[8]`` is 0. The record must be taken at least
-  the REG map time and the equalization time before symbol 0 of ``n + 1`` (909 and
+  the REG map time and the equalization time before symbol 0 of ``n + 1`` (917 and
   1,571 cycles at 100 PRBs and CFI 3), or PDCCH(n) is abandoned.
 - Deliver the CRS estimates of ``n`` after symbol 4 of ``n`` starts and complete
   them before symbol 0 of ``n + 1``. Deliver the DMRS estimates after the last RE

@@ -210,7 +210,7 @@ Budgets
 The PDCCH phase of a full 20 MHz control region (100 PRBs, CFI 3, two CRS ports, 22
 candidates with two DCI sizes each, ``K`` of 44, 71 and 31) must end within 5,000 cycles
 of the first CRS estimate beat, with ``soft_ready`` high. The table gives the parts as
-measured on the RTL. The REG map (909 cycles at 100 PRBs, CFI 3) is built before the
+measured on the RTL. The REG map (917 cycles at 100 PRBs, CFI 3) is built before the
 estimates arrive and is not on this path.
 
 .. list-table::

@@ -376,7 +376,7 @@ Runs
        from the CFI, CFI 3, 1, 2, 3 and 1. Symbol 0 of each subframe follows symbol 13
        directly, and EPDCCH(n) streams while it is written. Then the record of
        subframe 0 is taken about 470 cycles before subframe 1 starts, so its REG map
-       (909 cycles) is abandoned while it is built (``EVENTS[0]`` and ``EVENTS[1]``).
+       (917 cycles) is abandoned while it is built (``EVENTS[0]`` and ``EVENTS[1]``).
        The record of subframe 1, written during 0 and held, starts the next map in
        the cycle after ``phase_abort``, and both phases of 1 are checked.
      - DR-2, L-4 (abandoned REG map)
