@@ -150,9 +150,9 @@ module reg_map_builder (
   // decode off its enable.
   assign map_write_next = ((state == Generate) && (slot == 2'd3)) || ((state == Flush) && (slot != 2'd0));
 
-  // Bit-reversed column index
-  function automatic logic [4:0] reverse5(input logic [4:0] value);
-    return {value[0], value[1], value[2], value[3], value[4]};
+  // Column permutation of TS 36.212 Table 5.1.4-2
+  function automatic logic [4:0] permuted_column(input logic [4:0] value);
+    return {value[0], value[1], value[2], value[3], ~value[4]};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -279,14 +279,15 @@ module reg_map_builder (
           end
         end
 
-        // Reduce the cell ID modulo N_REG, 32 steps cover N_REG of 20 and more
+        // Reduce the cell ID modulo N_REG. The smallest N_REG is 14 (15 PRBs, CFI 1,
+        // Ng = 2), and 40 steps take 503 below any N_REG of 13 and more.
         Offset: begin
           step <= step + 7'd1;
           if (cell_offset >= reg_count) begin
             cell_offset <= cell_offset - reg_count;
           end
           rows <= 5'((reg_count + 10'd31) >> 5);
-          if (step == 7'd31) begin
+          if (step == 7'd39) begin
             state <= Finish;
           end
         end
@@ -296,7 +297,7 @@ module reg_map_builder (
           done <= 1'b1;
           dummies <= 5'({rows, 5'd0} - reg_count);
           for (int c = 0; c < 32; c++) begin
-            dummy_mask[c] <= (reverse5(5'(c)) < 5'({rows, 5'd0} - reg_count));
+            dummy_mask[c] <= (permuted_column(5'(c)) < 5'({rows, 5'd0} - reg_count));
           end
         end
 
@@ -342,6 +343,9 @@ module reg_map_builder (
 
   // The top 15 bits of every accumulator slot stay zero
   assert property (@(posedge clk) disable iff (reset !== 1'b0) (state == Flush) |-> (accumulator[127:113] == '0));
+
+  // The cell offset ends below N_REG
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state == Finish) |-> (cell_offset < reg_count));
 
   // N_RB holds still while a map is built
   assert property (@(posedge clk) disable iff (reset !== 1'b0) (state != Idle) |-> (n_rb_copy == {6{n_rb}}));
