@@ -70,19 +70,23 @@ def available_regs(config, cfi):
     return regs
 
 
-def bit_reverse5(value):
-    """Reverse five bits."""
-    return int(format(value, "05b")[::-1], 2)
+# Inter-column permutation of the convolutional sub-block interleaver (TS 36.212, Table 5.1.4-2)
+COLUMN_PATTERN = (1, 17, 9, 25, 5, 21, 13, 29, 3, 19, 11, 27, 7, 23, 15, 31,
+                  0, 16, 8, 24, 4, 20, 12, 28, 2, 18, 10, 26, 6, 22, 14, 30)
 
 
-def interleaver_position(q, n_reg):
-    """Output position of quadruplet q in the sub-block interleaver (TS 36.212, 5.1.4.2.1)."""
+def interleaved_order(n_reg):
+    """Quadruplets in the order of the interleaver output (TS 36.212, 5.1.4.2.1), dummies removed."""
     rows = -(-n_reg // 32)
     dummies = 32 * rows - n_reg
-    row, column = divmod(q + dummies, 32)
-    out_column = bit_reverse5(column)
-    removed = sum(1 for c in range(out_column + 1) if bit_reverse5(c) < dummies)
-    return out_column * rows + row - removed
+    padded = [None] * dummies + list(range(n_reg))
+    order = []
+    for column in COLUMN_PATTERN:
+        for row in range(rows):
+            quadruplet = padded[32 * row + column]
+            if quadruplet is not None:
+                order.append(quadruplet)
+    return order
 
 
 def reg_map(config, record):
@@ -90,10 +94,12 @@ def reg_map(config, record):
     regs = available_regs(config, record["cfi"])
     n_reg = len(regs)
     cell_id = config["serving_cell_id"]
-    mapping = []
-    for q in range(n_reg):
-        j = interleaver_position(q, n_reg)
-        mapping.append(regs[(j - cell_id) % n_reg])
+
+    # Shift the interleaved sequence by the cell ID (TS 36.211, section 6.8.5)
+    mapping = [None] * n_reg
+    order = interleaved_order(n_reg)
+    for m in range(n_reg):
+        mapping[order[(m + cell_id) % n_reg]] = regs[m]
     return mapping, n_reg // 9
 
 
