@@ -185,6 +185,12 @@ clocks inside the design.
    * - 0x1A
      - wait for beats
      - Wait until ``b`` soft beats have been taken.
+   * - 0x1B
+     - watch
+     - ``a[23:16]`` reads (2 to 32) of ``a[11:0]`` back to back, one data phase per
+       cycle. From the first read whose bits of mask ``d`` are all 0, every read must
+       equal ``b`` under mask ``c``. The watch fails if no read clears those bits, or
+       if the first one already has them clear.
 
 Checks
 ------

@@ -46,6 +46,7 @@ FABRIC_BURST = 0x17
 FABRIC_BEAT = 0x18
 FABRIC_OTHER = 0x19
 FABRIC_WAIT_BEATS = 0x1A
+FABRIC_WATCH = 0x1B
 
 OKAY = 0
 ERROR = 1
@@ -190,6 +191,11 @@ class Case:
 
     def fabric_wait_beats(self, count):
         self.fabric.append(op(FABRIC_WAIT_BEATS, 0, count))
+
+    def watch(self, address, value, mask, trigger, reads=32):
+        """Back-to-back reads, each equal to value under mask from the first one whose
+        trigger bits read 0."""
+        self.fabric.append(op(FABRIC_WATCH, address | reads << 16, value, mask, trigger))
 
     def beat(self, address, data=0, write=False, response=OKAY, mask=0xFFFFFFFF, busy=False,
              sequential=False, burst=0, size=2):

@@ -43,6 +43,7 @@ module pdcch_frontend_tb;
   localparam logic [7:0] FabricBeat = 8'h18;
   localparam logic [7:0] FabricOther = 8'h19;
   localparam logic [7:0] FabricWaitBeats = 8'h1A;
+  localparam logic [7:0] FabricWatch = 8'h1B;
 
   // AHB response codes in the case files
   localparam int RespOkay = 0;
@@ -954,6 +955,54 @@ module pdcch_frontend_tb;
                 configured_expected = 1'b1;
               end
             end
+          end
+        end
+        FabricWatch: begin
+
+          // Read one address in back-to-back transfers
+          count = int'(a[23:16]);
+          if (count < 2 || count > MaxBurst) begin
+            fail($sformatf("fabric op %0d: watch of %0d reads", fabric_pc - 1, count));
+            count = 0;
+          end
+          for (int i = 0; i < count; i++) begin
+            transfer_address[i] = a[11:0];
+            transfer_write[i] = 1'b0;
+            transfer_self[i] = 1'b1;
+            transfer_busy[i] = 1'b0;
+            transfer_type[i] = TransNonseq;
+            transfer_size[i] = 3'd2;
+            transfer_burst[i] = 3'd0;
+            transfer_data[i] = 32'h0;
+            transfer_wait[i] = 0;
+          end
+          $display("bench: watch of %03h, %0d reads from fabric cycle %0d", a[11:0], count, fabric_cycle);
+          run_transfers(count);
+          step_fabric();
+
+          // Check every read from the first whose trigger bits are clear
+          first = -1;
+          for (int i = 0; i < count; i++) begin
+            if (transfer_response[i] !== 1'b0) begin
+              fail($sformatf("fabric op %0d: watch read %0d of %03h got ERROR", fabric_pc - 1, i, a[11:0]));
+            end else begin
+              if (first < 0 && (transfer_read_data[i] & d) == 0) begin
+                first = i;
+              end
+              if (first >= 0 && ((transfer_read_data[i] ^ b) & c) != 0) begin
+                fail($sformatf("fabric op %0d: watch read %0d of %03h gave %08h, expected %08h under mask %08h",
+                               fabric_pc - 1, i, a[11:0], transfer_read_data[i], b, c));
+              end
+            end
+          end
+          if (count > 0 && first < 0) begin
+            fail($sformatf("fabric op %0d: no watch read of %03h had bits %08h clear", fabric_pc - 1, a[11:0], d));
+          end else if (first == 0) begin
+            fail($sformatf("fabric op %0d: bits %08h of %03h were already clear at the first watch read",
+                           fabric_pc - 1, d, a[11:0]));
+          end else if (first > 0) begin
+            $display("bench: watch of %03h: %08h before read %0d, checked from there to read %0d",
+                     a[11:0], transfer_read_data[first - 1], first, count - 1);
           end
         end
         FabricEnd: begin
