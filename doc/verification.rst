@@ -386,6 +386,21 @@ Runs
        The record of subframe 1, written during 0 and held, starts the next map in
        the cycle after ``phase_abort``, and both phases of 1 are checked.
      - DR-2, L-4 (abandoned REG map)
+   * - ``reg_interleaver``
+     - PDCCH only, one subframe each at 6 PRBs, CFI 3, PHICH Ng 1/6, PCI 0 (N_REG 59,
+       5 dummy entries, so REGs a(0) to a(2) carry quadruplets 28, 12 and 44), then
+       15 PRBs, CFI 2, Ng 1, PCI 11 (31 dummy entries), then 50 PRBs, CFI 3, Ng 1/2,
+       PCI 222 (384 REGs, no dummy entry). Each bandwidth is committed between
+       subframes. The model reads the quadruplets out through the column pattern of
+       TS 36.212, Table 5.1.4-2, so every soft value checks the REG order.
+     - quadruplet interleaver of TS 36.211, section 6.8.5
+   * - ``cell_id_modulo``
+     - 15 PRBs, CFI 1, PHICH Ng 2, so N_REG is 14 and N_CCE 1. Four subframes with the
+       serving cell at PCI 97, 463, 490 and 503, committed between subframes. The
+       shift of the REGs by the cell ID modulo 14 decides every soft value of the
+       level 1 candidates on CCE 0.
+     - cell ID reduction modulo N_REG
+
 
 Saturation
 ----------

@@ -79,12 +79,14 @@
       "+test=ahb_carrier",
       "+test=back_to_back",
       "+test=carrier_indicator",
+      "+test=cell_id_modulo",
       "+test=commit_during_phase",
       "+test=core_reset",
       "+test=epdcch_distributed",
       "+test=epdcch_localized",
       "+test=fabric_reset",
       "+test=random_ready",
+      "+test=reg_interleaver",
       "+test=small_bandwidth",
       "+test=workload"
     ]

@@ -1040,6 +1040,58 @@ def run_back_to_back():
     return case
 
 
+def commit_between_subframes(case, config):
+    """Commit once every beat is delivered; the next subframe waits for the handshake."""
+    case.fabric_wait_beats(len(case.expect))
+    case.commit(config)
+    committed = case.flag()
+    case.fabric_signal(committed)
+    case.wait_flag(committed)
+
+
+def run_reg_interleaver():
+    """Quadruplet order of the PDCCH interleaver with 5, 31 and no dummy entries."""
+    scene = Scene(seed=131, n_rb=6, serving_cell_id=0, aggressor_ids=())
+    case = Case("reg_interleaver", 131, scene)
+
+    # 6 PRBs, CFI 3, Ng 1/6: N_REG 59, R 2, N_D 5, and a(0) to a(2) carry 28, 12 and 44
+    config = base_config(n_rb=6, serving_cell_id=0, phich_ng=0)
+    case.bring_up(config, 0)
+    case.subframe(config, case.record(0, 3, 0x2201), 0)
+
+    # 15 PRBs, CFI 2, Ng 1: N_REG 65, R 3, N_D 31
+    config = dict(config, n_rb=15, serving_cell_id=11, phich_ng=2)
+    scene.n_rb = 15
+    scene.serving.cell_id = 11
+    commit_between_subframes(case, config)
+    case.subframe(config, case.record(1, 2, 0x2202), 1)
+
+    # 50 PRBs, CFI 3, Ng 1/2: N_REG 384, R 12, no dummies
+    config = dict(config, n_rb=50, serving_cell_id=222, phich_ng=1)
+    scene.n_rb = 50
+    scene.serving.cell_id = 222
+    commit_between_subframes(case, config)
+    case.subframe(config, case.record(2, 3, 0x2203), 2)
+    case.finish()
+    return case
+
+
+def run_cell_id_modulo():
+    """N_REG 14 (15 PRBs, CFI 1, Ng 2) with serving cells 97, 463, 490 and 503."""
+    scene = Scene(seed=141, n_rb=15, serving_cell_id=97, aggressor_ids=())
+    case = Case("cell_id_modulo", 141, scene)
+    config = base_config(n_rb=15, serving_cell_id=97, phich_ng=3)
+    case.bring_up(config, 0)
+    for subframe, cell_id in enumerate((97, 463, 490, 503)):
+        if subframe:
+            config = dict(config, serving_cell_id=cell_id)
+            scene.serving.cell_id = cell_id
+            commit_between_subframes(case, config)
+        case.subframe(config, case.record(subframe, 1, 0x3300 + subframe), subframe)
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "epdcch_localized": run_epdcch_localized,
@@ -1047,6 +1099,8 @@ RUNS = {
     "small_bandwidth": run_small_bandwidth,
     "aggressor_shifts": run_aggressor_shifts,
     "random_ready": run_random_ready,
+    "reg_interleaver": run_reg_interleaver,
+    "cell_id_modulo": run_cell_id_modulo,
     "core_reset": run_core_reset,
     "fabric_reset": run_fabric_reset,
     "ahb": run_ahb,
