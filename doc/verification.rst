@@ -400,7 +400,12 @@ Runs
        shift of the REGs by the cell ID modulo 14 decides every soft value of the
        level 1 candidates on CCE 0.
      - cell ID reduction modulo N_REG
-
+   * - ``status_in_reset``
+     - 6 PRBs, one aggressor. One subframe without a record sets the estimates
+       valid, and ``STATUS`` must read 0x1C. A core reset of 300 cycles then starts
+       under a watch of 32 back-to-back ``STATUS`` reads, and every read from the
+       first with bit 2 clear must be 0x00. After the reset ``STATUS`` must read 0x04.
+     - ``STATUS`` bits 3 and 4 during a core reset
 
 Saturation
 ----------

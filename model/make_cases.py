@@ -1092,6 +1092,35 @@ def run_cell_id_modulo():
     return case
 
 
+def run_status_in_reset():
+    """STATUS read in every fabric cycle while a core reset takes effect."""
+    scene = Scene(seed=151, n_rb=6, serving_cell_id=3, aggressor_ids=(5,))
+    case = Case("status_in_reset", 151, scene)
+    config = base_config(n_rb=6, serving_cell_id=3, aggressor_1_id=5, aggressor_1_enable=1)
+    case.bring_up(config, 0)
+
+    # One subframe without a record sets the estimates valid and streams nothing
+    case.subframe(config, None, 0)
+
+    # Configured with valid estimates, then a core reset under back-to-back reads
+    reset = case.flag()
+    released = case.flag()
+    case.poll(control.STATUS, CORE_ACTIVE | CONFIGURED | AGGRESSOR_VALID, 0x1F, tries=100)
+    case.fabric_signal(reset)
+    case.watch(control.STATUS, 0, 0x1F, CORE_ACTIVE)
+    case.wait_flag(reset)
+    case.core_reset(300, signal=released)
+
+    # Out of reset: active, not configured, no estimates
+    case.fabric_wait(released)
+    case.poll(control.STATUS, CORE_ACTIVE, CORE_ACTIVE, tries=20)
+    case.read(control.STATUS, CORE_ACTIVE, 0x1F)
+    case.pdcch_phases = 0
+    case.epdcch_phases = 0
+    case.finish(status=CORE_ACTIVE, status_mask=0x1F)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "epdcch_localized": run_epdcch_localized,
@@ -1101,6 +1130,7 @@ RUNS = {
     "random_ready": run_random_ready,
     "reg_interleaver": run_reg_interleaver,
     "cell_id_modulo": run_cell_id_modulo,
+    "status_in_reset": run_status_in_reset,
     "core_reset": run_core_reset,
     "fabric_reset": run_fabric_reset,
     "ahb": run_ahb,

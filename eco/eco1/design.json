@@ -88,6 +88,7 @@
       "+test=random_ready",
       "+test=reg_interleaver",
       "+test=small_bandwidth",
+      "+test=status_in_reset",
       "+test=workload"
     ]
   },
