@@ -185,6 +185,12 @@ clocks inside the design.
    * - 0x1A
      - wait for beats
      - Wait until ``b`` soft beats have been taken.
+   * - 0x1B
+     - watch
+     - ``a[23:16]`` reads (2 to 32) of ``a[11:0]`` back to back, one data phase per
+       cycle. From the first read whose bits of mask ``d`` are all 0, every read must
+       equal ``b`` under mask ``c``. The watch fails if no read clears those bits, or
+       if the first one already has them clear.
 
 Checks
 ------
@@ -380,6 +386,26 @@ Runs
        The record of subframe 1, written during 0 and held, starts the next map in
        the cycle after ``phase_abort``, and both phases of 1 are checked.
      - DR-2, L-4 (abandoned REG map)
+   * - ``reg_interleaver``
+     - PDCCH only, one subframe each at 6 PRBs, CFI 3, PHICH Ng 1/6, PCI 0 (N_REG 59,
+       5 dummy entries, so REGs a(0) to a(2) carry quadruplets 28, 12 and 44), then
+       15 PRBs, CFI 2, Ng 1, PCI 11 (31 dummy entries), then 50 PRBs, CFI 3, Ng 1/2,
+       PCI 222 (384 REGs, no dummy entry). Each bandwidth is committed between
+       subframes. The model reads the quadruplets out through the column pattern of
+       TS 36.212, Table 5.1.4-2, so every soft value checks the REG order.
+     - quadruplet interleaver of TS 36.211, section 6.8.5
+   * - ``cell_id_modulo``
+     - 15 PRBs, CFI 1, PHICH Ng 2, so N_REG is 14 and N_CCE 1. Four subframes with the
+       serving cell at PCI 97, 463, 490 and 503, committed between subframes. The
+       shift of the REGs by the cell ID modulo 14 decides every soft value of the
+       level 1 candidates on CCE 0.
+     - cell ID reduction modulo N_REG
+   * - ``status_in_reset``
+     - 6 PRBs, one aggressor. One subframe without a record sets the estimates
+       valid, and ``STATUS`` must read 0x1C. A core reset of 300 cycles then starts
+       under a watch of 32 back-to-back ``STATUS`` reads, and every read from the
+       first with bit 2 clear must be 0x00. After the reset ``STATUS`` must read 0x04.
+     - ``STATUS`` bits 3 and 4 during a core reset
 
 Saturation
 ----------

@@ -46,6 +46,7 @@ FABRIC_BURST = 0x17
 FABRIC_BEAT = 0x18
 FABRIC_OTHER = 0x19
 FABRIC_WAIT_BEATS = 0x1A
+FABRIC_WATCH = 0x1B
 
 OKAY = 0
 ERROR = 1
@@ -190,6 +191,11 @@ class Case:
 
     def fabric_wait_beats(self, count):
         self.fabric.append(op(FABRIC_WAIT_BEATS, 0, count))
+
+    def watch(self, address, value, mask, trigger, reads=32):
+        """Back-to-back reads, each equal to value under mask from the first one whose
+        trigger bits read 0."""
+        self.fabric.append(op(FABRIC_WATCH, address | reads << 16, value, mask, trigger))
 
     def beat(self, address, data=0, write=False, response=OKAY, mask=0xFFFFFFFF, busy=False,
              sequential=False, burst=0, size=2):
@@ -1034,6 +1040,87 @@ def run_back_to_back():
     return case
 
 
+def commit_between_subframes(case, config):
+    """Commit once every beat is delivered; the next subframe waits for the handshake."""
+    case.fabric_wait_beats(len(case.expect))
+    case.commit(config)
+    committed = case.flag()
+    case.fabric_signal(committed)
+    case.wait_flag(committed)
+
+
+def run_reg_interleaver():
+    """Quadruplet order of the PDCCH interleaver with 5, 31 and no dummy entries."""
+    scene = Scene(seed=131, n_rb=6, serving_cell_id=0, aggressor_ids=())
+    case = Case("reg_interleaver", 131, scene)
+
+    # 6 PRBs, CFI 3, Ng 1/6: N_REG 59, R 2, N_D 5, and a(0) to a(2) carry 28, 12 and 44
+    config = base_config(n_rb=6, serving_cell_id=0, phich_ng=0)
+    case.bring_up(config, 0)
+    case.subframe(config, case.record(0, 3, 0x2201), 0)
+
+    # 15 PRBs, CFI 2, Ng 1: N_REG 65, R 3, N_D 31
+    config = dict(config, n_rb=15, serving_cell_id=11, phich_ng=2)
+    scene.n_rb = 15
+    scene.serving.cell_id = 11
+    commit_between_subframes(case, config)
+    case.subframe(config, case.record(1, 2, 0x2202), 1)
+
+    # 50 PRBs, CFI 3, Ng 1/2: N_REG 384, R 12, no dummies
+    config = dict(config, n_rb=50, serving_cell_id=222, phich_ng=1)
+    scene.n_rb = 50
+    scene.serving.cell_id = 222
+    commit_between_subframes(case, config)
+    case.subframe(config, case.record(2, 3, 0x2203), 2)
+    case.finish()
+    return case
+
+
+def run_cell_id_modulo():
+    """N_REG 14 (15 PRBs, CFI 1, Ng 2) with serving cells 97, 463, 490 and 503."""
+    scene = Scene(seed=141, n_rb=15, serving_cell_id=97, aggressor_ids=())
+    case = Case("cell_id_modulo", 141, scene)
+    config = base_config(n_rb=15, serving_cell_id=97, phich_ng=3)
+    case.bring_up(config, 0)
+    for subframe, cell_id in enumerate((97, 463, 490, 503)):
+        if subframe:
+            config = dict(config, serving_cell_id=cell_id)
+            scene.serving.cell_id = cell_id
+            commit_between_subframes(case, config)
+        case.subframe(config, case.record(subframe, 1, 0x3300 + subframe), subframe)
+    case.finish()
+    return case
+
+
+def run_status_in_reset():
+    """STATUS read in every fabric cycle while a core reset takes effect."""
+    scene = Scene(seed=151, n_rb=6, serving_cell_id=3, aggressor_ids=(5,))
+    case = Case("status_in_reset", 151, scene)
+    config = base_config(n_rb=6, serving_cell_id=3, aggressor_1_id=5, aggressor_1_enable=1)
+    case.bring_up(config, 0)
+
+    # One subframe without a record sets the estimates valid and streams nothing
+    case.subframe(config, None, 0)
+
+    # Configured with valid estimates, then a core reset under back-to-back reads
+    reset = case.flag()
+    released = case.flag()
+    case.poll(control.STATUS, CORE_ACTIVE | CONFIGURED | AGGRESSOR_VALID, 0x1F, tries=100)
+    case.fabric_signal(reset)
+    case.watch(control.STATUS, 0, 0x1F, CORE_ACTIVE)
+    case.wait_flag(reset)
+    case.core_reset(300, signal=released)
+
+    # Out of reset: active, not configured, no estimates
+    case.fabric_wait(released)
+    case.poll(control.STATUS, CORE_ACTIVE, CORE_ACTIVE, tries=20)
+    case.read(control.STATUS, CORE_ACTIVE, 0x1F)
+    case.pdcch_phases = 0
+    case.epdcch_phases = 0
+    case.finish(status=CORE_ACTIVE, status_mask=0x1F)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "epdcch_localized": run_epdcch_localized,
@@ -1041,6 +1128,9 @@ RUNS = {
     "small_bandwidth": run_small_bandwidth,
     "aggressor_shifts": run_aggressor_shifts,
     "random_ready": run_random_ready,
+    "reg_interleaver": run_reg_interleaver,
+    "cell_id_modulo": run_cell_id_modulo,
+    "status_in_reset": run_status_in_reset,
     "core_reset": run_core_reset,
     "fabric_reset": run_fabric_reset,
     "ahb": run_ahb,
