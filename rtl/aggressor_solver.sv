@@ -5,6 +5,7 @@ module aggressor_solver (
   input  logic         reset,
   input  logic [5:0]   start_copy,
   input  logic [6:0]   n_rb,
+  input  logic         hold,
 
   output logic         statistics_read,
   output logic [7:0]   statistics_address,
@@ -17,6 +18,15 @@ module aggressor_solver (
   // Accesses of the next cycle, for the RAMs' clock gates
   output logic         statistics_read_next,
   output logic         estimate_write_next,
+
+  // Slots that need a RAM port, for the stall
+  output logic         read_slot,
+  output logic         write_slot,
+
+  // Progress, for the ordering checks
+  output logic [7:0]   word_count,
+  output logic [7:0]   words_written,
+  output logic [7:0]   words_taken,
 
   output logic         busy,
   output logic         done
@@ -38,6 +48,7 @@ module aggressor_solver (
   logic last_write;
   logic start;
   logic busy_copy;
+  logic reading;
 
   assign start = start_copy[0];
   assign final_period_next = {n_rb, 1'b0} + 8'd2;
@@ -75,6 +86,20 @@ module aggressor_solver (
     end
   end
 
+  // Reading lasts until the second read of the last word
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reading <= 1'b0;
+    end else if (start) begin
+      reading <= 1'b1;
+    end else if (busy && slot == 3'd2 && period == words) begin
+      reading <= 1'b0;
+    end
+  end
+
+  assign read_slot = reading & (slot == 3'd0 || slot == 3'd2);
+  assign write_slot = busy & (slot == 3'd4);
+
   always_ff @(posedge clk) begin
     if (start_copy[2]) begin
       words[3:0] <= {n_rb[2:0], 1'b0};
@@ -94,11 +119,17 @@ module aggressor_solver (
   assign statistics_address = (slot == 3'd0) ? period : period - 8'd1;
   assign estimate_address = period - 8'd3;
 
-  // Flag the accesses of the next cycle. The reads leave out the period
-  // bounds, to keep the comparators off the gate's enable, and so open the
-  // gate in a few idle slots at the end of a solve.
-  assign statistics_read_next = start | (busy & (slot == 3'd7 || slot == 3'd1));
-  assign estimate_write_next = busy & (slot == 3'd3) & (period >= 8'd3);
+  // Count the words written and the words read for the last time
+  assign word_count = words;
+  assign words_written = (period < 8'd3) ? 8'd0 : period - 8'd3 + {7'd0, slot > 3'd4};
+  assign words_taken = (period == 8'd0) ? 8'd0 : period - 8'd1 + {7'd0, slot > 3'd2};
+
+  // Flag the accesses of the next cycle, in the same slot while held. The
+  // reads leave out the period bounds, to keep the comparators off the
+  // gate's enable, and so open the gate in a few idle slots at the end of a
+  // solve.
+  assign statistics_read_next = start | (busy & (hold ? (slot == 3'd0 || slot == 3'd2) : (slot == 3'd7 || slot == 3'd1)));
+  assign estimate_write_next = busy & (hold ? (slot == 3'd4) : (slot == 3'd3)) & (period >= 8'd3);
 
   // ---------------------------------------------------------------
   // Front: determinant and reciprocal

@@ -40,16 +40,19 @@ module canceller
   output logic              group_step,
 
   // Aggressor estimates, and the EPDCCH carry words in the same RAM
+  input  logic              estimates_skipped,
   output logic              estimate_read,
   output logic [7:0]        estimate_address,
   output logic              estimate_read_next,
   input  logic [127:0]      estimate_data,
+  input  logic              estimate_stale,
   input  logic              solver_write,
   output logic              carry_read,
   output logic              carry_write,
   output logic [2:0]        carry_pair,
   output logic [95:0]       carry_data,
   output logic              carry_access_next,
+  output logic              carry_waiting,
 
   // Correlation stream for the estimator
   output logic              correlate_valid,
@@ -352,7 +355,7 @@ module canceller
   end
 
   // Both aggressors on one RE use the same word, h1 of port p and h2 of port p xor swap
-  assign estimate_read = ahead_valid & ahead_crs_symbol & (|ahead_hit);
+  assign estimate_read = ahead_valid & ahead_crs_symbol & (|ahead_hit) & ~estimates_skipped;
   assign estimate_address = {ahead_prb, ahead_hit[0] ? ahead_hit_port[0] : ahead_hit_port[1]};
 
   // Flag the estimate reads of the next cycle. Both offsets of an aggressor
@@ -388,6 +391,10 @@ module canceller
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
                    re_valid && symbol_estimates_valid && pilots_valid && crs_symbol && (|hit)
                    |-> $past(estimate_read, 2) && $past(estimate_address, 2) == {re_prb, hit[0] ? hit_port[0] : hit_port[1]});
+
+  // and the running solve had written that word
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   re_valid && symbol_estimates_valid && pilots_valid && crs_symbol && (|hit) |-> !$past(estimate_stale, 2));
 
   // ---------------------------------------------------------------
   // Stage 6: cancel
@@ -609,8 +616,11 @@ module canceller
     end
   end
 
-  // Carry writes wait while the solver writes, at most one cycle in eight
+  // Estimate reads go first and carry accesses that have waited next, ahead
+  // of the solver's writes. Among carry accesses a read that has waited goes
+  // first, then a write, then a new read, so no carry access waits twice.
   logic write_pending;
+  logic write_waited;
   logic [2:0] write_pair;
   logic read_wanted;
   logic read_pending;
@@ -620,15 +630,22 @@ module canceller
   assign carry_symbol = epdcch_symbol & dmrs_symbol & region_before[1];
   assign read_wanted = re_valid & carry_symbol & pair_found & in_band & (re_subcarrier == 4'd1);
 
+  assign carry_read = ~estimate_read & (read_pending | (read_wanted & ~write_pending & ~solver_write));
+  assign carry_write = ~estimate_read & write_pending & ~read_pending & (write_waited | ~solver_write);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pending <= 1'b0;
+      write_waited <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      write_pending <= (store_valid & store_carry_out) | (write_pending & solver_write);
-      read_pending <= (read_wanted | read_pending) & solver_write;
+      write_pending <= (store_valid & store_carry_out) | (write_pending & ~carry_write);
+      write_waited <= write_pending & ~carry_write;
+      read_pending <= (read_wanted | read_pending) & ~carry_read;
     end
   end
+
+  assign carry_waiting = read_pending | write_waited;
 
   always_ff @(posedge clk) begin
     if (store_valid && store_carry_out) begin
@@ -639,17 +656,15 @@ module canceller
     end
   end
 
-  assign carry_write = write_pending & ~solver_write;
-  assign carry_read = (read_wanted | read_pending) & ~solver_write;
-  assign carry_pair = write_pending ? write_pair : read_wanted ? pair : read_pair;
+  assign carry_pair = read_pending ? read_pair : write_pending ? write_pair : pair;
   assign carry_data = {assembly[1], assembly[0]};
 
-  // Flag the carry accesses of the next cycle: a read wanted at the next RE
-  // or waiting now, and a pending write. A symbol's settings change only at
-  // its subcarrier 0, so this cycle's settings hold for a subcarrier 1 next.
+  // Flag the carry accesses of the next cycle: a read wanted at the next RE,
+  // a write after the half word's last RE, and any access that may wait now.
+  // A symbol's settings change only at its subcarrier 0, so this cycle's
+  // settings hold for a subcarrier 1 next.
   assign carry_access_next = (re_valid_next & carry_symbol & (re_subcarrier_next == 4'd1))
-                           | ((read_wanted | read_pending) & solver_write)
-                           | (store_valid & store_carry_out) | (write_pending & solver_write);
+                           | (store_valid & store_carry_out) | read_wanted | write_pending;
 
   // The fourth RE completes a word
   assign emit = store_valid & (store_slot == 2'd3);
@@ -672,5 +687,9 @@ module canceller
   // No carry access waits twice: a read is then in time for its RE, and a write finds its REs held
   assert property (@(posedge clk) disable iff (reset !== 1'b0) read_pending |-> !solver_write);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) write_pending && $past(write_pending) |-> !solver_write);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) read_pending |-> carry_read);
+
+  // A carry read never meets a carry write
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(carry_read && carry_write));
 
 endmodule

@@ -71,6 +71,7 @@ module input_side
   logic re_valid_next;
   logic [3:0] re_subcarrier_next;
   logic symbol_estimates_valid;
+  logic estimates_usable;
   logic [3:0] symbol_number;
   config_t symbol_config;
 
@@ -79,7 +80,7 @@ module input_side
     .reset                  (reset),
     .configured             (configured),
     .tone_config            (tone_config),
-    .estimates_valid        (aggressor_valid),
+    .estimates_valid        (estimates_usable),
     .tone_valid             (tone_valid),
     .tone_first             (tone_first),
     .tone_symbol            (tone_symbol),
@@ -147,6 +148,9 @@ module input_side
   logic [2:0] carry_pair;
   logic [95:0] carry_data;
   logic carry_access_next;
+  logic carry_waiting;
+  logic estimate_stale;
+  logic estimates_skipped;
   logic correlate_valid;
   logic correlate_last;
   logic correlate_eleven;
@@ -185,16 +189,19 @@ module input_side
     .pilot_1                (pilot_1),
     .pilot_2                (pilot_2),
     .group_step             (group_step),
+    .estimates_skipped      (estimates_skipped),
     .estimate_read          (estimate_read),
     .estimate_address       (estimate_address),
     .estimate_read_next     (estimate_read_next),
     .estimate_data          (aggressor_ram_read_data),
+    .estimate_stale         (estimate_stale),
     .solver_write           (solver_write),
     .carry_read             (carry_read),
     .carry_write            (carry_write),
     .carry_pair             (carry_pair),
     .carry_data             (carry_data),
     .carry_access_next      (carry_access_next),
+    .carry_waiting          (carry_waiting),
     .correlate_valid        (correlate_valid),
     .correlate_last         (correlate_last),
     .correlate_eleven       (correlate_eleven),
@@ -219,6 +226,9 @@ module input_side
     .scan_en                    (scan_en),
     .estimator_restart          (estimator_restart),
     .symbol_config              (symbol_config),
+    .symbol_start               (symbol_start),
+    .symbol_index               (symbol_index),
+    .subframe_index             (subframe_index),
     .correlate_valid            (correlate_valid),
     .correlate_last             (correlate_last),
     .correlate_eleven           (correlate_eleven),
@@ -233,13 +243,17 @@ module input_side
     .estimate_read              (estimate_read),
     .estimate_address           (estimate_address),
     .estimate_read_next         (estimate_read_next),
+    .estimate_stale             (estimate_stale),
     .solver_write               (solver_write),
     .carry_read                 (carry_read),
     .carry_write                (carry_write),
     .carry_pair                 (carry_pair),
     .carry_data                 (carry_data),
     .carry_access_next          (carry_access_next),
+    .carry_waiting              (carry_waiting),
     .aggressor_valid            (aggressor_valid),
+    .estimates_usable           (estimates_usable),
+    .estimates_skipped          (estimates_skipped),
     .statistics_ram_enable      (statistics_ram_enable),
     .statistics_ram_write       (statistics_ram_write),
     .statistics_ram_address     (statistics_ram_address),

@@ -9,6 +9,11 @@ module joint_estimator
   input  logic         estimator_restart,
   input  config_t      symbol_config,
 
+  // Symbol starts, for the start of the solve
+  input  logic         symbol_start,
+  input  logic [3:0]   symbol_index,
+  input  logic [3:0]   subframe_index,
+
   // Correlation stream from the canceller
   input  logic         correlate_valid,
   input  logic         correlate_last,
@@ -26,14 +31,18 @@ module joint_estimator
   input  logic         estimate_read,
   input  logic [7:0]   estimate_address,
   input  logic         estimate_read_next,
+  output logic         estimate_stale,
   output logic         solver_write,
   input  logic         carry_read,
   input  logic         carry_write,
   input  logic [2:0]   carry_pair,
   input  logic [95:0]  carry_data,
   input  logic         carry_access_next,
+  input  logic         carry_waiting,
 
   output logic         aggressor_valid,
+  output logic         estimates_usable,
+  output logic         estimates_skipped,
 
   output logic         statistics_ram_enable,
   output logic         statistics_ram_write,
@@ -61,6 +70,7 @@ module joint_estimator
   logic [5:0] solver_start_copy;
   logic solver_busy;
   logic solver_done;
+  logic solver_hold;
 
   clock_gate u_correlate_gate (
     .clk         (clk),
@@ -71,7 +81,7 @@ module joint_estimator
 
   clock_gate u_solver_gate (
     .clk         (clk),
-    .enable      (solver_start | solver_busy | solver_done | reset),
+    .enable      (solver_start | (solver_busy & ~solver_hold) | solver_done | reset | estimator_restart),
     .test_enable (scan_en),
     .gated_clk   (solver_clk)
   );
@@ -427,14 +437,69 @@ module joint_estimator
   // ---------------------------------------------------------------
 
   logic filter_done;
+  logic eleven_done;
   logic solver_read;
+  logic solver_write_wanted;
   logic [7:0] solver_read_address;
   logic [7:0] solver_write_address;
   logic [127:0] solver_write_data;
   logic solver_read_next;
   logic solver_write_next;
+  logic solver_read_slot;
+  logic solver_write_slot;
+  logic [7:0] solve_words;
+  logic [7:0] words_written;
+  logic [7:0] words_taken;
 
   assign filter_done = filter_active & (filter_step == 4'd11);
+  assign eleven_done = filter_done & filter_symbol_last & filter_eleven;
+
+  // Follow the symbols after symbol 11: 12 or 13 of its subframe continue it,
+  // and 13 after 12 gives the solve two symbols before the next CRS symbol
+  logic eleven_open;
+  logic [3:0] eleven_subframe;
+  logic follow_twelve;
+  logic follow_thirteen;
+  logic follow_two;
+  logic same_subframe;
+  logic continues;
+  logic short_solve;
+  logic skip_symbol;
+
+  assign same_subframe = subframe_index == eleven_subframe;
+  assign continues = same_subframe & ((eleven_open & (symbol_index == 4'd12 || symbol_index == 4'd13))
+                                      | (follow_twelve & (symbol_index == 4'd13)));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      eleven_open <= 1'b0;
+      follow_twelve <= 1'b0;
+      follow_thirteen <= 1'b0;
+      follow_two <= 1'b0;
+      skip_symbol <= 1'b0;
+    end else if (symbol_start) begin
+      eleven_open <= symbol_index == 4'd11;
+      follow_twelve <= continues & (symbol_index == 4'd12);
+      follow_thirteen <= continues & (symbol_index == 4'd13);
+      follow_two <= continues & follow_twelve;
+      skip_symbol <= short_solve & ~continues & (follow_twelve | (follow_thirteen & ~follow_two));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (symbol_start && symbol_index == 4'd11) begin
+      eleven_subframe <= subframe_index;
+    end
+  end
+
+  // Start the solve once the filter of symbol 11 is done and symbol 12 or 13
+  // has begun; drop it when a later subframe begins first
+  logic solve_due;
+  logic solve_pending;
+  logic solve_go;
+
+  assign solve_due = eleven_done | solve_pending;
+  assign solve_go = solve_due & (follow_twelve | follow_thirteen);
 
   always_ff @(posedge clk) begin
     if (reset || estimator_restart) begin
@@ -442,33 +507,100 @@ module joint_estimator
       aggressor_valid <= 1'b0;
       solver_start <= 1'b0;
       solver_start_copy <= '0;
+      solve_pending <= 1'b0;
+      short_solve <= 1'b0;
     end else begin
-      solver_start <= 1'b0;
-      solver_start_copy <= '0;
+      solver_start <= solve_go;
+      solver_start_copy <= {6{solve_go}};
+      solve_pending <= solve_due & eleven_open & ~(symbol_start & (symbol_index == 4'd11));
       if (filter_done && filter_symbol_last) begin
         fresh <= 1'b0;
-        solver_start <= filter_eleven;
-        solver_start_copy <= {6{filter_eleven}};
       end
       if (solver_done) begin
         aggressor_valid <= 1'b1;
       end
+      if (solver_start) begin
+        short_solve <= symbol_config.n_rb < 7'd12;
+      end else if (symbol_start && !continues) begin
+        short_solve <= 1'b0;
+      end
     end
   end
+
+  // A CRS symbol cancels with the estimates of a running solve, which stays
+  // ahead of the canceller from 12 PRBs on. Below that, the symbol after a
+  // single symbol 12 or 13 reads no estimates and subtracts nothing.
+  assign estimates_usable = ~skip_symbol & (aggressor_valid | solver_start | solver_busy | solver_done);
+  assign estimates_skipped = skip_symbol;
+
+  // Hold the solver while the filter needs the statistics RAM, or while an
+  // estimate read or a carry access that has waited takes the aggressor
+  // RAM. A solver read is kept out of steps 0 to 7
+  // and 11, as its data would replace the filter's on the RAM output.
+  logic statistics_blocked;
+  logic estimate_taken;
+
+  assign statistics_blocked = filter_active & (filter_step <= 4'd7 || filter_step == 4'd11);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      estimate_taken <= 1'b0;
+    end else begin
+      estimate_taken <= estimate_read_next;
+    end
+  end
+
+  assign solver_hold = (solver_read_slot & statistics_blocked) | (solver_write_slot & (estimate_taken | carry_waiting));
+
+  // Keep the solver's read data while it is held past the cycle it lands
+  logic [1:0] solver_landing;
+  logic held_valid;
+  logic [127:0] held_data;
+  logic [127:0] solver_statistics;
+  logic held_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset || estimator_restart) begin
+      solver_landing <= '0;
+      held_valid <= 1'b0;
+    end else begin
+      solver_landing <= {solver_landing[0], solver_read & ~solver_hold};
+      held_valid <= solver_hold & (held_valid | solver_landing[1]);
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (solver_landing[1] & solver_hold),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= statistics_ram_read_data;
+  end
+
+  assign solver_statistics = held_valid ? held_data : statistics_ram_read_data;
 
   aggressor_solver u_solver (
     .clk                  (solver_clk),
     .reset                (reset | estimator_restart),
     .start_copy           (solver_start_copy),
     .n_rb                 (symbol_config.n_rb),
+    .hold                 (solver_hold),
     .statistics_read      (solver_read),
     .statistics_address   (solver_read_address),
-    .statistics_data      (statistics_ram_read_data),
-    .estimate_write       (solver_write),
+    .statistics_data      (solver_statistics),
+    .estimate_write       (solver_write_wanted),
     .estimate_address     (solver_write_address),
     .estimate_data        (solver_write_data),
     .statistics_read_next (solver_read_next),
     .estimate_write_next  (solver_write_next),
+    .read_slot            (solver_read_slot),
+    .write_slot           (solver_write_slot),
+    .word_count           (solve_words),
+    .words_written        (words_written),
+    .words_taken          (words_taken),
     .busy                 (solver_busy),
     .done                 (solver_done)
   );
@@ -477,18 +609,25 @@ module joint_estimator
   // RAM ports
   // ---------------------------------------------------------------
 
+  // The filter owns steps 0, 4, 7 and 11 of its run; the solver reads only
+  // while it is not held
+  logic filter_access;
+  logic solver_read_granted;
+
+  assign filter_access = filter_active & (filter_step == 4'd0 || filter_step == 4'd4 || filter_step == 4'd7
+                                          || filter_step == 4'd11);
+  assign solver_read_granted = solver_read & ~solver_hold;
+
   always_comb begin
     statistics_ram_enable = 1'b0;
     statistics_ram_write = 1'b0;
     statistics_ram_address = {filter_prb, filter_step[2] ^ filter_step[0]};
-    if (solver_read) begin
-      statistics_ram_enable = 1'b1;
-      statistics_ram_address = solver_read_address;
-    end else if (filter_active && (filter_step == 4'd0 || filter_step == 4'd4 || filter_step == 4'd7
-                                   || filter_step == 4'd11)) begin
+    if (filter_access) begin
       statistics_ram_enable = 1'b1;
       statistics_ram_write = filter_step[0];
-      statistics_ram_address = {filter_prb, filter_step[2] ^ filter_step[0]};
+    end else if (solver_read_granted) begin
+      statistics_ram_enable = 1'b1;
+      statistics_ram_address = solver_read_address;
     end
   end
 
@@ -499,6 +638,9 @@ module joint_estimator
   assign statistics_ram_access_next = solver_read_next | handoff
     | (filter_active & (filter_step == 4'd3 || filter_step == 4'd6 || filter_step == 4'd10));
   assign aggressor_ram_access_next = estimate_read_next | solver_write_next | carry_access_next;
+
+  // Grant the solver's write
+  assign solver_write = solver_write_wanted & ~estimate_taken & ~carry_waiting;
 
   // Carry words at 200 to 207, above the estimates of 100 PRBs
   always_comb begin
@@ -514,10 +656,24 @@ module joint_estimator
     end
   end
 
+  // An estimate read of a word that the running solve has not written yet
+  assign estimate_stale = solver_busy & estimate_read & (estimate_address < solve_words)
+                        & (estimate_address >= words_written);
+
   // Users never meet on a RAM port
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(estimate_read && (solver_write || carry_read || carry_write)));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(solver_write && (carry_read || carry_write)));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(solver_read && filter_active));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(solver_read_granted && filter_access));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) handoff |-> !filter_active || filter_step == 4'd11);
+
+  // The stall sees every estimate read, and a solver read never lands on the filter's data
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) estimate_read |-> estimate_taken);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   solver_read_granted |-> !filter_active || (filter_step >= 4'd8 && filter_step <= 4'd10));
+
+  // A running solve reads a PRB's statistics before a later filter rewrites them
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   solver_busy && statistics_ram_write |-> statistics_ram_address < words_taken
+                                                           || statistics_ram_address >= solve_words);
 
 endmodule
