@@ -232,20 +232,109 @@ The solver (``aggressor_solver``) handles one statistics word (PRB and port) eve
   rounding two more (the shift by ``26 - z``, then ``(t + 1) >> 1`` and the saturation);
 * slot 4 of period ``w + 3`` writes the estimate word of ``w``.
 
-It starts 21 cycles after the last RE of symbol 11 reaches the ports (the filter of the
-last PRB ends first) and takes ``16 n_rb + 22`` cycles: 1,622 at 100 PRBs against the
-2,400 cycles of symbols 12 and 13, and 118 at 6 PRBs against 144. The valid flag is
-then set 140 cycles after that last RE at 6 PRBs, and the configuration of the next
-symbol 0 is sampled 149 cycles after it at the earliest; the margin grows by 8 cycles
-a PRB. When the solve ends, the valid flag is set and the new estimates apply from the
-next symbol 0.
+Start
+^^^^^
+
+The solve of a usable symbol 11 runs only when the next symbol to start is symbol 12
+or 13 of the same subframe. It starts with that symbol's ``symbol_start``, and no
+earlier than 21 cycles after the last RE of symbol 11 reaches the ports, when the
+filter of the last PRB has ended. If the next symbol belongs to a later subframe
+(``tone_subframe`` differs, or the symbol index is not above 11), that solve does not
+run, and the estimates and the valid flag stay as the last complete solve left them.
+
+Without waits the solve takes ``16 n_rb + 22`` cycles. When symbols 12 and 13 both
+follow, it meets neither the filter nor an estimate read and ends inside them: 1,622
+cycles at 100 PRBs against 2,400, and 118 at 6 PRBs against 144. The valid flag is then
+set 140 cycles after the last RE of symbol 11 at 6 PRBs, and the next symbol 0 samples
+it 149 cycles after that RE at the earliest. The margin grows by 8 cycles a PRB.
+
+Waits
+^^^^^
+
+The filter and the canceller's estimate reads keep their timing, and the solver waits
+for them. Its clock is held in a slot that needs a port while the port is taken:
+
+* slots 0 and 2 (the reads of period ``w`` and ``w + 1``) wait while the filter is in
+  steps 0 to 7 or 11 of a run. A read in steps 1 to 6 would replace the filter's word on
+  the RAM output, so only steps 8 to 10 and idle cycles are free;
+* slot 4 (the write) waits in a cycle with an estimate read, and in a cycle where a
+  carry access that has already waited takes the aggressor RAM.
+
+A read whose data lands while the solver is held is kept in a register until the
+solver takes it, so no access is lost. Each stall cycle delays every later access of
+the solve by one cycle.
+
+Later symbol during a solve
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When only one of symbols 12 and 13 follows symbol 11, the solve is still running when
+the next symbol (usually symbol 0 of the next subframe) starts. That symbol samples the
+valid flag as set, and each of its REs is cancelled with the new estimates of its PRB.
+The following orderings hold from 12 PRBs on, with every wait included, so the symbol is
+cancelled with one whole set:
+
+* the solve has written both estimate words of a PRB before the canceller reads either
+  of them;
+* the solve has read both statistics words of a PRB a second time before the filter of
+  the later symbol rewrites them.
+
+The figures below are the smallest margins in cycles, for the next symbol's first RE
+right after the last RE of the symbol between, both aggressors colliding and not
+coupled (estimate reads in 8 of every 12 cycles), the filter running and no gaps. Gaps
+in the tone stream delay the canceller and the filter at least as much as the solver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``n_rb``
+     - Estimate write to first read of the PRB
+     - Last statistics read to filter write
+     - Stall cycles of the solve
+   * - 6
+     - -23
+     - 25
+     - 21
+   * - 10
+     - -1
+     - 49
+     - 31
+   * - 12
+     - 11
+     - 61
+     - 35
+   * - 25
+     - 83
+     - 133
+     - 67
+   * - 50
+     - 239
+     - 289
+     - 111
+   * - 100
+     - 539
+     - 589
+     - 211
+
+The estimate margin grows by 12 cycles for every 2 PRBs. Below 12 PRBs the canceller
+would reach the last PRBs before the solver writes them, so from 6 to 11 PRBs the
+symbol that follows a single symbol 12 or 13 reads no estimates and subtracts nothing.
+Its correlations are still filtered, and the new estimates apply from the next CRS
+symbol. When symbols 12 and 13 both follow, the solve ends before symbol 0 at every
+``n_rb``.
+
+Assertions in ``joint_estimator`` and ``canceller`` check both orderings: every RE that
+subtracts used a word that the running solve had already written, and every filter
+write during a solve goes to a word that the solve has read for the last time.
 
 Valid flag
 ~~~~~~~~~~
 
 A core reset or ``estimator_restart`` clears the valid flag (``aggressor_valid``),
 stops a running solve and makes the next usable symbol restart the filter. While the
-flag is clear, nothing is subtracted. One complete solve sets it.
+flag is clear, nothing is subtracted. One complete solve sets it. A symbol that starts
+while a solve runs takes the flag as set, except for the symbol after a single symbol
+12 or 13 at 6 to 11 PRBs (see Later symbol during a solve).
 
 Memories
 --------
@@ -279,15 +368,21 @@ a register for that RE. The settings for this read are formed from the symbol a 
 earlier, so for the first REs of a subframe they may still follow the previous
 configuration; a change of them comes with ``estimator_restart`` or unusable pilots,
 so nothing is subtracted in that symbol. An assertion checks that every RE that
-subtracts had its word read. The solver runs between symbol 11 and the
-next symbol 0, so it never meets the filter or an estimate read. It does meet the carry
-words of symbols 12 and 13: the solver writes one word every 8 cycles, and a carry
-access that falls on such a cycle waits one cycle. A carry is written from the word
-assembly in the cycle after the half word's last RE (or the one after that), and read
-while the pair's second subcarrier (a DMRS RE) or, after a wait, its third passes the
-RE stream, so it is on the RAM output when the first REs of the next symbol need it.
-Assertions in ``joint_estimator`` and ``canceller`` check that no two users meet and
-that no carry access waits twice.
+subtracts had its word read.
+
+On the statistics RAM the filter goes first and the solver waits, and on the
+aggressor RAM the estimate reads go first. The solver's writes come next, ahead of a
+new carry access, but a carry access that has waited goes ahead of them. Carry words
+are used in symbols 5, 6, 12 and 13, where there are no estimate reads, so they meet
+only the solver and each other. A carry is written from the word assembly in the cycle
+after the half word's last RE, and read while the pair's second subcarrier (a DMRS RE)
+passes the RE stream, so it is on the RAM output when the first REs of the next symbol
+need it. A carry write that waits for a solver write can fall on the read of pair 0 at
+subcarrier 1 of PRB 0, when the last pair sits at PRB ``n_rb - 1`` and symbol 13
+follows symbol 12 at once. Among carry accesses a read that has waited therefore goes
+first, then a write, then a new read, so no carry access waits more than one cycle.
+Assertions in ``joint_estimator`` and ``canceller`` check that no two users meet, that
+a carry read never meets a carry write, and that no carry access waits twice.
 
 Tone RAM writes
 ---------------
