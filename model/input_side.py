@@ -128,17 +128,26 @@ class InputSide:
         self.expected = None
         self.carry = {}
         self.previous = None
+        self.solve_due = None
 
     def restart(self):
         """estimator_restart at a subframe start."""
         self.valid = False
         self.fresh = True
+        self.solve_due = None
 
     # ------------------------------------------------------------------
 
     def symbol(self, config, subframe, symbol, tones):
         """Process one whole symbol; returns the completed tone words in order."""
         n_rb = config["n_rb"]
+
+        # Solve only when symbol 12 or 13 of the same subframe follows symbol 11
+        if self.solve_due is not None:
+            if self.solve_due == (subframe, n_rb) and symbol in (12, 13):
+                self.solve_all(n_rb)
+            self.solve_due = None
+
         ids = (config["aggressor_1_id"], config["aggressor_2_id"])
         usable = crs_symbol(symbol) and self.expected == (subframe, symbol, n_rb, ids[0], ids[1])
         self.expected = next_crs_symbol(subframe, symbol) + (n_rb, ids[0], ids[1])
@@ -162,10 +171,13 @@ class InputSide:
         self.previous = symbol
 
         if symbol == 11 and usable:
-            for address in range(2 * n_rb):
-                self.aggressor[address] = solve(unpack_statistics(self.statistics[address]))
-            self.valid = True
+            self.solve_due = (subframe, n_rb)
         return writes
+
+    def solve_all(self, n_rb):
+        for address in range(2 * n_rb):
+            self.aggressor[address] = solve(unpack_statistics(self.statistics[address]))
+        self.valid = True
 
     # ------------------------------------------------------------------
 
