@@ -80,11 +80,13 @@
       "+test=back_to_back",
       "+test=commit_during_phase",
       "+test=core_reset",
+      "+test=epdcch_carry",
       "+test=epdcch_distributed",
       "+test=epdcch_localized",
       "+test=fabric_reset",
       "+test=random_ready",
       "+test=small_bandwidth",
+      "+test=solve_missing_symbols",
       "+test=workload"
     ]
   },

@@ -1034,6 +1034,75 @@ def run_back_to_back():
     return case
 
 
+def commit_between_subframes(case, config):
+    """Commit once every beat is delivered; the next subframe waits for the handshake."""
+    case.fabric_wait_beats(len(case.expect))
+    case.commit(config)
+    committed = case.flag()
+    case.fabric_signal(committed)
+    case.wait_flag(committed)
+
+
+def run_solve_missing_symbols():
+    """Subframes without symbols 12 and 13, or without symbol 12, at 25 and 6 PRBs."""
+    scene = Scene(seed=131, n_rb=25, serving_cell_id=61, aggressor_ids=(62, 66))
+    case = Case("solve_missing_symbols", 131, scene)
+    config = base_config(n_rb=25, serving_cell_id=61, aggressor_1_id=62, aggressor_1_enable=1,
+                         aggressor_2_id=66, aggressor_2_enable=1, ue_enable=0)
+    case.bring_up(config, 0)
+
+    # Two whole subframes give valid estimates
+    case.subframe(config, case.record(0, 2, 0x1F00), 0)
+    case.subframe(config, case.record(1, 2, 0x1F01), 1)
+    case.poll(control.STATUS, AGGRESSOR_VALID, AGGRESSOR_VALID, tries=50)
+
+    # Symbol 0 follows symbol 11 at once, so subframe 2 has no solve
+    case.subframe(config, case.record(2, 2, 0x1F02), 2, missing=(12, 13))
+    case.subframe(config, case.record(3, 3, 0x1F03), 3, wait_symbol=None)
+
+    # Symbol 13 alone follows symbol 11, and symbol 0 follows it at once
+    case.subframe(config, case.record(4, 1, 0x1F04), 4, missing=(12,))
+    case.subframe(config, case.record(5, 2, 0x1F05), 5, wait_symbol=None)
+
+    # At 6 PRBs the first solve after the restart runs from symbol 13 into symbol 0
+    # of the next subframe, which must still be cancelled with its estimates
+    config = dict(config, n_rb=6)
+    scene.n_rb = 6
+    commit_between_subframes(case, config)
+    case.subframe(config, case.record(6, 2, 0x1F06), 6, missing=(12,))
+    case.subframe(config, case.record(7, 3, 0x1F07), 7, wait_symbol=None)
+    case.subframe(config, case.record(8, 2, 0x1F08), 8, missing=(12, 13))
+    case.subframe(config, case.record(9, 1, 0x1F09), 9, wait_symbol=None)
+    case.subframe(config, case.record(0, 2, 0x1F0A), 0, missing=(12,))
+    case.subframe(config, case.record(1, 3, 0x1F0B), 1, wait_symbol=None)
+    case.finish(status=AGGRESSOR_VALID, status_mask=AGGRESSOR_VALID)
+    return case
+
+
+def run_epdcch_carry():
+    """EPDCCH pairs at the first and last PRBs, with symbol 13 right after symbol 12."""
+    scene = Scene(seed=141, n_rb=25, serving_cell_id=19, aggressor_ids=(21,))
+    case = Case("epdcch_carry", 141, scene)
+    wide = epdcch_config(25, False, serving_cell_id=19, aggressor_1_id=21, aggressor_1_enable=1,
+                         epdcch_pair_code=1, epdcch_prb=[0, 1, 2, 24, 0, 0, 0, 0],
+                         epdcch_candidates=[2, 2, 2, 1, 1, 0], epdcch_dci_size_1=43,
+                         epdcch_dci_size_2=57)
+    middle = dict(wide, n_rb=15, epdcch_distributed=1, epdcch_pair_code=0,
+                  epdcch_prb=[0, 14, 0, 0, 0, 0, 0, 0], epdcch_candidates=[2, 2, 2, 1, 0, 0])
+    narrow = dict(middle, n_rb=6, epdcch_prb=[0, 5, 0, 0, 0, 0, 0, 0])
+    case.bring_up(wide, 0)
+    subframe = 0
+    for config in (wide, middle, narrow):
+        if config is not wide:
+            scene.n_rb = config["n_rb"]
+            commit_between_subframes(case, config)
+        for cfi in (2, 3):
+            case.subframe(config, case.record(subframe, cfi, 0x2D00 + subframe), subframe)
+            subframe += 1
+    case.finish()
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "epdcch_localized": run_epdcch_localized,
@@ -1041,6 +1110,8 @@ RUNS = {
     "small_bandwidth": run_small_bandwidth,
     "aggressor_shifts": run_aggressor_shifts,
     "random_ready": run_random_ready,
+    "solve_missing_symbols": run_solve_missing_symbols,
+    "epdcch_carry": run_epdcch_carry,
     "core_reset": run_core_reset,
     "fabric_reset": run_fabric_reset,
     "ahb": run_ahb,
