@@ -224,12 +224,16 @@ Checks
        ``FIGURE delivery_cycles N`` and fails above the specification's 5,000.
    * - Watchdog
      - Every run fails when its core cycle count reaches the limit in ``params.hex``.
-   * - Solve margin
-     - The core cycles from the end of each aggressor solve to the symbol 0 that takes
-       the estimates-valid flag. The run prints each new smallest figure as
-       ``FIGURE solve_margin_cycles N``, so its last one is the run's, and fails when
-       a solve is still running at that symbol 0 (``solve_before_symbol_0``). This
-       check runs in the four-state runs of ``scripts/x_check`` only (see below).
+   * - Solve order
+     - An aggressor solve starts only in symbol 12 or 13 that directly follows symbol
+       11 of the same subframe (``solve_starts_after_symbol_11``). While it runs, every
+       estimate read of the canceller takes a word that this solve has already
+       written (``estimates_written_before_read``), and the solver reads no statistics
+       word that the filter has rewritten since the solve started
+       (``statistics_read_before_rewrite``). The run also prints the core cycles from
+       the end of a solve to the next symbol 0, each new smallest figure as
+       ``FIGURE solve_margin_cycles N``, so its last one is the run's. This check runs
+       in the four-state runs of ``scripts/x_check`` only (see below).
    * - Invariants
      - The assertions of ``tb/invariants/`` (see Mutants) hold in every cycle out of
        reset.
@@ -241,8 +245,8 @@ module and binds it into the unit whose signals it reads (``input_side``,
 lists the files with the design's. Synthesis does not read them, and the gate-level
 runs leave them out. A failed assertion ends the run with ``%Error``, which fails it.
 
-The solve margin checker binds into ``input_side`` but reads four signals of its
-``joint_estimator``. The sign-off command's ``rtl`` check reads the files of
+The solve order checker binds into ``input_side`` but reads four signals of the
+solver inside its ``joint_estimator``. The sign-off command's ``rtl`` check reads the files of
 ``design.json`` with the module hierarchy kept, and refuses a reference across a
 module boundary (``Design elaboration failed``, run signoff-7). That checker is
 therefore not in ``design.json``, and the sign-off bench does not run it.
@@ -380,6 +384,23 @@ Runs
        The record of subframe 1, written during 0 and held, starts the next map in
        the cycle after ``phase_abort``, and both phases of 1 are checked.
      - DR-2, L-4 (abandoned REG map)
+   * - ``solve_missing_symbols``
+     - 25 PRBs, two colliding aggressors with valid estimates. One subframe leaves out
+       symbols 12 and 13, so symbol 0 of the next follows symbol 11 directly and that
+       subframe has no solve. A later one leaves out symbol 12 alone, so its solve
+       starts with symbol 13 and runs into the next symbol 0. Then a commit of 6 PRBs,
+       where the first solve after the restart runs from symbol 13 into the next
+       symbol 0, followed by the same two patterns. The soft values show which
+       estimates each symbol was cancelled with, and the solve order assertions
+       apply in ``scripts/x_check``.
+     - solve rule of :doc:`input_side` (Solve)
+   * - ``epdcch_carry``
+     - Localized EPDCCH at 25 PRBs with pairs at PRBs 0, 1, 2 and 24, then
+       distributed EPDCCH at 15 PRBs with pairs at 0 and 14 and at 6 PRBs with pairs
+       at 0 and 5, each after a commit. Symbol 13 follows symbol 12 directly, so the
+       carry write of the last pair meets the carry read of pair 0 on the aggressor
+       RAM. The soft values check the two carried REs of every pair.
+     - carry words of :doc:`input_side` (Memories)
 
 Saturation
 ----------
@@ -914,11 +935,11 @@ for the port checks and in the named unit for the assertions.
    * - Directed EPDCCH tones of 100 instead of 1,000 (``small_bandwidth``, case
        generator)
      - ``saturation not reached: soft value sum high, soft value sum low``
-   * - Solve 16 cycles longer (``aggressor_solver``, two more periods)
-     - ``solve_before_symbol_0``: ``solve still running at symbol 0``, in
-       ``small_bandwidth`` at 21,914 ns. The soft values still matched, because the
-       directed tones of that symbol 0 clamp to the same value whether or not the
-       canceller subtracts.
+   * - Solve started after symbol 11 whatever symbol follows (``joint_estimator``)
+     - ``solve_starts_after_symbol_11``: ``solve started in symbol 0 of subframe 3
+       after symbol 11 of subframe 2``, ``estimates_written_before_read`` and
+       ``statistics_read_before_rewrite``, in ``solve_missing_symbols``, with soft
+       value mismatches from subframe 3 on.
    * - ``phase_abort`` no longer idles the equalizer control (``ahb``)
      - ``map_start_when_idle``
    * - ``phase_abort`` no longer clears the combiner's slots (``epdcch_localized``)
