@@ -81,12 +81,14 @@
       "+test=cell_id_modulo",
       "+test=commit_during_phase",
       "+test=core_reset",
+      "+test=epdcch_carry",
       "+test=epdcch_distributed",
       "+test=epdcch_localized",
       "+test=fabric_reset",
       "+test=random_ready",
       "+test=reg_interleaver",
       "+test=small_bandwidth",
+      "+test=solve_missing_symbols",
       "+test=status_in_reset",
       "+test=workload"
     ]

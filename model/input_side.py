@@ -128,21 +128,38 @@ class InputSide:
         self.expected = None
         self.carry = {}
         self.previous = None
+        self.solve_due = None
+        self.solve_lead = None
 
     def restart(self):
         """estimator_restart at a subframe start."""
         self.valid = False
         self.fresh = True
+        self.solve_due = None
 
     # ------------------------------------------------------------------
 
     def symbol(self, config, subframe, symbol, tones):
         """Process one whole symbol; returns the completed tone words in order."""
         n_rb = config["n_rb"]
+
+        # Solve only when symbol 12 or 13 of the same subframe follows symbol 11.
+        # Below 12 PRBs a solve that only one of them covers ends after the next
+        # symbol's estimate reads, so that symbol subtracts nothing.
+        lead = self.solve_lead
+        self.solve_lead = None
+        short_lead = (lead is not None and lead[2] < 12
+                      and not (lead[0] == subframe and lead[1] == 12 and symbol == 13))
+        if self.solve_due is not None:
+            if self.solve_due == (subframe, n_rb) and symbol in (12, 13):
+                self.solve_all(n_rb)
+                self.solve_lead = (subframe, symbol, n_rb)
+            self.solve_due = None
+
         ids = (config["aggressor_1_id"], config["aggressor_2_id"])
         usable = crs_symbol(symbol) and self.expected == (subframe, symbol, n_rb, ids[0], ids[1])
         self.expected = next_crs_symbol(subframe, symbol) + (n_rb, ids[0], ids[1])
-        valid = self.valid
+        valid = self.valid and not short_lead
 
         serving_shift = config["serving_cell_id"] % 6
         colliding, coupled, swap = cell_set(config)
@@ -162,10 +179,13 @@ class InputSide:
         self.previous = symbol
 
         if symbol == 11 and usable:
-            for address in range(2 * n_rb):
-                self.aggressor[address] = solve(unpack_statistics(self.statistics[address]))
-            self.valid = True
+            self.solve_due = (subframe, n_rb)
         return writes
+
+    def solve_all(self, n_rb):
+        for address in range(2 * n_rb):
+            self.aggressor[address] = solve(unpack_statistics(self.statistics[address]))
+        self.valid = True
 
     # ------------------------------------------------------------------
 
