@@ -207,10 +207,13 @@ the RTL, or for L-5 to L-7 into the bench.
        by hand, and no run measured it or would have failed on a later solve.
      - minor
      - Measured: ``FIGURE solve_margin_cycles 9`` at 6 PRBs and 761 at 100 PRBs. The
-       assertion ``solve_before_symbol_0`` checks the deadline in every four-state run of
-       ``scripts/x_check`` (the sign-off bench cannot hold it). A solve
-       made 16 cycles longer fails it.
-     - runs ``small_bandwidth`` and ``back_to_back``
+       solve order checker checks in every four-state run of ``scripts/x_check`` (the
+       sign-off bench cannot hold it) that a solve starts only with symbol 12 or 13
+       after symbol 11, that an estimate read during a solve takes a word the solve has
+       written, and that the solver reads no statistics word rewritten since it
+       started. It fails on an RTL whose solve starts 21 cycles after symbol 11
+       whatever symbol comes next, with run ``solve_missing_symbols``.
+     - runs ``small_bandwidth``, ``back_to_back`` and ``solve_missing_symbols``
    * - L-6
      - No run saturated the estimator statistics, the solver estimates, the canceller
        output or the soft value sums, so a saturation that differed between model and

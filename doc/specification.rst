@@ -367,6 +367,10 @@ and the modem or listed as open in the project's records.
 - At 6 PRBs with back-to-back bursts the aggressor solve ends 9 cycles before the next
   symbol 0 takes the estimates-valid flag (bench run ``small_bandwidth``,
   ``FIGURE solve_margin_cycles 9``). The margin grows by 8 cycles a PRB, and run
-  ``back_to_back`` measures 761 cycles at 100 PRBs. The assertion
-  ``solve_before_symbol_0`` checks the deadline in every four-state run of the bench
-  (``scripts/x_check``).
+  ``back_to_back`` measures 761 cycles at 100 PRBs.
+- From 6 to 11 PRBs, a subframe that sends only one of symbols 12 and 13 after a usable
+  symbol 11 leaves the next symbol uncancelled, because its solve cannot stay ahead of
+  that symbol's estimate reads (:doc:`input_side`, Solve). From 12 PRBs on that symbol
+  is cancelled with the new estimates. The solve order checker
+  (``tb/invariants/solve_margin_check.sv``) checks the orderings in every four-state run
+  of the bench (``scripts/x_check``).

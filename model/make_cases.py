@@ -1022,7 +1022,7 @@ def run_back_to_back():
                       wait_symbol=1 if index else 0)
 
     # The record of subframe 0 is taken about 470 cycles before subframe 1 starts, so
-    # the 909-cycle REG map is abandoned while it is built. The record of 1, written
+    # the 917-cycle REG map is abandoned while it is built. The record of 1, written
     # during 0, is held, and its map starts in the cycle after the abort.
     late = case.flag()
 
