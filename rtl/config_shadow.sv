@@ -30,6 +30,7 @@ module config_shadow
   output logic             shadow_ready,
   output config_t          tone_config,
   output logic             estimator_restart,
+  output logic             band_change,
 
   // Record towards the sequencer
   output logic             subframe_record_valid,
@@ -102,6 +103,9 @@ module config_shadow
   assign subframe_start = symbol_start & (symbol_index == 4'd0);
   assign shadow_load = subframe_start & staging_valid;
   assign shadow_ready = configured | staging_valid;
+
+  // A load that changes n_rb moves the REG word bases
+  assign band_change = shadow_load & (staging.n_rb != tone_config.n_rb);
 
   assign cell_change = (staging.n_rb != tone_config.n_rb)
                      | (staging.serving_cell_id != tone_config.serving_cell_id)

@@ -330,6 +330,8 @@ module pdcch_frontend
   logic status_acknowledge;
   logic core_active;
   logic shadow_ready;
+  logic band_change;
+  logic subframe_start;
   logic pdcch_completed;
   logic epdcch_completed;
 
@@ -379,6 +381,7 @@ module pdcch_frontend
     .shadow_ready          (shadow_ready),
     .tone_config           (tone_config),
     .estimator_restart     (estimator_restart),
+    .band_change           (band_change),
     .subframe_record_valid (subframe_record_valid),
     .subframe_record       (subframe_record),
     .subframe_record_taken (subframe_record_taken),
@@ -399,6 +402,8 @@ module pdcch_frontend
     .subframe_index        (subframe_index),
     .shadow_ready          (shadow_ready),
     .tone_config           (tone_config),
+    .band_change           (band_change),
+    .subframe_start        (subframe_start),
     .subframe_record_valid (subframe_record_valid),
     .subframe_record       (subframe_record),
     .subframe_record_taken (subframe_record_taken),
@@ -486,6 +491,7 @@ module pdcch_frontend
     .tone_config       (tone_config),
     .symbol_start      (symbol_start),
     .symbol_index      (symbol_index),
+    .subframe_start    (subframe_start),
     .serving_valid     (serving_valid),
     .serving_first     (serving_first),
     .serving_kind      (serving_kind),

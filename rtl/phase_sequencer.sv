@@ -13,6 +13,8 @@ module phase_sequencer
   input  logic [3:0]       subframe_index,
   input  logic             shadow_ready,
   input  config_t          tone_config,
+  input  logic             band_change,
+  output logic             subframe_start,
 
   // Subframe records
   input  logic             subframe_record_valid,
@@ -68,15 +70,40 @@ module phase_sequencer
   logic epdcch_dropped;
   logic [2:0] epdcch_deadline;
 
-  // Symbol events
-  logic subframe_start;
+  // Recognize a later subframe at its first symbol start
+  logic symbol_seen;
+  logic [3:0] previous_symbol;
+  logic [3:0] previous_subframe;
+  logic symbol_0_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      symbol_seen <= 1'b0;
+    end else if (symbol_start) begin
+      symbol_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (symbol_start) begin
+      previous_symbol <= symbol_index;
+      previous_subframe <= subframe_index;
+    end
+  end
+
+  assign subframe_start = symbol_start
+                        & (~symbol_seen | (subframe_index != previous_subframe)
+                           | (symbol_index <= previous_symbol));
+  assign symbol_0_start = symbol_start & (symbol_index == 4'd0);
+
+  // Past the first symbol that EPDCCH reads, a second subframe start, or a new n_rb
+  logic pending_after;
   logic epdcch_overdue;
 
-  assign subframe_start = symbol_start & (symbol_index == 4'd0);
-
-  // Past the first symbol that EPDCCH reads, or a second subframe start
-  assign epdcch_overdue = symbol_start & next_pending
-                        & ((symbol_index >= {1'b0, epdcch_deadline}) | (symbol_index == 4'd0));
+  assign pending_after = next_pending | subframe_start;
+  assign epdcch_overdue = (symbol_start & pending_after & (symbol_index >= {1'b0, epdcch_deadline}))
+                        | (subframe_start & next_pending)
+                        | band_change;
 
   // Match the record against the latest subframe
   logic [3:0] following_subframe;
@@ -145,7 +172,9 @@ module phase_sequencer
   assign epdcch_config = config_copy;
   assign epdcch_record = pdcch_record;
 
-  // Estimates seen for the latest subframe
+  // Estimates seen for the latest subframe. The writer drops the done pulse of a set
+  // that ended at the port before the subframe's first RE, and a done in the cycle of
+  // the start itself belongs to that earlier set, so the clear wins.
   always_ff @(posedge clk) begin
     if (reset || subframe_start) begin
       crs_seen <= 1'b0;
@@ -168,10 +197,6 @@ module phase_sequencer
   end
 
   // Phase state
-  logic pending_after;
-
-  assign pending_after = next_pending | subframe_start;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= Idle;
@@ -217,7 +242,7 @@ module phase_sequencer
 
       case (state)
         Idle: begin
-          if (subframe_start && shadow_ready) begin
+          if (symbol_0_start && shadow_ready) begin
             state <= PdcchWait;
           end
         end

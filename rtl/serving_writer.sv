@@ -10,6 +10,7 @@ module serving_writer
   input  config_t      tone_config,
   input  logic         symbol_start,
   input  logic [3:0]   symbol_index,
+  input  logic         subframe_start,
   input  logic         serving_valid,
   input  logic         serving_first,
   input  logic         serving_kind,
@@ -339,6 +340,31 @@ module serving_writer
     end
   end
 
+  // Credit boundaries. A set belongs to the subframe in force when its last beat is on
+  // the port. The beat is in the accepted stage two cycles later, in step with the
+  // symbol start of a first RE that was on the tone port in the same cycle as the beat.
+  // A boundary in any later cycle up to the write marks the set late, and its done pulse
+  // is dropped, because the sequencer has already moved on from its subframe.
+  logic crs_boundary;
+  logic dmrs_boundary;
+  logic late_word;
+  logic late_normalized;
+  logic [DivideStages-1:0] late_divide;
+  logic late_written;
+
+  assign crs_boundary = subframe_start;
+  assign dmrs_boundary = symbol_start & (symbol_index == 4'd13);
+
+  always_ff @(posedge pipeline_clk) begin
+    late_word <= kind_squared ? dmrs_boundary : crs_boundary;
+    late_normalized <= late_word | (kind_word ? dmrs_boundary : crs_boundary);
+    late_divide[0] <= late_normalized | (kind_normalized ? dmrs_boundary : crs_boundary);
+    for (int stage = 1; stage < DivideStages; stage++) begin
+      late_divide[stage] <= late_divide[stage-1]
+                          | (kind_copy[stage-1][0] ? dmrs_boundary : crs_boundary);
+    end
+  end
+
   // Serving RAM write
   localparam int Last = DivideStages - 1;
 
@@ -360,13 +386,15 @@ module serving_writer
   assign write_data[127:117] = '0;
 
   // Set done pulses
+  assign late_written = late_divide[Last] | (write_kind[0] ? dmrs_boundary : crs_boundary);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       crs_done <= 1'b0;
       dmrs_done <= 1'b0;
     end else begin
-      crs_done <= write_enable & last_divide[Last] & ~write_kind[0];
-      dmrs_done <= write_enable & last_divide[Last] & write_kind[0];
+      crs_done <= write_enable & last_divide[Last] & ~late_written & ~write_kind[0];
+      dmrs_done <= write_enable & last_divide[Last] & ~late_written & write_kind[0];
     end
   end
 
