@@ -20,11 +20,10 @@ Normal operation
 
 You write the staging registers (0x004 to 0x02C), then write 1 to ``COMMIT``. The
 configuration crosses into the core within a few cycles and takes effect at the next
-subframe start, that is the first RE of symbol 0 of any subframe. From then on, for
-every subframe ``n`` you write ``SUBFRAME`` with ``n``, its CFI and its RNTI once the
-PCFICH of ``n`` is decoded (or earlier, during subframe ``n - 1``). The block then
-runs PDCCH(n) as soon as the CRS estimates of ``n`` are in, and EPDCCH(n) after the
-DMRS estimates of ``n``. ``PHASES`` counts the phases that completed, and ``EVENTS``
+symbol 0 of any subframe. From then on, for every subframe ``n`` you write
+``SUBFRAME`` with ``n``, its CFI and its RNTI once the PCFICH of ``n`` is decoded (or
+earlier, during subframe ``n - 1``). The block then runs PDCCH(n) as soon as the CRS
+estimates of ``n`` are in, and EPDCCH(n) after the DMRS estimates of ``n``. ``PHASES`` counts the phases that completed, and ``EVENTS``
 records any phase that had to be abandoned and any record that came too late.
 
 .. _register-access:
@@ -123,13 +122,13 @@ request, and the core lowers the acknowledge when it sees that (a four-phase han
 seen the acknowledge fall, which takes at most 10 ``fabric_clk`` cycles. The core has
 the configuration at most 4 ``core_clk`` cycles after the request rises.
 
-The core's staging registers move into the shadow ``tone_config`` at the next subframe
-start. If two commits reach the core before one subframe start, the later one takes
+The core's staging registers move into the shadow ``tone_config`` at the next start of
+symbol 0. If two commits reach the core before one such start, the later one takes
 effect and the earlier one never does. A commit that reaches the core in the cycle of a
-subframe start waits for the next one. You can keep writing staging registers while a
+symbol 0 start waits for the next one. You can keep writing staging registers while a
 commit is pending, because the held bus is a separate copy.
 
-The first commit after a core reset also waits for a subframe start. ``configured``
+The first commit after a core reset also waits for a symbol 0. ``configured``
 (``STATUS[3]``) rises with the first shadow load, in the same cycle as ``tone_config``,
 so every unit sees whole subframes and never starts in the middle of one. Until then
 the core ignores ``tone_*`` and ``serving_*``, but the input side still reports the
@@ -154,9 +153,17 @@ acknowledge fall, at most 10 ``fabric_clk`` cycles after the record is taken or
 discarded. Only one record can be pending, so you must wait for the bit to fall before
 the next write.
 
-A record is matched against the latest subframe ``L``, the subframe whose symbol 0
-started last. Matching is done in every cycle, so a held record is looked at again at
-every subframe start. Records wait while the block is not configured.
+A later subframe starts at its first symbol, which is the symbol whose
+``tone_subframe`` differs from the previous symbol's, or whose ``tone_symbol`` is not
+above the previous symbol's. This is normally symbol 0, and every symbol 0 starts a
+subframe. Below, a subframe start means this start, while the shadow is loaded only at
+a symbol 0.
+
+A record is matched against the latest subframe ``L``, the subframe of the last symbol
+that started a subframe. When symbol 0 of a subframe is left out, ``L`` moves to that
+subframe at its first symbol that is sent. Matching is done in every cycle, so a held
+record is looked at again at every subframe start. Records wait while the block is not
+configured.
 
 .. list-table:: Record matching
    :header-rows: 1
@@ -198,28 +205,38 @@ abandoned, so it is stable for both phases, a commit or a subframe start include
      - The record for ``L`` is taken, and the previous subframe's phases have ended
      - ``reg_map_done``
    * - ``pdcch_equalize_start``
-     - ``reg_map_done`` was seen and ``serving_crs_done`` was seen in subframe ``L``
+     - ``reg_map_done`` was seen and the CRS set credited to ``L`` is written
+       (``serving_crs_done``)
      - ``pdcch_equalize_done``
    * - ``pdcch_combine_start``
      - The cycle after ``pdcch_equalize_done``
      - ``pdcch_combine_done`` ends PDCCH(n)
    * - ``epdcch_combine_start``
-     - PDCCH(n) has ended, ``epdcch_config.epdcch_enable`` is 1, and
-       ``serving_dmrs_done`` was seen after the start of symbol 13 of ``n``, with no
-       later symbol 13
+     - PDCCH(n) has ended, ``epdcch_config.epdcch_enable`` is 1, and the DMRS set
+       credited to ``n`` is written (``serving_dmrs_done``)
      - ``epdcch_combine_done`` ends EPDCCH(n)
 
 Every pulse is one ``core_clk`` cycle long and comes from a flop. A done input is a
 one-cycle pulse and is counted only in the step that waits for it.
 
-The sequencer credits estimates by the time they arrive. A ``serving_crs_done``
-belongs to the latest subframe and is forgotten at the next subframe start, so the CRS
-estimates of ``n`` must be delivered after symbol 4 of ``n`` starts and be complete
-before symbol 0 of ``n + 1`` starts. A ``serving_dmrs_done`` belongs to the subframe
-of the last symbol 13 and is forgotten at the next start of symbol 13, so the DMRS
-estimates of ``n`` must come after the last RE of symbol 13 of ``n``. Their number is
-set by the pair count of ``n`` in the same way, taken when symbol 13 of ``n`` starts, so
-they may come after a commit has reached the shadow at the start of ``n + 1``.
+The sequencer credits each set of estimates by the cycle in which its last beat is on
+``serving_*``. A CRS set is complete for subframe ``n`` when its last beat is on
+``serving_*`` before the first RE of symbol 0 of ``n + 1`` is on ``tone_*`` (before the
+first RE of ``n + 1``, if its symbol 0 is left out). A set whose last beat comes in that
+cycle or later counts for ``n + 1``. The CRS estimates of ``n`` must therefore be
+delivered after symbol 4 of ``n`` starts and be complete by that rule. A DMRS set
+counts for ``n`` in the same way when its last beat is on ``serving_*`` after symbol 13
+of ``n`` has started and before the first RE of the next symbol 13 is on ``tone_*``.
+The DMRS estimates of ``n`` must come after the last RE of symbol 13 of ``n``. Their
+number is set by the pair count of ``n``, taken when symbol 13 of ``n`` starts, so they
+may come after a commit has reached the shadow at the start of ``n + 1``.
+
+A phase still waits for the write of its estimates. ``serving_crs_done`` and
+``serving_dmrs_done`` follow the serving RAM write of a set's last word, 11 cycles
+after its last beat, and are given only for a set that still counts for the latest
+subframe (CRS) or the last symbol 13 (DMRS). A PDCCH(n) whose CRS set completes just
+before ``n + 1`` starts is therefore abandoned at that start, and PDCCH(n + 1) waits
+for its own set.
 
 ``PHASES`` counts every phase that reaches its end pulse.
 
@@ -228,16 +245,23 @@ Abandoned phases
 
 A phase is abandoned when the tones it still has to read are overwritten:
 
-- PDCCH(n), when symbol 0 of a later subframe starts before ``pdcch_equalize_done``
-  of PDCCH(n). This also covers a PDCCH(n) that never started, for lack of a record
-  or estimates. EPDCCH(n) is then abandoned with it, because it needs the record
-  and comes after PDCCH(n).
-- EPDCCH(n), when symbol ``d`` of subframe ``n + 1`` starts before
-  ``epdcch_combine_done``, or before EPDCCH(n) could start. ``d`` is the earliest
-  symbol that EPDCCH(n) reads: its start symbol ``l`` if that lies in the REG region,
-  else the first symbol of the EPDCCH region. With ``r`` = 3 (4 when ``n_rb`` is at
-  most 10), ``d`` = min(``l``, ``r``). ``l`` is ``start_symbol`` if it is not 0, else
-  the CFI of the record (the CFI plus 1 when ``n_rb`` is at most 10).
+- PDCCH(n), when a later subframe starts before ``pdcch_equalize_done`` of PDCCH(n).
+  This also covers a PDCCH(n) that never started, for lack of a record or
+  estimates. EPDCCH(n) is then abandoned with it, because it needs the record and
+  comes after PDCCH(n).
+- EPDCCH(n), when a symbol ``d`` or later of subframe ``n + 1`` starts, or a
+  subframe after ``n + 1`` starts, before ``epdcch_combine_done`` or before EPDCCH(n)
+  could start. ``d`` is the earliest symbol that EPDCCH(n) reads: its start symbol
+  ``l`` if that lies in the REG region, else the first symbol of the EPDCCH region.
+  With ``r`` = 3 (4 when ``n_rb`` is at most 10), ``d`` = min(``l``, ``r``). ``l`` is
+  ``start_symbol`` if it is not 0, else the CFI of the record (the CFI plus 1 when
+  ``n_rb`` is at most 10). When ``n + 1`` begins at a symbol after 0, that first
+  symbol counts, so a first symbol at ``d`` or later abandons EPDCCH(n) at once.
+- EPDCCH(n), also at the start of ``n + 1`` when the shadow load at that symbol 0
+  changes ``n_rb``, unless ``epdcch_combine_done`` comes in that cycle or earlier.
+  The new ``n_rb`` moves the REG word bases of symbols 1 to 3 and, across 10 PRBs,
+  the first symbol of the EPDCCH region, so the first symbols of ``n + 1`` can
+  overwrite words that EPDCCH(n) still reads.
 
 An abandoned phase sets its bit in ``EVENTS`` (bit 0 for PDCCH, bit 1 for EPDCCH,
 the latter only when EPDCCH is enabled for that subframe). If the phase had already
@@ -271,16 +295,16 @@ open decode when the next ``soft_first`` arrives.
 Deadlines
 ~~~~~~~~~
 
-For PDCCH(n) to complete, all of the following must hold before symbol 0 of ``n + 1``
-starts. ``T_map`` is the time from ``reg_map_start`` to ``reg_map_done`` and
+For PDCCH(n) to complete, all of the following must hold before ``n + 1`` starts.
+``T_map`` is the time from ``reg_map_start`` to ``reg_map_done`` and
 ``T_eq`` the time from ``pdcch_equalize_start`` to ``pdcch_equalize_done``, both
 given with the equalizer.
 
 - The record for ``n`` must be taken at least ``T_map + T_eq`` cycles earlier. It is
   taken about 10 ``core_clk`` cycles after the ``SUBFRAME`` write, or when EPDCCH(n -
   1) ends if that is later.
-- The last CRS estimate of ``n`` must arrive at least ``T_eq`` plus a few cycles
-  earlier.
+- The last CRS beat of ``n`` must be on ``serving_*`` at least ``T_eq + 11`` cycles
+  before the first RE of ``n + 1`` is on ``tone_*``.
 
 For EPDCCH(n) to complete, PDCCH(n) must have ended (its combining included, with
 ``soft_ready`` as the decoder gives it), the DMRS estimates must be complete, and
@@ -347,6 +371,10 @@ Core boundary
      - One-cycle pulse when the input side takes the first RE of a symbol, with
        ``symbol_index`` and ``subframe_index`` of that symbol in the same cycle.
        Issued whether or not the block is configured.
+   * - ``subframe_start``
+     - out
+     - One-cycle pulse with the ``symbol_start`` that starts a later subframe. The
+       serving writer uses it to credit CRS sets.
    * - ``configured``, ``tone_config``
      - out
      - Shadow configuration for the input side. Both change only in the cycle after a

@@ -531,10 +531,16 @@ Software and the modem must keep these rules, which :doc:`control` states in ful
   ``n - 1``, and only while ``SUBFRAME[8]`` is 0. The record must be taken at least
   the REG map time and the equalization time before symbol 0 of ``n + 1`` (909 and
   1,571 cycles at 100 PRBs and CFI 3), or PDCCH(n) is abandoned.
-- Deliver the CRS estimates of ``n`` after symbol 4 of ``n`` starts and complete
-  them before symbol 0 of ``n + 1``. Deliver the DMRS estimates after the last RE
-  of symbol 13, four beats for each EPDCCH pair of ``n``, counted when symbol 13 of
-  ``n`` starts.
+- Deliver the CRS estimates of ``n`` after symbol 4 of ``n`` starts. The set is
+  complete for ``n`` when its last beat is on ``serving_*`` before the first RE of
+  symbol 0 of ``n + 1`` is on ``tone_*``. A last beat in that cycle or later counts
+  for ``n + 1``. Deliver the DMRS estimates after the last RE of symbol 13, four
+  beats for each EPDCCH pair of ``n``, counted when symbol 13 of ``n`` starts, with
+  the last beat before the first RE of the next symbol 13.
+- A subframe may be sent without its symbol 0. Its first symbol then starts it, and
+  abandons the phases of earlier subframes as symbol 0 would.
+- A commit that changes ``n_rb`` abandons EPDCCH(n) when it loads at symbol 0 of
+  ``n + 1``, unless EPDCCH(n) has completed by then.
 - The block never stalls ``tone_*`` or ``serving_*``. The decoder must hold
   ``soft_ready`` high for the PDCCH phase to end within 5,000 cycles (4,196 in the
   bench run ``workload``, and 4,284 with the carrier indicator field in every size in

@@ -53,6 +53,9 @@ Ports
      - core
      - OFDM symbol of the subframe, 0 to 13. Constant over a symbol. Symbols come in
        order, and a symbol may be left out (see the tone words of the specification).
+       A symbol whose index is not above the previous symbol's, or whose
+       ``tone_subframe`` differs from it, starts a later subframe
+       (:ref:`subframe-records`).
    * - ``tone_subframe``
      - 4
      - in

@@ -268,7 +268,9 @@ and an unsigned low half), its energy summed, normalized to 16 bits and divided 
 stages of 4, 3, 3, 3 and 3 quotient bits (the first bit of the first stage needs no adder).
 Beats can arrive every cycle. ``crs_done`` or ``dmrs_done`` is high for one cycle in the
 cycle after the last word of a complete set is written, so a read issued from then on
-sees the whole set. A reset drops the set and the words in flight. The pipeline registers
+sees the whole set. The pulse is left out for a set that the sequencer no longer
+credits, which is a set whose last beat was at the ports before the first RE of a later
+subframe (CRS) or of the next symbol 13 (DMRS) was on ``tone_*``. A reset drops the set and the words in flight. The pipeline registers
 run on a gated clock, enabled while a beat is in flight. The divisor of each divider
 stage and the kind of each word are held in two and four copies (``divisor_copy``,
 ``kind_copy``) to keep their loads within 24.
