@@ -107,8 +107,8 @@ clocks inside the design.
    * - 0x02
      - estimate set
      - ``a[0]`` ``serving_kind``, ``a[1]`` mark the delivery start, ``a[2]`` wait until
-       sent, ``b`` beats, ``c`` gap percent. Sent by its own driver while the core stream
-       goes on.
+       sent, ``a[3]`` first beat exactly 2 cycles after the operation, ``b`` beats, ``c``
+       gap percent. Sent by its own driver while the core stream goes on.
    * - 0x03
      - idle
      - ``b`` cycles with ``tone_valid`` low.

@@ -420,6 +420,7 @@ module pdcch_frontend_tb;
   logic serving_request_kind;
   logic serving_request_mark;
   int serving_request_gap;
+  longint serving_request_cycle;
   logic serving_busy;
   int unsigned serving_random_state;
 
@@ -427,6 +428,7 @@ module pdcch_frontend_tb;
     serving_pointer = 0;
     serving_busy = 1'b0;
     serving_request_count = 0;
+    serving_request_cycle = 0;
     serving_valid = 1'b0;
     serving_first = 1'b0;
     serving_kind = 1'b0;
@@ -436,6 +438,10 @@ module pdcch_frontend_tb;
       step_core();
       if (serving_request_count > 0) begin
         serving_busy = 1'b1;
+
+        // Hold a timed set until its first cycle
+        while (core_cycle < serving_request_cycle) step_core();
+
         for (int i = 0; i < serving_request_count; i++) begin
 
           // Optional gap before a beat
@@ -591,6 +597,7 @@ module pdcch_frontend_tb;
           serving_request_kind = a[0];
           serving_request_mark = a[1];
           serving_request_gap = int'(c);
+          serving_request_cycle = a[3] ? core_cycle + 2 : 0;
           serving_request_count = int'(b);
           if (a[2]) begin
             step_core();
