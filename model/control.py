@@ -243,3 +243,37 @@ def match_record(record, latest, record_wanted):
     if record["subframe"] == (latest + 1) % 10:
         return "hold"
     return "stale"
+
+
+def later_subframe(previous, subframe, symbol):
+    """True when a symbol start begins a later subframe.
+
+    previous is (subframe, symbol) of the symbol before, or None when there was none.
+    The first symbol of a subframe acts as its start whether or not it is symbol 0.
+    """
+    if previous is None:
+        return True
+    return subframe != previous[0] or symbol <= previous[1]
+
+
+def estimates_before(last_beat_cycle, first_re_cycle):
+    """True when an estimate set counts for the subframe before a subframe start.
+
+    Both cycles are port cycles: the last beat on serving_* and the first RE of the
+    symbol that starts the later subframe on tone_*. A set whose last beat comes in
+    the same cycle or later counts for the later subframe.
+    """
+    return last_beat_cycle < first_re_cycle
+
+
+def load_abandons_epdcch(old, new):
+    """True when the shadow load at the start of n + 1 abandons an unfinished EPDCCH(n).
+
+    A new n_rb moves the REG word bases and the first symbol of the EPDCCH region.
+    """
+    return old["n_rb"] != new["n_rb"]
+
+
+def epdcch_overwritten(config, cfi, symbol):
+    """True when a start of this symbol in a later subframe abandons EPDCCH(n)."""
+    return symbol >= epdcch_deadline_symbol(config, cfi)

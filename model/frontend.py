@@ -1,6 +1,6 @@
 """End-to-end reference model of the front end, composed of the unit models."""
 
-from model import combiner, equalizer, equalizer_walk, input_side
+from model import combiner, control, equalizer, equalizer_walk, input_side
 
 TONE_WORDS = 1024
 SERVING_WORDS = 256
@@ -31,12 +31,16 @@ class Frontend:
         self.tone_words = [0] * TONE_WORDS
         self.serving_words = [0] * SERVING_WORDS
         self.shadow = None
+        self.latest = None
+        self.previous_symbol = None
         self.input.reset()
 
     def core_reset(self):
         """A core reset: estimator state and the shadow are gone."""
         self.input.reset()
         self.shadow = None
+        self.latest = None
+        self.previous_symbol = None
 
     def load_shadow(self, config):
         """A shadow load at a subframe start, with the restart it may cause."""
@@ -45,6 +49,9 @@ class Frontend:
         self.shadow = dict(config)
 
     def symbol(self, config, subframe, symbol, tones):
+        if control.later_subframe(self.previous_symbol, subframe, symbol):
+            self.latest = subframe
+        self.previous_symbol = (subframe, symbol)
         for word, value in self.input.symbol(config, subframe, symbol, tones):
             self.tone_words[word] = value
 
@@ -75,9 +82,10 @@ class Frontend:
         """Run one whole subframe; returns (PDCCH beats, EPDCCH beats).
 
         record None means no phase runs (no SUBFRAME record for this subframe). The
-        symbols in missing never arrive.
+        symbols in missing never arrive, and without symbol 0 the shadow stays as it was.
         """
-        self.load_shadow(config)
+        if 0 not in missing:
+            self.load_shadow(config)
         for symbol in range(SYMBOLS):
             if symbol in missing:
                 continue
