@@ -81,9 +81,13 @@
       "+test=carrier_indicator",
       "+test=commit_during_phase",
       "+test=core_reset",
+      "+test=crs_credit",
       "+test=epdcch_distributed",
       "+test=epdcch_localized",
+      "+test=epdcch_missing_start",
+      "+test=epdcch_new_bandwidth",
       "+test=fabric_reset",
+      "+test=missing_symbol_0",
       "+test=random_ready",
       "+test=small_bandwidth",
       "+test=workload"

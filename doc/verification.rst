@@ -380,6 +380,36 @@ Runs
        The record of subframe 1, written during 0 and held, starts the next map in
        the cycle after ``phase_abort``, and both phases of 1 are checked.
      - DR-2, L-4 (abandoned REG map)
+   * - ``crs_credit``
+     - 25 PRBs, PDCCH only. In four subframes ``n`` the CRS set comes after symbol 13,
+       timed so that its last beat is on ``serving_*`` 3 and 1 cycles before, in the
+       same cycle as, and 1 cycle after the first RE of symbol 0 of ``n + 1``, and
+       the record of ``n + 1`` follows that symbol 0. PDCCH(n) is abandoned every
+       time. A set that ends before symbol 0 belongs to ``n``, so PDCCH(n + 1) must
+       wait for its own set after symbol 4 and decode the tones of ``n + 1``. A set
+       that ends later belongs to ``n + 1``, and PDCCH(n + 1) decodes with it before
+       symbol 1 arrives.
+     - CRS set credit by port arrival
+   * - ``epdcch_new_bandwidth``
+     - 6 PRBs, distributed EPDCCH of 2 pairs from symbol 2. ``soft_ready`` is low
+       through subframe 1, and a commit of 100 PRBs during it loads at symbol 0 of
+       subframe 2. ``soft_ready`` then rises, and symbol 1 waits for the phases. PDCCH(1)
+       must deliver every beat, EPDCCH(1) none (``EVENTS[1]``), and both phases of
+       subframe 2 run on 100 PRBs.
+     - EPDCCH abandoned by a new ``n_rb``
+   * - ``missing_symbol_0``
+     - 50 PRBs, CFI 3, PDCCH only. The CRS set of subframe 1 comes after its symbol 13,
+       and subframe 2 follows at once from symbol 1. PDCCH(1) must be abandoned at that
+       symbol (``EVENTS[0]``, no beats), and the record of subframe 2, written after
+       it, is taken by PDCCH(2), whose symbol 0 REGs are still those of subframe 1.
+     - later subframe without symbol 0, record matching
+   * - ``epdcch_missing_start``
+     - 25 PRBs, localized EPDCCH of 2 pairs from symbol 1. ``soft_ready`` falls once
+       PDCCH(1) has delivered, so EPDCCH(1) holds its first beat, and subframe 2
+       starts with symbol 1 (its ``d``). EPDCCH(1) must be abandoned there
+       (``EVENTS[1]``), its beats before the cut a prefix of the model's, and both
+       phases of subframe 2 must follow.
+     - EPDCCH abandon rule without symbol 0
 
 Saturation
 ----------

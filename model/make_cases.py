@@ -119,10 +119,10 @@ class Case:
         self.tones += words
         self.core_cycles += len(words) * (1 + gap_percent * max(gap_length, 1) // 100)
 
-    def serving(self, kind, beats, mark=False, blocking=False, gap_percent=None):
+    def serving(self, kind, beats, mark=False, blocking=False, gap_percent=None, timed=False):
         gap_percent = self.serving_gap if gap_percent is None else gap_percent
-        self.core.append(op(CORE_SERVING, kind | int(mark) << 1 | int(blocking) << 2, len(beats),
-                            gap_percent))
+        flags = kind | int(mark) << 1 | int(blocking) << 2 | int(timed) << 3
+        self.core.append(op(CORE_SERVING, flags, len(beats), gap_percent))
         self.serving_beats += beats
 
     def idle(self, cycles):
@@ -1034,6 +1034,240 @@ def run_back_to_back():
     return case
 
 
+def timed_set(case, kind, beats, lead):
+    """Estimates whose last beat is on serving_* lead cycles before the next tone burst's
+    first RE is on tone_* (0: the same cycle, below 0: after it)."""
+    case.serving(kind, beats, gap_percent=0, timed=True)
+    case.idle(len(beats) + 1 + lead)
+
+
+def crs_credit_trial(case, config, subframe, lead, cfi):
+    """PDCCH(n) gets its CRS set after symbol 13, ending lead cycles before symbol 0 of n + 1."""
+    scene = case.scene
+    following = (subframe + 1) % 10
+    record = case.record(subframe, 3, 0x7C00 + subframe)
+    next_record = case.record(following, cfi, 0x7C00 + following)
+    symbols = scene.subframe(subframe)
+    next_symbols = scene.subframe(following)
+    scene.estimate_scale = 0.75
+    late = scene.crs_estimates()
+    scene.estimate_scale = 1.0
+    crs = scene.crs_estimates()
+    credited = control.estimates_before(len(late) - 1, len(late) - 1 + lead)
+    start = case.flag()
+    second = case.flag()
+
+    # Subframe n without estimates, then the set in the gap before n + 1
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    case.signal(start)
+    for symbol in range(SYMBOLS):
+        case.tone(symbol, subframe, symbols[symbol])
+    timed_set(case, CRS, late, lead)
+    case.signal(second)
+    case.tone(0, following, next_symbols[0])
+    case.fabric_wait(start)
+    case.write_record(record)
+    case.fabric_wait(second)
+    case.write_record(next_record)
+
+    # PDCCH(n) is abandoned at symbol 0 of n + 1 whichever subframe the set counts for
+    case.model.subframe(config, None, subframe, symbols, [], [])
+    case.model.serving(config, CRS, late)
+    if credited:
+        pdcch, _ = case.model.subframe(config, next_record, following, next_symbols, crs, [])
+        for symbol in range(1, SYMBOLS):
+            case.tone(symbol, following, next_symbols[symbol])
+            if symbol == 4:
+                case.serving(CRS, crs)
+    else:
+        case.model.load_shadow(config)
+        case.model.symbol(config, following, 0, next_symbols[0])
+        pdcch = case.model.pdcch(config, next_record)
+        case.wait_beats(len(case.expect) + len(pdcch))
+        case.idle(40)
+        for symbol in range(1, SYMBOLS):
+            case.model.symbol(config, following, symbol, next_symbols[symbol])
+            case.tone(symbol, following, next_symbols[symbol])
+    case.expect_phase(pdcch)
+    case.pdcch_phases += 1
+
+
+def run_crs_credit():
+    """CRS sets that end just before, in the same cycle as, and just after symbol 0 of n + 1."""
+    scene = Scene(seed=121, n_rb=25, serving_cell_id=60, aggressor_ids=())
+    case = Case("crs_credit", 121, scene)
+    config = base_config(n_rb=25, serving_cell_id=60, phich_ng=1)
+    case.bring_up(config, 0)
+    case.subframe(config, case.record(0, 3, 0x7C00), 0)
+
+    # Sets that count for n, then sets that count for n + 1
+    for subframe, lead, cfi in ((1, 1, 3), (3, 3, 3), (5, 0, 2), (7, -1, 3)):
+        crs_credit_trial(case, config, subframe, lead, cfi)
+    case.finish(events=PDCCH_ABANDONED)
+    return case
+
+
+def run_epdcch_new_bandwidth():
+    """EPDCCH(n) stalled behind PDCCH(n) while the shadow loads 100 PRBs at n + 1."""
+    scene = Scene(seed=131, n_rb=6, serving_cell_id=33, aggressor_ids=())
+    wide_scene = Scene(seed=132, n_rb=100, serving_cell_id=33, aggressor_ids=())
+    case = Case("epdcch_new_bandwidth", 131, scene)
+    prbs = [1, 4]
+    old = epdcch_config(6, True, serving_cell_id=33, epdcch_pair_code=0,
+                        epdcch_prb=prbs + [0] * 6, epdcch_start_symbol=2,
+                        epdcch_candidates=[2, 2, 1, 0, 0, 0])
+    new = dict(old, n_rb=100)
+    case.bring_up(old, 0)
+    case.subframe(old, case.record(0, 2, 0x3300), 0)
+
+    # Subframe 1 on 6 PRBs with soft_ready low and a commit of 100 PRBs
+    record = case.record(1, 2, 0x3301)
+    symbols = scene.subframe(1, prbs, True)
+    crs = scene.crs_estimates()
+    dmrs = scene.dmrs_estimates(prbs)
+    start = case.flag()
+    committed = case.flag()
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    case.ready(READY_LOW)
+    case.signal(start)
+    for symbol in range(SYMBOLS):
+        case.tone(symbol, 1, symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, crs)
+    case.serving(DMRS, dmrs)
+    case.wait_serving()
+    case.wait_flag(committed)
+    case.fabric_wait(start)
+    case.write_record(record)
+    case.commit(new)
+    case.fabric_signal(committed)
+    pdcch, epdcch = case.model.subframe(old, record, 1, symbols, crs, dmrs)
+    case.expect_phase(pdcch)
+    case.pdcch_phases += 1
+    if not control.load_abandons_epdcch(old, new):
+        case.expect_phase(epdcch)
+        case.epdcch_phases += 1
+
+    # Symbol 0 of subframe 2 loads 100 PRBs, then the decoder takes PDCCH(1)
+    following = case.record(2, 1, 0x3302)
+    wide_symbols = wide_scene.subframe(2, prbs, True)
+    wide_crs = wide_scene.crs_estimates()
+    wide_dmrs = wide_scene.dmrs_estimates(prbs)
+    second = case.flag()
+    case.signal(second)
+    case.tone(0, 2, wide_symbols[0])
+    case.idle(100)
+    case.ready(READY_HIGH)
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    for symbol in range(1, SYMBOLS):
+        case.tone(symbol, 2, wide_symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, wide_crs)
+    case.serving(DMRS, wide_dmrs)
+    case.fabric_wait(second)
+    case.write_record(following)
+    case.scene = wide_scene
+    pdcch, epdcch = case.model.subframe(new, following, 2, wide_symbols, wide_crs, wide_dmrs)
+    case.expect_phase(pdcch)
+    case.expect_phase(epdcch)
+    case.pdcch_phases += 1
+    case.epdcch_phases += 1
+    case.finish(events=EPDCCH_ABANDONED)
+    return case
+
+
+def run_missing_symbol_0():
+    """PDCCH(n) still waiting for estimates when n + 1 starts with symbol 1."""
+    scene = Scene(seed=141, n_rb=50, serving_cell_id=250, aggressor_ids=())
+    case = Case("missing_symbol_0", 141, scene)
+    config = base_config(n_rb=50, serving_cell_id=250)
+    case.bring_up(config, 0)
+    case.subframe(config, case.record(0, 3, 0x8800), 0)
+
+    # The CRS set of subframe 1 comes after its symbol 13
+    case.subframe(config, case.record(1, 3, 0x8801), 1, crs_after=13)
+
+    # Subframe 2 follows at once from symbol 1 and takes its own record
+    record = case.record(2, 3, 0x8802)
+    case.subframe(config, record, 2, wait_symbol=None, missing=(0,))
+    if control.match_record(record, case.model.latest, True) != "take":
+        raise ValueError("record of subframe 2 not taken")
+    case.subframe(config, case.record(3, 3, 0x8803), 3)
+    case.finish(events=PDCCH_ABANDONED)
+    return case
+
+
+def run_epdcch_missing_start():
+    """EPDCCH(n) stalled when n + 1 starts with its symbol d, without symbol 0."""
+    scene = Scene(seed=151, n_rb=25, serving_cell_id=420, aggressor_ids=())
+    case = Case("epdcch_missing_start", 151, scene)
+    prbs = [3, 17]
+    config = epdcch_config(25, False, serving_cell_id=420, epdcch_pair_code=0,
+                           epdcch_prb=prbs + [0] * 6, epdcch_start_symbol=1,
+                           epdcch_candidates=[2, 2, 2, 1, 0, 0], common_enable=1, ue_enable=0)
+    case.bring_up(config, 0)
+    case.subframe(config, case.record(0, 2, 0x9900), 0)
+
+    # Subframe 1: PDCCH(1) delivered, then soft_ready low before EPDCCH(1) streams
+    record = case.record(1, 2, 0x9901)
+    symbols = scene.subframe(1, prbs, True)
+    crs = scene.crs_estimates()
+    dmrs = scene.dmrs_estimates(prbs)
+    pdcch, epdcch = case.model.subframe(config, record, 1, symbols, crs, dmrs)
+    start = case.flag()
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    case.signal(start)
+    for symbol in range(SYMBOLS):
+        if symbol == 13:
+            case.wait_beats(len(case.expect) + len(pdcch))
+            case.ready(READY_LOW)
+        case.tone(symbol, 1, symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, crs)
+    case.serving(DMRS, dmrs)
+    case.wait_serving()
+    case.idle(300)
+    case.fabric_wait(start)
+    case.write_record(record)
+    case.expect_phase(pdcch)
+    case.pdcch_phases += 1
+    case.expect_phase(epdcch)
+
+    # Subframe 2 starts at symbol d; the beat left on the port goes, the rest are skipped
+    first = control.epdcch_deadline_symbol(config, record["cfi"])
+    if not control.epdcch_overwritten(config, record["cfi"], first):
+        raise ValueError("EPDCCH(1) not overwritten")
+    following = case.record(2, 2, 0x9902)
+    next_symbols = scene.subframe(2, prbs, True)
+    next_crs = scene.crs_estimates()
+    next_dmrs = scene.dmrs_estimates(prbs)
+    second = case.flag()
+    case.signal(second)
+    for symbol in range(first, SYMBOLS):
+        if symbol == 4:
+            case.ready(READY_HIGH)
+            case.idle(40)
+            case.cut()
+        case.tone(symbol, 2, next_symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, next_crs)
+    case.serving(DMRS, next_dmrs)
+    case.fabric_wait(second)
+    case.write_record(following)
+    pdcch, epdcch = case.model.subframe(config, following, 2, next_symbols, next_crs, next_dmrs,
+                                        missing=tuple(range(first)))
+    case.expect_phase(pdcch)
+    case.expect_phase(epdcch)
+    case.pdcch_phases += 1
+    case.epdcch_phases += 1
+    case.finish(events=EPDCCH_ABANDONED)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "epdcch_localized": run_epdcch_localized,
@@ -1041,6 +1275,10 @@ RUNS = {
     "small_bandwidth": run_small_bandwidth,
     "aggressor_shifts": run_aggressor_shifts,
     "random_ready": run_random_ready,
+    "crs_credit": run_crs_credit,
+    "epdcch_new_bandwidth": run_epdcch_new_bandwidth,
+    "missing_symbol_0": run_missing_symbol_0,
+    "epdcch_missing_start": run_epdcch_missing_start,
     "core_reset": run_core_reset,
     "fabric_reset": run_fabric_reset,
     "ahb": run_ahb,
