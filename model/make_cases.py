@@ -1057,7 +1057,7 @@ def crs_credit_trial(case, config, subframe, lead, cfi):
     start = case.flag()
     second = case.flag()
 
-    # Subframe n without estimates, then the set in the gap before n + 1
+    # Send subframe n without estimates, then the set in the gap before n + 1
     case.wait_beats(len(case.expect))
     case.idle(40)
     case.signal(start)
@@ -1071,7 +1071,7 @@ def crs_credit_trial(case, config, subframe, lead, cfi):
     case.fabric_wait(second)
     case.write_record(next_record)
 
-    # PDCCH(n) is abandoned at symbol 0 of n + 1 whichever subframe the set counts for
+    # Expect PDCCH(n) abandoned at symbol 0 of n + 1, whichever subframe the set counts for
     case.model.subframe(config, None, subframe, symbols, [], [])
     case.model.serving(config, CRS, late)
     if credited:
@@ -1101,7 +1101,7 @@ def run_crs_credit():
     case.bring_up(config, 0)
     case.subframe(config, case.record(0, 3, 0x7C00), 0)
 
-    # Sets that count for n, then sets that count for n + 1
+    # Try sets that count for n, then sets that count for n + 1
     for subframe, lead, cfi in ((1, 1, 3), (3, 3, 3), (5, 0, 2), (7, -1, 3)):
         crs_credit_trial(case, config, subframe, lead, cfi)
     case.finish(events=PDCCH_ABANDONED)
@@ -1121,7 +1121,7 @@ def run_epdcch_new_bandwidth():
     case.bring_up(old, 0)
     case.subframe(old, case.record(0, 2, 0x3300), 0)
 
-    # Subframe 1 on 6 PRBs with soft_ready low and a commit of 100 PRBs
+    # Send subframe 1 on 6 PRBs with soft_ready low, and commit 100 PRBs
     record = case.record(1, 2, 0x3301)
     symbols = scene.subframe(1, prbs, True)
     crs = scene.crs_estimates()
@@ -1150,7 +1150,7 @@ def run_epdcch_new_bandwidth():
         case.expect_phase(epdcch)
         case.epdcch_phases += 1
 
-    # Symbol 0 of subframe 2 loads 100 PRBs, then the decoder takes PDCCH(1)
+    # Load 100 PRBs with symbol 0 of subframe 2, then release the decoder
     following = case.record(2, 1, 0x3302)
     wide_symbols = wide_scene.subframe(2, prbs, True)
     wide_crs = wide_scene.crs_estimates()
@@ -1187,10 +1187,10 @@ def run_missing_symbol_0():
     case.bring_up(config, 0)
     case.subframe(config, case.record(0, 3, 0x8800), 0)
 
-    # The CRS set of subframe 1 comes after its symbol 13
+    # Send the CRS set of subframe 1 after its symbol 13
     case.subframe(config, case.record(1, 3, 0x8801), 1, crs_after=13)
 
-    # Subframe 2 follows at once from symbol 1 and takes its own record
+    # Start subframe 2 at once from symbol 1, with its own record
     record = case.record(2, 3, 0x8802)
     case.subframe(config, record, 2, wait_symbol=None, missing=(0,))
     if control.match_record(record, case.model.latest, True) != "take":
@@ -1211,7 +1211,7 @@ def run_epdcch_missing_start():
     case.bring_up(config, 0)
     case.subframe(config, case.record(0, 2, 0x9900), 0)
 
-    # Subframe 1: PDCCH(1) delivered, then soft_ready low before EPDCCH(1) streams
+    # Deliver PDCCH(1), then lower soft_ready before EPDCCH(1) streams
     record = case.record(1, 2, 0x9901)
     symbols = scene.subframe(1, prbs, True)
     crs = scene.crs_estimates()
@@ -1237,7 +1237,7 @@ def run_epdcch_missing_start():
     case.pdcch_phases += 1
     case.expect_phase(epdcch)
 
-    # Subframe 2 starts at symbol d; the beat left on the port goes, the rest are skipped
+    # Start subframe 2 at symbol d, take the beat left on the port and skip the rest
     first = control.epdcch_deadline_symbol(config, record["cfi"])
     if not control.epdcch_overwritten(config, record["cfi"], first):
         raise ValueError("EPDCCH(1) not overwritten")
