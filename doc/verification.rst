@@ -38,7 +38,10 @@ the CRS set (``model/equalizer.py``), and then runs the PDCCH phase
 phase. Tone and serving RAM contents persist across subframes and resets, as the macros
 do. A symbol that a run leaves out is skipped, so its words keep their old contents. A
 core reset clears the estimator state. A shadow load that changes ``n_rb``, the
-serving cell or an aggressor restarts the estimator.
+serving cell or an aggressor restarts the estimator. A subframe that starts without
+symbol 0 loads no shadow, and its first symbol makes it the latest subframe.
+``model/control.py`` holds the rules that the runs use to decide which phases are
+abandoned and which subframe an estimate set counts for.
 
 ``model/scenario.py`` makes the stimulus. A scene holds a serving cell with static
 two-path channels for ports 0 and 1, up to two aggressor cells, the DMRS channels of
@@ -382,7 +385,7 @@ Runs
      - DR-2, L-4 (abandoned REG map)
    * - ``crs_credit``
      - 25 PRBs, PDCCH only. In four subframes ``n`` the CRS set comes after symbol 13,
-       timed so that its last beat is on ``serving_*`` 3 and 1 cycles before, in the
+       timed so that its last beat is on ``serving_*`` 1 and 3 cycles before, in the
        same cycle as, and 1 cycle after the first RE of symbol 0 of ``n + 1``, and
        the record of ``n + 1`` follows that symbol 0. PDCCH(n) is abandoned every
        time. A set that ends before symbol 0 belongs to ``n``, so PDCCH(n + 1) must
