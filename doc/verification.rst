@@ -393,6 +393,13 @@ Runs
        that ends later belongs to ``n + 1``, and PDCCH(n + 1) decodes with it before
        symbol 1 arrives.
      - CRS set credit by port arrival
+   * - ``dmrs_credit``
+     - 25 PRBs, localized EPDCCH of 2 pairs from symbol 2. Two subframes ``n`` get no
+       DMRS estimates, so EPDCCH(n) is abandoned at symbol 2 of ``n + 1``. Their sets
+       come late instead, with the last beat 1 and 3 cycles before the first RE of
+       symbol 13 of ``n + 1``, so they count for ``n``. EPDCCH(n + 1) must wait for its
+       own set after symbol 13 and decode with it.
+     - DMRS set credit by port arrival
    * - ``epdcch_new_bandwidth``
      - 6 PRBs, distributed EPDCCH of 2 pairs from symbol 2. ``soft_ready`` is low
        through subframe 1, and a commit of 100 PRBs during it loads at symbol 0 of

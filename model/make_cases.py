@@ -1268,6 +1268,81 @@ def run_epdcch_missing_start():
     return case
 
 
+def dmrs_credit_trial(case, config, subframe, lead):
+    """EPDCCH(n) without DMRS estimates, which come in n + 1 and end lead cycles before its
+    symbol 13's first RE."""
+    scene = case.scene
+    following = (subframe + 1) % 10
+    prbs = config["epdcch_prb"][:control.pair_count(config)]
+    record = case.record(subframe, 2, 0x5D00 + subframe)
+    next_record = case.record(following, 2, 0x5D00 + following)
+    symbols = scene.subframe(subframe, prbs, True)
+    crs = scene.crs_estimates()
+    next_symbols = scene.subframe(following, prbs, True)
+    next_crs = scene.crs_estimates()
+    dmrs = scene.dmrs_estimates(prbs)
+    scene.estimate_scale = 0.75
+    late = scene.dmrs_estimates(prbs)
+    scene.estimate_scale = 1.0
+    if not control.estimates_before(len(late) - 1, len(late) - 1 + lead):
+        raise ValueError("DMRS set of subframe %d must count for it" % subframe)
+    start = case.flag()
+    second = case.flag()
+
+    # Expect PDCCH(n), and EPDCCH(n) abandoned at symbol d of n + 1 for lack of estimates
+    pdcch, _ = case.model.subframe(config, record, subframe, symbols, crs, [])
+    next_pdcch, _ = case.model.subframe(config, next_record, following, next_symbols, next_crs, [])
+    case.model.serving(config, DMRS, late)
+    case.model.serving(config, DMRS, dmrs)
+    next_epdcch = case.model.epdcch(config, next_record)
+
+    # Send subframe n with its CRS set only
+    case.wait_beats(len(case.expect))
+    case.idle(40)
+    case.signal(start)
+    for symbol in range(SYMBOLS):
+        case.tone(symbol, subframe, symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, crs)
+    case.fabric_wait(start)
+    case.write_record(record)
+    case.expect_phase(pdcch)
+    case.pdcch_phases += 1
+
+    # Send n + 1 with the late set of n just before its symbol 13, then its own set
+    case.signal(second)
+    for symbol in range(SYMBOLS):
+        if symbol == 12:
+            case.wait_beats(len(case.expect) + len(next_pdcch))
+        if symbol == 13:
+            timed_set(case, DMRS, late, lead)
+        case.tone(symbol, following, next_symbols[symbol])
+        if symbol == 4:
+            case.serving(CRS, next_crs)
+    case.serving(DMRS, dmrs)
+    case.fabric_wait(second)
+    case.write_record(next_record)
+    case.expect_phase(next_pdcch)
+    case.expect_phase(next_epdcch)
+    case.pdcch_phases += 1
+    case.epdcch_phases += 1
+
+
+def run_dmrs_credit():
+    """DMRS sets of n that end 1 and 3 cycles before symbol 13 of n + 1 starts."""
+    scene = Scene(seed=161, n_rb=25, serving_cell_id=95, aggressor_ids=())
+    case = Case("dmrs_credit", 161, scene)
+    config = epdcch_config(25, False, serving_cell_id=95, epdcch_pair_code=0,
+                           epdcch_prb=[6, 20, 0, 0, 0, 0, 0, 0], epdcch_start_symbol=2,
+                           epdcch_candidates=[2, 2, 2, 1, 0, 0], common_enable=1, ue_enable=0)
+    case.bring_up(config, 0)
+    case.subframe(config, case.record(0, 2, 0x5D00), 0)
+    for subframe, lead in ((1, 1), (3, 3)):
+        dmrs_credit_trial(case, config, subframe, lead)
+    case.finish(events=EPDCCH_ABANDONED)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "epdcch_localized": run_epdcch_localized,
@@ -1276,6 +1351,7 @@ RUNS = {
     "aggressor_shifts": run_aggressor_shifts,
     "random_ready": run_random_ready,
     "crs_credit": run_crs_credit,
+    "dmrs_credit": run_dmrs_credit,
     "epdcch_new_bandwidth": run_epdcch_new_bandwidth,
     "missing_symbol_0": run_missing_symbol_0,
     "epdcch_missing_start": run_epdcch_missing_start,

@@ -82,6 +82,7 @@
       "+test=commit_during_phase",
       "+test=core_reset",
       "+test=crs_credit",
+      "+test=dmrs_credit",
       "+test=epdcch_distributed",
       "+test=epdcch_localized",
       "+test=epdcch_missing_start",
