@@ -38,7 +38,10 @@ the CRS set (``model/equalizer.py``), and then runs the PDCCH phase
 phase. Tone and serving RAM contents persist across subframes and resets, as the macros
 do. A symbol that a run leaves out is skipped, so its words keep their old contents. A
 core reset clears the estimator state. A shadow load that changes ``n_rb``, the
-serving cell or an aggressor restarts the estimator.
+serving cell or an aggressor restarts the estimator. A subframe that starts without
+symbol 0 loads no shadow, and its first symbol makes it the latest subframe.
+``model/control.py`` holds the rules that the runs use to decide which phases are
+abandoned and which subframe an estimate set counts for.
 
 ``model/scenario.py`` makes the stimulus. A scene holds a serving cell with static
 two-path channels for ports 0 and 1, up to two aggressor cells, the DMRS channels of
@@ -107,8 +110,8 @@ clocks inside the design.
    * - 0x02
      - estimate set
      - ``a[0]`` ``serving_kind``, ``a[1]`` mark the delivery start, ``a[2]`` wait until
-       sent, ``b`` beats, ``c`` gap percent. Sent by its own driver while the core stream
-       goes on.
+       sent, ``a[3]`` first beat exactly 2 cycles after the operation, ``b`` beats, ``c``
+       gap percent. Sent by its own driver while the core stream goes on.
    * - 0x03
      - idle
      - ``b`` cycles with ``tone_valid`` low.
@@ -427,6 +430,43 @@ Runs
        carry write of the last pair meets the carry read of pair 0 on the aggressor
        RAM. The soft values check the two carried REs of every pair.
      - carry words of :doc:`input_side` (Memories)
+   * - ``crs_credit``
+     - 25 PRBs, PDCCH only. In four subframes ``n`` the CRS set comes after symbol 13,
+       timed so that its last beat is on ``serving_*`` 1 and 3 cycles before, in the
+       same cycle as, and 1 cycle after the first RE of symbol 0 of ``n + 1``, and
+       the record of ``n + 1`` follows that symbol 0. PDCCH(n) is abandoned every
+       time. A set that ends before symbol 0 belongs to ``n``, so PDCCH(n + 1) must
+       wait for its own set after symbol 4 and decode the tones of ``n + 1``. A set
+       that ends later belongs to ``n + 1``, and PDCCH(n + 1) decodes with it before
+       symbol 1 arrives.
+     - CRS set credit by port arrival
+   * - ``dmrs_credit``
+     - 25 PRBs, localized EPDCCH of 2 pairs from symbol 2. Two subframes ``n`` get no
+       DMRS estimates, so EPDCCH(n) is abandoned at symbol 2 of ``n + 1``. Their sets
+       come late instead, with the last beat 1 and 3 cycles before the first RE of
+       symbol 13 of ``n + 1``, so they count for ``n``. EPDCCH(n + 1) must wait for its
+       own set after symbol 13 and decode with it.
+     - DMRS set credit by port arrival
+   * - ``epdcch_new_bandwidth``
+     - 6 PRBs, distributed EPDCCH of 2 pairs from symbol 2. ``soft_ready`` is low
+       through subframe 1, and a commit of 100 PRBs during it loads at symbol 0 of
+       subframe 2. ``soft_ready`` then rises, and symbol 1 waits for the phases. PDCCH(1)
+       must deliver every beat, EPDCCH(1) none (``EVENTS[1]``), and both phases of
+       subframe 2 run on 100 PRBs.
+     - EPDCCH abandoned by a new ``n_rb``
+   * - ``missing_symbol_0``
+     - 50 PRBs, CFI 3, PDCCH only. The CRS set of subframe 1 comes after its symbol 13,
+       and subframe 2 follows at once from symbol 1. PDCCH(1) must be abandoned at that
+       symbol (``EVENTS[0]``, no beats), and the record of subframe 2, written after
+       it, is taken by PDCCH(2), whose symbol 0 REGs are still those of subframe 1.
+     - later subframe without symbol 0, record matching
+   * - ``epdcch_missing_start``
+     - 25 PRBs, localized EPDCCH of 2 pairs from symbol 1. ``soft_ready`` falls once
+       PDCCH(1) has delivered, so EPDCCH(1) holds its first beat, and subframe 2
+       starts with symbol 1 (its ``d``). EPDCCH(1) must be abandoned there
+       (``EVENTS[1]``), its beats before the cut a prefix of the model's, and both
+       phases of subframe 2 must follow.
+     - EPDCCH abandon rule without symbol 0
 
 Saturation
 ----------

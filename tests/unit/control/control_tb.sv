@@ -127,6 +127,8 @@ module control_tb;
     .core_active        (core_active)
   );
 
+  logic band_change;
+
   config_shadow u_config_shadow (
     .clk                   (core_clk),
     .reset                 (core_reset),
@@ -146,6 +148,7 @@ module control_tb;
     .configured            (configured),
     .shadow_ready          (shadow_ready),
     .tone_config           (tone_config),
+    .band_change           (band_change),
     .estimator_restart     (estimator_restart),
     .subframe_record_valid (subframe_record_valid),
     .subframe_record       (subframe_record),
@@ -167,6 +170,8 @@ module control_tb;
     .subframe_index        (subframe_index),
     .shadow_ready          (shadow_ready),
     .tone_config           (tone_config),
+    .band_change           (band_change),
+    .subframe_start        (),
     .subframe_record_valid (subframe_record_valid),
     .subframe_record       (subframe_record),
     .subframe_record_taken (subframe_record_taken),

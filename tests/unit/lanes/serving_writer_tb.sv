@@ -7,7 +7,7 @@ module serving_writer_tb;
   import pdcch_pkg::*;
 
   // Stream fields: [0] valid, [1] first, [2] kind, [3] configured, [5:4] pair code,
-  // [7] reset, [14:8] n_rb, [63:16] data. Event fields: [127:0] value, [135:128] address,
+  // [6] symbol 13 start, [7] reset, [14:8] n_rb, [15] subframe start, [63:16] data. Event fields: [127:0] value, [135:128] address,
   // [137:136] kind (0 write, 1 CRS done, 2 DMRS done), [175:144] cycle. Word 0 holds the count.
   localparam int MaxCycles = 4096;
 
@@ -17,9 +17,10 @@ module serving_writer_tb;
   logic configured = 1'b0;
   config_t tone_config = '0;
 
-  // Every cycle counts as a symbol 13 start, so the pair count follows the stream
-  logic symbol_start = 1'b1;
+  // Symbol starts are always symbol 13 starts, taken from the stream
+  logic symbol_start = 1'b0;
   logic [3:0] symbol_index = 4'd13;
+  logic subframe_start = 1'b0;
   logic serving_valid = 1'b0;
   logic serving_first = 1'b0;
   logic serving_kind = 1'b0;
@@ -120,6 +121,8 @@ module serving_writer_tb;
       configured = word[3];
       tone_config.epdcch_pair_code = word[5:4];
       tone_config.n_rb = word[14:8];
+      symbol_start = word[6];
+      subframe_start = word[15];
       serving_data = word[63:16];
       reset = word[7];
     end
