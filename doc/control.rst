@@ -181,7 +181,9 @@ configured.
      - Discarded, ``EVENTS[2]`` set
 
 A record for ``n`` that is still held when subframe ``n + 1`` starts is therefore
-discarded as stale.
+discarded as stale. If PDCCH(n) is abandoned before it takes its record, the record is
+discarded as stale with ``EVENTS[2]``. A record written less than about 10 ``core_clk``
+cycles before that subframe start may be taken or discarded.
 
 Phases
 ------
@@ -271,6 +273,8 @@ caused it. Every unit then drops the phase and returns to idle, and issues no to
 RAM read for it after the ``phase_abort`` cycle. The next phase's first pulse can
 come in the cycle after ``phase_abort``. A ``pdcch_equalize_done`` or
 ``epdcch_combine_done`` in the same cycle as that ``symbol_start`` counts as in time.
+A phase whose last beat is taken no later than the cycle in which the first RE of its
+trigger symbol is on ``tone_*`` is complete.
 
 These reads are safe because the canceller's first write of a symbol needs four REs
 of it, so it comes at least 4 cycles after the symbol's ``symbol_start``.

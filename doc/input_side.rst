@@ -332,7 +332,8 @@ Valid flag
 
 A core reset or ``estimator_restart`` clears the valid flag (``aggressor_valid``),
 stops a running solve and makes the next usable symbol restart the filter. While the
-flag is clear, nothing is subtracted. One complete solve sets it. A symbol that starts
+flag is clear, nothing is subtracted. One complete solve sets it, whether or not an
+aggressor is enabled. A symbol that starts
 while a solve runs takes the flag as set, except for the symbol after a single symbol
 12 or 13 at 6 to 11 PRBs (see Later symbol during a solve).
 
