@@ -188,22 +188,22 @@ module aggressor_solver (
   // ---------------------------------------------------------------
 
   // The statistics word, held for its 8 jobs; the load in slot 4 is decided in
-  // slot 3, with a copy for each byte of the word
-  logic [15:0] word_load;
+  // slot 3, with a copy for each nibble of the word
+  logic [31:0] word_load;
   logic [127:0] word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       word_load <= '0;
     end else begin
-      word_load <= {16{busy & (slot == 3'd3)}};
+      word_load <= {32{busy & (slot == 3'd3)}};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int part = 0; part < 16; part++) begin
+    for (int part = 0; part < 32; part++) begin
       if (word_load[part]) begin
-        word[8 * part +: 8] <= statistics_data[8 * part +: 8];
+        word[4 * part +: 4] <= statistics_data[4 * part +: 4];
       end
     end
   end

@@ -201,6 +201,7 @@ module equalizer_control
   logic [9:0] quadruplet_total;
   logic [9:0] quadruplet;
   logic [4:0] column;
+  logic [4:0] column_copy;
   logic [4:0] row;
   logic walk_go;
 
@@ -230,8 +231,9 @@ module equalizer_control
   logic [5:0] removed;
   logic [10:0] shifted_position;
 
-  // Invert the column permutation of TS 36.212 Table 5.1.4-2 (bit reversal, then XOR 16)
-  assign output_column = {~column[0], column[1], column[2], column[3], column[4]};
+  // Invert the column permutation of TS 36.212 Table 5.1.4-2 (bit reversal, then XOR 16),
+  // from a copy of the column counter that keeps each bit's fanout low
+  assign output_column = {~column_copy[0], column_copy[1], column_copy[2], column_copy[3], column_copy[4]};
   assign walk_go = (mode == Pdcch) && !scramble_wait && (quadruplet != quadruplet_total) && (reserved < CountWidth'(Depth));
 
   always_comb begin
@@ -264,11 +266,13 @@ module equalizer_control
     if (pdcch_accept) begin
       quadruplet <= '0;
       column <= dummies;
+      column_copy <= dummies;
       row <= '0;
       quadruplet_total <= {cce_count, 3'd0} + {3'd0, cce_count};
     end else if (walk_go) begin
       quadruplet <= quadruplet + 10'd1;
       column <= column + 5'd1;
+      column_copy <= column_copy + 5'd1;
       if (column == 5'd31) begin
         row <= row + 5'd1;
       end

@@ -554,7 +554,7 @@ module joint_estimator
 
   // Keep the solver's read data while it is held past the cycle it lands
   logic [1:0] solver_landing;
-  logic held_valid;
+  logic [15:0] held_valid;
   logic [127:0] held_data;
   logic [127:0] solver_statistics;
   logic held_clk;
@@ -562,10 +562,10 @@ module joint_estimator
   always_ff @(posedge clk) begin
     if (reset || estimator_restart) begin
       solver_landing <= '0;
-      held_valid <= 1'b0;
+      held_valid <= '0;
     end else begin
       solver_landing <= {solver_landing[0], solver_read & ~solver_hold};
-      held_valid <= solver_hold & (held_valid | solver_landing[1]);
+      held_valid <= {16{solver_hold & (held_valid[0] | solver_landing[1])}};
     end
   end
 
@@ -580,7 +580,13 @@ module joint_estimator
     held_data <= statistics_ram_read_data;
   end
 
-  assign solver_statistics = held_valid ? held_data : statistics_ram_read_data;
+  // Select the kept word, one copy of the flag for each byte
+  always_comb begin
+    for (int part = 0; part < 16; part++) begin
+      solver_statistics[8 * part +: 8] = held_valid[part] ? held_data[8 * part +: 8]
+                                                          : statistics_ram_read_data[8 * part +: 8];
+    end
+  end
 
   aggressor_solver u_solver (
     .clk                  (solver_clk),
