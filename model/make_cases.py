@@ -1159,13 +1159,15 @@ def run_status_in_reset():
     config = base_config(n_rb=6, serving_cell_id=3, aggressor_1_id=5, aggressor_1_enable=1)
     case.bring_up(config, 0)
 
-    # One subframe without a record sets the estimates valid and streams nothing
-    case.subframe(config, None, 0)
+    # One subframe with its record sets the estimates valid and streams PDCCH(0)
+    case.subframe(config, case.record(0, 2, 0x3400), 0)
 
-    # Configured with valid estimates, then a core reset under back-to-back reads
+    # Configured with valid estimates and every beat taken, then a core reset under
+    # back-to-back reads
     reset = case.flag()
     released = case.flag()
     case.poll(control.STATUS, CORE_ACTIVE | CONFIGURED | AGGRESSOR_VALID, 0x1F, tries=100)
+    case.fabric_wait_beats(len(case.expect))
     case.fabric_signal(reset)
     case.watch(control.STATUS, 0, 0x1F, CORE_ACTIVE)
     case.wait_flag(reset)
