@@ -664,7 +664,7 @@ module canceller
   // A symbol's settings change only at its subcarrier 0, so this cycle's
   // settings hold for a subcarrier 1 next.
   assign carry_access_next = (re_valid_next & carry_symbol & (re_subcarrier_next == 4'd1))
-                           | (store_valid & store_carry_out) | read_wanted | write_pending;
+                           | (store_valid & store_carry_out) | read_wanted | read_pending | write_pending;
 
   // The fourth RE completes a word
   assign emit = store_valid & (store_slot == 2'd3);
