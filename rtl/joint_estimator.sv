@@ -554,7 +554,7 @@ module joint_estimator
 
   // Keep the solver's read data while it is held past the cycle it lands
   logic [1:0] solver_landing;
-  logic [15:0] held_valid;
+  logic [31:0] held_valid;
   logic [127:0] held_data;
   logic [127:0] solver_statistics;
   logic held_clk;
@@ -565,7 +565,7 @@ module joint_estimator
       held_valid <= '0;
     end else begin
       solver_landing <= {solver_landing[0], solver_read & ~solver_hold};
-      held_valid <= {16{solver_hold & (held_valid[0] | solver_landing[1])}};
+      held_valid <= {32{solver_hold & (held_valid[0] | solver_landing[1])}};
     end
   end
 
@@ -580,11 +580,11 @@ module joint_estimator
     held_data <= statistics_ram_read_data;
   end
 
-  // Select the kept word, one copy of the flag for each byte
+  // Select the kept word, one copy of the flag for each nibble
   always_comb begin
-    for (int part = 0; part < 16; part++) begin
-      solver_statistics[8 * part +: 8] = held_valid[part] ? held_data[8 * part +: 8]
-                                                          : statistics_ram_read_data[8 * part +: 8];
+    for (int part = 0; part < 32; part++) begin
+      solver_statistics[4 * part +: 4] = held_valid[part] ? held_data[4 * part +: 4]
+                                                          : statistics_ram_read_data[4 * part +: 4];
     end
   end
 
