@@ -76,7 +76,11 @@ Pins
    * - North, within 10 um of the middle
      - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
 
-Horizontal pins are on M4 and vertical pins on M5.
+Horizontal pins are on M4 and vertical pins on M5. Every signal pin is placed and fixed
+at the floorplan where the committed pin table (``views/pdcch_frontend_pins.tsv``) puts
+it (``flow/fixed_pins.tcl``), so a new layout keeps the slot of the modem's floorplan.
+The flow's pin placer, which the place stage still runs, gives only the sides above and
+leaves fixed pins where they are.
 
 Power grid
 ----------
@@ -219,8 +223,7 @@ run of ``runs/grade_1g2.rst`` called for it.
      - Pin compatibility with release 1.2 (DR-29)
    * - Pins
      - Every signal pin where release 1.2's pin table (``views/eco1``) puts it, placed
-       at the floorplan by ``grade_1g2/pin_placement.tcl`` in place of the flow's pin
-       placer
+       at the floorplan by ``flow/fixed_pins.tcl`` in place of the flow's pin placer
      - The flow's placer puts each pin where the netlist's placement pulls it: run
        1g2-1 moved 247 of the 261 pins, which release 1.2's slot cannot take
    * - SRAM rows, channels and blockages

@@ -25,6 +25,13 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(abspath flow/power_grid.tcl)
 
+# Pins of the committed pin table, placed and fixed at the floorplan. The
+# flow's pin placer, which the place stage still runs, then leaves them
+# (flow/pin_placement.tcl gives it only the sides, and it would put the pins
+# where this netlist's placement pulls them).
+export FOOTPRINT_TCL = $(abspath flow/fixed_pins.tcl)
+export PIN_TABLE = $(abspath views/pdcch_frontend_pins.tsv)
+
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(abspath flow/pin_placement.tcl)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(abspath flow/scan_stitch.tcl)

@@ -10,11 +10,8 @@ export SYNTH_NETLIST_FILES = $(abspath build/1g2/synth/pdcch_frontend.v)
 export SDC_FILE = $(abspath grade_1g2/pdcch_frontend_1g2_flow.sdc)
 export LAYOUT_SDC_FILE = $(abspath grade_1g2/pdcch_frontend_1g2_flow.sdc)
 
-# Pins of release 1.2, from its pin table, placed and fixed at the floorplan.
-# The flow's pin placer, which the place stage still runs, then leaves them
-# (flow/pin_placement.tcl gives it only the sides, and it would put the pins
-# where this netlist's placement pulls them)
-export FOOTPRINT_TCL = $(abspath grade_1g2/pin_placement.tcl)
+# Pins of release 1.2, from its pin table, placed and fixed at the floorplan
+export PIN_TABLE = $(abspath views/eco1/pdcch_frontend_pins.tsv)
 
 # Clock tree step with the speed grade's SRAM clock lead plan
 export POST_CTS_TCL = $(abspath grade_1g2/clock_finish.tcl)

@@ -1,22 +1,18 @@
-# Pins of release 1.2, for a pin-compatible part
+# Pins from a pin table
 #
-# Places every signal pin where release 1.2's pin table (views/eco1, the
-# committed hand-off view of its final layout) puts it: same edge, layer,
-# centre offset and shape, so the speed grade takes release 1.2's slot in
-# the modem's floorplan. The pins are FIXED, so the flow's pin placer, which
-# the place stage still runs, leaves them where they are. Run at the
-# floorplan, so that its repair and the first global placement see the
-# pins, and again before the pin placer.
+# Places every signal pin where the pin table named by PIN_TABLE (a committed
+# hand-off view) puts it: same edge, layer, centre offset and shape, so that
+# a new layout keeps the slot of the modem's floorplan. The pins are FIXED,
+# so the flow's pin placer, which the place stage still runs, leaves them
+# where they are. Run at the floorplan, so that its repair and the first
+# global placement see the pins.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_x [expr {double([$die xMax]) / $dbu}]
 set die_y [expr {double([$die yMax]) / $dbu}]
-set table [file join [file dirname [file dirname [info script]]] views eco1 pdcch_frontend_pins.tsv]
-if {[info exists ::env(GRADE_PIN_TABLE)]} {
-  set table $::env(GRADE_PIN_TABLE)
-}
+set table $::env(PIN_TABLE)
 
 set placed 0
 set channel [open $table r]
