@@ -78,23 +78,13 @@
       "+test=aggressor_shifts",
       "+test=ahb",
       "+test=back_to_back",
-      "+test=cell_id_modulo",
       "+test=commit_during_phase",
-      "+test=core_reset",
-      "+test=crs_credit",
-      "+test=dmrs_credit",
-      "+test=epdcch_carry",
+      "+test=directed",
       "+test=epdcch_distributed",
       "+test=epdcch_localized",
-      "+test=epdcch_missing_start",
-      "+test=epdcch_new_bandwidth",
       "+test=fabric_reset",
-      "+test=missing_symbol_0",
       "+test=random_ready",
-      "+test=reg_interleaver",
       "+test=small_bandwidth",
-      "+test=solve_missing_symbols",
-      "+test=status_in_reset",
       "+test=workload"
     ]
   },

@@ -624,10 +624,10 @@ def run_random_ready():
     return case
 
 
-def run_core_reset():
+def segment_core_reset(case):
     """Core reset in symbol 11 during PDCCH streaming, then a new bring-up."""
     scene = Scene(seed=71, n_rb=25, serving_cell_id=40, aggressor_ids=(41, 43))
-    case = Case("core_reset", 71, scene)
+    case.scene = scene
     config = base_config(n_rb=25, serving_cell_id=40, aggressor_1_id=41, aggressor_1_enable=1,
                          aggressor_2_id=43, aggressor_2_enable=1, dci_size_2=80)
     case.bring_up(config, 0)
@@ -673,8 +673,7 @@ def run_core_reset():
     case.bring_up(config, 4)
     for subframe in (4, 5):
         case.subframe(config, case.record(subframe, 3, 0x1111), subframe)
-    case.finish(status=AGGRESSOR_VALID | CONFIGURED, status_mask=AGGRESSOR_VALID | CONFIGURED)
-    return case
+    return dict(status=AGGRESSOR_VALID | CONFIGURED, status_mask=AGGRESSOR_VALID | CONFIGURED)
 
 
 def run_fabric_reset():
@@ -1049,10 +1048,10 @@ def commit_between_subframes(case, config):
     case.wait_flag(committed)
 
 
-def run_reg_interleaver():
+def segment_reg_interleaver(case):
     """Quadruplet order of the PDCCH interleaver with 5, 31 and no dummy entries."""
     scene = Scene(seed=131, n_rb=6, serving_cell_id=0, aggressor_ids=())
-    case = Case("reg_interleaver", 131, scene)
+    case.scene = scene
 
     # 6 PRBs, CFI 3, Ng 1/6: N_REG 59, R 2, N_D 5, and a(0) to a(2) carry 28, 12 and 44
     config = base_config(n_rb=6, serving_cell_id=0, phich_ng=0)
@@ -1072,14 +1071,13 @@ def run_reg_interleaver():
     scene.serving.cell_id = 222
     commit_between_subframes(case, config)
     case.subframe(config, case.record(2, 3, 0x2203), 2)
-    case.finish()
-    return case
+    return dict()
 
 
-def run_cell_id_modulo():
+def segment_cell_id_modulo(case):
     """N_REG 14 (15 PRBs, CFI 1, Ng 2) with serving cells 97, 463, 490 and 503."""
     scene = Scene(seed=141, n_rb=15, serving_cell_id=97, aggressor_ids=())
-    case = Case("cell_id_modulo", 141, scene)
+    case.scene = scene
     config = base_config(n_rb=15, serving_cell_id=97, phich_ng=3)
     case.bring_up(config, 0)
     for subframe, cell_id in enumerate((97, 463, 490, 503)):
@@ -1088,14 +1086,13 @@ def run_cell_id_modulo():
             scene.serving.cell_id = cell_id
             commit_between_subframes(case, config)
         case.subframe(config, case.record(subframe, 1, 0x3300 + subframe), subframe)
-    case.finish()
-    return case
+    return dict()
 
 
-def run_solve_missing_symbols():
+def segment_solve_missing_symbols(case):
     """Subframes without symbols 12 and 13, or without symbol 12, at 25 and 6 PRBs."""
     scene = Scene(seed=131, n_rb=25, serving_cell_id=61, aggressor_ids=(62, 66))
-    case = Case("solve_missing_symbols", 131, scene)
+    case.scene = scene
     config = base_config(n_rb=25, serving_cell_id=61, aggressor_1_id=62, aggressor_1_enable=1,
                          aggressor_2_id=66, aggressor_2_enable=1, ue_enable=0)
     case.bring_up(config, 0)
@@ -1124,14 +1121,13 @@ def run_solve_missing_symbols():
     case.subframe(config, case.record(9, 1, 0x1F09), 9, wait_symbol=None)
     case.subframe(config, case.record(0, 2, 0x1F0A), 0, missing=(12,))
     case.subframe(config, case.record(1, 3, 0x1F0B), 1, wait_symbol=None)
-    case.finish(status=AGGRESSOR_VALID, status_mask=AGGRESSOR_VALID)
-    return case
+    return dict(status=AGGRESSOR_VALID, status_mask=AGGRESSOR_VALID)
 
 
-def run_epdcch_carry():
+def segment_epdcch_carry(case):
     """EPDCCH pairs at the first and last PRBs, with symbol 13 right after symbol 12."""
     scene = Scene(seed=141, n_rb=25, serving_cell_id=19, aggressor_ids=(21,))
-    case = Case("epdcch_carry", 141, scene)
+    case.scene = scene
     wide = epdcch_config(25, False, serving_cell_id=19, aggressor_1_id=21, aggressor_1_enable=1,
                          epdcch_pair_code=1, epdcch_prb=[0, 1, 2, 24, 0, 0, 0, 0],
                          epdcch_candidates=[2, 2, 2, 1, 1, 0], epdcch_dci_size_1=43,
@@ -1148,14 +1144,13 @@ def run_epdcch_carry():
         for cfi in (2, 3):
             case.subframe(config, case.record(subframe, cfi, 0x2D00 + subframe), subframe)
             subframe += 1
-    case.finish()
-    return case
+    return dict()
 
 
-def run_status_in_reset():
+def segment_status_in_reset(case):
     """STATUS read in every fabric cycle while a core reset takes effect."""
     scene = Scene(seed=151, n_rb=6, serving_cell_id=3, aggressor_ids=(5,))
-    case = Case("status_in_reset", 151, scene)
+    case.scene = scene
     config = base_config(n_rb=6, serving_cell_id=3, aggressor_1_id=5, aggressor_1_enable=1)
     case.bring_up(config, 0)
 
@@ -1179,8 +1174,7 @@ def run_status_in_reset():
     case.read(control.STATUS, CORE_ACTIVE, 0x1F)
     case.pdcch_phases = 0
     case.epdcch_phases = 0
-    case.finish(status=CORE_ACTIVE, status_mask=0x1F)
-    return case
+    return dict(status=CORE_ACTIVE, status_mask=0x1F)
 
 
 def timed_set(case, kind, beats, lead):
@@ -1242,10 +1236,10 @@ def crs_credit_trial(case, config, subframe, lead, cfi):
     case.pdcch_phases += 1
 
 
-def run_crs_credit():
+def segment_crs_credit(case):
     """CRS sets that end just before, in the same cycle as, and just after symbol 0 of n + 1."""
     scene = Scene(seed=121, n_rb=25, serving_cell_id=60, aggressor_ids=())
-    case = Case("crs_credit", 121, scene)
+    case.scene = scene
     config = base_config(n_rb=25, serving_cell_id=60, phich_ng=1)
     case.bring_up(config, 0)
     case.subframe(config, case.record(0, 3, 0x7C00), 0)
@@ -1253,15 +1247,14 @@ def run_crs_credit():
     # Try sets that count for n, then sets that count for n + 1
     for subframe, lead, cfi in ((1, 1, 3), (3, 3, 3), (5, 0, 2), (7, -1, 3)):
         crs_credit_trial(case, config, subframe, lead, cfi)
-    case.finish(events=PDCCH_ABANDONED)
-    return case
+    return dict(events=PDCCH_ABANDONED)
 
 
-def run_epdcch_new_bandwidth():
+def segment_epdcch_new_bandwidth(case):
     """EPDCCH(n) stalled behind PDCCH(n) while the shadow loads 100 PRBs at n + 1."""
     scene = Scene(seed=131, n_rb=6, serving_cell_id=33, aggressor_ids=())
     wide_scene = Scene(seed=132, n_rb=100, serving_cell_id=33, aggressor_ids=())
-    case = Case("epdcch_new_bandwidth", 131, scene)
+    case.scene = scene
     prbs = [1, 4]
     old = epdcch_config(6, True, serving_cell_id=33, epdcch_pair_code=0,
                         epdcch_prb=prbs + [0] * 6, epdcch_start_symbol=2,
@@ -1324,14 +1317,13 @@ def run_epdcch_new_bandwidth():
     case.expect_phase(epdcch)
     case.pdcch_phases += 1
     case.epdcch_phases += 1
-    case.finish(events=EPDCCH_ABANDONED)
-    return case
+    return dict(events=EPDCCH_ABANDONED)
 
 
-def run_missing_symbol_0():
+def segment_missing_symbol_0(case):
     """PDCCH(n) still waiting for estimates when n + 1 starts with symbol 1."""
     scene = Scene(seed=141, n_rb=50, serving_cell_id=250, aggressor_ids=())
-    case = Case("missing_symbol_0", 141, scene)
+    case.scene = scene
     config = base_config(n_rb=50, serving_cell_id=250)
     case.bring_up(config, 0)
     case.subframe(config, case.record(0, 3, 0x8800), 0)
@@ -1345,14 +1337,13 @@ def run_missing_symbol_0():
     if control.match_record(record, case.model.latest, True) != "take":
         raise ValueError("record of subframe 2 not taken")
     case.subframe(config, case.record(3, 3, 0x8803), 3)
-    case.finish(events=PDCCH_ABANDONED)
-    return case
+    return dict(events=PDCCH_ABANDONED)
 
 
-def run_epdcch_missing_start():
+def segment_epdcch_missing_start(case):
     """EPDCCH(n) stalled when n + 1 starts with its symbol d, without symbol 0."""
     scene = Scene(seed=151, n_rb=25, serving_cell_id=420, aggressor_ids=())
-    case = Case("epdcch_missing_start", 151, scene)
+    case.scene = scene
     prbs = [3, 17]
     config = epdcch_config(25, False, serving_cell_id=420, epdcch_pair_code=0,
                            epdcch_prb=prbs + [0] * 6, epdcch_start_symbol=1,
@@ -1413,8 +1404,7 @@ def run_epdcch_missing_start():
     case.expect_phase(epdcch)
     case.pdcch_phases += 1
     case.epdcch_phases += 1
-    case.finish(events=EPDCCH_ABANDONED)
-    return case
+    return dict(events=EPDCCH_ABANDONED)
 
 
 def dmrs_credit_trial(case, config, subframe, lead):
@@ -1477,10 +1467,10 @@ def dmrs_credit_trial(case, config, subframe, lead):
     case.epdcch_phases += 1
 
 
-def run_dmrs_credit():
+def segment_dmrs_credit(case):
     """DMRS sets of n that end 1 and 3 cycles before symbol 13 of n + 1 starts."""
     scene = Scene(seed=161, n_rb=25, serving_cell_id=95, aggressor_ids=())
-    case = Case("dmrs_credit", 161, scene)
+    case.scene = scene
     config = epdcch_config(25, False, serving_cell_id=95, epdcch_pair_code=0,
                            epdcch_prb=[6, 20, 0, 0, 0, 0, 0, 0], epdcch_start_symbol=2,
                            epdcch_candidates=[2, 2, 2, 1, 0, 0], common_enable=1, ue_enable=0)
@@ -1488,7 +1478,52 @@ def run_dmrs_credit():
     case.subframe(config, case.record(0, 2, 0x5D00), 0)
     for subframe, lead in ((1, 1), (3, 3)):
         dmrs_credit_trial(case, config, subframe, lead)
-    case.finish(events=EPDCCH_ABANDONED)
+    return dict(events=EPDCCH_ABANDONED)
+
+
+def segment_end(case, events=0, status=None, status_mask=0):
+    """Check the counts, events and status of one segment, then reset the core for the next."""
+    checked = case.flag()
+    released = case.flag()
+    case.fabric_wait_beats(len(case.expect))
+    case.fabric_idle(60)
+    phases = (case.pdcch_phases & 0xFF) | (case.epdcch_phases & 0xFF) << 8
+    case.poll(control.PHASES, phases, 0xFFFF, tries=20)
+    case.read(control.EVENTS, events, 0x7)
+    if status is not None:
+        case.read(control.STATUS, status, status_mask)
+    case.fabric_signal(checked)
+
+    # Reset the core once the checks are read, with soft_ready high again
+    case.wait_flag(checked)
+    case.wait_serving()
+    case.ready(READY_HIGH)
+    case.core_reset(30, signal=released)
+    case.fabric_wait(released)
+    case.poll(control.STATUS, CORE_ACTIVE, CORE_ACTIVE | CONFIGURED, tries=20)
+    case.poll(control.PHASES, 0, 0xFFFF, tries=20)
+    case.pdcch_phases = 0
+    case.epdcch_phases = 0
+
+
+DIRECTED = (segment_core_reset, segment_reg_interleaver, segment_cell_id_modulo,
+            segment_solve_missing_symbols, segment_epdcch_carry, segment_crs_credit,
+            segment_dmrs_credit, segment_epdcch_new_bandwidth, segment_missing_symbol_0,
+            segment_epdcch_missing_start, segment_status_in_reset)
+
+
+def run_directed():
+    """Directed segments one after another, each after a core reset but the first."""
+    case = Case("directed", 71, None)
+    for number, segment in enumerate(DIRECTED):
+        first = len(case.expect)
+        checks = segment(case)
+        print("directed: %s, soft beats %d to %d" % (segment.__name__[len("segment_"):], first,
+                                                      len(case.expect) - 1))
+        if number + 1 < len(DIRECTED):
+            segment_end(case, **checks)
+        else:
+            case.finish(**checks)
     return case
 
 
@@ -1499,17 +1534,7 @@ RUNS = {
     "small_bandwidth": run_small_bandwidth,
     "aggressor_shifts": run_aggressor_shifts,
     "random_ready": run_random_ready,
-    "reg_interleaver": run_reg_interleaver,
-    "cell_id_modulo": run_cell_id_modulo,
-    "status_in_reset": run_status_in_reset,
-    "solve_missing_symbols": run_solve_missing_symbols,
-    "epdcch_carry": run_epdcch_carry,
-    "crs_credit": run_crs_credit,
-    "dmrs_credit": run_dmrs_credit,
-    "epdcch_new_bandwidth": run_epdcch_new_bandwidth,
-    "missing_symbol_0": run_missing_symbol_0,
-    "epdcch_missing_start": run_epdcch_missing_start,
-    "core_reset": run_core_reset,
+    "directed": run_directed,
     "fabric_reset": run_fabric_reset,
     "ahb": run_ahb,
     "commit_during_phase": run_commit_during_phase,

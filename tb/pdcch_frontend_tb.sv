@@ -8,7 +8,7 @@ module pdcch_frontend_tb;
   // Case memory sizes
   localparam int ToneDepth = 1 << 18;
   localparam int ServingDepth = 1 << 14;
-  localparam int ExpectDepth = 1 << 16;
+  localparam int ExpectDepth = 1 << 17;
   localparam int OpDepth = 1 << 12;
   localparam int FlagCount = 256;
   localparam int PowerUpFlag = 255;
