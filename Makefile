@@ -227,10 +227,10 @@ sram-paths:
 # Full sign-off from the RTL of all four parts: release 1.1's layout to GDS
 # and its hand-off views, the sign-off command, then the own scripts; the
 # same for the ECO's layout of release 1.2, for the speed grade of release
-# 1.3 and for the compact derivative of release 1.4. The final DEFs of
-# releases 1.1, 1.2 and 1.3 must first equal their records
-# (runs/release_defs.tsv). Every part runs, each part's time and status is
-# printed, and make fails at the end if any part failed.
+# 1.3 and for the compact derivative of release 1.4. The four final DEFs
+# must first equal their records (runs/release_defs.tsv). Every part runs,
+# each part's time and status is printed, and make fails at the end if any
+# part failed.
 SIGNOFF_PARTS := base eco1 grade compact
 
 signoff: final eco1-final grade-final compact-final

@@ -26,15 +26,16 @@ foreach {type master} $::spare_types {
 }
 set spare_area [expr {$::env(SPARE_GROUPS) * $group_area}]
 
-# Size the core at 65% starting utilization, 3:2 wide. The modem's slot for
-# this part is a sixth smaller than release 1.2's die, and the die limit of
-# 53,600 um2 is crossed below 64.24%, so the sizes are rounded down to the
-# site and row, which keeps the utilization at or just above 65%.
-set utilization 0.65
-set aspect 1.5
-set core_area [expr {($cell_area + $spare_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
+# Keep release 1.4's core of 276.48 x 184.14 um, sized for 65% starting
+# utilization at 3:2, so that the die and the pins stay in the modem's slot
+# (a sixth smaller than release 1.2's die, with a die limit of 53,600 um2).
+# The netlist must start between 65% and 66% in it.
+set core_width 276.480
+set core_height 184.140
+set start [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
+if {$start < 0.65 || $start >= 0.66} {
+  utl::error FLW 91 [format "Starting utilization %.2f%% is outside 65%% to 66%% in the fixed core" [expr {100.0 * $start}]]
+}
 
 # Both SRAM rows must still fit, with a routing gap where they overlap
 set least_height [expr {2 * 84.0 + 12.0}]
@@ -42,11 +43,7 @@ if {$core_height < $least_height} {
   utl::error FLW 90 [format "Core height %.2f um leaves no gap between the SRAM rows" $core_height]
 }
 
-set site_width 0.054
-set row_height 0.270
 set margin 2.160
-set core_width [expr {floor($core_width / $site_width) * $site_width}]
-set core_height [expr {floor($core_height / $row_height) * $row_height}]
 set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_ux $core_uy]

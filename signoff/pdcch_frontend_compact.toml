@@ -272,14 +272,14 @@ patch = "tests/faults/carrier_offset_in_common_space.patch"
 build = "make --no-print-directory compact-sources"
 fails = "bench"
 
-# A final DEF of release 1.1 that no longer equals its record, which make
-# signoff must refuse before it signs anything off
+# A final DEF of release 1.1's part that no longer equals its record, which
+# make signoff must refuse before it signs anything off
 [[fault]]
 name = "release_def_changed"
 build = "python3 tests/faults/round_die.py build/flow/final/pdcch_frontend.def"
 command = "scripts/release_defs_check"
-says = "RELEASE DEF CHECK FAILED: build/flow/final/pdcch_frontend.def (release 1.1) differs"
-needs = ["build/flow/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.def", "build/1g2/final/pdcch_frontend.def"]
+says = "RELEASE DEF CHECK FAILED: build/flow/final/pdcch_frontend.def (release 1.5 pdcch_frontend) differs"
+needs = ["build/flow/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.def", "build/1g2/final/pdcch_frontend.def", "build/compact/final/pdcch_frontend.def"]
 
 # A pin of the derivative moved along its edge, off the offsets of its own
 # pin table (views/compact)

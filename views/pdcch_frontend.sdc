@@ -9,8 +9,8 @@
 if {![info exists pdcch_corner]} {
   set pdcch_corner ss
 }
-set core_clk_arrival [dict get {ss 277.1 tt 209.0 ff 171.0} $pdcch_corner]
-set fabric_clk_arrival [dict get {ss 124.6 tt 91.0 ff 71.9} $pdcch_corner]
+set core_clk_arrival [dict get {ss 275.3 tt 206.6 ff 167.9} $pdcch_corner]
+set fabric_clk_arrival [dict get {ss 141.9 tt 103.0 ff 81.0} $pdcch_corner]
 
 # Clocks
 create_clock -name core_clk -period 889 [get_ports core_clk]

@@ -9,8 +9,8 @@
 if {![info exists pdcch_corner]} {
   set pdcch_corner ss
 }
-set core_clk_arrival [dict get {ss 291.4 tt 216.4 ff 174.0} $pdcch_corner]
-set fabric_clk_arrival [dict get {ss 166.6 tt 121.5 ff 95.4} $pdcch_corner]
+set core_clk_arrival [dict get {ss 290.8 tt 218.0 ff 176.2} $pdcch_corner]
+set fabric_clk_arrival [dict get {ss 153.6 tt 111.6 ff 87.5} $pdcch_corner]
 
 # Clocks
 create_clock -name core_clk -period 889 [get_ports core_clk]
