@@ -615,7 +615,7 @@ COMPACT_RESULTS := $(COMPACT)/orfs/results/asap7/pdcch_frontend/base
 COMPACT_FINAL := $(COMPACT)/final
 COMPACT_LAYOUT_ARGS := LAYOUT_WORK=$(COMPACT)/orfs LAYOUT_CONFIG=compact/config.mk LAYOUT_DONT_USE="$(GRADE_DONT_USE)" \
   LAYOUT_FLOW_SDC=$(COMPACT_FLOW_SDC) LAYOUT_SOURCE_NETLIST=$(COMPACT_NETLIST) \
-  LAYOUT_SETTINGS="$(wildcard constraints/*.sdc flow/* compact/*.mk compact/*.sdc compact/*.tcl grade_1g2/scan_order.tcl views/eco1/pdcch_frontend_pins.tsv views/eco1/pdcch_frontend.lef)" \
+  LAYOUT_SETTINGS="$(wildcard constraints/*.sdc flow/* compact/*.mk compact/*.sdc compact/*.tcl views/eco1/pdcch_frontend_pins.tsv views/eco1/pdcch_frontend.lef)" \
   FINAL_FOLDER=$(COMPACT_FINAL) LAYOUT_CTS_ARGS="$(GRADE_CTS_ARGS)" LAYOUT_CTS_KEEP_ARGS="$(GRADE_CTS_KEEP_ARGS)"
 
 .PHONY: compact-floorplan compact-place compact-cts compact-route compact-eco compact-recover compact-path-classes compact-final

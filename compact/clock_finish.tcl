@@ -1,10 +1,9 @@
 # The compact derivative's clock tree step
 #
-# The speed grade's step (grade_1g2/clock_finish.tcl, release 1.1's with its
-# scan order step mended at the chains' ends), with the derivative's plan of
-# the SRAM clock leads from compact/sram_clock.tcl, and the spare flops held
-# from the repairs once the tree is built. The scan order step is the speed
-# grade's, and the other scripts that the step reads are release 1.1's.
+# The speed grade's step (grade_1g2/clock_finish.tcl), with the derivative's
+# plan of the SRAM clock leads from compact/sram_clock.tcl, and the spare
+# flops held from the repairs once the tree is built. The other scripts that
+# the step reads are release 1.1's.
 set flow_folder [file join [file dirname [file dirname [info script]]] flow]
 set grade_folder [file join [file dirname [file dirname [info script]]] grade_1g2]
 
@@ -323,7 +322,7 @@ foreach inst [$block getInsts] {
 puts "Clock tree: $held_spares spare flops held"
 
 # Order the scan chains by clock leaf
-source [file join $grade_folder scan_order.tcl]
+source [file join $flow_folder scan_order.tcl]
 
 estimate_parasitics -placement
 stage_timing 4_cts_tree

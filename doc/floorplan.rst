@@ -136,7 +136,9 @@ Once the clock tree is built, ``flow/scan_order.tcl`` orders each chain again by
 clock leaf. A chain keeps its flops and its ends, but runs through the flops of one
 leaf net before it moves to the next, placed where that leaf's flops stood on
 average. A link between two flops of one leaf sees almost no skew, and needs no hold
-buffer. On route-13 this cut the links between leaves from about 2,000 to 180 a chain,
+buffer. At a chain's end only the scan_out port's own repeaters move to the new last
+flop, so a repeater that the placement repair gave functional loads too keeps its
+driver. On route-13 this cut the links between leaves from about 2,000 to 180 a chain,
 and the hold buffers on scan links from 21,591 on route-8 to 501 (``runs/hold.rst``).
 
 Stage checks
@@ -234,14 +236,10 @@ run of ``runs/grade_1g2.rst`` called for it.
      - Release 1.1's (``flow/power_grid.tcl``)
      - IR drop is judged by sign-off; no run called for a change
    * - Scan
-     - Release 1.1's swap and stitch scripts; its order step in a copy
-       (``grade_1g2/scan_order.tcl``) that moves only the scan_out port's own
-       repeaters at a chain's end; the repairs leave clock inverters (``CKINVDC``) out
-       of data paths
+     - Release 1.1's swap, stitch and order scripts; the repairs leave clock
+       inverters (``CKINVDC``) out of data paths
      - The order step follows a chain through buffers and inverters only, and stopped
-       on a ``CKINVDCx16`` that the repair had put on a scan link (run 1g2-2); at a
-       chain's end it had moved a repeater that also fed the last flop's hold path,
-       which changed that register's function (run 1g2-5, found by sign-off)
+       on a ``CKINVDCx16`` that the repair had put on a scan link (run 1g2-2)
    * - Clock tree
      - Release 1.1's step, with the tree's skew bound at 25 ps instead of 30, and the
        SRAM clock leads planned for 833 ps (``grade_1g2/sram_clock.tcl``, read by the
@@ -341,8 +339,8 @@ before detailed routing.
        off them, and after the scan stitch, which would take the spare flops into
        the chains
    * - Scan and clock tree
-     - Release 1.1's swap and stitch, the speed grade's order step
-       (``grade_1g2/scan_order.tcl``), and the speed grade's tree bound of 25 ps with
+     - Release 1.1's swap, stitch and order steps, and the speed grade's tree bound of
+       25 ps with
        the SRAM clock leads planned for this layout (``compact/sram_clock.tcl``, read
        by ``compact/clock_finish.tcl``, which also sets the spare flops
        ``dont_touch`` once they hang on the tree)

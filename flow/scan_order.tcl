@@ -5,6 +5,12 @@
 # runs through the flops of one leaf net before it moves to the next. A link
 # between two flops of one leaf sees almost no skew, so it needs no hold
 # buffer, where a link across leaves needs one for each few ps of skew.
+#
+# At each chain's end, the scan_out port's own repeaters are followed back
+# from the port while each feeds nothing else, and only the first of those
+# moves to the new last flop. A repeater that the placement repair gave
+# functional loads too stays, because those loads would then read another
+# flop.
 
 set block [ord::get_db_block]
 
@@ -63,6 +69,42 @@ proc trace_chain {block index} {
   }
 }
 
+# The input pin where the scan_out port's own path begins: from the port,
+# back through repeaters while the net in front of each feeds that repeater
+# alone. A repeater whose input net also feeds logic is the first of the
+# path and stays on that net.
+proc scan_out_entry {block index} {
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set entry "NULL"
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set entry [[$driver getInst] findITerm A]
+    set input_net [$entry getNet]
+    set loads 0
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1 || [llength [$input_net getBTerms]]} {
+      break
+    }
+    set net $input_net
+  }
+  if {$entry eq "NULL"} {
+    utl::error FLW 83 "scan_out\[$index\] is not driven through a repeater"
+  }
+  return $entry
+}
+
 # Remove repeaters left without loads by the new links
 proc remove_dangling {block} {
   set removed 0
@@ -70,7 +112,7 @@ proc remove_dangling {block} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -155,8 +197,9 @@ while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
       [$inst findITerm QN] connect $previous
     }
   }
-  $out_iterm disconnect
-  $out_iterm connect $previous
+  set entry [scan_out_entry $block $index]
+  $entry disconnect
+  $entry connect $previous
   puts [format "Scan chain %d: %d flops on %d leaves, leaf changes %d before and %d after" \
     $index [llength $order] $leaves $before [leaf_changes $order]]
   incr index

@@ -2,10 +2,8 @@
 #
 # Release 1.1's step (flow/clock_finish.tcl), unchanged but for the plan of
 # the SRAM clock leads, which comes from grade_1g2/sram_clock.tcl (the lead
-# windows of the speed grade differ), and the scan order step, which comes
-# from grade_1g2/scan_order.tcl (release 1.1's, mended at the chains' ends;
-# runs/grade_1g2.rst). The other scripts that the step reads are release
-# 1.1's, in flow/.
+# windows of the speed grade differ). The other scripts that the step reads
+# are release 1.1's, in flow/.
 set flow_folder [file join [file dirname [file dirname [info script]]] flow]
 
 # SRAM clocks, port budgets on the built tree, and timing repair
@@ -313,7 +311,7 @@ if {[info exists ::env(CTS_KEEP_ARGS)] && $::env(CTS_KEEP_ARGS) ne ""} {
 }
 
 # Order the scan chains by clock leaf
-source [file join [file dirname [info script]] scan_order.tcl]
+source [file join $flow_folder scan_order.tcl]
 
 estimate_parasitics -placement
 stage_timing 4_cts_tree
