@@ -9,8 +9,8 @@
 if {![info exists pdcch_corner]} {
   set pdcch_corner ss
 }
-set core_clk_arrival [dict get {ss 275.3 tt 206.6 ff 167.9} $pdcch_corner]
-set fabric_clk_arrival [dict get {ss 141.9 tt 103.0 ff 81.0} $pdcch_corner]
+set core_clk_arrival [dict get {ss 276.4 tt 207.3 ff 168.5} $pdcch_corner]
+set fabric_clk_arrival [dict get {ss 141.5 tt 102.8 ff 80.9} $pdcch_corner]
 
 # Clocks
 create_clock -name core_clk -period 889 [get_ports core_clk]
