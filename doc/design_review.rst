@@ -57,7 +57,7 @@ First review
      - serious
      - An estimates-valid flag, cleared by a core reset or an aggressor change. While it
        is clear nothing is subtracted and the filter restarts.
-     - run ``core_reset``, and the four-state run of the simulator
+     - run ``directed`` (segment ``core_reset``), and the four-state run of the simulator
    * - DR-6
      - An RE shared by a level 2 and a level 16 EPDCCH candidate needs two different
        scrambling bits.
@@ -212,8 +212,10 @@ the RTL, or for L-5 to L-7 into the bench.
        after symbol 11, that an estimate read during a solve takes a word the solve has
        written, and that the solver reads no statistics word rewritten since it
        started. It fails on an RTL whose solve starts 21 cycles after symbol 11
-       whatever symbol comes next, with run ``solve_missing_symbols``.
-     - runs ``small_bandwidth``, ``back_to_back`` and ``solve_missing_symbols``
+       whatever symbol comes next, with ``solve_missing_symbols`` (a segment of run
+       ``directed``).
+     - runs ``small_bandwidth``, ``back_to_back`` and ``directed`` (segment
+       ``solve_missing_symbols``)
    * - L-6
      - No run saturated the estimator statistics, the solver estimates, the canceller
        output or the soft value sums, so a saturation that differed between model and

@@ -290,6 +290,14 @@ symbol 0 of the next subframe arrives while the EPDCCH phase is still running.
 Runs
 ----
 
+The sign-off bench takes at most twelve runs, so ``directed`` plays its segments one
+after another in one run. The first starts from power-up and each later one after a
+core reset of 30 cycles. At the end of a segment the bench waits for every beat and
+checks ``PHASES`` and ``EVENTS`` (and ``STATUS`` where the segment says), and the model
+keeps the SRAM contents across the reset, as the macros do. The run prints the soft
+beats of each segment as it is written (``directed: crs_credit, soft beats 42090 to
+53539``).
+
 .. list-table::
    :header-rows: 1
    :widths: 18 52 30
@@ -347,7 +355,7 @@ Runs
        PDCCH(6) completes late, EPDCCH(6) and both phases of subframe 7 are abandoned,
        the record of subframe 7 goes stale, and subframe 8 runs normally.
      - DR-3 (subframe start while stalled), valid/ready rule, abandon rules
-   * - ``core_reset``
+   * - ``directed``, segment ``core_reset``
      - 25 PRBs, two aggressors. A core reset in the middle of symbol 11 of subframe 2,
        while PDCCH(2) streams and the estimator updates. The beats before the reset are
        checked, the rest skipped. In the first fabric cycle after the reset a read of
@@ -393,7 +401,7 @@ Runs
        The record of subframe 1, written during 0 and held, starts the next map in
        the cycle after ``phase_abort``, and both phases of 1 are checked.
      - DR-2, L-4 (abandoned REG map)
-   * - ``reg_interleaver``
+   * - ``directed``, segment ``reg_interleaver``
      - PDCCH only, one subframe each at 6 PRBs, CFI 3, PHICH Ng 1/6, PCI 0 (N_REG 59,
        5 dummy entries, so REGs a(0) to a(2) carry quadruplets 28, 12 and 44), then
        15 PRBs, CFI 2, Ng 1, PCI 11 (31 dummy entries), then 50 PRBs, CFI 3, Ng 1/2,
@@ -401,19 +409,19 @@ Runs
        subframes. The model reads the quadruplets out through the column pattern of
        TS 36.212, Table 5.1.4-2, so every soft value checks the REG order.
      - quadruplet interleaver of TS 36.211, section 6.8.5
-   * - ``cell_id_modulo``
+   * - ``directed``, segment ``cell_id_modulo``
      - 15 PRBs, CFI 1, PHICH Ng 2, so N_REG is 14 and N_CCE 1. Four subframes with the
        serving cell at PCI 97, 463, 490 and 503, committed between subframes. The
        shift of the REGs by the cell ID modulo 14 decides every soft value of the
        level 1 candidates on CCE 0.
      - cell ID reduction modulo N_REG
-   * - ``status_in_reset``
+   * - ``directed``, segment ``status_in_reset``
      - 6 PRBs, one aggressor. One subframe without a record sets the estimates
        valid, and ``STATUS`` must read 0x1C. A core reset of 300 cycles then starts
        under a watch of 32 back-to-back ``STATUS`` reads, and every read from the
        first with bit 2 clear must be 0x00. After the reset ``STATUS`` must read 0x04.
      - ``STATUS`` bits 3 and 4 during a core reset
-   * - ``solve_missing_symbols``
+   * - ``directed``, segment ``solve_missing_symbols``
      - 25 PRBs, two colliding aggressors with valid estimates. One subframe leaves out
        symbols 12 and 13, so symbol 0 of the next follows symbol 11 directly and that
        subframe has no solve. A later one leaves out symbol 12 alone, so its solve
@@ -423,14 +431,14 @@ Runs
        estimates each symbol was cancelled with, and the solve order assertions
        apply in ``scripts/x_check``.
      - solve rule of :doc:`input_side` (Solve)
-   * - ``epdcch_carry``
+   * - ``directed``, segment ``epdcch_carry``
      - Localized EPDCCH at 25 PRBs with pairs at PRBs 0, 1, 2 and 24, then
        distributed EPDCCH at 15 PRBs with pairs at 0 and 14 and at 6 PRBs with pairs
        at 0 and 5, each after a commit. Symbol 13 follows symbol 12 directly, so the
        carry write of the last pair meets the carry read of pair 0 on the aggressor
        RAM. The soft values check the two carried REs of every pair.
      - carry words of :doc:`input_side` (Memories)
-   * - ``crs_credit``
+   * - ``directed``, segment ``crs_credit``
      - 25 PRBs, PDCCH only. In four subframes ``n`` the CRS set comes after symbol 13,
        timed so that its last beat is on ``serving_*`` 1 and 3 cycles before, in the
        same cycle as, and 1 cycle after the first RE of symbol 0 of ``n + 1``, and
@@ -440,27 +448,27 @@ Runs
        that ends later belongs to ``n + 1``, and PDCCH(n + 1) decodes with it before
        symbol 1 arrives.
      - CRS set credit by port arrival
-   * - ``dmrs_credit``
+   * - ``directed``, segment ``dmrs_credit``
      - 25 PRBs, localized EPDCCH of 2 pairs from symbol 2. Two subframes ``n`` get no
        DMRS estimates, so EPDCCH(n) is abandoned at symbol 2 of ``n + 1``. Their sets
        come late instead, with the last beat 1 and 3 cycles before the first RE of
        symbol 13 of ``n + 1``, so they count for ``n``. EPDCCH(n + 1) must wait for its
        own set after symbol 13 and decode with it.
      - DMRS set credit by port arrival
-   * - ``epdcch_new_bandwidth``
+   * - ``directed``, segment ``epdcch_new_bandwidth``
      - 6 PRBs, distributed EPDCCH of 2 pairs from symbol 2. ``soft_ready`` is low
        through subframe 1, and a commit of 100 PRBs during it loads at symbol 0 of
        subframe 2. ``soft_ready`` then rises, and symbol 1 waits for the phases. PDCCH(1)
        must deliver every beat, EPDCCH(1) none (``EVENTS[1]``), and both phases of
        subframe 2 run on 100 PRBs.
      - EPDCCH abandoned by a new ``n_rb``
-   * - ``missing_symbol_0``
+   * - ``directed``, segment ``missing_symbol_0``
      - 50 PRBs, CFI 3, PDCCH only. The CRS set of subframe 1 comes after its symbol 13,
        and subframe 2 follows at once from symbol 1. PDCCH(1) must be abandoned at that
        symbol (``EVENTS[0]``, no beats), and the record of subframe 2, written after
        it, is taken by PDCCH(2), whose symbol 0 REGs are still those of subframe 1.
      - later subframe without symbol 0, record matching
-   * - ``epdcch_missing_start``
+   * - ``directed``, segment ``epdcch_missing_start``
      - 25 PRBs, localized EPDCCH of 2 pairs from symbol 1. ``soft_ready`` falls once
        PDCCH(1) has delivered, so EPDCCH(1) holds its first beat, and subframe 2
        starts with symbol 1 (its ``d``). EPDCCH(1) must be abandoned there
@@ -994,7 +1002,8 @@ for the port checks and in the named unit for the assertions.
      - ``delivery took 4196 cycles, limit 4000``
    * - Port register loaded while stalled (``random_ready``)
      - ``soft beat changed while stalled``
-   * - ``soft_valid`` without its reset (``core_reset``)
+   * - ``soft_valid`` without its reset (``core_reset``, as a run of its own before it
+       became the first segment of ``directed``)
      - ``soft_valid while the core is in reset``, and the data check
    * - ``soft_valid`` left undriven, in the four-state simulator
      - ``soft_valid unknown``
@@ -1004,7 +1013,8 @@ for the port checks and in the named unit for the assertions.
    * - Solve started after symbol 11 whatever symbol follows (``joint_estimator``)
      - ``solve_starts_after_symbol_11``: ``solve started in symbol 0 of subframe 3
        after symbol 11 of subframe 2``, ``estimates_written_before_read`` and
-       ``statistics_read_before_rewrite``, in ``solve_missing_symbols``, with soft
+       ``statistics_read_before_rewrite``, in ``solve_missing_symbols`` as a run of its
+       own (now a segment of ``directed``), with soft
        value mismatches from subframe 3 on.
    * - ``phase_abort`` no longer idles the equalizer control (``ahb``)
      - ``map_start_when_idle``

@@ -110,44 +110,50 @@ Layouts
      - repair-1g2
      - repair-compact
    * - Setup at SS, final report
-     - +20.0
-     - +20.2
+     - +20.4
+     - +20.5
      - +20.0 at 833 ps
      - +20.0
    * - Hold at FF, final report
      - +12.3
-     - +11.1
+     - +11.0
      - +12.1
      - +12.3
    * - Hold buffers (on SRAM inputs)
-     - 1,889 (193)
-     - 1,886 (193)
+     - 1,895 (190)
+     - 1,892 (190)
      - 2,482 (150)
      - 1,828 (189)
    * - Register skew at SS
-     - 22.9
-     - 22.6
+     - 24.8
+     - 24.7
      - 21.3
      - 17.3
    * - SRAM leads at SS
-     - 42.7 to 82.3
-     - 42.8 to 82.4
+     - 45.2 to 82.9
+     - 45.3 to 82.9
      - 55.0 to 77.6
      - 41.5 to 72.6
    * - SLVT share
-     - 4.1%
-     - 4.3%
+     - 3.0%
+     - 3.1%
      - 6.3%
      - 3.3%
    * - Final DEF MD5
-     - ``c4b76b43...``
-     - ``3ab64d6d...``
+     - ``38058a60...``
+     - ``67a331bc...``
      - ``8f33e199...``
      - ``1a6fd6b2...``
 
-repair-base is ``make final`` with the pins of the committed table. repair-eco1 is
+repair-base is ``make final`` with the pins of the committed table and the mended scan
+order step. Its first layout with release 1.1's old step fed ``scan_out[0]`` through a
+repeater that also drove eight loads of logic, the case in which the old step moves a
+shared repeater to the new last flop. The equivalence proof of that final netlist had
+not ended after 12 minutes, where the proofs of the four layouts below end with
+EQUIVALENT in a minute or two. That layout was not proved unequal, and the step was
+mended from the fault that run 1g2-5 had shown. repair-eco1 is
 release 1.2's ECO on it (``make eco1-final``), whose cone derivation found 64 changed
-endpoints, 59 new registers and 247 removed cells (the frozen list of its
+endpoints, 59 new registers, 424 added and 244 removed cells (the frozen list of its
 configuration). repair-1g2 and repair-compact are ``make grade-final`` and ``make
 compact-final``. The clean checkout of the release run rebuilt the four DEFs with these
 MD5s (``runs/release_defs.tsv``).
