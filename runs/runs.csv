@@ -32,3 +32,7 @@ eco1-1,ECO final,82387 (patched synthesis),20.1,0.0,11.1,,0,35718,"carrier indic
 1g2-7,final,83210 (speed grade synthesis),20.0,0.0,12.1,,0,35723,"1g2-5's placement; the speed grade's scan order step moves only the scan_out port's own repeaters at the chain ends; equiv passes, the equivalence checker EQUIVALENT to the RTL; register skew 19.0 ps, port registers within 9.5 ps, leads 45.8-87.8 ps in their windows, routed write slack at least 34.0 ps, 1598 hold buffers (6 on SRAM inputs), SLVT 8.2% of 91315 cells"
 compact-trial,detailed placement,82387 (release 1.2's synthesis),-29.1,-349.8,-20.9,,not routed,35312,"the compact derivative's outline with 16 spare groups in place of 80 (make compact-spare-trial); the flow's constraint check after placement times every endpoint, clock pin and port, and signoff run --early passes (constrained 19 of 19): the spare flops' hook-up (DR-30) before the whole set"
 compact-1,final,82387 (release 1.2's synthesis),20.1,0.0,12.2,22 tracks on 22 gcell edges,0,35950,"the compact derivative: core 276.48 x 184.14 um at 65.08% with 80 spare groups, PLACE_DENSITY 0.70, pins spread in release 1.2's order; first placement +0.6 ps setup, -21.0 ps hold; register skew 28.9 ps, port registers within 7.6 ps, leads 36.1-72.0 ps in their windows, 2729 hold buffers (92 on SRAM inputs), SLVT 3.6% of 93074 cells; signoff-18 +27.5 ps setup, +11.8 ps hold, 50.8 mW"
+repair-base,final,82968 (synthesis),20.4,0.0,12.3,,0,35807,"release 1.5: release 1.1's part from the repaired RTL, pins placed from the committed pin table, the scan order step mended at the chains' ends; register skew 24.8 ps, leads 45.2-82.9 ps, 1895 hold buffers (190 on SRAM inputs), SLVT 3.0% of 91561 cells; final netlist EQUIVALENT to the RTL"
+repair-eco1,ECO final,82955 (patched synthesis),20.5,0.0,11.0,,0,35848,"release 1.5: the carrier indicator ECO on repair-base, 64 changed endpoints, 424 cells and 59 registers added, 244 removed; register skew 24.7 ps, leads 45.3-82.9 ps, 1892 hold buffers (190 on SRAM inputs), SLVT 3.1% of 91859 cells; final netlist EQUIVALENT to the patched RTL"
+repair-1g2,final,85483 (speed grade synthesis),20.0,0.0,12.1,,0,36102,"release 1.5: the speed grade from the repaired RTL with release 1.2's pins; register skew 21.3 ps, leads 55.0-77.6 ps in their windows, 2482 hold buffers (150 on SRAM inputs), SLVT 6.3% of 94707 cells; final netlist EQUIVALENT to its RTL"
+repair-compact,final,82955 (release 1.2's synthesis),20.0,0.0,12.3,,0,35993,"release 1.5: the compact part from the repaired RTL in release 1.4's core of 276.48 x 184.14 um (65.25% starting utilization) with its pins; register skew 17.3 ps, leads 41.5-72.6 ps in their windows, 1828 hold buffers (189 on SRAM inputs), SLVT 3.3% of 93154 cells; final netlist EQUIVALENT to its RTL"
