@@ -4,7 +4,7 @@ Release 1.5: the eight RTL defects
 Record of the repair of eight functional defects that release 1.1's RTL carried into
 every part: release 1.1, the carrier indicator ECO of release 1.2, the 1.2 GHz speed
 grade of release 1.3 and the compact derivative of release 1.4. Every part was laid out
-once more from the repaired RTL, and signed off again in the release run signoff-20
+once more from the repaired RTL, and signed off again in the record run signoff-20
 (``runs/signoff.rst``). Slacks are in ps, setup at SS and hold at FF, in the layout's
 own timing unless a sign-off run is named. All layout runs used 8 threads, the ECO 4.
 
@@ -155,5 +155,5 @@ mended from the fault that run 1g2-5 had shown. repair-eco1 is
 release 1.2's ECO on it (``make eco1-final``), whose cone derivation found 64 changed
 endpoints, 59 new registers, 424 added and 244 removed cells (the frozen list of its
 configuration). repair-1g2 and repair-compact are ``make grade-final`` and ``make
-compact-final``. The clean checkout of the release run rebuilt the four DEFs with these
+compact-final``. The clean checkout of the record run rebuilt the four DEFs with these
 MD5s (``runs/release_defs.tsv``).

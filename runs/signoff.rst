@@ -864,3 +864,60 @@ signoff-17; the compact part's 3,237 s against signoff-18's 3,000 s), and each h
 part's make of the views; the ``rtl`` check is the last to end in each part (about
 2,600 s). ``make eco1-power-breakdown`` on this run's build of release 1.2 gives its
 power by group, 50.147 mW as sign-off gives it (README).
+
+signoff-20: release 1.5 (the four repaired parts, record run)
+-------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit ``5a8af15``, whose
+build folder held only that checkout's four layouts (made there with ``make final``,
+``eco1-final``, ``grade-final`` and ``compact-final``). The four final DEFs equalled
+their records (``RELEASE DEF CHECK PASSED: 4 final DEFs equal their records``). A first
+attempt with ``--release --record`` stopped in each part with ``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``::
+
+  SIGNOFF FAIL pdcch_frontend (not signed off): 28 passed; failed: rtl; not applicable:
+    lock, frozen, antenna, levels, record
+  signoff: part base took 2913 s, status 2
+  SIGNOFF PASS pdcch_frontend_eco1: 30 passed; not applicable: lock, antenna, levels, record
+  signoff: part eco1 took 2078 s, status 0
+  SIGNOFF PASS pdcch_frontend_1g2: 30 passed; not applicable: lock, antenna, levels, record
+  signoff: part grade took 3131 s, status 0
+
+Release 1.1's ``rtl`` check ended in an error after 2,507 s: "nothing behind [[retimed]]
+changed in the random cycles (g_lane[0].u_equalizer_lane.first_llr[0],
+g_lane[0].u_equalizer_lane.first_llr[10], g_lane[0].u_equalizer_lane.first_llr[11] and
+149 more); check the design's clocks and each reset's level". Release 1.2's part, the same
+RTL with the carrier indicator, passed that check. The cause was not found. Its own
+checks did not run, because make stopped at the failed sign-off. The own checks of
+release 1.2's part passed, the final-netlist proof included (EQUIVALENT), and those of
+the 1.2 GHz part likewise. The compact part's run had not ended when this record was
+written. Figures (sign-off, TT power on the workload):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - pdcch_frontend
+     - pdcch_frontend_eco1
+     - pdcch_frontend_1g2
+   * - Setup at SS, hold at FF
+     - +26.5, +11.7 ps
+     - +26.5, +10.6 ps
+     - +23.0, +11.9 ps
+   * - Power
+     - 50.18 mW
+     - 50.18 mW
+     - 52.04 mW
+   * - IR drop VDD, VSS
+     - 0.76%, 0.58%
+     - 0.76%, 0.58%
+     - 0.78%, 0.72%
+   * - Coverage, lines and branches
+     - 99.26%, 98.71%
+     - 99.26%, 98.72%
+     - 99.26%, 98.72%
+   * - Mutants, all and control
+     - 29 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
