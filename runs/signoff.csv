@@ -28,19 +28,19 @@ pdcch_frontend_1g2,synth_cells,85473
 pdcch_frontend_1g2,timed_endpoints,96040
 pdcch_frontend_1g2,wire_length_um,874453
 pdcch_frontend_compact,bench_delivery_cycles,4196
-pdcch_frontend_compact,cell_area_um2,16168.5
+pdcch_frontend_compact,cell_area_um2,16212.2
 pdcch_frontend_compact,core_area_um2,50911
 pdcch_frontend_compact,die_area_um2,52919.6
 pdcch_frontend_compact,excepted_endpoints,976
 pdcch_frontend_compact,exceptions,9
-pdcch_frontend_compact,hold_slack_ns,0.011767
+pdcch_frontend_compact,hold_slack_ns,0.012297
 pdcch_frontend_compact,max_delays_ns,1.489
 pdcch_frontend_compact,period_ns,0.889
-pdcch_frontend_compact,power_mw,50.8354
-pdcch_frontend_compact,setup_slack_ns,0.027482
-pdcch_frontend_compact,synth_cells,82377
-pdcch_frontend_compact,timed_endpoints,95826
-pdcch_frontend_compact,wire_length_um,800670
+pdcch_frontend_compact,power_mw,50.925
+pdcch_frontend_compact,setup_slack_ns,0.025268
+pdcch_frontend_compact,synth_cells,82945
+pdcch_frontend_compact,timed_endpoints,96680
+pdcch_frontend_compact,wire_length_um,806820
 pdcch_frontend_eco1,bench_delivery_cycles,4196
 pdcch_frontend_eco1,cell_area_um2,16039.8
 pdcch_frontend_eco1,core_area_um2,62156.2
