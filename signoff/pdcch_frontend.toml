@@ -1,7 +1,10 @@
 # PDCCH/EPDCCH front end: sign-off configuration
 include = "signoff/pdcch_frontend.limits.toml"
 design = "design.json"
-patience = 3
+# Release 1.1's final netlist needs about 31 minutes in the rtl check's proof
+# alone on this machine; at patience 3 that step ran out of time and the check
+# fell back to a reading in which no register behind [[retimed]] moved
+patience = 10
 
 # Workload power at TT, 10% below the 79.1 mW of release 1.0
 [[goal]]
