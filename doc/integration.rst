@@ -8,14 +8,14 @@ soft values to the shared Viterbi decoder on its east edge, and is configured ov
 AHB-Lite on its north edge. This page tells you what you receive, how the views are
 built, and what the block asks of the modem around it.
 
-This page describes release 1.2, whose layout is the ECO of the carrier indicator on
-release 1.1's route-14 (``runs/eco1.rst``). Figures marked signoff-12 come from the
-sign-off run of that name on the ECO's final layout with the configuration
-``signoff/pdcch_frontend_eco1.toml``, whose release run signoff-13 gave the same
-figures (``runs/signoff.rst``), and the clock and pin figures from ``make eco1-views``
-on the same layout. Each table names its source. Release 1.1's pins, outline and
-supply straps are frozen in the ECO, so its instances and release 1.2's are
-interchangeable in the floorplan.
+This page describes release 1.2's part as release 1.5 builds it: the ECO of the carrier
+indicator on release 1.1's layout, both laid out again from the repaired RTL
+(``runs/repair.rst``). Figures marked signoff-21 come from the release run of that name
+on the ECO's final layout with the configuration ``signoff/pdcch_frontend_eco1.toml``
+(``runs/signoff.rst``), and the clock and pin figures from ``make eco1-views`` on the
+same layout. Each table names its source. Release 1.1's pins, outline and supply straps
+are frozen in the ECO, so its instances and release 1.2's are interchangeable in the
+floorplan.
 
 Which part to place
 -------------------
@@ -25,9 +25,9 @@ smaller slot. All three have release 1.2's function (the same RTL, registers and
 software rules), ports and pin order along each edge. The speed grade also keeps
 release 1.2's outline, pin offsets and supply straps, so the modem's floorplan takes
 either in the same place; the compact part has an outline and pin offsets of its own.
-The speed grade's figures come from its record run signoff-16, the compact part's from
-its record run signoff-18; their release runs signoff-17 and signoff-19, each from a
-clean checkout of its release's commit, gave the same figures on the same final
+Release 1.5 laid out all three parts again from the repaired RTL, in their outlines and
+with their pins. Their figures below come from the release run signoff-21 and from
+``make eco1-views``, ``make grade-views`` and ``make compact-views`` on the same final
 layouts.
 
 .. list-table::
@@ -55,21 +55,21 @@ layouts.
      - 3.50 us
      - 3.73 us
    * - Setup at SS, hold at FF (sign-off)
-     - +25.9 ps, +10.1 ps (signoff-12)
-     - +24.4 ps, +11.7 ps (signoff-16, signoff-17)
-     - +27.5 ps, +11.8 ps (signoff-18)
+     - +26.5 ps, +10.6 ps (signoff-21)
+     - +23.0 ps, +11.9 ps (signoff-21)
+     - +25.3 ps, +12.3 ps (signoff-21)
    * - Workload power at TT
-     - 50.1 mW (signoff-12)
-     - 51.6 mW (signoff-16, signoff-17)
-     - 50.8 mW (signoff-18)
+     - 50.2 mW (signoff-21)
+     - 52.0 mW (signoff-21)
+     - 50.9 mW (signoff-21)
    * - ``core_clk`` insertion, mean at SS, TT, FF
-     - 277.2, 209.1, 171.0 ps
-     - 238.4, 183.8, 154.5 ps
-     - 291.4, 216.4, 174.0 ps
+     - 276.5, 207.4, 168.5 ps
+     - 279.3, 213.0, 175.7 ps
+     - 290.8, 218.0, 176.2 ps
    * - ``fabric_clk`` insertion, mean at SS, TT, FF
-     - 125.5, 91.6, 72.4 ps
-     - 117.5, 90.7, 76.1 ps
-     - 166.6, 121.5, 95.4 ps
+     - 142.3, 103.4, 81.4 ps
+     - 152.7, 111.5, 88.0 ps
+     - 153.6, 111.6, 87.5 ps
    * - Spare cells for metal-only fixes
      - none
      - none
@@ -81,7 +81,7 @@ layouts.
 
 Place the compact part where the modem's floorplan gives a carrier the smaller slot. It
 runs at release 1.2's clock and port budgets, so its neighbours see release 1.2's
-timing, but its clock insertion is about 14 ps longer on ``core_clk`` and 41 ps longer
+timing, but its clock insertion is about 14 ps longer on ``core_clk`` and 11 ps longer
 on ``fabric_clk`` at SS, and its pins stand at other offsets (Pins and placement), so
 the modem's tree and routing are balanced and drawn to the part that it places, from
 that part's own views.
@@ -93,13 +93,13 @@ port budgets assume that its neighbours keep their share of the shorter cycle. B
 those budgets it also meets release 1.2's constraints at 889 ps, since each port
 leaves more of the longer cycle inside the block (489 ps after a tone input instead of
 458, 311 ps before a soft output instead of 291). ``make worst-slack`` timed it there on
-the build of the release run signoff-17 (its final layout and the sign-off run's
-parasitics, ``func`` mode only): setup +54.9 ps at SS, hold +11.7 ps at FF, +30.2 ps
-at SS and +17.7 ps at TT. The same target with the speed grade's own constraints gives
-sign-off's figures (+24.4 ps setup at SS, +11.7 ps hold at FF). That is a timing run,
-not a sign-off of the part against release 1.2's constraints. Its
-``core_clk`` insertion is about 40 ps shorter at SS, so the modem's tree must be
-balanced to the part that it places, from that part's own constraints
+the build of the release run signoff-21 (its final layout and the sign-off run's
+parasitics, ``func`` mode only): setup +54.0 ps at SS, hold +11.9 ps at FF, +30.5 ps
+at SS and +18.2 ps at TT. The same target with the speed grade's own constraints gives
+sign-off's setup at SS (+23.0 ps) and the same holds. That is a timing run, not a
+sign-off of the part against release 1.2's constraints. Its insertion is about 3 ps
+longer on ``core_clk`` and 10 ps longer on ``fabric_clk`` at SS than release 1.2's
+part's, so the modem's tree must be balanced to the part that it places, from that part's own constraints
 (``views/1g2/pdcch_frontend.sdc`` holds its mean arrivals). The rest of this page
 describes release 1.2's part; the speed grade and the compact part differ as the table
 says and as their views give, and the compact part's pin offsets as Pins and placement
@@ -195,7 +195,7 @@ checks the views against the final layout:
   The flat figures come from the routed database with that corner's parasitics,
   the model's from the Liberty file alone, one corner a session.
 
-.. list-table:: View check on the ECO's final layout (make own-checks-eco1 after signoff-12)
+.. list-table:: View check on the ECO's final layout (make own-checks-eco1 in signoff-21)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -204,13 +204,13 @@ checks the views against the final layout:
      - Largest gap, model against flat
    * - SS
      - 464
-     - +0.57 ps (``soft_data[17]`` clock to output)
+     - +0.44 ps (``ahb_hresp`` clock to output)
    * - TT
      - 464
-     - +0.39 ps (``soft_tag[5]`` clock to output)
+     - -0.25 ps (``soft_data[23]`` early clock to output)
    * - FF
      - 464
-     - +0.25 ps (``soft_data[5]`` clock to output)
+     - +0.21 ps (``ahb_hrdata[23]`` clock to output)
 
 Pins and placement
 ------------------
@@ -219,7 +219,7 @@ The signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east edges
 and on M5 on the north edge. Offsets count from the west end of the north edge and
 from the south end of the west and east edges.
 
-.. list-table:: Pins by edge (make eco1-views, equal to route-14's)
+.. list-table:: Pins by edge (make eco1-views, equal to route-14's and release 1.4's)
    :header-rows: 1
    :widths: 12 40 12 36
 
@@ -299,7 +299,7 @@ Clocks and resets
 
 The block's constraints count every port budget from the mean clock arrival at its
 registers, so the insertion delay cancels inside the block and the port registers
-sit within 30 ps of that mean (10.2 ps at signoff-12). When you build the modem's
+sit within 30 ps of that mean (9.0 ps at signoff-21). When you build the modem's
 clock tree, treat each instance's clock pin as a sink with the insertion delay
 below, so that the neighbours' registers are clocked together with the block's.
 
@@ -314,43 +314,41 @@ below, so that the neighbours' registers are clocked together with the block's.
      - Latest clock pin
    * - ``core_clk``
      - SS
-     - 277.2
-     - 199.7
-     - 289.6
+     - 276.5
+     - 193.7
+     - 290.4
    * - ``core_clk``
      - TT
-     - 209.1
-     - 147.7
-     - 218.2
+     - 207.4
+     - 147.2
+     - 220.3
    * - ``core_clk``
      - FF
-     - 171.0
-     - 118.2
-     - 178.8
+     - 168.5
+     - 121.6
+     - 180.9
    * - ``fabric_clk``
      - SS
-     - 125.5
-     - 123.1
-     - 131.2
+     - 142.3
+     - 140.2
+     - 145.7
    * - ``fabric_clk``
      - TT
-     - 91.6
-     - 88.1
-     - 96.0
+     - 103.4
+     - 100.8
+     - 107.1
    * - ``fabric_clk``
      - FF
-     - 72.4
-     - 68.1
-     - 76.3
+     - 81.4
+     - 77.1
+     - 85.4
 
 Each figure is the arrival at a register's or SRAM's clock pin midway between its
 early and late arrival with the 5% derates, as the budgets count it. The earliest
 ``core_clk`` pin is an SRAM's at every corner, because the SRAM clock branches lead
 the registers on purpose (see Clock tree in :doc:`specification`). The flops alone
-span 265.6 to 289.6 ps at SS and 159.7 to 178.7 ps at FF in the ECO layout's clock
-report (``scripts/clock_report.py``). Against route-14, the ECO moves no figure of
-``core_clk`` by more than 0.1 ps; the new fabric staging flops raise the latest
-``fabric_clk`` pin by 3.7 ps at SS, within the 8.1 ps skew of that clock. ``views/pdcch_frontend.sdc`` holds the means
+span 265.8 to 290.5 ps at SS and 157.6 to 180.9 ps at FF in the ECO layout's clock
+report (``scripts/clock_report.py``, register skew 24.7 and 23.3 ps). ``views/pdcch_frontend.sdc`` holds the means
 for the variable ``pdcch_corner`` (``ss``, ``tt`` or ``ff``, SS when unset) and
 adds them to the input delays and takes them off the output delays, so that it
 times the block from its clock pin with the same budgets.
@@ -431,11 +429,11 @@ north edge for an instance in MX. Continue the M9 straps with the modem's own M9
 mesh at the same pitch, which sets each instance's x position on the modem's grid,
 and keep the modem's M8 straps to the channels.
 
-The static IR drop within the block, fed at its M9 straps, is 0.69% on VDD and
-0.86% on VSS at signoff-12, against the specification's 2% per rail. The drops of
-the levels add, so the modem's grid may drop at most 1.31% of VDD and 1.14% of VSS
-from its bumps to the block's straps. The block draws 50.1 mW on the workload at TT
-(signoff-12, 50.15 mW against 50.14 in release 1.1), of which 31.0 mW is the fixed
+The static IR drop within the block, fed at its M9 straps, is 0.76% on VDD and
+0.58% on VSS at signoff-21, against the specification's 2% per rail. The drops of
+the levels add, so the modem's grid may drop at most 1.24% of VDD and 1.42% of VSS
+from its bumps to the block's straps. The block draws 50.18 mW on the workload at TT
+(signoff-21, the same as release 1.1's part), of which 31.0 mW is the fixed
 SRAM power that the sign-off configuration sets for the grid analysis, against
 79.1 mW in release 1.0.
 
@@ -596,7 +594,7 @@ logic cell in the rows is farther than 21.5 um from a spare of each type.
   A spare that a fix wires without listing it fails the check, as does an unused
   spare that a repair resized or moved. ``make compact-spare-eco-trial`` tries this on
   a copy of the final layout: one AO22 wired into the logic and listed.
-- The sign-off configuration needs no entry for the spare cells: signoff-18 passed
+- The sign-off configuration needs no entry for the spare cells: signoff-21 passed
   every check with them in place. An ECO's configuration keeps the planted faults of
   the spare check.
 
