@@ -4,9 +4,9 @@ Release 1.5: the eight RTL defects
 Record of the repair of eight functional defects that release 1.1's RTL carried into
 every part: release 1.1, the carrier indicator ECO of release 1.2, the 1.2 GHz speed
 grade of release 1.3 and the compact derivative of release 1.4. Every part was laid out
-once more from the repaired RTL, and signed off again in the record run signoff-20
-(``runs/signoff.rst``). Slacks are in ps, setup at SS and hold at FF, in the layout's
-own timing unless a sign-off run is named. All layout runs used 8 threads, the ECO 4.
+once more from the repaired RTL, and signed off again in the record run signoff-20 and
+the release run signoff-21 (``runs/signoff.rst``). Slacks are in ps, setup at SS and
+hold at FF, in the layout's own timing unless a sign-off run is named. All layout runs used 8 threads, the ECO 4.
 
 Defects and directed tests
 --------------------------
