@@ -210,8 +210,8 @@ the RTL, or for L-5 to L-7 into the bench.
        solve order checker checks in every four-state run of ``scripts/x_check`` (the
        sign-off bench cannot hold it) that a solve starts only with symbol 12 or 13
        after symbol 11, that an estimate read during a solve takes a word the solve has
-       written, and that the solver reads no statistics word rewritten since it
-       started. It fails on an RTL whose solve starts 21 cycles after symbol 11
+       written or a word of the last complete set, with one set for each symbol, and
+       that the solver reads no statistics word rewritten since it started. It fails on an RTL whose solve starts 21 cycles after symbol 11
        whatever symbol comes next, with ``solve_missing_symbols`` (a segment of run
        ``directed``).
      - runs ``small_bandwidth``, ``back_to_back`` and ``directed`` (segment

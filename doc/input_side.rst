@@ -317,15 +317,35 @@ in the tone stream delay the canceller and the filter at least as much as the so
      - 211
 
 The estimate margin grows by 12 cycles for every 2 PRBs. Below 12 PRBs the canceller
-would reach the last PRBs before the solver writes them, so from 6 to 11 PRBs the
-symbol that follows a single symbol 12 or 13 reads no estimates and subtracts nothing.
-Its correlations are still filtered, and the new estimates apply from the next CRS
-symbol. When symbols 12 and 13 both follow, the solve ends before symbol 0 at every
-``n_rb``.
+would reach the last PRBs before the solver writes them. There the solver writes its
+estimates to the bank that the last complete solve did not use, words ``2 n + p``
+(bank 0) or ``128 + 2 n + p`` (bank 1), and from 12 PRBs on every solve writes bank 0.
+When its first RE reaches the ports, a symbol chooses its set for all of its REs:
+
+* At 6 to 11 PRBs, if the symbol follows a single symbol 12 or 13 while the solve that
+  this symbol started is still running, it is cancelled with the last complete solve's
+  estimates. If no solve has completed since the last core reset or
+  ``estimator_restart``, it subtracts nothing. Its correlations are still filtered in
+  both cases, and the new estimates apply from the next CRS symbol.
+* Otherwise it is cancelled with the newest estimates, which at 6 to 11 PRBs are those
+  of a solve that has ended.
+
+The solve starts at most 21 cycles after the first RE of the single symbol 12 or 13
+reaches the ports. Until the next symbol starts it waits only for carry accesses of
+EPDCCH pairs, so it ends within ``16 n_rb + 22`` cycles and those waits (at 6 PRBs,
+139 cycles after that first RE without carries). A next symbol whose first RE follows
+the last RE of a single symbol 12 or 13 at once therefore takes the last complete set,
+and one that comes 1,000 or more cycles after that first RE takes the new set. Between
+the two it takes one set or the other, whole. When symbols 12 and 13 both follow, the
+solve ends before symbol 0 at every ``n_rb``.
 
 Assertions in ``joint_estimator`` and ``canceller`` check both orderings: every RE that
-subtracts used a word that the running solve had already written, and every filter
-write during a solve goes to a word that the solve has read for the last time.
+subtracts used a word that the running solve had already written or a word of the last
+complete set, and every filter write during a solve goes to a word that the solve has
+read for the last time. A symbol that keeps the last complete set never reads the bank
+that the running solve writes. The solve order checker
+(``tb/invariants/solve_margin_check.sv``) checks the orderings in every four-state run
+of the bench (``scripts/x_check``).
 
 Valid flag
 ~~~~~~~~~~
@@ -335,7 +355,8 @@ stops a running solve and makes the next usable symbol restart the filter. While
 flag is clear, nothing is subtracted. One complete solve sets it, whether or not an
 aggressor is enabled. A symbol that starts
 while a solve runs takes the flag as set, except for the symbol after a single symbol
-12 or 13 at 6 to 11 PRBs (see Later symbol during a solve).
+12 or 13 at 6 to 11 PRBs before any solve has completed (see Later symbol during a
+solve).
 
 Memories
 --------
@@ -353,11 +374,12 @@ Memories
        ``[41:28]``, Q ``[55:42]``, aggressor 2 likewise in ``[111:56]``; cross term
        ``16 c`` I ``[119:112]``, Q ``[127:120]``.
    * - ``u_aggressor_ram``
-     - ``2 n + p``
+     - ``2 n + p``, or ``128 + 2 n + p`` in bank 1
      - ``h1`` in ``[47:0]`` and ``h2`` in ``[95:48]``, each packed as ``tone_data``.
 
 The filtered cross term is kept with the statistics, so the aggressor RAM holds only
-estimates, at ``2 n + p`` below 200. Addresses ``200 + p`` hold the half word of EPDCCH
+estimates, at ``2 n + p`` below 200, and below 12 PRBs also in bank 1 at ``128 + 2 n +
+p`` (see Later symbol during a solve). Addresses ``200 + p`` hold the half word of EPDCCH
 pair ``p`` (two REs, packed as tone words, in ``[95:0]``) from symbol 5 to 6 and from
 12 to 13.
 
@@ -460,8 +482,18 @@ Model
 -----
 
 ``model/input_side.py`` holds the class ``InputSide`` with ``reset()``, ``restart()``
-and ``symbol(config, subframe, symbol, tones)``. ``tones`` is the list of
+and ``symbol(config, subframe, symbol, tones, solve_ended)``. ``tones`` is the list of
 ``12 n_rb`` packed REs of the symbol. The call returns the tone words completed by the
 symbol as ``(word, value)`` pairs in completion order, and leaves ``valid`` and the
 estimate words ``aggressor[2 n + p]`` as attributes. The model assumes the symbols of a
 subframe in order and whole, as the FFT delivers them.
+
+The model has no cycles, so a solve takes effect at once in ``aggressor``, whatever
+bank the block writes. Before it overwrites the words, the model keeps a copy of the
+last complete set (``last_complete``, ``None`` when no solve has completed since the
+last reset or restart). For the symbol after a single symbol 12 or 13 below 12 PRBs,
+the caller tells in ``solve_ended`` whether that solve had ended when the symbol's
+first RE arrived. With ``False`` the symbol is cancelled with ``last_complete`` (or not
+at all when it is ``None``), with ``True`` with the new set. If the set matters (a
+usable CRS symbol, valid estimates and a colliding aggressor) and ``solve_ended`` is
+``None``, the call raises ``ValueError`` rather than choose a set.

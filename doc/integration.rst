@@ -554,10 +554,6 @@ The specification's known limitations that concern integration are these:
   before the next symbol 0 takes the estimates-valid flag (bench run
   ``small_bandwidth``). The margin grows by 8 cycles a PRB and is 761 cycles at
   100 PRBs.
-- From 6 to 11 PRBs, send both symbols 12 and 13 after a usable symbol 11 where
-  cancellation matters. With only one of them, the next symbol is not cancelled. With
-  neither, that subframe has no solve, and the estimates stay as the last solve left
-  them.
 
 A commit between symbol 13 and the DMRS estimates, a repeated or falling PRB list
 and a missing symbol 5 or 12 no longer limit the block. Their behaviour is

@@ -368,9 +368,3 @@ and the modem or listed as open in the project's records.
   symbol 0 takes the estimates-valid flag (bench run ``small_bandwidth``,
   ``FIGURE solve_margin_cycles 9``). The margin grows by 8 cycles a PRB, and run
   ``back_to_back`` measures 761 cycles at 100 PRBs.
-- From 6 to 11 PRBs, a subframe that sends only one of symbols 12 and 13 after a usable
-  symbol 11 leaves the next symbol uncancelled, because its solve cannot stay ahead of
-  that symbol's estimate reads (:doc:`input_side`, Solve). From 12 PRBs on that symbol
-  is cancelled with the new estimates. The solve order checker
-  (``tb/invariants/solve_margin_check.sv``) checks the orderings in every four-state run
-  of the bench (``scripts/x_check``).

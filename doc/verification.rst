@@ -43,6 +43,14 @@ symbol 0 loads no shadow, and its first symbol makes it the latest subframe.
 ``model/control.py`` holds the rules that the runs use to decide which phases are
 abandoned and which subframe an estimate set counts for.
 
+Below 12 PRBs the set that cancels the symbol after a single symbol 12 or 13 depends
+on whether its solve has ended (:doc:`input_side`, Later symbol during a solve), which
+a symbol-level model cannot know. ``model/make_cases.py`` tells it from the stimulus.
+The solve still runs when the next burst follows that symbol's burst at once, with no
+idle, wait, estimate set or tone gap between them, and it has ended after 1,000 or
+more idle cycles. For any other stimulus the model refuses to write the run if the
+set matters.
+
 ``model/scenario.py`` makes the stimulus. A scene holds a serving cell with static
 two-path channels for ports 0 and 1, up to two aggressor cells, the DMRS channels of
 ports 107 to 110 of each EPDCCH pair, and Gaussian noise. Outside the EPDCCH pairs the
@@ -235,12 +243,17 @@ Checks
      - Every run fails when its core cycle count reaches the limit in ``params.hex``.
    * - Solve order
      - An aggressor solve starts only in symbol 12 or 13 that directly follows symbol
-       11 of the same subframe (``solve_starts_after_symbol_11``). While it runs, every
-       estimate read of the canceller takes a word that this solve has already
-       written (``estimates_written_before_read``), and the solver reads no statistics
-       word that the filter has rewritten since the solve started
-       (``statistics_read_before_rewrite``). The run also prints the core cycles from
-       the end of a solve to the next symbol 0, each new smallest figure as
+       11 of the same subframe (``solve_starts_after_symbol_11``). The estimate reads
+       and writes are taken from the aggressor RAM's port (words below 200), so the
+       check does not depend on the bank rule. While a solve runs, every estimate read
+       takes a word that this solve has already written or a word of the last complete
+       solve (``estimates_from_solve_or_complete_set``), and the solve writes no word
+       that was read while it ran and had not yet been written
+       (``estimates_written_before_read``). A symbol that begins during a solve takes
+       either words of that solve or older words, not both (``estimate_set_whole``).
+       The solver reads no statistics word that the filter has rewritten since the
+       solve started (``statistics_read_before_rewrite``). The run also prints the core
+       cycles from the end of a solve to the next symbol 0, each new smallest figure as
        ``FIGURE solve_margin_cycles N``, so its last one is the run's. This check runs
        in the four-state runs of ``scripts/x_check`` only (see below).
    * - Invariants
@@ -427,10 +440,24 @@ beats of each segment as it is written (``directed: crs_credit, soft beats 42090
        subframe has no solve. A later one leaves out symbol 12 alone, so its solve
        starts with symbol 13 and runs into the next symbol 0. Then a commit of 6 PRBs,
        where the first solve after the restart runs from symbol 13 into the next
-       symbol 0, followed by the same two patterns. The soft values show which
-       estimates each symbol was cancelled with, and the solve order assertions
-       apply in ``scripts/x_check``.
+       symbol 0, which is not cancelled, followed by the same two patterns. There the
+       symbol 0 after the single symbol 13 is cancelled with the last complete set.
+       The soft values show which estimates each symbol was cancelled with, and the
+       solve order assertions apply in ``scripts/x_check``.
      - solve rule of :doc:`input_side` (Solve)
+   * - ``directed``, segment ``lone_symbol_set``
+     - 6 PRBs, PDCCH only, one colliding aggressor (PCI 10 against serving PCI 2),
+       filter shift 1. The channels turn by 0.6 rad a subframe, so that every solve
+       gives a set of its own. After two whole subframes have set ``STATUS[4]``, one
+       subframe leaves out symbol 12 and 5,000 idle cycles follow its symbol 13, so
+       the next symbol 0 is cancelled with the new set. Then symbol 0 comes right
+       after a single symbol 13, and later right after a single symbol 12, and is
+       cancelled with the last complete set. Last, a commit of aggressor PCI 16
+       restarts the estimator, and symbol 0 right after the first solve's single
+       symbol 13 is not cancelled. A wrong set changes 414 to 633 soft values of
+       the next PDCCH phase.
+     - estimate set after a single symbol 12 or 13 in :doc:`input_side` (Later
+       symbol during a solve)
    * - ``directed``, segment ``epdcch_carry``
      - Localized EPDCCH at 25 PRBs with pairs at PRBs 0, 1, 2 and 24, then
        distributed EPDCCH at 15 PRBs with pairs at 0 and 14 and at 6 PRBs with pairs
@@ -1016,6 +1043,17 @@ for the port checks and in the named unit for the assertions.
        ``statistics_read_before_rewrite``, in ``solve_missing_symbols`` as a run of its
        own (now a segment of ``directed``), with soft
        value mismatches from subframe 3 on.
+   * - The symbol after a single symbol 12 or 13 at 6 PRBs never cancelled
+       (``joint_estimator``, ``lone_symbol_set`` as a run of its own)
+     - ``soft beat 5730: got ... data 00c10c, expected ... data 00c105`` after the
+       idle cycles and ``soft beat 9552: got ... data 0000e0, expected ... data
+       0000e7`` back to back, 1,550 mismatches in all. In ``directed`` the same RTL
+       also fails ``solve_missing_symbols``, from soft beat 24792 on.
+   * - A symbol that keeps the last complete set reads the bank of the running solve
+       (``joint_estimator``, four-state ``directed``)
+     - ``estimates_from_solve_or_complete_set``: ``estimate word 7 read during a solve
+       holds neither its estimates nor the last complete set``, ``estimate_set_whole``
+       and ``estimates_written_before_read``, at 6 PRBs in ``solve_missing_symbols``.
    * - ``phase_abort`` no longer idles the equalizer control (``ahb``)
      - ``map_start_when_idle``
    * - ``phase_abort`` no longer clears the combiner's slots (``epdcch_localized``)

@@ -48,11 +48,11 @@ class Frontend:
             self.input.restart()
         self.shadow = dict(config)
 
-    def symbol(self, config, subframe, symbol, tones):
+    def symbol(self, config, subframe, symbol, tones, solve_ended=None):
         if control.later_subframe(self.previous_symbol, subframe, symbol):
             self.latest = subframe
         self.previous_symbol = (subframe, symbol)
-        for word, value in self.input.symbol(config, subframe, symbol, tones):
+        for word, value in self.input.symbol(config, subframe, symbol, tones, solve_ended):
             self.tone_words[word] = value
 
     def serving(self, config, kind, beats):
@@ -78,18 +78,22 @@ class Frontend:
 
         return combiner.epdcch_stream(config, record, candidate)
 
-    def subframe(self, config, record, subframe, symbols, crs_beats, dmrs_beats, missing=()):
+    def subframe(self, config, record, subframe, symbols, crs_beats, dmrs_beats, missing=(),
+                 solve_ended=None):
         """Run one whole subframe; returns (PDCCH beats, EPDCCH beats).
 
         record None means no phase runs (no SUBFRAME record for this subframe). The
         symbols in missing never arrive, and without symbol 0 the shadow stays as it was.
+        solve_ended goes to the first symbol (see InputSide.symbol).
         """
         if 0 not in missing:
             self.load_shadow(config)
+        first = True
         for symbol in range(SYMBOLS):
             if symbol in missing:
                 continue
-            self.symbol(config, subframe, symbol, symbols[symbol])
+            self.symbol(config, subframe, symbol, symbols[symbol], solve_ended if first else None)
+            first = False
             if symbol == 4 and crs_beats:
                 self.serving(config, equalizer.CRS, crs_beats)
         if record is None:

@@ -130,6 +130,7 @@ class InputSide:
         self.previous = None
         self.solve_due = None
         self.solve_lead = None
+        self.last_complete = None
 
     def restart(self):
         """estimator_restart at a subframe start."""
@@ -139,13 +140,15 @@ class InputSide:
 
     # ------------------------------------------------------------------
 
-    def symbol(self, config, subframe, symbol, tones):
-        """Process one whole symbol; returns the completed tone words in order."""
+    def symbol(self, config, subframe, symbol, tones, solve_ended=None):
+        """Process one whole symbol; returns the completed tone words in order.
+
+        solve_ended says whether a solve that a single symbol 12 or 13 started below
+        12 PRBs had ended when this symbol's first RE arrived (None: not known).
+        """
         n_rb = config["n_rb"]
 
-        # Solve only when symbol 12 or 13 of the same subframe follows symbol 11.
-        # Below 12 PRBs a solve that only one of them covers ends after the next
-        # symbol's estimate reads, so that symbol subtracts nothing.
+        # Solve only when symbol 12 or 13 of the same subframe follows symbol 11
         lead = self.solve_lead
         self.solve_lead = None
         short_lead = (lead is not None and lead[2] < 12
@@ -159,7 +162,6 @@ class InputSide:
         ids = (config["aggressor_1_id"], config["aggressor_2_id"])
         usable = crs_symbol(symbol) and self.expected == (subframe, symbol, n_rb, ids[0], ids[1])
         self.expected = next_crs_symbol(subframe, symbol) + (n_rb, ids[0], ids[1])
-        valid = self.valid and not short_lead
 
         serving_shift = config["serving_cell_id"] % 6
         colliding, coupled, swap = cell_set(config)
@@ -169,11 +171,22 @@ class InputSide:
             pilots = [crs_pilots(ids[a], subframe, symbol, n_rb) for a in range(2)]
             offsets = [crs_port_offsets(ids[a], symbol) for a in range(2)]
 
+        # Below 12 PRBs a solve that only one of symbols 12 and 13 covers can still run
+        # when the next symbol starts, which then keeps the last complete set
+        estimates = self.aggressor
+        if short_lead and usable and self.valid and any(colliding):
+            if solve_ended is None:
+                raise ValueError("symbol %d of subframe %d follows a single symbol 12 or 13 at %d PRBs, "
+                                 "and the stimulus does not say whether the solve has ended"
+                                 % (symbol, subframe, lead[2]))
+            if not solve_ended:
+                estimates = self.last_complete
+
         cleaned = list(tones[:12 * n_rb])
         if usable:
             self.correlate(config, pilots, offsets, colliding, coupled, swap, tones)
-            if valid:
-                cleaned = self.cancel(config, symbol, pilots, offsets, colliding, swap, tones)
+            if self.valid and estimates is not None:
+                cleaned = self.cancel(config, estimates, pilots, offsets, colliding, swap, tones)
 
         writes = self.pack(config, symbol, serving_shift, cleaned)
         self.previous = symbol
@@ -183,6 +196,7 @@ class InputSide:
         return writes
 
     def solve_all(self, n_rb):
+        self.last_complete = list(self.aggressor) if self.valid else None
         for address in range(2 * n_rb):
             self.aggressor[address] = solve(unpack_statistics(self.statistics[address]))
         self.valid = True
@@ -202,7 +216,7 @@ class InputSide:
             result.append(port)
         return result
 
-    def cancel(self, config, symbol, pilots, offsets, colliding, swap, tones):
+    def cancel(self, config, estimates, pilots, offsets, colliding, swap, tones):
         n_rb = config["n_rb"]
         cleaned = []
         for k in range(12 * n_rb):
@@ -217,7 +231,7 @@ class InputSide:
                 if ports[a] is None:
                     continue
                 word_port = ports[a] if a == 0 else ports[a] ^ int(swap)
-                word = self.aggressor[2 * prb + word_port]
+                word = estimates[2 * prb + word_port]
                 pilot = pilots[a][k // 6]
                 for antenna in range(2):
                     h = estimate(word, a, antenna)

@@ -71,6 +71,9 @@ RECORD_STALE = 1 << 2
 DELIVERY_LIMIT = 5000
 SYMBOLS = 14
 
+# Idle cycles after a single symbol 12 or 13 by which its solve has ended
+SOLVE_END_CYCLES = 1000
+
 
 def op(code, a=0, b=0, c=0, d=0):
     """One 128-bit operation line."""
@@ -104,6 +107,10 @@ class Case:
         self.serving_gap = 0
         self.census_wanted = False
 
+        # Idle cycles since the last tone burst, at least, and whether that count is exact
+        self.tone_quiet = 0
+        self.tone_quiet_exact = False
+
     # Flags between the streams
     def flag(self):
         self.next_flag += 1
@@ -119,21 +126,26 @@ class Case:
                             gap_percent, gap_length))
         self.tones += words
         self.core_cycles += len(words) * (1 + gap_percent * max(gap_length, 1) // 100)
+        self.tone_quiet = 0
+        self.tone_quiet_exact = gap_percent == 0 and not resume
 
     def serving(self, kind, beats, mark=False, blocking=False, gap_percent=None, timed=False):
         gap_percent = self.serving_gap if gap_percent is None else gap_percent
         flags = kind | int(mark) << 1 | int(blocking) << 2 | int(timed) << 3
         self.core.append(op(CORE_SERVING, flags, len(beats), gap_percent))
         self.serving_beats += beats
+        self.tone_quiet_exact = False
 
     def idle(self, cycles):
         self.core.append(op(CORE_IDLE, 0, cycles))
         self.core_cycles += cycles
+        self.tone_quiet += cycles
 
     def core_reset(self, cycles, signal=None):
         a = 0 if signal is None else signal | 1 << 8
         self.core.append(op(CORE_RESET, a, cycles))
         self.core_cycles += cycles
+        self.tone_quiet_exact = False
 
     def fabric_reset_timed(self, cycles, signal=None):
         a = 0 if signal is None else signal | 1 << 8
@@ -148,9 +160,11 @@ class Case:
     def wait_flag(self, flag):
         self.core.append(op(CORE_WAIT_FLAG, flag))
         self.core_cycles += 200
+        self.tone_quiet_exact = False
 
     def wait_beats(self, count):
         self.core.append(op(CORE_WAIT_BEATS, 0, count))
+        self.tone_quiet_exact = False
 
     def figure(self, target):
         self.core.append(op(CORE_FIGURE, 0, target, DELIVERY_LIMIT))
@@ -160,10 +174,24 @@ class Case:
 
     def wait_serving(self):
         self.core.append(op(CORE_WAIT_SERVING))
+        self.tone_quiet_exact = False
 
     def quiet(self, cycles):
         self.core.append(op(CORE_QUIET, 0, cycles))
         self.core_cycles += cycles
+        self.tone_quiet += cycles
+
+    def solve_ended(self, plain_start):
+        """Whether a solve that the last burst started has ended when the next burst starts.
+
+        That burst starts at once when plain_start says that nothing comes before it
+        in its subframe. None when the stimulus does not decide it.
+        """
+        if self.tone_quiet >= SOLVE_END_CYCLES:
+            return True
+        if self.tone_quiet == 0 and self.tone_quiet_exact and plain_start:
+            return False
+        return None
 
     # Fabric stream
     def write(self, address, data, response=OKAY, retry=0, size=2):
@@ -300,8 +328,10 @@ class Case:
 
         # Expected beats from the model
         no_phases = record_late or pdcch_late or not pdcch_runs
+        plain_start = 0 not in missing and symbol0 is None and 0 not in hooks and wait_symbol != 0
         pdcch, epdcch_beats = self.model.subframe(config, None if no_phases else record, subframe,
-                                                  symbols, crs_beats, dmrs_beats, missing)
+                                                  symbols, crs_beats, dmrs_beats, missing,
+                                                  self.solve_ended(plain_start))
 
         # Core: tones with the estimates after symbols 4 and 13
         for symbol in range(SYMBOLS):
@@ -1124,6 +1154,44 @@ def segment_solve_missing_symbols(case):
     return dict(status=AGGRESSOR_VALID, status_mask=AGGRESSOR_VALID)
 
 
+def segment_lone_symbol_set(case):
+    """At 6 PRBs, symbol 0 after a single symbol 12 or 13, long after it and at once."""
+    scene = Scene(seed=161, n_rb=6, serving_cell_id=2, aggressor_ids=(10,), drift_per_subframe=0.6)
+    case.scene = scene
+    config = base_config(n_rb=6, serving_cell_id=2, aggressor_1_id=10, aggressor_1_enable=1,
+                         filter_shift=1)
+    case.bring_up(config, 0)
+
+    # Two whole subframes give valid estimates. The channels turn by 0.6 rad a
+    # subframe, so that every solve leaves a set of its own
+    case.subframe(config, case.record(0, 2, 0x2E00), 0)
+    case.subframe(config, case.record(1, 2, 0x2E01), 1)
+    case.poll(control.STATUS, AGGRESSOR_VALID, AGGRESSOR_VALID, tries=50)
+
+    # Symbol 12 left out and 5,000 idle cycles: symbol 0 takes the new set
+    case.subframe(config, case.record(2, 3, 0x2E02), 2, missing=(12,),
+                  hooks={14: lambda: case.idle(5000)})
+    case.subframe(config, case.record(3, 2, 0x2E03), 3)
+
+    # Symbol 12 left out and symbol 0 right after symbol 13: the last complete set
+    case.subframe(config, case.record(4, 3, 0x2E04), 4, missing=(12,))
+    case.subframe(config, case.record(5, 1, 0x2E05), 5, wait_symbol=None)
+
+    # Symbol 13 left out and symbol 0 right after symbol 12
+    case.subframe(config, case.record(6, 2, 0x2E06), 6, missing=(13,))
+    case.subframe(config, case.record(7, 3, 0x2E07), 7, wait_symbol=None)
+
+    # A new aggressor cell restarts the estimator, so symbol 0 right after the first
+    # solve's single symbol 13 subtracts nothing
+    moved = dict(config, aggressor_1_id=16)
+    scene.aggressors[0].cell_id = 16
+    commit_between_subframes(case, moved)
+    case.subframe(moved, case.record(8, 2, 0x2E08), 8, missing=(12,))
+    case.subframe(moved, case.record(9, 1, 0x2E09), 9, wait_symbol=None)
+    case.subframe(moved, case.record(0, 2, 0x2E0A), 0)
+    return dict(status=AGGRESSOR_VALID, status_mask=AGGRESSOR_VALID)
+
+
 def segment_epdcch_carry(case):
     """EPDCCH pairs at the first and last PRBs, with symbol 13 right after symbol 12."""
     scene = Scene(seed=141, n_rb=25, serving_cell_id=19, aggressor_ids=(21,))
@@ -1509,7 +1577,7 @@ def segment_end(case, events=0, status=None, status_mask=0):
 DIRECTED = (segment_core_reset, segment_reg_interleaver, segment_cell_id_modulo,
             segment_solve_missing_symbols, segment_epdcch_carry, segment_crs_credit,
             segment_dmrs_credit, segment_epdcch_new_bandwidth, segment_missing_symbol_0,
-            segment_epdcch_missing_start, segment_status_in_reset)
+            segment_epdcch_missing_start, segment_status_in_reset, segment_lone_symbol_set)
 
 
 def run_directed():

@@ -465,6 +465,8 @@ module joint_estimator
   logic continues;
   logic short_solve;
   logic skip_symbol;
+  logic lone_follow;
+  logic lone_running;
 
   assign same_subframe = subframe_index == eleven_subframe;
   assign continues = same_subframe & ((eleven_open & (symbol_index == 4'd12 || symbol_index == 4'd13))
@@ -482,7 +484,7 @@ module joint_estimator
       follow_twelve <= continues & (symbol_index == 4'd12);
       follow_thirteen <= continues & (symbol_index == 4'd13);
       follow_two <= continues & follow_twelve;
-      skip_symbol <= short_solve & ~continues & (follow_twelve | (follow_thirteen & ~follow_two));
+      skip_symbol <= lone_running & ~aggressor_valid;
     end
   end
 
@@ -500,6 +502,13 @@ module joint_estimator
 
   assign solve_due = eleven_done | solve_pending;
   assign solve_go = solve_due & (follow_twelve | follow_thirteen);
+
+  // A symbol that begins after a single symbol 12 or 13 while the solve that
+  // it started runs below 12 PRBs, where the solve does not stay ahead of
+  // the estimate reads
+  assign lone_follow = ~continues & (follow_twelve | (follow_thirteen & ~follow_two));
+  assign lone_running = lone_follow & (((solve_go | solver_start) & (symbol_config.n_rb < 7'd12))
+                                       | (solver_busy & short_solve));
 
   always_ff @(posedge clk) begin
     if (reset || estimator_restart) begin
@@ -527,9 +536,42 @@ module joint_estimator
     end
   end
 
-  // A CRS symbol cancels with the estimates of a running solve, which stays
-  // ahead of the canceller from 12 PRBs on. Below that, the symbol after a
-  // single symbol 12 or 13 reads no estimates and subtracts nothing.
+  // Estimate banks. From 12 PRBs on every solve writes words 0 to 2 n_rb - 1
+  // (bank 0) and stays ahead of the canceller's reads. Below 12 PRBs the
+  // solve writes the bank that the last complete solve did not (bank 1 is
+  // words 128 on), so that a symbol that begins after a single symbol 12 or
+  // 13 while that solve runs reads the last complete set, whole. Without a
+  // complete set since the last restart, that symbol subtracts nothing.
+  logic solve_bank;
+  logic complete_bank;
+  logic held_bank;
+  logic keep_complete;
+  logic read_bank;
+
+  always_ff @(posedge clk) begin
+    if (reset || estimator_restart) begin
+      solve_bank <= 1'b0;
+      complete_bank <= 1'b0;
+      held_bank <= 1'b0;
+      keep_complete <= 1'b0;
+    end else begin
+      if (solver_start) begin
+        solve_bank <= (symbol_config.n_rb < 7'd12) & ~complete_bank;
+      end
+      if (solver_done) begin
+        complete_bank <= solve_bank;
+      end
+      if (symbol_start) begin
+        held_bank <= complete_bank;
+        keep_complete <= lone_running;
+      end
+    end
+  end
+
+  assign read_bank = keep_complete ? held_bank : solve_bank;
+
+  // A CRS symbol cancels with the estimates of a running solve, or with the
+  // last complete set in the case above
   assign estimates_usable = ~skip_symbol & (aggressor_valid | solver_start | solver_busy | solver_done);
   assign estimates_skipped = skip_symbol;
 
@@ -652,10 +694,10 @@ module joint_estimator
   always_comb begin
     aggressor_ram_enable = estimate_read | solver_write | carry_read | carry_write;
     aggressor_ram_write = solver_write | carry_write;
-    aggressor_ram_address = estimate_address;
+    aggressor_ram_address = {estimate_address[7] | read_bank, estimate_address[6:0]};
     aggressor_ram_write_data = solver_write_data;
     if (solver_write) begin
-      aggressor_ram_address = solver_write_address;
+      aggressor_ram_address = {solver_write_address[7] | solve_bank, solver_write_address[6:0]};
     end else if (carry_read || carry_write) begin
       aggressor_ram_address = {5'b11001, carry_pair};
       aggressor_ram_write_data = {32'd0, carry_data};
@@ -663,8 +705,17 @@ module joint_estimator
   end
 
   // An estimate read of a word that the running solve has not written yet
-  assign estimate_stale = solver_busy & estimate_read & (estimate_address < solve_words)
+  assign estimate_stale = solver_busy & estimate_read & ~keep_complete & (estimate_address < solve_words)
                         & (estimate_address >= words_written);
+
+  // A symbol that keeps the last complete set reads the other bank than the
+  // running solve writes, and bank 1 is used below 12 PRBs only
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   estimate_read && keep_complete && solver_busy |-> read_bank != solve_bank);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   estimate_read && read_bank |-> symbol_config.n_rb < 7'd12 && estimate_address < 8'd128);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   solver_write && solve_bank |-> symbol_config.n_rb < 7'd12 && solver_write_address < 8'd128);
 
   // Users never meet on a RAM port
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(estimate_read && (solver_write || carry_read || carry_write)));

@@ -10,12 +10,11 @@ module solve_margin_check (
   input logic       solver_done,
   input logic       solver_read,
   input logic [7:0] solver_read_address,
-  input logic       estimate_read,
-  input logic [7:0] estimate_address,
   input logic       statistics_write,
   input logic [7:0] statistics_address,
+  input logic       estimate_read,
   input logic       estimate_write,
-  input logic [7:0] estimate_write_address
+  input logic [7:0] estimate_address
 );
 
   // Track the symbol in progress and the one before it
@@ -67,10 +66,78 @@ module solve_margin_check (
         rewritten <= '0;
       end
       if (estimate_write) begin
-        written[estimate_write_address] <= 1'b1;
+        written[estimate_address] <= 1'b1;
       end
       if (statistics_write) begin
         rewritten[statistics_address] <= 1'b1;
+      end
+    end
+  end
+
+  // Tell whether the word on the RAM port holds the newest solve's estimate
+  logic read_written;
+
+  assign read_written = !solve_start && written[estimate_address];
+
+  // Keep the words of the last complete solve that no later solve has overwritten
+  logic [255:0] complete;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      complete <= '0;
+    end else begin
+      if (estimate_write) begin
+        complete[estimate_address] <= 1'b0;
+      end
+      if (solver_done) begin
+        complete <= written;
+      end
+    end
+  end
+
+  // Mark the words read during the solve before it wrote them
+  logic [255:0] read_early;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_early <= '0;
+    end else begin
+      if (solve_start) begin
+        read_early <= '0;
+      end
+      if (solver_busy && estimate_read && !read_written) begin
+        read_early[estimate_address] <= 1'b1;
+      end
+    end
+  end
+
+  // Note which words a symbol that begins during a solve has taken
+  logic solve_stopped;
+  logic symbol_during_solve;
+  logic took_solve_words;
+  logic took_older_words;
+
+  assign solve_stopped = solver_busy_before && !solver_busy && !solver_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      symbol_during_solve <= 1'b0;
+      took_solve_words <= 1'b0;
+      took_older_words <= 1'b0;
+    end else begin
+      if (symbol_begin) begin
+        symbol_during_solve <= solver_busy;
+        took_solve_words <= 1'b0;
+        took_older_words <= 1'b0;
+      end
+      if (solve_stopped) begin
+        symbol_during_solve <= 1'b0;
+      end
+      if (estimate_read && read_written) begin
+        took_solve_words <= 1'b1;
+      end
+      if (estimate_read && !read_written) begin
+        took_older_words <= 1'b1;
       end
     end
   end
@@ -110,10 +177,23 @@ module solve_margin_check (
               $sampled(current_symbol), $sampled(current_subframe), $sampled(previous_symbol),
               $sampled(previous_subframe));
 
-  // Every estimate read during a solve takes a word that the solve has already written
+  // An estimate read during a solve takes a word of this solve or of the last complete one
+  estimates_from_solve_or_complete_set: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    solver_busy && estimate_read |-> read_written || complete[estimate_address])
+  else $error("estimate word %0d read during a solve holds neither its estimates nor the last complete set",
+              $sampled(estimate_address));
+
+  // A solve writes no word that was read while it ran and before its write
   estimates_written_before_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    solver_busy && estimate_read |-> !solve_start && written[estimate_address])
+    estimate_write |-> !read_early[estimate_address])
   else $error("estimate word %0d read before the running solve wrote it", $sampled(estimate_address));
+
+  // A symbol that begins during a solve takes this solve's words or older ones, not both
+  estimate_set_whole: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    symbol_during_solve && !symbol_begin && estimate_read
+      |-> read_written ? !took_older_words : !took_solve_words)
+  else $error("symbol %0d of subframe %0d mixed estimates of the newest solve and an older set at word %0d",
+              $sampled(last_symbol), $sampled(last_subframe), $sampled(estimate_address));
 
   // The solver reads every statistics word before a later filter update rewrites it
   statistics_read_before_rewrite: assert property (@(posedge clk) disable iff (reset !== 1'b0)
@@ -133,10 +213,9 @@ bind input_side solve_margin_check u_solve_margin_check (
   .solver_done            (u_joint_estimator.u_solver.done),
   .solver_read            (u_joint_estimator.u_solver.statistics_read),
   .solver_read_address    (u_joint_estimator.u_solver.statistics_address),
-  .estimate_read          (estimate_read),
-  .estimate_address       (estimate_address),
   .statistics_write       (statistics_ram_enable && statistics_ram_write),
   .statistics_address     (statistics_ram_address),
+  .estimate_read          (aggressor_ram_enable && !aggressor_ram_write && aggressor_ram_address < 8'd200),
   .estimate_write         (aggressor_ram_enable && aggressor_ram_write && aggressor_ram_address < 8'd200),
-  .estimate_write_address (aggressor_ram_address)
+  .estimate_address       (aggressor_ram_address)
 );
