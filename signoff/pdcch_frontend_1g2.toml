@@ -244,7 +244,7 @@ fails = "bench"
 name = "release_def_changed"
 build = "python3 tests/faults/round_die.py build/flow/final/pdcch_frontend.def"
 command = "scripts/release_defs_check"
-says = "RELEASE DEF CHECK FAILED: build/flow/final/pdcch_frontend.def (release 1.5 pdcch_frontend) differs"
+says = "RELEASE DEF CHECK FAILED: build/flow/final/pdcch_frontend.def (release 1.6 pdcch_frontend) differs"
 needs = ["build/flow/final/pdcch_frontend.def", "build/eco1/final/pdcch_frontend.def", "build/1g2/final/pdcch_frontend.def", "build/compact/final/pdcch_frontend.def"]
 
 # A pin of the speed grade moved along its edge, which release 1.2's slot
