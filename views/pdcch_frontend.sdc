@@ -9,8 +9,8 @@
 if {![info exists pdcch_corner]} {
   set pdcch_corner ss
 }
-set core_clk_arrival [dict get {ss 276.4 tt 207.3 ff 168.5} $pdcch_corner]
-set fabric_clk_arrival [dict get {ss 141.5 tt 102.8 ff 80.9} $pdcch_corner]
+set core_clk_arrival [dict get {ss 267.9 tt 199.5 ff 161.1} $pdcch_corner]
+set fabric_clk_arrival [dict get {ss 143.5 tt 104.5 ff 82.5} $pdcch_corner]
 
 # Clocks
 create_clock -name core_clk -period 889 [get_ports core_clk]

@@ -9,8 +9,8 @@
 if {![info exists pdcch_corner]} {
   set pdcch_corner ss
 }
-set core_clk_arrival [dict get {ss 279.3 tt 213.0 ff 175.7} $pdcch_corner]
-set fabric_clk_arrival [dict get {ss 152.7 tt 111.5 ff 88.0} $pdcch_corner]
+set core_clk_arrival [dict get {ss 242.6 tt 188.3 ff 159.0} $pdcch_corner]
+set fabric_clk_arrival [dict get {ss 122.7 tt 94.8 ff 79.9} $pdcch_corner]
 
 # Clocks
 create_clock -name core_clk -period 833 [get_ports core_clk]

@@ -9,8 +9,8 @@
 if {![info exists pdcch_corner]} {
   set pdcch_corner ss
 }
-set core_clk_arrival [dict get {ss 290.8 tt 218.0 ff 176.2} $pdcch_corner]
-set fabric_clk_arrival [dict get {ss 153.6 tt 111.6 ff 87.5} $pdcch_corner]
+set core_clk_arrival [dict get {ss 282.3 tt 210.8 ff 170.8} $pdcch_corner]
+set fabric_clk_arrival [dict get {ss 148.4 tt 108.1 ff 85.4} $pdcch_corner]
 
 # Clocks
 create_clock -name core_clk -period 889 [get_ports core_clk]

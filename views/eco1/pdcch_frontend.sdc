@@ -9,8 +9,8 @@
 if {![info exists pdcch_corner]} {
   set pdcch_corner ss
 }
-set core_clk_arrival [dict get {ss 276.5 tt 207.4 ff 168.5} $pdcch_corner]
-set fabric_clk_arrival [dict get {ss 142.3 tt 103.4 ff 81.4} $pdcch_corner]
+set core_clk_arrival [dict get {ss 268.0 tt 199.6 ff 161.1} $pdcch_corner]
+set fabric_clk_arrival [dict get {ss 144.2 tt 105.0 ff 82.9} $pdcch_corner]
 
 # Clocks
 create_clock -name core_clk -period 889 [get_ports core_clk]
