@@ -8,10 +8,10 @@ soft values to the shared Viterbi decoder on its east edge, and is configured ov
 AHB-Lite on its north edge. This page tells you what you receive, how the views are
 built, and what the block asks of the modem around it.
 
-This page describes release 1.2's part as release 1.5 builds it: the ECO of the carrier
-indicator on release 1.1's layout, both laid out again from the repaired RTL
-(``runs/repair.rst``). Figures marked signoff-21 come from the release run of that name
-on the ECO's final layout with the configuration ``signoff/pdcch_frontend_eco1.toml``
+This page describes release 1.2's part as release 1.6 builds it: the ECO of the carrier
+indicator on release 1.1's layout, both laid out again from the RTL with the estimate
+banks (``runs/estimate_set.rst``). Figures marked signoff-22 come from the record run of
+that name on the ECO's final layout with the configuration ``signoff/pdcch_frontend_eco1.toml``
 (``runs/signoff.rst``), and the clock and pin figures from ``make eco1-views`` on the
 same layout. Each table names its source. Release 1.1's pins, outline and supply straps
 are frozen in the ECO, so its instances and release 1.2's are interchangeable in the
@@ -25,8 +25,8 @@ smaller slot. All three have release 1.2's function (the same RTL, registers and
 software rules), ports and pin order along each edge. The speed grade also keeps
 release 1.2's outline, pin offsets and supply straps, so the modem's floorplan takes
 either in the same place; the compact part has an outline and pin offsets of its own.
-Release 1.5 laid out all three parts again from the repaired RTL, in their outlines and
-with their pins. Their figures below come from the release run signoff-21 and from
+Release 1.6 laid out all three parts again from its RTL, in their outlines and
+with their pins. Their figures below come from the record run signoff-22 and from
 ``make eco1-views``, ``make grade-views`` and ``make compact-views`` on the same final
 layouts.
 
@@ -55,21 +55,21 @@ layouts.
      - 3.50 us
      - 3.73 us
    * - Setup at SS, hold at FF (sign-off)
-     - +26.5 ps, +10.6 ps (signoff-21)
-     - +23.0 ps, +11.9 ps (signoff-21)
-     - +25.3 ps, +12.3 ps (signoff-21)
+     - +24.4 ps, +10.2 ps (signoff-22)
+     - +22.3 ps, +12.2 ps (signoff-22)
+     - +23.7 ps, +12.1 ps (signoff-22)
    * - Workload power at TT
-     - 50.2 mW (signoff-21)
-     - 52.0 mW (signoff-21)
-     - 50.9 mW (signoff-21)
+     - 50.0 mW (signoff-22)
+     - 51.8 mW (signoff-22)
+     - 50.9 mW (signoff-22)
    * - ``core_clk`` insertion, mean at SS, TT, FF
-     - 276.5, 207.4, 168.5 ps
-     - 279.3, 213.0, 175.7 ps
-     - 290.8, 218.0, 176.2 ps
+     - 268.0, 199.6, 161.1 ps
+     - 242.6, 188.3, 159.0 ps
+     - 282.3, 210.8, 170.8 ps
    * - ``fabric_clk`` insertion, mean at SS, TT, FF
-     - 142.3, 103.4, 81.4 ps
-     - 152.7, 111.5, 88.0 ps
-     - 153.6, 111.6, 87.5 ps
+     - 144.2, 105.0, 82.9 ps
+     - 122.7, 94.8, 79.9 ps
+     - 148.4, 108.1, 85.4 ps
    * - Spare cells for metal-only fixes
      - none
      - none
@@ -81,7 +81,7 @@ layouts.
 
 Place the compact part where the modem's floorplan gives a carrier the smaller slot. It
 runs at release 1.2's clock and port budgets, so its neighbours see release 1.2's
-timing, but its clock insertion is about 14 ps longer on ``core_clk`` and 11 ps longer
+timing, but its clock insertion is about 14 ps longer on ``core_clk`` and 4 ps longer
 on ``fabric_clk`` at SS, and its pins stand at other offsets (Pins and placement), so
 the modem's tree and routing are balanced and drawn to the part that it places, from
 that part's own views.
@@ -93,12 +93,12 @@ port budgets assume that its neighbours keep their share of the shorter cycle. B
 those budgets it also meets release 1.2's constraints at 889 ps, since each port
 leaves more of the longer cycle inside the block (489 ps after a tone input instead of
 458, 311 ps before a soft output instead of 291). ``make worst-slack`` timed it there on
-the build of the release run signoff-21 (its final layout and the sign-off run's
-parasitics, ``func`` mode only): setup +54.0 ps at SS, hold +11.9 ps at FF, +30.5 ps
-at SS and +18.2 ps at TT. The same target with the speed grade's own constraints gives
-sign-off's setup at SS (+23.0 ps) and the same holds. That is a timing run, not a
-sign-off of the part against release 1.2's constraints. Its insertion is about 3 ps
-longer on ``core_clk`` and 10 ps longer on ``fabric_clk`` at SS than release 1.2's
+the build of the record run signoff-22 (its final layout and the sign-off run's
+parasitics, ``func`` mode only): setup +45.2 ps at SS, hold +12.2 ps at FF, +30.9 ps
+at SS and +18.9 ps at TT. Sign-off with the speed grade's own constraints gives setup
++22.3 ps at SS and the same holds. That is a timing run, not a
+sign-off of the part against release 1.2's constraints. Its insertion is about 25 ps
+shorter on ``core_clk`` and 22 ps shorter on ``fabric_clk`` at SS than release 1.2's
 part's, so the modem's tree must be balanced to the part that it places, from that part's own constraints
 (``views/1g2/pdcch_frontend.sdc`` holds its mean arrivals). The rest of this page
 describes release 1.2's part; the speed grade and the compact part differ as the table
@@ -195,7 +195,7 @@ checks the views against the final layout:
   The flat figures come from the routed database with that corner's parasitics,
   the model's from the Liberty file alone, one corner a session.
 
-.. list-table:: View check on the ECO's final layout (make own-checks-eco1 in signoff-21)
+.. list-table:: View check on the ECO's final layout (make own-checks-eco1 in signoff-22)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -204,13 +204,13 @@ checks the views against the final layout:
      - Largest gap, model against flat
    * - SS
      - 464
-     - +0.44 ps (``ahb_hresp`` clock to output)
+     - +0.56 ps (``soft_data[2]`` clock to output)
    * - TT
      - 464
-     - -0.25 ps (``soft_data[23]`` early clock to output)
+     - +0.45 ps (``soft_data[2]`` clock to output)
    * - FF
      - 464
-     - +0.21 ps (``ahb_hrdata[23]`` clock to output)
+     - +0.33 ps (``soft_tag[8]`` clock to output)
 
 Pins and placement
 ------------------
@@ -299,7 +299,7 @@ Clocks and resets
 
 The block's constraints count every port budget from the mean clock arrival at its
 registers, so the insertion delay cancels inside the block and the port registers
-sit within 30 ps of that mean (9.0 ps at signoff-21). When you build the modem's
+sit within 30 ps of that mean (10.8 ps at signoff-22). When you build the modem's
 clock tree, treat each instance's clock pin as a sink with the insertion delay
 below, so that the neighbours' registers are clocked together with the block's.
 
@@ -314,34 +314,34 @@ below, so that the neighbours' registers are clocked together with the block's.
      - Latest clock pin
    * - ``core_clk``
      - SS
-     - 276.5
-     - 193.7
-     - 290.4
+     - 268.0
+     - 185.8
+     - 285.5
    * - ``core_clk``
      - TT
-     - 207.4
-     - 147.2
-     - 220.3
+     - 199.6
+     - 134.3
+     - 210.5
    * - ``core_clk``
      - FF
-     - 168.5
-     - 121.6
-     - 180.9
+     - 161.1
+     - 105.4
+     - 171.5
    * - ``fabric_clk``
      - SS
-     - 142.3
-     - 140.2
-     - 145.7
+     - 144.2
+     - 142.7
+     - 148.7
    * - ``fabric_clk``
      - TT
-     - 103.4
-     - 100.8
-     - 107.1
+     - 105.0
+     - 103.6
+     - 108.5
    * - ``fabric_clk``
      - FF
-     - 81.4
-     - 77.1
-     - 85.4
+     - 82.9
+     - 80.9
+     - 86.0
 
 Each figure is the arrival at a register's or SRAM's clock pin midway between its
 early and late arrival with the 5% derates, as the budgets count it. The earliest
@@ -429,11 +429,11 @@ north edge for an instance in MX. Continue the M9 straps with the modem's own M9
 mesh at the same pitch, which sets each instance's x position on the modem's grid,
 and keep the modem's M8 straps to the channels.
 
-The static IR drop within the block, fed at its M9 straps, is 0.76% on VDD and
-0.58% on VSS at signoff-21, against the specification's 2% per rail. The drops of
-the levels add, so the modem's grid may drop at most 1.24% of VDD and 1.42% of VSS
-from its bumps to the block's straps. The block draws 50.18 mW on the workload at TT
-(signoff-21, the same as release 1.1's part), of which 31.0 mW is the fixed
+The static IR drop within the block, fed at its M9 straps, is 0.59% on VDD and
+0.55% on VSS at signoff-22, against the specification's 2% per rail. The drops of
+the levels add, so the modem's grid may drop at most 1.41% of VDD and 1.45% of VSS
+from its bumps to the block's straps. The block draws 50.05 mW on the workload at TT
+(signoff-22, the same as release 1.1's part), of which 31.0 mW is the fixed
 SRAM power that the sign-off configuration sets for the grid analysis, against
 79.1 mW in release 1.0.
 
@@ -453,22 +453,27 @@ output, so a chain inverts at each stage, and its polarity follows from its leng
      - Clock
      - Flops
      - Ports
-   * - 0 to 4
+   * - 0, 1, 2, 4 and 5
      - ``core_clk``
-     - 3,213 each, inverting
-     - ``scan_in[0:4]``, ``scan_out[0:4]``
-   * - 5 and 6
+     - 3,244 each, non-inverting
+     - ``scan_in[0:2]``, ``scan_in[4:5]`` and their ``scan_out``
+   * - 3
      - ``core_clk``
-     - 3,232 each, non-inverting
-     - ``scan_in[5:6]``, ``scan_out[5:6]``
+     - 3,266, non-inverting
+     - ``scan_in[3]``, ``scan_out[3]``
+   * - 6
+     - ``core_clk``
+     - 3,260, inverting
+     - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``fabric_clk``
      - 471, inverting
      - ``scan_in[7]``, ``scan_out[7]``
 
-In release 1.1, chains 5 and 6 held 3,213 and 3,214 flops and chain 7 held 449; the
-ECO's 59 new registers went into the shortest chains of their clocks. Update the
-test program's chain lengths and polarities with the release.
+In release 1.1's part, chains 0 to 5 hold 3,244 flops, chain 6 holds 3,245 and chain 7
+holds 449, all but chain 7 non-inverting; the ECO's 59 new registers went into the
+shortest chains of their clocks. Update the test program's chain lengths and
+polarities with the release.
 
 In shift mode the scan ports have 1 ns of the 5 ns period outside the block. In
 functional mode ``scan_en`` must be held at 0, and the scan ports carry no data.
@@ -590,7 +595,7 @@ logic cell in the rows is farther than 21.5 um from a spare of each type.
   A spare that a fix wires without listing it fails the check, as does an unused
   spare that a repair resized or moved. ``make compact-spare-eco-trial`` tries this on
   a copy of the final layout: one AO22 wired into the logic and listed.
-- The sign-off configuration needs no entry for the spare cells: signoff-21 passed
+- The sign-off configuration needs no entry for the spare cells: signoff-22 passed
   every check with them in place. An ECO's configuration keeps the planted faults of
   the spare check.
 

@@ -74,7 +74,8 @@ PRBs a solve that only one of symbols 12 and 13 covers cannot stay ahead of the 
 symbol's estimate reads (the last PRB is read 23 cycles before it is written at 6
 PRBs, waits included), so that symbol subtracts nothing. The input side specification
 (Solve) gives the margins for every bandwidth, and the specification lists the case
-as a limitation.
+as a limitation. Release 1.6 replaced that rule with estimate banks below 12 PRBs
+(``runs/estimate_set.rst``).
 
 Findings on the first layouts
 -----------------------------

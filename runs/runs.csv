@@ -36,3 +36,7 @@ repair-base,final,82968 (synthesis),20.4,0.0,12.3,,0,35807,"release 1.5: release
 repair-eco1,ECO final,82955 (patched synthesis),20.5,0.0,11.0,,0,35848,"release 1.5: the carrier indicator ECO on repair-base, 64 changed endpoints, 424 cells and 59 registers added, 244 removed; register skew 24.7 ps, leads 45.3-82.9 ps, 1892 hold buffers (190 on SRAM inputs), SLVT 3.1% of 91859 cells; final netlist EQUIVALENT to the patched RTL"
 repair-1g2,final,85483 (speed grade synthesis),20.0,0.0,12.1,,0,36102,"release 1.5: the speed grade from the repaired RTL with release 1.2's pins; register skew 21.3 ps, leads 55.0-77.6 ps in their windows, 2482 hold buffers (150 on SRAM inputs), SLVT 6.3% of 94707 cells; final netlist EQUIVALENT to its RTL"
 repair-compact,final,82955 (release 1.2's synthesis),20.0,0.0,12.3,,0,35993,"release 1.5: the compact part from the repaired RTL in release 1.4's core of 276.48 x 184.14 um (65.25% starting utilization) with its pins; register skew 17.3 ps, leads 41.5-72.6 ps in their windows, 1828 hold buffers (189 on SRAM inputs), SLVT 3.3% of 93154 cells; final netlist EQUIVALENT to its RTL"
+bank-base,final,82825 (synthesis),20.0,0.0,12.0,,0,35807,"release 1.6: release 1.1's part from the estimate-bank RTL with its pins and settings unchanged; register skew 29.4 ps, leads 46.5-82.2 ps, 2106 hold buffers (84 on SRAM inputs), SLVT 3.6% of 91451 cells; signoff-22 +24.5 ps setup, +11.8 ps hold, 50.0 mW; final netlist EQUIVALENT to the RTL"
+bank-eco1,ECO final,83233 (patched synthesis),20.0,0.0,11.1,,0,35849,"release 1.6: the carrier indicator ECO on bank-base, 64 changed endpoints, 420 cells and 59 registers added, 231 removed; register skew 29.3 ps, leads 46.6-82.2 ps, 2103 hold buffers (84 on SRAM inputs), SLVT 3.6% of 91747 cells; signoff-22 +24.4 ps setup, +10.2 ps hold, 50.0 mW, 527 cells added and 1303 nets rerouted by the size figures; final netlist EQUIVALENT to the patched RTL"
+bank-1g2,final,83906 (speed grade synthesis),18.6,0.0,12.7,,0,36016,"release 1.6: the speed grade from the estimate-bank RTL with release 1.2's pins; register skew 18.0 ps, leads 37.9-86.6 ps in their windows, 2436 hold buffers (146 on SRAM inputs), SLVT 6.8% of 93495 cells; signoff-22 +22.3 ps setup at 833 ps, +12.2 ps hold, 51.8 mW"
+bank-compact,final,83243 (release 1.2's synthesis),20.0,0.0,12.5,,0,35970,"release 1.6: the compact part from the estimate-bank RTL in release 1.4's core with its pins and 80 spare groups; register skew 19.7 ps, leads 47.4-71.2 ps in their windows, 1554 hold buffers (117 on SRAM inputs), SLVT 4.0% of 93013 cells; signoff-22 +23.7 ps setup, +12.1 ps hold, 50.9 mW; final netlist EQUIVALENT to its RTL"
