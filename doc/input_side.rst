@@ -323,8 +323,8 @@ estimates to the bank that the last complete solve did not use, words ``2 n + p`
 When its first RE reaches the ports, a symbol chooses its set for all of its REs:
 
 * At 6 to 11 PRBs, if the symbol follows a single symbol 12 or 13 while the solve that
-  this symbol started is still running, it is cancelled with the last complete solve's
-  estimates. If no solve has completed since the last core reset or
+  the single symbol started is still running, it is cancelled with the last complete
+  solve's estimates. If no solve has completed since the last core reset or
   ``estimator_restart``, it subtracts nothing. Its correlations are still filtered in
   both cases, and the new estimates apply from the next CRS symbol.
 * Otherwise it is cancelled with the newest estimates, which at 6 to 11 PRBs are those
@@ -333,10 +333,11 @@ When its first RE reaches the ports, a symbol chooses its set for all of its REs
 The solve starts at most 21 cycles after the first RE of the single symbol 12 or 13
 reaches the ports. Until the next symbol starts it waits only for carry accesses of
 EPDCCH pairs, so it ends within ``16 n_rb + 22`` cycles and those waits (at 6 PRBs,
-139 cycles after that first RE without carries). A next symbol whose first RE follows
-the last RE of a single symbol 12 or 13 at once therefore takes the last complete set,
-and one that comes 1,000 or more cycles after that first RE takes the new set. Between
-the two it takes one set or the other, whole. When symbols 12 and 13 both follow, the
+139 cycles after that first RE without carries). A next symbol whose first RE comes
+less than ``16 n_rb + 22`` cycles after that first RE therefore takes the last complete
+set (at 6 PRBs, one that follows a single symbol 12 or 13 without gaps at once), and
+one that comes 1,000 or more cycles after that first RE takes the new set. Between the
+two it takes one set or the other, whole. When symbols 12 and 13 both follow, the
 solve ends before symbol 0 at every ``n_rb``.
 
 Assertions in ``joint_estimator`` and ``canceller`` check both orderings: every RE that
