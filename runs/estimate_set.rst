@@ -4,7 +4,8 @@ Release 1.6: the estimate set after a single symbol 12 or 13
 Record of the repair of the symbol that follows a single symbol 12 or 13 below 12 PRBs,
 in every part: release 1.1, the carrier indicator ECO of release 1.2, the 1.2 GHz speed
 grade and the compact part. Each part was laid out once more from the repaired RTL and
-signed off again in the record run signoff-22 (``runs/signoff.rst``). Slacks are in ps,
+signed off again in the record run signoff-22 and in the release run signoff-23
+(``runs/signoff.rst``). Slacks are in ps,
 setup at SS and hold at FF. All layout runs used 8 threads, the ECO 4.
 
 Cause and mend
